@@ -1,0 +1,347 @@
+Eleuthera-NBFE interface
+========================
+
+This document specifies what is seen at the ports and in the registers of
+``nbfe``. It is complete enough to build a testbench from without reading the
+RTL. Timing is given in cycles of the clock named in each table. All multi-bit
+fields are unsigned unless marked signed, and signed fields are two's
+complement.
+
+Ports
+-----
+
+=====================  =====  ========  ==========  ============================================
+Port                   Dir    Width     Clock       Function
+=====================  =====  ========  ==========  ============================================
+core_clk               in     1         (clock)     core clock, 117.5 MHz
+core_rst_n             in     1         async       core reset, active low
+ring_clk               in     1         (clock)     register ring clock, 25 MHz
+ring_rst_n             in     1         async       ring reset, active low
+dfe_tvalid             in     1         core_clk    DFE beat valid
+dfe_tdata              in     64        core_clk    DFE beat, both antennas
+pt_in                  in     129       core_clk    wideband PUSCH bus, west side
+pt_out                 out    129       core_clk    wideband PUSCH bus, east side
+demod_tvalid           out    1         core_clk    demodulator stream valid
+demod_tlast            out    1         core_clk    last beat of a repetition set
+demod_tdata            out    64        core_clk    header or resource element
+demod_tready           in     1         core_clk    demodulator ready
+grant_valid            in     1         core_clk    grant word valid
+grant_data             in     32        core_clk    grant word
+grant_ready            out    1         core_clk    grant word accepted
+sf_strobe              in     1         core_clk    subframe strobe
+ring_in_valid          in     1         ring_clk    ring byte valid, upstream
+ring_in_data           in     8         ring_clk    ring byte, upstream
+ring_out_valid         out    1         ring_clk    ring byte valid, downstream
+ring_out_data          out    8         ring_clk    ring byte, downstream
+test_mode              in     1         static      test mode, 0 in operation
+scan_en                in     1         core_clk    scan shift enable, 0 in operation
+scan_in                in     12        core_clk    scan chain inputs (chain 11 on ring_clk)
+scan_out               out    12        core_clk    scan chain outputs (chain 11 on ring_clk)
+=====================  =====  ========  ==========  ============================================
+
+Every input except demod_tready is registered at the pin, and every output
+comes straight from a register. demod_tready drives the load enables of the
+two-entry output slice directly, so a beat is transferred in every cycle in
+which demod_tvalid and demod_tready are both high.
+
+DFE stream
+----------
+
+A beat is one sample of both antennas at 30.72 Msps. Beats are at least 3
+core_clk cycles apart and cannot be refused (there is no ready). At 30.72 Msps
+the mean spacing is 3.825 cycles.
+
+=========  ===================================
+Bits       Field
+=========  ===================================
+15:0       antenna 0, I (signed)
+31:16      antenna 0, Q (signed)
+47:32      antenna 1, I (signed)
+63:48      antenna 1, Q (signed)
+=========  ===================================
+
+Subframe strobe
+---------------
+
+sf_strobe is high for one cycle, in the same cycle as the dfe_tvalid of the
+first beat of a subframe. A subframe is 30,720 beats. The strobe is
+required at every subframe. A strobe without a beat in the same cycle is
+ignored. Beats counted from the strobe define the symbol timing of TS 36.211
+(Physical channels and modulation, SC-FDMA baseband signal generation). The
+beat index ``s`` below counts from 0 at a slot's first beat.
+
+15 kHz grid. A slot is 15,360 beats, and a subframe holds two slots, the
+first starting at the strobe. Symbol ``l`` (0 to 6) has a cyclic prefix of 160
+beats for ``l = 0`` and 144 beats otherwise, then 2,048 useful beats. Its first
+useful beat is ``s = 160 + 2192 l``.
+
+3.75 kHz grid. A slot is 61,440 beats (two subframes). A channel's slots
+start at the first strobe after the channel is enabled and at every second
+strobe after that. Symbol ``l`` has a cyclic prefix of 256 beats and 8,192
+useful beats, and its first useful beat is ``s = 256 + 8448 l``. The last 2,304
+beats of the slot are a guard period.
+
+Symbol 3 of each slot (15 kHz) or symbol 4 (3.75 kHz) carries the DMRS, as for
+NPUSCH format 1. The other six symbols carry data.
+
+Grants
+------
+
+A grant describes one repetition set: one block of identical transmissions on
+one channel. It is two 32-bit words, word 0 first, each transferred in a cycle
+in which grant_valid and grant_ready are both high. The grant queue holds four
+grants. grant_ready is low while the queue is full and while the core is in
+reset, including the release cycles of the reset synchronizer.
+
+Word 0:
+
+=========  ==================  ==============================================
+Bits       Field               Meaning
+=========  ==================  ==============================================
+1:0        channel             extraction channel, 0 to NUM_CHANNELS-1
+3:2        reserved            0
+11:4       first_bin           signed FFT bin of the first tone
+18:12      tones_m1            tones minus 1 (1 to 72 tones)
+22:19      slots_m1            slots per transmission minus 1 (1 to 16)
+23         reserved            0
+31:24      tag                 returned in the set's header
+=========  ==================  ==============================================
+
+Word 1:
+
+=========  ==================  ==============================================
+Bits       Field               Meaning
+=========  ==================  ==============================================
+8:0        block_m1            transmissions in the set minus 1 (1 to 512)
+31:9       reserved            0
+=========  ==================  ==============================================
+
+Tone ``t`` (0 to tones-1) of the set is FFT bin ``(first_bin + t) mod N``,
+where N is 128 on the 15 kHz grid and 256 on the 3.75 kHz grid. The number of
+resource elements (REs) in the set is ``tones x 6 x slots``. RE ``e`` belongs
+to slot ``e / (6 tones)`` of the transmission, data symbol ``(e / tones) mod
+6`` of that slot (the DMRS symbol is skipped in the count) and tone ``e mod
+tones``.
+
+A multi-tone NB-IoT transmission is one two-slot resource unit, so slots is 2
+and block_m1 is the identical-transmission count minus 1. The scrambling
+changes between blocks, so every block is granted on its own. A single tone is
+phase-continuous and has a block length of 1. Resource units and the total
+repetition count are resolved into grants by the MAC.
+
+Grants are taken from the queue in order. The head grant is dispatched when
+its channel is idle (no set running). A grant for a busy channel waits at the
+head, and grants behind it wait too. A dispatched set starts at the next slot
+boundary of its channel. The grant is refused, and its header is sent alone,
+when any of these holds:
+
+* channel is NUM_CHANNELS or more, or the channel is disabled,
+* tones are more than 72,
+* the set has more than 512 REs.
+
+RE counts are multiples of 6, so the largest accepted set is 510 REs (for
+example 17 tones and 5 slots) and the smallest refused one is 516 REs.
+
+Demodulator stream
+------------------
+
+Each set leaves as one header beat followed by its REs in order of ``e``. The
+last beat has demod_tlast high. A refused or dropped set is sent as its
+header alone, with demod_tlast high. While demod_tvalid is high and
+demod_tready is low, demod_tdata, demod_tvalid and demod_tlast hold.
+
+Header beat:
+
+=========  ==================  ==============================================
+Bits       Field               Meaning
+=========  ==================  ==============================================
+12:0       re_count            REs of the set (also when refused or dropped)
+15:13      reserved            0
+17:16      status              0 complete, 1 overrun, 2 refused
+19:18      channel             the grant's channel field
+23:20      reserved            0
+31:24      tag                 the grant's tag
+63:32      reserved            0
+=========  ==================  ==============================================
+
+RE beat: bits 31:0 hold I and bits 63:32 hold Q, both signed. Each is the
+sum over the set's transmissions of the combined RE of both antennas. A
+combined RE is the sum of the two antennas' FFT outputs after each is
+derotated by its own tracked phase.
+
+Between sets the stream picks the next one in a fixed order: a waiting
+refused header first, then channel 0, then channel 1. Refused headers leave
+in grant order. When the sets of both channels are ready in the same cycle,
+channel 0 is therefore sent first.
+
+Sets and the repetition buffer
+------------------------------
+
+A channel's REs accumulate in its 512-entry repetition buffer. The set is
+complete when its last transmission's last data symbol has been added. Its
+header is then queued for the demodulator stream, followed by the drain of its
+REs. The buffer is drained once its last RE has been read out, which is a few
+cycles before that RE leaves the block. A new set may start on the channel
+before the previous one is drained, but its first symbol waits in the capture
+buffer until the drain has finished.
+
+Every symbol of a set must have been read from the capture buffer by the time
+the channel's next symbol has been captured, because the symbol after that
+overwrites it. Otherwise the set is dropped, and its header is sent alone with
+status overrun after the previous set. In practice only a waiting first
+symbol can miss this. At 15 kHz with the next set granted back to back, symbol
+1 of the new set has been captured about 4,400 beats (16,830 cycles) after the
+slot boundary. The previous set's header is presented about 2,500 cycles after
+that boundary and its drain takes one cycle a beat, so demod_tready may stay
+low for about 13,500 cycles after the header is presented without loss. A
+dropped set frees the channel at once.
+
+The set is also dropped with status overrun when its channel is disabled
+while it runs.
+
+Register ring
+-------------
+
+The register ring is a daisy chain of nodes on ring_clk. A frame is seven
+bytes in consecutive cycles with ring_in_valid high. The node forwards every
+byte to ring_out with a latency of 8 ring_clk cycles, so frames leave in the
+same form as they arrived, and modifies the bytes of frames that it executes
+or that pass it.
+
+=====  =====================================================
+Byte   Contents
+=====  =====================================================
+0      done (bit 7), op (bits 6:5), hop (bits 4:0)
+1      register address
+2      data bits 7:0
+3      data bits 15:8
+4      data bits 23:16
+5      data bits 31:24
+6      status
+=====  =====================================================
+
+op is 1 for a read and 2 for a write. A node forwards a frame with done set
+unchanged. A frame with done clear and hop not 0 is forwarded with hop
+decreased by 1. A frame with done clear and hop 0 is executed: the node sets
+done, writes the read data into bytes 2 to 5 for a read (write data is
+forwarded unchanged) and writes the status byte.
+
+=======  ========================================================
+Status   Meaning
+=======  ========================================================
+0x00     done
+0x01     address not mapped (read data 0, write ignored)
+0x02     core in reset (not executed, never executed later)
+0x03     busy, an earlier access is still in progress (not executed)
+0x04     op not 1 or 2 (not executed)
+=======  ========================================================
+
+A read is started when byte 1 arrives and a write when byte 5 arrives. The
+access crosses to core_clk through a request and acknowledge toggle
+handshake, and completes in at most 3 core_clk cycles plus 3 ring_clk cycles.
+An access that has not completed when its first result byte leaves cannot
+occur while core_clk runs at its specified rate. The ring master must leave
+at least 4 idle cycles between frames. A frame that arrives less than 4
+cycles after the previous one may be answered with status busy. A frame
+whose ring_in_valid drops before byte 6 is forwarded as it arrived and is not
+executed.
+
+Registers
+---------
+
+The registers are in the core_clk domain and are 32 bits wide. Fields not
+listed read as 0 and ignore writes. Register addresses are given in hex.
+
+=======  ============  ======  =================================================
+Addr     Name          Access  Fields
+=======  ============  ======  =================================================
+00       ID            RO      0x4E424645
+01       CONFIG        RO      [1:0] NUM_CHANNELS, [11:8] grant queue depth (4)
+02       ERROR         RW1C    [0] grant refused, [4+c] overrun on channel c
+10+16c   CH_CTRL       RW      [0] enable, [1] grid (0 15 kHz, 1 3.75 kHz)
+11+16c   MIX_WORD      RW      mixing frequency, turns per beat x 2^32
+12+16c   SYM_WORD      RW      symbol-referenced frequency, turns per beat x 2^32
+13+16c   DMRS_REF      RW      [23:0] twelve 2-bit phase codes
+14+16c   LOOP          RW      [3:0] phase gain shift, [7:4] frequency gain shift
+15+16c   SET_COUNT     RO      [15:0] sets complete, [31:16] sets dropped
+=======  ============  ======  =================================================
+
+``c`` is the channel number. The per-channel registers of channels that do not
+exist are not mapped. All writable registers reset to 0 except LOOP, which
+resets to 0x42 (phase gain 1/4, frequency gain 1/16). SET_COUNT wraps.
+
+CH_CTRL.grid is read when enable rises. A change of grid while the channel
+is enabled takes effect at the next enable. Enabling a channel clears its
+mixing and symbol phase accumulators.
+
+MIX_WORD is the phase step per beat of the mixing oscillator. The channel
+multiplies each sample by ``exp(-j 2 pi p)``, where ``p`` is the mixing phase
+in turns. MIX_WORD includes SYM_WORD.
+
+SYM_WORD is the part of the mixing frequency whose phase the UE restarts at
+each symbol: half a subcarrier for NB-IoT multi-tone, ``(k0 + 1/2)`` times the
+subcarrier spacing for LTE-M with ``k0`` the narrowband's first subcarrier,
+and ``k`` times the subcarrier spacing for a single tone ``k``, which is
+phase-continuous. The symbol phase accumulator advances by SYM_WORD on every
+beat and its value at each symbol's first useful beat is removed from that
+symbol's REs.
+
+DMRS_REF holds the cell's DMRS base sequence. Code ``q`` (bits ``2t+1:2t``)
+stands for the phase ``(2q - 3) pi / 4`` of TS 36.211 (Physical channels and
+modulation, reference signals for PUSCH, sequences of length 12). Tone ``t``
+of a set uses code ``t mod 12``.
+
+Resets
+------
+
+Each reset is active low, asserted asynchronously and released through a
+two-stage synchronizer in its own domain. Both clocks must run while either
+reset is asserted. core_rst_n must be held low for at least 300 ns and
+ring_rst_n for at least 320 ns. These lengths let the other domain see the
+reset through its own synchronizer and block the handshake before it is
+cleared.
+
+=====================  =================================================================
+Reset                  Effect
+=====================  =================================================================
+core_rst_n alone       core datapath, grant queue, register file and demodulator
+                       stream cleared. Running sets are lost without headers.
+                       grant_ready and demod_tvalid are low. DFE beats and strobes
+                       are ignored. The pass-through bus keeps passing data. Ring
+                       frames executed during the reset get status 0x02 and are never
+                       executed later.
+ring_rst_n alone       ring node cleared, ring_out_valid low, ring input ignored. The
+                       core keeps running with its registers unchanged. An access in
+                       progress either completes once or not at all.
+both                   both of the above.
+=====================  =================================================================
+
+The handshake is reset as a unit by either reset. Each domain blocks new
+requests or acknowledges as soon as it sees the other domain's reset, and
+clears its half of the handshake only after that. A write in the core domain
+is therefore done entirely or not at all, and no access is repeated or
+invented after a reset.
+
+test_mode bypasses the reset synchronizers. With test_mode and scan_en high
+every clock gate is open and every flip-flop shifts.
+
+Pass-through bus
+----------------
+
+pt_out equals pt_in delayed by exactly two core_clk cycles. The two stages have
+no reset, so the bus passes data during and after either reset.
+
+Contention
+----------
+
+====================================================  =====================================================
+Where requests meet                                   Outcome
+====================================================  =====================================================
+capture buffer port B, capture write and FFT write    capture write first, the FFT write waits one cycle
+capture buffer port A, FFT read and combiner read     FFT read first, the combiner read waits
+repetition buffer, accumulator and demod_tx drain     accumulator first, the drain waits
+grant for a busy channel                              waits at the queue head, later grants wait behind it
+grant queue full                                      grant_ready low
+ring access during a core reset                       status 0x02, never executed
+sets of both channels ready together                  channel 0 first, a refused header before both
+====================================================  =====================================================
