@@ -1,0 +1,41 @@
+SHELL       := /bin/bash
+BUILD       := build
+CONFIG      := signoff/nbfe.toml
+UNIT_BENCHES = $(sort $(dir $(wildcard tests/unit/*/Makefile)))
+
+.PHONY: all model unit bench mutants early check-floorplan ci signoff release clean
+
+all: model unit bench
+
+model:
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
+
+rtl/nbfe_sincos_table.sv: scripts/sincos_table.py
+	python3 $< $@
+
+unit: model
+	@status=0; for bench in $(UNIT_BENCHES); do \
+	    echo "== $$bench"; $(MAKE) -C $$bench test || status=1; \
+	done; exit $$status
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
+
+include flow/flow.mk
+
+early: place
+	signoff run $(CONFIG) --early $(PLACED_ODB)
+
+check-floorplan: place
+	$(FLOORPLAN_CHECK)
+
+ci: model unit mutants ci-place early check-floorplan
+
+signoff: final
+	signoff run $(CONFIG)
+
+clean:
+	rm -rf $(BUILD)/*

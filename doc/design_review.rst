@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it. Each row gives the failing case, its severity, the fix taken into the
+specification and the test or run that covers it. A cover marked open has no
+passing run yet.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - The UE restarts the half-subcarrier phase at every symbol while the NCO
+       ran freely, so 15 kHz symbols sat up to 167 degrees from the DMRS and
+       four of seven symbols were inverted.
+     - high
+     - A second accumulator latches the symbol-referenced phase at each
+       symbol's first useful beat, and the combiner removes it.
+     - bench run test=multitone (every symbol of a 15 kHz multi-tone set);
+       combiner unit bench
+   * - R2
+     - The first transmission had no phase estimate, so antennas at 0 and 180
+       degrees cancelled; a 3.75 kHz tone updated once a repetition aliased a
+       40 Hz offset.
+     - high
+     - Loop per antenna updated at every DMRS symbol. The first transmission
+       is stored uncombined and rewritten once the DMRS on both sides of
+       each symbol are known.
+     - bench runs test=multitone (opposite antennas, block length 1) and
+       test=single_tone (40 Hz offset)
+   * - R3
+     - With eight repetitions the UE changes scrambling every four, so
+       accumulating all eight summed different data.
+     - high
+     - A set is one block of identical transmissions, with its own grant.
+     - bench run test=multitone (two blocks of four as two sets)
+   * - R4
+     - A refused set left the demodulator out of step, and two sets finishing
+       together left in an undefined order.
+     - medium
+     - Header beat ahead of every set, header alone for refused or dropped
+       sets, fixed pick order between sets.
+     - bench run test=grants (516-RE grant between two good ones, both
+       channels finishing together)
+   * - R5
+     - The throughput figure could only pass in very long runs, and the
+       workload ran faster than 30.72 Msps.
+     - medium
+     - The figure counts beats and cycles between the first and last DFE
+       beat, loss is judged separately, and the strobe comes every 30,720
+       beats.
+     - bench run test=workload
+   * - R6
+     - A reset of one domain alone replayed a held ring write or invented an
+       access.
+     - high
+     - Each side blocks the handshake when it sees the other domain's reset
+       and only then clears its half. Frames during a core reset get an error
+       status and are never executed later.
+     - bench run test=resets; ring unit bench (reset in every cycle of a
+       handshake)
+   * - R7
+     - A registered demod_tready sent every RE twice.
+     - medium
+     - demod_tready drives the output slice's load enables directly.
+     - bench run test=backpressure (random demod_tready)
+   * - R8
+     - A stalled demodulator let the next set overwrite an undrained buffer
+       without a status.
+     - medium
+     - A set's first symbol waits for the drain, and a symbol not read before
+       the channel's next symbol is captured drops the set as overrun.
+     - bench run test=backpressure (ready low just under and just over the
+       bound)
+   * - R9
+     - A core reset blanked the pass-through bus.
+     - medium
+     - The pass-through flops have no reset.
+     - bench run test=passthrough
+   * - R10
+     - Abutted repetition buffers break Metal2 and NWell spacing at the seam.
+     - high
+     - 2 um gap between R0 and R1 under a placement blockage.
+     - floorplan check in CI; drc on the first GDS (open)
+   * - R11
+     - Slow-corner hold at the SRAM inputs is 0.9 to 1.1 ns against about
+       0.4 ns of clock to output.
+     - medium
+     - Macros clocked ahead of their interface registers, delay cells for the
+       rest.
+     - hold at both corners on the first routed run (open)
+   * - R12
+     - The locked cell count allows three times the planned size.
+     - medium
+     - None. The locked figure is a ceiling. The planned size is held by the
+       cell count by unit at every synthesis.
+     - cell count by unit in runs/
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - A single tone is phase-continuous, so at 15 kHz tone 2 each FFT window
+       sees a further 50.6 degrees, which the DMRS loop cannot see.
+     - high
+     - SYM_WORD is k times the subcarrier spacing for a single tone, so the
+       latched symbol phase removes the step.
+     - bench run test=single_tone (15 kHz, k = 2)
+   * - S2
+     - The length of a transmission was undefined, and reading it as the whole
+       codeword summed slots 0, 0, 2 and 2.
+     - high
+     - A multi-tone NB-IoT transmission is one two-slot unit, and every block
+       of identical transmissions has its own grant.
+     - bench run test=multitone (6 tones, 2 slots, block length 4)
+   * - S3
+     - A 32 ms single-tone set derotated from one final frequency estimate
+       turned a 4 Hz error into 46 degrees.
+     - high
+     - The first transmission is rewritten symbol by symbol from the DMRS
+       phases on either side, with extrapolation only outside the first and
+       last DMRS.
+     - bench run test=single_tone (4 Hz offset); combiner unit bench
+   * - S4
+     - A ring reset during a register write could store a mix of old and
+       cleared bits while the core keeps running.
+     - high
+     - The core side copies address and data before the write and blocks on
+       the synchronized ring reset before the ring side clears its half.
+     - ring unit bench and bench run test=resets (reset in mid-write)
+   * - S5
+     - A waiting set that starts late could be overwritten by the next symbol
+       and still be reported complete.
+     - medium
+     - Port A gives the FFT priority, and a symbol not read before the
+       channel's next symbol is captured drops the set as overrun.
+     - bench run test=backpressure (held first symbol)

@@ -1,0 +1,190 @@
+Eleuthera-NBFE specification
+============================
+
+Eleuthera-NBFE is the uplink narrowband front end of the small-cell receiver.
+It receives two antennas from the digital front end (DFE) at 30.72 Msps, mixes
+one NB-IoT carrier or LTE-M narrowband to DC in each extraction channel,
+decimates it to 1.92 or 0.96 Msps, transforms every OFDM symbol, tracks phase
+and frequency on the DMRS, combines the antennas and accumulates the
+repetitions of a set. The combined resource elements (REs) leave on a 64-bit
+stream to the demodulator. The block also carries the 129-bit wideband PUSCH
+bus from its west edge to its east edge through exactly two register stages.
+
+The block is one flat level, ``nbfe``, in IHP SG13G2. Its ports, registers and
+externally visible behaviour are specified in the interface document
+(Eleuthera-NBFE interface). This document specifies the implementation.
+
+Clocks, resets and modes
+------------------------
+
+==========  ================  =====================================================
+Clock       Period            Contents
+==========  ================  =====================================================
+core_clk    8.51 ns           datapath, control, register file, pass-through stages
+ring_clk    40 ns             ring node frame logic and the ring side of the
+                              handshake, asynchronous to core_clk
+==========  ================  =====================================================
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer in their own domain. The configuration registers sit
+in the core domain. The ring node reaches them through a request and
+acknowledge toggle handshake whose address and data are held stable while
+the toggle is synchronized, so the ring domain holds only the frame logic.
+The reset sequencing of the handshake and the minimum reset lengths are
+derived in the control section below.
+
+==========  ======================  ==================================================
+Mode        Case analysis           Clocks
+==========  ======================  ==================================================
+func        test_mode 0, scan_en 0  core_clk 8.51 ns, ring_clk 40 ns
+scan        test_mode 1, scan_en 1  both 40 ns, every flip-flop shifts
+==========  ======================  ==================================================
+
+NUM_CHANNELS is the sizing parameter. It is 2, and the RTL accepts 2 or 3.
+Each channel brings three SRAM macros, so the six macros of this floorplan fix
+it at 2.
+
+Data flow
+---------
+
+=====================  ======  ===================================================
+Unit                   Copies  Function
+=====================  ======  ===================================================
+dfe_rx                 1       input registers, fan-out, beat counter
+channel                per     symbol timer, NCO, mixer, decimator, capture writer
+  channel
+fft                    1       in-place radix-2 FFT on capture halves, all channels
+set_control            1       grant sets, per-symbol jobs, drop and completion
+combiner               1       DMRS correlation, loops, derotation, antenna sum
+accumulator            per     read-modify-write of the repetition buffer
+  channel
+demod_tx               1       header and RE drain, two-entry output slice
+ctrl                   1       grant queue, refusal, dispatch
+ring_node              1       ring frames, handshake, register file
+pt_pipe                1       two stages of the pass-through bus
+=====================  ======  ===================================================
+
+Each DFE beat is registered at the pins and fanned out to every channel. The
+channel's NCO runs on every beat. The mixer rotates both antennas' samples
+to DC and the decimator brings them to the FFT rate. The capture writer drops
+the cyclic prefix and writes the useful samples of each symbol into the
+filling half of that antenna's capture buffer. When both antennas of a symbol
+are captured, the FFT transforms the half in place, and the set control unit
+hands the symbol to the combiner as a job. The combiner reads the granted
+bins, corrects the symbol phase, correlates DMRS symbols and derotates and
+sums data symbols into the channel's repetition buffer. A completed set is
+drained to the demodulator stream behind its header.
+
+Memories
+--------
+
+==================  =================================  ========  ====================================
+Memory              Macro                              Count     Use
+==================  =================================  ========  ====================================
+capture buffer      RM_IHPSG13_2P_512x32_c2_bm_bist    2 a       ping-pong halves of 256 words, one
+                                                       channel   macro per antenna
+repetition buffer   RM_IHPSG13_1P_512x64_c2_bm_bist    1 a       one entry per RE of a set, 32-bit I
+                                                       channel   and Q accumulators
+==================  =================================  ========  ====================================
+
+Capture port A serves FFT reads and combiner reads, with the FFT first. Port B
+serves capture writes and FFT writes, with the capture write first. The
+repetition buffer's single port serves the accumulator ahead of the drain.
+Every macro sits behind a wrapper that registers address, data and controls
+on the way in and the read data on the way out, so a read returns three
+cycles after it is requested. The wrappers tie A_DLY and B_DLY to 1 and tie
+off the BIST inputs.
+
+The FFT load at 15 kHz with two channels is four 128-point transforms in each
+symbol period of 8,384 cycles (2,192 beats of 3.825 cycles). The FFT section
+gives the cycle count of a transform and the resulting load.
+
+Timing budgets
+--------------
+
+At the slow corner (1.08 V, 125 C) a register-to-register path has about
+7.3 ns for logic and wire. The period of 8.51 ns loses 0.26 ns of setup
+uncertainty, about 0.43 ns of derate at 5%, about 0.45 ns of clock to output
+and 0.15 ns of setup.
+
+=====================  ================================================================
+Path                   Rule
+=====================  ================================================================
+SRAM read              clock to read data is 6.4 ns (512x64) to 6.7 ns (512x32), about
+                       7.0 ns with derate. Read data goes straight into the wrapper's
+                       output register, placed within about 100 um of the pins.
+SRAM address and data  setup is negative but hold is 0.9 to 1.1 ns at the slow corner.
+                       Inputs come from the wrapper's registers through at most one
+                       multiplexer. The macros are clocked ahead of their interface
+                       registers, and delay cells cover the rest of the hold.
+16-bit multipliers     every multiplier spans two register stages, and the sum of a
+                       complex multiply has a stage of its own.
+between zones          a signal that travels more than about 600 um or crosses the
+                       pass-through band is registered at both ends and carries no logic.
+ports                  registered at the pin with no logic, except demod_tready, which
+                       drives the output slice's load enables.
+ring to core           held data qualified by a synchronized toggle, bounded by a
+                       maximum delay of one core period.
+=====================  ================================================================
+
+Placed timing at the slow corner, with scan flip-flops, clock gates, derate
+and uncertainty, must come within 5% of the period (0.43 ns) before routing
+starts.
+
+Test and clock gating
+---------------------
+
+Mux-D scan uses the kit's scan flip-flops. The flow stitches the chains after
+placement: chain 11 holds the ring_clk domain and chains 0 to 10 hold the core
+domain, at most about 1,000 flip-flops each. test_mode bypasses the reset
+synchronizers. With test_mode and scan_en high, every clock gate is open. No
+chain ends on a synchronizer's first stage.
+
+Clock gates (the kit's sg13g2_slgcp_1 behind a wrapper) stop each channel,
+the FFT, the combiner and the register file while they are idle.
+
+Units
+-----
+
+.. include:: units/channel.rst
+
+.. include:: units/fft.rst
+
+.. include:: units/combiner.rst
+
+.. include:: units/sets.rst
+
+.. include:: units/control.rst
+
+Implementation
+--------------
+
+.. include:: units/floorplan.rst
+
+Revision B
+----------
+
+Revision B is an ECO on revision A's final routed database, proved equivalent
+to the unchanged RTL. The 67 demodulator pins move to the east half of the
+south edge and their output delay rises to 52% of the period (4.43 ns). The
+grant input delay rises to 55% (4.68 ns). The clock tree is frozen, so the
+port registers keep their leaves, and at most 1,000 standard cells may be
+added or moved. Revision A prepares for it: the demodulator port registers
+sit in the south-east zone between both pin sites, the grant registers sit
+at the grant pins, and the east part of the south edge holds no macro.
+
+Verification
+------------
+
+A bit-exact C reference model (model/) gives the NCO, decimator, FFT and
+combiner outputs. A unit bench compares each of those units with the model at
+its checkpoint. Comparing RTL and model at intermediate points of the datapath,
+rather than only end to end, follows the practice described in "A Case Study
+on Formal Equivalence Verification Between a C/C++ Model and Its RTL Design"
+(section 5.2, Verification Strategy), where intermediate equivalent points
+split a long cone of influence into small comparisons. Here the points are
+compared in simulation. The top-level bench is written from the interface document.
+Its stimulus is generated from the SC-FDMA signal definition of TS 36.211
+(Physical channels and modulation, SC-FDMA baseband signal generation) and
+not from the model. It checks the demodulator stream end to end, the grants,
+the ring, each reset alone and together, and the throughput figure.
