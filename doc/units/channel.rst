@@ -1,0 +1,296 @@
+Channel front end
+~~~~~~~~~~~~~~~~~
+
+Each extraction channel, ``nbfe_channel``, takes every DFE beat while it is
+enabled, mixes both antennas to DC with its own oscillator, decimates them by
+16 (15 kHz grid, 1.92 Msps) or 32 (3.75 kHz grid, 0.96 Msps), drops the cyclic
+prefix and writes the useful samples of each symbol into the filling half of
+its two capture macros. It contains five units on one gated clock:
+``nbfe_symbol_timer``, ``nbfe_nco``, ``nbfe_mixer``, ``nbfe_decimator`` (with
+``nbfe_decimator_integrator``, ``nbfe_decimator_fir`` and the generated tap
+table ``nbfe_decimator_taps``) and ``nbfe_capture_writer``.
+
+Ports
+^^^^^
+
+=============  =====  ======  ==========================================================
+Port           Dir    Width   Function
+=============  =====  ======  ==========================================================
+beat_valid     in     1       DFE beat, at least 3 cycles apart
+beat_data      in     64      {Q1, I1, Q0, I0}, read in the beat cycle only
+beat_sf        in     1       first beat of a subframe
+beat_count     in     15      beat index in the subframe, 0 to 30,719
+cfg_enable     in     1       CH_CTRL.enable
+cfg_grid       in     1       CH_CTRL.grid, read when the channel starts
+cfg_mix_word   in     32      MIX_WORD
+cfg_sym_word   in     32      SYM_WORD
+cap_wr_valid   out    1       write of one useful sample to both antennas' macros
+cap_wr_addr    out    9       half x 256 + sample index
+cap_wr_data    out    2 x 32  {Q, I} of antenna 0 in element 0, antenna 1 in element 1
+slot_start     out    1       pulse one cycle after the first beat of a slot
+sym_done       out    1       pulse one cycle after the last write of a symbol
+sym_half       out    1       half written by the symbol, valid with sym_done
+sym_index      out    3       symbol in the slot (0 to 6), valid with sym_done
+sym_theta      out    16      symbol phase of the symbol, valid with sym_done
+enabled        out    1       the channel runs
+grid           out    1       grid latched at the start
+=============  =====  ======  ==========================================================
+
+cap_wr_valid, cap_wr_addr, slot_start, sym_done, sym_half, sym_index,
+enabled and grid are flip-flop outputs. cap_wr_data comes from the
+decimator's output registers and is valid in the write cycle and for at least
+20 cycles after it. sym_theta comes from the oscillator's theta register and
+is valid from sym_done until the next symbol's first useful beat.
+
+Enable and clock
+^^^^^^^^^^^^^^^^
+
+The channel's logic runs on the output of one ``nbfe_clock_gate``. Its enable
+is cfg_enable OR enabled OR busy, where busy is high while any beat, CIC sample,
+FIR pass or output pulse is still in the pipeline. Its test enable is
+test_mode AND scan_en.
+
+The channel starts in the first cycle in which cfg_enable is high and the
+pipeline is empty. That edge sets enabled, latches cfg_grid, clears both phase
+accumulators and clears the CIC integrators. A beat is taken when beat_valid
+and enabled are both high, so the first beat taken is the first one at least
+one cycle after cfg_enable rose and the pipeline drained. When cfg_enable falls, enabled falls at the
+next edge and later beats are ignored. The beats already taken run through
+the decimator, but no write, sym_done or slot_start is produced once enabled
+is low. The clock stops at most 64 cycles after cfg_enable fell, and every
+output pulse is then low.
+
+The comb delays and the FIR delay lines keep their contents while the channel
+is disabled. The first few outputs after a new start therefore depend on the
+samples taken before it. The reference model keeps the same state, so the
+outputs stay bit-exact. A partly written symbol is abandoned at a disable
+without sym_done, and the next symbol is written into the same half.
+
+Symbol timing
+^^^^^^^^^^^^^
+
+Slot starts are taken from the beats that are taken. On the 15 kHz grid a slot
+starts at every beat with beat_sf and at every beat with beat_count 15,360. On
+the 3.75 kHz grid a slot starts at the first beat with beat_sf after the
+start and at every second beat_sf after that. slot_start pulses in the cycle
+after such a beat.
+
+The slot is divided into decimation blocks of R beats (R = 16 or 32), block m
+holding beats R m to R m + R - 1 of the slot. The position in the block is
+beat_count modulo R, since both slot lengths are multiples of 32. Counting
+from the first slot start after the start, the timer marks the first useful
+beat of symbol l, which is the first beat of block 10 + 137 l (15 kHz) or
+8 + 264 l (3.75 kHz). It also marks the block that starts a slot, and this mark
+travels with the decimator's output for that block.
+
+Oscillator
+^^^^^^^^^^
+
+The mixing accumulator and the symbol accumulator are 32 bits wide. A beat
+uses the value that the accumulator holds when the beat arrives, and then
+each accumulator adds its word. The n-th beat after the start (n from 0)
+therefore has the mixing phase p = n x MIX_WORD mod 2^32.
+
+Sine and cosine come from one ``nbfe_sine`` instance. The sine of the top 10
+bits of p is registered in the beat cycle, and the cosine, the table at those
+bits plus 256, in the next cycle. Both are valid in the cycle after that
+(``valid`` of ``nbfe_nco``, the oscillator checkpoint) and hold through the
+following cycle.
+
+At the first useful beat of a symbol the top 16 bits of the symbol
+accumulator, before that beat's addition, are latched into theta. theta is
+reported as sym_theta with that symbol's sym_done, which always comes before
+the next symbol's first useful beat (at least six blocks earlier).
+
+Mixer
+^^^^^
+
+The mixer multiplies each sample x = I + jQ by cos(2 pi p) - j sin(2 pi p),
+with the table values c and s:
+
+.. math::
+
+   I' = \mathrm{sat}\left(\left\lfloor \frac{I c + Q s + 2^{14}}{2^{15}} \right\rfloor\right),
+   \qquad
+   Q' = \mathrm{sat}\left(\left\lfloor \frac{Q c - I s + 2^{14}}{2^{15}} \right\rfloor\right)
+
+where sat limits to -32,767 .. 32,767. The symmetric limit keeps the
+decimator's full-scale output inside its 17-bit FIR input (see below).
+
+Four 16 x 16 multipliers are shared by the antennas. Their factors are
+registers (antenna 0 in the cycle the oscillator output becomes valid,
+antenna 1 in the next), their products are registered, the two complex sums
+with the rounding constant have a register stage of their own, and the
+saturation has one more. The mixer delivers antenna 0 five cycles after the
+beat and antenna 1 six cycles after it.
+
+Decimator
+^^^^^^^^^
+
+The decimator is a third-order CIC decimating by 8 (15 kHz) or 16 (3.75 kHz),
+followed by an 8-tap FIR decimating by 2. The four streams (I0, Q0, I1, Q1)
+share the adders as follows.
+
+* The integrators form two chains (I and Q) of three adders. Each stage keeps
+  both antennas in a register pair that swaps on every update, and stage k
+  updates antenna 0 in cycle k - 1 after the mixer output and antenna 1 in the
+  cycle after that. A stage adds the value that the stage before it produced
+  for the same beat.
+* At the last beat of each CIC block the four stage-3 values are captured
+  nine cycles after the beat. One subtractor then runs the comb, one stage of
+  one stream a cycle, through a 12-entry delay ring.
+* Each comb output enters its stream's 8-entry delay line. After the odd
+  sample of an output block (the second CIC sample) one multiplier runs eight
+  cycles per stream, streams in order I0, Q0, I1, Q1.
+
+The 16-bit mixer output is shifted left by 3 on the 15 kHz grid, so the CIC
+gain is 2^12 on both grids. Weights in the table are in units of the mixer
+output LSB on the 3.75 kHz grid, so the FIR output, at weight 2^12, has unity
+gain. The registers are pruned as follows, and a truncation drops the LSBs of
+the value passed on (floor).
+
+====================  =====  ===========  ================================================
+Register              Bits   LSB weight   Update
+====================  =====  ===========  ================================================
+integrator 1          29     1            + mixer output x 8 or x 1, modulo 2^29
+integrator 2          26     2^3          + integrator 1 bits 28:3, modulo 2^26
+integrator 3          23     2^6          + integrator 2 bits 25:3, modulo 2^23
+capture, comb         22     2^7          capture takes integrator 3 bits 22:1, three
+                                          differences modulo 2^22
+FIR delay line        17     2^11         comb output bits 21:4, saturated to
+                                          -65,536 .. 65,535
+FIR accumulator       34     2^-4         start value 47,795, then + tap x sample
+FIR output            16     2^12         accumulator bits 33:16, saturated to
+                                          -32,767 .. 32,767
+====================  =====  ===========  ================================================
+
+The pruning keeps each stage's truncation noise at the output below one sixth
+of the FIR input truncation (Hogenauer's rule for 2N = 6 error sources, worked
+out for R = 16). Every truncation before the combs meets at least one more
+comb than integrator, so its mean does not reach the output. The MSB is bit
+28 of the raw scale, one bit above the full-scale CIC output, so the modular
+arithmetic never wraps a result even with the truncation errors added.
+
+The FIR output for the odd CIC sample n is
+
+.. math::
+
+   y = \mathrm{sat}\left(\left\lfloor \frac{47795 + \sum_{k=0}^{7} h_k \, x[n-k]}{2^{16}} \right\rfloor\right)
+
+with the Q15 taps h = (-1415, -1942, 4713, 14673, 14673, 4713, -1942, -1415).
+The start value is 2^15 for rounding plus 15/32 of the tap sum (32,058), the
+mean error of the 4-bit truncation at the FIR input. The taps are a weighted
+least-squares fit at 3.84 Msps with the pass band to 540 kHz following the
+inverse CIC droop and the band from 1.38 MHz to 1.92 MHz driven to zero
+(stop band weight 3). They are written into ``nbfe_decimator_taps`` by the
+script ``scripts/decimator_fir.py``. The same taps serve both grids.
+
+In a pass the delay line rotates eight times and the multiplier reads its end,
+oldest sample first, so step k uses tap h_k. Inserting a sample drops the
+oldest one. The multiplier's factors are registers and its product is
+registered, followed by the accumulation stage and the output stage.
+
+On the 15 kHz grid with beats 3 cycles apart the passes of one output end
+only just before the next even CIC sample reaches the comb. The comb
+therefore waits before a stream whose pass is still pending, which can delay
+an even sample by up to 3 cycles. Odd samples never wait, so every output
+appears 49 cycles after the last beat of its block.
+
+Response and group delay
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The figures below are measured on the reference model with complex tones of
+amplitude 30,000. Flatness is the spread of the gain over the pass band. Alias
+rejection is the lowest ratio of the smallest pass band gain to the gain at
+any frequency that folds into the pass band (within the band's half width of a
+multiple of the output rate, up to 15.36 MHz). The unit testbench checks
+them.
+
+==================  ==========  =========  ===========  ================
+Grid                Pass band   Flatness   Gain         Alias rejection
+==================  ==========  =========  ===========  ================
+15 kHz, 72 tones    +-540 kHz   0.74 dB    -0.53 dB     43.0 dB
+15 kHz, 12 tones    +-90 kHz    0.06 dB    -0.19 dB     61.4 dB
+3.75 kHz, 48 tones  +-90 kHz    0.21 dB    -0.19 dB     59.4 dB
+3.75 kHz, 72 tones  +-135 kHz   0.36 dB    -0.19 dB     59.5 dB
+==================  ==========  =========  ===========  ================
+
+The gain column is the lowest gain in the band. The filter has linear phase.
+Its group delay from an input beat to the last beat of the output block is
+38.5 beats on the 15 kHz grid (10.5 in the CIC, 28 in the FIR) and 78.5 beats
+on the 3.75 kHz grid (22.5 and 56). Output m of a slot is therefore centred
+on beat 16 m - 23.5 or 32 m - 47.5 of the slot, which is block m less 1.47 or
+1.48 output samples.
+
+Capture
+^^^^^^^
+
+The capture writer counts decimator outputs from output 0 of the first slot
+after the start. The group delay is rounded to one output sample, so sample n
+of symbol l is output k_l + 1 + n, with k_l the symbol's first useful block.
+The captured samples then lead the ideal instants by 7.5 beats (0.47 output
+samples) on the 15 kHz grid and 15.5 beats (0.48 output samples) on the 3.75
+kHz grid, which keeps them inside the cyclic prefix. In bin k of the FFT the
+lead appears as a constant phase of 2 pi x 0.47 k / 128 or 2 pi x 0.48 k / 256
+on every symbol.
+
+==================  =============  =============  ============  =============
+Grid                Slot           Skipped ahead  Useful part   Skipped after
+                    (outputs)      of symbol l    (outputs)     symbol 6
+==================  =============  =============  ============  =============
+15 kHz              960            10 (l = 0),    128           none
+                                   9 (l > 0)
+3.75 kHz            1,920          8              256           72
+==================  =============  =============  ============  =============
+
+Sample n is written to address h x 256 + n of both macros in one cycle, where
+h is the filling half. The write comes 50 cycles after the last beat of the
+sample's block. sym_done follows the symbol's last write by one cycle with
+the half, the symbol index and theta, and h then changes. Halves alternate
+symbol by symbol from reset and are not reset by a start. Symbol 6 of a 15
+kHz slot ends with output 0 of the next slot, so its sym_done comes 15 beats
+and 51 cycles after that slot's first beat, after its slot_start.
+
+The writer follows the slot timing found at the first slot after the start.
+It assumes a strobe every 30,720 beats, as the interface requires.
+
+Latency
+^^^^^^^
+
+Cycles are counted from the cycle in which the named beat has beat_valid high.
+
+=================================================  ======
+Event (counted from)                               Cycle
+=================================================  ======
+slot_start (first beat of the slot)                1
+sine and cosine valid (the beat)                   2
+mixer output, antenna 0 and antenna 1 (the beat)   5, 6
+integrator 3 of antenna 1 updated (the beat)       8
+CIC capture (last beat of the CIC block)           9
+decimator output valid (last beat of the block)    49
+cap_wr_valid (last beat of the block)              50
+sym_done (last beat of the symbol's last block)    51
+=================================================  ======
+
+Size
+^^^^
+
+A Yosys synthesis of the channel alone on the typical SG13G2 library gives the
+counts below. The flow's own synthesis replaces them in the unit count.
+
+======================  ======  =====  ==========================================
+Unit                    Cells   Flops  Main contents
+======================  ======  =====  ==========================================
+symbol timer            104     16     block countdown, symbol count
+oscillator              1,249   124    two 32-bit accumulators, sine table
+mixer                   4,695   290    four 16 x 16 multipliers
+decimator               5,942   1,451  six integrator adders, comb, FIR with a
+                                       17 x 16 multiplier, 544 delay-line flops
+capture writer          165     37     counters, address
+channel                 12,207  1,922  including the clock gate
+======================  ======  =====  ==========================================
+
+The channel is about 50% above the plan's 8,000 cells, because the library
+has neither a full adder nor an enable flip-flop. Every enabled register bit
+costs a multiplexer, and the FIR delay lines alone (four streams of eight
+17-bit samples) take about 1,100 cells.

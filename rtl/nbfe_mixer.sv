@@ -1,0 +1,83 @@
+module nbfe_mixer (
+    input  logic               clk,
+    input  logic               rst_n,
+    input  logic               beat,
+    input  logic [63:0]        beat_data,
+    input  logic               nco_valid,
+    input  logic signed [15:0] sine,
+    input  logic signed [15:0] cosine,
+    output logic               out_valid,
+    output logic signed [15:0] out_i,
+    output logic signed [15:0] out_q
+);
+
+    localparam logic signed [16:0] LIMIT = 17'sd32767;
+
+    logic [63:0]        sample;
+    logic               second;
+    logic [1:0]         valid_pipe;
+    logic signed [15:0] in_i;
+    logic signed [15:0] in_q;
+    logic signed [30:0] product [4];
+    // the low bits of the sums fall away in the rounding
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [31:0] sum_i;
+    logic signed [31:0] sum_q;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic signed [16:0] rounded_i;
+    logic signed [16:0] rounded_q;
+
+    // antenna 0 factors in the cosine cycle, antenna 1 a cycle later
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample     <= '0;
+            in_i       <= '0;
+            in_q       <= '0;
+            second     <= 1'b0;
+            valid_pipe <= '0;
+        end else begin
+            if (beat) begin
+                sample <= beat_data;
+            end
+            in_i       <= nco_valid ? sample[47:32] : sample[15:0];
+            in_q       <= nco_valid ? sample[63:48] : sample[31:16];
+            second     <= nco_valid;
+            valid_pipe <= {valid_pipe[0], nco_valid | second};
+        end
+    end
+
+    // x (cos - j sin): i cos + q sin, q cos - i sin
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int m = 0; m < 4; m++) begin
+                product[m] <= '0;
+            end
+        end else begin
+            product[0] <= 31'(in_i * cosine);
+            product[1] <= 31'(in_q * sine);
+            product[2] <= 31'(in_q * cosine);
+            product[3] <= 31'(in_i * sine);
+        end
+    end
+
+    assign sum_i = 32'(product[0]) + 32'(product[1]) + 32'sd16384;
+    assign sum_q = 32'(product[2]) - 32'(product[3]) + 32'sd16384;
+
+    // complex sums with the rounding half, then symmetric saturation
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rounded_i <= '0;
+            rounded_q <= '0;
+            out_valid <= 1'b0;
+            out_i     <= '0;
+            out_q     <= '0;
+        end else begin
+            rounded_i <= sum_i[31:15];
+            rounded_q <= sum_q[31:15];
+            out_valid <= valid_pipe[1];
+            out_i     <= rounded_i > LIMIT ? 16'sd32767 : rounded_i < -LIMIT ? -16'sd32767 : rounded_i[15:0];
+            out_q     <= rounded_q > LIMIT ? 16'sd32767 : rounded_q < -LIMIT ? -16'sd32767 : rounded_q[15:0];
+        end
+    end
+
+endmodule

@@ -1,0 +1,272 @@
+module channel_tb;
+
+    // cycles from the last beat of an output block to its capture write
+    localparam int WRITE_LATENCY = 50;
+    // cycles from the fall of cfg_enable until the channel clock stops
+    localparam int DRAIN_LIMIT = 64;
+    localparam int MAX_BEATS = 200000;
+
+    logic             clk = 1'b0;
+    logic             rst_n = 1'b0;
+    logic             beat_valid = 1'b0;
+    logic [63:0]      beat_data = '0;
+    logic             beat_sf = 1'b0;
+    logic [14:0]      beat_count = '0;
+    logic             cfg_enable = 1'b0;
+    logic             cfg_grid = 1'b0;
+    logic [31:0]      cfg_mix_word = '0;
+    logic [31:0]      cfg_sym_word = '0;
+    logic             cap_wr_valid;
+    logic [8:0]       cap_wr_addr;
+    logic [1:0][31:0] cap_wr_data;
+    logic             slot_start;
+    logic             sym_done;
+    logic             sym_half;
+    logic [2:0]       sym_index;
+    logic [15:0]      sym_theta;
+    logic             enabled;
+    logic             grid;
+
+    nbfe_channel dut (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .test_mode    (1'b0),
+        .scan_en      (1'b0),
+        .beat_valid   (beat_valid),
+        .beat_data    (beat_data),
+        .beat_sf      (beat_sf),
+        .beat_count   (beat_count),
+        .cfg_enable   (cfg_enable),
+        .cfg_grid     (cfg_grid),
+        .cfg_mix_word (cfg_mix_word),
+        .cfg_sym_word (cfg_sym_word),
+        .cap_wr_valid (cap_wr_valid),
+        .cap_wr_addr  (cap_wr_addr),
+        .cap_wr_data  (cap_wr_data),
+        .slot_start   (slot_start),
+        .sym_done     (sym_done),
+        .sym_half     (sym_half),
+        .sym_index    (sym_index),
+        .sym_theta    (sym_theta),
+        .enabled      (enabled),
+        .grid         (grid)
+    );
+
+    always #5 clk = ~clk;
+
+    string directory;
+    int    passed = 0;
+    int    failed = 0;
+    longint cycle = 0;
+    longint beat_cycle [MAX_BEATS];
+    int    beat_line = -1;
+    longint last_write = -10;
+    longint disabled_since = -1;
+    int    gated_edges = 0;
+    int    nco_file, mixer_file, decimated_file, write_file, symbol_file, slot_file, useful_file;
+    bit    mixer_second = 0;
+    int    mixer_expected [4];
+
+    task automatic check(input bit condition, input string what);
+        if (condition) begin
+            passed++;
+        end else begin
+            failed++;
+            if (failed <= 20) begin
+                $display("FAIL cycle %0d: %s", cycle, what);
+            end
+        end
+    endtask
+
+    function automatic int open_expected(input string name);
+        int file = $fopen({directory, "/", name}, "r");
+        if (file == 0) begin
+            $display("FAIL cannot open %s/%s", directory, name);
+            $fatal(1);
+        end
+        return file;
+    endfunction
+
+    // the remaining lines of an expected file were never produced
+    task automatic check_consumed(input int file, input string name);
+        string line;
+        int    missing = 0;
+        while ($fgets(line, file) > 0) begin
+            if (line.len() > 1) begin
+                missing++;
+            end
+        end
+        check(missing == 0, $sformatf("%s: %0d expected records not produced", name, missing));
+    endtask
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+    end
+
+    always @(posedge dut.gated_clk) begin
+        if (disabled_since >= 0 && cycle - disabled_since > DRAIN_LIMIT) begin
+            gated_edges++;
+        end
+    end
+
+    always @(negedge clk) begin
+        int     status;
+        int     a, b, c, d, e;
+        longint beat;
+        logic [31:0] data0;
+        logic [31:0] data1;
+
+        if (rst_n) begin
+            // NCO checkpoint
+            if (dut.u_nco.valid) begin
+                status = $fscanf(nco_file, "%d %d", a, b);
+                check(status == 2 && dut.sine == 16'(a) && dut.cosine == 16'(b),
+                      $sformatf("nco sine %0d cosine %0d, expected %0d %0d", dut.sine, dut.cosine, a, b));
+            end
+
+            // mixer, antenna 0 then antenna 1
+            if (dut.u_mixer.out_valid) begin
+                if (!mixer_second) begin
+                    status = $fscanf(mixer_file, "%d %d %d %d", mixer_expected[0], mixer_expected[1],
+                                     mixer_expected[2], mixer_expected[3]);
+                    check(status == 4, "mixer record missing");
+                end
+                a = mixer_second ? mixer_expected[2] : mixer_expected[0];
+                b = mixer_second ? mixer_expected[3] : mixer_expected[1];
+                check(dut.mix_i == 16'(a) && dut.mix_q == 16'(b),
+                      $sformatf("mixer antenna %0d %0d %0d, expected %0d %0d", mixer_second, dut.mix_i,
+                                dut.mix_q, a, b));
+                mixer_second = ~mixer_second;
+            end
+
+            // decimator checkpoint
+            if (dut.decimated_valid) begin
+                status = $fscanf(decimated_file, "%d %d %d %d %d", a, b, c, d, e);
+                check(status == 5 && dut.decimated[0] == 16'(a) && dut.decimated[1] == 16'(b)
+                      && dut.decimated[2] == 16'(c) && dut.decimated[3] == 16'(d) && dut.decimated_tag == e[0],
+                      $sformatf("decimator %0d %0d %0d %0d tag %0d, expected %0d %0d %0d %0d %0d",
+                                $signed(dut.decimated[0]), $signed(dut.decimated[1]), $signed(dut.decimated[2]),
+                                $signed(dut.decimated[3]), dut.decimated_tag, a, b, c, d, e));
+            end
+
+            // capture writes, address, data and latency
+            if (cap_wr_valid) begin
+                status = $fscanf(write_file, "%d %h %h %d", a, data0, data1, beat);
+                check(status == 4 && cap_wr_addr == 9'(a) && cap_wr_data[0] == data0
+                      && cap_wr_data[1] == data1,
+                      $sformatf("write %0d %h %h, expected %0d %h %h", cap_wr_addr, cap_wr_data[0],
+                                cap_wr_data[1], a, data0, data1));
+                check(status == 4 && cycle - beat_cycle[beat] == WRITE_LATENCY,
+                      $sformatf("write latency %0d", cycle - beat_cycle[beat]));
+                last_write = cycle;
+            end
+
+            if (sym_done) begin
+                status = $fscanf(symbol_file, "%d %d %d", a, b, c);
+                check(status == 3 && sym_half == a[0] && sym_index == 3'(b) && sym_theta == 16'(c),
+                      $sformatf("sym_done half %0d index %0d theta %0d, expected %0d %0d %0d", sym_half,
+                                sym_index, sym_theta, a, b, c));
+                check(cycle == last_write + 1, "sym_done not in the cycle after the last write");
+            end
+
+            if (slot_start) begin
+                status = $fscanf(slot_file, "%d", beat);
+                check(status == 1 && cycle == beat_cycle[beat] + 1,
+                      $sformatf("slot_start at cycle %0d, expected after beat %0d", cycle, beat));
+            end
+
+            if (dut.useful_start) begin
+                status = $fscanf(useful_file, "%d %d", beat, a);
+                check(status == 2 && beat == longint'(beat_line) && dut.u_symbol_timer.symbol == 3'(a),
+                      $sformatf("useful start at beat %0d symbol %0d, expected %0d %0d", beat_line,
+                                dut.u_symbol_timer.symbol, beat, a));
+            end
+
+            // outputs stay quiet while disabled
+            if (!enabled) begin
+                check(!cap_wr_valid && !sym_done && !slot_start, "output pulse while disabled");
+            end
+        end
+    end
+
+    initial begin
+        int     stimulus;
+        int     status;
+        int     gap, enable, valid, sf;
+        int     count;
+        logic [63:0] data;
+        int     grid_value;
+        logic [31:0] mix_word, sym_word;
+
+        if (!$value$plusargs("vectors=%s", directory)) begin
+            $display("FAIL no +vectors=DIRECTORY");
+            $fatal(1);
+        end
+        stimulus       = open_expected("stimulus.txt");
+        nco_file       = open_expected("nco.txt");
+        mixer_file     = open_expected("mixer.txt");
+        decimated_file = open_expected("decimated.txt");
+        write_file     = open_expected("writes.txt");
+        symbol_file    = open_expected("symbols.txt");
+        slot_file      = open_expected("slots.txt");
+        useful_file    = open_expected("useful.txt");
+
+        status = $fscanf(stimulus, "%d %h %h", grid_value, mix_word, sym_word);
+        cfg_grid     = grid_value[0];
+        cfg_mix_word = mix_word;
+        cfg_sym_word = sym_word;
+
+        repeat (4) @(posedge clk);
+        #1 rst_n = 1'b1;
+        repeat (4) @(posedge clk);
+
+        while ($fscanf(stimulus, "%d %d %h %d %d", gap, enable, data, count, sf) == 5) begin
+            #1;
+            beat_valid = 1'b0;
+            beat_sf    = 1'b0;
+            if (cfg_enable && !enable[0]) begin
+                disabled_since = cycle;
+            end
+            if (enable[0]) begin
+                disabled_since = -1;
+            end
+            cfg_enable = enable[0];
+            repeat (gap) begin
+                @(posedge clk);
+                #1;
+            end
+            beat_valid = 1'b1;
+            beat_data  = data;
+            beat_count = 15'(count);
+            beat_sf    = sf[0];
+            beat_line++;
+            beat_cycle[beat_line] = cycle;
+            @(posedge clk);
+        end
+        #1 beat_valid = 1'b0;
+        beat_sf = 1'b0;
+
+        // drain, then disable and see the clock stop
+        repeat (200) @(posedge clk);
+        #1 cfg_enable = 1'b0;
+        disabled_since = cycle;
+        repeat (200) @(posedge clk);
+        check(gated_edges == 0, $sformatf("%0d channel clock edges after the drain", gated_edges));
+        check(!enabled, "enabled still high after disable");
+
+        check_consumed(nco_file, "nco");
+        check_consumed(mixer_file, "mixer");
+        check_consumed(decimated_file, "decimator");
+        check_consumed(write_file, "writes");
+        check_consumed(symbol_file, "sym_done");
+        check_consumed(slot_file, "slot_start");
+        check_consumed(useful_file, "useful start");
+
+        $display("%0d passed, %0d failed", passed, failed);
+        if (failed != 0) begin
+            $fatal(1);
+        end
+        $finish;
+    end
+
+endmodule
