@@ -268,7 +268,8 @@ Addr     Name          Access  Fields
 
 ``c`` is the channel number. The per-channel registers of channels that do not
 exist are not mapped. All writable registers reset to 0 except LOOP, which
-resets to 0x42 (phase gain 1/4, frequency gain 1/16). SET_COUNT wraps.
+resets to 0x30 (phase gain 1, frequency gain 1/8). These gains track a
+frequency offset of up to about 950 Hz at 15 kHz. SET_COUNT wraps.
 
 CH_CTRL.grid is read when enable rises. A change of grid while the channel
 is enabled takes effect at the next enable. Enabling a channel clears its

@@ -76,12 +76,18 @@ static int16_t decimator_fir(const struct decimator *decimator, int stream)
     return (int16_t)saturate(shift_floor(accumulator, 16), -32767, 32767);
 }
 
+unsigned decimator_block_offset(int grid)
+{
+    return grid ? 15u : 7u;
+}
+
 int decimator_beat(struct decimator *decimator, const int16_t mixed[DECIMATOR_STREAMS],
                    unsigned beat_count, int16_t out[DECIMATOR_STREAMS])
 {
     int shift = decimator->grid ? 0 : 3;
     unsigned cic_mask = decimator->grid ? 15u : 7u;
     unsigned block_mask = decimator->grid ? 31u : 15u;
+    unsigned position = beat_count - decimator_block_offset(decimator->grid);
 
     for (int stream = 0; stream < DECIMATOR_STREAMS; stream++) {
         int64_t *integrator = decimator->integrator[stream];
@@ -90,14 +96,14 @@ int decimator_beat(struct decimator *decimator, const int16_t mixed[DECIMATOR_ST
         integrator[2] = wrap(integrator[2] + shift_floor(integrator[1], 3), 23);
     }
 
-    if ((beat_count & cic_mask) != cic_mask) {
+    if ((position & cic_mask) != cic_mask) {
         return 0;
     }
     for (int stream = 0; stream < DECIMATOR_STREAMS; stream++) {
         decimator_cic_sample(decimator, stream);
     }
 
-    if ((beat_count & block_mask) != block_mask) {
+    if ((position & block_mask) != block_mask) {
         return 0;
     }
     for (int stream = 0; stream < DECIMATOR_STREAMS; stream++) {

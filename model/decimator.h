@@ -21,7 +21,11 @@ void decimator_reset(struct decimator *decimator);
 /* enable: grid latched, integrators cleared; comb delays and delay lines keep their contents */
 void decimator_start(struct decimator *decimator, int grid);
 
-/* one mixed beat; beat_count gives the position in the decimation block.
+/* beats from a multiple of the block length (16 or 32 beats of beat_count) to the first beat
+   of a decimation block */
+unsigned decimator_block_offset(int grid);
+
+/* one mixed beat; beat_count less the block offset gives the position in the decimation block.
    Returns 1 and fills out when the beat completes an output block. */
 int decimator_beat(struct decimator *decimator, const int16_t mixed[DECIMATOR_STREAMS],
                    unsigned beat_count, int16_t out[DECIMATOR_STREAMS]);

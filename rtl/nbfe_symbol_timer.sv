@@ -20,29 +20,42 @@ module nbfe_symbol_timer (
     localparam logic [8:0] SYMBOL_15K        = 9'd136;
     localparam logic [8:0] SYMBOL_3K75       = 9'd263;
 
+    // decimation blocks lag the symbol grid by these offsets, which centre every
+    // output half a beat ahead of a symbol sample instant
+    localparam logic [4:0] BLOCK_OFFSET_15K  = 5'd7;
+    localparam logic [4:0] BLOCK_OFFSET_3K75 = 5'd15;
+
     logic       synced;
     logic       mid_slot;
+    logic       slot_seen;
     logic       first_block;
     logic [8:0] countdown;
     logic [2:0] symbol;
     logic       slot_first;
+    logic       step_first;
+    logic [4:0] position;
     logic       block_first;
 
     assign beat = beat_valid & enabled;
 
-    // slot and decimation block boundaries
-    assign slot_first  = grid ? beat & beat_sf & ~mid_slot : beat & (beat_sf | (beat_count == 15'd15360));
-    assign block_first = grid ? beat_count[4:0] == 5'd0 : beat_count[3:0] == 4'd0;
-    assign cic_last    = grid ? beat_count[3:0] == 4'd15 : beat_count[2:0] == 3'd7;
-    assign cic_odd     = grid ? beat_count[4] : beat_count[3];
+    // slot boundaries and the symbol grid of R beats from the slot start
+    assign slot_first = grid ? beat & beat_sf & ~mid_slot : beat & (beat_sf | (beat_count == 15'd15360));
+    assign step_first = grid ? beat_count[4:0] == 5'd0 : beat_count[3:0] == 4'd0;
 
-    assign useful_start = beat & block_first & ~slot_first & synced & (symbol != 3'd7) & (countdown == 9'd0);
+    // decimation blocks
+    assign position    = beat_count[4:0] - (grid ? BLOCK_OFFSET_3K75 : BLOCK_OFFSET_15K);
+    assign block_first = grid ? position == 5'd0 : position[3:0] == 4'd0;
+    assign cic_last    = grid ? position[3:0] == 4'd15 : position[2:0] == 3'd7;
+    assign cic_odd     = grid ? position[4] : position[3];
+
+    assign useful_start = beat & step_first & ~slot_first & synced & (symbol != 3'd7) & (countdown == 9'd0);
     assign slot_tag     = first_block;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             synced      <= 1'b0;
             mid_slot    <= 1'b0;
+            slot_seen   <= 1'b0;
             first_block <= 1'b0;
             countdown   <= '0;
             symbol      <= '0;
@@ -61,9 +74,19 @@ module nbfe_symbol_timer (
                 synced <= 1'b1;
             end
 
-            // symbol countdown in decimation blocks
-            if (beat & block_first) begin
-                first_block <= slot_first;
+            // tag for the first decimation block that starts after the slot start
+            if (start) begin
+                slot_seen   <= 1'b0;
+                first_block <= 1'b0;
+            end else if (slot_first) begin
+                slot_seen <= 1'b1;
+            end else if (beat & block_first) begin
+                first_block <= slot_seen;
+                slot_seen   <= 1'b0;
+            end
+
+            // symbol countdown in steps of R beats
+            if (beat & step_first) begin
                 if (slot_first) begin
                     symbol    <= '0;
                     countdown <= grid ? FIRST_USEFUL_3K75 : FIRST_USEFUL_15K;

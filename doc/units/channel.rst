@@ -75,13 +75,20 @@ the 3.75 kHz grid a slot starts at the first beat with beat_sf after the
 start and at every second beat_sf after that. slot_start pulses in the cycle
 after such a beat.
 
-The slot is divided into decimation blocks of R beats (R = 16 or 32), block m
-holding beats R m to R m + R - 1 of the slot. The position in the block is
-beat_count modulo R, since both slot lengths are multiples of 32. Counting
-from the first slot start after the start, the timer marks the first useful
-beat of symbol l, which is the first beat of block 10 + 137 l (15 kHz) or
-8 + 264 l (3.75 kHz). It also marks the block that starts a slot, and this mark
-travels with the decimator's output for that block.
+The timer divides the slot into steps of R beats (R = 16 or 32) from its first
+beat. Counting from the first slot start after the start, it marks the first
+useful beat of symbol l, which is the first beat of step k_l = 10 + 137 l
+(15 kHz) or k_l = 8 + 264 l (3.75 kHz), that is beat s_l = R k_l of the slot.
+
+The decimation blocks are R beats long and lag the steps by the block offset
+D, which is 7 beats on the 15 kHz grid and 15 beats on the 3.75 kHz grid.
+Block m of a slot holds beats R m + D to R m + D + R - 1, and the position in
+the block is (beat_count - D) modulo R, since both slot lengths are multiples
+of 32. The offset aligns the samples with the symbols (see Sample alignment).
+Block 0 is the first block that starts after the slot's first beat. The timer
+marks it, and the mark travels with the decimator's output for that block. A
+start clears the mark, so a block marked before a disable never tags an
+output after the next start.
 
 Oscillator
 ^^^^^^^^^^
@@ -100,7 +107,8 @@ following cycle.
 At the first useful beat of a symbol the top 16 bits of the symbol
 accumulator, before that beat's addition, are latched into theta. theta is
 reported as sym_theta with that symbol's sym_done, which always comes before
-the next symbol's first useful beat (at least six blocks earlier).
+the next symbol's first useful beat (at least six blocks earlier). The latch
+stays at the first useful beat and does not follow the block offset.
 
 Mixer
 ^^^^^
@@ -117,11 +125,13 @@ with the table values c and s:
 where sat limits to -32,767 .. 32,767. The symmetric limit keeps the
 decimator's full-scale output inside its 17-bit FIR input (see below).
 
-Four 16 x 16 multipliers are shared by the antennas. Their factors are
-registers (antenna 0 in the cycle the oscillator output becomes valid,
-antenna 1 in the next), their products are registered, the two complex sums
-with the rounding constant have a register stage of their own, and the
-saturation has one more. The mixer delivers antenna 0 five cycles after the
+Four 16 x 16 multipliers are shared by the antennas. Each has registered
+factors, a 16 x 16 multiply in one cycle and a registered product, so it spans
+two register stages. The factors are the mixer's sample register (antenna 0
+loaded in the cycle the oscillator output becomes valid, antenna 1 in the
+next) and the oscillator's sine or cosine register. The two complex sums with
+the rounding constant have a register stage of their own, and the saturation
+has one more. The mixer delivers antenna 0 five cycles after the
 beat and antenna 1 six cycles after it.
 
 Decimator
@@ -218,21 +228,16 @@ Grid                Pass band   Flatness   Gain         Alias rejection
 The gain column is the lowest gain in the band. The filter has linear phase.
 Its group delay from an input beat to the last beat of the output block is
 38.5 beats on the 15 kHz grid (10.5 in the CIC, 28 in the FIR) and 78.5 beats
-on the 3.75 kHz grid (22.5 and 56). Output m of a slot is therefore centred
-on beat 16 m - 23.5 or 32 m - 47.5 of the slot, which is block m less 1.47 or
-1.48 output samples.
+on the 3.75 kHz grid (22.5 and 56). Output m of a slot ends at beat
+R m + D + R - 1 and is therefore centred on beat 16 m - 16.5 or 32 m - 32.5 of
+the slot.
 
 Capture
 ^^^^^^^
 
 The capture writer counts decimator outputs from output 0 of the first slot
-after the start. The group delay is rounded to one output sample, so sample n
-of symbol l is output k_l + 1 + n, with k_l the symbol's first useful block.
-The captured samples then lead the ideal instants by 7.5 beats (0.47 output
-samples) on the 15 kHz grid and 15.5 beats (0.48 output samples) on the 3.75
-kHz grid, which keeps them inside the cyclic prefix. In bin k of the FFT the
-lead appears as a constant phase of 2 pi x 0.47 k / 128 or 2 pi x 0.48 k / 256
-on every symbol.
+after the start. Sample n of symbol l is output k_l + 1 + n, so the writer
+skips the outputs below.
 
 ==================  =============  =============  ============  =============
 Grid                Slot           Skipped ahead  Useful part   Skipped after
@@ -248,11 +253,49 @@ h is the filling half. The write comes 50 cycles after the last beat of the
 sample's block. sym_done follows the symbol's last write by one cycle with
 the half, the symbol index and theta, and h then changes. Halves alternate
 symbol by symbol from reset and are not reset by a start. Symbol 6 of a 15
-kHz slot ends with output 0 of the next slot, so its sym_done comes 15 beats
+kHz slot ends with output 0 of the next slot, so its sym_done comes 22 beats
 and 51 cycles after that slot's first beat, after its slot_start.
 
 The writer follows the slot timing found at the first slot after the start.
 It assumes a strobe every 30,720 beats, as the interface requires.
+
+Sample alignment
+^^^^^^^^^^^^^^^^
+
+Sample n of symbol l is centred on beat s_l + R n - 0.5 of the slot, half a
+beat ahead of its ideal instant. The block offset is chosen for this. Output m
+is centred on beat R m + D + R - 1 - G, with G the group delay, and D is the
+offset from 0 to R - 1 that leaves D + R - 1 - G half a beat short of a
+multiple of R.
+
+==========  ====  ==========  ====  ================  ================
+Grid        R     G (beats)   D     D + R - 1 - G     Centre of sample
+==========  ====  ==========  ====  ================  ================
+15 kHz      16    38.5        7     -16.5             s_l + 16 n - 0.5
+3.75 kHz    32    78.5        15    -32.5             s_l + 32 n - 0.5
+==========  ====  ==========  ====  ================  ================
+
+The half beat remains because both group delays end in one half. The offsets
+8 and 16 would leave it as a lag instead, and the lead is kept so that the
+samples stay on the cyclic prefix side. A lead of e samples appears in bin k
+of an N-point FFT as the phase -2 pi e k / N, the same on every symbol. The
+combiner leaves this phase in place, and at these sizes it needs no
+correction.
+
+==========  =====  ==============  ================  ===================
+Grid        N      Lead            Phase at bin 36   Phase at bin N / 2
+==========  =====  ==============  ================  ===================
+15 kHz      128    0.031 samples   -3.16 degrees     -5.63 degrees
+3.75 kHz    256    0.016 samples   -0.79 degrees     -2.81 degrees
+==========  =====  ==============  ================  ===================
+
+The unit testbench checks the alignment in two ways. In the reference model
+an impulse at the first useful beat of each symbol of a slot must have its
+captured response centred 0.5 beats after sample 0, to within 0.1 beats. In
+the RTL a tone on each antenna, near the two edges of the 72-tone pass band,
+must give captured samples 0.5 beats ahead of the ideal instants, to within
+0.05 beats, measured from the phase difference of the two tones over each
+symbol.
 
 Latency
 ^^^^^^^
@@ -281,13 +324,13 @@ counts below. The flow's own synthesis replaces them in the unit count.
 ======================  ======  =====  ==========================================
 Unit                    Cells   Flops  Main contents
 ======================  ======  =====  ==========================================
-symbol timer            104     16     block countdown, symbol count
-oscillator              1,249   124    two 32-bit accumulators, sine table
+symbol timer            112     17     block countdown, symbol count
+oscillator              1,251   124    two 32-bit accumulators, sine table
 mixer                   4,695   290    four 16 x 16 multipliers
 decimator               5,942   1,451  six integrator adders, comb, FIR with a
                                        17 x 16 multiplier, 544 delay-line flops
 capture writer          165     37     counters, address
-channel                 12,207  1,922  including the clock gate
+channel                 12,125  1,923  including the clock gate
 ======================  ======  =====  ==========================================
 
 The channel is about 50% above the plan's 8,000 cells, because the library

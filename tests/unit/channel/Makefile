@@ -10,8 +10,9 @@ RTL := $(addprefix $(ROOT)/rtl/, \
 	nbfe_capture_writer.sv nbfe_sine.sv nbfe_sincos_table.sv nbfe_clock_gate.sv) \
 	$(ROOT)/tb/cells/sg13g2_slgcp_1.sv
 
-# specified flatness and rejection per band, then the group delays in beats
-RESPONSE_LIMITS := 0.75 42.9 0.07 61.3 0.22 59.3 0.37 59.4 38.5 78.5
+# specified flatness and rejection per band, the group delays in beats, and the centre of the
+# response to an impulse at a first useful beat in beats after sample 0
+RESPONSE_LIMITS := 0.75 42.9 0.07 61.3 0.22 59.3 0.37 59.4 38.5 78.5 0.5
 
 test: $(BUILD)/channel_vectors $(BUILD)/channel_response $(BUILD)/obj/Vchannel_tb
 	@passed=0; failed=0; \

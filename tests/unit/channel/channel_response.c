@@ -75,6 +75,32 @@ static double group_delay(int grid, int ratio)
     return total / ratio;
 }
 
+/* centre of the captured response to an impulse at the first useful beat of a symbol, in beats
+   after sample 0; sample n of the symbol is output k + 1 + n of the slot, with k the first useful
+   beat over the ratio, and output m of the slot ends at beat ratio (m + 1) + offset - 1 */
+static double impulse_centre(int grid, int ratio, long impulse)
+{
+    struct decimator decimator;
+    int16_t mixed[4] = {0, 0, 0, 0};
+    int16_t out[4];
+    long offset = (long)decimator_block_offset(grid);
+    long first_sample = impulse / ratio + 1;
+    double weight = 0.0;
+    double moment = 0.0;
+
+    decimator_reset(&decimator);
+    decimator_start(&decimator, grid);
+    for (long n = 0; n < impulse + 8L * ratio; n++) {
+        mixed[0] = n == impulse ? 30000 : 0;
+        if (decimator_beat(&decimator, mixed, (unsigned)(n % 30720), out)) {
+            long sample = (n + 1 - offset) / ratio - 1 - first_sample;
+            moment += (double)out[0] * (double)sample;
+            weight += out[0];
+        }
+    }
+    return moment / weight * ratio;
+}
+
 int main(int argc, char **argv)
 {
     static const struct grid grids[] = {
@@ -85,12 +111,14 @@ int main(int argc, char **argv)
     };
     double limits[4][2];
     double delay_limit[2];
+    double alignment;
     int passed = 0;
     int failed = 0;
 
-    /* per band: largest flatness and smallest rejection in dB, then the two group delays */
-    if (argc != 11) {
-        fprintf(stderr, "usage: %s FLATNESS REJECTION (x4) DELAY15K DELAY3K75\n", argv[0]);
+    /* per band: largest flatness and smallest rejection in dB, then the two group delays and the
+       centre of the response to an impulse at a first useful beat after sample 0, in beats */
+    if (argc != 12) {
+        fprintf(stderr, "usage: %s FLATNESS REJECTION (x4) DELAY15K DELAY3K75 ALIGNMENT\n", argv[0]);
         return 1;
     }
     for (int i = 0; i < 4; i++) {
@@ -99,6 +127,7 @@ int main(int argc, char **argv)
     }
     delay_limit[0] = atof(argv[9]);
     delay_limit[1] = atof(argv[10]);
+    alignment = atof(argv[11]);
 
     for (int i = 0; i < 4; i++) {
         const struct grid *g = &grids[i];
@@ -145,6 +174,29 @@ int main(int argc, char **argv)
             failed++;
             printf("FAIL group delay, expected %.2f\n", delay_limit[i]);
         }
+    }
+
+    /* symbols of one slot starting at beat_count 0 */
+    for (int i = 0; i < 2; i++) {
+        int ratio = i ? 32 : 16;
+        long first_useful = i ? 256 : 160;
+        long symbol_beats = i ? 8448 : 2192;
+        double low = 1e9, high = -1e9;
+
+        for (int symbol = 0; symbol < 7; symbol++) {
+            double centre = impulse_centre(i, ratio, first_useful + symbol_beats * symbol);
+            low = fmin(low, centre);
+            high = fmax(high, centre);
+            if (fabs(centre - alignment) < 0.1) {
+                passed++;
+            } else {
+                failed++;
+                printf("FAIL %s symbol %d: impulse centred %.3f beats after sample 0, expected %.2f\n",
+                       i ? "3.75 kHz" : "15 kHz", symbol, centre, alignment);
+            }
+        }
+        printf("%s impulse at a first useful beat centred %.3f to %.3f beats after sample 0\n",
+               i ? "3.75 kHz" : "15 kHz", low, high);
     }
 
     printf("%d passed, %d failed\n", passed, failed);

@@ -5,6 +5,7 @@ module channel_tb;
     // cycles from the fall of cfg_enable until the channel clock stops
     localparam int DRAIN_LIMIT = 64;
     localparam int MAX_BEATS = 200000;
+    localparam real PI = 3.14159265358979323846;
 
     logic             clk = 1'b0;
     logic             rst_n = 1'b0;
@@ -67,6 +68,20 @@ module channel_tb;
     bit    mixer_second = 0;
     int    mixer_expected [4];
 
+    // tone alignment: radians per beat and phase at beat 0 of each antenna's tone after the mixer
+    int     alignment_file;
+    int     alignment_on = 0;
+    int     alignment_ratio;
+    real    tone_step [2];
+    real    tone_phase [2];
+    real    alignment_expected;
+    real    alignment_tolerance;
+    int     alignment_symbols = 0;
+    int     alignment_checked = 0;
+    longint useful_beat = -1;
+    real    correlation_re [2];
+    real    correlation_im [2];
+
     task automatic check(input bit condition, input string what);
         if (condition) begin
             passed++;
@@ -97,6 +112,45 @@ module channel_tb;
             end
         end
         check(missing == 0, $sformatf("%s: %0d expected records not produced", name, missing));
+    endtask
+
+    function automatic real wrap_phase(input real angle);
+        return angle - 2.0 * PI * $floor(angle / (2.0 * PI) + 0.5);
+    endfunction
+
+    // each antenna's samples against its ideal tone at the first useful beat plus R beats a sample
+    task automatic correlate_write();
+        real    angle;
+        real    value_i;
+        real    value_q;
+        longint beat;
+
+        beat = useful_beat + longint'(alignment_ratio) * longint'(cap_wr_addr[7:0]);
+        for (int a = 0; a < 2; a++) begin
+            if (cap_wr_addr[7:0] == 8'd0) begin
+                correlation_re[a] = 0.0;
+                correlation_im[a] = 0.0;
+            end
+            angle   = tone_step[a] * real'(beat) + tone_phase[a];
+            value_i = real'($signed(cap_wr_data[a][15:0]));
+            value_q = real'($signed(cap_wr_data[a][31:16]));
+            correlation_re[a] += value_i * $cos(angle) + value_q * $sin(angle);
+            correlation_im[a] += value_q * $cos(angle) - value_i * $sin(angle);
+        end
+    endtask
+
+    // the phase difference of the two tones over their frequency difference is the offset in beats
+    task automatic check_alignment();
+        real difference;
+        real offset;
+
+        difference = wrap_phase($atan2(correlation_im[0], correlation_re[0])
+                                - $atan2(correlation_im[1], correlation_re[1]));
+        offset = difference / (tone_step[0] - tone_step[1]);
+        check(offset >= alignment_expected - alignment_tolerance && offset <= alignment_expected + alignment_tolerance,
+              $sformatf("symbol %0d samples %f beats from the ideal instants, expected %f", sym_index, offset,
+                        alignment_expected));
+        alignment_checked++;
     endtask
 
     always @(posedge clk) begin
@@ -159,6 +213,9 @@ module channel_tb;
                 check(status == 4 && cycle - beat_cycle[beat] == WRITE_LATENCY,
                       $sformatf("write latency %0d", cycle - beat_cycle[beat]));
                 last_write = cycle;
+                if (alignment_on != 0) begin
+                    correlate_write();
+                end
             end
 
             if (sym_done) begin
@@ -167,6 +224,9 @@ module channel_tb;
                       $sformatf("sym_done half %0d index %0d theta %0d, expected %0d %0d %0d", sym_half,
                                 sym_index, sym_theta, a, b, c));
                 check(cycle == last_write + 1, "sym_done not in the cycle after the last write");
+                if (alignment_on != 0) begin
+                    check_alignment();
+                end
             end
 
             if (slot_start) begin
@@ -180,6 +240,7 @@ module channel_tb;
                 check(status == 2 && beat == longint'(beat_line) && dut.u_symbol_timer.symbol == 3'(a),
                       $sformatf("useful start at beat %0d symbol %0d, expected %0d %0d", beat_line,
                                 dut.u_symbol_timer.symbol, beat, a));
+                useful_beat = longint'(beat_line);
             end
 
             // outputs stay quiet while disabled
@@ -210,6 +271,18 @@ module channel_tb;
         symbol_file    = open_expected("symbols.txt");
         slot_file      = open_expected("slots.txt");
         useful_file    = open_expected("useful.txt");
+        alignment_file = open_expected("alignment.txt");
+
+        status = $fscanf(alignment_file, "%d", alignment_on);
+        if (alignment_on != 0) begin
+            status = $fscanf(alignment_file, "%d %f %f %f %f %f %f %d", alignment_ratio, tone_step[0],
+                             tone_phase[0], tone_step[1], tone_phase[1], alignment_expected,
+                             alignment_tolerance, alignment_symbols);
+            if (status != 8 || alignment_symbols == 0) begin
+                $display("FAIL alignment settings unreadable or no symbol expected");
+                $fatal(1);
+            end
+        end
 
         status = $fscanf(stimulus, "%d %h %h", grid_value, mix_word, sym_word);
         cfg_grid     = grid_value[0];
@@ -261,6 +334,10 @@ module channel_tb;
         check_consumed(symbol_file, "sym_done");
         check_consumed(slot_file, "slot_start");
         check_consumed(useful_file, "useful start");
+        if (alignment_on != 0) begin
+            check(alignment_checked == alignment_symbols,
+                  $sformatf("%0d of %0d symbols checked for alignment", alignment_checked, alignment_symbols));
+        end
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) begin

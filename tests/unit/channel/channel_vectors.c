@@ -26,6 +26,9 @@ struct settings {
     double tone_step[2];
     long burst_start;
     long burst_length;
+    int alignment;
+    double alignment_expected;
+    double alignment_tolerance;
     long disable_beat[MAX_EVENTS];
     long enable_beat[MAX_EVENTS];
     int events;
@@ -107,6 +110,9 @@ static void read_settings(const char *path, struct settings *settings)
                        &settings->tone_step[1]) != 3) exit(1);
         } else if (!strcmp(key, "burst")) {
             if (fscanf(file, "%ld %ld", &settings->burst_start, &settings->burst_length) != 2) exit(1);
+        } else if (!strcmp(key, "alignment")) {
+            if (fscanf(file, "%lf %lf", &settings->alignment_expected, &settings->alignment_tolerance) != 2) exit(1);
+            settings->alignment = 1;
         } else if (!strcmp(key, "disable")) {
             if (settings->events == MAX_EVENTS) exit(1);
             if (fscanf(file, "%ld %ld", &settings->disable_beat[settings->events],
@@ -144,9 +150,10 @@ int main(int argc, char **argv)
         *useful_file;
     int enabled = 0;
     int cfg_enable = 1;
-    int synced = 0, mid_slot = 0, first_block = 0, symbol = 0, countdown = 0;
+    int synced = 0, mid_slot = 0, slot_seen = 0, first_block = 0, symbol = 0, countdown = 0;
     unsigned count;
     int event = 0;
+    int symbols = 0;
 
     if (argc != 3) {
         fprintf(stderr, "usage: %s CASE DIRECTORY\n", argv[0]);
@@ -225,13 +232,16 @@ int main(int argc, char **argv)
             decimator_start(&decimator, settings.grid);
             synced = 0;
             mid_slot = 0;
+            slot_seen = 0;
+            first_block = 0;
         }
 
         if (enabled) {
-            int block_mask = settings.grid ? 31 : 15;
-            int block_start = (count & block_mask) == 0;
+            unsigned block_mask = settings.grid ? 31u : 15u;
+            int step_start = (count & block_mask) == 0;
+            int block_start = ((count - decimator_block_offset(settings.grid)) & block_mask) == 0;
             int slot_first = settings.grid ? (beat_sf && !mid_slot) : (beat_sf || count == 15360);
-            int useful = block_start && !slot_first && synced && symbol != 7 && countdown == 0;
+            int useful = step_start && !slot_first && synced && symbol != 7 && countdown == 0;
 
             if (slot_first) {
                 fprintf(slot_file, "%ld\n", beat_index);
@@ -244,9 +254,12 @@ int main(int argc, char **argv)
             }
             if (slot_first) {
                 synced = 1;
+                slot_seen = 1;
+            } else if (block_start) {
+                first_block = slot_seen;
+                slot_seen = 0;
             }
-            if (block_start) {
-                first_block = slot_first;
+            if (step_start) {
                 if (slot_first) {
                     symbol = 0;
                     countdown = settings.grid ? 7 : 9;
@@ -295,6 +308,7 @@ int main(int argc, char **argv)
                         writer.position++;
                         if (writer.position == size) {
                             fprintf(symbol_file, "%d %d %u\n", writer.half, writer.symbol, nco.theta);
+                            symbols++;
                             writer.writing = 0;
                             writer.position = 0;
                             writer.half ^= 1;
@@ -313,6 +327,22 @@ int main(int argc, char **argv)
 
         count = count == 30719 ? 0 : count + 1;
     }
+
+    /* tone of each antenna after the mixer, in radians per beat and at beat 0, for the alignment check */
+    FILE *alignment_file = open_output(argv[2], "alignment.txt");
+    if (settings.alignment) {
+        double mix_step = 2.0 * pi * ((double)settings.mix_word / 4294967296.0);
+        fprintf(alignment_file, "1 %d", settings.grid ? 32 : 16);
+        for (int a = 0; a < 2; a++) {
+            double step = settings.tone_step[a] - mix_step;
+            fprintf(alignment_file, " %.17g %d", step - 2.0 * pi * floor(step / (2.0 * pi) + 0.5), a);
+        }
+        fprintf(alignment_file, " %.17g %.17g %d\n", settings.alignment_expected, settings.alignment_tolerance,
+                symbols);
+    } else {
+        fprintf(alignment_file, "0\n");
+    }
+    fclose(alignment_file);
 
     fclose(stimulus);
     fclose(nco_file);
