@@ -155,7 +155,8 @@ Header beat:
 =========  ==================  ==============================================
 Bits       Field               Meaning
 =========  ==================  ==============================================
-12:0       re_count            REs of the set (also when refused or dropped)
+12:0       re_count            REs of the set (also when refused or dropped,
+                                saturated at 8,191)
 15:13      reserved            0
 17:16      status              0 complete, 1 overrun, 2 refused
 19:18      channel             the grant's channel field
@@ -236,15 +237,15 @@ Status   Meaning
 0x04     op not 1 or 2 (not executed)
 =======  ========================================================
 
-A read is started when byte 1 arrives and a write when byte 5 arrives. The
-access crosses to core_clk through a request and acknowledge toggle
-handshake, and completes in at most 3 core_clk cycles plus 3 ring_clk cycles.
-An access that has not completed when its first result byte leaves cannot
-occur while core_clk runs at its specified rate. The ring master must leave
-at least 4 idle cycles between frames. A frame that arrives less than 4
-cycles after the previous one may be answered with status busy. A frame
-whose ring_in_valid drops before byte 6 is forwarded as it arrived and is not
-executed.
+A read is started when byte 1 arrives and a write when byte 6 arrives, so a
+frame cut before its status byte never writes. The access crosses to core_clk
+through a request and acknowledge toggle handshake, and completes in at most 3
+core_clk cycles plus 3 ring_clk cycles. An access that has not completed when
+its first result byte leaves cannot occur while core_clk runs at its
+specified rate. The ring master must leave at least 4 idle cycles between
+frames. A read that follows a write with fewer than 3 idle cycles between the
+frames is answered with status busy. A frame whose ring_in_valid drops before
+byte 6 is forwarded as it arrived and is not executed.
 
 Registers
 ---------
@@ -322,6 +323,12 @@ requests or acknowledges as soon as it sees the other domain's reset, and
 clears its half of the handshake only after that. A write in the core domain
 is therefore done entirely or not at all, and no access is repeated or
 invented after a reset.
+
+Frames are answered with status 0x02 until the handshake reopens, which is
+at most 163 ns after core_rst_n rises and 200 ns after ring_rst_n rises. Ring
+input is ignored for 2 to 3 ring_clk cycles after ring_rst_n rises. A write
+that the core executed less than about two ring_clk cycles before a core
+reset may also be answered 0x02, and the reset clears its effect either way.
 
 test_mode bypasses the reset synchronizers. With test_mode and scan_en high
 every clock gate is open and every flip-flop shifts.
