@@ -280,13 +280,24 @@ MIX_WORD is the phase step per beat of the mixing oscillator. The channel
 multiplies each sample by ``exp(-j 2 pi p)``, where ``p`` is the mixing phase
 in turns. MIX_WORD includes SYM_WORD.
 
-SYM_WORD is the part of the mixing frequency whose phase the UE restarts at
-each symbol: half a subcarrier for NB-IoT multi-tone, ``(k0 + 1/2)`` times the
-subcarrier spacing for LTE-M with ``k0`` the narrowband's first subcarrier,
-and ``k`` times the subcarrier spacing for a single tone ``k``, which is
-phase-continuous. The symbol phase accumulator advances by SYM_WORD on every
-beat and its value at each symbol's first useful beat is removed from that
-symbol's REs.
+SYM_WORD sets the phase that is removed from each symbol's REs. The symbol
+phase accumulator advances by SYM_WORD on every beat, and its value at each
+symbol's first useful beat is removed from that symbol's REs (they are
+multiplied by ``exp(+j 2 pi q)`` with ``q`` the latched phase in turns). For
+a signal whose phase the UE restarts at every symbol, SYM_WORD is the part of
+the mixing frequency that is referenced to the symbol start: half a
+subcarrier for NB-IoT multi-tone, and ``(k0 + 1/2)`` times the subcarrier
+spacing for LTE-M, where ``k0`` is the LTE subcarrier index (counted from the
+carrier centre) that is mixed to bin 0. A single tone ``k`` is
+phase-continuous, and after mixing it is a continuous tone at bin ``k``, so
+SYM_WORD is ``-k`` times the subcarrier spacing.
+
+On the 3.75 kHz grid, which carries only single tones, the UE's phase does
+not advance over the guard period at the end of each slot (TS 36.211,
+Physical channels and modulation, NPUSCH baseband signal generation). On the
+2,304 guard beats the symbol phase accumulator therefore advances by half a
+subcarrier (2^18 per beat, 1,875 Hz) in place of SYM_WORD, which cancels the
+step that the continuous mixing leaves at each slot boundary.
 
 DMRS_REF holds the cell's DMRS base sequence. Code ``q`` (bits ``2t+1:2t``)
 stands for the phase ``(2q - 3) pi / 4`` of TS 36.211 (Physical channels and

@@ -47,8 +47,9 @@ module nbfe_register_file #(
     logic                          update;
     logic                          gated_clk;
 
-    // the clock runs only for a write or a status event
-    assign update = write_enable || (|set_complete) || (|set_dropped) || grant_refused;
+    // the clock runs only for a write or a status event, and in reset, so that the
+    // non-zero LOOP value also loads in two-state simulation where reset has no edge
+    assign update = write_enable || (|set_complete) || (|set_dropped) || grant_refused || !rst_n;
 
     nbfe_clock_gate u_clock_gate (
         .clk         (clk),

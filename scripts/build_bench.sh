@@ -1,0 +1,14 @@
+#!/usr/bin/env bash
+# Builds the top-level bench with Verilator into $1 (default build/bench), for runs outside sign-off.
+set -euo pipefail
+root=$(cd "$(dirname "$0")/.." && pwd)
+out=${1:-$root/build/bench}
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+mkdir -p "$out"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 8 -I"$root/rtl" \
+    "$root"/rtl/*.sv "$root/tb/cells/sg13g2_slgcp_1.sv" \
+    "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+    "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$root/tb/nbfe_tb_pkg.sv" "$root/tb/nbfe_tb.sv" \
+    --top-module nbfe_tb --Mdir "$out/obj" -o nbfe_tb > "$out/build.log" 2>&1
+echo "$out/obj/nbfe_tb"
