@@ -31,7 +31,7 @@ void nco_start(struct nco *nco)
     nco->sym_phase = 0;
 }
 
-void nco_beat(struct nco *nco, uint32_t mix_word, uint32_t sym_word, int useful_start,
+void nco_beat(struct nco *nco, uint32_t mix_word, uint32_t sym_word, int useful_start, int guard,
               int16_t *sine, int16_t *cosine)
 {
     unsigned phase = nco->mix_phase >> 22;
@@ -42,5 +42,5 @@ void nco_beat(struct nco *nco, uint32_t mix_word, uint32_t sym_word, int useful_
         nco->theta = (uint16_t)(nco->sym_phase >> 16);
     }
     nco->mix_phase += mix_word;
-    nco->sym_phase += sym_word;
+    nco->sym_phase += guard ? NCO_GUARD_WORD : sym_word;
 }

@@ -31,6 +31,7 @@ module nbfe_channel (
     logic               cic_last;
     logic               cic_odd;
     logic               slot_tag;
+    logic               guard;
     logic               nco_valid;
     logic signed [15:0] sine;
     logic signed [15:0] cosine;
@@ -81,7 +82,8 @@ module nbfe_channel (
         .cic_last     (cic_last),
         .cic_odd      (cic_odd),
         .slot_tag     (slot_tag),
-        .slot_start   (slot_start)
+        .slot_start   (slot_start),
+        .guard        (guard)
     );
 
     nbfe_nco u_nco (
@@ -90,6 +92,7 @@ module nbfe_channel (
         .start        (start),
         .beat         (beat),
         .useful_start (useful_start),
+        .guard        (guard),
         .mix_word     (cfg_mix_word),
         .sym_word     (cfg_sym_word),
         .valid        (nco_valid),

@@ -4,6 +4,7 @@ module nbfe_nco (
     input  logic               start,
     input  logic               beat,
     input  logic               useful_start,
+    input  logic               guard,
     input  logic [31:0]        mix_word,
     input  logic [31:0]        sym_word,
     output logic               valid,
@@ -18,6 +19,9 @@ module nbfe_nco (
     logic               cosine_due;
     logic [9:0]         table_phase;
     logic signed [15:0] table_value;
+
+    // half a 3.75 kHz subcarrier, added on the guard beats
+    localparam logic [31:0] GUARD_WORD = 32'h0004_0000;
 
     // one table, sine in the beat cycle and cosine in the next
     assign table_phase = cosine_due ? {beat_phase[9:8] + 2'd1, beat_phase[7:0]} : mix_phase[31:22];
@@ -46,7 +50,7 @@ module nbfe_nco (
                 sym_phase <= '0;
             end else if (beat) begin
                 mix_phase <= mix_phase + mix_word;
-                sym_phase <= sym_phase + sym_word;
+                sym_phase <= sym_phase + (guard ? GUARD_WORD : sym_word);
             end
 
             if (beat) begin

@@ -12,7 +12,8 @@ module nbfe_symbol_timer (
     output logic        cic_last,
     output logic        cic_odd,
     output logic        slot_tag,
-    output logic        slot_start
+    output logic        slot_start,
+    output logic        guard
 );
 
     localparam logic [8:0] FIRST_USEFUL_15K  = 9'd9;
@@ -25,6 +26,11 @@ module nbfe_symbol_timer (
     localparam logic [4:0] BLOCK_OFFSET_15K  = 5'd7;
     localparam logic [4:0] BLOCK_OFFSET_3K75 = 5'd15;
 
+    // beat_count of the beat ahead of the first guard beat and of the last guard
+    // beat, both in the second subframe of a 3.75 kHz slot
+    localparam logic [14:0] GUARD_AHEAD = 15'd28415;
+    localparam logic [14:0] GUARD_LAST  = 15'd30719;
+
     logic       synced;
     logic       mid_slot;
     logic       slot_seen;
@@ -35,6 +41,7 @@ module nbfe_symbol_timer (
     logic       step_first;
     logic [4:0] position;
     logic       block_first;
+    logic       guard_next;
 
     assign beat = beat_valid & enabled;
 
@@ -51,6 +58,10 @@ module nbfe_symbol_timer (
     assign useful_start = beat & step_first & ~slot_first & synced & (symbol != 3'd7) & (countdown == 9'd0);
     assign slot_tag     = first_block;
 
+    // the guard flag is registered one beat ahead so that the compare stays out of
+    // the symbol accumulator's path, which relies on beat_count advancing by one a beat
+    assign guard_next = grid & synced & ~mid_slot & (beat_count >= GUARD_AHEAD) & (beat_count != GUARD_LAST);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             synced      <= 1'b0;
@@ -60,8 +71,16 @@ module nbfe_symbol_timer (
             countdown   <= '0;
             symbol      <= '0;
             slot_start  <= 1'b0;
+            guard       <= 1'b0;
         end else begin
             slot_start <= slot_first;
+
+            // guard period of a 3.75 kHz slot
+            if (start) begin
+                guard <= 1'b0;
+            end else if (beat) begin
+                guard <= guard_next;
+            end
 
             if (start) begin
                 synced   <= 1'b0;

@@ -110,6 +110,16 @@ reported as sym_theta with that symbol's sym_done, which always comes before
 the next symbol's first useful beat (at least six blocks earlier). The latch
 stays at the first useful beat and does not follow the block offset.
 
+On the 3.75 kHz grid the UE's phase does not advance over the guard period at
+the end of each slot (TS 36.211, Physical channels and modulation, NPUSCH
+baseband signal generation). On the guard beats, beats 59,136 to 61,439 of
+each of the channel's slots (beat_count 28,416 to 30,719 in the slot's second
+subframe), the symbol accumulator adds 2^18, half a subcarrier, in place of
+SYM_WORD. Over a slot it therefore advances by 59,136 x SYM_WORD + 2,304 x
+2^18 modulo 2^32. The symbol timer sets its guard flag at the beat ahead of
+each guard beat, which relies on beat_count advancing by one a beat. On the
+15 kHz grid every beat adds SYM_WORD.
+
 Mixer
 ^^^^^
 
@@ -324,13 +334,13 @@ counts below. The flow's own synthesis replaces them in the unit count.
 ======================  ======  =====  ==========================================
 Unit                    Cells   Flops  Main contents
 ======================  ======  =====  ==========================================
-symbol timer            112     17     block countdown, symbol count
-oscillator              1,251   124    two 32-bit accumulators, sine table
+symbol timer            129     18     block countdown, symbol count
+oscillator              1,269   124    two 32-bit accumulators, sine table
 mixer                   4,695   290    four 16 x 16 multipliers
 decimator               5,942   1,451  six integrator adders, comb, FIR with a
                                        17 x 16 multiplier, 544 delay-line flops
 capture writer          165     37     counters, address
-channel                 12,125  1,923  including the clock gate
+channel                 12,191  1,924  including the clock gate
 ======================  ======  =====  ==========================================
 
 The channel is about 50% above the plan's 8,000 cells, because the library

@@ -5,6 +5,11 @@ module channel_tb;
     // cycles from the fall of cfg_enable until the channel clock stops
     localparam int DRAIN_LIMIT = 64;
     localparam int MAX_BEATS = 200000;
+    // slot lengths in beats, and the guard period of a 3.75 kHz slot with its phase step
+    localparam int SLOT_15K = 15360;
+    localparam int SLOT_3K75 = 61440;
+    localparam int GUARD_BEATS = 2304;
+    localparam logic [31:0] GUARD_WORD = 32'h0004_0000;
     localparam real PI = 3.14159265358979323846;
 
     logic             clk = 1'b0;
@@ -65,6 +70,11 @@ module channel_tb;
     longint disabled_since = -1;
     int    gated_edges = 0;
     int    nco_file, mixer_file, decimated_file, write_file, symbol_file, slot_file, useful_file;
+    int    advance_file;
+    int    advance_expected = 0;
+    int    advance_checked = 0;
+    bit    [6:0] theta_seen = '0;
+    logic  [15:0] theta_last [7];
     bit    mixer_second = 0;
     int    mixer_expected [4];
 
@@ -153,6 +163,25 @@ module channel_tb;
         alignment_checked++;
     endtask
 
+    // theta of a symbol against that of the same symbol one slot earlier
+    task automatic check_advance();
+        logic [31:0] advance;
+        logic [15:0] delta;
+
+        if (grid) begin
+            advance = cfg_sym_word * 32'(SLOT_3K75 - GUARD_BEATS) + GUARD_WORD * 32'(GUARD_BEATS);
+        end else begin
+            advance = cfg_sym_word * 32'(SLOT_15K);
+        end
+        delta = sym_theta - theta_last[sym_index];
+
+        // theta drops the low half of the accumulator, which can carry into the difference
+        check(delta == advance[31:16] || (advance[15:0] != 16'd0 && delta == advance[31:16] + 16'd1),
+              $sformatf("symbol %0d theta advanced by %h over a slot, expected %h", sym_index, delta,
+                        advance[31:16]));
+        advance_checked++;
+    endtask
+
     always @(posedge clk) begin
         cycle <= cycle + 1;
     end
@@ -224,6 +253,11 @@ module channel_tb;
                       $sformatf("sym_done half %0d index %0d theta %0d, expected %0d %0d %0d", sym_half,
                                 sym_index, sym_theta, a, b, c));
                 check(cycle == last_write + 1, "sym_done not in the cycle after the last write");
+                if (theta_seen[sym_index]) begin
+                    check_advance();
+                end
+                theta_seen[sym_index] = 1'b1;
+                theta_last[sym_index] = sym_theta;
                 if (alignment_on != 0) begin
                     check_alignment();
                 end
@@ -243,9 +277,10 @@ module channel_tb;
                 useful_beat = longint'(beat_line);
             end
 
-            // outputs stay quiet while disabled
+            // outputs stay quiet while disabled, and a start restarts the symbol phase
             if (!enabled) begin
                 check(!cap_wr_valid && !sym_done && !slot_start, "output pulse while disabled");
+                theta_seen = '0;
             end
         end
     end
@@ -272,6 +307,13 @@ module channel_tb;
         slot_file      = open_expected("slots.txt");
         useful_file    = open_expected("useful.txt");
         alignment_file = open_expected("alignment.txt");
+        advance_file   = open_expected("advance.txt");
+
+        status = $fscanf(advance_file, "%d", advance_expected);
+        if (status != 1) begin
+            $display("FAIL slot advance count unreadable");
+            $fatal(1);
+        end
 
         status = $fscanf(alignment_file, "%d", alignment_on);
         if (alignment_on != 0) begin
@@ -334,6 +376,8 @@ module channel_tb;
         check_consumed(symbol_file, "sym_done");
         check_consumed(slot_file, "slot_start");
         check_consumed(useful_file, "useful start");
+        check(advance_checked == advance_expected,
+              $sformatf("%0d of %0d slot advances of theta checked", advance_checked, advance_expected));
         if (alignment_on != 0) begin
             check(alignment_checked == alignment_symbols,
                   $sformatf("%0d of %0d symbols checked for alignment", alignment_checked, alignment_symbols));

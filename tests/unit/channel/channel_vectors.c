@@ -11,6 +11,9 @@
 #define MAX_EVENTS 8
 /* cycles from the last beat of an output block to its capture write */
 #define WRITE_LATENCY 50
+/* a 3.75 kHz slot and the guard period at its end, in beats */
+#define SLOT_BEATS_3K75 61440
+#define GUARD_BEATS 2304
 
 struct settings {
     int grid;
@@ -32,6 +35,7 @@ struct settings {
     long disable_beat[MAX_EVENTS];
     long enable_beat[MAX_EVENTS];
     int events;
+    int boundaries;
 };
 
 struct writer {
@@ -118,6 +122,8 @@ static void read_settings(const char *path, struct settings *settings)
             if (fscanf(file, "%ld %ld", &settings->disable_beat[settings->events],
                        &settings->enable_beat[settings->events]) != 2) exit(1);
             settings->events++;
+        } else if (!strcmp(key, "boundaries")) {
+            if (fscanf(file, "%d", &settings->boundaries) != 1) exit(1);
         } else {
             fprintf(stderr, "%s: unknown key %s\n", path, key);
             exit(1);
@@ -151,9 +157,13 @@ int main(int argc, char **argv)
     int enabled = 0;
     int cfg_enable = 1;
     int synced = 0, mid_slot = 0, slot_seen = 0, first_block = 0, symbol = 0, countdown = 0;
+    long slot_beat = 0;
     unsigned count;
     int event = 0;
     int symbols = 0;
+    int theta_seen[7] = {0};
+    int advances = 0;
+    int boundaries = 0;
 
     if (argc != 3) {
         fprintf(stderr, "usage: %s CASE DIRECTORY\n", argv[0]);
@@ -203,6 +213,7 @@ int main(int argc, char **argv)
             cfg_enable = 0;
             enabled = 0;
             writer.synced = 0;
+            memset(theta_seen, 0, sizeof theta_seen);
         }
         if (event < settings.events && beat_index == settings.enable_beat[event]) {
             cfg_enable = 1;
@@ -242,6 +253,12 @@ int main(int argc, char **argv)
             int block_start = ((count - decimator_block_offset(settings.grid)) & block_mask) == 0;
             int slot_first = settings.grid ? (beat_sf && !mid_slot) : (beat_sf || count == 15360);
             int useful = step_start && !slot_first && synced && symbol != 7 && countdown == 0;
+            int guard;
+
+            /* beats counted from the slot start, the last GUARD_BEATS of a 3.75 kHz slot are the guard */
+            slot_beat = slot_first ? 0 : slot_beat + 1;
+            guard = settings.grid && synced && slot_beat >= SLOT_BEATS_3K75 - GUARD_BEATS
+                    && slot_beat < SLOT_BEATS_3K75;
 
             if (slot_first) {
                 fprintf(slot_file, "%ld\n", beat_index);
@@ -271,7 +288,7 @@ int main(int argc, char **argv)
                 }
             }
 
-            nco_beat(&nco, settings.mix_word, settings.sym_word, useful, &sine, &cosine);
+            nco_beat(&nco, settings.mix_word, settings.sym_word, useful, guard, &sine, &cosine);
             fprintf(nco_file, "%d %d\n", sine, cosine);
             mixer_apply(sample[0], sample[1], sine, cosine, &mixed[0], &mixed[1]);
             mixer_apply(sample[2], sample[3], sine, cosine, &mixed[2], &mixed[3]);
@@ -309,6 +326,11 @@ int main(int argc, char **argv)
                         if (writer.position == size) {
                             fprintf(symbol_file, "%d %d %u\n", writer.half, writer.symbol, nco.theta);
                             symbols++;
+                            if (theta_seen[writer.symbol]) {
+                                advances++;
+                                boundaries += writer.symbol == 0;
+                            }
+                            theta_seen[writer.symbol] = 1;
                             writer.writing = 0;
                             writer.position = 0;
                             writer.half ^= 1;
@@ -343,6 +365,15 @@ int main(int argc, char **argv)
         fprintf(alignment_file, "0\n");
     }
     fclose(alignment_file);
+
+    /* symbols whose theta follows that of the same symbol one slot earlier */
+    if (boundaries < settings.boundaries) {
+        fprintf(stderr, "%s: %d slot boundaries crossed, %d required\n", argv[1], boundaries, settings.boundaries);
+        return 1;
+    }
+    FILE *advance_file = open_output(argv[2], "advance.txt");
+    fprintf(advance_file, "%d\n", advances);
+    fclose(advance_file);
 
     fclose(stimulus);
     fclose(nco_file);
