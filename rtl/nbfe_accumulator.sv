@@ -42,7 +42,7 @@ module nbfe_accumulator (
     logic [2:1][8:0]  history_addr;
     logic [2:1][63:0] history_data;
 
-    // port: reads first, then the oldest buffered write, then the drain
+    // port order, reads before the oldest buffered write before the drain
     logic        port_write;
     logic        port_drain;
     logic        ram_read;

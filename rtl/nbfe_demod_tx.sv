@@ -47,7 +47,7 @@ module nbfe_demod_tx #(
     logic [3:1]              flight_live;
     logic [3:1][8:0]         flight_addr;
 
-    // next set: a refused header first, then the lowest channel
+    // next set, a refused header before the lowest channel
     logic                    pick_refused;
     logic [NUM_CHANNELS-1:0] pick_channel;
     logic [63:0]             picked_header;

@@ -219,7 +219,7 @@ module nbfe_set_sequencer #(
         end
     end
 
-    // overrun: the previous symbol is still unfinished at the next sym_done
+    // overrun when the latest symbol is unfinished at the next sym_done
     logic overrun;
     logic accept_symbol;
 
@@ -293,7 +293,7 @@ module nbfe_set_sequencer #(
         endcase
     end
 
-    // batch step: one more symbol, two across the DMRS
+    // batch step, two symbols across the DMRS
     logic [2:0] batch_dmrs_symbol;
     logic [7:0] batch_tones;
 

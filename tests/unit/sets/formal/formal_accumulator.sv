@@ -1,0 +1,108 @@
+module formal_accumulator (
+    input logic        clk,
+    input logic        acc_valid,
+    input logic [1:0]  acc_op,
+    input logic [8:0]  acc_addr,
+    input logic [63:0] acc_data,
+    input logic        drain_valid,
+    input logic [8:0]  drain_addr
+);
+
+    logic        acc_rvalid;
+    logic [63:0] acc_rdata;
+    logic        drain_ready;
+    logic        drain_rvalid;
+    logic [63:0] drain_rdata;
+
+    logic starting = 1'b1;
+    logic rst_n;
+
+    always_ff @(posedge clk) begin
+        starting <= 1'b0;
+    end
+
+    assign rst_n = !starting;
+
+    nbfe_accumulator dut (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .acc_valid    (acc_valid),
+        .acc_op       (acc_op),
+        .acc_addr     (acc_addr),
+        .acc_data     (acc_data),
+        .acc_rvalid   (acc_rvalid),
+        .acc_rdata    (acc_rdata),
+        .drain_valid  (drain_valid),
+        .drain_addr   (drain_addr),
+        .drain_ready  (drain_ready),
+        .drain_rvalid (drain_rvalid),
+        .drain_rdata  (drain_rdata)
+    );
+
+    // request stream: no request in reset, and at most two writes and four
+    // port accesses (an ADD counts two) in any four cycles
+    logic [2:0] writes_seen = '0;
+    logic [2:0] reads_seen = '0;
+    logic       is_write;
+    logic       is_read;
+
+    assign is_write = acc_valid && (acc_op == 2'd0 || acc_op == 2'd1);
+    assign is_read  = acc_valid && (acc_op == 2'd1 || acc_op == 2'd2);
+
+    always_ff @(posedge clk) begin
+        if (starting) begin
+            writes_seen <= '0;
+            reads_seen  <= '0;
+        end else begin
+            writes_seen <= {writes_seen[1:0], is_write};
+            reads_seen  <= {reads_seen[1:0], is_read};
+        end
+    end
+
+    always_comb begin
+        assume (!(acc_valid && acc_op == 2'd3));
+        assume (!(starting && acc_valid));
+        assume (3'(writes_seen[0]) + 3'(writes_seen[1]) + 3'(writes_seen[2]) + 3'(is_write) <= 3'd2);
+        assume (3'(writes_seen[0]) + 3'(writes_seen[1]) + 3'(writes_seen[2]) + 3'(is_write)
+                + 3'(reads_seen[0]) + 3'(reads_seen[1]) + 3'(reads_seen[2]) + 3'(is_read) <= 3'd4);
+    end
+
+    // reference value of entry 0, in request order
+    logic [63:0] shadow = 64'd0;
+
+    always_ff @(posedge clk) begin
+        if (acc_valid && acc_addr == 9'd0 && rst_n) begin
+            if (acc_op == 2'd0) begin
+                shadow <= acc_data;
+            end else if (acc_op == 2'd1) begin
+                shadow <= {shadow[63:32] + acc_data[63:32], shadow[31:0] + acc_data[31:0]};
+            end
+        end
+    end
+
+    // expected READ and drain data, three cycles on
+    logic [3:1]       read_expected = '0;
+    logic [3:1]       drain_expected = '0;
+    logic [3:1][63:0] value_expected;
+
+    always_ff @(posedge clk) begin
+        if (starting) begin
+            read_expected  <= '0;
+            drain_expected <= '0;
+        end else begin
+            read_expected  <= {read_expected[2:1], acc_valid && acc_op == 2'd2 && acc_addr == 9'd0};
+            drain_expected <= {drain_expected[2:1], drain_valid && drain_ready && drain_addr == 9'd0};
+        end
+        value_expected <= {value_expected[2:1], shadow};
+    end
+
+    always_comb begin
+        if (read_expected[3]) begin
+            assert (acc_rvalid && acc_rdata == value_expected[3]);
+        end
+        if (drain_expected[3]) begin
+            assert (drain_rvalid && drain_rdata == value_expected[3]);
+        end
+    end
+
+endmodule
