@@ -130,7 +130,8 @@ phase-continuous and has a block length of 1. Resource units and the total
 repetition count are resolved into grants by the MAC.
 
 Grants are taken from the queue in order. The head grant is dispatched when
-its channel is idle (no set running). A grant for a busy channel waits at the
+its channel is idle or its running set has entered its last slot, so that
+sets can follow each other in consecutive slots. A grant for a busy channel waits at the
 head, and grants behind it wait too. A dispatched set starts at the next slot
 boundary of its channel. The grant is refused, and its header is sent alone,
 when any of these holds:
@@ -192,9 +193,12 @@ overwrites it. Otherwise the set is dropped, and its header is sent alone with
 status overrun after the previous set. In practice only a waiting first
 symbol can miss this. At 15 kHz with the next set granted back to back, symbol
 1 of the new set has been captured about 4,400 beats (16,830 cycles) after the
-slot boundary. The previous set's header is presented about 2,500 cycles after
-that boundary and its drain takes one cycle a beat, so demod_tready may stay
-low for about 13,500 cycles after the header is presented without loss. A
+slot boundary. The previous set's header is presented after that set's last
+transform and job, and its drain takes one cycle a beat. demod_tready may
+therefore stay low for at least 9,700 cycles after a header is presented
+without loss, at 15 kHz in the worst case (a 72-tone set with both channels'
+transforms ending together), and for about 13,500 cycles when the FFT is
+otherwise idle. At 3.75 kHz the bound is above 60,000 cycles. A
 dropped set frees the channel at once.
 
 The set is also dropped with status overrun when its channel is disabled
