@@ -171,6 +171,14 @@ sum over the set's transmissions of the combined RE of both antennas. A
 combined RE is the sum of the two antennas' FFT outputs after each is
 derotated by its own tracked phase.
 
+An RE's magnitude is ``G A (g0 + g1) N``, where ``A`` is the tone's amplitude
+at the DFE input, ``g0`` and ``g1`` the antennas' channel magnitudes and ``N``
+the set's transmissions. On the 15 kHz grid ``G`` is 0.98 at bin 0 and lies
+between 0.94 and 1.03 out to bin 36 either side, and the RE phase follows a
+slope of about 0.087 degrees per bin, because the capture window starts half a
+beat before the first useful beat (measured on the bench's workload and
+LTE-M runs, noise-free).
+
 Between sets the stream picks the next one in a fixed order: a waiting
 refused header first, then channel 0, then channel 1. Refused headers leave
 in grant order. When the sets of both channels are ready in the same cycle,

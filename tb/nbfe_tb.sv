@@ -6,6 +6,19 @@ module nbfe_tb;
   // QPSK has one modulus, so a wider spread means a lost, doubled or misplaced contribution.
   localparam real MAGNITUDE_TOLERANCE = 0.5;
 
+  // a noise-free set without frequency offset is held to these bounds. Each RE is taken against the
+  // median phase and magnitude of its own tone, because the response across the band is not flat
+  // (3 degrees and 6% at bin 36), and the tone's median phase gets the wider bound. The clean datapath
+  // stays within 1 degree, 1% and 0.9% rms of its tone, so small arithmetic faults show.
+  localparam real PRECISION_DEGREES = 3.0;
+  localparam real PRECISION_MAGNITUDE = 0.05;
+  localparam real PRECISION_EVM = 0.02;
+  localparam real PRECISION_TONE_DEGREES = 6.0;
+
+  // a single tone has no neighbour to leak into its bin and carries the whole amplitude, so its
+  // magnitude holds within 0.1% from symbol to symbol, with or without a frequency offset
+  localparam real SINGLE_TONE_MAGNITUDE = 0.005;
+
   localparam int MAX_SETS = 256;
   localparam int MAX_RES = 512;
   localparam int GRANT_MARGIN = 64;
@@ -169,8 +182,11 @@ module nbfe_tb;
   longint set_header_cycle [MAX_SETS];
   logic [31:0] set_carrier [MAX_SETS];
   logic [31:0] set_dmrs [MAX_SETS];
+  int set_block [MAX_SETS];
+  bit set_noisy [MAX_SETS];
   real set_offset_hz [MAX_SETS];
   real set_amplitude [MAX_SETS];
+  real set_magnitude [MAX_SETS][2];
   real set_gain_re [MAX_SETS][2];
   real set_gain_im [MAX_SETS][2];
   byte unsigned set_data [MAX_SETS][MAX_RES];
@@ -393,29 +409,55 @@ module nbfe_tb;
     parse_index++;
   endtask
 
+  function automatic real absolute(real value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  function automatic real median_of(real values [$]);
+    values.sort();
+    return values[values.size() / 2];
+  endfunction
+
   task automatic check_set(int tag);
     real magnitude [$];
-    real sorted [$];
+    real phase_error [$];
+    real tone_values [$];
+    real tone_magnitude [72];
+    real tone_phase [72];
     real median;
     real worst;
-    real error_turns;
+    real worst_tone;
     real low;
     real high;
+    real deviation;
+    real ideal_i;
+    real ideal_q;
+    real error_power;
+    real evm;
+    real gain;
+    bit precise;
+    bit steady;
     int expected;
     int wrong;
     int spread;
+    int imprecise;
     int tones;
+    int tone;
     tones = set_tones[tag];
     wrong = 0;
     spread = 0;
+    imprecise = 0;
     worst = 0.0;
+    worst_tone = 0.0;
+    precise = set_offset_hz[tag] == 0.0 && !set_noisy[tag];
+    steady = tones == 1 && !set_noisy[tag];
 
+    // quadrant, phase error and magnitude of each RE
     for (int e = 0; e < parse_count; e++) begin
       expected = int'(set_data[tag][e]);
       magnitude.push_back($sqrt(real'(element_i[e]) * real'(element_i[e]) + real'(element_q[e]) * real'(element_q[e])));
-      error_turns = wrap_turns($atan2(real'(element_q[e]), real'(element_i[e])) / TWO_PI - (1.0 + 2.0 * expected) / 8.0);
-      if (error_turns < 0.0) error_turns = -error_turns;
-      if (error_turns > worst) worst = error_turns;
+      phase_error.push_back(360.0 * wrap_turns($atan2(real'(element_q[e]), real'(element_i[e])) / TWO_PI - (1.0 + 2.0 * expected) / 8.0));
+      if (absolute(phase_error[e]) > worst) worst = absolute(phase_error[e]);
       if (quadrant(element_i[e], element_q[e]) != expected) begin
         wrong++;
         if (wrong <= 8) begin
@@ -425,23 +467,58 @@ module nbfe_tb;
       end
     end
 
-    sorted = magnitude;
-    sorted.sort();
-    median = sorted[parse_count / 2];
-    low = sorted[0] / median;
-    high = sorted[parse_count - 1] / median;
+    // medians of the set and of each tone
+    median = median_of(magnitude);
+    low = 1.0e9;
+    high = 0.0;
     for (int e = 0; e < parse_count; e++) begin
+      if (magnitude[e] / median < low) low = magnitude[e] / median;
+      if (magnitude[e] / median > high) high = magnitude[e] / median;
+    end
+    for (int t = 0; t < tones; t++) begin
+      tone_values.delete();
+      for (int e = t; e < parse_count; e += tones) tone_values.push_back(magnitude[e]);
+      tone_magnitude[t] = median_of(tone_values);
+      tone_values.delete();
+      for (int e = t; e < parse_count; e += tones) tone_values.push_back(phase_error[e]);
+      tone_phase[t] = median_of(tone_values);
+      if (absolute(tone_phase[t]) > worst_tone) worst_tone = absolute(tone_phase[t]);
+    end
+
+    // spread against the set, precision against the tone
+    error_power = 0.0;
+    for (int e = 0; e < parse_count; e++) begin
+      tone = e % tones;
       if (magnitude[e] < (1.0 - MAGNITUDE_TOLERANCE) * median || magnitude[e] > (1.0 + MAGNITUDE_TOLERANCE) * median) begin
         spread++;
         if (spread <= 4) $display("  set %0d RE %0d: magnitude %0.1f against a median of %0.1f", tag, e, magnitude[e], median);
       end
+      deviation = magnitude[e] / tone_magnitude[tone] - 1.0;
+      if ((precise && (absolute(phase_error[e] - tone_phase[tone]) > PRECISION_DEGREES || absolute(deviation) > PRECISION_MAGNITUDE))
+          || (steady && absolute(deviation) > SINGLE_TONE_MAGNITUDE)) begin
+        imprecise++;
+        if (imprecise <= 4) begin
+          $display("  set %0d RE %0d (slot %0d, data symbol %0d, tone %0d): phase %0.2f deg and magnitude %0.4f from its tone's median",
+                   tag, e, e / (6 * tones), (e / tones) % 6, tone, phase_error[e] - tone_phase[tone], 1.0 + deviation);
+        end
+      end
+      ideal_i = tone_magnitude[tone] * $cos(TWO_PI * ((1.0 + 2.0 * set_data[tag][e]) / 8.0 + tone_phase[tone] / 360.0));
+      ideal_q = tone_magnitude[tone] * $sin(TWO_PI * ((1.0 + 2.0 * set_data[tag][e]) / 8.0 + tone_phase[tone] / 360.0));
+      error_power += ((real'(element_i[e]) - ideal_i) ** 2 + (real'(element_q[e]) - ideal_q) ** 2) / (tone_magnitude[tone] ** 2);
     end
+    evm = $sqrt(error_power / parse_count);
 
-    $display("%0.1f ns: set %0d on channel %0d: %0d REs, worst phase error %0.1f deg, magnitude %0.2f to %0.2f of median %0.0f, header %0d cycles after the set's end",
-             $realtime, tag, set_channel[tag], parse_count, worst * 360.0, low, high, median,
-             set_header_cycle[tag] - boundary_cycle(set_end[tag]));
+    // RE magnitude for one unit of tone amplitude, antenna gain and transmission
+    gain = median / (set_amplitude[tag] * (set_magnitude[tag][0] + set_magnitude[tag][1]) * set_block[tag]);
+
+    $display("%0.1f ns: set %0d on channel %0d: %0d REs, worst phase error %0.1f deg (tone %0.1f), magnitude %0.3f to %0.3f of median %0.0f, rms error %0.2f%%, gain %0.4f%s, header %0d cycles after the set's end",
+             $realtime, tag, set_channel[tag], parse_count, worst, worst_tone, low, high, median, 100.0 * evm, gain,
+             precise ? " (precision)" : "", set_header_cycle[tag] - boundary_cycle(set_end[tag]));
     if (wrong > 0) fail($sformatf("set %0d: %0d of %0d REs in the wrong quadrant", tag, wrong, parse_count));
     if (spread > 0) fail($sformatf("set %0d: %0d of %0d RE magnitudes outside the tolerance", tag, spread, parse_count));
+    if (imprecise > 0) fail($sformatf("set %0d: %0d of %0d REs outside the precision bounds", tag, imprecise, parse_count));
+    if (precise && evm > PRECISION_EVM) fail($sformatf("set %0d: rms error vector %0.2f%% of the tone magnitude", tag, 100.0 * evm));
+    if (precise && worst_tone > PRECISION_TONE_DEGREES) fail($sformatf("set %0d: a tone's median phase error is %0.1f deg", tag, worst_tone));
   endtask
 
   // cycle at which a slot boundary's beat was driven, estimated while it is still ahead
@@ -621,9 +698,13 @@ module nbfe_tb;
     antenna_im = '{0.0, 0.0};
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       while (ue_tail[c] > ue_head[c] && set_end[ue_list[c][ue_head[c] % MAX_SETS]] <= beat) ue_head[c]++;
+
+      // a set that starts early, after its channel dropped the one before, takes over the transmitter
+      while (ue_tail[c] > ue_head[c] + 1 && set_start[ue_list[c][(ue_head[c] + 1) % MAX_SETS]] <= beat) ue_head[c]++;
       if (ue_tail[c] > ue_head[c] && set_start[ue_list[c][ue_head[c] % MAX_SETS]] <= beat) begin
         tag = ue_list[c][ue_head[c] % MAX_SETS];
         transmitter_sample(tag, beat, value_re, value_im);
+        if (noise_amplitude > 0.0) set_noisy[tag] = 1'b1;
         for (int a = 0; a < 2; a++) begin
           antenna_re[a] += set_gain_re[tag][a] * value_re - set_gain_im[tag][a] * value_im;
           antenna_im[a] += set_gain_re[tag][a] * value_im + set_gain_im[tag][a] * value_re;
@@ -833,6 +914,7 @@ module nbfe_tb;
     logic [31:0] sym;
     logic [31:0] dmrs;
     longint enable_beat;
+    longint period;
     spacing = subcarrier_word(grid);
     // a phase-continuous tone in bin k leaves +k spacings per beat at the FFT, while the restarted
     // half subcarrier leaves -1/2, so with one removal for both the single tone's word is -k spacings.
@@ -854,16 +936,18 @@ module nbfe_tb;
     write_register(channel_register(channel, ADDR_SYM_WORD), sym);
     write_register(channel_register(channel, ADDR_DMRS_REF), dmrs);
 
-    // the 3.75 kHz slots follow the first strobe after the enable, so no strobe may fall inside the write
+    // the first slot starts at the first boundary after the enable, which on the 3.75 kHz grid is a strobe,
+    // so no boundary may fall inside the write
+    period = grid == GRID_15K ? slot_beats(GRID_15K) : SUBFRAME_BEATS;
     if (dfe_running) begin
-      while ((beat_index % SUBFRAME_BEATS) > SUBFRAME_BEATS - 600) @(negedge core_clk);
+      while ((beat_index % period) > period - 600) @(negedge core_clk);
     end
     enable_beat = beat_index;
     write_register(channel_register(channel, ADDR_CH_CTRL), 32'h1 | (32'(grid) << 1));
-    if (dfe_running && (enable_beat % SUBFRAME_BEATS == 0 || enable_beat / SUBFRAME_BEATS != beat_index / SUBFRAME_BEATS)) begin
-      fail("bench timing: a strobe fell inside the enable write");
+    if (dfe_running && (enable_beat % period == 0 || enable_beat / period != beat_index / period)) begin
+      fail("bench timing: a slot boundary fell inside the enable write");
     end
-    ch_origin[channel] = dfe_running ? ((beat_index + SUBFRAME_BEATS - 1) / SUBFRAME_BEATS) * SUBFRAME_BEATS : 0;
+    ch_origin[channel] = dfe_running ? ((beat_index + period - 1) / period) * period : 0;
     ch_enabled[channel] = 1;
     ch_busy_until[channel] = 0;
   endtask
@@ -947,7 +1031,10 @@ module nbfe_tb;
       set_dmrs[tag] = ch_dmrs[channel];
       set_offset_hz[tag] = ue_offset_hz;
       set_amplitude[tag] = 12000.0 / (tones * (ue_magnitude[0] > ue_magnitude[1] ? ue_magnitude[0] : ue_magnitude[1]));
+      set_block[tag] = block;
+      set_noisy[tag] = noise_amplitude > 0.0;
       for (int a = 0; a < 2; a++) begin
+        set_magnitude[tag][a] = ue_magnitude[a];
         set_gain_re[tag][a] = ue_magnitude[a] * $cos(TWO_PI * ue_phase[a]);
         set_gain_im[tag][a] = ue_magnitude[a] * $sin(TWO_PI * ue_phase[a]);
       end
@@ -1312,6 +1399,7 @@ module nbfe_tb;
     int held;
     int dropped;
     int after_disable;
+    int reenabled;
     longint accepted;
     longint boundary;
     spacing_mode = SPACING_PATTERN;
@@ -1338,12 +1426,13 @@ module nbfe_tb;
     expect_register(ADDR_ERROR, 32'h0);
     start_stream();
 
-    // a waiting head fills the queue and blocks the grants behind it
+    // a waiting head fills the queue and blocks the grants behind it. The first of these has two slots and
+    // the later ones odd counts (1, 3, 5), so a queued grant that took up a later word's slot count shows in its header.
     wait_beat(3000);
     set_transmitter(1.0, random_turns(), 0.8, random_turns(), 0.0);
     grant(0, -6, 12, 1, 1, waiting);
-    for (int i = 0; i < QUEUE_DEPTH - 1; i++) issue_grant(3, -6, 12, 1, 1, ALLOW_COMPLETE, 8, blocked[i]);
-    issue_grant(3, -6, 12, 1, 1, ALLOW_COMPLETE, 200000, blocked[QUEUE_DEPTH - 1]);
+    for (int i = 0; i < QUEUE_DEPTH - 1; i++) issue_grant(3, -6, 12, i == 0 ? 2 : 2 * i - 1, 1, ALLOW_COMPLETE, 8, blocked[i]);
+    issue_grant(3, -6, 12, 2 * QUEUE_DEPTH - 3, 1, ALLOW_COMPLETE, 200000, blocked[QUEUE_DEPTH - 1]);
     accepted = grant_taken_beat;
     $display("%0.1f ns: fifth grant accepted at beat %0d", $realtime, accepted);
     if (accepted < 15360) fail($sformatf("a grant was accepted at beat %0d while the queue was full", accepted));
@@ -1381,7 +1470,15 @@ module nbfe_tb;
     wait_all_sets(50000);
     issue_grant(1, -6, 12, 1, 1, ALLOW_COMPLETE, 8, after_disable);
     wait_all_sets(50000);
+
+    // enabled again shortly before a slot boundary, the channel starts its next set there cleanly
+    wait_beat(7 * 15360 - 1000);
+    configure_channel(1, GRID_15K, KIND_MULTI, 0, 32'hE000_0000);
+    set_transmitter(1.0, random_turns(), 0.8, random_turns(), 0.0);
+    grant(1, -6, 12, 1, 1, reenabled);
+    wait_all_sets(50000);
     expect_status_registers();
+    expect_unmapped('{8'h03, 8'h0F, 8'h1A, 8'h30, 8'h9C, 8'hFF});
     write_register(ADDR_ERROR, 32'hFFFF_FFFF);
     error_expected = '0;
     expect_register(ADDR_ERROR, 32'h0);
@@ -1490,11 +1587,20 @@ module nbfe_tb;
     apply_to_shadow(frame);
   endtask
 
+  task automatic expect_unmapped(logic [7:0] addresses [$]);
+    logic [31:0] result;
+    logic [7:0] status;
+    foreach (addresses[i]) begin
+      ring_access(OP_READ, addresses[i], $urandom, result, status);
+      if (status != RING_UNMAPPED || result != 0) fail($sformatf("read of unmapped %h gave status %h data %h", addresses[i], status, result));
+      ring_access(OP_WRITE, addresses[i], $urandom, result, status);
+      if (status != RING_UNMAPPED) fail($sformatf("write to unmapped %h gave status %h", addresses[i], status));
+    end
+  endtask
+
   task automatic run_ring();
     logic [7:0] unmapped_list [$];
     logic [7:0] address;
-    logic [31:0] result;
-    logic [7:0] status;
     logic [55:0] frame;
     logic [55:0] second;
     logic [55:0] response;
@@ -1512,12 +1618,7 @@ module nbfe_tb;
 
     // unmapped addresses
     unmapped_list = '{8'h03, 8'h07, 8'h0F, 8'h16, 8'h1F, 8'h26, 8'h2F, 8'h30, 8'h31, 8'h35, 8'h40, 8'h51, 8'h80, 8'hFF};
-    foreach (unmapped_list[i]) begin
-      ring_access(OP_READ, unmapped_list[i], $urandom, result, status);
-      if (status != RING_UNMAPPED || result != 0) fail($sformatf("read of unmapped %h gave status %h data %h", unmapped_list[i], status, result));
-      ring_access(OP_WRITE, unmapped_list[i], $urandom, result, status);
-      if (status != RING_UNMAPPED) fail($sformatf("write to unmapped %h gave status %h", unmapped_list[i], status));
-    end
+    expect_unmapped(unmapped_list);
     expect_shadow();
 
     // read and write of every field
@@ -1545,9 +1646,11 @@ module nbfe_tb;
     expect_shadow();
     expect_status_registers();
 
-    // the refused flag clears only on a written one
+    // the refused flag clears only on a written one, and unmapped reads stay 0 while it is set
     issue_grant(3, -6, 12, 1, 1, ALLOW_COMPLETE, 8, tag);
     wait_all_sets(2000);
+    expect_register(ADDR_ERROR, 32'h1);
+    expect_unmapped(unmapped_list);
     expect_register(ADDR_ERROR, 32'h1);
     write_register(ADDR_ERROR, 32'hFFFF_FFFE);
     expect_register(ADDR_ERROR, 32'h1);
