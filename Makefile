@@ -19,20 +19,20 @@ unit: model
 	done; exit $$status
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
 
 include flow/flow.mk
 
-early: place
-	signoff run $(CONFIG) --early $(PLACED_ODB)
+early: global-place
+	signoff run $(CONFIG) --early $(GLOBAL_PLACED_ODB) --out $(BUILD)/signoff/early
 
 check-floorplan: place
 	$(FLOORPLAN_CHECK)
 
-ci: model unit mutants ci-place early check-floorplan
+ci: model unit mutants ci-place early
 
 signoff: final
 	signoff run $(CONFIG)

@@ -106,8 +106,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/nbfe_func.sdc",
-      "constraints/nbfe_scan.sdc"
+      "constraints/nbfe_func.sdc"
     ]
   },
   "goal": {

@@ -31,7 +31,7 @@ design = {
     "model": "model/Makefile",
     "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
     "platform": "ihp-sg13g2",
-    "flow": {"config": "flow/config.mk", "sdc": ["constraints/nbfe_func.sdc", "constraints/nbfe_scan.sdc"]},
+    "flow": {"config": "flow/config.mk", "sdc": ["constraints/nbfe_func.sdc"]},
     "goal": {"figure": "bench_sample_pairs_per_kcycle", "claimed": None},
     "lineage": {"kind": "own", "documents": []},
 }

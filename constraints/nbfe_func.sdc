@@ -1,0 +1,80 @@
+set core_period 8.51
+set ring_period 40.0
+
+# clocks
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 0.26 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+source constraints/nbfe_ports.tcl
+
+# test controls
+if {![info exists ::env(NBFE_TEST_FREE)] || !$::env(NBFE_TEST_FREE)} {
+    # scan and test are off in operation, and the implementation flow sets NBFE_TEST_FREE to leave them free so that shift paths get hold repair
+    set_case_analysis 0 $test_controls
+}
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+set ring_edge [at_mean_arrival ring_clk]
+
+# DFE stream
+set_input_delay {*}$core_edge -max [expr {0.40 * $core_period}] $dfe_inputs
+set_input_delay {*}$core_edge -min 0.0 $dfe_inputs
+
+# pass-through bus
+set_input_delay {*}$core_edge -max [expr {0.50 * $core_period}] $pass_inputs
+set_input_delay {*}$core_edge -min 0.0 $pass_inputs
+set_output_delay {*}$core_edge -max [expr {0.50 * $core_period}] $pass_outputs
+set_output_delay {*}$core_edge -min 0.0 $pass_outputs
+
+# grants and subframe strobe
+set_input_delay {*}$core_edge -max [expr {0.45 * $core_period}] $grant_inputs
+set_input_delay {*}$core_edge -min 0.0 $grant_inputs
+set_output_delay {*}$core_edge -max [expr {0.45 * $core_period}] $grant_outputs
+set_output_delay {*}$core_edge -min 0.0 $grant_outputs
+
+# demodulator stream
+set_input_delay {*}$core_edge -max [expr {0.40 * $core_period}] $demod_inputs
+set_input_delay {*}$core_edge -min 0.0 $demod_inputs
+set_output_delay {*}$core_edge -max [expr {0.40 * $core_period}] $demod_outputs
+set_output_delay {*}$core_edge -min 0.0 $demod_outputs
+
+# register ring
+set_input_delay {*}$ring_edge -max [expr {0.40 * $ring_period}] $ring_inputs
+set_input_delay {*}$ring_edge -min 0.0 $ring_inputs
+set_output_delay {*}$ring_edge -max [expr {0.40 * $ring_period}] $ring_outputs
+set_output_delay {*}$ring_edge -min 0.0 $ring_outputs
+
+# test ports
+set_input_delay {*}$core_edge -max [expr {0.40 * $core_period}] [concat $test_controls $core_chain_in]
+set_input_delay {*}$core_edge -min 0.0 [concat $test_controls $core_chain_in]
+set_output_delay {*}$core_edge -max [expr {0.40 * $core_period}] $core_chain_out
+set_output_delay {*}$core_edge -min 0.0 $core_chain_out
+set_input_delay {*}$ring_edge -max [expr {0.40 * $ring_period}] $ring_chain_in
+set_input_delay {*}$ring_edge -min 0.0 $ring_chain_in
+set_output_delay {*}$ring_edge -max [expr {0.40 * $ring_period}] $ring_chain_out
+set_output_delay {*}$ring_edge -min 0.0 $ring_chain_out
+
+# resets
+set_input_delay {*}$core_edge -max [expr {0.40 * $core_period}] $reset_ports
+set_input_delay {*}$core_edge -min 0.0 $reset_ports
+# both resets are asserted asynchronously and must reach every register within one core period
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
+# release goes through each domain's synchronizer, so the pin has no hold check
+set_false_path -hold -from $reset_ports
+
+# ring and core crossings
+# handshake toggles pass two-stage synchronizers, and the held address and data are read only after a toggle arrives, so each crossing is bounded to one core period
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# no hold check on the synchronized toggles and held data
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# acknowledge toggle, read data and the synchronized core reset return to ring_clk under the same bound
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# no hold check on the return path
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

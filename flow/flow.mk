@@ -1,0 +1,77 @@
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD := build/flow
+RESULTS := $(FLOW_BUILD)/results/nbfe
+VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES="$(abspath $(VERILOG_FILES))" \
+	WORK_HOME=$(abspath $(FLOW_BUILD)) \
+	RESULTS_DIR=$(abspath $(RESULTS)) LOG_DIR=$(abspath $(FLOW_BUILD)/logs/nbfe) \
+	REPORTS_DIR=$(abspath $(FLOW_BUILD)/reports/nbfe) OBJECTS_DIR=$(abspath $(FLOW_BUILD)/objects/nbfe)
+export ORFS FLOW_BUILD
+
+STAGE := flow/stage.sh
+FLOW_SETTINGS := flow/config.mk
+CONSTRAINTS := $(wildcard constraints/*)
+
+GLOBAL_PLACED_ODB := $(RESULTS)/3_3_place_gp.odb
+PLACED_ODB := $(RESULTS)/3_place.odb
+FLOORPLAN_CHECK := openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
+export NBFE_CHECK_ODB ?= $(PLACED_ODB)
+
+.PHONY: synth floorplan global-place place place-report cts grt route final ci-place
+
+synth:
+	$(STAGE) synth "$(VERILOG_FILES) $(CONSTRAINTS) $(FLOW_SETTINGS) flow/synth_report.tcl" \
+		"do-yosys-canonicalize do-yosys do-1_synth" \
+		"$(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.odb"
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+
+floorplan: synth
+	$(STAGE) floorplan "$(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc $(FLOW_SETTINGS) \
+		flow/outline.tcl flow/tracks.tcl flow/layers.tcl flow/pins.tcl flow/scan_replace.tcl flow/floorplan.tcl flow/pdn.tcl" \
+		"do-floorplan" \
+		"$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc"
+
+global-place: floorplan
+	$(STAGE) global-place "$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(FLOW_SETTINGS) \
+		flow/zones.tcl flow/scan_stitch.tcl flow/post_global_place.tcl" \
+		"do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp" \
+		"$(RESULTS)/3_3_place_gp.odb"
+
+place: global-place
+	$(STAGE) place "$(RESULTS)/3_3_place_gp.odb $(FLOW_SETTINGS)" \
+		"do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc" \
+		"$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc"
+
+cts: place
+	$(STAGE) cts "$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CONSTRAINTS) $(FLOW_SETTINGS) flow/post_cts.tcl" \
+		"do-cts" \
+		"$(RESULTS)/4_cts.odb"
+
+grt: cts
+	$(STAGE) grt "$(RESULTS)/4_cts.odb $(FLOW_SETTINGS) flow/layers.tcl" \
+		"do-5_1_grt" \
+		"$(RESULTS)/5_1_grt.odb"
+
+route: grt
+	$(STAGE) route "$(RESULTS)/5_1_grt.odb $(FLOW_SETTINGS) flow/fill.tcl" \
+		"do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
+		"$(RESULTS)/5_route.odb"
+
+final: route
+	$(STAGE) final "$(RESULTS)/5_route.odb $(FLOW_SETTINGS)" \
+		"do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds" \
+		"$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds"
+
+place-report: place
+	NBFE_PLACED_ODB=$(RESULTS)/3_place.odb NBFE_REPORT_DIR=$(FLOW_BUILD)/reports \
+		openroad -exit -no_splash -threads $(NUM_CORES) flow/report_place.tcl
+	klayout -zz -r flow/layout_image.py -rd layout=$(FLOW_BUILD)/reports/place.def -rd image=$(FLOW_BUILD)/reports/place.png
+
+ci-place: global-place
+	NBFE_MODE=func NBFE_CHECK_ODB=$(GLOBAL_PLACED_ODB) openroad -exit -no_splash -threads $(NUM_CORES) flow/ci_checks.tcl
+	NBFE_MODE=scan NBFE_CHECK_ODB=$(GLOBAL_PLACED_ODB) openroad -exit -no_splash -threads $(NUM_CORES) flow/ci_checks.tcl
+	NBFE_CHECK_ODB=$(GLOBAL_PLACED_ODB) $(FLOORPLAN_CHECK)
