@@ -43,7 +43,7 @@ module nbfe_channel (
     logic [3:0][15:0]   decimated;
     logic               decimator_busy;
     logic               writer_busy;
-    logic [4:0]         front_pipe;
+    logic [5:0]         front_pipe;
 
     // the clock runs while enabled and until the pipeline has drained
     nbfe_clock_gate u_clock_gate (
@@ -156,7 +156,7 @@ module nbfe_channel (
         if (!rst_n) begin
             front_pipe <= '0;
         end else begin
-            front_pipe <= {front_pipe[3:0], beat};
+            front_pipe <= {front_pipe[4:0], beat};
         end
     end
 

@@ -16,8 +16,8 @@ module nbfe_decimator (
     output logic               busy
 );
 
-    // beat to capture: two NCO cycles, three mixer stages, three integrator stages
-    localparam int CAPTURE_DELAY = 9;
+    // beat to capture: two NCO cycles, four mixer stages, three integrator stages
+    localparam int CAPTURE_DELAY = 10;
 
     logic [CAPTURE_DELAY-1:0] capture_pipe;
     logic [CAPTURE_DELAY-1:0] odd_pipe;

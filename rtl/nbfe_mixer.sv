@@ -15,10 +15,10 @@ module nbfe_mixer (
 
     logic [63:0]        sample;
     logic               second;
-    logic [1:0]         valid_pipe;
+    logic [2:0]         valid_pipe;
     logic signed [15:0] in_i;
     logic signed [15:0] in_q;
-    logic signed [30:0] product [4];
+    logic signed [31:0] product [4];
     // the low bits of the sums fall away in the rounding
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [31:0] sum_i;
@@ -42,26 +42,45 @@ module nbfe_mixer (
             in_i       <= nco_valid ? sample[47:32] : sample[15:0];
             in_q       <= nco_valid ? sample[63:48] : sample[31:16];
             second     <= nco_valid;
-            valid_pipe <= {valid_pipe[0], nco_valid | second};
+            valid_pipe <= {valid_pipe[1:0], nco_valid | second};
         end
     end
 
     // x (cos - j sin): i cos + q sin, q cos - i sin
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int m = 0; m < 4; m++) begin
-                product[m] <= '0;
-            end
-        end else begin
-            product[0] <= 31'(in_i * cosine);
-            product[1] <= 31'(in_q * sine);
-            product[2] <= 31'(in_q * cosine);
-            product[3] <= 31'(in_i * sine);
-        end
-    end
+    nbfe_combiner_multiplier u_i_cosine (
+        .clk          (clk),
+        .enable       (1'b1),
+        .multiplicand (in_i),
+        .multiplier   (cosine),
+        .product      (product[0])
+    );
 
-    assign sum_i = 32'(product[0]) + 32'(product[1]) + 32'sd16384;
-    assign sum_q = 32'(product[2]) - 32'(product[3]) + 32'sd16384;
+    nbfe_combiner_multiplier u_q_sine (
+        .clk          (clk),
+        .enable       (1'b1),
+        .multiplicand (in_q),
+        .multiplier   (sine),
+        .product      (product[1])
+    );
+
+    nbfe_combiner_multiplier u_q_cosine (
+        .clk          (clk),
+        .enable       (1'b1),
+        .multiplicand (in_q),
+        .multiplier   (cosine),
+        .product      (product[2])
+    );
+
+    nbfe_combiner_multiplier u_i_sine (
+        .clk          (clk),
+        .enable       (1'b1),
+        .multiplicand (in_i),
+        .multiplier   (sine),
+        .product      (product[3])
+    );
+
+    assign sum_i = product[0] + product[1] + 32'sd16384;
+    assign sum_q = product[2] - product[3] + 32'sd16384;
 
     // complex sums with the rounding half, then symmetric saturation
     always_ff @(posedge clk or negedge rst_n) begin
@@ -74,7 +93,7 @@ module nbfe_mixer (
         end else begin
             rounded_i <= sum_i[31:15];
             rounded_q <= sum_q[31:15];
-            out_valid <= valid_pipe[1];
+            out_valid <= valid_pipe[2];
             out_i     <= rounded_i > LIMIT ? 16'sd32767 : rounded_i < -LIMIT ? -16'sd32767 : rounded_i[15:0];
             out_q     <= rounded_q > LIMIT ? 16'sd32767 : rounded_q < -LIMIT ? -16'sd32767 : rounded_q[15:0];
         end

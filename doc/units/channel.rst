@@ -135,14 +135,18 @@ with the table values c and s:
 where sat limits to -32,767 .. 32,767. The symmetric limit keeps the
 decimator's full-scale output inside its 17-bit FIR input (see below).
 
-Four 16 x 16 multipliers are shared by the antennas. Each has registered
-factors, a 16 x 16 multiply in one cycle and a registered product, so it spans
-two register stages. The factors are the mixer's sample register (antenna 0
-loaded in the cycle the oscillator output becomes valid, antenna 1 in the
-next) and the oscillator's sine or cosine register. The two complex sums with
-the rounding constant have a register stage of their own, and the saturation
-has one more. The mixer delivers antenna 0 five cycles after the
-beat and antenna 1 six cycles after it.
+Four 16 x 16 multipliers are shared by the antennas. Their factors are the
+mixer's sample register (antenna 0 loaded in the cycle the oscillator output
+becomes valid, antenna 1 in the next) and the oscillator's sine or cosine
+register. Each multiplier is an ``nbfe_combiner_multiplier`` with its enable
+tied high. It registers the two 16 x 8 partial products of the sample with
+the signed upper byte and the unsigned lower byte of the table value, then
+registers their shifted sum as the 32-bit product, so a multiply spans two
+register stages after its factors. The two complex sums with the rounding
+constant have a register stage of their own, and the saturation has one more.
+The sums fit 32 bits because no table value reaches -32,768. The mixer
+delivers antenna 0 six cycles after the beat and antenna 1 seven cycles after
+it.
 
 Decimator
 ^^^^^^^^^
@@ -157,7 +161,7 @@ share the adders as follows.
   cycle after that. A stage adds the value that the stage before it produced
   for the same beat.
 * At the last beat of each CIC block the four stage-3 values are captured
-  nine cycles after the beat. One subtractor then runs the comb, one stage of
+  ten cycles after the beat. One subtractor then runs the comb, one stage of
   one stream a cycle, through a 12-entry delay ring.
 * Each comb output enters its stream's 8-entry delay line. After the odd
   sample of an output block (the second CIC sample) one multiplier runs eight
@@ -214,7 +218,7 @@ On the 15 kHz grid with beats 3 cycles apart the passes of one output end
 only just before the next even CIC sample reaches the comb. The comb
 therefore waits before a stream whose pass is still pending, which can delay
 an even sample by up to 3 cycles. Odd samples never wait, so every output
-appears 49 cycles after the last beat of its block.
+appears 50 cycles after the last beat of its block.
 
 Response and group delay
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -259,12 +263,12 @@ Grid                Slot           Skipped ahead  Useful part   Skipped after
 ==================  =============  =============  ============  =============
 
 Sample n is written to address h x 256 + n of both macros in one cycle, where
-h is the filling half. The write comes 50 cycles after the last beat of the
+h is the filling half. The write comes 51 cycles after the last beat of the
 sample's block. sym_done follows the symbol's last write by one cycle with
 the half, the symbol index and theta, and h then changes. Halves alternate
 symbol by symbol from reset and are not reset by a start. Symbol 6 of a 15
 kHz slot ends with output 0 of the next slot, so its sym_done comes 22 beats
-and 51 cycles after that slot's first beat, after its slot_start.
+and 52 cycles after that slot's first beat, after its slot_start.
 
 The writer follows the slot timing found at the first slot after the start.
 It assumes a strobe every 30,720 beats, as the interface requires.
@@ -317,33 +321,38 @@ Event (counted from)                               Cycle
 =================================================  ======
 slot_start (first beat of the slot)                1
 sine and cosine valid (the beat)                   2
-mixer output, antenna 0 and antenna 1 (the beat)   5, 6
-integrator 3 of antenna 1 updated (the beat)       8
-CIC capture (last beat of the CIC block)           9
-decimator output valid (last beat of the block)    49
-cap_wr_valid (last beat of the block)              50
-sym_done (last beat of the symbol's last block)    51
+mixer output, antenna 0 and antenna 1 (the beat)   6, 7
+integrator 3 of antenna 1 updated (the beat)       9
+CIC capture (last beat of the CIC block)           10
+decimator output valid (last beat of the block)    50
+cap_wr_valid (last beat of the block)              51
+sym_done (last beat of the symbol's last block)    52
 =================================================  ======
 
 Size
 ^^^^
 
-A Yosys synthesis of the channel alone on the typical SG13G2 library gives the
-counts below. The flow's own synthesis replaces them in the unit count.
+A Yosys synthesis of the channel with its hierarchy kept (Booth multipliers,
+typical SG13G2 library) gives the unit counts below. The channel row comes
+from a flat synthesis, which removes a few constant and duplicate registers
+across unit boundaries. The flow's own synthesis replaces these counts in the
+unit count.
 
 ======================  ======  =====  ==========================================
 Unit                    Cells   Flops  Main contents
 ======================  ======  =====  ==========================================
-symbol timer            129     18     block countdown, symbol count
-oscillator              1,269   124    two 32-bit accumulators, sine table
-mixer                   4,695   290    four 16 x 16 multipliers
-decimator               5,942   1,451  six integrator adders, comb, FIR with a
+symbol timer            135     18     block countdown, symbol count
+oscillator              1,266   124    two 32-bit accumulators, sine table
+mixer                   6,606   491    four 16 x 16 multipliers in two stages
+decimator               6,039   1,464  six integrator adders, comb, FIR with a
                                        17 x 16 multiplier, 544 delay-line flops
 capture writer          165     37     counters, address
-channel                 12,191  1,924  including the clock gate
+channel                 13,284  2,125  including the clock gate
 ======================  ======  =====  ==========================================
 
-The channel is about 50% above the plan's 8,000 cells, because the library
-has neither a full adder nor an enable flip-flop. Every enabled register bit
-costs a multiplexer, and the FIR delay lines alone (four streams of eight
-17-bit samples) take about 1,100 cells.
+The channel is about two thirds above the plan's 8,000 cells, because the
+library has neither a full adder nor an enable flip-flop. Every enabled
+register bit costs a multiplexer, and the FIR delay lines alone (four streams
+of eight 17-bit samples) take about 1,100 cells. The two-stage multipliers
+add about 1,900 cells to the mixer, of which about 600 are the multiplexers
+of their tied enables, which a hierarchical synthesis keeps.

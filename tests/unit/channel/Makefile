@@ -5,8 +5,8 @@ CC     ?= gcc
 CFLAGS ?= -O2 -std=c11 -Wall -Wextra -Werror
 
 RTL := $(addprefix $(ROOT)/rtl/, \
-	nbfe_channel.sv nbfe_symbol_timer.sv nbfe_nco.sv nbfe_mixer.sv nbfe_decimator.sv \
-	nbfe_decimator_integrator.sv nbfe_decimator_fir.sv nbfe_decimator_taps.sv \
+	nbfe_channel.sv nbfe_symbol_timer.sv nbfe_nco.sv nbfe_mixer.sv nbfe_combiner_multiplier.sv \
+	nbfe_decimator.sv nbfe_decimator_integrator.sv nbfe_decimator_fir.sv nbfe_decimator_taps.sv \
 	nbfe_capture_writer.sv nbfe_sine.sv nbfe_sincos_table.sv nbfe_clock_gate.sv) \
 	$(ROOT)/tb/cells/sg13g2_slgcp_1.sv
 

@@ -1,7 +1,7 @@
 module channel_tb;
 
     // cycles from the last beat of an output block to its capture write
-    localparam int WRITE_LATENCY = 50;
+    localparam int WRITE_LATENCY = 51;
     // cycles from the fall of cfg_enable until the channel clock stops
     localparam int DRAIN_LIMIT = 64;
     localparam int MAX_BEATS = 200000;

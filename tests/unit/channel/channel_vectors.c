@@ -10,7 +10,7 @@
 
 #define MAX_EVENTS 8
 /* cycles from the last beat of an output block to its capture write */
-#define WRITE_LATENCY 50
+#define WRITE_LATENCY 51
 /* a 3.75 kHz slot and the guard period at its end, in beats */
 #define SLOT_BEATS_3K75 61440
 #define GUARD_BEATS 2304
