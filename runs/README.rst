@@ -9,10 +9,12 @@ place-1    (tree)    detailed placement   -2.84      -8,851    n/a       n/a    
 synth-2    232fc51   synthesis            n/a        n/a       n/a       n/a       n/a  1,105,603, 77,343 cells
 place-2    232fc51   detailed placement   -0.193     -0.316    n/a       n/a       n/a  1,355,796
 grt-1      (tree)    global route         n/a        n/a       n/a       830       n/a  n/a
+synth-3    497a6fe   synthesis            n/a        n/a       n/a       n/a       n/a  1,130,736, 78,591 cells
+place-3    497a6fe   detailed placement   +0.008     0.000     n/a       n/a       n/a  1,388,452
 =========  ========  ===================  =========  ========  ========  ========  ===  ==========================
 
 Runs marked (tree) were made on the working tree before the flow was
 committed, and are kept for what they decided. WNS and TNS are setup at the
 slow corner in the functional mode with ideal clocks. Records: synth.rst
 (cell count by unit), place.rst, function.rst (bench, coverage, mutants).
-The layout picture is place.png (place-2).
+The layout picture is place.png (place-3).

@@ -37,6 +37,24 @@ functional clocks, and its repair left WNS at -2.84 ns on the scan-enable and
 reset fan-outs (3_resizer.rpt). The reset tree now meets with 1.19 ns of
 recovery slack.
 
-Open: splitting the mixer multipliers over two stages as the plan asks, clock
+Fix and rerun (place-3, commit 497a6fe): each mixer multiplier now registers two
+16x8 partial products and then their sum. The channel's latency grows by one
+cycle and its outputs are unchanged.
+
+=============================  ===========  ===========
+Figure                         place-2      place-3
+=============================  ===========  ===========
+synthesized cells              77,343       78,591
+die                            2,556x1,721  2,571x1,733
+placed utilization             54.1%        54.2%
+setup WNS, slow corner, func   -0.193 ns    +0.008 ns
+setup TNS, slow corner, func   -0.316 ns    0.000 ns
+failing endpoints              3            0
+=============================  ===========  ===========
+
+The worst endpoints of place-3 are the accumulator's write buffer
+(g_accumulator[0].u_accumulator/buffer_data[126], +0.01 ns).
+
+Open: clock
 tree, global route (the first attempts overflow on Metal2 and Metal3, 830
 gcells in total, where pt_out crosses R0 and R1), and everything after.

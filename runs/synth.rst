@@ -24,6 +24,9 @@ u_pt_pipe                            259     0        0       12,646      600
 total                                77,343  4,689    6       2,065,232   34,500
 ===================================  ======  =======  ======  ==========  ========
 
+After the mixer's multipliers were split over two stages (commit 497a6fe) the
+total is 78,591 cells (channels 19,567 and 19,635) and the die 2,571 x 1,733 um.
+
 The total is 2.4 times the planned 32,000 cells, inside the specification's
 ceiling (size check: 1.5 times 64,000, buffers aside). Most of the excess is
 multipliers and their operand registers. The kit has no full adder and no

@@ -23,17 +23,17 @@ on its designed floorplan within the placed timing target. Clock tree,
 routing, GDS and the whole sign-off run are open. Revision B has not been
 started.
 
-Figures below come from commit 232fc51 and the runs named in
+Figures below come from commit 497a6fe and the runs named in
 runs/README.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock | 117.5 MHz (8.51 ns) | placed WNS -0.193 ns at the slow corner, ideal clocks | place-2 |
+| core clock | 117.5 MHz (8.51 ns) | placed WNS +0.008 ns at the slow corner, ideal clocks | place-3 |
 | sustained input | at least 263 pairs a kcycle | 263 (bench_sample_pairs_per_kcycle) | bench |
-| cells | about 32,000 planned, 64,000 ceiling | 77,343 synthesized, buffers aside (2.4 times the plan) | synth-2 |
-| starting utilization | 48% | 48.0% | synth-2 |
-| outline | about 3:2, long side east-west | 2,556 x 1,721 um die (1.48:1) | synth-2 |
-| placed utilization | | 54.1% | place-2 |
+| cells | about 32,000 planned, 64,000 ceiling | 78,591 synthesized, buffers aside (2.5 times the plan) | synth-3 |
+| starting utilization | 48% | 48.0% | synth-3 |
+| outline | about 3:2, long side east-west | 2,571 x 1,733 um die (1.48:1) | synth-3 |
+| placed utilization | | 54.2% | place-3 |
 | RTL line and branch coverage | 90% | 98.8% and 98.0% | function |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | function |
 | scan chains | at most about 1,000 flops, ring on its own | 11 core chains of 870, ring chain of 194 | place-2 |
@@ -46,9 +46,8 @@ FFT and combiner, full RTL, unit benches, top-level bench with the throughput
 figure, coverage and mutants, constraints for both modes passing
 `signoff run --early`, and placement on the designed floorplan.
 
-Open: the cell count, which is 2.4 times the planned 32,000 and calls for
-re-planning the size (runs/synth.rst), the mixer's one-cycle 16x16
-multiplies that the plan wants split over two stages, clock tree, global
+Open: the cell count, which is 2.5 times the planned 32,000 and calls for
+re-planning the size (runs/synth.rst), clock tree, global
 routing (the first attempts overflow where pt_out crosses the repetition
 buffers), GDS, hold at the SRAM inputs (review R11), the
 first DRC on the repetition-buffer gap (review R10), the whole sign-off run,
