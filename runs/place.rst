@@ -18,7 +18,7 @@ placed utilization             54.1%
 setup WNS, slow corner, func   -0.193 ns
 setup TNS, slow corner, func   -0.316 ns
 failing endpoints              3
-scan chains                    11 of 870 or 871 flops, ring chain of 194
+scan chains                    11 of 870 or 871 flops, ring chain of 194 (place-3: 907 or 908)
 =============================  ===============
 
 The target before routing is WNS within 5% of the period (better than

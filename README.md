@@ -36,7 +36,7 @@ runs/README.rst.
 | placed utilization | | 54.2% | place-3 |
 | RTL line and branch coverage | 90% | 98.8% and 98.0% | function |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | function |
-| scan chains | at most about 1,000 flops, ring on its own | 11 core chains of 870, ring chain of 194 | place-2 |
+| scan chains | at most about 1,000 flops, ring on its own | 11 core chains of 907 or 908, ring chain of 194 | place-3 |
 | setup and hold, all modes and corners | no negative slack | open (not routed) | |
 | static IR drop | 3% per rail | open | |
 | DRC and LVS | clean, no waiver | open | |
