@@ -57,6 +57,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/pin_align.tcl
 export TNS_END_PERCENT = 100
 
 # clock tree, with timing repair after the constraints are read again in the hook
@@ -69,5 +70,9 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/layers.tcl
+
+# Global routing keeps about 130 overflows on pt_out over the power pins at the east end of R0 and R1, where the
+# Metal5 between the SRAM grid's stripes is free, so detailed routing is left to resolve them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

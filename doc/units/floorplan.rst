@@ -145,6 +145,11 @@ Metal5 run at 0.48 um across and 0.42 um up, the grid of the standard cells.
      - 130 um from the first free point
      - 5.2
 
+After detailed placement, and again after the clock tree and its repair,
+each pt_out pin moves into the row of its output buffer, staying beside R0
+and R1 and at least two tracks from its neighbour, so that every bit runs
+straight over the macros.
+
 The first free point of the north and south edges lies 20 um east of the
 capture strips (core x about 1,431). core_clk takes it, since it is the free
 point nearest the die centre. East of the test pins the south edge keeps
@@ -203,7 +208,11 @@ Signals
 
 Signals are routed on Metal1 to Metal5. The global router keeps back 65% of
 Metal2, 50% of Metal3 and 15% of Metal4 and Metal5, because crowding Metal2
-slows detailed routing.
+slows detailed routing. Over the east end of R0 and R1, where the SRAM grid
+crosses the macros' supply pins, the global router counts no Metal5 capacity
+in some cells although the tracks between the stripes are free. The pt_out
+bits that cross there keep about 130 overflows at global routing, which is
+allowed, and detailed routing resolves them on the real tracks.
 
 Clocking
 ^^^^^^^^
