@@ -11,10 +11,12 @@ place-2    232fc51   detailed placement   -0.193     -0.316    n/a       n/a    
 grt-1      (tree)    global route         n/a        n/a       n/a       830       n/a  n/a
 synth-3    497a6fe   synthesis            n/a        n/a       n/a       n/a       n/a  1,130,736, 78,591 cells
 place-3    497a6fe   detailed placement   +0.008     0.000     n/a       n/a       n/a  1,388,452
+cts-1      (tree)    clock tree           -0.549     -1,566    +0.050    n/a       n/a  n/a
 =========  ========  ===================  =========  ========  ========  ========  ===  ==========================
 
 Runs marked (tree) were made on the working tree before the flow was
 committed, and are kept for what they decided. WNS and TNS are setup at the
-slow corner in the functional mode with ideal clocks. Records: synth.rst
-(cell count by unit), place.rst, function.rst (bench, coverage, mutants).
+slow corner in the functional mode with ideal clocks. Hold is the worst hold slack after repair at the flow's fast corner with its
+0.05 ns margin. Records: synth.rst
+(cell count by unit), place.rst, cts.rst, function.rst (bench, coverage, mutants).
 The layout picture is place.png (place-3).
