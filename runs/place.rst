@@ -58,3 +58,12 @@ The worst endpoints of place-3 are the accumulator's write buffer
 Open: clock
 tree, global route (the first attempts overflow on Metal2 and Metal3, 830
 gcells in total, where pt_out crosses R0 and R1), and everything after.
+
+The floorplan check (scripts/check_floorplan.tcl, run by ``make ci``) passes
+on the global placement of commit 681b066 and was seen to fail on a bad input:
+the same database with R0 turned to R180 and left unfixed gives::
+
+    FAIL: g_accumulator\[0\].u_accumulator/u_ram/u_sram is not fixed (PLACED)
+    FAIL: repetition buffer R0 (g_accumulator\[0\].u_accumulator/u_ram/u_sram) is R180, not MX
+    FAIL: g_accumulator\[0\].u_accumulator/u_ram/u_sram has no halo blockage
+    check_floorplan: 3 failures

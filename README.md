@@ -19,8 +19,8 @@ doc/interface.rst, and the review table doc/design_review.rst.
 
 The block is **not signed off**. The RTL is complete at full size and passes
 its top-level bench, its unit benches, coverage and mutants; the design places
-on its designed floorplan within the placed timing target. Clock tree,
-routing, GDS and the whole sign-off run are open. Revision B has not been
+on its designed floorplan within the placed timing target. Timing after the
+clock tree, routing, GDS and the whole sign-off run are open. Revision B has not been
 started.
 
 Figures below come from commit 497a6fe and the runs named in
@@ -47,9 +47,10 @@ figure, coverage and mutants, constraints for both modes passing
 `signoff run --early`, and placement on the designed floorplan.
 
 Open: the cell count, which is 2.5 times the planned 32,000 and calls for
-re-planning the size (runs/synth.rst), clock tree, global
-routing (the first attempts overflow where pt_out crosses the repetition
-buffers), GDS, hold at the SRAM inputs (review R11), the
+re-planning the size (runs/synth.rst), timing after the clock tree (the first tree run ends at -0.549 ns of setup
+with 5,270 failing endpoints, runs/cts.rst), global routing (the first
+attempts overflow where pt_out crosses the repetition buffers), detailed
+routing, GDS, hold at the SRAM inputs (review R11), the
 first DRC on the repetition-buffer gap (review R10), the whole sign-off run,
 RTL freeze, and revision B.
 
