@@ -271,7 +271,7 @@ proc ::scan_successor {net} {
                     return [list flop [$pin getInst]]
                 }
                 set inst [$pin getInst]
-                if {[$pin isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                if {[$pin isInputSignal] && [regexp {^sg13g2_(buf|dlygate4sd[0-9])_} [[$inst getMaster] getName]]} {
                     set output [[$inst findITerm X] getNet]
                     if {$output ne "NULL"} {
                         lappend next $output
@@ -327,7 +327,7 @@ for {set chain 0} {$chain < 12} {incr chain} {
     if {$last ne ""} {
         set loads {}
         foreach pin [[[$last findITerm Q] getNet] getITerms] {
-            if {[string match sg13g2_buf_* [[[$pin getInst] getMaster] getName]]} continue
+            if {[regexp {^sg13g2_(buf|dlygate4sd[0-9])_} [[[$pin getInst] getMaster] getName]]} continue
             if {[$pin getInst] ne $last} {
                 lappend loads [[$pin getMTerm] getName]
             }
