@@ -47,8 +47,8 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# Pins are placed through the footprint hook, because the flow then keeps them instead of placing pins again after
-# global placement. The pad views that the platform adds for a footprint are left out.
+# pins are placed through the footprint hook, because the flow then keeps them instead of placing pins again after
+# global placement, and the pad views that the platform adds for a footprint are left out
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export LOAD_ADDITIONAL_FILES = 0
 
@@ -71,8 +71,8 @@ export HOLD_SLACK_MARGIN = 0.05
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/layers.tcl
 
-# Global routing keeps about 130 overflows on pt_out over the power pins at the east end of R0 and R1, where the
-# Metal5 between the SRAM grid's stripes is free, so detailed routing is left to resolve them.
+# global routing keeps a few dozen overflows on pt_out over the supply pins at the east end of R0 and R1, where the
+# Metal5 between the SRAM grid's stripes is free, so they are left for detailed routing to resolve
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,4 +1,3 @@
-# klayout -zz -r flow/layout_image.py -rd layout=DEF -rd image=PNG
 import os
 
 import klayout.db as db

@@ -1,5 +1,5 @@
-# Each pt_out pin moves into the row of its output buffer, so that the bit runs straight over R0 or R1 on Metal5. No
-# vertical layer is free over the macros, and global routing cannot make even a small jog there.
+# each pt_out pin moves into the row of its output buffer, so that the bit runs straight over R0 or R1 on Metal5, since no
+# vertical layer is free over the macros, and global routing cannot make even a small jog there
 source $::env(FLOW_DIR)/plan.tcl
 
 set wanted {}

@@ -1,6 +1,6 @@
-# The tree builder delays the SRAM clocks with a chain of buffers to match the registers, but the macros should be
+# the tree builder delays the SRAM clocks with a chain of buffers to match the registers, but the macros should be
 # clocked ahead of their interface registers, since address and data need about 1 ns of hold at the slow corner against
-# 0.4 ns of clock to output. Each macro clock pin therefore moves up past every buffer that drives nothing else.
+# 0.4 ns of clock to output, so each macro clock pin moves up past every buffer that drives nothing else
 proc ::driver_of_net {net} {
     foreach pin [$net getITerms] {
         if {[$pin isOutputSignal]} {

@@ -1,2 +1,2 @@
-# mux-D scan flip-flops of the kit; on this kit scan_replace crashes once the power grid exists, so it runs here
+# mux-D scan flip-flops of the kit, swapped in before the power grid, since scan_replace crashes on this kit once the grid exists
 scan_replace

@@ -34,7 +34,7 @@ puts $out [format "%-34s %8s %8s %6s %12s" unit cells buffers macros area_um2]
 set sums {0 0 0 0.0}
 foreach unit [lsort [dict keys $units]] {
     lassign [dict get $units $unit] cells buffers macros area
-    puts $out [format "%-34s %8d %8d %6d %12.1f" $unit $cells $buffers $macros $area]
+    puts $out [format "%-34s %8d %8d %6d %12.1f" [string map {\\ {}} $unit] $cells $buffers $macros $area]
     lassign $sums total_cells total_buffers total_macros total_area
     set sums [list [expr {$total_cells + $cells}] [expr {$total_buffers + $buffers}] \
         [expr {$total_macros + $macros}] [expr {$total_area + $area}]]

@@ -1,4 +1,4 @@
-# signal layers on the cell grid: 0.48 um sites across, 0.42 um (a ninth of a row) up
+# signal layers on the cell grid, 0.48 um sites across and 0.42 um (a ninth of a row) up
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }

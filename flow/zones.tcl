@@ -108,9 +108,9 @@ proc ::port_path {port} {
     return $path
 }
 
-# Each pass-through bit runs straight along its own row, stage 1 and the input buffer at the west edge beside pt_in,
-# stage 2 and the output buffer just west of the repetition buffers beside pt_out. Cells left north or south of R0 and
-# R1 would have to reach their pins across the macros, where no vertical layer is free.
+# each pass-through bit runs straight along its own row, stage 1 and the input buffer at the west edge beside pt_in,
+# stage 2 and the output buffer just west of the repetition buffers beside pt_out, because cells left north or south of R0
+# and R1 would have to reach their pins across the macros, where no vertical layer is free
 set column 0
 foreach port [$block getBTerms] {
     set name [$port getName]

@@ -12,6 +12,7 @@ grt-1      (tree)    global route         n/a        n/a       n/a       830    
 synth-3    497a6fe   synthesis            n/a        n/a       n/a       n/a       n/a  1,130,736, 78,591 cells
 place-3    497a6fe   detailed placement   +0.008     0.000     n/a       n/a       n/a  1,388,452
 cts-1      (tree)    clock tree           -0.549     -1,566    +0.050    n/a       n/a  n/a
+cts-2      (tree)    global route         -0.359     -2.01     +0.049    33        n/a  n/a
 =========  ========  ===================  =========  ========  ========  ========  ===  ==========================
 
 Runs marked (tree) were made on the working tree before the flow was

@@ -53,7 +53,7 @@ if {$utilization > 56.0 || ($utilization < 40.0 && $core_width > $minimum_width 
     pass [format "utilization %.1f%% without buffers" $utilization]
 }
 
-# macros: placement, grid, orientation and the R0/R1 gap
+# macro placement, grid, orientation and the R0/R1 gap
 set grid [[[ord::get_db] getTech] getManufacturingGrid]
 set macros {}
 foreach inst [$block getInsts] {
@@ -121,7 +121,7 @@ if {[dict exists $macros R0] && [dict exists $macros R1]} {
     fail "R0 and R1 not both found"
 }
 
-# halos: a hard blockage around every macro, and no cell inside it
+# halo blockages around every macro, and no cell inside them
 set halo_boxes {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue

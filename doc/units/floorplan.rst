@@ -30,14 +30,14 @@ of 784.48 um give a minimum width of 2,220 um and, at 3:2, a minimum core of
 is this minimum.
 
 ================================  =============================
-Quantity                          First synthesis of the RTL
+Quantity                          Current RTL
 ================================  =============================
-standard cells without buffers    1,101,393 um2
+standard cells without buffers    1,130,736 um2
 macros (four 2P, two 1P)          902,805 um2
-core at 48%                       4,175,414 um2
-core                              2,502.72 x 1,670.76 um
-die                               2,552.64 x 1,721.16 um
-starting utilization              47.9%
+core at 48%                       4,236,544 um2
+core                              2,520.96 x 1,682.10 um
+die                               2,570.88 x 1,732.50 um
+starting utilization              48.0%
 ================================  =============================
 
 Macros
@@ -184,7 +184,7 @@ P = 75.6 um, the drop at the middle between two feeds is
    \Delta V_{rail} = \frac{i \, r \, P^2}{8} + i \, P \, R_{stack} = 0.15 + 0.33 = 0.5 \, mV
 
 If the chip feeds the TopMetal1 straps only at the ring, a strap of width w
-and length L = 1,671 um carries the current of a 75.6 um wide strip, I = 11.7
+and length L = 1,682 um carries the current of a 75.6 um wide strip, I = 11.7
 mA, and drops I R / 8 with R = 0.021 L / w. At w = 6 um that is 8.6 mV. The
 total of about 9 mV is 0.8% of the supply on each net, under the
 specification's 3%. Current density is far from the kit's limits: a strap
@@ -208,11 +208,15 @@ Signals
 
 Signals are routed on Metal1 to Metal5. The global router keeps back 65% of
 Metal2, 50% of Metal3 and 15% of Metal4 and Metal5, because crowding Metal2
-slows detailed routing. Over the east end of R0 and R1, where the SRAM grid
-crosses the macros' supply pins, the global router counts no Metal5 capacity
-in some cells although the tracks between the stripes are free. The pt_out
-bits that cross there keep about 130 overflows at global routing, which is
-allowed, and detailed routing resolves them on the real tracks.
+slows detailed routing.
+
+Over the east end of R0 and R1, where the SRAM grid crosses the macros'
+supply pins, the global router counts no Metal5 capacity in some cells,
+although the tracks between the stripes are free. On the current RTL the
+first global route keeps 33 overflows there, all on pt_out, and the flow
+allows them so that detailed routing can resolve them on the real tracks.
+The incremental reroute after the repair that follows still stops on them
+(GRT-0232), so the layout has not yet been routed.
 
 Clocking
 ^^^^^^^^
@@ -230,10 +234,10 @@ address and data inputs need 0.9 to 1.1 ns of hold at the slow corner against
 about 0.4 ns of clock to output, and their read data leaves under 1 ns for the
 path into the output register. After the tree is built, each macro clock pin
 is therefore moved up the tree past every buffer that drives nothing else,
-and the buffers left without loads are removed. In the first placed run this
-clocked the macros about 1.2 ns ahead of the registers. The read path from
-the first capture buffer went from -0.36 ns to +1.17 ns of slack, and hold at
-its inputs has 1.56 ns of slack at the slow corner with no delay cells.
+and the buffers left without loads are removed. This clocks the macros about 1.2
+ns ahead of the registers. On the placed design it took the read path of the
+first capture buffer from -0.36 ns to +1.17 ns of slack, and left 1.56 ns of
+hold slack at its inputs at the slow corner without delay cells.
 
 The constraints are read again once the tree is built, so that every port
 delay counts from the registers' mean clock arrival, and setup and hold are
@@ -336,9 +340,9 @@ stage) is followed by that flip-flop in its chain, so a synchronizer's first
 stage never ends a chain and its output gains no other load.
 
 ==========  ==============  =======================================
-Chains      Clock           Flip-flops (first synthesis of the RTL)
+Chains      Clock           Flip-flops (current RTL)
 ==========  ==============  =======================================
-0 to 10     core_clk        843 or 844 each, 9,278 in all
+0 to 10     core_clk        907 or 908 each, 9,982 in all
 11          ring_clk        194
 ==========  ==============  =======================================
 
