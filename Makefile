@@ -25,6 +25,7 @@ mutants:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
 
 include flow/flow.mk
+include flow/views.mk
 
 early: global-place
 	signoff run $(CONFIG) --early $(GLOBAL_PLACED_ODB) --out $(BUILD)/signoff/early

@@ -14,8 +14,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 source constraints/nbfe_ports.tcl
 
 # test controls
-if {![info exists ::env(NBFE_TEST_FREE)] || !$::env(NBFE_TEST_FREE)} {
-    # scan and test are off in operation, and the implementation flow sets NBFE_TEST_FREE to leave them free so that shift paths get hold repair
+# Scan and test are off in operation. The implementation flow sets NBFE_SCAN_FREE to leave scan_en free, so that shift
+# paths get hold repair, but keeps test_mode off, because the reset bypass that it selects is timed in the scan mode only.
+if {[info exists ::env(NBFE_SCAN_FREE)] && $::env(NBFE_SCAN_FREE)} {
+    set_case_analysis 0 [get_ports test_mode]
+} else {
     set_case_analysis 0 $test_controls
 }
 

@@ -99,6 +99,39 @@ The FFT load at 15 kHz with two channels is four 128-point transforms in each
 symbol period of 8,384 cycles (2,192 beats of 3.825 cycles). The FFT section
 gives the cycle count of a transform and the resulting load.
 
+Size
+----
+
+The requirements give about 32,000 cells. The first synthesis at full size
+gave more than twice that, so the size is planned again from the synthesized
+count by unit. The kit has neither a full adder nor a flip-flop with enable,
+so every held register bit costs a multiplexer and a 16 x 16 multiplier maps
+to 1,000 to 1,800 cells. The channels' multipliers and filter state and the
+combiner's rotators, CORDIC and loop state make up most of the difference.
+
+=====================  =============  ==========
+Unit                   Planned cells  Copies
+=====================  =============  ==========
+channel                19,600         2
+combiner               16,600         1
+fft                    7,700          1
+set_control            3,700          1
+accumulator            2,400          2
+ring_node              2,200          1
+ctrl                   1,550          1
+demod_tx               1,400          1
+capture port           240            4
+dfe_rx, pt_pipe        550            1
+total                  78,600
+=====================  =============  ==========
+
+Counts are logic cells after synthesis with buffers left out, as the size
+check counts them against 1.5 times the specification's 64,000 cells. The
+planned total leaves about 18% of that limit. Placement added 12% (93,391
+cells in run place-3), and the clock tree and hold repair add more. The
+outline follows the synthesized area at 48% starting utilization
+(Implementation).
+
 Timing budgets
 --------------
 

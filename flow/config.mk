@@ -13,8 +13,8 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/nbfe_func.sdc
 export FUNC_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 8510
 
-# the flow times the functional constraints with test_mode and scan_en free, so shift paths get hold repair
-export NBFE_TEST_FREE = 1
+# the flow times the functional constraints with scan_en free, so shift paths get hold repair
+export NBFE_SCAN_FREE = 1
 
 # SRAM macros, slow and fast views for both corners
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -71,8 +71,6 @@ export HOLD_SLACK_MARGIN = 0.05
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/layers.tcl
 
-# global routing keeps a few dozen overflows on pt_out over the supply pins at the east end of R0 and R1, where the
-# Metal5 between the SRAM grid's stripes is free, so they are left for detailed routing to resolve
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -72,6 +72,9 @@ foreach inst $placed {
 add_blockage [expr {$repetition_x - $halo}] [expr {$pair_bottom + $repetition_height}] \
     $core_x1 [expr {$pair_bottom + $repetition_height + $pair_gap}]
 
+# pt_out's drop to its pins east of the pair
+add_blockage [expr {$repetition_x + $repetition_width}] $pair_bottom $core_x1 $pair_top
+
 # the channel between the two capture buffers of a strip takes only a little logic
 foreach strip_y [list $north_strip_y $south_strip_y] {
     set channel [add_blockage [expr {$capture_x(0) + $capture_width}] $strip_y $capture_x(1) [expr {$strip_y + $capture_height}]]

@@ -32,7 +32,10 @@ set south_strip_y $core_y0
 set strip_east [expr {$capture_x(1) + $capture_width}]
 
 # repetition buffers stacked at mid-height on the east edge, R1 below R0
-set repetition_x [expr {$core_x0 + floor(($core_x1 - $core_x0 - $repetition_width) / $site_width) * $site_width}]
+# The pair stands back from the core edge, because pt_out must drop from Metal5 to its Metal3 pins before the ring's
+# upright Metal5 segments, and the macros block Metal1 to Metal4 up to their edge.
+set east_channel 24.0
+set repetition_x [expr {$core_x0 + floor(($core_x1 - $core_x0 - $repetition_width - $east_channel) / $site_width) * $site_width}]
 set middle_y [expr {($core_y0 + $core_y1) / 2.0}]
 set pair_bottom [expr {$core_y0 + round(($middle_y - $pair_gap / 2.0 - $repetition_height - $core_y0) / $row_height) * $row_height}]
 set pair_top [expr {$pair_bottom + 2 * $repetition_height + $pair_gap}]

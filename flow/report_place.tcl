@@ -6,7 +6,7 @@ foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} 
     read_liberty $sram/${macro}_slow_1p08V_125C.lib
 }
 read_db $::env(NBFE_PLACED_ODB)
-set ::env(NBFE_TEST_FREE) 0
+set ::env(NBFE_SCAN_FREE) 0
 read_sdc constraints/nbfe_func.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement

@@ -85,7 +85,7 @@ foreach inst [$block getInsts] {
         set label "capture buffer $index"
     } else {
         set want [expr {$index == 0 ? "MX" : "R0"}]
-        set edge_ok [expr {$x1 > $core_x1 - $site_width && ($index == 0 ? $y0 >= $middle_y - 2.0 : $y1 <= $middle_y + 2.0)}]
+        set edge_ok [expr {$x1 > $core_x1 - $east_channel - $site_width && ($index == 0 ? $y0 >= $middle_y - 2.0 : $y1 <= $middle_y + 2.0)}]
         set label "repetition buffer R$index"
         dict set macros R$index $inst
     }
