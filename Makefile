@@ -3,7 +3,7 @@ BUILD       := build
 CONFIG      := signoff/nbfe.toml
 UNIT_BENCHES = $(sort $(dir $(wildcard tests/unit/*/Makefile)))
 
-.PHONY: all model unit bench mutants early check-floorplan ci signoff release clean
+.PHONY: all model unit bench mutants early check-floorplan check-scan check-reset check-final-floorplan checks ci signoff release clean
 
 all: model unit bench
 
@@ -35,8 +35,25 @@ check-floorplan: place
 
 ci: model unit mutants ci-place early
 
+# the project's own checks on the final layout, for what the sign-off command does not measure
+FINAL_ODB := $(RESULTS)/6_final.odb
+
+check-scan: final
+	python3 scripts/scan_shift.py $(FINAL_ODB) --out $(BUILD)/checks/scan_shift
+
+check-reset: final
+	python3 scripts/reset_x.py $(FINAL_ODB) --out $(BUILD)/checks/reset_x
+
+check-final-floorplan: final
+	NBFE_CHECK_ODB=$(FINAL_ODB) $(FLOORPLAN_CHECK)
+
+checks: check-final-floorplan check-topmetal2 check-scan check-reset
+
 signoff: final
-	signoff run $(CONFIG)
+	@status=0; \
+	signoff run $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -14,7 +14,7 @@ export ORFS FLOW_BUILD
 
 STAGE := flow/stage.sh
 FLOW_SETTINGS := flow/config.mk
-CONSTRAINTS := $(wildcard constraints/*)
+CONSTRAINTS := constraints/nbfe_func.sdc constraints/nbfe_scan.sdc constraints/nbfe_ports.tcl
 
 GLOBAL_PLACED_ODB := $(RESULTS)/3_3_place_gp.odb
 PLACED_ODB := $(RESULTS)/3_place.odb

@@ -52,8 +52,8 @@ Macro                   Instance            Orientation  Place (core coordinates
 ======================  ==================  ===========  ==================================
 C0a0, C0a1 (channel 0)  g_capture[0], [1]   R0           north edge, x 0 and 725.76
 C1a0, C1a1 (channel 1)  g_capture[2], [3]   MX           south edge, x 0 and 725.76
-R0 (channel 0)          g_accumulator[0]    MX           east edge, 2 um above mid-height
-R1 (channel 1)          g_accumulator[1]    R0           east edge, directly below R0
+R0 (channel 0)          g_accumulator[0]    MX           east edge, 24 um in, 2 um above mid-height
+R1 (channel 1)          g_accumulator[1]    R0           east edge, 24 um in, directly below R0
 ======================  ==================  ===========  ==================================
 
 R0 and R1 are 2 um apart under a hard placement blockage, because abutted
@@ -210,13 +210,14 @@ Signals are routed on Metal1 to Metal5. The global router keeps back 65% of
 Metal2, 50% of Metal3 and 15% of Metal4 and Metal5, because crowding Metal2
 slows detailed routing.
 
-Over the east end of R0 and R1, where the SRAM grid crosses the macros'
-supply pins, the global router counts no Metal5 capacity in some cells,
-although the tracks between the stripes are free. On the current RTL the
-first global route keeps 33 overflows there, all on pt_out, and the flow
-allows them so that detailed routing can resolve them on the real tracks.
-The incremental reroute after the repair that follows still stops on them
-(GRT-0232), so the layout has not yet been routed.
+The core ring's east side has upright Metal5, so pt_out cannot stay on
+Metal5 up to its Metal3 pins. R0 and R1 stand 24 um back from the core's
+east edge, and that channel carries no cells, so each pt_out bit drops from
+Metal5 to Metal3 between the macros and the ring. With the macros flush
+against the core edge, the drop had only the 5 um between the macro and the
+ring, and global routing kept 33 overflows there on pt_out, which also
+stopped the reroute after repair (GRT-0232). With the channel, global routing
+ends with no overflow (runs/route.rst).
 
 Clocking
 ^^^^^^^^
