@@ -26,6 +26,7 @@ mutants:
 
 include flow/flow.mk
 include flow/views.mk
+include eco/eco.mk
 
 early: global-place
 	signoff run $(CONFIG) --early $(GLOBAL_PLACED_ODB) --out $(BUILD)/signoff/early
