@@ -200,11 +200,20 @@ Revision B
 Revision B is an ECO on revision A's final routed database, proved equivalent
 to the unchanged RTL. The 67 demodulator pins move to the east half of the
 south edge and their output delay rises to 52% of the period (4.43 ns). The
-grant input delay rises to 55% (4.68 ns). The clock tree is frozen, so the
+grant input delay (grant_valid and grant_data) rises to 55% (4.68 ns), and
+sf_strobe keeps 45%. The clock tree is frozen, so the
 port registers keep their leaves, and at most 1,000 standard cells may be
 added or moved. Revision A prepares for it: the demodulator port registers
 sit in the south-east zone between both pin sites, the grant registers sit
 at the grant pins, and the east part of the south edge holds no macro.
+
+The ECO (eco/revision_b.tcl) moves the pins to the south edge between the
+test pins and 40 um short of the core's east end, in their order on the east
+edge, and puts a buffer beside each new pin. Repair then runs with every other
+net and cell held, unchanged cells are locked during legalization, and only
+the changed nets are routed again. Revision B has its own sign-off
+configuration with these budgets and a frozen table for ports, logic, clock
+tree, outline and the other pins.
 
 Verification
 ------------
@@ -221,3 +230,13 @@ Its stimulus is generated from the SC-FDMA signal definition of TS 36.211
 (Physical channels and modulation, SC-FDMA baseband signal generation) and
 not from the model. It checks the demodulator stream end to end, the grants,
 the ring, each reset alone and together, and the throughput figure.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 497a6fe. At that commit the benches cover 98.8%
+of the RTL's lines and 98.0% of its branches with no exclusion, and the
+flow meets setup and hold after global routing with estimated parasitics
+(run grt-2). From freeze on, coverage
+runs in CI, and an RTL change needs a reason from a report, a review finding
+or a failing test.
