@@ -65,9 +65,8 @@ set_output_delay {*}$ring_edge -max [expr {0.40 * $ring_period}] $ring_chain_out
 set_output_delay {*}$ring_edge -min 0.0 $ring_chain_out
 
 # resets
-set_input_delay {*}$core_edge -max [expr {0.40 * $core_period}] $reset_ports
-set_input_delay {*}$core_edge -min 0.0 $reset_ports
-# both resets are asserted asynchronously and must reach every register within one core period
+# Both resets are asserted asynchronously, so they carry no input delay, and each must reach every register within one
+# core period of its pin.
 set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 # release goes through each domain's synchronizer, so the pin has no hold check
 set_false_path -hold -from $reset_ports

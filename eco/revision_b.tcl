@@ -22,6 +22,7 @@ foreach inst [$block getInsts] {
 set route [expr {$::env(NBFE_ECO_ROUTE) != 0}]
 if {$route} {
     remove_fillers
+    pin_access
     global_route -start_incremental
 }
 

@@ -1,3 +1,3 @@
-# filler cells without decaps go in before detailed routing, where they route clean on this kit
-filler_placement $::env(FILL_CELLS)
+# Filler cells go in after routing, in the flow's own fill step, because the antenna repair that follows detailed
+# routing needs free sites for its diodes. Before routing, cells added by the repairs get their supply pins.
 global_connect

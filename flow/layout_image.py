@@ -25,4 +25,6 @@ for layer in view.each_layer():
         layer.visible = False
 
 view.zoom_fit()
-view.save_image(image, 1600, 1100)
+# the picture keeps the die's 3:2 proportion, 1,000 pixels across unless a width is given
+pixels = int(globals().get("width", "1000"))
+view.save_image(image, pixels, pixels * 11 // 16)

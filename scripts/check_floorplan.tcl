@@ -365,7 +365,6 @@ set grid_script [read [open flow/pdn.tcl]]
 if {[string match *TopMetal2* [regsub -all -line {#.*$} $grid_script {}]]} {
     fail "the power grid script draws on TopMetal2"
 }
-set top_layer [[[ord::get_db] getTech] findLayer Metal5]
 foreach net [$block getNets] {
     foreach wire [$net getSWires] {
         foreach box [$wire getWires] {
@@ -377,9 +376,13 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        foreach layer [lsort -unique [lmap shape [$wire getShapes] {expr {[$shape isVia] ? "" : [[$shape getTechLayer] getName]}}]] {
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+            set layer [[$decoder getLayer] getName]
             if {$layer in {TopMetal1 TopMetal2}} {
                 fail "signal net [$net getName] is routed on $layer"
+                break
             }
         }
     }

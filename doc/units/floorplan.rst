@@ -80,8 +80,7 @@ legalizes them:
 * each pass-through stage 1 register and its input buffer are placed at the
   west edge beside their pt_in pin,
 * each pass-through stage 2 register and its output buffer are placed just
-  west of the repetition buffers, in the row of their pt_out pin, so that
-  the bit reaches pt_out straight over R0 or R1 on Metal5.
+  west of the repetition buffers, in the row of their pt_out pin.
 
 The second rule matters for routing. No vertical signal layer is free over an
 SRAM, so a cell left north or south of R0 and R1 cannot reach a pin beside
@@ -200,8 +199,12 @@ need them. Metal5 is therefore free over the whole standard-cell area for the
 pass-through band (129 horizontal tracks, about 55 um of Metal5 at 0.42 um)
 and for the routes that cross the band. Over R0 and R1 (384.7 um, 916 tracks
 of Metal5) the SRAM grid takes a 2 um stripe of each net every 20 um, about
-25% of the tracks, which leaves about 690 tracks for the 129 pass-through
-bits and the other east-bound routes.
+25% of the tracks, which would leave about 690 tracks for the 129
+pass-through bits. The global router, however, counts every layer over an
+SRAM as full, Metal5 included, whatever the macro's obstructions and the grid
+over it are (runs/route.rst). The pass-through bus and every net between the
+two sides of R0 and R1 therefore run around the pair, north of R0 and south
+of R1, and most pt_out nets are 1.0 to 2.8 mm long instead of about 850 um.
 
 Signals
 ^^^^^^^
@@ -218,6 +221,15 @@ against the core edge, the drop had only the 5 um between the macro and the
 ring, and global routing kept 33 overflows there on pt_out, which also
 stopped the reroute after repair (GRT-0232). With the channel, global routing
 ends with no overflow (runs/route.rst).
+
+Global routing estimated the long detoured nets shorter than the router drew
+them, so timing that met after global routing missed on the routed layout.
+A timing ECO on the routed database (flow/timing_eco.tcl) extracts the
+parasitics, scales the capacitance by 1.12 at the slow corner and 0.88 at
+the fast one as sign-off does, repairs slew, capacitance, setup and hold,
+legalizes the new and resized cells with every other cell locked and routes
+the changed nets again. It repeats while the extracted slack misses, at most
+three rounds, and its result is the signed-off database.
 
 Clocking
 ^^^^^^^^

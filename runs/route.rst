@@ -1,0 +1,100 @@
+First routed run (route-1)
+=========================
+
+Commit 9f15ff6 with the flow changes of the next commit (filler cells after
+routing), ``make final`` at eight threads, then the whole
+``signoff run signoff/nbfe.toml`` on its GDS. This is the first GDS of the
+full design.
+
+Clock tree and global route
+---------------------------
+
+Two changes made global routing pass. R0 and R1 stood flush against the
+core's east edge, where the core ring runs upright on Metal5, so every
+pt_out bit had to drop from Metal5 to its Metal3 pin in the 5 um between the
+macros and the ring. The first global routes kept 33 overflows there, and the
+reroute after repair stopped::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The pair now stands 24 um back from the core edge, with that channel kept
+free of cells. The flow also timed the functional constraints with test_mode
+free, so its repair chased the reset bypass from core_rst_n to every register
+(5,270 endpoints at -0.549 ns in cts-1), a path that only the scan mode
+times. The flow now holds test_mode at 0 and leaves only scan_en free, for
+the hold repair of the shift paths.
+
+==============================  ==========  ==========
+Figure                          cts-2       route-1
+==============================  ==========  ==========
+setup after the tree's repair   -0.359 ns   +0.003 ns
+failing endpoints               12          0
+hold buffers of the tree stage  n/a         1,279
+global route overflow           33          0
+setup after global routing      n/a         0.000 ns
+hold after global routing       n/a         +0.050 ns
+==============================  ==========  ==========
+
+Detailed routing
+----------------
+
+The first detailed route converged from 23,697 violations to none in five
+passes (15 minutes at eight threads), but the antenna repair after it could
+not place its 44 diodes, because filler cells had been placed before routing::
+
+    [INFO GRT-0012] Found 11 antenna violations.
+    [ERROR DPL-0036] Detailed placement failed.
+
+Filler cells now go in after routing. The second route converged the same
+way, the antenna repair added its diodes and routed again, and
+check_antennas found no violation.
+
+=====================================  ====================
+Figure                                 route-1
+=====================================  ====================
+router violations                      0
+antenna violations                     0
+wire length                            4,722,660 um
+vias                                   645,788
+standard cells (fill aside)            97,880
+standard cell area                     1,528,545 um2
+macro area                             902,805 um2
+core area                              4,230,700 um2
+utilization, cells and macros          57.5%
+static drop, VDD, flow's estimate      15.7 mV (1.3%)
+=====================================  ====================
+
+Sign-off on route-1
+-------------------
+
+The whole run passed lock, design, size, bench, structure, antenna,
+crossings, coverage, equiv, placement, parasitics, corners, grid, clocks,
+constrained, exceptions, sdc, macros, power, routing, gatesim, rtl, ir,
+mutants and lvs. It failed slack and electrical::
+
+    fail setup/func/slow_1p08V_125C: -3.1199 ns (at least 0), u_combiner/request_op[1]$_DFFE_PN0P_/Q to
+        g_accumulator[1].u_accumulator/u_ram/addr_q[8]$_DFF_P_/D; 203 of 20711 endpoints miss, by 152.9 ns in all
+    fail output_setup/func/slow_1p08V_125C: -1.192 ns (at least 0), u_pt_pipe/pt_out[93]$_DFF_P_/Q to pt_out[93]
+    fail recovery/scan/slow_1p08V_125C: -5.4185 ns (at least 0), core_rst_n to
+        g_channel[1].u_channel/u_decimator/u_fir/g_ring[3].line[68]$_DFFE_PN0P_/RESET_B
+    fail slew/func/slow_1p08V_125C: 354 pins over; worst g_accumulator[1].u_accumulator/_2548_/A 3.843 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 182 pins over
+
+Global routing had estimated setup at 0.000 ns, so the miss appears only
+once the router has drawn the wires. The worst nets are about 2 mm long
+where their pins are 100 to 450 um apart. A gcell query of the global route
+shows why: every routing layer over each SRAM, Metal5 included, is counted as
+full (capacity 17, usage 17 over R0), so no net crosses a macro, and the
+pass-through bus and the nets between the two sides of R0 and R1 run around
+the pair. 89 of the 129 pt_out nets are longer than 1 mm, against about
+850 um straight over the macros. The flow's timing at global routing used
+shorter estimates of these nets than the router drew.
+
+The recovery miss in the scan mode came from the constraints, which gave the
+asynchronous resets an input delay of 40% and measured it from the mean
+clock arrival, so that 6.3 ns of the 8.51 ns bound were spent before the
+pin. The resets now carry no input delay, as the specification bounds them
+by one core period from the pin, and sign-off treats them as timed by the
+maximum delay alone.
+
+DRC was still running when this record was written.
