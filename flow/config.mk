@@ -69,7 +69,7 @@ export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
 
 # routing and finishing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill.tcl

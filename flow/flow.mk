@@ -21,7 +21,7 @@ PLACED_ODB := $(RESULTS)/3_place.odb
 FLOORPLAN_CHECK := openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
 export NBFE_CHECK_ODB ?= $(PLACED_ODB)
 
-.PHONY: synth floorplan global-place place place-report route-report cts grt route final timing-eco ci-place
+.PHONY: synth floorplan global-place place place-report route-report cts grt route final ci-place
 
 synth:
 	$(STAGE) synth "$(VERILOG_FILES) $(CONSTRAINTS) $(FLOW_SETTINGS) flow/synth_report.tcl" \
@@ -52,7 +52,7 @@ cts: place
 		"$(RESULTS)/4_cts.odb"
 
 grt: cts
-	$(STAGE) grt "$(RESULTS)/4_cts.odb $(FLOW_SETTINGS) flow/layers.tcl" \
+	$(STAGE) grt "$(RESULTS)/4_cts.odb $(FLOW_SETTINGS) flow/layers.tcl flow/global_route.tcl" \
 		"do-5_1_grt" \
 		"$(RESULTS)/5_1_grt.odb"
 
@@ -66,29 +66,16 @@ final: route
 		"do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds" \
 		"$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds"
 
-# repair on the routed layout's extracted parasitics, as an ECO whose results replace the final database
-ECO_RESULTS := $(RESULTS)/eco
-SIGNED_ODB := $(ECO_RESULTS)/6_final.odb
-SIGNED_GDS := $(ECO_RESULTS)/6_final.gds
-ECO_ORFS := $(ORFS) RESULTS_DIR=$(abspath $(ECO_RESULTS)) LOG_DIR=$(abspath $(FLOW_BUILD)/logs/nbfe/eco) \
-	REPORTS_DIR=$(abspath $(FLOW_BUILD)/reports/nbfe/eco) NBFE_ECO_START=$(abspath $(RESULTS)/6_final.odb)
-
-timing-eco: final
-	ORFS='$(ECO_ORFS)' $(STAGE) timing-eco "$(RESULTS)/6_final.odb $(CONSTRAINTS) $(FLOW_SETTINGS) flow/timing_eco.tcl \
-		flow/layers.tcl" \
-		"run RUN_SCRIPT=$(abspath flow/timing_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco" \
-		"$(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc"
-	ORFS='$(ECO_ORFS)' $(STAGE) eco-final "$(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(FLOW_SETTINGS)" \
-		"do-6_report do-gds" \
-		"$(SIGNED_ODB) $(SIGNED_GDS)"
+FINAL_ODB := $(RESULTS)/6_final.odb
+FINAL_GDS := $(RESULTS)/6_final.gds
 
 place-report: place
 	NBFE_PLACED_ODB=$(RESULTS)/3_place.odb NBFE_REPORT_DIR=$(FLOW_BUILD)/reports \
 		openroad -exit -no_splash -threads $(NUM_CORES) flow/report_place.tcl
 	klayout -zz -r flow/layout_image.py -rd layout=$(FLOW_BUILD)/reports/place.def -rd image=$(FLOW_BUILD)/reports/place.png
 
-route-report: timing-eco
-	klayout -zz -r flow/layout_image.py -rd layout=$(ECO_RESULTS)/6_final.def -rd image=$(FLOW_BUILD)/reports/route.png
+route-report: final
+	klayout -zz -r flow/layout_image.py -rd layout=$(RESULTS)/6_final.def -rd image=$(FLOW_BUILD)/reports/route.png
 
 ci-place: global-place
 	NBFE_MODE=func NBFE_CHECK_ODB=$(GLOBAL_PLACED_ODB) openroad -exit -no_splash -threads $(NUM_CORES) flow/ci_checks.tcl

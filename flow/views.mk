@@ -1,6 +1,6 @@
 VIEWS_DIR ?= $(BUILD)/views
-VIEWS_ODB ?= $(SIGNED_ODB)
-VIEWS_GDS ?= $(SIGNED_GDS)
+VIEWS_ODB ?= $(FINAL_ODB)
+VIEWS_GDS ?= $(FINAL_GDS)
 VIEW_CORNERS := slow fast typ
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/nbfe_$(corner).lib)
 
@@ -9,7 +9,7 @@ TOPMETAL2_CHECK := $(PYTHON_EXE) scripts/check_topmetal2.py
 
 .PHONY: views write-views check-topmetal2 check-topmetal2-self-test
 
-views: timing-eco
+views: final
 	$(TOPMETAL2_CHECK) $(VIEWS_GDS)
 	$(MAKE) --no-print-directory write-views $(VIEWS_DIR)/nbfe.gds
 

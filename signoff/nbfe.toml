@@ -2,14 +2,14 @@ include = ["signoff/nbfe.limits.toml", "signoff/nbfe_design.toml"]
 design = "design.json"
 patience = 4
 
-# the repaired final database by default, or an earlier stage's while working (-D stage=5_1_grt)
+# the final database by default, or an earlier stage's while working (-D stage=5_1_grt)
 [vars]
-stage = "eco/6_final"
+stage = "6_final"
 
 [files]
 synth = "build/flow/results/nbfe/1_synth.v"
 odb = "build/flow/results/nbfe/$stage.odb"
-gds = "build/flow/results/nbfe/eco/6_final.gds"
+gds = "build/flow/results/nbfe/6_final.gds"
 
 [[mode]]
 name = "func"

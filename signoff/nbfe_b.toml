@@ -8,7 +8,7 @@ odb = "build/eco_b/results/6_final.odb"
 gds = "build/eco_b/results/6_final.gds"
 
 [frozen]
-start = "build/flow/results/nbfe/eco/6_final.odb"
+start = "build/flow/results/nbfe/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "outline", "pins"]
 except = ["demod_tvalid", "demod_tlast", "demod_tdata*", "demod_tready"]
 reason = "revision B moves the demodulator pins to the south edge"

@@ -223,13 +223,12 @@ stopped the reroute after repair (GRT-0232). With the channel, global routing
 ends with no overflow (runs/route.rst).
 
 Global routing estimated the long detoured nets shorter than the router drew
-them, so timing that met after global routing missed on the routed layout.
-A timing ECO on the routed database (flow/timing_eco.tcl) extracts the
-parasitics, scales the capacitance by 1.12 at the slow corner and 0.88 at
-the fast one as sign-off does, repairs slew, capacitance, setup and hold,
-legalizes the new and resized cells with every other cell locked and routes
-the changed nets again. It repeats while the extracted slack misses, at most
-three rounds, and its result is the signed-off database.
+them, and the extracted capacitance of the nets around R0 and R1 was 1.45 to
+1.7 times what the platform's per-layer values give for the same routed
+lengths, because the routes crowd there. Timing that met after global routing
+therefore missed on the routed layout (runs/route.rst). The repair after
+global routing (flow/global_route.tcl) counts 1.5 times the platform's
+capacitance on Metal2 to Metal5.
 
 Clocking
 ^^^^^^^^
