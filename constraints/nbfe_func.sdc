@@ -65,8 +65,9 @@ set_output_delay {*}$ring_edge -max [expr {0.40 * $ring_period}] $ring_chain_out
 set_output_delay {*}$ring_edge -min 0.0 $ring_chain_out
 
 # resets
-# Both resets are asserted asynchronously, so they carry no input delay, and each must reach every register within one
-# core period of its pin.
+# Both resets are asserted asynchronously, so their input delay is zero against the ideal clock rather than a budget from
+# the mean arrival, and each must reach every register within one core period of its pin.
+set_input_delay 0.0 -clock core_clk $reset_ports
 set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 # release goes through each domain's synchronizer, so the pin has no hold check
 set_false_path -hold -from $reset_ports

@@ -47,8 +47,10 @@ set_output_delay {*}$ring_edge -max [expr {0.40 * $ring_period}] $ring_outputs
 set_output_delay {*}$ring_edge -min 0.0 $ring_outputs
 
 # resets
-# In scan the resets drive every register straight from the pins. As asynchronous inputs they carry no input delay, and
-# each must arrive within one core period of its pin.
+# In scan the resets drive every register straight from the pins. As asynchronous inputs their input delay is zero
+# against the ideal clock rather than a budget from the mean arrival, and each must arrive within one core period of
+# its pin.
+set_input_delay 0.0 -clock core_clk $reset_ports
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
 # the resets are held inactive during shift, so the pins have no hold check
 set_false_path -hold -from $reset_ports

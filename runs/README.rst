@@ -13,11 +13,19 @@ synth-3    497a6fe   synthesis            n/a        n/a       n/a       n/a    
 place-3    497a6fe   detailed placement   +0.008     0.000     n/a       n/a       n/a  1,388,452
 cts-1      (tree)    clock tree           -0.549     -1,566    +0.050    n/a       n/a  n/a
 cts-2      (tree)    global route         -0.359     -2.01     +0.049    33        n/a  n/a
+grt-2      bcaebbc   global route         0.000      0.000     +0.050    0         n/a  n/a
+route-1    (tree)    GDS, sign-off        -3.120     -152.9    met       0         516  1,528,545
+eco-1      (tree)    timing ECO           -5.378     -734      n/a       n/a       n/a  n/a
 =========  ========  ===================  =========  ========  ========  ========  ===  ==========================
 
 Runs marked (tree) were made on the working tree before the flow was
-committed, and are kept for what they decided. WNS and TNS are setup at the
-slow corner in the functional mode with ideal clocks. Hold is the worst hold slack after repair at the flow's fast corner with its
-0.05 ns margin. Records: synth.rst
-(cell count by unit), place.rst, cts.rst, function.rst (bench, coverage, mutants).
-The layout picture is place.png (place-3).
+committed, and are kept for what they decided. Up to grt-2, WNS and TNS are
+the flow's setup at the slow corner in the functional mode (ideal clocks
+before the tree), and hold is the flow's worst hold slack after repair at the
+fast corner with its 0.05 ns margin. From route-1 on, WNS, TNS, hold and the
+DRC count are sign-off's (extracted parasitics, propagated clocks, every
+mode and corner for hold), and the area is the standard cells' without fill. Records: synth.rst
+(cell count by unit), place.rst, cts.rst, route.rst (route-1, the timing ECO
+attempts, the global router over the SRAMs, DRC), function.rst (bench,
+coverage, mutants). The layout pictures are place.png (place-3) and
+route.png (route-1).

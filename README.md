@@ -10,51 +10,64 @@ repetitions in six SRAM macros and streams the combined resource elements to
 the demodulator. It also carries the 129-bit wideband PUSCH bus across the
 block through two register stages.
 
-![placed layout](runs/place.png)
+![routed layout](runs/route.png)
 
 The specification is doc/plan.rst, the port and register reference
 doc/interface.rst, and the review table doc/design_review.rst.
 
 ## Status
 
-The block is **not signed off**. The RTL is complete at full size and passes
-its top-level bench, its unit benches, coverage and mutants; the design places
-on its designed floorplan within the placed timing target. Timing after the
-clock tree, routing, GDS and the whole sign-off run are open. Revision B has not been
-started.
+The block is **not signed off**. The RTL is frozen at commit 497a6fe
+(doc/plan.rst, RTL freeze). The full design is routed to GDS from committed
+files, and the whole `signoff run signoff/nbfe.toml` has been made on it: it
+passes every check except slack, electrical and DRC. Setup misses on the
+long nets that the router draws around the repetition buffers, because the
+global router counts no capacity over an SRAM on any layer (runs/route.rst).
+Revision B is written as a scripted ECO (eco/) but has not been run on a
+routed database.
 
-Figures below come from commit 497a6fe and the runs named in
-runs/README.rst.
+Figures below come from run route-1 (runs/route.rst), the working tree after
+commit 9f15ff6, and the runs named in runs/README.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock | 117.5 MHz (8.51 ns) | placed WNS +0.008 ns at the slow corner, ideal clocks | place-3 |
-| sustained input | at least 263 pairs a kcycle | 263 (bench_sample_pairs_per_kcycle) | bench |
-| cells | about 32,000 planned, 64,000 ceiling | 78,591 synthesized, buffers aside (2.5 times the plan) | synth-3 |
+| core clock | 117.5 MHz (8.51 ns) | setup -3.120 ns, 203 endpoints (slow corner, extracted) | route-1 |
+| hold | no negative slack | met in both modes at all three corners | route-1 |
+| sustained input | at least 263 pairs a kcycle | 263 (bench_sample_pairs_per_kcycle) | route-1 |
+| cells | about 32,000 planned, 64,000 ceiling | 78,591 synthesized, buffers aside (re-planned, doc/plan.rst, Size) | synth-3 |
 | starting utilization | 48% | 48.0% | synth-3 |
 | outline | about 3:2, long side east-west | 2,571 x 1,733 um die (1.48:1) | synth-3 |
-| placed utilization | | 54.2% | place-3 |
+| routed area | | 1,528,545 um2 of standard cells, 57.5% with macros | route-1 |
 | RTL line and branch coverage | 90% | 98.8% and 98.0% | function |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | function |
-| scan chains | at most about 1,000 flops, ring on its own | 11 core chains of 907 or 908, ring chain of 194 | place-3 |
-| setup and hold, all modes and corners | no negative slack | open (not routed) | |
-| static IR drop | 3% per rail | open | |
-| DRC and LVS | clean, no waiver | open | |
+| mutants caught | 26 of 30, 14 of 20 in control | passed (sign-off's mutants check) | route-1 |
+| scan chains | at most about 1,000 flops, ring on its own | 11 core chains of 907 or 908, ring chain of 194, all shift | route-1 |
+| static IR drop | 3% per rail | passed (sign-off's ir check) | route-1 |
+| LVS | clean | passed | route-1 |
+| DRC | clean, no waiver | 516 NW.b1 markers inside the 1P SRAMs, pending as a tool item | route-1 |
+| TopMetal2 | nothing drawn, TM2.bR | no shape (scripts/check_topmetal2.py) | route-1 |
 
-Closed: specification and interface, bit-exact C model at the NCO, decimator,
-FFT and combiner, full RTL, unit benches, top-level bench with the throughput
-figure, coverage and mutants, constraints for both modes passing
-`signoff run --early`, and placement on the designed floorplan.
+Closed: specification and interface, C model, full RTL and its freeze, unit
+benches, top-level bench, coverage and mutants, constraints for both modes,
+placement, clock tree, global and detailed routing with no router or
+antenna violation, GDS, and these sign-off checks on it: lock, design, size,
+bench, gatesim, coverage, mutants, structure, crossings, equiv, rtl,
+placement, macros, grid, routing, antenna, power, ir, lvs, corners,
+parasitics, clocks, sdc, constrained and exceptions. The project's own
+checks (`make checks`) pass on route-1: floorplan and scan targets, the scan
+shift through all 12 chains, the four-state reset simulation and the
+TopMetal2 check.
 
-Open: the cell count, which is 2.5 times the planned 32,000 and calls for
-re-planning the size (runs/synth.rst), timing after the clock tree (the first tree run ends at -0.549 ns of setup
-with 5,270 failing endpoints, runs/cts.rst), global routing (the first
-attempts overflow where pt_out crosses the repetition buffers), detailed
-routing, GDS, hold at the SRAM inputs (review R11), the
-first DRC on the repetition-buffer gap (review R10), the whole sign-off run,
-RTL freeze, and revision B.
+Open, each in signoff/pending: setup and the slew and capacitance limits on
+the nets detoured around R0 and R1 (route-1; route-2 repairs after global
+routing with 1.5 times the platform's wire capacitance), and DRC, whose
+NW.b1 markers appear only in the GDS that sign-off prepares, not in the
+flow's GDS under the kit's deck (runs/route.rst). Revision B, the hand-off
+views from a signed-off database and the record of sign-off figures
+(runs/signoff.csv) follow.
 
-The design has one level, so flat timing across a hierarchy does not apply.
+The design has one level, so flat timing across a hierarchy does not apply,
+and the constraints do not limit clock-path slew, so no own slew check is
+needed. Sign-off's clocks check measures skew at the port registers.
 
 ## Tools
 
@@ -71,7 +84,10 @@ Python 3, KLayout and the IHP SG13G2 kit in $PDK_ROOT/ihp-sg13g2.
 | `make unit` | unit benches against the C model |
 | `make bench` | the top-level bench through sign-off |
 | `make place`, `make cts`, `make route`, `make final` | the flow by stage; each stage is redone when the content of its inputs changes |
-| `make signoff` | the flow to GDS and the whole sign-off run |
+| `make signoff` | the flow to GDS, the whole sign-off run and `make checks` |
+| `make checks` | the project's own checks on the final layout: floorplan and scan targets, scan shift, four-state reset, TopMetal2 |
+| `make views` | hand-off views in build/views: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC |
+| `make eco-b` | revision B as an ECO on the final database |
 
 Build output goes to build/. `design.json` is written by
 scripts/design_json.py from rtl/ and tb/runs.txt.
