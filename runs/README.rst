@@ -16,6 +16,7 @@ cts-2      (tree)    global route         -0.359     -2.01     +0.049    33     
 grt-2      bcaebbc   global route         0.000      0.000     +0.050    0         n/a  n/a
 route-1    (tree)    GDS, sign-off        -3.120     -152.9    met       0         516  1,528,545
 eco-1      (tree)    timing ECO           -5.378     -734      n/a       n/a       n/a  n/a
+route-2    86349c7   GDS, sign-off part   -0.609     -3.38     -0.051    0         n/a  1,538,700
 =========  ========  ===================  =========  ========  ========  ========  ===  ==========================
 
 Runs marked (tree) were made on the working tree before the flow was
@@ -28,4 +29,4 @@ mode and corner for hold), and the area is the standard cells' without fill. Rec
 (cell count by unit), place.rst, cts.rst, route.rst (route-1, the timing ECO
 attempts, the global router over the SRAMs, DRC), function.rst (bench,
 coverage, mutants). The layout pictures are place.png (place-3) and
-route.png (route-1).
+route.png (route-2).

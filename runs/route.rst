@@ -155,3 +155,61 @@ NWell strips of 1.15 x 146 um at its top level inside the array region that
 the flow's top level does not have. The markers are therefore taken to come
 from the way the checked GDS is prepared, and are listed as a pending item
 whose reason starts with 'tool:'.
+
+Second routed run (route-2)
+---------------------------
+
+Commit 86349c7, ``make final`` at eight threads. The repair after global
+routing counts 1.5 times the platform's wire capacitance on Metal2 to
+Metal5 (flow/global_route.tcl), from the ratio of extracted to estimated
+capacitance on route-1's worst nets (1.45 to 1.7). Its repair then ended at
+-0.778 ns on 373 endpoints under that pessimistic estimate::
+
+    final |  15 |  860 |  635 |  0 |  301 |  +0.4% |  -0.778 |  -51.8 |  -71.2 |  373 | g_accumulator[0].u_accumulator/buffer_data[126]
+
+Detailed routing converged to no violation and the antenna repair to none
+after four rounds. Sign-off's timing and layout groups on the result
+(``signoff run --only timing,layout``) and its logic group:
+
+========================================  ===============  ===============
+Figure (sign-off)                         route-1          route-2
+========================================  ===============  ===============
+setup, slow corner, functional            -3.120 ns        -0.609 ns
+failing setup endpoints                   203              18
+setup TNS                                 -152.9 ns        -3.38 ns
+pt_out output setup                       -1.192 ns        -1.017 ns
+hold, worst over modes and corners        met              -0.051 ns (fast)
+failing hold endpoints                    0                52
+slew / capacitance pins over, slow        354 / 182        38 / 59
+ports without a buffer                    0                13 (scan_in)
+router and antenna violations             0 / 0            0 / 0
+standard cell area                        1,528,545 um2    1,538,700 um2
+wire length                               4,722,660 um     4,755,600 um
+power, workload                           n/a              107.3 mW
+========================================  ===============  ===============
+
+The remaining setup endpoints are pt_out[91] and pt_out[93], whose output
+buffers drive the detour around R0 and R1 (561 fF where the limit is 300),
+the accumulator's forwarding adder (buffer_data[126] and [62] of
+g_accumulator[0]) and one combiner request address. The hold misses are
+scan-data pins of the capture buffers' write registers, where the repair's
+pessimistic capacitance made the shift paths look slower than they are. The
+repair also removed the input buffers of 13 scan_in ports.
+
+Placement, antenna, grid, parasitics, corners, macros, power, ir, routing,
+constrained, clocks, exceptions, sdc, size, structure, crossings and equiv
+pass on route-2. The scan shift simulation passes all 12 chains and the
+four-state reset check passes. The floorplan check fails: its chain trace
+stops in chain 3 after 590 flip-flops at
+g_accumulator[1].u_accumulator/stage_addr[20], whose Q net the timing repair
+restructured, while the simulation traces chain 3 whole (908). DRC and LVS
+were not run on route-2. route-2 was built before commit 5b70944 changed the
+resets' input delay, so the next build runs synthesis and the clock tree
+stage again.
+
+Not tried yet: keeping the capacitance scaling to setup only, so that hold
+repair sees the true fast-corner wires; pinning pt_out's output buffers at
+the pins east of the pair; a pipeline stage in the accumulator's forwarding
+adder, which needs an RTL change after freeze with this report as its
+reason; and spreading the nets that cross R0 and R1 by moving the pair off
+the pass-through band.

@@ -19,50 +19,56 @@ doc/interface.rst, and the review table doc/design_review.rst.
 
 The block is **not signed off**. The RTL is frozen at commit 497a6fe
 (doc/plan.rst, RTL freeze). The full design is routed to GDS from committed
-files, and the whole `signoff run signoff/nbfe.toml` has been made on it: it
-passes every check except slack, electrical and DRC. Setup misses on the
-long nets that the router draws around the repetition buffers, because the
-global router counts no capacity over an SRAM on any layer (runs/route.rst).
-Revision B is written as a scripted ECO (eco/) but has not been run on a
-routed database.
+files with no router or antenna violation. The whole
+`signoff run signoff/nbfe.toml` was made on the first routed run (route-1)
+and passed every check except slack, electrical and DRC. The second routed
+run (route-2, commit 86349c7), whose repair after global routing counts 1.5
+times the platform's wire capacitance, cut the setup miss from -3.120 ns on
+203 endpoints to -0.609 ns on 18, but missed hold by 0.051 ns on 52
+scan-data pins; its timing, layout and logic groups were run, and its DRC
+and LVS were not. The misses come from nets that the router draws around
+the repetition buffers, because the global router counts no capacity over an
+SRAM on any layer (runs/route.rst). Revision B is written as a scripted ECO
+(eco/) but has not been run on a routed database.
 
-Figures below come from run route-1 (runs/route.rst), the working tree after
-commit 9f15ff6, and the runs named in runs/README.rst.
+Figures below come from the runs named in the last column (runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock | 117.5 MHz (8.51 ns) | setup -3.120 ns, 203 endpoints (slow corner, extracted) | route-1 |
-| hold | no negative slack | met in both modes at all three corners | route-1 |
+| core clock | 117.5 MHz (8.51 ns) | setup -0.609 ns on 18 endpoints, pt_out output -1.017 ns (slow corner, extracted) | route-2 |
+| hold | no negative slack | -0.051 ns on 52 scan-data pins (fast corner) | route-2 |
+| slew and capacitance | Liberty and SDC limits | 38 and 59 pins over at the slow corner | route-2 |
 | sustained input | at least 263 pairs a kcycle | 263 (bench_sample_pairs_per_kcycle) | route-1 |
 | cells | about 32,000 planned, 64,000 ceiling | 78,591 synthesized, buffers aside (re-planned, doc/plan.rst, Size) | synth-3 |
 | starting utilization | 48% | 48.0% | synth-3 |
 | outline | about 3:2, long side east-west | 2,571 x 1,733 um die (1.48:1) | synth-3 |
-| routed area | | 1,528,545 um2 of standard cells, 57.5% with macros | route-1 |
+| routed area | | 1,538,700 um2 of standard cells, 57.7% with macros | route-2 |
+| power | | 107.3 mW on the workload (sign-off's power check) | route-2 |
+| static IR drop | 3% per rail | passed (sign-off's ir check) | route-2 |
 | RTL line and branch coverage | 90% | 98.8% and 98.0% | function |
 | mutants caught | 26 of 30, 14 of 20 in control | passed (sign-off's mutants check) | route-1 |
-| scan chains | at most about 1,000 flops, ring on its own | 11 core chains of 907 or 908, ring chain of 194, all shift | route-1 |
-| static IR drop | 3% per rail | passed (sign-off's ir check) | route-1 |
+| scan chains | at most about 1,000 flops, ring on its own | 11 core chains of 907 or 908 and a ring chain of 194, all shift | route-2 |
 | LVS | clean | passed | route-1 |
 | DRC | clean, no waiver | 516 NW.b1 markers inside the 1P SRAMs, pending as a tool item | route-1 |
 | TopMetal2 | nothing drawn, TM2.bR | no shape (scripts/check_topmetal2.py) | route-1 |
 
 Closed: specification and interface, C model, full RTL and its freeze, unit
 benches, top-level bench, coverage and mutants, constraints for both modes,
-placement, clock tree, global and detailed routing with no router or
-antenna violation, GDS, and these sign-off checks on it: lock, design, size,
-bench, gatesim, coverage, mutants, structure, crossings, equiv, rtl,
-placement, macros, grid, routing, antenna, power, ir, lvs, corners,
-parasitics, clocks, sdc, constrained and exceptions. The project's own
-checks (`make checks`) pass on route-1: floorplan and scan targets, the scan
-shift through all 12 chains, the four-state reset simulation and the
-TopMetal2 check.
+placement, clock tree, global and detailed routing, GDS, and the sign-off
+checks lock, design, size, bench, gatesim, coverage, mutants, structure,
+crossings, equiv, rtl, placement, macros, grid, routing, antenna, power, ir,
+lvs, corners, parasitics, clocks, sdc, constrained and exceptions (route-1;
+route-2 repeated those of the timing, layout and logic groups). The project's
+own checks passed on route-1; on route-2 the scan shift and reset checks
+pass and the floorplan check fails (below).
 
-Open, each in signoff/pending: setup and the slew and capacitance limits on
-the nets detoured around R0 and R1 (route-1; route-2 repairs after global
-routing with 1.5 times the platform's wire capacitance), and DRC, whose
-NW.b1 markers appear only in the GDS that sign-off prepares, not in the
-flow's GDS under the kit's deck (runs/route.rst). Revision B, the hand-off
-views from a signed-off database and the record of sign-off figures
+Open, each in signoff/pending with its figure: setup, hold and the electrical
+limits (route-2); DRC, whose NW.b1 markers appear only in the GDS that
+sign-off prepares, not in the flow's GDS under the kit's deck (a 'tool:'
+item, runs/route.rst); and the floorplan check's chain trace, which stops in
+chain 3 on route-2 where timing repair restructured a flip-flop's output net,
+while the scan shift simulation shifts that chain whole. Revision B, the
+hand-off views from a signed-off database and the record of sign-off figures
 (runs/signoff.csv) follow.
 
 The design has one level, so flat timing across a hierarchy does not apply,
