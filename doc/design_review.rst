@@ -90,12 +90,9 @@ Plan review
      - Abutted repetition buffers break Metal2 and NWell spacing at the seam.
      - high
      - 2 um gap between R0 and R1 under a placement blockage.
-     - floorplan check in CI; sign-off's DRC on route-1 has no Metal2
-       marker, and its NW.b1 markers inside the arrays of R0 and R1 next
-       to the seam appear only in sign-off's checked GDS, while the kit's
-       NWell rules find nothing on the flow's GDS or on a bare pair of the
-       macro 2 um apart (runs/route.rst; open while the DRC item is
-       pending)
+     - floorplan check in CI; sign-off's DRC passes on route-1, and the
+       kit's NWell rules find nothing on the flow's GDS or on a bare pair
+       of the macro 2 um apart (runs/route.rst)
    * - R11
      - Slow-corner hold at the SRAM inputs is 0.9 to 1.1 ns against about
        0.4 ns of clock to output.

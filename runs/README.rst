@@ -14,7 +14,7 @@ place-3    497a6fe   detailed placement   +0.008     0.000     n/a       n/a    
 cts-1      (tree)    clock tree           -0.549     -1,566    +0.050    n/a       n/a  n/a
 cts-2      (tree)    global route         -0.359     -2.01     +0.049    33        n/a  n/a
 grt-2      bcaebbc   global route         0.000      0.000     +0.050    0         n/a  n/a
-route-1    (tree)    GDS, sign-off        -3.120     -152.9    met       0         516  1,528,545
+route-1    (tree)    GDS, sign-off        -3.120     -152.9    +0.001    0         0    1,528,545
 eco-1      (tree)    timing ECO           -5.378     -734      n/a       n/a       n/a  n/a
 route-2    86349c7   GDS, sign-off part   -0.609     -3.38     -0.051    0         n/a  1,538,700
 =========  ========  ===================  =========  ========  ========  ========  ===  ==========================

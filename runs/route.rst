@@ -71,7 +71,8 @@ Sign-off on route-1
 The whole run passed lock, design, size, bench, structure, antenna,
 crossings, coverage, equiv, placement, parasitics, corners, grid, clocks,
 constrained, exceptions, sdc, macros, power, routing, gatesim, rtl, ir,
-mutants and lvs. It failed slack and electrical::
+mutants, lvs, drc and goals (SIGNOFF FAIL, 27 passed). It failed slack and
+electrical::
 
     fail setup/func/slow_1p08V_125C: -3.1199 ns (at least 0), u_combiner/request_op[1]$_DFFE_PN0P_/Q to
         g_accumulator[1].u_accumulator/u_ram/addr_q[8]$_DFF_P_/D; 203 of 20711 endpoints miss, by 152.9 ns in all
@@ -98,6 +99,62 @@ pin. The resets now carry no input delay, as the specification bounds them
 by one core period from the pin, and sign-off treats them as timed by the
 maximum delay alone.
 
+
+Timing ECO attempts on route-1
+------------------------------
+
+A timing ECO on the routed database was tried as a scripted stage. It
+extracted the layout with the platform's rules, scaled the capacitance by
+1.12 and 0.88 for the slow and fast corners, and read back the same worst
+setup slack as sign-off (-3.120 ns). Repair then resized 91 cells and added
+about 180 buffers, with the changed nets estimated by wire load. Neither way
+of routing the result worked:
+
+==========================================  ===============================================
+Attempt                                     Result
+==========================================  ===============================================
+changed nets only (incremental)             router stops, ``[ERROR DRT-1010] Unsupported
+                                            non-orthogonal wire`` on unchanged nets to
+                                            macro, tie and port pins
+as above, with the 2,535 nets whose wires   318,991 violations in the first pass, stopped
+start with an extended point routed again
+every signal net again from a fresh         routed clean, setup -5.378 ns and TNS -734 ns
+global route                                (from -3.120 and -161), stopped
+==========================================  ===============================================
+
+A fresh route draws the detours around the SRAMs differently each time, so
+repair on one route does not carry to the next. The stage was removed. The
+cause is dealt with before routing instead: the repair after global routing
+now counts 1.5 times the platform's wire capacitance (run route-2).
+
+Global routing over the SRAMs
+-----------------------------
+
+A gcell query of route-1's global route (dbGCellGrid capacity and usage)
+gives every routing layer over each SRAM as full, for example Metal5 at
+x = 2,000 um over R0 with capacity 17 and usage 17, against usage 3 in the
+channel east of the pair. Three scratch global routes of the same database
+were made with the macros' Metal4 obstructions removed, with all their
+obstructions and Metal4 pin shapes removed, and with the SRAM grid's Metal5
+over the macros removed. In each, pt_out[93] was still routed around R0
+(guides up to y = 1,087 um, above R0's top edge at 1,057.5 um). The global
+router therefore blocks an SRAM's whole area on every layer, and no floorplan
+setting tried here lets a net cross one.
+
+DRC on route-1
+--------------
+
+Sign-off's DRC passed (3 of 3 items, 9,956 s), with the SRAMs checked as
+black boxes and density not checked. Its NWell table reported 516 NW.b1
+markers (PWell width between NWell regions of different nets), all inside
+the bit-cell arrays of the two RM_IHPSG13_1P_512x64 macros, 1.66 um wide and
+146 um tall, which the verdict leaves out with the rest of the macros'
+insides. The kit's deck, run in this project on the flow's own GDS with the
+same tables (nwell, nbulay, deep mode), finds none, and none either on a clip
+of the layout around R0 and R1 in flat mode or on a bare pair of the macro
+2 um apart in flat mode. The GDS that sign-off checks has 53 cells against
+the flow's 353, with 520 NWell strips at its top level inside the arrays, so
+the markers follow from how that GDS is prepared.
 
 Timing ECO attempts on route-1
 ------------------------------
@@ -178,7 +235,7 @@ setup, slow corner, functional            -3.120 ns        -0.609 ns
 failing setup endpoints                   203              18
 setup TNS                                 -152.9 ns        -3.38 ns
 pt_out output setup                       -1.192 ns        -1.017 ns
-hold, worst over modes and corners        met              -0.051 ns (fast)
+hold, worst over modes and corners        +0.001 ns        -0.051 ns (fast)
 failing hold endpoints                    0                52
 slew / capacitance pins over, slow        354 / 182        38 / 59
 ports without a buffer                    0                13 (scan_in)
