@@ -254,8 +254,13 @@ pessimistic capacitance made the shift paths look slower than they are. The
 repair also removed the input buffers of 13 scan_in ports.
 
 Placement, antenna, grid, parasitics, corners, macros, power, ir, routing,
-constrained, clocks, exceptions, sdc, size, structure, crossings and equiv
-pass on route-2. The scan shift simulation passes all 12 chains and the
+constrained, clocks, exceptions, sdc, size, structure, crossings, equiv and
+gatesim pass on route-2. The rtl check fails with 110 registers of the DMRS
+correlator and the mixers' low products unmatched or undecided, although
+equiv proves route-2's netlist equal to the synthesized netlist, which the
+flow rebuilds identically from the same RTL and script (the CI build of
+commit 5b70944 gives the same file) and whose route-1 layout passed rtl. The
+item is listed as a fault of the check ('tool:') until it is run again. The scan shift simulation passes all 12 chains and the
 four-state reset check passes. The floorplan check fails: its chain trace
 stops in chain 3 after 590 flip-flops at
 g_accumulator[1].u_accumulator/stage_addr[20], whose Q net the timing repair

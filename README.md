@@ -58,15 +58,19 @@ placement, clock tree, global and detailed routing, GDS, and the sign-off
 checks lock, design, size, bench, gatesim, coverage, mutants, structure,
 crossings, equiv, rtl, placement, macros, grid, routing, antenna, power, ir,
 lvs, drc, goals, corners, parasitics, clocks, sdc, constrained and exceptions
-(route-1; route-2 repeated the timing, layout and logic groups). The project's
+(route-1; route-2 repeated the timing, layout and logic groups, and all but rtl passed again). The project's
 own checks passed on route-1; on route-2 the scan shift and reset checks
 pass and the floorplan check fails (below).
 
 Open, each in signoff/pending with its figure: setup, hold and the electrical
-limits (route-2), and the floorplan check's chain trace, which stops in
+limits (route-2); sign-off's rtl check on route-2, which contradicts its
+passing equiv check and route-1's rtl result and is listed as a 'tool:'
+item, so that sign-off's own result stands open and no check of the
+project's replaces it; and the floorplan check's chain trace, which stops in
 chain 3 on route-2 where timing repair restructured a flip-flop's output net,
-while the scan shift simulation shifts that chain whole. Revision B and the
-hand-off views from a signed-off database follow. runs/signoff.csv holds
+while the scan shift simulation shifts that chain whole. Revision B follows. `make views` builds
+the hand-off views from route-2 (GDS, LEF, Liberty and SPEF at three
+corners, netlist, SDC), which is not signed off. runs/signoff.csv holds
 route-1's figures, so the record check will differ on route-2 until the next
 whole run is recorded.
 
