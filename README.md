@@ -65,8 +65,8 @@ pass and the floorplan check fails (below).
 Open, each in signoff/pending with its figure: setup, hold and the electrical
 limits (route-2); sign-off's rtl check on route-2, which contradicts its
 passing equiv check and route-1's rtl result and is listed as a 'tool:'
-item, so that sign-off's own result stands open and no check of the
-project's replaces it; and the floorplan check's chain trace, which stops in
+item (no own check stands in for it; the evidence is sign-off's equiv on
+route-2 and its rtl on route-1); and the floorplan check's chain trace, which stops in
 chain 3 on route-2 where timing repair restructured a flip-flop's output net,
 while the scan shift simulation shifts that chain whole. Revision B follows. `make views` builds
 the hand-off views from route-2 (GDS, LEF, Liberty and SPEF at three
