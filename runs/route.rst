@@ -255,7 +255,7 @@ repair also removed the input buffers of 13 scan_in ports.
 
 Placement, antenna, grid, parasitics, corners, macros, power, ir, routing,
 constrained, clocks, exceptions, sdc, size, structure, crossings, equiv and
-gatesim pass on route-2. The rtl check fails with 110 registers of the DMRS
+gatesim and lvs pass on route-2. The rtl check fails with 110 registers of the DMRS
 correlator and the mixers' low products unmatched or undecided, although
 equiv proves route-2's netlist equal to the synthesized netlist, which the
 flow rebuilds identically from the same RTL and script (the CI build of
@@ -264,8 +264,8 @@ item is listed as a fault of the check ('tool:') until it is run again. The scan
 four-state reset check passes. The floorplan check fails: its chain trace
 stops in chain 3 after 590 flip-flops at
 g_accumulator[1].u_accumulator/stage_addr[20], whose Q net the timing repair
-restructured, while the simulation traces chain 3 whole (908). DRC and LVS
-were not run on route-2. route-2 was built before commit 5b70944 changed the
+restructured, while the simulation traces chain 3 whole (908). DRC was not run
+on route-2. route-2 was built before commit 5b70944 changed the
 resets' input delay, so the next build runs synthesis and the clock tree
 stage again.
 

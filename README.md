@@ -25,8 +25,8 @@ and passed every check except slack and electrical, DRC and LVS included. The se
 run (route-2, commit 86349c7), whose repair after global routing counts 1.5
 times the platform's wire capacitance, cut the setup miss from -3.120 ns on
 203 endpoints to -0.609 ns on 18, but missed hold by 0.051 ns on 52
-scan-data pins; its timing, layout and logic groups were run, and its DRC
-and LVS were not. The misses come from nets that the router draws around
+scan-data pins; its timing, layout and logic groups and LVS were run, and
+its DRC was not. The misses come from nets that the router draws around
 the repetition buffers, because the global router counts no capacity over an
 SRAM on any layer (runs/route.rst). Revision B is written as a scripted ECO
 (eco/) but has not been run on a routed database.
@@ -48,7 +48,7 @@ Figures below come from the runs named in the last column (runs/README.rst).
 | RTL line and branch coverage | 90% | 98.8% and 98.0% | function |
 | mutants caught | 26 of 30, 14 of 20 in control | passed (sign-off's mutants check) | route-1 |
 | scan chains | at most about 1,000 flops, ring on its own | 11 core chains of 907 or 908 and a ring chain of 194, all shift | route-2 |
-| LVS | clean | passed | route-1 |
+| LVS | clean | passed | route-2 |
 | DRC | clean, no waiver | passed, SRAMs as black boxes, density not checked | route-1 |
 | TopMetal2 | nothing drawn, TM2.bR | no shape (scripts/check_topmetal2.py) | route-1 |
 
