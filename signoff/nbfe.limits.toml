@@ -76,3 +76,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_sample_pairs_per_kcycle"
 min = 263
+
+# outline from RTL freeze: 48% starting utilization of the synthesized area, about 3:2 with the long side east-west
+[[goal]]
+figure = "die_area_um2"
+min = 4410000
+max = 4499000
