@@ -57,7 +57,6 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/pin_align.tcl
 export TNS_END_PERCENT = 100
 
 # clock tree, with timing repair after the constraints are read again in the hook

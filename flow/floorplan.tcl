@@ -36,17 +36,11 @@ foreach inst [$block getInsts] {
     lappend placed $inst
 }
 
-# repetition buffers 2 um apart, R0 above the middle with pins up and R1 below with pins down
+# repetition buffers in the north-east corner, both with pins down, R0 above R1
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $repetition_master} continue
-    if {[macro_index $inst] == 0} {
-        set y [expr {$pair_bottom + $repetition_height + $pair_gap}]
-        set orientation MX
-    } else {
-        set y $pair_bottom
-        set orientation R0
-    }
-    place_macro -macro_name [$inst getName] -location [list $repetition_x $y] -orientation $orientation -exact
+    set y [expr {[macro_index $inst] == 0 ? $r0_y : $r1_y}]
+    place_macro -macro_name [$inst getName] -location [list $repetition_x $y] -orientation R0 -exact
     lappend placed $inst
 }
 
@@ -67,13 +61,6 @@ foreach inst $placed {
     set above [expr {$pins_down ? $halo : $pin_side_halo}]
     add_blockage [expr {$x0 - $halo}] [expr {$y0 - $below}] [expr {$x1 + $halo}] [expr {$y1 + $above}]
 }
-
-# the seam between R0 and R1 stays empty, since abutted copies break Metal2 and NWell spacing
-add_blockage [expr {$repetition_x - $halo}] [expr {$pair_bottom + $repetition_height}] \
-    $core_x1 [expr {$pair_bottom + $repetition_height + $pair_gap}]
-
-# pt_out's drop to its pins east of the pair
-add_blockage [expr {$repetition_x + $repetition_width}] $pair_bottom $core_x1 $pair_top
 
 # the channel between the two capture buffers of a strip takes only a little logic
 foreach strip_y [list $north_strip_y $south_strip_y] {

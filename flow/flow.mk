@@ -42,12 +42,12 @@ global-place: floorplan
 		"$(RESULTS)/3_3_place_gp.odb"
 
 place: global-place
-	$(STAGE) place "$(RESULTS)/3_3_place_gp.odb $(FLOW_SETTINGS) flow/pin_align.tcl" \
+	$(STAGE) place "$(RESULTS)/3_3_place_gp.odb $(FLOW_SETTINGS)" \
 		"do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc" \
 		"$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc"
 
 cts: place
-	$(STAGE) cts "$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CONSTRAINTS) $(FLOW_SETTINGS) flow/post_cts.tcl flow/pin_align.tcl" \
+	$(STAGE) cts "$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CONSTRAINTS) $(FLOW_SETTINGS) flow/post_cts.tcl" \
 		"do-cts" \
 		"$(RESULTS)/4_cts.odb"
 

@@ -38,21 +38,24 @@ set ::die_x1 $die_x1
 set ::die_y1 $die_y1
 
 # west edge, with the pass-through input centred on the band and the DFE stream just north of it
-spread_pins [bus_ports {pt_in*}] west [expr {$middle_y - 120.0}] [expr {$middle_y + 120.0}]
-spread_pins [bus_ports {dfe_tdata* dfe_tvalid}] west [expr {$middle_y + 150.0}] [expr {$middle_y + 280.0}]
+spread_pins [bus_ports {pt_in*}] west [expr {$band_y - $band_half}] [expr {$band_y + $band_half}]
+spread_pins [bus_ports {dfe_tdata* dfe_tvalid}] west [expr {$band_y + $band_half + 30.0}] [expr {$band_y + $band_half + 160.0}]
 
-# east edge, with the pass-through output along the repetition buffers and the demodulator stream below them
-spread_pins [bus_ports {pt_out*}] east [expr {$pair_bottom + 10.0}] [expr {$pair_top - 10.0}]
+# east edge, with the pass-through output centred on the band
+spread_pins [bus_ports {pt_out*}] east [expr {$band_y - $band_half}] [expr {$band_y + $band_half}]
+
+# revision A's demodulator stream low on the east edge, so that its registers in the south-east corner also reach the
+# window that revision B moves it to
 spread_pins [bus_ports {demod_tdata* demod_tlast demod_tvalid demod_tready}] east \
-    [expr {$pair_bottom - 320.0}] [expr {$pair_bottom - 40.0}]
+    [expr {$core_y0 + 60.0}] [expr {$core_y0 + 340.0}]
 
-# north edge east of the capture strips, with the core clock nearest the centre, then reset, grants, strobe and the ring
+# north edge between C0a1 and R0, with the core clock nearest the centre, then reset, grants, strobe and the ring
 spread_pins {core_clk core_rst_n} north $free_x [expr {$free_x + 9.6}]
 spread_pins [concat [bus_ports {grant_data*}] grant_valid grant_ready sf_strobe] north \
-    [expr {$free_x + 24.0}] [expr {$free_x + 204.0}]
+    [expr {$free_x + 24.0}] [expr {$free_x + 164.0}]
 spread_pins [concat ring_clk ring_rst_n [bus_ports {ring_in_data* ring_in_valid ring_out_data* ring_out_valid}]] north \
-    [expr {$free_x + 240.0}] [expr {$free_x + 340.0}]
+    [expr {$free_x + 190.0}] [expr {$free_x + 270.0}]
 
-# test ports on the south edge east of the capture strips, leaving the rest of the edge to revision B
+# test ports on the south edge east of the capture strips, clear of revision B's window
 spread_pins [concat test_mode scan_en [bus_ports {scan_in*}] [bus_ports {scan_out*}]] south \
     $free_x [expr {$free_x + 130.0}]

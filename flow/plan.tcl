@@ -20,7 +20,6 @@ set repetition_height [expr {[[[ord::get_db] findMaster $repetition_master] getH
 
 # gaps and halos
 set capture_gap 40.0
-set pair_gap 2.0
 set halo 10.0
 set pin_side_halo 5.0
 
@@ -31,14 +30,20 @@ set north_strip_y [expr {$core_y0 + floor(($core_y1 - $core_y0 - $capture_height
 set south_strip_y $core_y0
 set strip_east [expr {$capture_x(1) + $capture_width}]
 
-# repetition buffers stacked at mid-height on the east edge, R1 below R0
-# The pair stands back from the core edge, because pt_out must drop from Metal5 to its Metal3 pins before the ring's
-# upright Metal5 segments, and the macros block Metal1 to Metal4 up to their edge.
-set east_channel 24.0
-set repetition_x [expr {$core_x0 + floor(($core_x1 - $core_x0 - $repetition_width - $east_channel) / $site_width) * $site_width}]
-set middle_y [expr {($core_y0 + $core_y1) / 2.0}]
-set pair_bottom [expr {$core_y0 + round(($middle_y - $pair_gap / 2.0 - $repetition_height - $core_y0) / $row_height) * $row_height}]
-set pair_top [expr {$pair_bottom + 2 * $repetition_height + $pair_gap}]
+# repetition buffers stacked in the north-east corner with pins down, R0 against the north and east core edges and R1
+# below it, leaving a channel for accumulator slice 0 between them
+set slice_channel 110.0
+set repetition_x [expr {$core_x0 + floor(($core_x1 - $core_x0 - $repetition_width) / $site_width) * $site_width}]
+set r0_y [expr {$core_y0 + floor(($core_y1 - $core_y0 - $repetition_height) / $row_height) * $row_height}]
+set r1_y [expr {$core_y0 + round(($r0_y - $slice_channel - $repetition_height - $core_y0) / $row_height) * $row_height}]
+
+# pass-through band from the west to the east edge, about 60 um below mid-height so that both halves hold the same area
+set band_y [expr {$core_y0 + round((($core_y1 - $core_y0) / 2.0 - 60.0) / 0.42) * 0.42}]
+set band_half 120.0
 
 # the north and south edges are free of macros east of this point
 set free_x [expr {$strip_east + $halo + 10.0}]
+
+# revision B's demodulator pins on the south edge
+set window_x0 [expr {$core_x0 + 2100.0}]
+set window_x1 [expr {$core_x0 + 2500.0}]

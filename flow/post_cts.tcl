@@ -64,6 +64,3 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
-
-# the tree and its repair move cells, so the pt_out pins follow their output buffers once more
-source $::env(FLOW_DIR)/pin_align.tcl

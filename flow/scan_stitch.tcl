@@ -164,3 +164,30 @@ foreach chain [lsort -integer [dict keys $chains]] {
 }
 close $out
 utl::info FLW 911 "stitched [dict size $scan_flops] scan flip-flops into [dict size $chains] chains"
+
+# the port buffering ran before the scan inputs had loads and skips test_mode under case analysis, so these ports get
+# their buffers here, beside the pin
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set core [$block getCoreArea]
+set buffered 0
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {![string match scan_in* $name] && $name ne "test_mode"} continue
+    set net [$port getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+    set buffer [odb::dbInst_create $block $buffer_master "test_input_$buffered"]
+    set buffered_net [odb::dbNet_create $block "test_input_${buffered}_out"]
+    foreach load [$net getITerms] {
+        $load disconnect
+        $load connect $buffered_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered_net
+    set box [$port getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 5 * $dbu), [$core xMax] - 5 * $dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 5 * $dbu), [$core yMax] - 5 * $dbu)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr buffered
+}
+utl::info FLW 912 "buffered $buffered scan and test inputs"

@@ -108,9 +108,8 @@ proc ::port_path {port} {
     return $path
 }
 
-# each pass-through bit runs straight along its own row, stage 1 and the input buffer at the west edge beside pt_in,
-# stage 2 and the output buffer just west of the repetition buffers beside pt_out, because cells left north or south of R0
-# and R1 would have to reach their pins across the macros, where no vertical layer is free
+# each pass-through bit runs straight along its own row of the band, stage 1 and the input buffer at the west edge beside
+# pt_in, stage 2 and the output buffer at the east edge beside pt_out
 set column 0
 foreach port [$block getBTerms] {
     set name [$port getName]
@@ -123,7 +122,7 @@ foreach port [$block getBTerms] {
         if {[string match pt_in* $name]} {
             guide $inst [expr {$core_x0 + $offset}] $y
         } else {
-            guide $inst [expr {$repetition_x - $halo - $offset}] $y
+            guide $inst [expr {$core_x1 - $offset}] $y
         }
         incr step
     }

@@ -4,10 +4,14 @@ Floorplan, power grid, clocking and constraints
 The block is laid out from its data flow, which runs west to east. The DFE
 stream and the pass-through bus enter on the west edge, the pass-through bus
 and the demodulator stream leave on the east edge, and the grants, the strobe,
-the register ring, the clocks and the resets enter on the north edge east of
-the capture strips. The four capture buffers form a strip along the north edge
-(channel 0) and a strip along the south edge (channel 1), and the two
-repetition buffers sit one above the other at mid-height on the east edge.
+the register ring, the clocks and the resets enter on the north edge between
+the capture strip and the repetition buffers. The four capture buffers form a
+strip along the north edge (channel 0) and a strip along the south edge
+(channel 1), and the two repetition buffers are stacked in the north-east
+corner. The pass-through band runs from the west edge to the east edge about
+60 um below mid-height, and no macro stands in it or between any pin and the
+logic behind it, because the global router counts every layer over an SRAM as
+full and draws a net whose pins lie on two sides of a macro around it.
 The flow scripts find every macro, register and port by master name,
 instance path or connectivity, so the floorplan follows the RTL without
 lists of instances.
@@ -26,8 +30,8 @@ at the top and bottom, which leaves room for the supply ring.
 The core is never narrower than the macros need. Two capture buffers of
 685.49 um with their 40 um channel, a 24.5 um channel and a repetition buffer
 of 784.48 um give a minimum width of 2,220 um and, at 3:2, a minimum core of
-2,220 x 1,480 um. The plan's first floorplan (a die of about 2,270 x 1,515 um)
-is this minimum.
+2,220 x 1,480 um. The outline was fixed at RTL freeze at the size below, and
+the specification's limits hold the die area to it.
 
 ================================  =============================
 Quantity                          Current RTL
@@ -52,17 +56,18 @@ Macro                   Instance            Orientation  Place (core coordinates
 ======================  ==================  ===========  ==================================
 C0a0, C0a1 (channel 0)  g_capture[0], [1]   R0           north edge, x 0 and 725.76
 C1a0, C1a1 (channel 1)  g_capture[2], [3]   MX           south edge, x 0 and 725.76
-R0 (channel 0)          g_accumulator[0]    MX           east edge, 24 um in, 2 um above mid-height
-R1 (channel 1)          g_accumulator[1]    R0           east edge, 24 um in, directly below R0
+R0 (channel 0)          g_accumulator[0]    R0           north-east corner, flush with both edges
+R1 (channel 1)          g_accumulator[1]    R0           east edge, 111 um below R0
 ======================  ==================  ===========  ==================================
 
-R0 and R1 are 2 um apart under a hard placement blockage, because abutted
-copies of the macro break the Metal2 and NWell spacing rules at the seam.
-Every macro has a hard halo of 10 um, narrowed to 5 um on its pin edge, and
-the channel between the two macros of a strip carries a soft blockage. All
-macro positions lie on the manufacturing grid of 5 nm, and the macros are
-fixed before the power grid is built. The east part of the south edge holds
-no macro, so revision B can move the demodulator stream there.
+R0 and R1 both face south. Accumulator slice 0 sits in the channel between
+them, at R0's pin edge, and slice 1 under R1, north of the band. Every macro
+has a hard halo of 10 um, narrowed to 5 um on its pin edge and clipped at the
+core edge, and the channel between the two macros of a strip carries a soft
+blockage. All macro positions lie on the manufacturing grid of 5 nm, and the
+macros are fixed before the power grid is built. The east end of the south
+edge holds no macro and no pin, so revision B can move the demodulator stream
+there.
 
 Placement guides
 ^^^^^^^^^^^^^^^^
@@ -79,14 +84,12 @@ legalizes them:
   the pin edge,
 * each pass-through stage 1 register and its input buffer are placed at the
   west edge beside their pt_in pin,
-* each pass-through stage 2 register and its output buffer are placed just
-  west of the repetition buffers, in the row of their pt_out pin.
+* each pass-through stage 2 register and its output buffer are placed at the
+  east edge beside their pt_out pin.
 
-The second rule matters for routing. No vertical signal layer is free over an
-SRAM, so a cell left north or south of R0 and R1 cannot reach a pin beside
-them across the macros. With the output buffers left where global placement
-put them, global routing ended with 830 overflows, all of them on pt_out nets
-over R0 and R1.
+Each pass-through bit then runs straight along its own row of the band, on
+Metal3 and Metal5, and every other signal crosses the band on Metal2 and
+Metal4.
 
 Pins
 ^^^^
@@ -106,22 +109,22 @@ Metal5 run at 0.48 um across and 0.42 um up, the grid of the standard cells.
    * - pt_in
      - west
      - 129
-     - 240 um centred at mid-height
+     - 240 um centred on the band
      - 1.9
    * - DFE stream
      - west
      - 65
-     - 150 to 280 um above mid-height
+     - 150 to 280 um above the band's centre
      - 2.0
    * - pt_out
      - east
      - 129
-     - along R0 and R1
-     - 2.8
-   * - demodulator stream
+     - 240 um centred on the band
+     - 1.9
+   * - demodulator stream (revision A)
      - east
      - 67
-     - 40 to 320 um below R1
+     - 60 to 340 um above the core's south edge
      - 4.2
    * - core_clk, core_rst_n
      - north
@@ -131,28 +134,26 @@ Metal5 run at 0.48 um across and 0.42 um up, the grid of the standard cells.
    * - grants and strobe
      - north
      - 35
-     - 24 to 204 um east of that point
-     - 5.3
+     - 24 to 164 um east of that point
+     - 4.1
    * - ring_clk, ring_rst_n and the ring
      - north
      - 20
-     - 240 to 340 um east of that point
-     - 5.3
+     - 190 to 270 um east of that point
+     - 4.2
    * - test
      - south
      - 26
      - 130 um from the first free point
      - 5.2
 
-After detailed placement, and again after the clock tree and its repair,
-each pt_out pin moves into the row of its output buffer, staying beside R0
-and R1 and at least two tracks from its neighbour, so that every bit runs
-straight over the macros.
-
 The first free point of the north and south edges lies 20 um east of the
 capture strips (core x about 1,431). core_clk takes it, since it is the free
-point nearest the die centre. East of the test pins the south edge keeps
-about 900 um for revision B's 67 demodulator pins, a pitch of over 10 um.
+point nearest the die centre. The north pins end about 25 um west of R0's
+halo. The south edge from core x 2,100 to 2,500 is kept free of pins for
+revision B's 67 demodulator pins, at a pitch of about 6 um. Revision A's
+demodulator pins stand low on the east edge, so that the port registers in
+the south-east corner are within about 300 um of both sites.
 
 Power grid
 ^^^^^^^^^^
@@ -197,14 +198,7 @@ over the standard cells stop the grid generator from stacking vias from the
 rails to TopMetal1 within about 7 um of each stripe, and the rails do not
 need them. Metal5 is therefore free over the whole standard-cell area for the
 pass-through band (129 horizontal tracks, about 55 um of Metal5 at 0.42 um)
-and for the routes that cross the band. Over R0 and R1 (384.7 um, 916 tracks
-of Metal5) the SRAM grid takes a 2 um stripe of each net every 20 um, about
-25% of the tracks, which would leave about 690 tracks for the 129
-pass-through bits. The global router, however, counts every layer over an
-SRAM as full, Metal5 included, whatever the macro's obstructions and the grid
-over it are (runs/route.rst). The pass-through bus and every net between the
-two sides of R0 and R1 therefore run around the pair, north of R0 and south
-of R1, and most pt_out nets are 1.0 to 2.8 mm long instead of about 850 um.
+and for the routes that cross the band.
 
 Signals
 ^^^^^^^
@@ -213,22 +207,13 @@ Signals are routed on Metal1 to Metal5. The global router keeps back 65% of
 Metal2, 50% of Metal3 and 15% of Metal4 and Metal5, because crowding Metal2
 slows detailed routing.
 
-The core ring's east side has upright Metal5, so pt_out cannot stay on
-Metal5 up to its Metal3 pins. R0 and R1 stand 24 um back from the core's
-east edge, and that channel carries no cells, so each pt_out bit drops from
-Metal5 to Metal3 between the macros and the ring. With the macros flush
-against the core edge, the drop had only the 5 um between the macro and the
-ring, and global routing kept 33 overflows there on pt_out, which also
-stopped the reroute after repair (GRT-0232). With the channel, global routing
-ends with no overflow (runs/route.rst).
-
-Global routing estimated the long detoured nets shorter than the router drew
-them, and the extracted capacitance of the nets around R0 and R1 was 1.45 to
-1.7 times what the platform's per-layer values give for the same routed
-lengths, because the routes crowd there. Timing that met after global routing
-therefore missed on the routed layout (runs/route.rst). The repair after
-global routing (flow/global_route.tcl) counts 1.5 times the platform's
-capacitance on Metal2 to Metal5.
+The extracted capacitance of long, crowded nets was 1.45 to 1.7 times what
+the platform's per-layer values give for the same routed lengths on the
+first routed layouts (runs/route.rst). The repair after global routing
+(flow/global_route.tcl) therefore counts 1.5 times the platform's
+capacitance on Metal2 to Metal5 for slew, capacitance and setup, and repairs
+hold afterwards with the platform's values, so that the fast corner's short
+paths are not seen slower than they are.
 
 Clocking
 ^^^^^^^^
@@ -361,9 +346,25 @@ Chains      Clock           Flip-flops (current RTL)
 Checks
 ^^^^^^
 
-The floorplan check holds a placed database to this section: the outline's
-aspect and starting utilization, the macros' places, grid, orientation and
-halos, the 2 um gap between R0 and R1 and its blockage, every port's edge and
-layer, the chains (count, clock, length, balance and last stage) and the
-routing layers. It fails on a database whose capture buffer has been turned
-by 180 degrees.
+The floorplan check holds a placed or routed database to this section: the
+outline's aspect and starting utilization, the macros' places, grid,
+orientation and halos, the channel of about 110 um (within 15%) between R0
+and R1, every port's edge and layer, the chains (count, clock, length,
+balance and last stage) and the routing layers.
+
+Three kinds of area must be free of every macro and hard placement blockage,
+and each is found from the database itself:
+
+* the straight path from each signal pin across its edge to 100 um inside
+  the core, which must also meet standard-cell rows,
+* the pass-through band, which spans the pt_in and pt_out pins with a margin
+  of 10 um and runs from the west to the east core edge,
+* revision B's window on the south edge, from core x 2,100 to 2,500 um and to
+  the same depth, which must also hold no pin.
+
+The chains are traced back from each scan_out port through the buffers, delay
+cells and inverters that timing repair inserts, and the parity of each chain
+is reported. Planted faults (a repetition buffer moved into the band, the test
+pins moved into revision B's window, one scan input disconnected, the rows at
+the west edge removed) each make the check fail, and their runs are recorded
+in the run record of the floorplan check.
