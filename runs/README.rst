@@ -28,5 +28,6 @@ DRC count are sign-off's (extracted parasitics, propagated clocks, every
 mode and corner for hold), and the area is the standard cells' without fill. Records: synth.rst
 (cell count by unit), place.rst, cts.rst, route.rst (route-1, the timing ECO
 attempts, the global router over the SRAMs, DRC), function.rst (bench,
-coverage, mutants). The layout pictures are place.png (place-3) and
+coverage, mutants), floorplan_check.rst (the floorplan check on route-2 and
+place-4, planted faults). The layout pictures are place.png (place-3) and
 route.png (route-2).

@@ -53,7 +53,7 @@ if {$utilization > 56.0 || ($utilization < 40.0 && $core_width > $minimum_width 
     pass [format "utilization %.1f%% without buffers" $utilization]
 }
 
-# macro placement, grid, orientation and the R0/R1 gap
+# macro placement, grid and orientation
 set grid [[[ord::get_db] getTech] getManufacturingGrid]
 set macros {}
 foreach inst [$block getInsts] {
@@ -84,8 +84,8 @@ foreach inst [$block getInsts] {
         set edge_ok [expr {$channel == 0 ? $y1 > $core_y1 - $row_height : $y0 < $core_y0 + $row_height}]
         set label "capture buffer $index"
     } else {
-        set want [expr {$index == 0 ? "MX" : "R0"}]
-        set edge_ok [expr {$x1 > $core_x1 - $east_channel - $site_width && ($index == 0 ? $y0 >= $middle_y - 2.0 : $y1 <= $middle_y + 2.0)}]
+        set want R0
+        set edge_ok [expr {$x1 >= $core_x1 - $halo && ($index == 0 ? $y1 >= $core_y1 - $halo : 1)}]
         set label "repetition buffer R$index"
         dict set macros R$index $inst
     }
@@ -97,25 +97,16 @@ foreach inst [$block getInsts] {
         pass "$label $orient on its edge"
     }
 }
+
+# R1 below R0 on the east edge, with slice 0's channel between them
 if {[dict exists $macros R0] && [dict exists $macros R1]} {
     set upper [[dict get $macros R0] getBBox]
     set lower [[dict get $macros R1] getBBox]
-    set gap [expr {([$upper yMin] - [$lower yMax]) / $dbu}]
-    if {abs($gap - $pair_gap) > 0.01} {
-        fail [format "R0 and R1 are %.3f um apart, not %.1f" $gap $pair_gap]
+    set channel [expr {([$upper yMin] - [$lower yMax]) / $dbu}]
+    if {abs($channel - $slice_channel) > 0.15 * $slice_channel} {
+        fail [format "R1 stands %.1f um below R0, not about %.0f um" $channel $slice_channel]
     } else {
-        pass "R0 and R1 2 um apart"
-    }
-    set covered 0
-    foreach blockage [$block getBlockages] {
-        set box [$blockage getBBox]
-        if {![$blockage isSoft] && [$box xMin] <= [$lower xMin] && [$box xMax] >= [$lower xMax]
-            && [$box yMin] <= [$lower yMax] && [$box yMax] >= [$upper yMin]} {
-            set covered 1
-        }
-    }
-    if {!$covered} {
-        fail "no placement blockage covers the gap between R0 and R1"
+        pass [format "R1 %.1f um below R0" $channel]
     }
 } else {
     fail "R0 and R1 not both found"
@@ -184,13 +175,14 @@ proc ::pin_side {bterm} {
     foreach pin [$bterm getBPins] {
         foreach box [$pin getBoxes] {
             set layer [[$box getTechLayer] getName]
-            if {[$box xMin] <= [$die xMin]} { return [list west $layer [$box yMin]] }
-            if {[$box xMax] >= [$die xMax]} { return [list east $layer [$box yMin]] }
-            if {[$box yMin] <= [$die yMin]} { return [list south $layer [$box xMin]] }
-            if {[$box yMax] >= [$die yMax]} { return [list north $layer [$box xMin]] }
+            set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {[$box xMin] <= [$die xMin]} { return [list west $layer [$box yMin] $area] }
+            if {[$box xMax] >= [$die xMax]} { return [list east $layer [$box yMin] $area] }
+            if {[$box yMin] <= [$die yMin]} { return [list south $layer [$box xMin] $area] }
+            if {[$box yMax] >= [$die yMax]} { return [list north $layer [$box xMin] $area] }
         }
     }
-    return {none none 0}
+    return {none none 0 {}}
 }
 set sides {
     dfe_* west pt_in* west pt_out* east demod_* east
@@ -228,7 +220,162 @@ if {!$misplaced} {
     pass "every port on its interface's edge, on Metal2 or Metal3"
 }
 
-# scan chains, traced from each scan_in port
+# obstacles and standard-cell rows
+proc ::overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+proc ::blockers {area} {
+    set names {}
+    foreach {name box} $::obstacles {
+        if {[overlaps $area $box]} {
+            lappend names $name
+        }
+    }
+    return [lsort -unique $names]
+}
+proc ::reaches_rows {area} {
+    foreach box $::row_boxes {
+        if {[overlaps $area $box]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc ::core_um {value origin} {
+    format %.1f [expr {($value - $origin) / $::dbu}]
+}
+
+set obstacles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend obstacles [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set macro_boxes $obstacles
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set label "blockage at core x [core_um [$box xMin] [$core xMin]], y [core_um [$box yMin] [$core yMin]] um"
+    set most 0
+    foreach {name macro} $macro_boxes {
+        lassign $macro x0 y0 x1 y1
+        set shared [expr {(min($x1, [$box xMax]) - max($x0, [$box xMin]) + 1) * (min($y1, [$box yMax]) - max($y0, [$box yMin]) + 1)}]
+        if {[overlaps $area [list [expr {$x0 - 1}] [expr {$y0 - 1}] [expr {$x1 + 1}] [expr {$y1 + 1}]]] && $shared > $most} {
+            set label "blockage around $name"
+            set most $shared
+        }
+    }
+    lappend obstacles $label $area
+}
+set row_boxes {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# straight path inward from every pin
+# A port register must find rows within this depth of its pin.
+set escape_depth 100.0
+set depth [expr {round($escape_depth * $dbu)}]
+set blocked {}
+set rowless {}
+set pin_count 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    lassign [pin_side $bterm] side layer along area
+    if {$side eq "none"} continue
+    lassign $area x0 y0 x1 y1
+    switch $side {
+        west { set path [list [$die xMin] $y0 [expr {[$core xMin] + $depth}] $y1] }
+        east { set path [list [expr {[$core xMax] - $depth}] $y0 [$die xMax] $y1] }
+        south { set path [list $x0 [$die yMin] $x1 [expr {[$core yMin] + $depth}]] }
+        north { set path [list $x0 [expr {[$core yMax] - $depth}] $x1 [$die yMax]] }
+    }
+    incr pin_count
+    set name [$bterm getName]
+    set bus [regsub {\[[0-9]+\]$} $name {}]
+    set found [blockers $path]
+    if {[llength $found]} {
+        dict lappend blocked $bus [list $name $found]
+    } elseif {![reaches_rows $path]} {
+        dict lappend rowless $bus $name
+    }
+}
+dict for {bus items} $blocked {
+    set items [lsort -dictionary -index 0 $items]
+    set found {}
+    foreach item $items {
+        lappend found {*}[lindex $item 1]
+    }
+    fail [format "%s pins meet %s within %.0f um of the core edge (%d, first %s)" $bus \
+        [join [lsort -unique $found] {, }] $escape_depth [llength $items] [lindex $items 0 0]]
+}
+dict for {bus names} $rowless {
+    set names [lsort -dictionary $names]
+    fail [format "%s pins meet no standard-cell row within %.0f um of the core edge (%d, first %s)" \
+        $bus $escape_depth [llength $names] [lindex $names 0]]
+}
+if {$pin_count && ![dict size $blocked] && ![dict size $rowless]} {
+    pass [format "%d signal pins have a straight path of %.0f um into standard-cell rows" $pin_count $escape_depth]
+} elseif {!$pin_count} {
+    fail "no placed signal pins"
+}
+
+# pass-through band, edge to edge
+set band_margin 10.0
+set band_low {}
+set band_high {}
+foreach bterm [$block getBTerms] {
+    if {![string match pt_in* [$bterm getName]] && ![string match pt_out* [$bterm getName]]} continue
+    set area [lindex [pin_side $bterm] 3]
+    if {$area eq {}} continue
+    lappend band_low [lindex $area 1]
+    lappend band_high [lindex $area 3]
+}
+if {![llength $band_low]} {
+    fail "no placed pt_in or pt_out pins mark the pass-through band"
+} else {
+    set band [list [$core xMin] [expr {[tcl::mathfunc::min {*}$band_low] - round($band_margin * $dbu)}] \
+        [$core xMax] [expr {[tcl::mathfunc::max {*}$band_high] + round($band_margin * $dbu)}]]
+    set span "core y [core_um [lindex $band 1] [$core yMin]] to [core_um [lindex $band 3] [$core yMin]] um"
+    set found [blockers $band]
+    foreach name $found {
+        fail "$name stands in the pass-through band ($span)"
+    }
+    if {![llength $found]} {
+        pass "pass-through band ($span) free of macros and halos from the west to the east edge"
+    }
+}
+
+# revision B's window on the south edge
+set window [list [expr {round($window_x0 * $dbu)}] [$die yMin] [expr {round($window_x1 * $dbu)}] [expr {[$core yMin] + $depth}]]
+set span "core x [core_um [lindex $window 0] [$core xMin]] to [core_um [lindex $window 2] [$core xMin]] um"
+set intruders {}
+foreach bterm [$block getBTerms] {
+    lassign [pin_side $bterm] side layer along area
+    if {$side eq "south" && [overlaps $area $window]} {
+        lappend intruders [$bterm getName]
+    }
+}
+set intruders [lsort -dictionary $intruders]
+if {[llength $intruders]} {
+    fail "[llength $intruders] ports reach into revision B's window on the south edge ($span): [join [lrange $intruders 0 5] {, }]"
+}
+set found [blockers $window]
+foreach name $found {
+    fail "$name stands in revision B's window ($span)"
+}
+if {![llength $found] && ![reaches_rows $window]} {
+    fail "revision B's window ($span) meets no standard-cell row"
+} elseif {![llength $found] && ![llength $intruders]} {
+    pass "revision B's window ($span) holds no pin, macro or halo"
+}
+
+# scan chains, traced back from scan_out
 proc ::clock_source {pin} {
     set net [$pin getNet]
     for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
@@ -255,33 +402,44 @@ proc ::clock_source {pin} {
     }
     return none
 }
-# the next scan input or scan output behind a link, through any repair buffers on it
-proc ::scan_successor {net} {
-    set frontier [list $net]
-    for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
-        set next {}
-        foreach net $frontier {
-            foreach port [$net getBTerms] {
-                if {[string match scan_out* [$port getName]]} {
-                    return [list port [$port getName]]
-                }
-            }
-            foreach pin [$net getITerms] {
-                if {[[$pin getMTerm] getName] eq "SCD"} {
-                    return [list flop [$pin getInst]]
-                }
-                set inst [$pin getInst]
-                if {[$pin isInputSignal] && [regexp {^sg13g2_(buf|dlygate4sd[0-9])_} [[$inst getMaster] getName]]} {
-                    set output [[$inst findITerm X] getNet]
-                    if {$output ne "NULL"} {
-                        lappend next $output
-                    }
-                }
+# Timing repair puts long runs of buffers, and at times inverters, into a link, so each link is followed back through
+# them to its one driver, counting the inversions.
+proc ::scan_source {net} {
+    set cells 0
+    set inverted 0
+    while {$cells < 1000} {
+        foreach port [$net getBTerms] {
+            if {[$port getIoType] eq "INPUT"} {
+                return [list port [$port getName] $cells $inverted]
             }
         }
-        set frontier $next
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver $pin
+            }
+        }
+        if {$driver eq ""} {
+            return [list undriven "net [$net getName] has no driver" $cells $inverted]
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[$inst findITerm SCD] ne "NULL"} {
+            return [list flop $inst $cells $inverted]
+        }
+        if {![regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} $master]} {
+            return [list cell "[$inst getName] ($master) drives the link" $cells $inverted]
+        }
+        if {[string match sg13g2_inv_* $master]} {
+            set inverted [expr {!$inverted}]
+        }
+        incr cells
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return [list undriven "input A of [$inst getName] is unconnected" $cells $inverted]
+        }
     }
-    return {}
+    return [list cell "the link runs through over 1000 buffers" $cells $inverted]
 }
 
 set scan_count 0
@@ -290,41 +448,59 @@ foreach inst [$block getInsts] {
         incr scan_count
     }
 }
-set chained 0
+set chained {}
 set core_lengths {}
+set broken 0
 for {set chain 0} {$chain < 12} {incr chain} {
-    set port [$block findBTerm "scan_in\[$chain\]"]
+    set port [$block findBTerm "scan_out\[$chain\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-        fail "scan_in\[$chain\] is missing or unconnected"
+        fail "scan_out\[$chain\] is missing or unconnected"
+        incr broken
         continue
     }
     set net [$port getNet]
-    set length 0
-    set last ""
+    set flops {}
+    set repair 0
+    set inverted 0
     set clocks {}
-    set end {}
-    while {$length <= 5000} {
-        set end [scan_successor $net]
-        if {[lindex $end 0] ne "flop"} break
-        set step [lindex $end 1]
-        incr length
-        set last $step
-        dict set clocks [clock_source [$step findITerm CLK]] 1
-        set net [[$step findITerm Q] getNet]
-        if {$net eq "NULL"} break
+    while 1 {
+        lassign [scan_source $net] kind source cells flipped
+        incr repair $cells
+        set inverted [expr {$inverted ^ $flipped}]
+        if {$kind ne "flop"} break
+        if {[dict exists $chained $source]} {
+            fail "chain $chain runs into [$source getName] a second time"
+            set kind loop
+            break
+        }
+        dict set chained $source $chain
+        lappend flops $source
+        dict set clocks [clock_source [$source findITerm CLK]] 1
+        set net [[$source findITerm SCD] getNet]
+        if {$net eq "NULL"} {
+            set kind open
+            set source "the scan input of [$source getName] is unconnected"
+            break
+        }
     }
-    incr chained $length
-    if {$end ne [list port "scan_out\[$chain\]"]} {
-        fail "chain $chain does not end at scan_out\[$chain\]"
+    set length [llength $flops]
+    if {$kind ne "port" || $source ne "scan_in\[$chain\]"} {
+        if {$kind eq "port"} {
+            fail "chain $chain reaches port $source, not scan_in\[$chain\]"
+        } elseif {$kind ne "loop"} {
+            fail "chain $chain is broken $length flip-flops back from scan_out\[$chain\], where $source"
+        }
+        incr broken
     }
     set want [expr {$chain == 11 ? "ring_clk" : "core_clk"}]
-    if {[dict keys $clocks] ne [list $want]} {
+    if {$length && [dict keys $clocks] ne [list $want]} {
         fail "chain $chain holds flip-flops of [join [dict keys $clocks] {, }], not $want alone"
     }
     if {$length > 1050} {
         fail "chain $chain holds $length flip-flops, more than about 1,000"
     }
-    if {$last ne ""} {
+    if {$length} {
+        set last [lindex $flops 0]
         set loads {}
         foreach pin [[[$last findITerm Q] getNet] getITerms] {
             if {[regexp {^sg13g2_(buf|dlygate4sd[0-9])_} [[[$pin getInst] getMaster] getName]]} continue
@@ -339,12 +515,12 @@ for {set chain 0} {$chain < 12} {incr chain} {
     if {$chain < 11} {
         lappend core_lengths $length
     }
-    puts "chain $chain: $length flip-flops"
+    puts "chain $chain: $length flip-flops, $repair repair cells in its links, [expr {$inverted ? {inverting} : {not inverting}}]"
 }
-if {$chained != $scan_count} {
-    fail "the chains hold $chained of $scan_count scan flip-flops"
+if {[dict size $chained] != $scan_count} {
+    fail "the chains hold [dict size $chained] of $scan_count scan flip-flops"
 }
-if {[llength $core_lengths] == 11} {
+if {[llength $core_lengths] == 11 && !$broken} {
     set longest [tcl::mathfunc::max {*}$core_lengths]
     set shortest [tcl::mathfunc::min {*}$core_lengths]
     if {$longest - $shortest > max(20, 0.05 * $longest)} {
@@ -355,6 +531,7 @@ if {[llength $core_lengths] == 11} {
 }
 
 # routing layers in the settings and the layout
+set before [llength $failures]
 set config [read [open flow/config.mk]]
 foreach {variable want} {MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER Metal5} {
     if {![regexp -line "^export $variable *= *(\\S+)" $config -> value] || $value ne $want} {
@@ -387,7 +564,9 @@ foreach net [$block getNets] {
         }
     }
 }
-pass "routing layers"
+if {[llength $failures] == $before} {
+    pass "routing layers"
+}
 
 if {[llength $failures]} {
     puts "check_floorplan: [llength $failures] failures"
