@@ -27,19 +27,101 @@ all modules                  24 of 30  26 of 30  26
 control logic                14 of 20  16 of 20  14
 ===========================  ========  ========  =====
 
-The four survivors over all modules:
+Run mut-1
+---------
 
-* a channel's clock-gate enable term for beats still in the mixer, which
-  only matters while the channel flushes after a disable (power only),
-* the case match of the ERROR register in the read multiplexer, which only
-  changes bits of the read value of unmapped addresses, and the ring node
-  answers those with status 0x01 and data 0 anyway,
-* a bit of the accumulator's forwarding address, which needs two accesses to
-  the same even entry inside the forwarding window, a sequence the combiner
-  never issues (the unit bench and the bounded proof of the accumulator cover
-  forwarding),
-* one bit of the mixer's saturation compare, which changes one output value
-  by 7 LSB.
+``signoff run signoff/nbfe.toml --only lock,design,bench,coverage,mutants -j 6
+--out build/signoff/mut-1`` on the frozen RTL passes all five checks.
+Mutants are numbered as in its report. The bench takes 26 s of
+simulation (18 s in the full sign-off run before), the workload still prints
+``FIGURE sample_pairs_per_kcycle 263``, and coverage is 98.9% of lines and
+98.1% of branches.
 
-The draw over all modules sits exactly at the bar, so one new survivor there
+Two control survivors needed a test at the ports. Mutant 93 lets the end of a
+job count after its set was dropped, and no run dropped a set while the
+combiner ran one of its jobs. The grants run now disables channel 0 during the
+STORE of the last symbol of a 72-tone set and then runs one more set there.
+With the mutant the late job_done starts the dropped set's rewrites, and the
+next set leaves with status overrun. Mutant 103 gives the rewrites a wrong
+distance, which shows only under a frequency offset, where the bench held the
+phase only to the quadrant. Noise-free single tones are now held to 1.5
+degrees of their tone's median at any offset (the clean datapath stays within
+0.8), and the single-tone run gives channel 1 an offset of 300 Hz. The mutant
+then moves 10 of the 24 REs by 7.7 degrees.
+
+===========================  ==========  ========  =====
+Draw                         Second run  mut-1     Bar
+===========================  ==========  ========  =====
+all modules                  26 of 30    26 of 30  26
+control logic                16 of 20    18 of 20  14
+===========================  ==========  ========  =====
+
+Both new checks were seen to fail with their mutant applied by hand to a
+scratch copy of the RTL ("header of tag 20 has status 1, expected one of mask
+1" and "10 of 24 REs outside the precision bounds"), and in mut-1 test=grants
+catches mutant 93 and test=single_tone mutant 103.
+
+Survivors
+---------
+
+Two survivors over all modules change results only below what the ports can
+resolve, and each is caught by the channel unit bench.
+
+* Mutant 3 drops the beats in channel 1's oscillator and mixer from busy, so
+  the clock gate can close with beats still inside. They leave after the next
+  start, into integrators that the start has cleared. A channel captures only
+  from its first slot start, after the CIC and the FIR have passed those
+  samples, and the stream of every bench run, and of a scratch run that
+  disables and enables channel 1 on the 3.75 kHz grid, stayed bit for bit the
+  same. The unit bench now checks that the clock stops only once every beat
+  taken has left the mixer, which fails at once ("channel clock stopped with
+  18005 mixer outputs for 9004 beats taken" in reenable_3k75).
+* Mutant 26 turns one mixer output of channel 1, -32,760, into -32,767, a
+  step of 7 LSB on a full-scale sample. The unit bench's new case edge_15k
+  steps both antennas along both ends of the 16-bit range with the oscillator
+  at phase 0, and gives 50 mismatches with the mutant.
+
+Four survivors change no port in any mode. Sign-off's own proof of each ran
+out of time, and the configuration has no setting that sets aside a single
+mutant, since a kept module takes all of its mutants out of the draw. The
+reasons are recorded as comments with the sign-off configuration's mutant
+settings.
+
+* Mutant 4, the read multiplexer's match for ERROR stuck at 1, changes
+  read_value only at unmapped addresses. The ring frame shows the loaded
+  result only under status 0x00, so unmapped reads still return zero data.
+  With sign-off's mutated netlist, reads of ID, CONFIG and every channel
+  register with the refused flag set return their values.
+* Mutant 13, bit 0 of an address buffered behind a blocked port stuck at 1,
+  needs a push while the buffer holds a write and a READ or ADD takes the
+  port. The combiner's WRITE and ADD requests are at least four cycles apart,
+  the cycle of each REWRITE's WRITE and the cycle after each ADD leave the port
+  free, and coverage shows that branch never taken. The accumulator's unit
+  bench (accumulator_hazard) and its proof, which allow the full rate rule,
+  catch the mutant.
+* Mutant 99, '~slot_first' in channel 0's useful_start stuck at 1, needs a
+  slot start before symbol 7 is counted, which only a strobe earlier than the
+  interface allows can cause. In a scratch unit run with a strobe on the first
+  useful beat of symbol 3 the mutant added one useful_start, and every write,
+  sym_done and theta stayed as before.
+* Mutant 112, '!rst_n' in the register file's clock-gate enable stuck at 1,
+  lets the clock run in every cycle. With no write, status pulse or reset
+  present, every register's next state is its present value.
+
+The draw over all modules sits exactly at its bar, so one new survivor there
 fails the check.
+
+Drain replay
+------------
+
+The read round trip from demod_tx to an accumulator slice and back has three
+register stages (the wrapper's input registers, the macro, the wrapper's
+output register), and demod_tx follows each read for three cycles. Five runs
+(multitone, single_tone, lte_m, backpressure and resets) drain both channels
+under random demod_tready, and a scratch count found returns dropped and read
+again on both channels in each of them, 123 and 90 in lte_m. A lost or
+doubled RE fails the header count, tlast or the RE's data. A scratch demod_tx
+that skipped the entry after a dropped return failed five runs ("demod_tlast
+on RE 142 of 144 in set 0"). A scratch copy with one more register on
+drain_rvalid and drain_rdata stopped the drain in all nine runs that carry
+sets, and passed all twelve once flight_live and flight_addr had four stages.

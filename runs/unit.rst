@@ -23,7 +23,17 @@ removed from the NCO (16 failures), the combiner's store saturation bound
 changed to 32,766 (2,006 failures), a wrong add distance in the sets model,
 and a wrong ID or 512-RE limit in the ring and ctrl references.
 
-The accumulator's forwarding also has a bounded proof (``make -C
-tests/unit/sets      formal``, outside CI, about 7 minutes): every request sequence
-to depth 14 with abc bmc3 and to depth 10 with smtbmc and z3. An unbounded
-proof with abc pdr did not finish in 15 minutes, so the proof is bounded only.
+The channel bench later gained a check that the channel clock stops only once
+every beat taken has left the mixer, and the case edge_15k, which steps the
+samples along both ends of the 16-bit range. On the working tree of run mut-1
+it closes with 1,931,678 passed, 0 failed. With a mutant applied by hand in a
+scratch copy, the clock check failed in reenable_3k75 and edge_15k gave 50
+failures.
+
+The accumulator's forwarding has an unbounded proof (``make -C tests/unit/sets
+formal``, outside CI). Induction over six cycles with smtbmc and z3, with
+invariants on the tracked entry and on the buffer's fill, passed in 3 min
+47 s. abc pdr on the properties without the invariants was still open after
+15 minutes. With the history forwarding removed, or with bit 0 of an address
+buffered behind a blocked port stuck at 1, the induction fails, and a search
+of 10 cycles finds a counterexample at step 6.

@@ -83,3 +83,20 @@ scheme = "reset"
 modes = ["func"]
 from = ["u_ring_node.u_core_reset_at_ring.q", "u_ring_node.u_ring_reset_at_core.q"]
 reason = "each side's view of the other reset returns through a two-stage synchronizer, so a side clears its half of the handshake only after the other has blocked"
+
+# mutants
+# No module is kept out of the draw, since a [[mutants.keep]] entry would take every mutant of its module with it.
+# Four survivors of the default draw change no port in any mode, and sign-off's own proof of each ran out of time.
+# The read multiplexer's match for ERROR stuck at 1 changes read_value only at unmapped addresses. The ring frame
+# loads that value into result_data but shows result_data only under status 0x00, so an unmapped read still
+# returns zero data.
+# The '!rst_n' term of the register file's clock-gate enable stuck at 1 lets the clock run in every cycle. With no
+# write, status pulse or reset present, every register's next state is its present value.
+# The '~slot_first' term of channel 0's useful_start stuck at 1 needs a slot start before symbol 7 has been
+# counted, which only a strobe earlier than the interface allows can cause. theta is then loaded again at the
+# first useful beat of symbol 0, before any sym_done reads it.
+# Bit 0 of the address that channel 1's accumulator buffers behind a blocked port, stuck at 1, needs a push while
+# the buffer holds a write and a READ or ADD takes the port. The combiner's WRITE and ADD requests are at least four
+# cycles apart, the cycle of each REWRITE's WRITE and the cycle after each ADD leave the port free, and STORE and
+# DMRS jobs read nothing, so a buffered write always reaches the port before the next push. The accumulator's unit
+# bench and its proof, which allow the full rate rule, catch this mutant.

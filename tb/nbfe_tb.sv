@@ -19,6 +19,11 @@ module nbfe_tb;
   // magnitude holds within 0.1% from symbol to symbol, with or without a frequency offset
   localparam real SINGLE_TONE_MAGNITUDE = 0.005;
 
+  // its phase holds to the tone's median within 0.8 degrees at any offset, because every rewritten symbol is
+  // interpolated between the DMRS on either side. A symbol given the wrong distance is off by a whole symbol's
+  // phase step, 7.7 degrees at 300 Hz on the 15 kHz grid.
+  localparam real SINGLE_TONE_DEGREES = 1.5;
+
   localparam int MAX_SETS = 256;
   localparam int MAX_RES = 512;
   localparam int GRANT_MARGIN = 64;
@@ -495,7 +500,7 @@ module nbfe_tb;
       end
       deviation = magnitude[e] / tone_magnitude[tone] - 1.0;
       if ((precise && (absolute(phase_error[e] - tone_phase[tone]) > PRECISION_DEGREES || absolute(deviation) > PRECISION_MAGNITUDE))
-          || (steady && absolute(deviation) > SINGLE_TONE_MAGNITUDE)) begin
+          || (steady && (absolute(deviation) > SINGLE_TONE_MAGNITUDE || absolute(phase_error[e] - tone_phase[tone]) > SINGLE_TONE_DEGREES))) begin
         imprecise++;
         if (imprecise <= 4) begin
           $display("  set %0d RE %0d (slot %0d, data symbol %0d, tone %0d): phase %0.2f deg and magnitude %0.4f from its tone's median",
@@ -1335,7 +1340,7 @@ module nbfe_tb;
     configure_channel(1, GRID_15K, KIND_SINGLE, -5, 32'hE000_0000);
     set_transmitter(1.0, random_turns(), 0.5, random_turns(), 0.0);
     grant(0, 2, 1, 4, 1, tag);
-    set_transmitter(0.7, random_turns(), 1.0, random_turns(), 25.0);
+    set_transmitter(0.7, random_turns(), 1.0, random_turns(), 300.0);
     grant(1, -5, 1, 4, 1, tag);
     start_stream();
     wait_all_sets(100000);
@@ -1400,6 +1405,8 @@ module nbfe_tb;
     int dropped;
     int after_disable;
     int reenabled;
+    int cut;
+    int after_cut;
     longint accepted;
     longint boundary;
     spacing_mode = SPACING_PATTERN;
@@ -1482,6 +1489,23 @@ module nbfe_tb;
     write_register(ADDR_ERROR, 32'hFFFF_FFFF);
     error_expected = '0;
     expect_register(ADDR_ERROR, 32'h0);
+
+    // a disable during the set's last job drops the set, and the end of that job is ignored
+    // The STORE of symbol 6 (72 tones, about 80 beats) starts about 520 beats after the set's end, and the
+    // disable takes effect about 13 beats after the call. An earlier disable drops the set with no job in the
+    // combiner, and one after the final rewrites lets the set complete, which the header check reports.
+    set_transmitter(1.0, random_turns(), 0.8, random_turns(), 0.0);
+    issue_grant(0, -36, 72, 1, 1, ALLOW_OVERRUN, 8, cut);
+    wait_beat(set_end[cut] + 550);
+    disable_channel(0);
+    wait_all_sets(50000);
+
+    // the channel then runs its next set cleanly
+    configure_channel(0, GRID_15K, KIND_MULTI, 0, 32'h2000_0000);
+    set_transmitter(1.0, random_turns(), 0.8, random_turns(), 0.0);
+    grant(0, -6, 12, 1, 1, after_cut);
+    wait_all_sets(50000);
+    expect_status_registers();
   endtask
 
   // demodulator backpressure
@@ -2069,6 +2093,7 @@ module nbfe_tb;
     case (test_name)
       "ring", "passthrough": watchdog_ms = 1.0;
       "handshake": watchdog_ms = 3.0;
+      "grants": watchdog_ms = 9.0;
       "multitone", "narrowband": watchdog_ms = 12.0;
       default: watchdog_ms = 7.0;
     endcase

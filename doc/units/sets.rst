@@ -314,6 +314,12 @@ random demod_tready the REs leave at 0.28 a cycle). In the cycle after the
 last entry has entered the slice, drain_done pulses and the next header can
 be taken.
 
+The unit follows each read for exactly the three cycles that the slice takes
+to return it (flight_live and flight_addr, three stages), and pairs a return
+with its address by position. A register stage added anywhere on the drain
+path therefore needs one more tracking stage in the unit. Without it every
+return meets the address of the following read and the drain stops.
+
 Output slice
 """"""""""""
 
@@ -442,10 +448,17 @@ and 14,500 cycles, in line with L above. The bench fails when the reference
 takes a wrong ADD distance, when the history forwarding is removed from the
 accumulator, and when the rewrite distance does not skip the DMRS.
 
-A bounded proof (``make formal``, about seven minutes) checks the
-accumulator with a macro stand-in that stores one entry. Under the rate rule
-every READ and drain read of that entry returns the value given by the
-requests in order, for all request sequences of 14 cycles from reset (abc
-bmc3) and of 10 cycles (smtbmc with z3). Entries are symmetric in the
-design, so one tracked entry stands for all. The proof fails at step 6 when
-the history forwarding is removed.
+A proof by induction (``make formal``, smtbmc with z3, about four minutes)
+checks the accumulator with a macro stand-in that stores one entry. Under the
+rate rule every READ and drain read of that entry returns the value given by
+the requests in order, and no push meets a full buffer, in every reachable
+state. Entries are symmetric in the design, so one tracked entry stands for
+all. The induction runs over six cycles and rests on invariants that the
+proof checks as well. The tracked entry's reference value equals the value
+that the buffer, the wrapper's registers and the macro will leave in it, with
+the requests in the three stages applied. The buffer's fill is bounded by the
+last three requests, 2 fill + w1 + 2 w3 <= 4 + r1 + r3 with rk and wk the
+read and write flags of stage k, which all 110 states of the port schedule
+meet. With the history forwarding removed, or with bit 0 of a write's address
+lost while it waits behind a blocked port, the induction fails and a search
+of 10 cycles finds a counterexample at step 6.

@@ -69,6 +69,8 @@ module channel_tb;
     longint last_write = -10;
     longint disabled_since = -1;
     int    gated_edges = 0;
+    longint beats_taken = 0;
+    longint mixer_outputs = 0;
     int    nco_file, mixer_file, decimated_file, write_file, symbol_file, slot_file, useful_file;
     int    advance_file;
     int    advance_expected = 0;
@@ -220,6 +222,17 @@ module channel_tb;
                       $sformatf("mixer antenna %0d %0d %0d, expected %0d %0d", mixer_second, dut.mix_i,
                                 dut.mix_q, a, b));
                 mixer_second = ~mixer_second;
+                mixer_outputs++;
+            end
+
+            // the clock stops only once every beat taken has left the mixer, one output per antenna
+            if (dut.beat) begin
+                beats_taken++;
+            end
+            if (!dut.u_clock_gate.enable) begin
+                check(mixer_outputs == 2 * beats_taken,
+                      $sformatf("channel clock stopped with %0d mixer outputs for %0d beats taken", mixer_outputs,
+                                beats_taken));
             end
 
             // decimator checkpoint

@@ -29,6 +29,8 @@ struct settings {
     double tone_step[2];
     long burst_start;
     long burst_length;
+    long edge_start;
+    long edge_length;
     int alignment;
     double alignment_expected;
     double alignment_tolerance;
@@ -114,6 +116,8 @@ static void read_settings(const char *path, struct settings *settings)
                        &settings->tone_step[1]) != 3) exit(1);
         } else if (!strcmp(key, "burst")) {
             if (fscanf(file, "%ld %ld", &settings->burst_start, &settings->burst_length) != 2) exit(1);
+        } else if (!strcmp(key, "edge")) {
+            if (fscanf(file, "%ld %ld", &settings->edge_start, &settings->edge_length) != 2) exit(1);
         } else if (!strcmp(key, "alignment")) {
             if (fscanf(file, "%lf %lf", &settings->alignment_expected, &settings->alignment_tolerance) != 2) exit(1);
             settings->alignment = 1;
@@ -232,6 +236,21 @@ int main(int argc, char **argv)
             }
             sample[2 * a] = clip(settings.noise * random_gauss() + amplitude * cos(angle));
             sample[2 * a + 1] = clip(settings.noise * random_gauss() + amplitude * sin(angle));
+        }
+
+        /* Steps along both ends of the 16-bit range, antenna 0 on I and antenna 1 on Q. The other
+           component adds up to 3 LSB through the oscillator's sine of 101 at phase 0, so the mixer's
+           rounding meets every value next to its limit and passes it on both sides. */
+        if (beat_index >= settings.edge_start && beat_index < settings.edge_start + settings.edge_length) {
+            long step = (beat_index - settings.edge_start) % 48;
+            long level = (beat_index - settings.edge_start) / 48 % 16;
+            int positive = (beat_index - settings.edge_start) / (48 * 16) % 2;
+            int16_t edge = positive ? (int16_t)(32767 - step) : (int16_t)(-32768 + step);
+            int16_t offset = (int16_t)((positive ? 64 : -64) * level);
+            sample[0] = edge;
+            sample[1] = offset;
+            sample[2] = (int16_t)-offset;
+            sample[3] = edge;
         }
         fprintf(stimulus, "%d %d %04x%04x%04x%04x %u %d\n", gap - 1, cfg_enable, (uint16_t)sample[3],
                 (uint16_t)sample[2], (uint16_t)sample[1], (uint16_t)sample[0], count, beat_sf);

@@ -51,7 +51,7 @@ $(BUILD)/%/result.txt: $(BUILD)/%/run.log
 		$(@D)/bench.log $* > $@ 2>&1
 	@grep -v '^pass' $@ || true
 
-# bounded proof of the accumulator's forwarding, about ten minutes
+# proof of the accumulator's forwarding by induction, unbounded, about four minutes
 formal:
 	@mkdir -p $(BUILD)/formal
 	cd formal && sby -f --prefix $(BUILD)/formal/accumulator accumulator.sby

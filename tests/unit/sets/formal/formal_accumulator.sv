@@ -83,7 +83,7 @@ module formal_accumulator (
     // expected READ and drain data, three cycles on
     logic [3:1]       read_expected = '0;
     logic [3:1]       drain_expected = '0;
-    logic [3:1][63:0] value_expected;
+    logic [3:1][63:0] value_expected = '0;
 
     always_ff @(posedge clk) begin
         if (starting) begin
@@ -103,6 +103,61 @@ module formal_accumulator (
         if (drain_expected[3]) begin
             assert (drain_rvalid && drain_rdata == value_expected[3]);
         end
+    end
+
+    // induction invariants
+
+    // Entry 0 as the port will leave it: the youngest buffered write to it, else the write in the wrapper's
+    // registers, else the macro's entry. The reference equals it with the requests in stages 3 to 1 applied, and
+    // each expected value equals it with the stages older than its request applied.
+    function automatic logic [63:0] apply(logic [63:0] value, logic read, logic write, logic [8:0] addr,
+                                          logic [63:0] data);
+        if (!write || addr != 9'd0) begin
+            return value;
+        end
+        if (read) begin
+            return {value[63:32] + data[63:32], value[31:0] + data[31:0]};
+        end
+        return data;
+    endfunction
+
+    logic [63:0] committed;
+    logic [63:0] after_stage3;
+    logic [63:0] after_stage2;
+    logic [63:0] after_stage1;
+
+    always_comb begin
+        if (dut.buffer_valid[1] && dut.buffer_addr[1] == 9'd0) begin
+            committed = dut.buffer_data[1];
+        end else if (dut.buffer_valid[0] && dut.buffer_addr[0] == 9'd0) begin
+            committed = dut.buffer_data[0];
+        end else if (dut.u_ram.write_q && dut.u_ram.addr_q == 9'd0) begin
+            committed = dut.u_ram.write_data_q;
+        end else begin
+            committed = dut.u_ram.u_sram.entry_zero;
+        end
+        after_stage3 = apply(committed, dut.stage_read[3], dut.stage_write[3], dut.stage_addr[3], dut.stage_data[3]);
+        after_stage2 = apply(after_stage3, dut.stage_read[2], dut.stage_write[2], dut.stage_addr[2], dut.stage_data[2]);
+        after_stage1 = apply(after_stage2, dut.stage_read[1], dut.stage_write[1], dut.stage_addr[1], dut.stage_data[1]);
+    end
+
+    // The buffer's fill is bounded by the last three requests, 2 fill + w1 + 2 w3 <= 4 + r1 + r3 with rk and wk
+    // the read and write flags of stage k. All 110 reachable states of the port schedule meet the bound, and with
+    // it six steps of induction exclude a push into a full buffer.
+    logic [2:0] fill;
+
+    assign fill = 3'(dut.buffer_valid[0]) + 3'(dut.buffer_valid[1]);
+
+    always_comb begin
+        assert (writes_seen == dut.stage_write);
+        assert (reads_seen == dut.stage_read);
+        assert (dut.buffer_valid[0] || !dut.buffer_valid[1]);
+        assert (3'd2 * fill + 3'(dut.stage_write[1]) + 3'd2 * 3'(dut.stage_write[3])
+                <= 3'd4 + 3'(dut.stage_read[1]) + 3'(dut.stage_read[3]));
+        assert (shadow == after_stage1);
+        assert (value_expected[1] == after_stage2);
+        assert (value_expected[2] == after_stage3);
+        assert (value_expected[3] == committed);
     end
 
 endmodule
