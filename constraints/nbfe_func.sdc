@@ -59,6 +59,12 @@ set_input_delay {*}$core_edge -max [expr {0.40 * $core_period}] [concat $test_co
 set_input_delay {*}$core_edge -min 0.0 [concat $test_controls $core_chain_in]
 set_output_delay {*}$core_edge -max [expr {0.40 * $core_period}] $core_chain_out
 set_output_delay {*}$core_edge -min 0.0 $core_chain_out
+
+# The flow leaves scan_en free only for hold repair of the shift paths. Its setup belongs to the scan mode, which times
+# it at 40 ns, so the flow does not size the enable tree for the functional period.
+if {[info exists ::env(NBFE_SCAN_FREE)] && $::env(NBFE_SCAN_FREE)} {
+    set_false_path -setup -from [get_ports scan_en]
+}
 set_input_delay {*}$ring_edge -max [expr {0.40 * $ring_period}] $ring_chain_in
 set_input_delay {*}$ring_edge -min 0.0 $ring_chain_in
 set_output_delay {*}$ring_edge -max [expr {0.40 * $ring_period}] $ring_chain_out

@@ -36,6 +36,7 @@ export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export POST_SYNTH_TCL = $(FLOW_DIR)/synth_report.tcl
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_names.tcl
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl

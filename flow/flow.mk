@@ -1,6 +1,6 @@
 NUM_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_BUILD := build/flow
+FLOW_BUILD ?= build/flow
 RESULTS := $(FLOW_BUILD)/results/nbfe
 VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
 
@@ -21,10 +21,10 @@ PLACED_ODB := $(RESULTS)/3_place.odb
 FLOORPLAN_CHECK := openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
 export NBFE_CHECK_ODB ?= $(PLACED_ODB)
 
-.PHONY: synth floorplan global-place place place-report route-report cts grt route final ci-place
+.PHONY: synth floorplan global-place place place-report grt-report route-report cts grt route final ci-place
 
 synth:
-	$(STAGE) synth "$(VERILOG_FILES) $(CONSTRAINTS) $(FLOW_SETTINGS) flow/synth_report.tcl" \
+	$(STAGE) synth "$(VERILOG_FILES) $(CONSTRAINTS) $(FLOW_SETTINGS) flow/synth_report.tcl flow/synth_names.tcl" \
 		"do-yosys-canonicalize do-yosys do-1_synth" \
 		"$(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.odb"
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
@@ -81,3 +81,7 @@ ci-place: global-place
 	NBFE_MODE=func NBFE_CHECK_ODB=$(GLOBAL_PLACED_ODB) openroad -exit -no_splash -threads $(NUM_CORES) flow/ci_checks.tcl
 	NBFE_MODE=scan NBFE_CHECK_ODB=$(GLOBAL_PLACED_ODB) openroad -exit -no_splash -threads $(NUM_CORES) flow/ci_checks.tcl
 	NBFE_CHECK_ODB=$(GLOBAL_PLACED_ODB) $(FLOORPLAN_CHECK)
+
+grt-report: grt
+	NBFE_GRT_ODB=$(RESULTS)/5_1_grt.odb NBFE_REPORT_DIR=$(FLOW_BUILD)/reports \
+		openroad -exit -no_splash -threads $(NUM_CORES) flow/report_grt.tcl
