@@ -66,7 +66,9 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0.0
-export HOLD_SLACK_MARGIN = 0.05
+# Hold repaired to 0.05 ns over the constraints still missed by up to 0.07 ns once route-3 was extracted, on scan-data
+# pins of the capture interface rows, so repair keeps 0.15 ns.
+export HOLD_SLACK_MARGIN = 0.15
 
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

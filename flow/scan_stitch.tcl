@@ -165,23 +165,29 @@ foreach chain [lsort -integer [dict keys $chains]] {
 close $out
 utl::info FLW 911 "stitched [dict size $scan_flops] scan flip-flops into [dict size $chains] chains"
 
-# the port buffering ran before the scan inputs had loads and skips test_mode under case analysis, so these ports get
-# their buffers here, beside the pin
+# The port buffering ran before stitching and skips test_mode under case analysis, so the scan ports and test_mode get
+# their buffers here, beside the pin. A scan output's net also feeds the last flip-flop's own logic.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set core [$block getCoreArea]
 set buffered 0
 foreach port [$block getBTerms] {
     set name [$port getName]
-    if {![string match scan_in* $name] && $name ne "test_mode"} continue
+    if {![string match scan_in* $name] && ![string match scan_out* $name] && $name ne "test_mode"} continue
     set net [$port getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
-    set buffer [odb::dbInst_create $block $buffer_master "test_input_$buffered"]
-    set buffered_net [odb::dbNet_create $block "test_input_${buffered}_out"]
-    foreach load [$net getITerms] {
-        $load disconnect
-        $load connect $buffered_net
+    set buffer [odb::dbInst_create $block $buffer_master "test_port_$buffered"]
+    set buffered_net [odb::dbNet_create $block "test_port_${buffered}_net"]
+    if {[$port getIoType] eq "OUTPUT"} {
+        $port disconnect
+        $port connect $buffered_net
+        [$buffer findITerm A] connect $net
+    } else {
+        foreach load [$net getITerms] {
+            $load disconnect
+            $load connect $buffered_net
+        }
+        [$buffer findITerm A] connect $net
     }
-    [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $buffered_net
     set box [$port getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 5 * $dbu), [$core xMax] - 5 * $dbu)}]
@@ -190,4 +196,4 @@ foreach port [$block getBTerms] {
     $buffer setPlacementStatus PLACED
     incr buffered
 }
-utl::info FLW 912 "buffered $buffered scan and test inputs"
+utl::info FLW 912 "buffered $buffered scan and test ports"

@@ -2,14 +2,15 @@ include = ["signoff/nbfe.limits.toml", "signoff/nbfe_design.toml"]
 design = "design.json"
 patience = 4
 
-# the final database by default, or an earlier stage's while working (-D stage=5_1_grt)
+# the final database by default, or an earlier stage's or another build's while working (-D stage=5_1_grt, -D flow=flow-r3)
 [vars]
 stage = "6_final"
+flow = "flow"
 
 [files]
-synth = "build/flow/results/nbfe/1_synth.v"
-odb = "build/flow/results/nbfe/$stage.odb"
-gds = "build/flow/results/nbfe/6_final.gds"
+synth = "build/$flow/results/nbfe/1_synth.v"
+odb = "build/$flow/results/nbfe/$stage.odb"
+gds = "build/$flow/results/nbfe/6_final.gds"
 
 [[mode]]
 name = "func"
