@@ -3,8 +3,8 @@ source $::env(FLOW_DIR)/layers.tcl
 # Extracted against estimated capacitance on route-2 and route-3 (runs/cap_ratio.rst) came out at 0.81 to 0.89 on
 # Metal2 to Metal4 and at 1.85 to 2.16 on Metal5, whose platform value is half of Metal3's although the extraction rules
 # give both about the same. With sign-off's 1.12 on the slow corner's extracted capacitance, slew, capacitance and setup
-# repair therefore count Metal5 at 2.4 times the platform's capacitance and the other layers at 1.0. Hold is repaired afterwards with the platform's values, so that short paths are not seen slower than
-# they are.
+# repair therefore count Metal5 at 2.4 times the platform's capacitance and the other layers at 1.0. Hold is repaired
+# afterwards with the platform's values, so that short paths are not seen slower than they are.
 set ::wire_layers {
     Metal2 2.53519E-03 1.69121E-04
     Metal3 1.54329E-03 1.82832E-04

@@ -7,8 +7,8 @@ flow/global_route.tcl, equal to the platform's setRC.tcl for Metal2 to
 Metal5). For setup and slew it counts 1.5 times that figure on every signal
 layer. This record compares the estimate with the extraction on two routed
 layouts: route-2 (commit 86349c7, R0 and R1 at mid-height on the east edge)
-and route-3 (north-east floorplan, build/flow-r3, whose commit is not
-recorded in the build).
+and route-3 (north-east floorplan, placed and globally routed at commit
+f2642c9, routed by the flow's stages in build/flow-r3).
 
 Method
 ------
