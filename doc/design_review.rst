@@ -89,10 +89,10 @@ Plan review
    * - R10
      - Abutted repetition buffers break Metal2 and NWell spacing at the seam.
      - high
-     - 2 um gap between R0 and R1 under a placement blockage.
-     - floorplan check in CI; sign-off's DRC passes on route-1, and the
-       kit's NWell rules find nothing on the flow's GDS or on a bare pair
-       of the macro 2 um apart (runs/route.rst)
+     - R0 and R1 never abut. They stood 2 um apart under a placement
+       blockage up to route-2 and stand 111 um apart since place-4.
+     - floorplan check in CI; sign-off's DRC passes on route-1 with the
+       2 um gap (runs/route.rst)
    * - R11
      - Slow-corner hold at the SRAM inputs is 0.9 to 1.1 ns against about
        0.4 ns of clock to output.
@@ -156,3 +156,46 @@ Second review
      - Port A gives the FFT priority, and a symbol not read before the
        channel's next symbol is captured drops the set as overrun.
      - bench run test=backpressure (held first symbol)
+
+Floorplan review
+----------------
+
+The first routed runs showed that the global router blocks every layer over
+an SRAM, so the pass-through bus could not cross R0 and R1. The repetition
+buffers moved to the north-east corner, stacked with their pins facing
+south, and the band and every port's path were kept free of macros. The
+changed plan was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - With channel 0's front end, the dmrs, the combiner, set control, ctrl
+       and ring_node all north of the band, the north half west of the
+       repetition buffers held 65% of its free area at synthesis (about 89%
+       after routing) against 27% south of the band.
+     - high
+     - The dmrs moves south of the band beside the FFT, set control sits
+       beside slice 1 under R1, ctrl and ring_node spread south of the north
+       pins, and the band is centred about 60 um below mid-height.
+     - placement density by zone on place-4 (north of the band 1.06 times
+       the mean, north pins 0.62, slice 0 channel 0.45) and no overflow at
+       global route on grt-3 (runs/corner.rst)
+   * - F2
+     - The drain from slice 0 through its channel, across the band and to
+       demod_tx runs about 2.4 mm, and a return that finds demod_tx's output
+       slice full could be lost.
+     - medium
+     - None in the RTL. demod_tx drops such a return and reads the entry
+       again, and its replay tracks exactly the three register stages of
+       the read round trip.
+     - setup of the slice to demod_tx paths at global route (grt-3) and
+       after routing (runs/corner.rst); bench runs with random demod_tready
+       during drains of both channels (multitone, single_tone, lte_m,
+       backpressure, resets) on the final RTL, run mut-1 (runs/function.rst)

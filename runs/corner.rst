@@ -1,0 +1,116 @@
+Repetition buffers in the north-east corner (place-4, cts-3, grt-3, route-3)
+============================================================================
+
+Commit f2642c9 (placement and clock tree) and 1142404 for the reports, ``make
+place place-report``, ``make cts`` and ``make grt grt-report`` at eight
+threads, the synthesized netlist of route-2. R0 and R1 stand stacked in the
+north-east corner with their pins facing south, the pass-through band runs
+from the west to the east edge with no macro in it, and pt_in and pt_out are
+centred on the band. The floorplan check passes on the placed database
+(runs/floorplan_check.rst).
+
+Placement
+---------
+
+=============================  ===============  ===============
+Figure                         place-3          place-4
+=============================  ===============  ===============
+placed cells                   91,735           93,379
+placed cell area               1,388,452 um2    1,394,321 um2
+placed utilization             54.1%            54.3%
+setup WNS, slow corner, func   +0.008 ns        -0.066 ns
+setup TNS, slow corner, func   0.000 ns         -0.323 ns
+failing endpoints              0                5
+=============================  ===============  ===============
+
+The standard-cell density by zone (``place_density.txt``, in percent of the
+area free of macros and halos) shows no zone near the north pins or in slice
+0's channel above the mean, which answers the first review finding::
+
+    zone                          cells um2     free um2  density  of mean
+    core                            1394321      3275433    42.6%     1.00
+    north of the band                598961      1323736    45.2%     1.06
+    south of the band                482694      1346666    35.8%     0.84
+    band                             312667       605030    51.7%     1.21
+    north pins, C0a1 to R0            29833       113738    26.2%     0.62
+    slice 0 channel                   14412        75388    19.1%     0.45
+    under R1                         127514       218991    58.2%     1.37
+
+The placer leaves slice 0's channel sparse and puts much of slice 0 under R1
+beside slice 1. The south-east corner, east of C1a1 and below the
+demodulator pins, stays almost empty, which leaves revision B room there.
+
+Clock tree and global route
+---------------------------
+
+After the tree the repair met setup (+0.001 ns) and put in 1,001 hold
+buffers to reach the 0.05 ns margin. Global routing needed eight extra
+iterations and then ended with no overflow (Metal2 46.7%, Metal3 42.6%,
+Metal4 15.3%, Metal5 22.0% of the derated capacity). The repair after global
+routing, which counts 1.5 times the platform's capacitance, ended at -0.450
+ns on 346 endpoints under that estimate, and the hold repair that follows it
+with the platform's values put in 94 buffers.
+
+``make grt-report`` reads the same database with the platform's wires and
+the sign-off constraints of the functional mode (``grt_timing.txt``,
+``grt_nets.txt``)::
+
+    setup WNS (slow, func)          0.439 ns
+    setup TNS (slow, func)          0.000 ns
+    failing endpoints                   0
+    pt_in      129 nets, mean ratio 0.94, worst pt_in[99] at 1.21 (36 um routed, 30 um apart)
+    pt_out     129 nets, mean ratio 0.92, worst pt_out[65] at 1.16 (36 um routed, 31 um apart)
+    u_pt_pipe  549 nets, mean ratio 1.02, worst u_pt_pipe/net27182 at 1.68 (86 um routed, 51 um apart)
+    2 of the 200 longest nets are routed over 1.5 times their half-perimeter
+
+No pt net is detoured, where route-2 had 89 of its 129 pt_out nets over 1 mm.
+The two detoured nets among the 200 longest are g_accumulator[0]'s
+buffer_data[53] (1,829 um for 407 um apart) and drain_rdata[44] (1,764 um
+for 440 um apart), which both leave slice 0's channel through its west
+mouth because R0 and R1 reach the east edge. The accumulator's forwarding
+adder and the combiner's request address, which failed on route-1 and
+route-2, have positive slack at this stage, so neither is pipelined.
+
+The drain from the slices to demod_tx (the second review finding) has room
+at this stage: the worst path from slice 0 into demod_tx has +3.02 ns of
+slack (demod_tdata[39]) and from slice 1 +3.62 ns (skid_data[13]), read with
+``report_checks -from`` the slice's cell outputs ``-to`` demod_tx's cells.
+
+Routed (route-3)
+----------------
+
+The global-routed database above was routed by the flow's own stages
+(detailed routing, antenna repair, fill, final report and GDS) in
+build/flow-r3, at six threads. Detailed routing ended with no violation and
+the antenna repair with none after two rounds. Sign-off's timing group on
+the result (``signoff run signoff/nbfe.toml -D flow=flow-r3 --only timing``)
+meets setup at every corner and in both modes, for the first time::
+
+    setup/func/slow_1p08V_125C pass 0.72103 ns, g_accumulator[0].u_accumulator/stage_addr[20]$_DFF_P_/Q to u_combiner/u_reader/g_antenna[1].u_queue/storage[55]$_DFFE_PP_/D
+    output_setup/func/slow_1p08V_125C pass 1.6802 ns, u_pt_pipe/pt_out[107]$_DFF_P_/Q to pt_out[107]
+    hold/func/fast_1p32V_m40C fail -0.064974 ns, g_channel[0].u_channel/u_decimator/u_fir/out_data[7]$_DFFE_PN0P_/Q to g_capture[0].u_port/u_ram/wr_data_q[31]$_DFF_P_/SCD; 174 of 20703 endpoints miss
+    hold/func/slow_1p08V_125C fail -0.070711 ns, same path; 18 of 20703 endpoints miss
+    capacitance/func/slow_1p08V_125C fail 17 pins over; worst g_accumulator[0].u_accumulator/u_ram/read_data[40]$_DFF_P_/Q 410.8 fF (at most 300)
+    slew/func/slow_1p08V_125C fail 10 pins over; worst g_accumulator[0].u_accumulator/u_ram/write_data_q[39]$_DFF_P_/D 2.622 ns (at most 2.507)
+    port_buffers fail 3 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], scan_out[2]
+
+==================================  ==================  ==================
+Figure (sign-off, slow corner)      route-2             route-3
+==================================  ==================  ==================
+setup, func                         -0.609 ns, 18 ep    +0.721 ns
+pt_out output setup                 -1.017 ns           +1.680 ns
+hold, worst corner                  -0.051 ns, 52 ep    -0.071 ns, 175 ep
+pins over slew / capacitance        38 / 59             10 / 17
+ports without buffer                13                  3
+==================================  ==================  ==================
+
+The hold misses are scan-data pins whose flip-flop sits directly behind the
+previous chain member's output, repaired to 0.05 ns over the constraints at
+global route and short by up to 0.12 ns once extracted. The capacitance and
+slew misses are nets of accumulator slice 0 that run around R1, because the
+placer spread the slice under R1. The three scan_out ports are driven by the
+last chain member's own output net. The next run keeps 0.15 ns of hold
+margin in repair, fences slice 0 into its channel and its mouth, buffers
+every scan port after stitching, and counts Metal5 at 2.4 times the
+platform's capacitance in place of 1.5 times on every layer
+(runs/cap_ratio.rst).
