@@ -67,20 +67,3 @@ foreach strip_y [list $north_strip_y $south_strip_y] {
     set channel [add_blockage [expr {$capture_x(0) + $capture_width}] $strip_y $capture_x(1) [expr {$strip_y + $capture_height}]]
     $channel setSoft
 }
-
-# Accumulator slice 0 is fenced into its channel between R0 and R1 and the channel's mouth, because the timing-driven
-# placer spread it under R1 and its nets between the two sides then ran around R1 (route-3, 410 fF on read_data and
-# buffer_data nets).
-set slice_region [odb::dbRegion_create $block slice_0]
-$slice_region setRegionType EXCLUSIVE
-odb::dbBox_create $slice_region [expr {round(($repetition_x - 200.0) * $dbu)}] \
-    [expr {round(($r1_y + $repetition_height + $halo) * $dbu)}] [expr {round($core_x1 * $dbu)}] \
-    [expr {round(($r0_y - $pin_side_halo) * $dbu)}]
-set slice_group [odb::dbGroup_create $slice_region slice_0]
-set fenced 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![regexp {^g_accumulator\\?\[0\\?\]\.} [$inst getName]]} continue
-    $slice_group addInst $inst
-    incr fenced
-}
-utl::info FLW 903 "fenced $fenced cells of accumulator slice 0"
