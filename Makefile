@@ -25,8 +25,8 @@ mutants:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
 
 include flow/flow.mk
-include flow/views.mk
 include eco/eco.mk
+include flow/views.mk
 
 early: global-place
 	signoff run $(CONFIG) --early $(GLOBAL_PLACED_ODB) --out $(BUILD)/signoff/early
@@ -53,6 +53,7 @@ signoff: final
 	@status=0; \
 	signoff run $(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory signoff-b || status=1; \
 	exit $$status
 
 clean:

@@ -207,13 +207,16 @@ added or moved. Revision A prepares for it: the demodulator port registers
 sit in the south-east zone between both pin sites, the grant registers sit
 at the grant pins, and the east part of the south edge holds no macro.
 
-The ECO (eco/revision_b.tcl) moves the pins to the south edge between the
-test pins and 40 um short of the core's east end, in their order on the east
-edge, and puts a buffer beside each new pin. Repair then runs with every other
-net and cell held, unchanged cells are locked during legalization, and only
-the changed nets are routed again. Revision B has its own sign-off
-configuration with these budgets and a frozen table for ports, logic, clock
-tree, outline and the other pins.
+The ECO (eco/revision_b.tcl) moves the pins into the window from core x
+2,100 to 2,500 um on the south edge, keeping their order around the
+south-east corner, and puts a buffer beside each new pin. Repair then runs
+with every other net and cell held, counting the slow corner's wire
+capacitance 12% above the platform's, as sign-off does. Unchanged cells
+are locked during legalization, the ECO stops if more than 1,000 cells are
+added or moved, and only the changed nets are routed again, incrementally on
+the routed database. Revision B has its own sign-off configuration with these
+budgets ahead of revision A's limits and a frozen table for ports, logic,
+clock tree, outline and the other pins.
 
 Verification
 ------------

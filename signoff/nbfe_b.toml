@@ -2,16 +2,22 @@ include = ["signoff/nbfe_b.limits.toml", "signoff/nbfe.limits.toml", "signoff/nb
 design = "design.json"
 patience = 4
 
+# revision B's final database on revision A's by default, others while working (-D results=... -D stage=...)
+[vars]
+results = "build/eco_b/results"
+stage = "6_final"
+start = "build/flow/results/nbfe"
+
 [files]
-synth = "build/flow/results/nbfe/1_synth.v"
-odb = "build/eco_b/results/6_final.odb"
-gds = "build/eco_b/results/6_final.gds"
+synth = "$start/1_synth.v"
+odb = "$results/$stage.odb"
+gds = "$results/6_final.gds"
 
 [frozen]
-start = "build/flow/results/nbfe/6_final.odb"
+start = "$start/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "outline", "pins"]
 except = ["demod_tvalid", "demod_tlast", "demod_tdata*", "demod_tready"]
-reason = "revision B moves the demodulator pins to the south edge"
+reason = "the demodulator stream moves to the south edge (requirements, change order B)"
 
 [[mode]]
 name = "func"
