@@ -85,3 +85,25 @@ ci-place: global-place
 grt-report: grt
 	NBFE_GRT_ODB=$(RESULTS)/5_1_grt.odb NBFE_REPORT_DIR=$(FLOW_BUILD)/reports \
 		openroad -exit -no_splash -threads $(NUM_CORES) flow/report_grt.tcl
+
+# the last timing and electrical violations, repaired on the routed database and routed incrementally
+ECO_RESULTS := $(RESULTS)/eco
+ECO_ORFS := $(ORFS) RESULTS_DIR=$(abspath $(ECO_RESULTS)) LOG_DIR=$(abspath $(FLOW_BUILD)/logs/nbfe/eco) \
+	REPORTS_DIR=$(abspath $(FLOW_BUILD)/reports/nbfe/eco) NBFE_ECO_START=$(abspath $(FINAL_ODB)) \
+	NBFE_EXTRACT_ODB=$(abspath $(FINAL_ODB)) NBFE_EXTRACT_SPEF=$(abspath $(ECO_RESULTS))/6_0_eco \
+	NBFE_ECO_SPEF=$(abspath $(ECO_RESULTS))/6_0_eco
+
+.PHONY: timing-eco
+timing-eco: final
+	mkdir -p $(ECO_RESULTS)
+	ORFS='$(ECO_ORFS)' $(STAGE) eco-extract "$(FINAL_ODB) $(CONSTRAINTS) $(FLOW_SETTINGS) flow/extract_corners.tcl eco/route_eco.tcl" \
+		"run RUN_SCRIPT=$(abspath flow/extract_corners.tcl) RUN_LOG_NAME_STEM=6_0_extract" \
+		"$(ECO_RESULTS)/6_0_eco_slow.spef $(ECO_RESULTS)/6_0_eco_fast.spef"
+	ORFS='$(ECO_ORFS)' $(STAGE) timing-eco "$(FINAL_ODB) $(ECO_RESULTS)/6_0_eco_slow.spef $(ECO_RESULTS)/6_0_eco_fast.spef \
+		$(CONSTRAINTS) $(FLOW_SETTINGS) flow/timing_eco.tcl eco/route_eco.tcl flow/layers.tcl" \
+		"run RUN_SCRIPT=$(abspath flow/timing_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco" \
+		"$(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc"
+	ORFS='$(ECO_ORFS)' $(STAGE) eco-final "$(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(FLOW_SETTINGS)" \
+		"do-6_report do-gds" "$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds"
+	openroad -python scripts/compare_wires.py $(FINAL_ODB) $(ECO_RESULTS)/6_1_fill.odb --list $(ECO_RESULTS)/wires.txt \
+		|| echo "timing-eco: unchanged nets were rerouted, listed in $(ECO_RESULTS)/wires.txt"

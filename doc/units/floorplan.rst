@@ -207,13 +207,15 @@ Signals are routed on Metal1 to Metal5. The global router keeps back 65% of
 Metal2, 50% of Metal3 and 15% of Metal4 and Metal5, because crowding Metal2
 slows detailed routing.
 
-The extracted capacitance of long, crowded nets was 1.45 to 1.7 times what
-the platform's per-layer values give for the same routed lengths on the
-first routed layouts (runs/route.rst). The repair after global routing
-(flow/global_route.tcl) therefore counts 1.5 times the platform's
-capacitance on Metal2 to Metal5 for slew, capacitance and setup, and repairs
-hold afterwards with the platform's values, so that the fast corner's short
-paths are not seen slower than they are.
+The extracted wire capacitance on Metal2 to Metal4 is 0.81 to 0.89 times
+the platform's per-layer values, and on Metal5 1.85 to 2.16 times, because
+the platform gives Metal5 half of Metal3's capacitance per um while the
+extraction rules give both about the same (runs/cap_ratio.rst). With
+sign-off's factor of 1.12 on the slow corner's capacitance, the repair after
+global routing (flow/global_route.tcl) counts Metal5 at 2.4 times the
+platform's value for slew, capacitance and setup, and the other layers at
+the platform's values. Hold is repaired afterwards with the platform's
+values on every layer.
 
 Clocking
 ^^^^^^^^
@@ -238,7 +240,9 @@ hold slack at its inputs at the slow corner without delay cells.
 
 The constraints are read again once the tree is built, so that every port
 delay counts from the registers' mean clock arrival, and setup and hold are
-then repaired at the slow and the fast corner with a hold margin of 50 ps.
+then repaired at the slow and the fast corner with a hold margin of 0.15 ns,
+because a margin of 0.05 ns still left misses of up to 0.07 ns on the
+extracted route-3.
 
 Constraints
 ^^^^^^^^^^^
