@@ -24,6 +24,8 @@ for layer in view.each_layer():
     if any(name in layer.source for name in ("TopMetal", "Metal1", "VIA", "Via")):
         layer.visible = False
 
+view.set_config("text-visible", "false")
+view.set_config("cell-box-text-transform", "false")
 view.zoom_fit()
 # the picture keeps the die's 3:2 proportion, 1,000 pixels across unless a width is given
 pixels = int(globals().get("width", "1000"))

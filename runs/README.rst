@@ -17,6 +17,18 @@ grt-2      bcaebbc   global route         0.000      0.000     +0.050    0      
 route-1    (tree)    GDS, sign-off        -3.120     -152.9    +0.001    0         0    1,528,545
 eco-1      (tree)    timing ECO           -5.378     -734      n/a       n/a       n/a  n/a
 route-2    86349c7   GDS, sign-off part   -0.609     -3.38     -0.051    0         n/a  1,538,700
+mut-1      633b096   function checks      n/a        n/a       n/a       n/a       n/a  n/a
+eco-2      (tree)    ECO route trial      n/a        n/a       n/a       n/a       n/a  n/a
+eco-3      (tree)    ECO route trial      n/a        n/a       n/a       n/a       n/a  n/a
+eco-4      (tree)    timing ECO, routed   -0.435     -1.715    +0.112    n/a       n/a  1,555,620
+place-4    f2642c9   detailed placement   -0.066     -0.323    n/a       n/a       n/a  1,394,321
+cts-3      f2642c9   clock tree           +0.001     0.000     +0.050    n/a       n/a  n/a
+grt-3      f2642c9   global route         +0.439     0.000     +0.050    0         n/a  n/a
+route-3    f2642c9   GDS, sign-off timing +0.721     0.000     -0.071    0         n/a  1,533,562
+route-4    1142404   GDS, sign-off part   met        0.000     -0.049    0         n/a  1,534,966
+place-5    10b282d   global placement     n/a        n/a       n/a       n/a       n/a  n/a (fence failed twice)
+place-5    f2d3c1b   detailed placement   +0.158     0.000     n/a       n/a       n/a  1,397,046
+route-5    f2d3c1b   GDS, sign-off part   +0.288     0.000     -0.023    0         n/a  1,541,489
 =========  ========  ===================  =========  ========  ========  ========  ===  ==========================
 
 Runs marked (tree) were made on the working tree before the flow was
@@ -25,9 +37,14 @@ the flow's setup at the slow corner in the functional mode (ideal clocks
 before the tree), and hold is the flow's worst hold slack after repair at the
 fast corner with its 0.05 ns margin. From route-1 on, WNS, TNS, hold and the
 DRC count are sign-off's (extracted parasitics, propagated clocks, every
-mode and corner for hold), and the area is the standard cells' without fill. Records: synth.rst
+mode and corner for hold), and the area is the standard cells' without fill.
+eco-2 to eco-4 were made on copies of route-2, and eco-4's figures come from
+the ECO stage's own extraction with scan_en free, not from sign-off. Records: synth.rst
 (cell count by unit), place.rst, cts.rst, route.rst (route-1, the timing ECO
 attempts, the global router over the SRAMs, DRC), function.rst (bench,
 coverage, mutants), floorplan_check.rst (the floorplan check on route-2 and
-place-4, planted faults). The layout pictures are place.png (place-3) and
-route.png (route-2).
+place-4, planted faults), corner.rst (place-4 to route-5 on the corner
+floorplan), cap_ratio.rst (extracted against estimated capacitance),
+eco_route.rst (incremental routing on the routed database, eco-2 to eco-4),
+revision_b.rst and views.rst. The layout pictures are place.png (place-5)
+and route.png (route-5), drawn by flow/layout_image.py at 800 pixels.

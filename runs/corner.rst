@@ -114,3 +114,75 @@ margin in repair, fences slice 0 into its channel and its mouth, buffers
 every scan port after stitching, and counts Metal5 at 2.4 times the
 platform's capacitance in place of 1.5 times on every layer
 (runs/cap_ratio.rst).
+
+From a clean checkout (route-4)
+-------------------------------
+
+Commit 1142404, ``make signoff`` in a fresh clone with an empty build
+folder, eight threads: the flow with flip-flops kept as named single-bit
+cells, scan_en's setup left to the scan mode, 1.5 times the capacitance on
+every layer in repair and a hold margin of 0.05 ns. Before sign-off's DRC
+was reached, every check had run: all passed except slack and electrical,
+rtl included (6 of 6, where route-2 failed it)::
+
+    fail hold/func/fast_1p32V_m40C: -0.049265 ns, g_channel[0].u_channel/u_mixer/sample[38]$_DFFE_PN0P_/Q to u_dfe_rx/beat_data[8]$_DFFE_PP_/SCD; 73 of 20689 endpoints miss
+    fail capacitance/func/slow_1p08V_125C: 4 pins over; worst g_accumulator[0].u_accumulator/buffer_data[35]$_DFFE_PP_/Q 346.9 fF (at most 300)
+    fail port_buffers: 4 ports meet logic with no buffer or pad between: scan_out[0], scan_out[2], scan_out[3], scan_out[5]
+    PASS  lvs          11 of 11 items passed, 1082 s
+
+The run was then killed by the machine's out-of-memory killer (about 8.8 GB
+for the sign-off process, beside a second sign-off's DRC and an ECO), so it
+left no DRC result and no report, and the project's own checks were run
+without it.
+
+Slice 0 fence (place-5 attempts)
+--------------------------------
+
+Two runs fenced accumulator slice 0 into its channel and 200 um, then 480 um,
+west of the channel's mouth (an exclusive region). Global placement counts
+the fixed macros of the whole core against the region's area and gives it a
+negative target density, and repair then stops::
+
+    [INFO GPL-0015] Region area:                121496.688 um^2
+    [INFO GPL-0017] Fixed instances area:       977342.890 um^2
+    [WARNING GPL-0302] Target density 0.6200 is too low for the available free area.
+    [CRITICAL RSZ-2008] buffering pin g_accumulator\[0\].u_accumulator/_2303_/Y: wire step options empty
+
+The fence was dropped (commit f2d3c1b).
+
+route-5
+-------
+
+Flow at commit f2d3c1b, eight threads: scan outputs buffered after
+stitching, 0.15 ns of hold margin in repair, Metal5 at 2.4 times the
+platform's capacitance and the other layers at 1.0 in the repair after
+global routing (runs/cap_ratio.rst). Placement reached +0.158 ns, the tree's
+repair put in 1,799 hold buffers, and global routing ended with no overflow,
+0 of the 200 longest nets detoured and the setup repair needing only 33
+buffers. Sign-off (``--only slack -v`` and the whole run up to the point
+where it was killed, then ``--only`` for the rest)::
+
+    pass setup/func/slow_1p08V_125C: 0.28822 ns, g_accumulator[0].u_accumulator/stage_addr[20]$_DFF_P_/Q to u_combiner/u_reader/g_antenna[1].u_queue/storage[25]$_DFFE_PP_/D
+    pass output_setup/func/slow_1p08V_125C: 2.1532 ns, u_pt_pipe/pt_out[79]$_DFF_P_/Q to pt_out[79]
+    fail hold/func/fast_1p32V_m40C: -0.02257 ns, g_channel[0].u_channel/u_decimator/u_fir/g_ring[2].line[29]$_DFFE_PN0P_/Q to g_capture[0].u_port/u_ram/rd_data[3]$_DFF_PN0_/SCD; 3 of 20689 endpoints miss
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst g_accumulator[0].u_accumulator/u_ram/u_sram/A_DIN[2] 0.6476 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 5 pins over; worst g_accumulator[0].u_accumulator/buffer_data[39]$_DFFE_PP_/Q 332.5 fF (at most 300)
+
+==================================  ==============  ==============  ==============
+Figure (sign-off)                   route-3         route-4         route-5
+==================================  ==============  ==============  ==============
+setup, func, slow                   +0.721 ns       met             +0.288 ns
+pt_out output setup                 +1.680 ns       met             +2.153 ns
+hold, fast, endpoints missing       175             73              3
+worst hold                          -0.071 ns       -0.049 ns       -0.023 ns
+pins over slew / capacitance        10 / 17         0 / 4           2 / 5
+ports without buffer                3               4               0
+rtl                                 not run         pass            pass
+==================================  ==============  ==============  ==============
+
+The project's own checks pass on route-5: the floorplan check (every rule,
+11 core chains of 906 or 907 and a ring chain traced through repair
+buffers), the scan shift through all 12 chains, the four-state reset check
+and TopMetal2. The remaining slew and capacitance pins are slice 0 nets
+around R1, and the hold endpoints are scan-data pins behind the previous
+chain member's output.

@@ -10,69 +10,69 @@ repetitions in six SRAM macros and streams the combined resource elements to
 the demodulator. It also carries the 129-bit wideband PUSCH bus across the
 block through two register stages.
 
-![routed layout](runs/route.png)
+![routed layout of revision A, route-5](runs/route.png)
 
 The specification is doc/plan.rst, the port and register reference
-doc/interface.rst, and the review table doc/design_review.rst.
+doc/interface.rst, the review table doc/design_review.rst and what chip
+integration needs doc/integration.rst.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 497a6fe
-(doc/plan.rst, RTL freeze). The full design is routed to GDS from committed
-files with no router or antenna violation. The whole
-`signoff run signoff/nbfe.toml` was made on the first routed run (route-1)
-and passed every check except slack and electrical, DRC and LVS included. The second routed
-run (route-2, commit 86349c7), whose repair after global routing counts 1.5
-times the platform's wire capacitance, cut the setup miss from -3.120 ns on
-203 endpoints to -0.609 ns on 18, but missed hold by 0.051 ns on 52
-scan-data pins; its timing, layout and logic groups and LVS were run, and
-its DRC was not. The misses come from nets that the router draws around
-the repetition buffers, because the global router counts no capacity over an
-SRAM on any layer (runs/route.rst). Revision B is written as a scripted ECO
-(eco/) but has not been run on a routed database.
+The block is **not signed off**, and release 1.0 has not been made. The RTL
+is frozen at commit 497a6fe (doc/plan.rst, RTL freeze). The figures below
+come from route-5 (flow at commit f2d3c1b), the first layout on the plan's
+corner floorplan with every repair setting of this page, unless a row names
+another run. Run records are in runs/ (runs/README.rst).
 
-Figures below come from the runs named in the last column (runs/README.rst).
+On route-5 sign-off passes setup at every corner in both modes (+0.288 ns
+at the slow corner), the pt_out budget (+2.153 ns) and every logic,
+function, placement and timing-setup check that was run. Three hold
+endpoints miss by up to 0.023 ns at the fast corner, and seven pins of
+accumulator slice 0 are over their capacitance or slew limit. These are the
+rows of signoff/pending. The whole `signoff run signoff/nbfe.toml` on
+route-4 and on route-5 was stopped by the machine's out-of-memory killer
+during DRC, with both runs' DRC jobs side by side, so DRC has no result on
+either layout; every other check of route-4 had passed or failed by then
+(below), and route-5's remaining checks were run with `--only`.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Revision A | Run |
 |---|---|---|---|
-| core clock | 117.5 MHz (8.51 ns) | setup -0.609 ns on 18 endpoints, pt_out output -1.017 ns (slow corner, extracted) | route-2 |
-| hold | no negative slack | -0.051 ns on 52 scan-data pins (fast corner); +0.001 ns on route-1 | route-2 |
-| slew and capacitance | Liberty and SDC limits | 38 and 59 pins over at the slow corner | route-2 |
-| sustained input | at least 263 pairs a kcycle | 263 (bench_sample_pairs_per_kcycle) | route-1 |
-| cells | about 32,000 planned, 64,000 ceiling | 78,591 synthesized, buffers aside (re-planned, doc/plan.rst, Size) | synth-3 |
-| starting utilization | 48% | 48.0% | synth-3 |
-| outline | about 3:2, long side east-west | 2,571 x 1,733 um die (1.48:1) | synth-3 |
-| routed area | | 1,538,700 um2 of standard cells, 57.7% with macros | route-2 |
-| power | | 107.3 mW on the workload (sign-off's power check) | route-2 |
-| static IR drop | 3% per rail | passed (sign-off's ir check) | route-2 |
-| RTL line and branch coverage | 90% | 98.8% and 98.0% | function |
-| mutants caught | 26 of 30, 14 of 20 in control | passed (sign-off's mutants check) | route-1 |
-| scan chains | at most about 1,000 flops, ring on its own | 11 core chains of 907 or 908 and a ring chain of 194, all shift | route-2 |
-| LVS | clean | passed | route-2 |
-| DRC | clean, no waiver | passed, SRAMs as black boxes, density not checked | route-1 |
-| TopMetal2 | nothing drawn, TM2.bR | no shape (scripts/check_topmetal2.py) | route-1 |
+| core clock | 117.5 MHz (8.51 ns) | setup +0.288 ns (slow corner, extracted), met at every corner and mode | route-5 |
+| pass-through budget | 50% each side | pt_out output +2.153 ns | route-5 |
+| hold | no negative slack | -0.023 ns on 3 scan-data pins (fast corner), both modes | route-5 |
+| slew and capacitance | Liberty and SDC limits | 2 pins over slew (R0 A_DIN), 5 over 300 fF | route-5 |
+| port buffers | every digital port | passed | route-5 |
+| sustained input | at least 263 pairs a kcycle | 263 (bench_sample_pairs_per_kcycle) | route-5 |
+| cells | about 32,000 planned, 64,000 ceiling | 80,203 synthesized with kept flip-flops (re-planned, doc/plan.rst, Size) | route-5 |
+| outline | die 4,410,000 to 4,499,000 um2, about 3:2 | 2,570.88 x 1,732.50 um (4,454,050 um2, 1.48:1) | route-5 |
+| routed area | | 2,444,294 um2 with macros (58%) | route-5 |
+| static IR drop | 3% per rail | passed (sign-off's ir check) | route-4 |
+| RTL line and branch coverage | 90% | 98.87% and 98.13% | mut-1 |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 and 18 | mut-1 |
+| scan chains | at most about 1,000 flops, ring on its own | 11 core chains of 906 or 907 and a ring chain of 195, all shift | route-5 |
+| LVS | clean | passed | route-4 |
+| DRC | clean, no waiver | no result on route-4 or route-5 (run killed); passed on route-1 | route-1 |
+| TopMetal2 | nothing drawn | no shape (scripts/check_topmetal2.py) | route-5 |
 
-Closed: specification and interface, C model, full RTL and its freeze, unit
-benches, top-level bench, coverage and mutants, constraints for both modes,
-placement, clock tree, global and detailed routing, GDS, and the sign-off
-checks lock, design, size, bench, gatesim, coverage, mutants, structure,
-crossings, equiv, rtl, placement, macros, grid, routing, antenna, power, ir,
-lvs, drc, goals, corners, parasitics, clocks, sdc, constrained and exceptions
-(route-1; route-2 repeated the timing, layout and logic groups, and all but rtl passed again). The project's
-own checks passed on route-1; on route-2 the scan shift and reset checks
-pass and the floorplan check fails (below).
+Closed on route-5: lock, design, size, bench, structure, coverage,
+crossings, antenna, equiv, placement, parasitics, grid, corners, gatesim,
+macros and rtl, and the project's own checks (floorplan, scan shift through
+all 12 chains, four-state reset, TopMetal2). On route-4 (commit 1142404,
+`make signoff` from a clean checkout) the same checks and clocks,
+constrained, exceptions, sdc, power, mutants, routing, ir and lvs passed
+before the run was killed. The rtl check, which failed on route-2, passes
+since synthesis keeps every flip-flop as a named single-bit cell.
 
-Open, each in signoff/pending with its figure: setup, hold and the electrical
-limits (route-2); sign-off's rtl check on route-2, which contradicts its
-passing equiv check and route-1's rtl result and is listed as a 'tool:'
-item (no own check stands in for it; the evidence is sign-off's equiv on
-route-2 and its rtl on route-1); and the floorplan check's chain trace, which stops in
-chain 3 on route-2 where timing repair restructured a flip-flop's output net,
-while the scan shift simulation shifts that chain whole. Revision B follows. `make views` builds
-the hand-off views from route-2 (GDS, LEF, Liberty and SPEF at three
-corners, netlist, SDC), which is not signed off. runs/signoff.csv holds
-route-1's figures, so the record check will differ on route-2 until the next
-whole run is recorded.
+Open, each in signoff/pending with its figure and what was tried: hold on
+three scan-data pins, the seven slice 0 pins, and DRC of the corner
+floorplan. `make timing-eco` repairs such last violations on the routed
+database and routes them incrementally (runs/eco_route.rst); its result on
+route-5 is in runs/corner.rst. Revision B (eco/revision_b.tcl) has been run
+on route-2 copies and on route-5 (runs/revision_b.rst); it is not signed
+off. The accumulator's forwarding proof (`make -C tests/unit/sets formal`)
+is unbounded: k-induction over six cycles with smtbmc and z3, with
+strengthening invariants that the proof also checks. No locked limit was
+found to misstate the requirements.
 
 The design has one level, so flat timing across a hierarchy does not apply,
 and the constraints do not limit clock-path slew, so no own slew check is
@@ -96,7 +96,9 @@ Python 3, KLayout and the IHP SG13G2 kit in $PDK_ROOT/ihp-sg13g2.
 | `make signoff` | the flow to GDS, the whole sign-off run and `make checks` |
 | `make checks` | the project's own checks on the final layout: floorplan and scan targets, scan shift, four-state reset, TopMetal2 |
 | `make views` | hand-off views in build/views: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC |
-| `make eco-b` | revision B as an ECO on the final database |
+| `make timing-eco` | the last timing and electrical repairs on the final database, routed incrementally, in build/flow/results/nbfe/eco |
+| `make eco-b`, `make signoff-b` | revision B as an ECO on the final database, and its sign-off and own checks |
+| `make grt-report`, `make place-report` | timing, detours and density at global route and placement |
 
 Build output goes to build/. `design.json` is written by
 scripts/design_json.py from rtl/ and tb/runs.txt.
