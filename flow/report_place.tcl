@@ -1,10 +1,5 @@
 # placed timing at the slow corner with derate and uncertainty, and the areas
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-    read_liberty $sram/${macro}_slow_1p08V_125C.lib
-}
+source [file join [file dirname [info script]] slow_libraries.tcl]
 read_db $::env(NBFE_PLACED_ODB)
 set ::env(NBFE_SCAN_FREE) 0
 read_sdc constraints/nbfe_func.sdc
