@@ -30,6 +30,41 @@ if {[info exists ::env(MATCH_CELL_FOOTPRINT)] && $::env(MATCH_CELL_FOOTPRINT) ==
 repair_design {*}$design_arguments -verbose
 repair_timing {*}$timing_arguments -verbose
 
+# A buffer that repair puts on an annotated net leaves the extracted wire on the driver's side, so a driver that is
+# still over its capacitance or slew limit is sized up in place to the next drive of its kind.
+set violators $::env(RESULTS_DIR)/6_0_eco_violators.txt
+report_check_types -max_slew -max_capacitance -violators > $violators
+set handle [open $violators]
+set lines [split [read $handle] \n]
+close $handle
+set block [ord::get_db_block]
+set sized {}
+foreach line $lines {
+    if {![regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)} $line -> inst_name pin_name]} continue
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} {
+        utl::error FLW 975 "no instance $inst_name of a violating pin"
+    }
+    set term [$inst findITerm $pin_name]
+    set driver $inst
+    if {![$term isOutputSignal]} {
+        set driver ""
+        foreach other [[$term getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+    }
+    if {$driver eq "" || [dict exists $sized [$driver getName]]} continue
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(.*_)([0-9]+)$} $master -> family drive]} continue
+    set bigger [[ord::get_db] findMaster $family[expr {2 * $drive}]]
+    if {$bigger eq "NULL"} continue
+    $driver swapMaster $bigger
+    dict set sized [$driver getName] $master
+    utl::info FLW 976 "[$driver getName] sized up from $master to [$bigger getName]"
+}
+
 eco::legalize
 eco::report_changes
 eco::reroute

@@ -156,3 +156,29 @@ grant_data[6] misses hold by 0.01 ns, as on route-2.
 Not run on the trial: the routed ECO with the present script, the function
 group, drc, the layout group beyond antennas, the record, and the project's
 own scan shift and reset checks.
+
+On route-5 (eco-b)
+------------------
+
+``make eco-b`` at six threads on route-5's final database and SPEF (flow at
+commit f2d3c1b), then sign-off on B's final database with every check but
+mutants and DRC (``signoff run signoff/nbfe_b.toml --only ...``, out folder
+revb-route5) and ``make checks-b``. The ECO moved the 67 pins into the
+window, added one buffer at each, and the incremental routing ended with no
+violation and no antenna violation::
+
+    [INFO FLW-0971] cells added 67, moved 0, resized 0, removed 0, fill cells placed 0
+    [INFO FLW-0971] cells added 103, moved 0, resized 0, removed 0, fill cells placed 489118
+    PASS  frozen       6 of 6 items passed, 426 s
+    output_setup/func/slow_1p08V_125C 1.491 ns (at least 0), u_demod_tx/demod_tlast$_DFFE_PN0P_/Q to demod_tlast
+    SIGNOFF FAIL nbfe_b (not signed off): 26 passed; failed: slack, electrical; not run: mutants, drc, ...
+
+The second count includes the antenna diodes of the routing. Sign-off's
+frozen check counts 67 cells added, none moved, resized or removed, and 198
+nets rerouted, against the limit of 1,000 cells. Every check run passed but
+slack and electrical, whose misses are revision A's own: hold -0.022 ns on
+the same 3 scan-data pins at the fast corner, and the same 2 slew and 5
+capacitance pins of accumulator slice 0. The demodulator outputs meet B's
+52% budget with +1.491 ns at the slow corner. The scan shift (12 chains),
+the four-state reset check and TopMetal2 pass on B's layout. B was built on
+route-5 before A's timing ECO, so it inherits A's misses; DRC was not run.
