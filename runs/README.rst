@@ -29,6 +29,8 @@ route-4    1142404   GDS, sign-off part   met        0.000     -0.049    0      
 place-5    10b282d   global placement     n/a        n/a       n/a       n/a       n/a  n/a (fence failed twice)
 place-5    f2d3c1b   detailed placement   +0.158     0.000     n/a       n/a       n/a  1,397,046
 route-5    f2d3c1b   GDS, sign-off part   +0.288     0.000     -0.023    0         n/a  1,541,489
+eco-b      6973916   revision B, sign-off +0.289     0.000     -0.022    n/a       n/a  n/a (67 cells added)
+route-5e   fcc21bf   timing ECO, sign-off +0.278     0.000     +0.029    n/a       n/a  n/a (29 added, 7 resized)
 =========  ========  ===================  =========  ========  ========  ========  ===  ==========================
 
 Runs marked (tree) were made on the working tree before the flow was

@@ -186,3 +186,34 @@ buffers), the scan shift through all 12 chains, the four-state reset check
 and TopMetal2. The remaining slew and capacitance pins are slice 0 nets
 around R1, and the hold endpoints are scan-data pins behind the previous
 chain member's output.
+
+Timing ECO on route-5 (route-5e)
+--------------------------------
+
+``make timing-eco`` at six threads on route-5's final database, with its
+own slow and fast extraction (flow/extract_corners.tcl, the nominal
+extraction times 1.12 and 0.88) and a hold margin of 0.02 ns. The first
+version repaired hold (25 buffers) but left the seven electrical pins as
+they were, because a buffer on an annotated net leaves the extracted wire on
+the driver's side. The second version then sizes up every driver still over
+a limit (five slice 0 flip-flops to sg13g2_sdfrbpq_2, two buffers before
+R0's A_DIN[2] and [3] to sg13g2_buf_4)::
+
+    [INFO FLW-0971] cells added 29, moved 4, resized 7, removed 0, fill cells placed 0
+    [INFO FLW-0972] wires removed from 62 of 91 changed nets
+
+Incremental routing ended with no violation and no antenna violation.
+scripts/compare_wires.py lists 11 unchanged nets whose wires the router
+moved, two of them clock nets. Sign-off on the result (``-D stage=eco/6_final --only
+slack,electrical,parasitics,antenna,routing,placement,equiv``) passes every
+item of those checks; they fail only because signoff/pending still listed
+them::
+
+    setup/func/slow_1p08V_125C 0.27791 ns, g_accumulator[0].u_accumulator/stage_addr[20]$_DFF_P_/Q to u_combiner/u_reader/g_antenna[1].u_queue/storage[25]$_DFFE_PP_/D
+    output_setup/func/slow_1p08V_125C 2.1531 ns, u_pt_pipe/pt_out[79]$_DFF_P_/Q to pt_out[79]
+    hold/func/fast_1p32V_m40C 0.029263 ns, u_combiner/acc_data[35]$_DFFE_PN0P_/Q to g_accumulator[0].u_accumulator/stage_data[35]$_DFF_P_/D
+    fail pending/*: nothing fails under the pending row nbfe:slack: remove the row
+    fail pending/*: nothing fails under the pending row nbfe:electrical: remove the row
+
+Not run on route-5e: DRC, LVS, gatesim, rtl, power, ir and the project's own
+checks, and revision B, which was built on route-5 before this ECO.

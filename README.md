@@ -19,28 +19,36 @@ integration needs doc/integration.rst.
 ## Status
 
 The block is **not signed off**, and release 1.0 has not been made. The RTL
-is frozen at commit 497a6fe (doc/plan.rst, RTL freeze). The figures below
-come from route-5 (flow at commit f2d3c1b), the first layout on the plan's
-corner floorplan with every repair setting of this page, unless a row names
-another run. Run records are in runs/ (runs/README.rst).
+is frozen at commit 497a6fe (doc/plan.rst, RTL freeze). Revision A's best
+layout is route-5e: route-5 (flow at commit f2d3c1b, the corner floorplan)
+after `make timing-eco` at commit fcc21bf. Run records are in runs/
+(runs/README.rst, runs/corner.rst).
 
-On route-5 sign-off passes setup at every corner in both modes (+0.288 ns
-at the slow corner), the pt_out budget (+2.153 ns) and every logic,
-function, placement and timing-setup check that was run. Three hold
-endpoints miss by up to 0.023 ns at the fast corner, and seven pins of
-accumulator slice 0 are over their capacitance or slew limit. These are the
-rows of signoff/pending. The whole `signoff run signoff/nbfe.toml` on
-route-4 and on route-5 was stopped by the machine's out-of-memory killer
-during DRC, with both runs' DRC jobs side by side, so DRC has no result on
-either layout; every other check of route-4 had passed or failed by then
-(below), and route-5's remaining checks were run with `--only`.
+On route-5e sign-off's slack and electrical checks pass every item: setup
++0.278 ns and hold +0.029 ns at the worst corners in both modes, the
+pt_out budget +2.153 ns, and no pin over its slew or capacitance limit. On
+route-5, from which it differs by 29 added and 7 resized cells, every other
+check that was run passed, LVS included, and so did the project's own
+checks. DRC has no result on the corner floorplan: both whole
+`signoff run signoff/nbfe.toml` runs (route-4, `make signoff` from a clean
+checkout at commit 1142404, and route-5) were killed by the machine's
+out-of-memory killer during DRC, with two DRC jobs side by side. That is the
+one row of signoff/pending. DRC, LVS, gatesim, rtl, power and ir were not
+run on route-5e itself, and no whole run has been made on it.
+
+Revision B was built by `make eco-b` on route-5 (before A's timing ECO): 67
+cells added and none moved, the demodulator outputs +1.491 ns at B's 52%
+budget, and sign-off's frozen, equiv, rtl and LVS checks pass. It inherits
+route-5's hold and slice 0 misses (runs/revision_b.rst), and it is not
+signed off.
 
 | Target | Specification | Revision A | Run |
 |---|---|---|---|
-| core clock | 117.5 MHz (8.51 ns) | setup +0.288 ns (slow corner, extracted), met at every corner and mode | route-5 |
-| pass-through budget | 50% each side | pt_out output +2.153 ns | route-5 |
-| hold | no negative slack | -0.023 ns on 3 scan-data pins (fast corner), both modes | route-5 |
-| slew and capacitance | Liberty and SDC limits | 2 pins over slew (R0 A_DIN), 5 over 300 fF | route-5 |
+| core clock | 117.5 MHz (8.51 ns) | setup +0.278 ns (slow corner, extracted), met at every corner and mode; B +0.289 ns | route-5e, eco-b |
+| pass-through budget | 50% each side | pt_out output +2.153 ns | route-5e |
+| demodulator budget | A 40%, B 52% | B +1.491 ns at 52% | eco-b |
+| hold | no negative slack | +0.029 ns (fast corner), both modes; route-5 -0.023 ns on 3 pins | route-5e |
+| slew and capacitance | Liberty and SDC limits | none over; route-5 had 2 over slew and 5 over 300 fF | route-5e |
 | port buffers | every digital port | passed | route-5 |
 | sustained input | at least 263 pairs a kcycle | 263 (bench_sample_pairs_per_kcycle) | route-5 |
 | cells | about 32,000 planned, 64,000 ceiling | 80,203 synthesized with kept flip-flops (re-planned, doc/plan.rst, Size) | route-5 |
@@ -51,28 +59,24 @@ either layout; every other check of route-4 had passed or failed by then
 | mutants caught | 26 of 30, 14 of 20 in control | 26 and 18 | mut-1 |
 | scan chains | at most about 1,000 flops, ring on its own | 11 core chains of 906 or 907 and a ring chain of 195, all shift | route-5 |
 | LVS | clean | passed | route-4 |
-| DRC | clean, no waiver | no result on route-4 or route-5 (run killed); passed on route-1 | route-1 |
+| DRC | clean, no waiver | no result on the corner floorplan (runs killed); passed on route-1 | route-1 |
 | TopMetal2 | nothing drawn | no shape (scripts/check_topmetal2.py) | route-5 |
 
 Closed on route-5: lock, design, size, bench, structure, coverage,
 crossings, antenna, equiv, placement, parasitics, grid, corners, gatesim,
-macros and rtl, and the project's own checks (floorplan, scan shift through
-all 12 chains, four-state reset, TopMetal2). On route-4 (commit 1142404,
-`make signoff` from a clean checkout) the same checks and clocks,
-constrained, exceptions, sdc, power, mutants, routing, ir and lvs passed
-before the run was killed. The rtl check, which failed on route-2, passes
-since synthesis keeps every flip-flop as a named single-bit cell.
+macros, rtl, clocks, constrained, exceptions, sdc, power, mutants, routing,
+ir and lvs, and the project's own checks (floorplan, scan shift through all
+12 chains, four-state reset, TopMetal2). The rtl check, which failed on
+route-2, passes since synthesis keeps every flip-flop as a named single-bit
+cell. The record check differs from runs/signoff.csv (route-1) in wire
+length and excepted endpoints until a whole run is recorded.
 
-Open, each in signoff/pending with its figure and what was tried: hold on
-three scan-data pins, the seven slice 0 pins, and DRC of the corner
-floorplan. `make timing-eco` repairs such last violations on the routed
-database and routes them incrementally (runs/eco_route.rst); its result on
-route-5 is in runs/corner.rst. Revision B (eco/revision_b.tcl) has been run
-on route-2 copies and on route-5 (runs/revision_b.rst); it is not signed
-off. The accumulator's forwarding proof (`make -C tests/unit/sets formal`)
-is unbounded: k-induction over six cycles with smtbmc and z3, with
-strengthening invariants that the proof also checks. No locked limit was
-found to misstate the requirements.
+Open: DRC (signoff/pending). `make signoff` does not yet run `make
+timing-eco` ahead of sign-off, so from a clean checkout it judges route-5's
+database with its hold and slice 0 misses. The accumulator's forwarding
+proof (`make -C tests/unit/sets formal`) is unbounded: k-induction over six
+cycles with smtbmc and z3, with strengthening invariants that the proof also
+checks. No locked limit was found to misstate the requirements.
 
 The design has one level, so flat timing across a hierarchy does not apply,
 and the constraints do not limit clock-path slew, so no own slew check is
