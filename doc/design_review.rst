@@ -195,7 +195,8 @@ changed plan was reviewed in the same way.
      - None in the RTL. demod_tx drops such a return and reads the entry
        again, and its replay tracks exactly the three register stages of
        the read round trip.
-     - setup of the slice to demod_tx paths at global route (grt-3) and
-       after routing (runs/corner.rst); bench runs with random demod_tready
+     - setup of the slice to demod_tx paths at global route (grt-3,
+       +3.02 ns) and sign-off's setup on every endpoint of route-5e,
+       these included (runs/corner.rst); bench runs with random demod_tready
        during drains of both channels (multitone, single_tone, lte_m,
        backpressure, resets) on the final RTL, run mut-1 (runs/function.rst)
