@@ -38,18 +38,18 @@ ci: model unit mutants ci-place early
 
 # the project's own checks on the final layout, for what the sign-off command does not measure
 
-check-scan: final
-	python3 scripts/scan_shift.py $(FINAL_ODB) --out $(BUILD)/checks/scan_shift
+check-scan: timing-eco
+	python3 scripts/scan_shift.py $(SIGNOFF_ODB) --out $(BUILD)/checks/scan_shift
 
-check-reset: final
-	python3 scripts/reset_x.py $(FINAL_ODB) --out $(BUILD)/checks/reset_x
+check-reset: timing-eco
+	python3 scripts/reset_x.py $(SIGNOFF_ODB) --out $(BUILD)/checks/reset_x
 
-check-final-floorplan: final
-	NBFE_CHECK_ODB=$(FINAL_ODB) $(FLOORPLAN_CHECK)
+check-final-floorplan: timing-eco
+	NBFE_CHECK_ODB=$(SIGNOFF_ODB) $(FLOORPLAN_CHECK)
 
 checks: check-final-floorplan check-topmetal2 check-scan check-reset
 
-signoff: final
+signoff: timing-eco
 	@status=0; \
 	signoff run $(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \

@@ -4,8 +4,8 @@ endif
 
 ECO_B ?= build/eco_b
 ECO_B_RESULTS := $(ECO_B)/results
-ECO_B_START ?= $(FINAL_ODB)
-ECO_B_SPEF ?= $(RESULTS)/6_final.spef
+ECO_B_START ?= $(SIGNOFF_ODB)
+ECO_B_SPEF ?= $(SIGNOFF_SPEF)
 ECO_B_INPUTS := eco/revision_b.tcl eco/route_eco.tcl constraints/nbfe_b_func.sdc constraints/nbfe_func.sdc \
 	constraints/nbfe_ports.tcl $(FLOW_SETTINGS) flow/plan.tcl flow/layers.tcl
 
@@ -18,7 +18,7 @@ ECO_B_ORFS := $(ORFS) FLOW_VARIANT=b WORK_HOME=$(abspath $(ECO_B)) \
 
 .PHONY: eco-b eco-b-placed checks-b signoff-b
 
-eco-b: final
+eco-b: timing-eco
 	FLOW_BUILD=$(ECO_B) ORFS='$(ECO_B_ORFS) NBFE_ECO_ROUTE=1' $(STAGE) eco-b \
 		"$(ECO_B_START) $(ECO_B_SPEF) $(ECO_B_INPUTS)" \
 		"run RUN_SCRIPT=$(abspath eco/revision_b.tcl) RUN_LOG_NAME_STEM=6_0_eco" \

@@ -107,3 +107,8 @@ timing-eco: final
 		"do-6_report do-gds" "$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds"
 	openroad -python scripts/compare_wires.py $(FINAL_ODB) $(ECO_RESULTS)/6_1_fill.odb --list $(ECO_RESULTS)/wires.txt \
 		|| echo "timing-eco: unchanged nets were rerouted, listed in $(ECO_RESULTS)/wires.txt"
+
+# the database that is signed off, and that revision B starts from: the routed one after the timing ECO
+SIGNOFF_ODB := $(ECO_RESULTS)/6_final.odb
+SIGNOFF_GDS := $(ECO_RESULTS)/6_final.gds
+SIGNOFF_SPEF := $(ECO_RESULTS)/6_final.spef

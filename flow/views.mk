@@ -4,8 +4,8 @@ TOPMETAL2_CHECK := $(PYTHON_EXE) scripts/check_topmetal2.py
 VIEWS_CHECK := python3 scripts/check_views.py
 
 # each revision's signed-off database, layout, functional constraints and sign-off configuration
-VIEWS_A_ODB ?= $(FINAL_ODB)
-VIEWS_A_GDS ?= $(FINAL_GDS)
+VIEWS_A_ODB ?= $(SIGNOFF_ODB)
+VIEWS_A_GDS ?= $(SIGNOFF_GDS)
 VIEWS_A_SDC := constraints/nbfe_func.sdc
 VIEWS_A_CONFIG := signoff/nbfe.toml
 VIEWS_A_REPORT ?= $(BUILD)/signoff/nbfe/report.json
@@ -18,7 +18,7 @@ VIEWS_B_REPORT ?= $(BUILD)/signoff/nbfe_b/report.json
 .PHONY: views views-a views-b check-views check-views-a check-views-b check-views-self-test \
 	check-topmetal2 check-topmetal2-self-test
 
-views: final eco-b
+views: timing-eco eco-b
 	$(MAKE) --no-print-directory views-a views-b
 	$(MAKE) --no-print-directory check-views
 

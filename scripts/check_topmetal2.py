@@ -141,7 +141,7 @@ def self_test(folder, map_file):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("gds", nargs="?", default="build/flow/results/nbfe/6_final.gds")
+    parser.add_argument("gds", nargs="?", default="build/flow/results/nbfe/eco/6_final.gds")
     parser.add_argument("--top", default="nbfe")
     parser.add_argument("--map", default=None)
     parser.add_argument("--self-test", metavar="FOLDER", help="write test layouts to FOLDER and check them")

@@ -11,7 +11,7 @@ from collections import defaultdict
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-DEFAULT_DB = ROOT / "build/flow/results/nbfe/6_final.odb"
+DEFAULT_DB = ROOT / "build/flow/results/nbfe/eco/6_final.odb"
 CHAINS = 12
 MARGIN = 32
 

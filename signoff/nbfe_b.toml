@@ -14,7 +14,7 @@ odb = "$results/$stage.odb"
 gds = "$results/6_final.gds"
 
 [frozen]
-start = "$start/6_final.odb"
+start = "$start/eco/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "outline", "pins"]
 except = ["demod_tvalid", "demod_tlast", "demod_tdata*", "demod_tready"]
 reason = "the demodulator stream moves to the south edge (requirements, change order B)"
