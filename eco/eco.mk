@@ -19,11 +19,11 @@ ECO_B_ORFS := $(ORFS) FLOW_VARIANT=b WORK_HOME=$(abspath $(ECO_B)) \
 .PHONY: eco-b eco-b-placed checks-b signoff-b
 
 eco-b: timing-eco
-	FLOW_BUILD=$(ECO_B) ORFS='$(ECO_B_ORFS) NBFE_ECO_ROUTE=1' $(STAGE) eco-b \
+	FLOW_BUILD=$(ECO_B) ORFS='$(ECO_B_ORFS) NUM_CORES=$(ECO_CORES) NBFE_ECO_ROUTE=1' $(STAGE) eco-b \
 		"$(ECO_B_START) $(ECO_B_SPEF) $(ECO_B_INPUTS)" \
 		"run RUN_SCRIPT=$(abspath eco/revision_b.tcl) RUN_LOG_NAME_STEM=6_0_eco" \
 		"$(ECO_B_RESULTS)/6_1_fill.odb $(ECO_B_RESULTS)/6_1_fill.sdc"
-	FLOW_BUILD=$(ECO_B) ORFS='$(ECO_B_ORFS)' $(STAGE) eco-b-final \
+	FLOW_BUILD=$(ECO_B) ORFS='$(ECO_B_ORFS) NUM_CORES=$(ECO_CORES)' $(STAGE) eco-b-final \
 		"$(ECO_B_RESULTS)/6_1_fill.odb $(ECO_B_RESULTS)/6_1_fill.sdc $(FLOW_SETTINGS)" \
 		"do-6_report do-gds" \
 		"$(ECO_B_RESULTS)/6_final.odb $(ECO_B_RESULTS)/6_final.gds"

@@ -13,6 +13,12 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 export ORFS FLOW_BUILD
 
 STAGE := flow/stage.sh
+
+# A stage repeats exactly only at a fixed thread count, so each stage runs at the count that built the signed-off
+# database, whatever NUM_CORES says; NUM_CORES sets the threads of the reports and checks alone.
+PLACE_CORES := 6
+ROUTE_CORES := 8
+ECO_CORES := 6
 FLOW_SETTINGS := flow/config.mk
 CONSTRAINTS := constraints/nbfe_func.sdc constraints/nbfe_scan.sdc constraints/nbfe_ports.tcl
 
@@ -24,45 +30,45 @@ export NBFE_CHECK_ODB ?= $(PLACED_ODB)
 .PHONY: synth floorplan global-place place place-report grt-report route-report cts grt route final ci-place
 
 synth:
-	$(STAGE) synth "$(VERILOG_FILES) $(CONSTRAINTS) $(FLOW_SETTINGS) flow/synth_report.tcl flow/synth_names.tcl" \
+	ORFS='$(ORFS) NUM_CORES=$(PLACE_CORES)' $(STAGE) synth "$(VERILOG_FILES) $(CONSTRAINTS) $(FLOW_SETTINGS) flow/synth_report.tcl flow/synth_names.tcl" \
 		"do-yosys-canonicalize do-yosys do-1_synth" \
 		"$(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.odb"
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
 
 floorplan: synth
-	$(STAGE) floorplan "$(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc $(FLOW_SETTINGS) \
+	ORFS='$(ORFS) NUM_CORES=$(PLACE_CORES)' $(STAGE) floorplan "$(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc $(FLOW_SETTINGS) \
 		flow/outline.tcl flow/tracks.tcl flow/layers.tcl flow/pins.tcl flow/scan_replace.tcl flow/floorplan.tcl flow/pdn.tcl" \
 		"do-floorplan" \
 		"$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc"
 
 global-place: floorplan
-	$(STAGE) global-place "$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(FLOW_SETTINGS) \
+	ORFS='$(ORFS) NUM_CORES=$(PLACE_CORES)' $(STAGE) global-place "$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(FLOW_SETTINGS) \
 		flow/zones.tcl flow/scan_stitch.tcl flow/post_global_place.tcl" \
 		"do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp" \
 		"$(RESULTS)/3_3_place_gp.odb"
 
 place: global-place
-	$(STAGE) place "$(RESULTS)/3_3_place_gp.odb $(FLOW_SETTINGS)" \
+	ORFS='$(ORFS) NUM_CORES=$(PLACE_CORES)' $(STAGE) place "$(RESULTS)/3_3_place_gp.odb $(FLOW_SETTINGS)" \
 		"do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc" \
 		"$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc"
 
 cts: place
-	$(STAGE) cts "$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CONSTRAINTS) $(FLOW_SETTINGS) flow/post_cts.tcl" \
+	ORFS='$(ORFS) NUM_CORES=$(ROUTE_CORES)' $(STAGE) cts "$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CONSTRAINTS) $(FLOW_SETTINGS) flow/post_cts.tcl" \
 		"do-cts" \
 		"$(RESULTS)/4_cts.odb"
 
 grt: cts
-	$(STAGE) grt "$(RESULTS)/4_cts.odb $(FLOW_SETTINGS) flow/layers.tcl flow/global_route.tcl" \
+	ORFS='$(ORFS) NUM_CORES=$(ROUTE_CORES)' $(STAGE) grt "$(RESULTS)/4_cts.odb $(FLOW_SETTINGS) flow/layers.tcl flow/global_route.tcl" \
 		"do-5_1_grt" \
 		"$(RESULTS)/5_1_grt.odb"
 
 route: grt
-	$(STAGE) route "$(RESULTS)/5_1_grt.odb $(FLOW_SETTINGS) flow/fill.tcl" \
+	ORFS='$(ORFS) NUM_CORES=$(ROUTE_CORES)' $(STAGE) route "$(RESULTS)/5_1_grt.odb $(FLOW_SETTINGS) flow/fill.tcl" \
 		"do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
 		"$(RESULTS)/5_route.odb"
 
 final: route
-	$(STAGE) final "$(RESULTS)/5_route.odb $(FLOW_SETTINGS)" \
+	ORFS='$(ORFS) NUM_CORES=$(ROUTE_CORES)' $(STAGE) final "$(RESULTS)/5_route.odb $(FLOW_SETTINGS)" \
 		"do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds" \
 		"$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds"
 
@@ -96,14 +102,14 @@ ECO_ORFS := $(ORFS) RESULTS_DIR=$(abspath $(ECO_RESULTS)) LOG_DIR=$(abspath $(FL
 .PHONY: timing-eco
 timing-eco: final
 	mkdir -p $(ECO_RESULTS)
-	ORFS='$(ECO_ORFS)' $(STAGE) eco-extract "$(FINAL_ODB) $(CONSTRAINTS) $(FLOW_SETTINGS) flow/extract_corners.tcl eco/route_eco.tcl" \
+	ORFS='$(ECO_ORFS) NUM_CORES=$(ECO_CORES)' $(STAGE) eco-extract "$(FINAL_ODB) $(CONSTRAINTS) $(FLOW_SETTINGS) flow/extract_corners.tcl eco/route_eco.tcl" \
 		"run RUN_SCRIPT=$(abspath flow/extract_corners.tcl) RUN_LOG_NAME_STEM=6_0_extract" \
 		"$(ECO_RESULTS)/6_0_eco_slow.spef $(ECO_RESULTS)/6_0_eco_fast.spef"
-	ORFS='$(ECO_ORFS)' $(STAGE) timing-eco "$(FINAL_ODB) $(ECO_RESULTS)/6_0_eco_slow.spef $(ECO_RESULTS)/6_0_eco_fast.spef \
+	ORFS='$(ECO_ORFS) NUM_CORES=$(ECO_CORES)' $(STAGE) timing-eco "$(FINAL_ODB) $(ECO_RESULTS)/6_0_eco_slow.spef $(ECO_RESULTS)/6_0_eco_fast.spef \
 		$(CONSTRAINTS) $(FLOW_SETTINGS) flow/timing_eco.tcl eco/route_eco.tcl flow/layers.tcl" \
 		"run RUN_SCRIPT=$(abspath flow/timing_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco" \
 		"$(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc"
-	ORFS='$(ECO_ORFS)' $(STAGE) eco-final "$(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(FLOW_SETTINGS)" \
+	ORFS='$(ECO_ORFS) NUM_CORES=$(ECO_CORES)' $(STAGE) eco-final "$(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(FLOW_SETTINGS)" \
 		"do-6_report do-gds" "$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds"
 	openroad -python scripts/compare_wires.py $(FINAL_ODB) $(ECO_RESULTS)/6_1_fill.odb --list $(ECO_RESULTS)/wires.txt \
 		|| echo "timing-eco: unchanged nets were rerouted, listed in $(ECO_RESULTS)/wires.txt"
