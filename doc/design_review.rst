@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through
-it. Each row gives the failing case, its severity, the fix taken into the
+The plan was checked against worked failure cases before design work. Each
+row gives the failing case, its severity, the fix taken into the
 specification and the test or run that covers it. A cover marked open has no
 passing run yet.
 
@@ -164,7 +164,7 @@ The first routed runs showed that the global router blocks every layer over
 an SRAM, so the pass-through bus could not cross R0 and R1. The repetition
 buffers moved to the north-east corner, stacked with their pins facing
 south, and the band and every port's path were kept free of macros. The
-changed plan was reviewed in the same way.
+changed plan was checked against worked failure cases in the same way.
 
 .. list-table::
    :header-rows: 1

@@ -1,9 +1,12 @@
 Eleuthera-NBFE interface
 ========================
 
-This document specifies what is seen at the ports and in the registers of
-``nbfe``. It is complete enough to build a testbench from without reading the
-RTL. Timing is given in cycles of the clock named in each table. All multi-bit
+``nbfe`` takes the DFE stream of two antennas and the grants, and returns
+the combined resource elements of each repetition set on the demodulator
+stream. It also carries the wideband PUSCH bus from its west edge to its east
+edge and is configured over the register ring. Its ports and registers are
+given here fully enough for a testbench to be written without the RTL.
+Timing is given in cycles of the clock named in each table. All multi-bit
 fields are unsigned unless marked signed, and signed fields are two's
 complement.
 
@@ -176,8 +179,8 @@ at the DFE input, ``g0`` and ``g1`` the antennas' channel magnitudes and ``N``
 the set's transmissions. On the 15 kHz grid ``G`` is 0.98 at bin 0 and lies
 between 0.94 and 1.03 out to bin 36 either side, and the RE phase follows a
 slope of about 0.087 degrees per bin, because the capture window starts half a
-beat before the first useful beat (measured on the bench's workload and
-LTE-M runs, noise-free).
+beat before the first useful beat (measured on the top-level bench's
+workload and LTE-M runs at commit 63f6521, noise-free).
 
 Between sets the stream picks the next one in a fixed order: a waiting
 refused header first, then channel 0, then channel 1. Refused headers leave
@@ -205,9 +208,9 @@ slot boundary. The previous set's header is presented after that set's last
 transform and job, and its drain takes one cycle a beat. demod_tready may
 therefore stay low for at least 9,700 cycles after a header is presented
 without loss, at 15 kHz in the worst case (a 72-tone set with both channels'
-transforms ending together), and for about 13,500 cycles when the FFT is
-otherwise idle. At 3.75 kHz the bound is above 60,000 cycles. A
-dropped set frees the channel at once.
+transforms ending together), and for about 14,000 cycles after a 17-tone set
+of one five-slot transmission when the FFT is otherwise idle. At 3.75 kHz the
+bound is above 60,000 cycles. A dropped set frees the channel at once.
 
 The set is also dropped with status overrun when its channel is disabled
 while it runs.

@@ -11,8 +11,8 @@ stream to the demodulator. The block also carries the 129-bit wideband PUSCH
 bus from its west edge to its east edge through exactly two register stages.
 
 The block is one flat level, ``nbfe``, in IHP SG13G2. Its ports, registers and
-externally visible behaviour are specified in the interface document
-(Eleuthera-NBFE interface). This document specifies the implementation.
+externally visible behaviour are those of the interface specification
+(Eleuthera-NBFE interface).
 
 Clocks, resets and modes
 ------------------------
@@ -128,9 +128,9 @@ total                  78,600
 Counts are logic cells after synthesis with buffers left out, as the size
 check counts them against 1.5 times the specification's 64,000 cells. The
 planned total leaves about 18% of that limit. Placement added 12% (93,391
-cells in run place-3), and the clock tree and hold repair add more. The
-outline follows the synthesized area at 48% starting utilization
-(Implementation).
+cells in the placement stage of run cts-1), and the clock tree and hold
+repair add more. The outline follows the synthesized area at 48% starting
+utilization (Implementation).
 
 Timing budgets
 --------------
@@ -237,9 +237,8 @@ the ring, each reset alone and together, and the throughput figure.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 497a6fe. At that commit the benches cover 98.8%
-of the RTL's lines and 98.0% of its branches with no exclusion, and the
-flow meets setup and hold after global routing with estimated parasitics
-(run grt-2). From freeze on, coverage
-runs in CI, and an RTL change needs a reason from a report, a review finding
-or a failing test.
+The RTL is frozen at commit 497a6fe. On the frozen RTL the benches cover
+98.9% of the lines and 98.1% of the branches with no exclusion (run mut-1),
+and the flow of commit bcaebbc meets setup and hold after global routing with
+estimated parasitics (run grt-2). From freeze on, coverage runs in CI, and an
+RTL change needs a reason from a report, a review finding or a failing test.

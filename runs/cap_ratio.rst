@@ -4,9 +4,9 @@ Extracted against estimated wire capacitance
 The repair after global routing estimates each net's wire capacitance from
 its length per layer and the platform's capacitance per um (the table in
 flow/global_route.tcl, equal to the platform's setRC.tcl for Metal2 to
-Metal5). For setup and slew it counts 1.5 times that figure on every signal
-layer. This record compares the estimate with the extraction on two routed
-layouts: route-2 (commit 86349c7, R0 and R1 at mid-height on the east edge)
+Metal5). For setup and slew it counted 1.5 times that figure on every signal
+layer from route-2 until route-5. This record compares the estimate with the
+extraction on two routed layouts: route-2 (commit 86349c7, R0 and R1 at mid-height on the east edge)
 and route-3 (north-east floorplan, placed and globally routed at commit
 f2642c9, routed by the flow's stages in build/flow-r3).
 
@@ -115,7 +115,7 @@ critical              1.025             0.970             0.845             0.94
 
 The nets over 1000 um and the 200 longest are where the estimate matters
 most, because their wire load dominates their delay. On route-3 their
-extraction exceeds the present estimate by 29% and 50%, while the nets under
+extraction exceeds the flat 1.5 estimate by 29% and 50%, while the nets under
 100 um are estimated 1.7 times too high. Route-3's critical set itself holds
 mostly short nets (45 um on average) and is estimated high by both scales.
 With the per-layer scale every group of both layouts lies between 0.81 and
@@ -159,4 +159,6 @@ The following were not measured:
   proposed scale.
 - The critical set of route-2 uses the present functional constraints, not
   those of commit 86349c7.
-- The proposed scale has not yet been tried in a flow run.
+- The per-layer scale was first used in route-5, where sign-off's setup
+  passed at +0.288 ns (Repetition buffers in the north-east corner,
+  route-5). This record does not measure route-5's ratios.

@@ -32,11 +32,12 @@ the tree per clock branch, the useful skew for the macros, and global and
 detailed routing. This run is not from a committed state and its database
 was not kept.
 
-A later tree run on commit 497a6fe's RTL, with each SRAM clock pin moved above
-the tree's buffer chain so that the macros are clocked about 1.2 ns ahead of
-their registers (review R11), ended at a setup WNS of -0.359 ns and TNS of
--2.01 ns on 12 endpoints, all on R0's read path, and hold +0.049 ns at both
-corners with no violation (propagated clocks, estimated wire parasitics).
+A later tree run (cts-2) on commit 497a6fe's RTL, with each SRAM clock pin
+moved above the tree's buffer chain so that the macros are clocked about
+1.2 ns ahead of their registers (review R11), ended at a setup WNS of
+-0.359 ns and TNS of -2.01 ns on 12 endpoints, all on R0's read path, and
+hold +0.049 ns at both corners with no violation (propagated clocks,
+estimated wire parasitics).
 Register clock latency is about 3 ns with a spread of about 0.6 ns, so the
 port-register skew rule is not yet met or measured. Global routing of that
 database keeps 33 overflows on pt_out over the east end of R0 and R1, and its

@@ -163,5 +163,6 @@ router's own count was run. Detaching the clock rules lets a new wire pass a
 clock net at the layer's spacing instead of the rule's, and lets the router
 move clock wires, as it did on 39 clock nets in eco-4. The reason why the
 route stage's own count missed the 99 clock-rule violations was not found.
-Revision B's stage (eco/revision_b.tcl) does not use the library and still
-routes with the clock rules attached.
+Revision B's stage (eco/revision_b.tcl) sources the same library
+(eco/route_eco.tcl), so its incremental routing also detaches the clock
+rules of unchanged nets.

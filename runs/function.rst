@@ -4,21 +4,24 @@ Function checks: bench, coverage and mutants
 Sign-off's function group was run on the full RTL with
 ``signoff run signoff/nbfe.toml --only bench,mutants`` and
 ``--only mutants,coverage``. The bench passes all twelve runs in about 24 s of
-simulation, and the workload run prints ``FIGURE sample_pairs_per_kcycle 263``.
-Coverage was 98.8% of lines and 98.0% of branches.
+simulation. At commit 232fc51 the workload run printed
+``FIGURE sample_pairs_per_kcycle 263``, and coverage was 98.8% of lines and
+98.0% of branches.
 
-The first mutant run caught 24 of the 30 mutants drawn over all modules (the
-bar is 26) and 14 of the 20 in control logic (bar 14). The survivors that
-changed results at the ports were numeric: a stuck bit in an FFT partial
-product, in the decimator's FIR accumulator and in the combiner's multiplier
-enable. The bench accepted any RE in the right QPSK quadrant within a factor
-of 0.5 to 1.5 of the set's median, which hid them. A control survivor left a
-queued grant's slot count open to overwriting by later grant words, which no
-run exercised because every queued grant had the same slot count.
+The first mutant run, with the bench before commit 63f6521, caught 24 of the
+30 mutants drawn over all modules (the bar is 26) and 14 of the 20 in
+control logic (bar 14). The survivors that changed results at the ports were
+numeric: a stuck bit in an FFT partial product, in the decimator's FIR
+accumulator and in the combiner's multiplier enable. The bench accepted any
+RE in the right QPSK quadrant within a factor of 0.5 to 1.5 of the set's
+median, which hid them. A control survivor left a queued grant's slot count
+open to overwriting by later grant words, which no run exercised because
+every queued grant had the same slot count.
 
 The bench now holds noise-free sets without frequency offset to 3 degrees and
 5% of each tone's median, single tones to 0.5% from symbol to symbol, and
-queues grants with different slot counts. The second run:
+queues grants with different slot counts. The second run, on the bench of
+commit 63f6521:
 
 ===========================  ========  ========  =====
 Draw                         Before    After     Bar

@@ -1,13 +1,13 @@
-Revision B trials on route-2
-============================
+Revision B: trials on route-2 and eco-b on route-5
+==================================================
 
-Revision B's ECO (eco/revision_b.tcl) was tried on a copy of route-2's final
-database (commit 86349c7), with route-2's SPEF for the timing of the start.
-Route-2 has the earlier floorplan, with R0 and R1 at mid-height on the east
-edge, but the same netlist, and its south edge is free from core x 2,100 to
-2,500 um as well. The trials show the pin move, the timing of the moved
-ports, the cell count and the incremental routing. They do not show the ECO
-on the floorplan that revision B will start from.
+Revision B's ECO (eco/revision_b.tcl) was first tried on a copy of route-2's
+final database (commit 86349c7), with route-2's SPEF for the timing of the
+start. Route-2 has the earlier floorplan, with R0 and R1 at mid-height on the
+east edge, but the same netlist, and its south edge is free from core x 2,100
+to 2,500 um as well. The trials show the pin move, the timing of the moved
+ports, the cell count and the incremental routing. The ECO was then run on
+route-5, the floorplan that revision B starts from, as run eco-b.
 
 Placed trial
 ------------

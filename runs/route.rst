@@ -1,5 +1,5 @@
 First routed run (route-1)
-=========================
+==========================
 
 The working tree after commit 9f15ff6, with the filler cells moved after
 routing as commit 399a6cc has them and the earlier constraints (resets with an
@@ -122,10 +122,16 @@ every signal net again from a fresh         routed clean, setup -5.378 ns and TN
 global route                                (from -3.120 and -161), stopped
 ==========================================  ===============================================
 
+The starting TNS of -161 ns comes from the stage's own extraction, against
+sign-off's -152.9 ns on the same layout.
+
 A fresh route draws the detours around the SRAMs differently each time, so
 repair on one route does not carry to the next. The stage was removed. The
-cause is dealt with before routing instead: the repair after global routing
-now counts 1.5 times the platform's wire capacitance (run route-2).
+cause was dealt with before routing instead: from route-2 until route-5 the
+repair after global routing counted 1.5 times the platform's wire
+capacitance on every layer. From route-5 on it counts Metal5 at 2.4 times and
+the other layers at 1.0 (Extracted against estimated wire capacitance, Setup
+scale).
 
 Global routing over the SRAMs
 -----------------------------
@@ -156,68 +162,11 @@ of the layout around R0 and R1 in flat mode or on a bare pair of the macro
 the flow's 353, with 520 NWell strips at its top level inside the arrays, so
 the markers follow from how that GDS is prepared.
 
-Timing ECO attempts on route-1
-------------------------------
-
-A timing ECO on the routed database was tried as a scripted stage. It
-extracted the layout with the platform's rules, scaled the capacitance by
-1.12 and 0.88 for the slow and fast corners, and read back the same worst
-setup slack as sign-off (-3.120 ns). Repair then resized 91 cells and added
-about 180 buffers, with the changed nets estimated by wire load. Neither way
-of routing the result worked:
-
-==========================================  ===============================================
-Attempt                                     Result
-==========================================  ===============================================
-changed nets only (incremental)             router stops, ``[ERROR DRT-1010] Unsupported
-                                            non-orthogonal wire`` on unchanged nets to
-                                            macro, tie and port pins
-as above, with the 2,535 nets whose wires   318,991 violations in the first pass, stopped
-start with an extended point routed again
-every signal net again from a fresh         routed clean, setup -5.378 ns and TNS -734 ns
-global route                                (from -3.120 and -161), stopped
-==========================================  ===============================================
-
-A fresh route draws the detours around the SRAMs differently each time, so
-repair on one route does not carry to the next. The stage was removed. The
-cause is dealt with before routing instead: the repair after global routing
-now counts 1.5 times the platform's wire capacitance (run route-2).
-
-Global routing over the SRAMs
------------------------------
-
-A gcell query of route-1's global route (dbGCellGrid capacity and usage)
-gives every routing layer over each SRAM as full, for example Metal5 at
-x = 2,000 um over R0 with capacity 17 and usage 17, against usage 3 in the
-channel east of the pair. Three scratch global routes of the same database
-were made with the macros' Metal4 obstructions removed, with all their
-obstructions and Metal4 pin shapes removed, and with the SRAM grid's Metal5
-over the macros removed. In each, pt_out[93] was still routed around R0
-(guides up to y = 1,087 um, above R0's top edge at 1,057.5 um). The global
-router therefore blocks an SRAM's whole area on every layer, and no floorplan
-setting tried here lets a net cross one.
-
-DRC on route-1
---------------
-
-Sign-off's DRC reported 516 NW.b1 markers (PWell width between NWell regions
-of different nets), all inside the bit-cell array of the two
-RM_IHPSG13_1P_512x64 macros, 1.66 um wide and 146 um tall. The kit's deck,
-run in this project on the flow's own GDS with the same tables (nwell,
-nbulay, deep mode), finds none, and none either on a clip of the layout
-around R0 and R1 in flat mode or on a bare pair of the macro 2 um apart in
-flat mode. The macro cells in the flow's GDS equal the kit's. Sign-off's
-checked GDS differs from the flow's: it has 53 cells against 353, and 520
-NWell strips of 1.15 x 146 um at its top level inside the array region that
-the flow's top level does not have. The markers are therefore taken to come
-from the way the checked GDS is prepared, and are listed as a pending item
-whose reason starts with 'tool:'.
-
 Second routed run (route-2)
 ---------------------------
 
 Commit 86349c7, ``make final`` at eight threads. The repair after global
-routing counts 1.5 times the platform's wire capacitance on Metal2 to
+routing counted 1.5 times the platform's wire capacitance on Metal2 to
 Metal5 (flow/global_route.tcl), from the ratio of extracted to estimated
 capacitance on route-1's worst nets (1.45 to 1.7). Its repair then ended at
 -0.778 ns on 373 endpoints under that pessimistic estimate::

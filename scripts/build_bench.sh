@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Builds the top-level bench with Verilator into $1 (default build/bench), for runs outside sign-off.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${1:-$root/build/bench}

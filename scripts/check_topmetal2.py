@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The block must leave TopMetal2 empty, and any TopMetal2 line must meet TM2.bR."""
+# topmetal2 check
 import argparse
 import os
 import subprocess

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Hand-off views of one revision against its signed-off database, its pin plan and its functional constraints."""
 import argparse
 import fnmatch
 import hashlib
@@ -606,7 +605,8 @@ def self_test(revision, views, config, overrides, report, folder):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Hand-off views of one revision against its signed-off database, its pin plan and its functional constraints.")
     parser.add_argument("--revision", choices=sorted(SIDES), required=True)
     parser.add_argument("--views", required=True, help="folder of the revision's views")
     parser.add_argument("--config", required=True, help="the revision's sign-off configuration")

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Writes rtl/nbfe_decimator_taps.sv, the coefficient table of the decimator's
-8-tap compensating FIR. The taps are a weighted least-squares fit at the CIC
-output rate of the 15 kHz grid (3.84 Msps, third-order CIC by 8): the pass band
-to 540 kHz follows the inverse CIC droop, the band from 1.38 MHz to 1.92 MHz
-is driven to zero. Each tap is rounded to 16-bit Q15. The accumulator starts
-at half an output LSB for rounding plus the mean error of the 4-bit truncation
-at the FIR input (15/32 of an input LSB) times the tap sum."""
+# decimator fir taps
 import math
 import sys
 
@@ -67,6 +61,8 @@ taps = solve(normal, target)
 quantized = [round(t * 32768) for t in taps]
 assert all(-32768 <= q <= 32767 for q in quantized)
 tap_sum = 2 * sum(quantized)
+# Start at half an output LSB for rounding, plus the tap sum times the mean error of the 4-bit truncation at the
+# FIR input (15/32 of an input LSB).
 start = 2 ** 15 + round(15 * tap_sum / 32)
 
 lines = [

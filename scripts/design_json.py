@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Writes design.json from the RTL folder and the bench's run list. Run after adding or removing an RTL file."""
 import json
 import pathlib
 

@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Writes rtl/nbfe_fft_twiddle.sv, the quarter-wave twiddle table of the FFT.
-Entry i (0 to 64) holds round(32768 sin(2 pi i / 256)) as an unsigned 16-bit
-magnitude, so entry 64 is exactly 32768."""
+# fft twiddle table
 import math
 import sys
 

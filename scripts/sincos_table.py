@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Writes rtl/nbfe_sincos_table.sv, the quarter-wave sine table shared by the
-oscillator and the derotators. Entry i holds round(32767 sin(2 pi (i + 0.5) / 1024))."""
+# quarter-wave sine table
 import math
 import sys
 

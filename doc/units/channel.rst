@@ -224,7 +224,8 @@ Response and group delay
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 The figures below are measured on the reference model with complex tones of
-amplitude 30,000. Flatness is the spread of the gain over the pass band. Alias
+amplitude 30,000, by the response program of ``make unit`` at commit
+497a6fe. Flatness is the spread of the gain over the pass band. Alias
 rejection is the lowest ratio of the smallest pass band gain to the gain at
 any frequency that folds into the pass band (within the band's half width of a
 multiple of the output rate, up to 15.36 MHz). The unit testbench checks
@@ -333,10 +334,11 @@ Size
 ^^^^
 
 A Yosys synthesis of the channel with its hierarchy kept (Booth multipliers,
-typical SG13G2 library) gives the unit counts below. The channel row comes
-from a flat synthesis, which removes a few constant and duplicate registers
-across unit boundaries. The flow's own synthesis replaces these counts in the
-unit count.
+typical SG13G2 library), made outside the flow and recorded with commit
+497a6fe, gives the unit counts below. They are estimates on the typical
+library only. The channel row comes from a flat synthesis, which removes a few
+constant and duplicate registers across unit boundaries. The flow's own
+synthesis replaces these counts in the unit count.
 
 ======================  ======  =====  ==========================================
 Unit                    Cells   Flops  Main contents
@@ -350,9 +352,10 @@ capture writer          165     37     counters, address
 channel                 13,284  2,125  including the clock gate
 ======================  ======  =====  ==========================================
 
-The channel is about two thirds above the plan's 8,000 cells, because the
-library has neither a full adder nor an enable flip-flop. Every enabled
-register bit costs a multiplexer, and the FIR delay lines alone (four streams
-of eight 17-bit samples) take about 1,100 cells. The two-stage multipliers
-add about 1,900 cells to the mixer, of which about 600 are the multiplexers
-of their tied enables, which a hierarchical synthesis keeps.
+The channel is about two thirds above the first estimate of 8,000 cells (since
+re-planned in the Size section), because the library has neither a full adder
+nor an enable flip-flop. Every enabled register bit costs a multiplexer, and
+the FIR delay lines alone (four streams of eight 17-bit samples) take about
+1,100 cells. The two-stage multipliers add about 1,900 cells to the mixer, of
+which about 600 are the multiplexers of their tied enables, which a
+hierarchical synthesis keeps.

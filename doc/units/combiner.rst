@@ -196,7 +196,7 @@ error is bounded by the residual angle after the last iteration
 (atan(2^-15), 0.32 LSB of a 16-bit turn), the table rounding (16 x 2^-21 turn,
 0.5 LSB) and the final rounding (0.5 LSB), 1.32 LSB in all. A sweep of 4,096
 angles at each of 24 magnitudes from 1 to 2^23 gives a largest error of
-1.009 LSB.
+1.009 LSB (``make unit`` at commit 497a6fe).
 
 The measured phase is m_a = angle + theta (modulo 2^16). Each iteration takes
 two cycles, a shift and an add, and the CORDIC takes 36 + k cycles for an
@@ -228,12 +228,12 @@ and never when freq_shift is 0. The wrap of e to half a turn limits the pull-in
 range to half a turn per DMRS interval, below 1 kHz on the 15 kHz grid (0.5 ms
 slots) and below 250 Hz on the 3.75 kHz grid (2 ms slots).
 
-==========  =====  ======  =================================================
+==========  =====  ======  ============================================================
 LOOP        A      B       Behaviour
-==========  =====  ======  =================================================
-0x42        1/4    1/16    reset value, poles of radius 0.87, slow to acquire
-0x30        1      1/8     poles at 0 and 0.125, acquires within two DMRS
-==========  =====  ======  =================================================
+==========  =====  ======  ============================================================
+0x30        1      1/8     reset value, poles at 0 and 0.125, acquires within two DMRS
+0x42        1/4    1/16    poles of radius 0.87, slow to acquire
+==========  =====  ======  ============================================================
 
 The loop steers only ADD jobs, so it matters for sets of two or more
 transmissions. With LOOP = 0x42, a 500 Hz offset at 15 kHz (a quarter turn
@@ -339,8 +339,9 @@ Size
 ^^^^
 
 A Yosys synthesis of the unit alone (generic ``synth`` and ABC area mapping to
-the slow-corner library, before placement) gives the counts below. They are
-estimates and include no scan or buffering.
+the slow-corner library, before placement), made outside the flow and
+recorded with commit b742f9b, gives the counts below. They are estimates and
+include no scan or buffering.
 
 ==============================  =======  ===========
 Part                            Cells    Flip-flops
@@ -354,11 +355,12 @@ CORDIC                          1,577    174
 whole unit                      13,214   1,640
 ==============================  =======  ===========
 
-This is above the 7,000 cells first estimated for the DMRS and combining
-logic. A 16 x 16 multiplier maps to about 1,700 cells in this flow, so a
-rotator of four multipliers (one tone every two cycles) would add about 3,600
-cells more. The rotator has two multipliers and takes a tone every four
-cycles, which meets the load above with margin.
+This is above the first estimate of 7,000 cells for the DMRS and combining
+logic (since re-planned in the Size section). A 16 x 16 multiplier maps to
+about 1,700 cells in this synthesis, so a rotator of four multipliers (one
+tone every two cycles) would add about 3,600 cells more. The rotator has two
+multipliers and takes a tone every four cycles, which meets the load above
+with margin.
 
 Reference model and bench
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -387,7 +389,8 @@ bench runs under Verilator and, four-state, under Icarus, and checks
 
 A separate check runs the model alone on longer sets and requires every
 combined RE to lie in the quadrant of its QPSK symbol. It also holds the
-CORDIC error to the bound above and the table A_i to its definition.
+CORDIC error to the bound above and the table A_i to its definition. Its
+results from ``make unit`` at commit 497a6fe are below.
 
 ==================================================  ======  =====  ==============
 Physics case                                        LOOP    REs    Worst error

@@ -9,8 +9,7 @@ dispatches grants, and ``nbfe_ring_node`` terminates the register ring and
 contains the register file. Everything runs on core_clk except the frame
 logic of the ring node, which runs on ring_clk. Port behaviour, the register
 map and the reset rules are those of the interface specification
-(Eleuthera-NBFE interface). This section gives the structure and timing that
-implement them.
+(Eleuthera-NBFE interface).
 
 DFE input
 ^^^^^^^^^

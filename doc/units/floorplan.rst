@@ -34,7 +34,7 @@ of 784.48 um give a minimum width of 2,220 um and, at 3:2, a minimum core of
 the specification's limits hold the die area to it.
 
 ================================  =============================
-Quantity                          Current RTL
+Quantity                          synth-3 (frozen RTL)
 ================================  =============================
 standard cells without buffers    1,130,736 um2
 macros (four 2P, two 1P)          902,805 um2
@@ -171,10 +171,11 @@ through a stack of Via1 to Via4 and TopVia1. With the kit's resistances of
 20 ohm a cut for Via1 to Via4 and 4 ohm for TopVia1, a crossing of 6 um holds
 14 cuts in each via layer and 7 in TopVia1, so the stack has about 6.3 ohm.
 
-The static drop is bounded with a conservative load. The placed design takes
-110 mW at the typical corner with 15% switching activity, before the clock
-tree. The bound assumes 150 mW from 1.2 V (125 mA), all of it drawn by the
-standard cells over their placed area of 1.35 mm2, which gives 9.3e-8 A/um2.
+The static drop is bounded with a conservative load. The placed design is
+estimated at 110 mW at the typical corner with 15% switching activity, before
+the clock tree. The bound assumes 150 mW from 1.2 V (125 mA), all of it drawn
+by the standard cells over their placed area of 1.35 mm2, which gives
+9.3e-8 A/um2.
 A VDD rail serves two rows (7.56 um), so it carries i = 7.0e-7 A per um of
 its length, and it has r = 0.135 / 0.44 = 0.31 ohm/um. With feeds at a pitch
 P = 75.6 um, the drop at the middle between two feeds is
@@ -193,6 +194,11 @@ rail 26 uA against 0.44 mA. The pitch and width are therefore set by the
 routing, not by the drop. The straps take no signal track below TopMetal1,
 and a pitch of 75.6 um keeps every cell within 38 um of a feed.
 
+The bound above is a hand estimate of the grid alone. The flow's own static
+analysis of the routed layout gives 15.7 mV (1.3%) on VDD in run route-1,
+also under the specification's 3%. The difference between the two has not
+been analysed.
+
 Metal5 carries supply only in the ring and over the SRAMs. Stripes of Metal5
 over the standard cells stop the grid generator from stacking vias from the
 rails to TopMetal1 within about 7 um of each stripe, and the rails do not
@@ -207,14 +213,14 @@ Signals are routed on Metal1 to Metal5. The global router keeps back 65% of
 Metal2, 50% of Metal3 and 15% of Metal4 and Metal5, because crowding Metal2
 slows detailed routing.
 
-The extracted wire capacitance on Metal2 to Metal4 is 0.81 to 0.89 times
-the platform's per-layer values, and on Metal5 1.85 to 2.16 times, because
-the platform gives Metal5 half of Metal3's capacitance per um while the
-extraction rules give both about the same (runs/cap_ratio.rst). With
-sign-off's factor of 1.12 on the slow corner's capacitance, the repair after
-global routing (flow/global_route.tcl) counts Metal5 at 2.4 times the
-platform's value for slew, capacitance and setup, and the other layers at
-the platform's values. Hold is repaired afterwards with the platform's
+On route-2 and route-3 the extracted wire capacitance on Metal2 to Metal4
+is 0.81 to 0.89 times the platform's per-layer values, and on Metal5 1.85 to
+2.16 times, because the platform gives Metal5 half of Metal3's capacitance
+per um while the extraction rules give both about the same (Extracted
+against estimated wire capacitance). With sign-off's factor of 1.12 on the
+slow corner's capacitance, the repair after global routing
+(flow/global_route.tcl) counts Metal5 at 2.4 times the platform's value for
+slew, capacitance and setup, and the other layers at the platform's values. Hold is repaired afterwards with the platform's
 values on every layer.
 
 Clocking
@@ -251,7 +257,8 @@ The constraints are written for each mode (func and scan) and are arranged by
 clock and by interface. Every port has a driver of sg13g2_buf_4 and a load of
 20 fF. Cells and nets are derated by 5% early and late. Setup uncertainty is
 0.26 ns and hold uncertainty 0.05 ns. Each port delay counts from the mean
-clock arrival at the registers.
+clock arrival at the registers, except the resets' input delay, which is 0
+against the ideal core_clk.
 
 .. list-table::
    :header-rows: 1
@@ -302,10 +309,10 @@ clock arrival at the registers.
      - 3.404 ns
      - 16 ns
    * - core_rst_n, ring_rst_n
-     - core_clk
-     - bounded (below)
-     - 3.404 ns
-     - 3.404 ns
+     - core_clk, ideal
+     - none, bounded (below)
+     - 0 ns
+     - 0 ns
 
 Every minimum delay is 0. In func core_clk has a period of 8.51 ns and
 ring_clk 40 ns, and test_mode and scan_en are held at 0. In scan both clocks
@@ -323,11 +330,13 @@ constraints:
   synchronized core reset) are bounded the same way in both directions and
   have no hold check.
 
-There is no false path between the clocks as a whole and no clock group. The
-implementation flow reads the functional constraints with test_mode and
-scan_en left free, so that the shift paths are timed at the functional
-period and get hold repair, and sign-off holds them by case analysis in each
-mode.
+Between core_clk and ring_clk as a whole there is no clock group and no
+setup false path. Every path between them keeps the maximum delay of 8.51 ns,
+and only its hold check is removed (set_false_path -hold in each direction).
+The implementation flow reads the functional constraints with test_mode held
+at 0 and scan_en left free with no setup check from it, so that the shift
+paths get hold repair at the functional period. Sign-off holds both by case
+analysis in each mode.
 
 Scan
 ^^^^
@@ -341,7 +350,7 @@ stage) is followed by that flip-flop in its chain, so a synchronizer's first
 stage never ends a chain and its output gains no other load.
 
 ==========  ==============  =======================================
-Chains      Clock           Flip-flops (current RTL)
+Chains      Clock           Flip-flops (place-3)
 ==========  ==============  =======================================
 0 to 10     core_clk        907 or 908 each, 9,982 in all
 11          ring_clk        194

@@ -377,8 +377,10 @@ since the complete set's REs stay in the buffer until they are read.
 Size
 ^^^^
 
-Counts are from a flat synthesis of each unit with the kit's slow library
-(flip-flops included in the cells).
+Counts are from a flat synthesis of each unit with the kit's slow library,
+made outside the flow and recorded with commit 22987f7 (flip-flops included
+in the cells). The flow's counts by unit are those of run synth-2
+(Synthesis: cell count by unit).
 
 =========================  ==========  ======  ====================================
 Unit                       Flip-flops  Cells   Main contents
@@ -442,11 +444,12 @@ accumulator_hazard          6,000 random requests on six entries within the rate
                             during the traffic
 ==========================  ==========================================================
 
-All 13 cases pass with 101 checks. With the stand-in's job lengths (shorter
-than the combiner's), the two timing cases place the bound between 13,000
-and 14,500 cycles, in line with L above. The bench fails when the reference
-takes a wrong ADD distance, when the history forwarding is removed from the
-accumulator, and when the rewrite distance does not skip the DMRS.
+All 13 cases pass with 101 checks (``make unit`` at commit 497a6fe). With the
+stand-in's job lengths (shorter than the combiner's), the two timing cases
+place the bound between 13,000 and 14,500 cycles, in line with L above. The
+bench fails when the reference takes a wrong ADD distance, when the history
+forwarding is removed from the accumulator, and when the rewrite distance does
+not skip the DMRS.
 
 A proof by induction (``make formal``, smtbmc with z3, about four minutes)
 checks the accumulator with a macro stand-in that stores one entry. Under the

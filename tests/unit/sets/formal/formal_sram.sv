@@ -1,6 +1,4 @@
-// Formal stand-in for the repetition buffer macro. Addresses are symmetric in
-// the accumulator, so entry 0 stands for any entry: it is stored, and a read
-// of any other entry returns a fixed pattern that is never checked.
+// formal repetition buffer stand-in
 module RM_IHPSG13_1P_512x64_c2_bm_bist (
     input  logic        A_CLK,
     input  logic        A_MEN,
@@ -24,6 +22,8 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     logic [63:0] entry_zero = 64'd0;
     logic [63:0] dout = 64'd0;
 
+    // Only entry 0 is stored, because addresses are symmetric in the accumulator. A read of any other entry returns
+    // a fixed pattern that the proof never checks.
     always_ff @(posedge A_CLK) begin
         if (A_MEN && A_WEN && A_ADDR == 9'd0) begin
             entry_zero <= A_DIN;
