@@ -33,7 +33,7 @@ synth:
 	ORFS='$(ORFS) NUM_CORES=$(PLACE_CORES)' $(STAGE) synth "$(VERILOG_FILES) $(CONSTRAINTS) $(FLOW_SETTINGS) flow/synth_report.tcl flow/synth_names.tcl" \
 		"do-yosys-canonicalize do-yosys do-1_synth" \
 		"$(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.odb"
-	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+	cmp -s $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v || cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
 
 floorplan: synth
 	ORFS='$(ORFS) NUM_CORES=$(PLACE_CORES)' $(STAGE) floorplan "$(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc $(FLOW_SETTINGS) \
