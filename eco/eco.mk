@@ -34,6 +34,7 @@ eco-b-placed:
 
 # the project's own checks on revision B's final layout, beside its sign-off
 checks-b: eco-b
+	NBFE_CHECK_REVISION=b NBFE_CHECK_ODB=$(ECO_B_RESULTS)/6_final.odb $(FLOORPLAN_CHECK)
 	python3 scripts/scan_shift.py $(ECO_B_RESULTS)/6_final.odb --out $(BUILD)/checks/scan_shift_b
 	python3 scripts/reset_x.py $(ECO_B_RESULTS)/6_final.odb --out $(BUILD)/checks/reset_x_b
 	$(TOPMETAL2_CHECK) $(ECO_B_RESULTS)/6_final.gds

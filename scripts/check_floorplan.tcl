@@ -184,11 +184,20 @@ proc ::pin_side {bterm} {
     }
     return {none none 0 {}}
 }
-set sides {
-    dfe_* west pt_in* west pt_out* east demod_* east
-    grant_* north sf_strobe north ring_* north core_clk north core_rst_n north
-    test_mode south scan_* south
+# revision B moves the demodulator stream into its window on the south edge
+set revision a
+if {[info exists ::env(NBFE_CHECK_REVISION)]} {
+    set revision $::env(NBFE_CHECK_REVISION)
 }
+if {$revision ni {a b}} {
+    fail "unknown revision $revision"
+}
+set demod_side [expr {$revision eq "b" ? "south" : "east"}]
+puts "revision $revision"
+set sides [list \
+    dfe_* west pt_in* west pt_out* east demod_* $demod_side \
+    grant_* north sf_strobe north ring_* north core_clk north core_rst_n north \
+    test_mode south scan_* south]
 set free_dbu [expr {round(($strip_east + $halo) * $dbu)}]
 set misplaced 0
 foreach bterm [$block getBTerms] {
@@ -355,15 +364,27 @@ if {![llength $band_low]} {
 set window [list [expr {round($window_x0 * $dbu)}] [$die yMin] [expr {round($window_x1 * $dbu)}] [expr {[$core yMin] + $depth}]]
 set span "core x [core_um [lindex $window 0] [$core xMin]] to [core_um [lindex $window 2] [$core xMin]] um"
 set intruders {}
+set outside {}
+set inside 0
 foreach bterm [$block getBTerms] {
     lassign [pin_side $bterm] side layer along area
-    if {$side eq "south" && [overlaps $area $window]} {
+    set in_window [expr {$side eq "south" && [overlaps $area $window]}]
+    set demod [string match demod_* [$bterm getName]]
+    if {$in_window && !($revision eq "b" && $demod)} {
         lappend intruders [$bterm getName]
+    } elseif {$revision eq "b" && $demod && !$in_window} {
+        lappend outside [$bterm getName]
+    } elseif {$in_window} {
+        incr inside
     }
 }
 set intruders [lsort -dictionary $intruders]
+set outside [lsort -dictionary $outside]
 if {[llength $intruders]} {
     fail "[llength $intruders] ports reach into revision B's window on the south edge ($span): [join [lrange $intruders 0 5] {, }]"
+}
+if {[llength $outside]} {
+    fail "[llength $outside] demodulator ports lie outside revision B's window ($span): [join [lrange $outside 0 5] {, }]"
 }
 set found [blockers $window]
 foreach name $found {
@@ -371,8 +392,12 @@ foreach name $found {
 }
 if {![llength $found] && ![reaches_rows $window]} {
     fail "revision B's window ($span) meets no standard-cell row"
-} elseif {![llength $found] && ![llength $intruders]} {
-    pass "revision B's window ($span) holds no pin, macro or halo"
+} elseif {![llength $found] && ![llength $intruders] && ![llength $outside]} {
+    if {$revision eq "b"} {
+        pass "revision B's window ($span) holds the $inside demodulator pins and no other pin, macro or halo"
+    } else {
+        pass "revision B's window ($span) holds no pin, macro or halo"
+    }
 }
 
 # scan chains, traced back from scan_out
