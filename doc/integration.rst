@@ -2,7 +2,7 @@ Eleuthera-NBFE chip integration
 ===============================
 
 ``nbfe`` is delivered as one hard block in IHP SG13G2 with a die of
-2,570.88 x 1,732.50 um. Two revisions ship. Revision A is the block as
+2,571.84 x 1,732.50 um. Two revisions ship. Revision A is the block as
 planned. Revision B is an ECO on revision A's final routed database, with the
 same RTL, the same clock tree and the same pins except the 67 pins of the
 demodulator stream, which move from the east edge to the south edge. Both
@@ -147,12 +147,12 @@ Scan
 The block has mux-D scan on every flip-flop in twelve chains. Each chain
 runs from scan_in[n] to scan_out[n].
 
-=========  ==========  =============================
-Chains     Clock       Flip-flops
-=========  ==========  =============================
-0 to 10    core_clk    907 or 908 each, 9,982 in all
-11         ring_clk    194
-=========  ==========  =============================
+=========  ==========  ==================================
+Chains     Clock       Flip-flops (route-5e)
+=========  ==========  ==================================
+0 to 10    core_clk    907 each, 906 in chain 5, 9,976 in all
+11         ring_clk    195
+=========  ==========  ==================================
 
 To shift, the chip holds test_mode and scan_en high, holds both resets
 inactive, and clocks core_clk and ring_clk from separate tester channels at
@@ -184,8 +184,9 @@ Views
 -----
 
 Each revision has its own set of views, built from the databases that its
-sign-off configuration names: revision A from the flow's final database and
-revision B from the ECO's. The views are built, never committed. Each GDS passes the TopMetal2 check
+sign-off configuration names: revision A from the final database after the
+timing ECO (route-5e) and revision B from its own ECO on that database. The
+views are built, never committed. Each GDS passes the TopMetal2 check
 (scripts/check_topmetal2.py) before it is copied.
 
 ================================  ==============================================================
@@ -214,10 +215,10 @@ Target                            What it builds
 ``make check-views-self-test``    the view check on damaged copies of revision A's views
 ================================  ==============================================================
 
-Each corner's model and SPEF are written in an OpenROAD session of its own,
+Each corner's model and SPEF are written by an OpenROAD run of its own,
 because with several corners loaded the fast model gets the slow corner's
-clock-to-output. The slow session also writes the netlist and the LEF, and
-each mode's constraints come from a session of their own. The models are
+clock-to-output. The slow corner's run also writes the netlist and the LEF,
+and each mode's constraints come from a run of their own. The models are
 written from the functional constraints without the boundary driving cell,
 because the model would otherwise count the driver's delay into every arc.
 The platform's extraction rules are nominal, so each corner's SPEF scales
@@ -241,5 +242,5 @@ The view check (scripts/check_views.py) fails unless all of these hold:
 
 It reads each revision's sign-off report, so ``make views`` follows ``make
 signoff``. It prints the sign-off verdict of the database but does not
-require a pass. Its runs on route-2 and on a trial of revision B, and its
-failures on damaged views, are recorded in runs/views.rst.
+require a pass. Its runs on both signed-off revisions, and its failures on
+damaged views, are recorded in runs/views.rst.

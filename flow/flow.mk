@@ -111,8 +111,9 @@ timing-eco: final
 		"$(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc"
 	ORFS='$(ECO_ORFS) NUM_CORES=$(ECO_CORES)' $(STAGE) eco-final "$(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(FLOW_SETTINGS)" \
 		"do-6_report do-gds" "$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds"
-	openroad -python scripts/compare_wires.py $(FINAL_ODB) $(ECO_RESULTS)/6_1_fill.odb --list $(ECO_RESULTS)/wires.txt \
-		|| echo "timing-eco: unchanged nets were rerouted, listed in $(ECO_RESULTS)/wires.txt"
+	[[ $(ECO_RESULTS)/wires.txt -nt $(ECO_RESULTS)/6_1_fill.odb ]] || \
+		openroad -python scripts/compare_wires.py $(FINAL_ODB) $(ECO_RESULTS)/6_1_fill.odb --list $(ECO_RESULTS)/wires.txt \
+		> $(ECO_RESULTS)/wires.log 2>&1 || echo "timing-eco: unchanged nets were rerouted, listed in $(ECO_RESULTS)/wires.txt"
 
 # the database that is signed off, and that revision B starts from: the routed one after the timing ECO
 SIGNOFF_ODB := $(ECO_RESULTS)/6_final.odb
