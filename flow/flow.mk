@@ -80,8 +80,7 @@ place-report: place
 		openroad -exit -no_splash -threads $(NUM_CORES) flow/report_place.tcl
 	klayout -zz -r flow/layout_image.py -rd layout=$(FLOW_BUILD)/reports/place.def -rd image=$(FLOW_BUILD)/reports/place.png
 
-route-report: final
-	klayout -zz -r flow/layout_image.py -rd layout=$(RESULTS)/6_final.def -rd image=$(FLOW_BUILD)/reports/route.png
+
 
 ci-place: global-place
 	NBFE_MODE=func NBFE_CHECK_ODB=$(GLOBAL_PLACED_ODB) openroad -exit -no_splash -threads $(NUM_CORES) flow/ci_checks.tcl
@@ -119,3 +118,6 @@ timing-eco: final
 SIGNOFF_ODB := $(ECO_RESULTS)/6_final.odb
 SIGNOFF_GDS := $(ECO_RESULTS)/6_final.gds
 SIGNOFF_SPEF := $(ECO_RESULTS)/6_final.spef
+
+route-report: timing-eco
+	klayout -zz -r flow/layout_image.py -rd layout=$(ECO_RESULTS)/6_final.def -rd image=$(FLOW_BUILD)/reports/route.png

@@ -31,6 +31,11 @@ place-5    f2d3c1b   detailed placement   +0.158     0.000     n/a       n/a    
 route-5    f2d3c1b   GDS, sign-off part   +0.288     0.000     -0.023    0         n/a  1,541,489
 eco-b      6973916   revision B, sign-off +0.289     0.000     -0.022    n/a       n/a  n/a (67 cells added)
 route-5e   fcc21bf   timing ECO, sign-off +0.278     0.000     +0.029    n/a       n/a  n/a (29 added, 7 resized)
+record-a   acd4d10   sign-off figures     +0.278     0.000     +0.029    n/a       n/a  1,541,946
+signoff-a  21060a2   whole sign-off, PASS +0.278     0.000     +0.029    0         0    1,541,946
+eco-b2     acd4d10   revision B, routed   n/a        n/a       n/a       n/a       n/a  n/a (67 cells added)
+record-b   dd58112   B sign-off figures   +0.278     0.000     +0.029    n/a       n/a  1,543,115
+signoff-b  dd58112   B whole sign-off     +0.278     0.000     +0.029    0         0    1,543,115
 =========  ========  ===================  =========  ========  ========  ========  ===  ==========================
 
 Runs marked (tree) were made on the working tree before the flow was

@@ -215,5 +215,58 @@ them::
     fail pending/*: nothing fails under the pending row nbfe:slack: remove the row
     fail pending/*: nothing fails under the pending row nbfe:electrical: remove the row
 
-Not run on route-5e: DRC, LVS, gatesim, rtl, power, ir and the project's own
-checks, and revision B, which was built on route-5 before this ECO.
+Those runs left DRC, LVS, gatesim, rtl, power, ir and the project's own
+checks on route-5e to the whole run below, and revision B, which was built
+on route-5 before this ECO, to run eco-b2 (runs/revision_b.rst).
+
+Whole sign-off on route-5e (signoff-a)
+--------------------------------------
+
+``make signoff`` now runs the timing ECO first, and signoff/nbfe.toml reads
+its database and GDS (build/flow/results/nbfe/eco/6_final). The figures of
+route-5e were first written to runs/signoff.csv by a run with ``--record``
+and every check that gives a figure (run record-a, 16 checks passed). The
+whole run with the release bars, ``signoff run signoff/nbfe.toml -j 8
+--release`` at commit 21060a2, then took 23 minutes and passed::
+
+    PASS  slack        39 of 39 items passed, 557 s
+    PASS  electrical   19 of 19 items passed, 554 s
+    PASS  gatesim      24 of 24 items passed, 963 s
+    PASS  ir           2 of 2 items passed, 1060 s
+    PASS  drc          3 of 3 items passed, 1229 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  mutants      2 of 2 items passed, 1230 s
+    PASS  lvs          11 of 11 items passed, 1365 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS nbfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+DRC ran the deck's 590 rules in tiles, with the SRAMs as black boxes. The
+kit's extra rules and the density rules were not run, as the notes say. The
+earlier whole runs (route-4 and route-5) were killed while two DRC jobs of
+separate runs shared the machine; this one ran alone. The mutant draw left
+the six survivors that runs/function.rst describes (3, 4, 13, 26, 99 and
+112), 26 of 30 and 18 of 20 caught.
+
+==================================  ==============  ==============
+Figure (sign-off)                   route-5         route-5e
+==================================  ==============  ==============
+setup, func, slow                   +0.288 ns       +0.278 ns
+pt_out output setup                 +2.153 ns       +2.153 ns
+worst hold, fast                    -0.023 ns       +0.029 ns
+pins over slew / capacitance        2 / 5           0 / 0
+worst slew, R0 A_DIN                0.648 ns        0.572 ns
+worst capacitance, slice 0          332.5 fF        288.9 fF
+placed cells                        n/a             100,314
+wire length                         n/a             4,947,977 um
+power, workload, typical            n/a             108.0 mW
+static drop, VDD / VSS              passed          0.058% / 0.053%
+DRC, LVS                            not run         pass
+verdict                             FAIL            PASS
+==================================  ==============  ==============
+
+The project's own checks (``make checks``) pass on route-5e: the floorplan
+check (11 core chains of 906 or 907 flip-flops and a ring chain of 195,
+traced through repair cells), the scan shift through all 12 chains (10,171
+scan flip-flops), the four-state reset check and TopMetal2.

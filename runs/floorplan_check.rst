@@ -122,6 +122,29 @@ Most rows that start at the west core edge run the full width, so the last
 fault also leaves east pins without rows. The same scan input cut on route-2's
 routed database broke chain 2 after 880 flip-flops.
 
+Revision B's mode
+-----------------
+
+With NBFE_CHECK_REVISION=b the check expects the demodulator stream on the
+south edge, every one of its 67 pins inside revision B's window and no
+other pin there. ``make checks-b`` runs it on B's final database (eco-b2),
+where it passes::
+
+    revision b
+    ok: every port on its interface's edge, on Metal2 or Metal3
+    ok: revision B's window (core x 2100.0 to 2500.0 um) holds the 67 demodulator pins and no other pin, macro or halo
+    check_floorplan: passed
+
+It was seen to fail three times on eco-b2 and route-5e: on B's database in
+revision A's mode (68 failures, the 67 demodulator pins on the south edge
+and the window check), on route-5e in revision B's mode (68 failures), and
+on a copy of B's database with demod_tvalid moved 200 um west of the window
+by tests/faults/demod_pin_outside_window.tcl (1 failure)::
+
+    FAIL: port demod_tdata[0] is on the south edge, not east
+    FAIL: 67 demodulator ports lie outside revision B's window (core x 2100.0 to 2500.0 um): demod_tdata[0], demod_tdata[1], ...
+    FAIL: 1 demodulator ports lie outside revision B's window (core x 2100.0 to 2500.0 um): demod_tvalid
+
 Not checked
 -----------
 

@@ -1,5 +1,5 @@
-Revision B: trials on route-2 and eco-b on route-5
-==================================================
+Revision B: trials on route-2, eco-b on route-5 and eco-b2 on route-5e
+=======================================================================
 
 Revision B's ECO (eco/revision_b.tcl) was first tried on a copy of route-2's
 final database (commit 86349c7), with route-2's SPEF for the timing of the
@@ -182,3 +182,54 @@ capacitance pins of accumulator slice 0. The demodulator outputs meet B's
 52% budget with +1.491 ns at the slow corner. The scan shift (12 chains),
 the four-state reset check and TopMetal2 pass on B's layout. B was built on
 route-5 before A's timing ECO, so it inherits A's misses; DRC was not run.
+
+On route-5e (eco-b2) and B's whole sign-off (signoff-b)
+--------------------------------------------------------
+
+Revision B now starts from the database that A's sign-off passes:
+ECO_B_START and ECO_B_SPEF default to route-5e's final database and SPEF,
+and B's [frozen] start is route-5e. ``make eco-b`` at six threads (commit
+acd4d10) moved the 67 pins into the window, added one sg13g2_buf_4 at each,
+and the incremental routing ended with no violation after two rounds of
+antenna repair (33 and 3 diodes)::
+
+    [INFO FLW-0950] 67 demodulator pins from x 2124.96 to 2524.96 um, 6.0606060606060606 um apart
+    [INFO FLW-0971] cells added 67, moved 0, resized 0, removed 0, fill cells placed 0
+    [INFO FLW-0972] wires removed from 67 of 134 changed nets
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0971] cells added 103, moved 0, resized 0, removed 0, fill cells placed 488997
+
+The figures were recorded by a run with ``--record`` (record-b). The whole
+run with the release bars, ``signoff run signoff/nbfe_b.toml -j 8
+--release`` at commit dd58112, took 21 minutes and passed::
+
+    PASS  frozen       6 of 6 items passed, 386 s
+    output_setup/func/slow_1p08V_125C 1.3303 ns (at least 0), u_demod_tx/demod_tlast$_DFFE_PN0P_/Q to demod_tlast
+    PASS  drc          3 of 3 items passed, 1236 s
+    PASS  lvs          11 of 11 items passed, 1037 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS nbfe_b: 31 passed; not applicable: rebuilt, levels, faults
+
+==================================  ==============  ==============
+Figure (sign-off)                   eco-b           eco-b2
+==================================  ==============  ==============
+start                               route-5         route-5e
+cells added, moved (frozen)         67, 0           67, 0
+nets rerouted (frozen)              198             139
+demodulator outputs, setup, slow    +1.491 ns       +1.330 ns
+setup, func, slow                   +0.289 ns       +0.278 ns
+worst hold, fast                    -0.022 ns       +0.029 ns
+pins over slew / capacitance        2 / 5           0 / 0
+DRC, mutants                        not run         pass
+verdict                             FAIL            PASS
+==================================  ==============  ==============
+
+The demodulator outputs are 0.161 ns later than in eco-b. The cause of the
+difference was not analysed. The worst of them, demod_tlast, meets B's 52%
+budget by 1.330 ns. The
+project's own checks on B's layout (``make checks-b``) pass: the floorplan
+check in revision B's mode (the 67 demodulator pins in the window and no
+other pin there, runs/floorplan_check.rst), the scan shift through all 12
+chains, the four-state reset check and TopMetal2 (no shape, no TM2.bR
+violation).
+

@@ -1,87 +1,85 @@
-Hand-off views of route-2 and of the revision B trial
-=====================================================
+Hand-off views of both revisions
+================================
 
-Revision A's views were built from route-2's final database and GDS
-(6_final.odb and 6_final.gds of commit 86349c7) with ``make views-a``, with
-VIEWS_A_ODB and VIEWS_A_GDS pointing at a copy of those files and
-NUM_CORES=4. Revision B's views were built the same way with ``make
-views-b`` from the routed ECO trial on route-2 (runs/revision_b.rst), which
-is not revision B's real start. Each build of five sessions (three corners
-and two modes) took about 4 minutes. Neither database is signed off, so
-these views are not for release.
+The views were built with ``make views-a`` and ``make views-b`` at four
+threads from the databases and GDS that the two whole sign-off runs passed:
+revision A from route-5e (build/flow/results/nbfe/eco/6_final, run
+signoff-a) and revision B from its ECO on route-5e (build/eco_b/results/6_final,
+run signoff-b). Each build of five OpenROAD runs (three corners and two
+modes) took about 4 minutes. ``make check-views-a`` and ``make
+check-views-b`` then read each revision's sign-off report::
+
+    revision A views in build/views/a
+      sources: sign-off judged build/flow/results/nbfe/eco/6_final.odb and build/flow/results/nbfe/eco/6_final.gds, verdict PASS
+      LEF: VDD on TopMetal1, 35 north-south straps, 2 other shapes
+      LEF: VSS on TopMetal1, 36 north-south straps, 0 other shapes
+      LEF: 473 signal pins on their edges, outline 2571.84 x 1732.5 um
+      Liberty: grant_data[23] drives nothing, so it has no arc
+      slow Liberty: 473 ports, 717 arcs of the constrained ports
+      Liberty: 217 output arcs in corner order checked
+      slow SPEF: 100143 nets, 906.8 pF
+      func SDC: core_clk 8.51 ns, ring_clk 40.0 ns
+      scan SDC: core_clk 40.0 ns, ring_clk 40.0 ns
+    PASS
+
+    revision B views in build/views/b
+      sources: sign-off judged build/eco_b/results/6_final.odb and build/eco_b/results/6_final.gds, verdict PASS
+      LEF: 473 signal pins on their edges, outline 2571.84 x 1732.5 um
+      slow SPEF: 100210 nets, 909.2 pF
+    PASS
 
 Each corner's SPEF carries the nominal extraction with the capacitance
-scaled by 1.12 (slow), 1.0 (typical) and 0.88 (fast). For revision B the
-totals equal the wire capacitance that sign-off reported for the same
-database (run revb-trial):
+scaled by 1.12 (slow), 1.0 (typical) and 0.88 (fast). The totals equal the
+wire capacitance that sign-off reported for the same databases:
 
-=========  ===================  ===================  ==========================
-Corner     A, pF                B, pF                B, sign-off's figure, pF
-=========  ===================  ===================  ==========================
-slow       863.0                869.9                869.94
-typ        770.6                776.7                776.73
-fast       678.1                683.5                683.53
-=========  ===================  ===================  ==========================
+=========  ==========  ==========  ===================================
+Corner     A, pF       B, pF       sign-off, A and B, pF
+=========  ==========  ==========  ===================================
+slow       906.8       909.2       906.75, 909.23
+typ        809.6       811.8       809.60, 811.81
+fast       712.4       714.4       712.45, 714.40
+=========  ==========  ==========  ===================================
 
-With one corner loaded in each session, the unloaded clock-to-output falls
-with the corner. The arcs count from the clock pins, so the core_clk
-outputs carry the block's insertion delay. demod_tvalid is later in
-revision B by its longer route and the pin buffer.
+With one corner loaded in each run, the unloaded clock-to-output falls with
+the corner. The arcs count from the clock pins, so the core_clk outputs
+carry the block's insertion delay (2.742 ns at the slow corner, run
+signoff-a). demod_tvalid is later in revision B by its longer route to the
+south window and the pin buffer.
 
 ================  ==========================  ==========================
 Output            A slow, typ, fast (ns)      B slow, typ, fast (ns)
 ================  ==========================  ==========================
-demod_tvalid      3.690, 2.356, 1.635         4.457, 2.804, 1.902
-pt_out[0]         3.255, 2.087, 1.448         3.255, 2.086, 1.448
-grant_ready       3.108, 1.990, 1.382         3.108, 1.990, 1.382
-ring_out_valid    0.979, 0.614, 0.407         0.979, 0.614, 0.407
+demod_tvalid      3.977, 2.509, 1.712         4.508, 2.816, 1.894
+pt_out[0]         3.855, 2.406, 1.623         3.855, 2.406, 1.623
+grant_ready       3.692, 2.356, 1.632         3.692, 2.356, 1.632
+ring_out_valid    1.025, 0.655, 0.451         1.025, 0.655, 0.451
 ================  ==========================  ==========================
 
-View check
-----------
+Self-test
+---------
 
-Revision A's check was run with ``make check-views-a``, with VIEWS_A_REPORT
-set to the report of route-2's sign-off run that read both its database and
-its GDS (build/signoff/route2b, verdict FAIL)::
-
-    sources: sign-off judged build/flow/results/nbfe/6_final.odb and build/flow/results/nbfe/6_final.gds, verdict FAIL
-    LEF: 473 signal pins on their edges, outline 2570.88 x 1732.5 um
-    Liberty: grant_data[23] drives nothing, so it has no arc
-    slow Liberty: 473 ports, 717 arcs of the constrained ports
-    Liberty: 217 output arcs in corner order checked
-    PASS
-
-Revision B's views passed every part of the check but their sources.
-Sign-off records hashes only for files inside the project, and the trial's
-database and GDS lie outside it, so the check could not tie the views to
-the trial's sign-off runs and failed on them::
-
-    error: sources: build/signoff/revb-trial2/report.json records no hash for .../routed3/results/6_final.odb
-    error: sources: build/signoff/revb-trial2/report.json records no hash for .../routed3/results/6_final.gds
-
-Run with the other revision's pin plan, the check failed on each of the 67
-demodulator pins of either revision's LEF (``demod_tdata[0] ... lies on
-east, expected south`` for A's, ``lies on south, expected east`` for B's).
-
-``make check-views-self-test``, with the same report as revision A's check,
-copies revision A's views and damages one file at a time. Each damaged copy
-failed for the planted reason and the untouched copy passed::
+``make check-views-self-test``, with signoff-a's report, copies revision
+A's views and damages one file at a time. Each damaged copy failed for the
+planted reason and the untouched copy passed::
 
     ok   clean                    passes
     ok   lef_pin_removed          fails: LEF: pt_in[7] is missing
     ok   lef_pin_moved            fails: LEF: scan_en at (1461.5, 1731.5, 1461.7, 1732.5) lies on north, expected south
     ok   liberty_arcs_removed     fails: fast Liberty: grant_valid has no setup_rising arc to core_clk
-    ok   fast_model_from_slow     fails: Liberty: clock-to-output of demod_tdata[0] from core_clk does not fall from slow to typical to fast (3.12942, 2.01006, 3.12942 ns)
+    ok   fast_model_from_slow     fails: Liberty: clock-to-output of demod_tdata[0] from core_clk does not fall from slow to typical to fast (3.07193, 1.96374, 3.07193 ns)
     ok   fast_spef_from_slow      fails: SPEF: the total capacitance does not fall from the slow to the typical to the fast corner
-    ok   source_hash              fails: sources: typ.txt comes from ... (000000000000), not from the odb that sign-off judged (0bd4ddcda633)
+    ok   source_hash              fails: sources: typ.txt comes from build/flow/results/nbfe/eco/6_final.odb (000000000000), not from the odb that sign-off judged (5e119d17e062)
     PASS
 
-The check on the copy with scan_en moved to the north edge, run alone,
-printed FAIL and returned 1.
+On the earlier views of route-2, run with the other revision's pin plan,
+the check failed on each of the 67 demodulator pins of either revision's LEF
+(``demod_tdata[0] ... lies on east, expected south`` for A's, ``lies on
+south, expected east`` for B's). That case was not run again on route-5e.
 
 Not checked
 -----------
 
 The check does not compare the models' figures with sign-off's timing, and
 it reads the GDS only for its hash. The models list VDD and VSS as plain
-inputs without arcs, as OpenROAD writes them.
+inputs without arcs, as OpenROAD writes them. The views were not read into
+a chip-level flow.
