@@ -50,8 +50,12 @@ the ECO stage's own extraction with scan_en free, not from sign-off. Records: sy
 (cell count by unit), place.rst, cts.rst, route.rst (route-1, the timing ECO
 attempts, the global router over the SRAMs, DRC), function.rst (bench,
 coverage, mutants), floorplan_check.rst (the floorplan check on route-2 and
-place-4, planted faults), corner.rst (place-4 to route-5 on the corner
-floorplan), cap_ratio.rst (extracted against estimated capacitance),
+place-4, planted faults), corner.rst (place-4 to route-5e and signoff-a on the
+corner floorplan), cap_ratio.rst (extracted against estimated capacitance),
 eco_route.rst (incremental routing on the routed database, eco-2 to eco-4),
-revision_b.rst and views.rst. The layout pictures are place.png (place-5)
-and route.png (route-5), drawn by flow/layout_image.py at 800 pixels.
+revision_b.rst (the trials, eco-b, eco-b2 and signoff-b), views.rst and
+release.rst (make signoff from a clean checkout). The layout pictures are
+place.png (place-5) and route.png (route-5e), drawn by flow/layout_image.py
+at 800 pixels. record-a and record-b wrote runs/signoff.csv with ``--record``
+and every check that gives a figure. signoff-a and signoff-b are whole runs
+with the release bars.

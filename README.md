@@ -8,9 +8,10 @@ LTE-M narrowband to DC in each of its two extraction channels, decimates to
 tracks phase and frequency on the DMRS, combines the antennas, accumulates
 repetitions in six SRAM macros and streams the combined resource elements to
 the demodulator. It also carries the 129-bit wideband PUSCH bus across the
-block through two register stages.
+block through two register stages. Revision B is an ECO on revision A's
+routed database that moves the demodulator stream to the south edge.
 
-![routed layout of revision A, route-5](runs/route.png)
+![routed layout of revision A, route-5e](runs/route.png)
 
 The specification is doc/plan.rst, the port and register reference
 doc/interface.rst, the review table doc/design_review.rst and what chip
@@ -18,69 +19,66 @@ integration needs doc/integration.rst.
 
 ## Status
 
-The block is **not signed off**, and release 1.0 has not been made. The RTL
-is frozen at commit 497a6fe (doc/plan.rst, RTL freeze). Revision A's best
-layout is route-5e: route-5 (flow at commit f2d3c1b, the corner floorplan)
-after `make timing-eco` at commit fcc21bf. Run records are in runs/
-(runs/README.rst, runs/corner.rst).
+Both revisions are **signed off**. The RTL is frozen at commit 497a6fe
+(doc/plan.rst, RTL freeze). signoff/pending is empty.
 
-On route-5e sign-off's slack and electrical checks pass every item: setup
-+0.278 ns and hold +0.029 ns at the worst corners in both modes, the
-pt_out budget +2.153 ns, and no pin over its slew or capacitance limit. On
-route-5, from which it differs by 29 added and 7 resized cells, every other
-check that was run passed, LVS included, and so did the project's own
-checks. DRC has no result on the corner floorplan: both whole
-`signoff run signoff/nbfe.toml` runs (route-4, `make signoff` from a clean
-checkout at commit 1142404, and route-5) were killed by the machine's
-out-of-memory killer during DRC, with two DRC jobs side by side. That is the
-one row of signoff/pending. DRC, LVS, gatesim, rtl, power and ir were not
-run on route-5e itself, and no whole run has been made on it.
+| Revision | Database | Run | Commit | Verdict |
+|---|---|---|---|---|
+| A | route-5e: the flow to GDS, then `make timing-eco` (build/flow/results/nbfe/eco/6_final) | signoff-a, `signoff run signoff/nbfe.toml --release` | 21060a2 | SIGNOFF PASS nbfe: 30 passed; not applicable: frozen, rebuilt, levels, faults |
+| B | eco-b2: `make eco-b` on route-5e (build/eco_b/results/6_final) | signoff-b, `signoff run signoff/nbfe_b.toml --release` | dd58112 | SIGNOFF PASS nbfe_b: 31 passed; not applicable: rebuilt, levels, faults |
 
-Revision B was built by `make eco-b` on route-5 (before A's timing ECO): 67
-cells added and none moved, the demodulator outputs +1.491 ns at B's 52%
-budget, and sign-off's frozen, equiv, rtl and LVS checks pass. It inherits
-route-5's hold and slice 0 misses (runs/revision_b.rst), and it is not
-signed off.
+The project's own checks pass on both layouts: the floorplan check
+(revision B in its own mode), the scan shift through all 12 chains, the
+four-state reset check and TopMetal2 (`make checks`, `make checks-b`). The
+hand-off views of both revisions are built from the signed-off databases and
+pass the view check (runs/views.rst). The figures below come from those
+runs, whose records are runs/corner.rst (A) and runs/revision_b.rst (B).
 
-| Target | Specification | Revision A | Run |
+| Target | Specification | Revision A (signoff-a) | Revision B (signoff-b) |
 |---|---|---|---|
-| core clock | 117.5 MHz (8.51 ns) | setup +0.278 ns (slow corner, extracted), met at every corner and mode; B +0.289 ns | route-5e, eco-b |
-| pass-through budget | 50% each side | pt_out output +2.153 ns | route-5e |
-| demodulator budget | A 40%, B 52% | B +1.491 ns at 52% | eco-b |
-| hold | no negative slack | +0.029 ns (fast corner), both modes; route-5 -0.023 ns on 3 pins | route-5e |
-| slew and capacitance | Liberty and SDC limits | none over; route-5 had 2 over slew and 5 over 300 fF | route-5e |
-| port buffers | every digital port | passed | route-5 |
-| sustained input | at least 263 pairs a kcycle | 263 (bench_sample_pairs_per_kcycle) | route-5 |
-| cells | about 32,000 planned, 64,000 ceiling | 80,203 synthesized with kept flip-flops (re-planned, doc/plan.rst, Size) | route-5 |
-| outline | die 4,410,000 to 4,499,000 um2, about 3:2 | 2,570.88 x 1,732.50 um (4,454,050 um2, 1.48:1) | route-5 |
-| routed area | | 2,444,294 um2 with macros (58%) | route-5 |
-| static IR drop | 3% per rail | passed (sign-off's ir check) | route-4 |
-| RTL line and branch coverage | 90% | 98.87% and 98.13% | mut-1 |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 and 18 | mut-1 |
-| scan chains | at most about 1,000 flops, ring on its own | 11 core chains of 906 or 907 and a ring chain of 195, all shift | route-5 |
-| LVS | clean | passed | route-4 |
-| DRC | clean, no waiver | no result on the corner floorplan (runs killed); passed on route-1 | route-1 |
-| TopMetal2 | nothing drawn | no shape (scripts/check_topmetal2.py) | route-5 |
+| core clock | 117.5 MHz (8.51 ns), ring 25 MHz | setup +0.278 ns (func, slow, extracted); scan shift +3.240 ns | +0.278 ns; scan shift +3.240 ns |
+| hold | no negative slack, fast corner too | +0.029 ns (fast), both modes | +0.029 ns |
+| pass-through budget | 50% (4.26 ns) each side | pt_out +2.153 ns, the worst output | met; every output at least +1.330 ns |
+| demodulator budget | A 40% (3.40 ns), B 52% (4.43 ns) | met; every output at least +2.153 ns | +1.330 ns (demod_tlast) |
+| grant input budget | A 45%, B 55% (4.68 ns) | met; every register input at least +0.278 ns | met; at least +0.278 ns |
+| slew, capacitance, fanout | Liberty and SDC limits | none over (worst 0.572 ns, 288.9 fF) | none over |
+| port skew | sign-off's limit 0.5 ns | 0.192 ns (core_clk, slow) | 0.192 ns |
+| sustained input | one sample pair per 3.8 cycles (263 a kcycle) | 263 | 263 |
+| cells | about 32,000 planned, re-planned to 64,000 (doc/plan.rst, Size) | 80,145 logic cells synthesized, 100,314 placed | 100,417 placed |
+| ECO size | at most 1,000 cells added or moved | | 67 added, 0 moved |
+| outline | about 3:2, die 4,410,000 to 4,499,000 um2 | 2,571.84 x 1,732.50 um (4,455,713 um2, 1.48:1) | the same |
+| utilization | 48% at the start | 57.8% after routing, macros included | 57.8% |
+| static IR drop | 3% per rail | 0.058% VDD, 0.053% VSS | passed |
+| power | | 108.0 mW, workload at the typical corner | 108.0 mW |
+| layers | signals Metal1 to Metal5, TopMetal2 free | no net above Metal5, no shape on TopMetal2 | the same |
+| DRC | clean, no waiver | 0 (590 rules; the kit's extra and density rules not run) | 0 |
+| LVS | clean | passed | passed |
+| RTL coverage | 90% lines and branches | 98.87% and 98.13% | the same |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | the same |
+| scan chains | about 1,000 flip-flops at most, ring on its own | 11 core chains of 906 or 907 and a ring chain of 195, all shift | the same |
 
-Closed on route-5: lock, design, size, bench, structure, coverage,
-crossings, antenna, equiv, placement, parasitics, grid, corners, gatesim,
-macros, rtl, clocks, constrained, exceptions, sdc, power, mutants, routing,
-ir and lvs, and the project's own checks (floorplan, scan shift through all
-12 chains, four-state reset, TopMetal2). The rtl check, which failed on
-route-2, passes since synthesis keeps every flip-flop as a named single-bit
-cell. The record check differs from runs/signoff.csv (route-1) in wire
-length and excepted endpoints until a whole run is recorded.
-
-Open: DRC (signoff/pending). `make signoff` does not yet run `make
-timing-eco` ahead of sign-off, so from a clean checkout it judges route-5's
-database with its hold and slice 0 misses. The accumulator's forwarding
-proof (`make -C tests/unit/sets formal`) is unbounded: k-induction over six
-cycles with smtbmc and z3, with strengthening invariants that the proof also
-checks. No locked limit was found to misstate the requirements.
+What the checks leave out is written in the runs' notes and stands here in
+brief. DRC ran the kit's main deck in tiles with the SRAMs as black boxes,
+without the kit's extra rules (sign-off leaves them out above 10,000 cells)
+and without density. The static drop is computed with ideal supplies on the
+TopMetal1 straps, so the chip's own drop above them adds to it. Power comes
+from a workload run without cell delays, so glitch power is left out. The
+equivalence and rtl checks compare with scan_en and test_mode at 0; the scan
+paths are covered by the project's scan shift check. Six mutants survive
+(runs/function.rst): two are caught by unit benches and four change no port.
 
 The design has one level, so flat timing across a hierarchy does not apply,
 and the constraints do not limit clock-path slew, so no own slew check is
-needed. Sign-off's clocks check measures skew at the port registers.
+needed. The accumulator's forwarding proof (`make -C tests/unit/sets
+formal`) is unbounded: k-induction over six cycles with smtbmc and z3. No
+locked limit was found to misstate the requirements, in the comparison of
+signoff/nbfe.limits.toml and signoff/nbfe_b.limits.toml with the
+requirements' Targets and Change order B.
+
+Open: `make signoff` as one run from a clean checkout is in progress at
+commit 5877ed4 (runs/release.rst). The flow's stages up to the clock tree
+have been rebuilt in a clean checkout byte for byte equal to route-5e's.
+Release 1.0 is not yet recorded.
 
 ## Tools
 
@@ -96,13 +94,13 @@ Python 3, KLayout and the IHP SG13G2 kit in $PDK_ROOT/ihp-sg13g2.
 | `make ci` | the test command: model, unit benches, sign-off's lock, design, bench, coverage and mutants, the flow through global placement with its checks, and `signoff run --early` |
 | `make unit` | unit benches against the C model |
 | `make bench` | the top-level bench through sign-off |
-| `make place`, `make cts`, `make route`, `make final` | the flow by stage; each stage is redone when the content of its inputs changes |
-| `make signoff` | the flow to GDS, the whole sign-off run and `make checks` |
-| `make checks` | the project's own checks on the final layout: floorplan and scan targets, scan shift, four-state reset, TopMetal2 |
-| `make views` | hand-off views in build/views: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC |
+| `make place`, `make cts`, `make route`, `make final` | the flow by stage; each stage is redone when the content of its inputs changes, at its own pinned thread count |
 | `make timing-eco` | the last timing and electrical repairs on the final database, routed incrementally, in build/flow/results/nbfe/eco |
-| `make eco-b`, `make signoff-b` | revision B as an ECO on the final database, and its sign-off and own checks |
-| `make grt-report`, `make place-report` | timing, detours and density at global route and placement |
+| `make signoff` | the flow to GDS, the timing ECO, revision A's whole sign-off and `make checks`, then revision B and its sign-off and `make checks-b` |
+| `make checks`, `make checks-b` | the project's own checks on each revision's layout: floorplan and scan targets, scan shift, four-state reset, TopMetal2 |
+| `make eco-b`, `make signoff-b` | revision B as an ECO on A's signed-off database, and its sign-off and own checks |
+| `make views` | hand-off views in build/views/a and build/views/b: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC, then the view check |
+| `make grt-report`, `make place-report`, `make route-report` | timing, detours, density and the layout picture |
 
 Build output goes to build/. `design.json` is written by
 scripts/design_json.py from rtl/ and tb/runs.txt.
