@@ -8,16 +8,16 @@ at a fixed count. A checkout of commit 30de4c2 with an empty build folder
 was built with ``make eco-b``, and its databases were compared with those of
 route-5e and eco-b2:
 
-=====================  ==============================================
-Stage result           Against route-5e
-=====================  ==============================================
-1_synth.v, 1_synth.odb  byte for byte equal
-2_floorplan.odb        byte for byte equal
-3_3_place_gp.odb       byte for byte equal
-3_place.odb            byte for byte equal
-4_cts.odb              byte for byte equal
-5_1_grt.odb            differs in the file, equal as DEF (write_def)
-=====================  ==============================================
+=========================  ==============================================
+Stage result               Against route-5e
+=========================  ==============================================
+1_synth.v, 1_synth.odb     byte for byte equal
+2_floorplan.odb            byte for byte equal
+3_3_place_gp.odb           byte for byte equal
+3_place.odb                byte for byte equal
+4_cts.odb                  byte for byte equal
+5_1_grt.odb                differs in the file, equal as DEF (write_def)
+=========================  ==============================================
 
 The rest of that build and the one ``make signoff`` from a second clean
 checkout (commit 5877ed4) were still running when this record was written.
