@@ -24,7 +24,7 @@ views: timing-eco eco-b
 
 check-views: check-views-a check-views-b
 
-# Every step is an OpenROAD session of its own, with one corner loaded, because with several corners the fast timing
+# Every step is an OpenROAD process of its own, with one corner loaded, because with several corners the fast timing
 # model gets the slow corner's clock-to-output. A corner writes its timing model and SPEF, the slow corner also the
 # netlist and LEF, and a mode its constraints.
 define revision_views

@@ -6,7 +6,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set rules $platform/rcx_patterns.rules
 
-# corner libraries, the slow corner's for the sessions that write a mode's constraints
+# corner libraries, the slow corner's for the runs that write a mode's constraints
 # the kit characterizes the SRAM fast corner at -55 C only, against -40 C for the standard cells
 set conditions {
     slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
@@ -118,6 +118,6 @@ if {$step in {func scan}} {
         write_abstract_lef -bloat_occupied_layers $views/nbfe.lef
     }
 
-    # written last, because make takes the timing model as the sign of a complete session
+    # written last, because make takes the timing model as the sign of a complete run
     write_timing_model -library_name nbfe_$corner -cell_name nbfe $views/nbfe_$corner.lib
 }

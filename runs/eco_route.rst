@@ -15,7 +15,7 @@ and scripts/compare_wires.py compared each result with route-2's
 Cause of the router's stop
 --------------------------
 
-The route-1 attempt extracted parasitics in the same session as its
+The route-1 attempt extracted parasitics in the same OpenROAD process as its
 reroute. Extraction rewrites every net's wire in driver order, as paths of
 many points with branches, without changing its shapes. The detailed router
 reads a database's wires back through its own parser, which takes such paths
@@ -52,7 +52,7 @@ pin_access before detailed_route does not cause the stop.
 Clock rules read back
 ---------------------
 
-Read in a new session without any change, route-2's 5_2_route.odb shows 99
+Read in a new process without any change, route-2's 5_2_route.odb shows 99
 spacing violations (78 on Metal1, 21 on Metal2), all between a clock net and
 a rail or a neighbour, under the clock nets' non-default rule (CTS_NDR_0 to
 7, 0.36 and 0.42 um spacing where the layers need 0.18 and 0.21 um). The
@@ -66,7 +66,7 @@ Fix
 ---
 
 No flow setting changes, since the route stage's databases are read back
-correctly as they are. The ECO stage extracts parasitics in a session of its
+correctly as they are. The ECO stage extracts parasitics in an OpenROAD process of its
 own (flow/extract_corners.tcl) and reads the SPEF files. Before it routes,
 the library refuses any database whose wires are in driver order (FLW-0960),
 and it detaches the non-default rules of unchanged nets while the router

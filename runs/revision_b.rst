@@ -137,7 +137,7 @@ electrical   fail, 38 slew and 59 capacitance pins at the slow corner, 13 scan_i
 The slack and electrical misses are route-2's own. The slew and capacitance
 reports list the same pins as route-2's sign-off run, and no miss lies on a
 demodulator or grant path. On the extracted wires of the routed trial (the
-flow's extraction, read in a session of its own) the worst demodulator
+flow's extraction, read in a process of its own) the worst demodulator
 output is again demod_tdata[35]::
 
     0.001    2.967 ^ u_demod_tx/demod_tdata[35]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)

@@ -363,7 +363,7 @@ def check_liberty(folder, sdc, ports, used, findings):
             findings.error(f"{corner} Liberty: {pin} is no port of the netlist")
         findings.note(f"{corner} Liberty: {len(ports)} ports, {arcs_checked} arcs of the constrained ports")
 
-    # With several corners loaded in one session, the fast model gets the slow clock-to-output. Every output's
+    # With several corners loaded in one OpenROAD process, the fast model gets the slow clock-to-output. Every output's
     # unloaded delay must therefore fall from the slow to the typical to the fast model.
     wrong = [key for key in first_delays["slow"]
              if not (first_delays["fast"].get(key, 1e9) < first_delays["typ"].get(key, 1e9)
