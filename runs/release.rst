@@ -17,7 +17,15 @@ Stage result               Against route-5e
 3_place.odb                byte for byte equal
 4_cts.odb                  byte for byte equal
 5_1_grt.odb                differs in the file, equal as DEF (write_def)
+6_final.def, 6_final.v     byte for byte equal
+6_final.spef               equal but for the date line
+6_final.gds                equal but for the dates (scripts/same_layout.py)
 =========================  ==============================================
+
+scripts/same_layout.py hashes every GDS record with the dates of the
+library and of each structure left out. It reported DIFFER on revision A's
+and B's GDS, and on a copy of route-5's GDS with one coordinate changed by
+one unit, and stopped with an error on a copy cut short.
 
 The rest of that build and the one ``make signoff`` from a second clean
 checkout (commit 5877ed4) were still running when this record was written.
