@@ -6,7 +6,7 @@ synthesis to placement, eight for the clock tree to the final report, six
 for the ECOs), whatever NUM_CORES says, because a stage repeats exactly only
 at a fixed count. A checkout of commit 30de4c2 with an empty build folder
 was built with ``make eco-b``, and its databases were compared with those of
-route-5e and eco-b2:
+route-5 and route-5e, and then eco-b2:
 
 =========================  ==============================================
 Stage result               Against route-5e
@@ -20,12 +20,21 @@ Stage result               Against route-5e
 6_final.def, 6_final.v     byte for byte equal
 6_final.spef               equal but for the date line
 6_final.gds                equal but for the dates (scripts/same_layout.py)
+eco/6_final.def, .v        byte for byte equal
+eco/6_final.spef           equal but for the date line
+eco/6_final.gds            equal but for the dates
+B's 6_final.def, .v        byte for byte equal to eco-b2's
+B's 6_final.spef, .gds     equal to eco-b2's but for the dates
 =========================  ==============================================
+
+That build (run clean-1) took 2 hours 17 minutes at a lower priority beside
+other runs. Every database that signoff-a and signoff-b judged was therefore
+rebuilt unchanged from committed files.
 
 scripts/same_layout.py hashes every GDS record with the dates of the
 library and of each structure left out. It reported DIFFER on revision A's
 and B's GDS, and on a copy of route-5's GDS with one coordinate changed by
 one unit, and stopped with an error on a copy cut short.
 
-The rest of that build and the one ``make signoff`` from a second clean
-checkout (commit 5877ed4) were still running when this record was written.
+The one ``make signoff`` from a second clean checkout (commit 5877ed4, run
+clean-2) was still running when this record was written.
