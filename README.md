@@ -63,8 +63,9 @@ without the kit's extra rules (sign-off leaves them out above 10,000 cells)
 and without density. The static drop is computed with ideal supplies on the
 TopMetal1 straps, so the chip's own drop above them adds to it. Power comes
 from a workload run without cell delays, so glitch power is left out. The
-equivalence and rtl checks compare with scan_en and test_mode at 0; the scan
-paths are covered by the project's scan shift check. Six mutants survive
+equivalence and rtl checks compare with scan_en and test_mode at 0, and the
+project's scan shift check simulates the shift through every chain of the
+final netlist. Six mutants survive
 (runs/function.rst): two are caught by unit benches and four change no port.
 
 The design has one level, so flat timing across a hierarchy does not apply,
