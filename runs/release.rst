@@ -36,5 +36,26 @@ library and of each structure left out. It reported DIFFER on revision A's
 and B's GDS, and on a copy of route-5's GDS with one coordinate changed by
 one unit, and stopped with an error on a copy cut short.
 
-The one ``make signoff`` from a second clean checkout (commit 5877ed4, run
-clean-2) was still running when this record was written.
+make signoff (clean-2)
+----------------------
+
+``make signoff`` was started in a second clean checkout of commit 5877ed4
+with an empty build folder. The flow to GDS and the timing ECO took 1 hour
+46 minutes, and revision A's whole ``signoff run signoff/nbfe.toml``
+started at 20:22. Without ``--release``, sign-off's drc also runs the kit's
+extra rules, which the release bar leaves out above 10,000 cells. By 22:40
+every check had passed but drc, in which the main deck, the well rules and
+five of the six jobs of extra rules had ended with no marker, and the sixth
+(extra4) was still running after 2 hours 15 minutes::
+
+    PASS  electrical   19 of 19 items passed, 212 s
+    PASS  slack        39 of 39 items passed, 218 s
+    PASS  gatesim      24 of 24 items passed, 371 s
+    PASS  mutants      2 of 2 items passed, 474 s
+    PASS  ir           2 of 2 items passed, 642 s
+    PASS  lvs          11 of 11 items passed, 872 s
+
+Revision B's part of ``make signoff`` (the ECO, its whole sign-off with
+the extra rules and ``make checks-b``) comes after A's, so the whole target
+takes about 7 hours with two runs of the extra rules. The extra rules have
+not been run on revision B.

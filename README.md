@@ -76,10 +76,27 @@ locked limit was found to misstate the requirements, in the comparison of
 signoff/nbfe.limits.toml and signoff/nbfe_b.limits.toml with the
 requirements' Targets and Change order B.
 
-Open: `make signoff` as one run from a clean checkout is in progress at
-commit 5877ed4 (runs/release.rst). The flow's stages up to the clock tree
-have been rebuilt in a clean checkout byte for byte equal to route-5e's.
-Release 1.0 is not yet recorded.
+## Release 1.0
+
+Release 1.0 is the commit that carries this README. Its verdicts are those
+of the two release runs in the table above: SIGNOFF PASS for nbfe
+(revision A) and SIGNOFF PASS for nbfe_b (revision B). A build of commit
+30de4c2 from a clean checkout with an empty build folder (`make eco-b`,
+run clean-1) gave route-5, route-5e and revision B's database equal to the
+signed-off ones: DEF and netlist byte for byte, SPEF and GDS but for their
+dates (runs/release.rst). No file that `make signoff` reads has changed
+since then.
+
+Open:
+
+- `make signoff` as one run from a clean checkout (clean-2, commit 5877ed4)
+  had not ended at this commit. Revision A's plain sign-off run in it had
+  passed every check but drc, whose sixth job of the kit's extra rules was
+  still running. The whole target takes about 7 hours, because a run
+  without `--release` also runs those extra rules, about 2 hours 45
+  minutes for each revision.
+- The kit's extra DRC rules have not been run on revision B. Its release
+  run leaves them out, as the release bar does above 10,000 cells.
 
 ## Tools
 
