@@ -78,7 +78,7 @@ requirements' Targets and Change order B.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README. Its verdicts are those
+Release 1.0 is the commit that adds this section. Its verdicts are those
 of the two release runs in the table above: SIGNOFF PASS for nbfe
 (revision A) and SIGNOFF PASS for nbfe_b (revision B). A build of commit
 30de4c2 from a clean checkout with an empty build folder (`make eco-b`,
