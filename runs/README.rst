@@ -37,7 +37,7 @@ eco-b2     acd4d10  revision B, routed    n/a     n/a     n/a     n/a       n/a 
 record-b   dd58112  B sign-off figures    +0.278  0.000   +0.029  n/a       n/a  1,543,115
 signoff-b  dd58112  B whole, PASS         +0.278  0.000   +0.029  0         0    1,543,115
 clean-1    30de4c2  A and B rebuilt       n/a     n/a     n/a     n/a       n/a  n/a (equal to route-5e, eco-b2)
-clean-2    5877ed4  make signoff, A drc   n/a     n/a     n/a     n/a       n/a  n/a (extra rules still running)
+clean-2    5877ed4  make signoff, A PASS  +0.278  0.000   +0.029  0         0    1,541,946 (B part stopped)
 =========  =======  ====================  ======  ======  ======  ========  ===  =========================
 
 Runs marked (tree) were made on the working tree before the flow was

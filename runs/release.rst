@@ -43,10 +43,8 @@ make signoff (clean-2)
 with an empty build folder. The flow to GDS and the timing ECO took 1 hour
 46 minutes, and revision A's whole ``signoff run signoff/nbfe.toml``
 started at 20:22. Without ``--release``, sign-off's drc also runs the kit's
-extra rules, which the release bar leaves out above 10,000 cells. By 22:40
-every check had passed but drc, in which the main deck, the well rules and
-five of the six jobs of extra rules had ended with no marker, and the sixth
-(extra4) was still running after 2 hours 15 minutes::
+extra rules, which the release bar leaves out above 10,000 cells. The run
+took 2 hours 41 minutes, nearly all of it in drc, and passed::
 
     PASS  electrical   19 of 19 items passed, 212 s
     PASS  slack        39 of 39 items passed, 218 s
@@ -54,8 +52,19 @@ five of the six jobs of extra rules had ended with no marker, and the sixth
     PASS  mutants      2 of 2 items passed, 474 s
     PASS  ir           2 of 2 items passed, 642 s
     PASS  lvs          11 of 11 items passed, 872 s
+    PASS  drc          3 of 3 items passed, 9671 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS nbfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Revision B's part of ``make signoff`` (the ECO, its whole sign-off with
-the extra rules and ``make checks-b``) comes after A's, so the whole target
-takes about 7 hours with two runs of the extra rules. The extra rules have
-not been run on revision B.
+The figures equal those of signoff-a. ``make checks`` followed in the same
+target and passed: the floorplan check, TopMetal2, the scan shift (12
+passed, 0 failed) and the four-state reset check (4 passed, 0 failed).
+
+Revision B's part of the target (``make eco-b``, its whole sign-off with
+the extra rules and ``make checks-b``) had just started when the run was
+stopped, because a second run of the extra rules (about 2 hours 40
+minutes) would not have ended in the time left. The whole target therefore
+takes about 7 hours. On revision B the extra rules have not been run; its
+release run (signoff-b) passed without them, as the release bar allows.

@@ -25,6 +25,7 @@ Both revisions are **signed off**. The RTL is frozen at commit 497a6fe
 | Revision | Database | Run | Commit | Verdict |
 |---|---|---|---|---|
 | A | route-5e: the flow to GDS, then `make timing-eco` (build/flow/results/nbfe/eco/6_final) | signoff-a, `signoff run signoff/nbfe.toml --release` | 21060a2 | SIGNOFF PASS nbfe: 30 passed; not applicable: frozen, rebuilt, levels, faults |
+| A | route-5e rebuilt by `make signoff` from a clean checkout | clean-2, `signoff run signoff/nbfe.toml` within `make signoff`, extra DRC rules included | 5877ed4 | SIGNOFF PASS nbfe: 30 passed; not applicable: frozen, rebuilt, levels, faults |
 | B | eco-b2: `make eco-b` on route-5e (build/eco_b/results/6_final) | signoff-b, `signoff run signoff/nbfe_b.toml --release` | dd58112 | SIGNOFF PASS nbfe_b: 31 passed; not applicable: rebuilt, levels, faults |
 
 The project's own checks pass on both layouts: the floorplan check
@@ -78,25 +79,28 @@ requirements' Targets and Change order B.
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section. Its verdicts are those
-of the two release runs in the table above: SIGNOFF PASS for nbfe
-(revision A) and SIGNOFF PASS for nbfe_b (revision B). A build of commit
-30de4c2 from a clean checkout with an empty build folder (`make eco-b`,
-run clean-1) gave route-5, route-5e and revision B's database equal to the
-signed-off ones: DEF and netlist byte for byte, SPEF and GDS but for their
-dates (runs/release.rst). No file that `make signoff` reads has changed
-since then.
+Release 1.0 is the commit that last changed this section. Its verdicts are
+SIGNOFF PASS for nbfe (revision A) and SIGNOFF PASS for nbfe_b (revision
+B), from the release runs in the table above.
+
+`make signoff` from a clean checkout of commit 5877ed4 with an empty build
+folder (run clean-2) rebuilt revision A and gave SIGNOFF PASS nbfe (30
+passed; not applicable: frozen, rebuilt, levels, faults) in a run without
+`--release`, so with the kit's extra DRC rules, and `make checks` passed.
+A build of commit 30de4c2 from a clean checkout (`make eco-b`, run clean-1)
+gave route-5, route-5e and revision B's database equal to the signed-off
+ones: DEF and netlist byte for byte, SPEF and GDS but for their dates
+(runs/release.rst). No file that `make signoff` reads has changed since
+then.
 
 Open:
 
-- `make signoff` as one run from a clean checkout (clean-2, commit 5877ed4)
-  had not ended at this commit. Revision A's plain sign-off run in it had
-  passed every check but drc, whose sixth job of the kit's extra rules was
-  still running. The whole target takes about 7 hours, because a run
-  without `--release` also runs those extra rules, about 2 hours 45
-  minutes for each revision.
+- Revision B's part of clean-2 was stopped as it started. The target takes
+  about 7 hours, because a run without `--release` spends about 2 hours 40
+  minutes on the extra rules for each revision.
 - The kit's extra DRC rules have not been run on revision B. Its release
   run leaves them out, as the release bar does above 10,000 cells.
+- DRC density rules were not checked on either revision.
 
 ## Tools
 
