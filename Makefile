@@ -49,11 +49,19 @@ check-final-floorplan: timing-eco
 
 checks: check-final-floorplan check-topmetal2 check-scan check-reset
 
+# Revision B's ECO and sign-off need only A's final database, so they run beside A's sign-off, each sign-off on
+# SIGNOFF_CORES of the 15 cores; B's output goes to its log and is printed once both are done.
+SIGNOFF_CORES ?= 7
+SIGNOFF_B_LOG := $(BUILD)/signoff-b.log
+
 signoff: timing-eco
-	@status=0; \
-	signoff run $(CONFIG) || status=1; \
+	@status=0; mkdir -p $(BUILD); \
+	$(MAKE) --no-print-directory signoff-b SIGNOFF_CORES=$(SIGNOFF_CORES) > $(SIGNOFF_B_LOG) 2>&1 & b=$$!; \
+	echo "signoff: revision B runs beside A, its log in $(SIGNOFF_B_LOG)"; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory signoff-b || status=1; \
+	wait $$b || status=1; \
+	echo "== revision B ($(SIGNOFF_B_LOG))"; cat $(SIGNOFF_B_LOG); \
 	exit $$status
 
 clean:

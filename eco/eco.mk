@@ -41,6 +41,6 @@ checks-b: eco-b
 
 signoff-b: eco-b
 	@status=0; \
-	signoff run signoff/nbfe_b.toml || status=1; \
+	signoff run signoff/nbfe_b.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory checks-b || status=1; \
 	exit $$status
