@@ -180,6 +180,33 @@ The RTL, the registers, the clock tree, the outline, the supply grid and
 every other pin are those of revision A. B's sign-off compares its ports,
 logic, clock tree, outline and other pins with A's final database.
 
+Fill and density
+----------------
+
+The block is delivered without metal, Activ or GatPoly fill, and the
+sign-off DRC leaves density out. The kit's density rules, run on each
+revision's final GDS by ``make density-report`` (runs/layout_probes.rst,
+runs density-a and density-b), give these figures for revision A:
+
+==========  =======  ============  ======================================
+Layer       Density  Kit's limits  Rules that fail without fill
+==========  =======  ============  ======================================
+Activ       31.03%   35% to 55%    AFil.g (global minimum)
+GatPoly     18.44%   at least 15%  none
+Metal1      26.46%   35% to 60%    M1.j, M1Fil.h in 3 windows of 800 um
+Metal2      13.91%   35% to 60%    M2.j, M2Fil.h in 24 windows
+Metal3      17.18%   35% to 60%    M3.j, M3Fil.h in 24 windows
+Metal4      13.44%   35% to 60%    M4.j, M4Fil.h in 23 windows
+Metal5      12.17%   35% to 60%    M5.j, M5Fil.h in 24 windows
+TopMetal1   16.27%   25% to 70%    TM1.c
+TopMetal2   0%       25% to 70%    TM2.c (left free for the chip)
+==========  =======  ============  ======================================
+
+Revision B's figures differ by at most 0.06 points. No maximum-density rule
+fails, so the chip's fill over the block can bring every layer to its
+minimum; fill and the density check belong to chip integration, with the
+chip's own TopMetal2 wiring counted on that layer.
+
 Views
 -----
 

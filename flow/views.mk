@@ -16,7 +16,7 @@ VIEWS_B_CONFIG := signoff/nbfe_b.toml
 VIEWS_B_REPORT ?= $(BUILD)/signoff/nbfe_b/report.json
 
 .PHONY: views views-a views-b check-views check-views-a check-views-b check-views-self-test \
-	check-topmetal2 check-topmetal2-self-test
+	check-topmetal2 check-topmetal2-self-test density-report
 
 views: timing-eco eco-b
 	$(MAKE) --no-print-directory views-a views-b
@@ -72,3 +72,8 @@ check-topmetal2:
 
 check-topmetal2-self-test:
 	$(TOPMETAL2_CHECK) --self-test $(BUILD)/topmetal2
+
+# the kit's density rules on each revision's final layout, as figures for the chip's fill (scripts/density_report.sh)
+density-report: timing-eco eco-b
+	scripts/density_report.sh $(VIEWS_A_GDS) $(BUILD)/density/a $(NUM_CORES)
+	scripts/density_report.sh $(VIEWS_B_GDS) $(BUILD)/density/b $(NUM_CORES)

@@ -38,6 +38,13 @@ record-b   dd58112  B sign-off figures    +0.278  0.000   +0.029  n/a       n/a 
 signoff-b  dd58112  B whole, PASS         +0.278  0.000   +0.029  0         0    1,543,115
 clean-1    30de4c2  A and B rebuilt       n/a     n/a     n/a     n/a       n/a  n/a (equal to route-5e, eco-b2)
 clean-2    5877ed4  make signoff, A PASS  +0.278  0.000   +0.029  0         0    1,541,946 (B part stopped)
+release-a  deb6136  whole sign-off, PASS  +0.278  0.000   +0.029  0         0    1,541,946
+release-b  deb6136  B whole, PASS         +0.278  0.000   +0.029  0         0    1,543,115
+density-a  deb6136  kit's density rules   n/a     n/a     n/a     n/a       13   n/a (minimums, no fill)
+density-b  deb6136  kit's density rules   n/a     n/a     n/a     n/a       13   n/a (minimums, no fill)
+antenna-a  deb6136  strict antenna deck   n/a     n/a     n/a     n/a       1    n/a (one net at 204.7)
+antenna-b  deb6136  strict antenna deck   n/a     n/a     n/a     n/a       1    n/a (the same net)
+antkit-a   deb6136  kit's antenna deck    n/a     n/a     n/a     n/a       0    n/a
 =========  =======  ====================  ======  ======  ======  ========  ===  =========================
 
 Runs marked (tree) were made on the working tree before the flow was
@@ -60,4 +67,8 @@ release.rst (make signoff from a clean checkout). The layout pictures are
 place.png (place-5) and route.png (route-5e), drawn by flow/layout_image.py
 at 800 pixels. record-a and record-b wrote runs/signoff.csv with ``--record``
 and every check that gives a figure. signoff-a and signoff-b are whole runs
-with the release bars.
+with the release bars, and release-a and release-b repeat them at the
+release commit. density-a and density-b (the kit's density rules, whose DRC
+column counts failing rules) and antenna-a and antenna-b (a stricter copy of
+the kit's antenna deck, whose column counts nets over 200) and antkit-a
+(the kit's antenna deck itself) are recorded in layout_probes.rst.

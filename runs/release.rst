@@ -68,3 +68,24 @@ stopped, because a second run of the extra rules (about 2 hours 40
 minutes) would not have ended in the time left. The whole target therefore
 takes about 7 hours. On revision B the extra rules have not been run; its
 release run (signoff-b) passed without them, as the release bar allows.
+
+Release runs at the release commit (release-a, release-b)
+---------------------------------------------------------
+
+``signoff run signoff/nbfe.toml -j 4 --release`` and ``signoff run
+signoff/nbfe_b.toml -j 4 --release`` ran side by side at commit deb6136 on
+route-5e and eco-b2, the databases that clean-1 showed to be rebuilt
+unchanged. No file that sign-off reads had changed since signoff-a and
+signoff-b, and every figure equals theirs::
+
+    PASS  drc          3 of 3 items passed, 1265 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 2053 s
+    figures: ... setup_slack_ns=0.27791 hold_slack_ns=0.029244 ...
+    SIGNOFF PASS nbfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  drc          3 of 3 items passed, 1541 s
+    SIGNOFF PASS nbfe_b: 31 passed; not applicable: rebuilt, levels, faults
+
+They took 34 and 36 minutes. In release-b, cells_added is 67 and
+cells_moved 0, as in signoff-b.

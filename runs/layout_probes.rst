@@ -1,0 +1,86 @@
+Density and a stricter antenna reading of the final layouts
+===========================================================
+
+Sign-off's drc check leaves density out (its note: "density was not
+checked"), and its antenna check judges the routed database with the LEF
+antenna values. Two runs of the kit's own decks read the final GDS of both
+revisions beyond that: the density rules, and a stricter copy of the kit's
+antenna deck. Neither is a sign-off check, and neither changed the design.
+
+Density (density-a, density-b)
+------------------------------
+
+``make density-report`` runs the kit's DRC runner with ``--density_only``
+on each revision's final GDS (scripts/density_report.sh). It was run at
+commit deb6136 on route-5e's GDS (build/flow/results/nbfe/eco/6_final.gds)
+and on eco-b2's (build/eco_b/results/6_final.gds), two threads each, 14
+minutes each. The kit's lines for revision A::
+
+    Activ      Density % = 31.03%  [Min = 35.00%,  Max = 55.00%]
+    GatPoly    Density % = 18.44%  [Min = 15.00%]
+    Metal1     Density % = 26.46%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 13.91%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 17.18%  [Min = 35.00%,  Max = 60.00%]
+    Metal4     Density % = 13.44%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % = 12.17%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal1  Density % = 16.27%  [Min = 25.00%,  Max = 70.00%]
+    TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+    LBE        Density % =  0.00%  [Max = 20.00%]
+    Violated rules are : {'M4.j', 'M2Fil.h', 'TM1.c', 'TM2.c', 'M1.j',
+    'M5Fil.h', 'AFil.g', 'M1Fil.h', 'M3.j', 'M2.j', 'M3Fil.h', 'M5.j', 'M4Fil.h'}
+
+Revision B differs by at most 0.06 points on a layer (Metal2 13.97%,
+Metal3 17.20%, Activ 31.04%) and fails the same 13 rules.
+
+Diagnosis: every failing rule is a minimum, global (AFil.g, M1.j to M5.j,
+TM1.c, TM2.c) or in 800 x 800 um windows (M1Fil.h in 3 windows, M2Fil.h to
+M5Fil.h in 23 or 24). No maximum-density rule fails, globally or in a
+window (AFil.g1, AFil.g3, M1.k to M5.k, M1Fil.k to M5Fil.k, TM1.d,
+TM2.d, LBE.i), and Activ meets its minimum in every window (AFil.g2). The block carries no fill, and
+TopMetal2 is left free for the chip by the specification, so these
+minimums can be met only when chip integration fills the die and checks
+density on the whole chip. Fill takes space only where the layout leaves
+it, and no layer is over a maximum that fill could make worse. This stays an
+open item of the hand-off (doc/integration.rst, Fill and density).
+
+The script was seen to fail on a missing GDS and on an empty file (the
+kit's run stops, and the script reports that it did not complete).
+
+Stricter antenna reading (antenna-a, antenna-b)
+-----------------------------------------------
+
+The sign-off command's guide for this kit notes that the kit's antenna deck
+credits a driver that only a higher metal joins, and gives a stricter copy
+of the deck, made by three substitutions in its antenna.drc. The copy
+evaluates each layer on the net as joined up to that layer, and sets the
+ratio to 0 only where source or drain diffusion of more than 0.16 um2 is
+joined there; the guide adds that a ratio up to 220 against the limit of 200
+may stand. The copy was run with KLayout on route-5e's GDS (23 minutes, 5.3
+GB) and on eco-b2's (24 minutes). Both report the same net, with its two
+gates, under Ant.b (cumulative ratio of metal to gate area without a
+protection diode, limit 200) on Metal4 and every layer above::
+
+    polygon: (2149.155,1223.29;2149.155,1223.85;2149.285,1223.85;2149.285,1223.29)
+    [#m2_ratio] 24.58  [#m3_ratio] 160.90  [#m4_ratio] 18.29  [#m5_ratio] 0
+    [#sum_m1_m3] 186.38  [#sum_m1_m4] 204.67  [#sum_m1_tm2] 204.67  [#has_diode] 0
+
+Both gates lie inside the SRAM of accumulator 1, 14 um north of the south
+edge of its A_MEN pin, and their area, 0.20 um2, equals that pin's
+ANTENNAGATEAREA in the SRAM's LEF (0.20085 um2). The net is that SRAM's
+memory enable. Its route in the DEF is a Metal4 run of 28.6 um from a hold
+delay cell (sg13g2_dlygate4sd3_1, ANTENNADIFFAREA 0.6772 um2) to the pin,
+with stubs under 1 um on Metal2 and Metal3, so most of the Metal2 and
+Metal3 in the ratio lies inside the SRAM between its pin and the gates. The
+copy credits no diffusion on the net up to Metal4, although the driver
+joins it through that Metal4 run; why it does not was not found.
+
+The kit's own antenna deck, unchanged but for its script folder, was also
+run on route-5e's GDS (run antkit-a, 37 minutes, 9.4 GB) and reported
+no item, and sign-off's antenna check (OpenROAD's check_antennas with the
+LEF values) passes the net.
+
+Diagnosis: a cumulative ratio of 204.7, 2% above the kit's 200 and below
+the 220 that the guide allows for this reading, on one SRAM input. It is
+listed as a weakness of both layouts and not repaired: an antenna diode
+beside the pin would change revision A's signed-off database and so
+revision B's start.

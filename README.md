@@ -52,7 +52,7 @@ runs, whose records are runs/corner.rst (A) and runs/revision_b.rst (B).
 | static IR drop | 3% per rail | 0.058% VDD, 0.053% VSS | passed |
 | power | | 108.0 mW, workload at the typical corner | 108.0 mW |
 | layers | signals Metal1 to Metal5, TopMetal2 free | no net above Metal5, no shape on TopMetal2 | the same |
-| DRC | clean, no waiver | 0 (590 rules; the kit's extra and density rules not run) | 0 |
+| DRC | clean, no waiver | 0 (590 rules; the kit's extra rules not run; density not in sign-off, see below) | 0 |
 | LVS | clean | passed | passed |
 | RTL coverage | 90% lines and branches | 98.87% and 98.13% | the same |
 | mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | the same |
@@ -100,7 +100,17 @@ Open:
   minutes on the extra rules for each revision.
 - The kit's extra DRC rules have not been run on revision B. Its release
   run leaves them out, as the release bar does above 10,000 cells.
-- DRC density rules were not checked on either revision.
+- Density is not part of sign-off's DRC. The kit's density rules on both
+  final layouts (runs density-a and density-b, runs/layout_probes.rst) fail
+  13 minimum rules, global and in 800 um windows (Metal2 13.91% against
+  35%, for one), and no maximum rule: the block carries no fill, so fill and
+  the density check are left to chip integration (doc/integration.rst).
+- A stricter copy of the kit's antenna deck, from the sign-off command's
+  guide, reads a cumulative ratio of 204.7 (limit 200, up to 220 allowed by
+  the guide for that reading) on one net, the memory enable of accumulator
+  1's SRAM, in both revisions (runs antenna-a and antenna-b). The kit's own
+  antenna deck (antkit-a) and sign-off's antenna check pass it. It is not
+  repaired, because a diode there would change the signed-off databases.
 
 ## Tools
 
@@ -118,11 +128,12 @@ Python 3, KLayout and the IHP SG13G2 kit in $PDK_ROOT/ihp-sg13g2.
 | `make bench` | the top-level bench through sign-off |
 | `make place`, `make cts`, `make route`, `make final` | the flow by stage; each stage is redone when the content of its inputs changes, at its own pinned thread count |
 | `make timing-eco` | the last timing and electrical repairs on the final database, routed incrementally, in build/flow/results/nbfe/eco |
-| `make signoff` | the flow to GDS, the timing ECO, revision A's whole sign-off and `make checks`, then revision B and its sign-off and `make checks-b` |
+| `make signoff` | the flow to GDS and the timing ECO; then revision A's whole sign-off and `make checks`, and beside them revision B's ECO, its whole sign-off and `make checks-b` (log in build/signoff-b.log), each sign-off on 7 cores (SIGNOFF_CORES) |
 | `make checks`, `make checks-b` | the project's own checks on each revision's layout: floorplan and scan targets, scan shift, four-state reset, TopMetal2 |
 | `make eco-b`, `make signoff-b` | revision B as an ECO on A's signed-off database, and its sign-off and own checks |
 | `make views` | hand-off views in build/views/a and build/views/b: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC, then the view check |
 | `make grt-report`, `make place-report`, `make route-report` | timing, detours, density and the layout picture |
+| `make density-report` | the kit's density rules on both revisions' final GDS, as figures for the chip's fill (build/density) |
 
 Build output goes to build/. `design.json` is written by
 scripts/design_json.py from rtl/ and tb/runs.txt.
