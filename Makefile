@@ -49,19 +49,21 @@ check-final-floorplan: timing-eco
 
 checks: check-final-floorplan check-topmetal2 check-scan check-reset
 
-# Revision B's ECO and sign-off need only A's final database, so they run beside A's sign-off, each sign-off on
-# SIGNOFF_CORES of the 15 cores; B's output goes to its log and is printed once both are done.
+# Revision B's ECO needs only A's final database, so it runs beside A's sign-off (its output in its log, printed
+# when it ends). The two whole sign-off runs follow one another: run side by side they need more than the machine's
+# 48 GB, and in clean-3 the kernel ended B's run for want of memory. SIGNOFF_CORES sets each run's cores.
 SIGNOFF_CORES ?= 7
-SIGNOFF_B_LOG := $(BUILD)/signoff-b.log
+ECO_B_LOG := $(BUILD)/eco-b.log
 
 signoff: timing-eco
 	@status=0; mkdir -p $(BUILD); \
-	$(MAKE) --no-print-directory signoff-b SIGNOFF_CORES=$(SIGNOFF_CORES) > $(SIGNOFF_B_LOG) 2>&1 & b=$$!; \
-	echo "signoff: revision B runs beside A, its log in $(SIGNOFF_B_LOG)"; \
+	$(MAKE) --no-print-directory eco-b > $(ECO_B_LOG) 2>&1 & b=$$!; \
+	echo "signoff: revision B's ECO runs beside A's sign-off, its log in $(ECO_B_LOG)"; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	wait $$b || status=1; \
-	echo "== revision B ($(SIGNOFF_B_LOG))"; cat $(SIGNOFF_B_LOG); \
+	echo "== revision B's ECO ($(ECO_B_LOG))"; tail -n 20 $(ECO_B_LOG); \
+	$(MAKE) --no-print-directory signoff-b || status=1; \
 	exit $$status
 
 clean:

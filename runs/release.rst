@@ -89,3 +89,38 @@ signoff-b, and every figure equals theirs::
 
 They took 34 and 36 minutes. In release-b, cells_added is 67 and
 cells_moved 0, as in signoff-b.
+
+make signoff with the two sign-off runs side by side (clean-3)
+--------------------------------------------------------------
+
+At commit deb6136 ``make signoff`` ran revision B's ECO and whole sign-off
+beside revision A's whole sign-off, each on 7 cores, to bring the target
+from about 7 hours to about 5.5. It was started in a clean checkout with an
+empty build folder at 23:18. The flow to GDS and the timing ECO took 1 hour
+51 minutes; A's sign-off started at 01:09 and ``make eco-b`` beside it.
+The ECO ended at about 01:46 and B's sign-off started. At 01:54, with A's
+run in drc (six KLayout jobs of 2 to 5 GB each beside its own 9 GB), the
+kernel ended B's run for want of memory::
+
+    Out of memory: Killed process 16781 (python3) total-vm:15738628kB, anon-rss:11102308kB
+    /bin/bash: line 4: 16781 Killed                  signoff run signoff/nbfe_b.toml -j 7
+
+By then every check of A's run but drc had passed (29 of them, mutants the
+last at 1,433 s), and its drc was on the kit's extra rules. A's run was
+then stopped, because its database is the one that clean-2 had signed off
+with the extra rules (see below) and a second whole run takes the machine
+for 2 hours 40 minutes; B's whole sign-off was started alone on the
+database that the target had built. ``make checks`` and ``make checks-b``
+ran in the target and passed: both floorplan checks (B in its own mode),
+TopMetal2 with no shape, the scan shift (12 passed, 0 failed) and the
+four-state reset check (4 passed, 0 failed) on each revision. The target
+ended with exit status 2 after 2 hours 41 minutes.
+
+Every database of the target equals the main build's: 3_place.odb,
+4_cts.odb, the ECO's 6_final.def and .v and B's 6_final.def and .v byte for
+byte, and both final GDS by scripts/same_layout.py (SAME). The Makefile now
+runs only the ECO beside A's sign-off, as clean-3 did without trouble, and
+the two sign-off runs one after the other, so that the target takes about
+7.5 hours.
+
+CLEAN3_B
