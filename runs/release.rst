@@ -123,4 +123,5 @@ runs only the ECO beside A's sign-off, as clean-3 did without trouble, and
 the two sign-off runs one after the other, so that the target takes about
 7.5 hours.
 
-CLEAN3_B
+B's whole sign-off on the target's database (run clean-3b), with the kit's
+extra rules, started at 01:56.
