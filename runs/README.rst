@@ -45,6 +45,8 @@ density-b  deb6136  kit's density rules   n/a     n/a     n/a     n/a       13  
 antenna-a  deb6136  strict antenna deck   n/a     n/a     n/a     n/a       1    n/a (one net at 204.7)
 antenna-b  deb6136  strict antenna deck   n/a     n/a     n/a     n/a       1    n/a (the same net)
 antkit-a   deb6136  kit's antenna deck    n/a     n/a     n/a     n/a       0    n/a
+clean-3    deb6136  A, B rebuilt; checks  n/a     n/a     n/a     n/a       n/a  n/a (equal; B sign-off out of memory)
+clean-3b   deb6136  B whole, extra rules  n/a     n/a     n/a     n/a       n/a  n/a (running, drc on extra4)
 =========  =======  ====================  ======  ======  ======  ========  ===  =========================
 
 Runs marked (tree) were made on the working tree before the flow was
@@ -63,7 +65,8 @@ place-4, planted faults), corner.rst (place-4 to route-5e and signoff-a on the
 corner floorplan), cap_ratio.rst (extracted against estimated capacitance),
 eco_route.rst (incremental routing on the routed database, eco-2 to eco-4),
 revision_b.rst (the trials, eco-b, eco-b2 and signoff-b), views.rst and
-release.rst (make signoff from a clean checkout). The layout pictures are
+release.rst (make signoff from a clean checkout, clean-1 to clean-3b, and
+the release runs). The layout pictures are
 place.png (place-5) and route.png (route-5e), drawn by flow/layout_image.py
 at 800 pixels. record-a and record-b wrote runs/signoff.csv with ``--record``
 and every check that gives a figure. signoff-a and signoff-b are whole runs

@@ -124,4 +124,9 @@ the two sign-off runs one after the other, so that the target takes about
 7.5 hours.
 
 B's whole sign-off on the target's database (run clean-3b), with the kit's
-extra rules, started at 01:56.
+extra rules, started alone at 01:56 on 7 cores. Stopping the killed run's
+parent had left one of its KLayout jobs (extra4) running; it was found and
+ended at 03:53. At 04:50 every check of clean-3b but drc had passed
+(frozen among them, with the 67 pin changes that it allows), and drc had
+finished every rule set but extra4 with no item in any report. Its figures
+come with its report, when the run ends.

@@ -24,18 +24,21 @@ Both revisions are **signed off**. The RTL is frozen at commit 497a6fe
 
 | Revision | Database | Run | Commit | Verdict |
 |---|---|---|---|---|
-| A | route-5e: the flow to GDS, then `make timing-eco` (build/flow/results/nbfe/eco/6_final) | signoff-a, `signoff run signoff/nbfe.toml --release` | 21060a2 | SIGNOFF PASS nbfe: 30 passed; not applicable: frozen, rebuilt, levels, faults |
-| A | route-5e rebuilt by `make signoff` from a clean checkout | clean-2, `signoff run signoff/nbfe.toml` within `make signoff`, extra DRC rules included | 5877ed4 | SIGNOFF PASS nbfe: 30 passed; not applicable: frozen, rebuilt, levels, faults |
-| B | eco-b2: `make eco-b` on route-5e (build/eco_b/results/6_final) | signoff-b, `signoff run signoff/nbfe_b.toml --release` | dd58112 | SIGNOFF PASS nbfe_b: 31 passed; not applicable: rebuilt, levels, faults |
+| A | route-5e: the flow to GDS, then `make timing-eco` (build/flow/results/nbfe/eco/6_final) | release-a, `signoff run signoff/nbfe.toml --release` | deb6136 | SIGNOFF PASS nbfe: 30 passed; not applicable: frozen, rebuilt, levels, faults |
+| A | route-5e rebuilt by `make signoff` from a clean checkout | clean-2, `signoff run signoff/nbfe.toml` within `make signoff`, the kit's extra DRC rules included | 5877ed4 | SIGNOFF PASS nbfe: 30 passed; not applicable: frozen, rebuilt, levels, faults |
+| B | eco-b2: `make eco-b` on route-5e (build/eco_b/results/6_final) | release-b, `signoff run signoff/nbfe_b.toml --release` | deb6136 | SIGNOFF PASS nbfe_b: 31 passed; not applicable: rebuilt, levels, faults |
+| B | eco-b2 rebuilt by `make signoff` from a clean checkout (clean-3) | clean-3b, `signoff run signoff/nbfe_b.toml` on that database, the kit's extra DRC rules included | deb6136 | not yet ended: every check but drc had passed, and drc was on the last of the kit's extra rule sets, the other sets with no error |
 
 The project's own checks pass on both layouts: the floorplan check
 (revision B in its own mode), the scan shift through all 12 chains, the
 four-state reset check and TopMetal2 (`make checks`, `make checks-b`). The
 hand-off views of both revisions are built from the signed-off databases and
-pass the view check (runs/views.rst). The figures below come from those
-runs, whose records are runs/corner.rst (A) and runs/revision_b.rst (B).
+pass the view check (runs/views.rst). The figures below come from the
+release runs at commit deb6136, which equal those of signoff-a and
+signoff-b; the records are runs/corner.rst (A), runs/revision_b.rst (B) and
+runs/release.rst.
 
-| Target | Specification | Revision A (signoff-a) | Revision B (signoff-b) |
+| Target | Specification | Revision A (release-a, deb6136) | Revision B (release-b, deb6136) |
 |---|---|---|---|
 | core clock | 117.5 MHz (8.51 ns), ring 25 MHz | setup +0.278 ns (func, slow, extracted); scan shift +3.240 ns | +0.278 ns; scan shift +3.240 ns |
 | hold | no negative slack, fast corner too | +0.029 ns (fast), both modes | +0.029 ns |
@@ -81,25 +84,33 @@ requirements' Targets and Change order B.
 
 Release 1.0 is the commit that last changed this section. Its verdicts are
 SIGNOFF PASS for nbfe (revision A) and SIGNOFF PASS for nbfe_b (revision
-B), from the release runs in the table above.
+B), from the release runs release-a and release-b at commit deb6136 in the
+table above.
 
-`make signoff` from a clean checkout of commit 5877ed4 with an empty build
-folder (run clean-2) rebuilt revision A and gave SIGNOFF PASS nbfe (30
-passed; not applicable: frozen, rebuilt, levels, faults) in a run without
-`--release`, so with the kit's extra DRC rules, and `make checks` passed.
-A build of commit 30de4c2 from a clean checkout (`make eco-b`, run clean-1)
-gave route-5, route-5e and revision B's database equal to the signed-off
-ones: DEF and netlist byte for byte, SPEF and GDS but for their dates
-(runs/release.rst). No file that `make signoff` reads has changed since
-then.
+From clean checkouts with empty build folders:
+
+- `make signoff` at commit 5877ed4 (run clean-2) rebuilt revision A and
+  gave SIGNOFF PASS nbfe in a run without `--release`, so with the kit's
+  extra DRC rules, and `make checks` passed.
+- `make signoff` at commit deb6136 (run clean-3) rebuilt A, its timing ECO
+  and revision B, each equal to the signed-off databases (DEF and netlist
+  byte for byte, GDS by scripts/same_layout.py), and `make checks` and
+  `make checks-b` passed. That version of the target ran the two sign-off
+  runs side by side, and the kernel ended B's for want of memory; A's was
+  then stopped with every check but drc passed. B's whole sign-off with the
+  extra rules, run alone on the database that the target built (clean-3b),
+  had not ended when these lines were written: every check but drc had
+  passed, and drc was on the last of the kit's extra rule sets.
+- A build of commit 30de4c2 (`make eco-b`, run clean-1) gave the same
+  databases as well.
 
 Open:
 
-- Revision B's part of clean-2 was stopped as it started. The target takes
-  about 7 hours, because a run without `--release` spends about 2 hours 40
-  minutes on the extra rules for each revision.
-- The kit's extra DRC rules have not been run on revision B. Its release
-  run leaves them out, as the release bar does above 10,000 cells.
+- No single `make signoff` has yet given both verdicts in one run. Each
+  part has run from a clean checkout on the same databases (clean-2,
+  clean-3, clean-3b), but the target, which now runs the two whole
+  sign-off runs one after the other, takes about 7.5 hours, since each run
+  without `--release` spends about 2 hours 40 minutes on the extra rules.
 - Density is not part of sign-off's DRC. The kit's density rules on both
   final layouts (runs density-a and density-b, runs/layout_probes.rst) fail
   13 minimum rules, global and in 800 um windows (Metal2 13.91% against
@@ -128,7 +139,7 @@ Python 3, KLayout and the IHP SG13G2 kit in $PDK_ROOT/ihp-sg13g2.
 | `make bench` | the top-level bench through sign-off |
 | `make place`, `make cts`, `make route`, `make final` | the flow by stage; each stage is redone when the content of its inputs changes, at its own pinned thread count |
 | `make timing-eco` | the last timing and electrical repairs on the final database, routed incrementally, in build/flow/results/nbfe/eco |
-| `make signoff` | the flow to GDS and the timing ECO; then revision A's whole sign-off and `make checks`, and beside them revision B's ECO, its whole sign-off and `make checks-b` (log in build/signoff-b.log), each sign-off on 7 cores (SIGNOFF_CORES) |
+| `make signoff` | the flow to GDS and the timing ECO; revision A's whole sign-off and `make checks`, with revision B's ECO beside them (log in build/eco-b.log); then B's whole sign-off and `make checks-b`; each sign-off on 7 cores (SIGNOFF_CORES), about 7.5 hours in all |
 | `make checks`, `make checks-b` | the project's own checks on each revision's layout: floorplan and scan targets, scan shift, four-state reset, TopMetal2 |
 | `make eco-b`, `make signoff-b` | revision B as an ECO on A's signed-off database, and its sign-off and own checks |
 | `make views` | hand-off views in build/views/a and build/views/b: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC, then the view check |
