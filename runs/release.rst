@@ -130,3 +130,12 @@ ended at 03:53. At 04:50 every check of clean-3b but drc had passed
 (frozen among them, with the 67 pin changes that it allows), and drc had
 finished every rule set but extra4 with no item in any report. Its figures
 come with its report, when the run ends.
+
+CI after the Makefile change (ci-2)
+-----------------------------------
+
+``make ci``, the test command, passed in a clean checkout of commit e8cbaff
+with an empty build folder in 15 minutes 35 seconds, run at a lower
+priority beside clean-3b: the model, the unit benches, sign-off's lock,
+design, bench, coverage and mutants, the flow through global placement with
+its checks, and ``signoff run --early``.
