@@ -46,7 +46,7 @@ antenna-a  deb6136  strict antenna deck   n/a     n/a     n/a     n/a       1   
 antenna-b  deb6136  strict antenna deck   n/a     n/a     n/a     n/a       1    n/a (the same net)
 antkit-a   deb6136  kit's antenna deck    n/a     n/a     n/a     n/a       0    n/a
 clean-3    deb6136  A, B rebuilt; checks  n/a     n/a     n/a     n/a       n/a  n/a (equal; B sign-off out of memory)
-clean-3b   deb6136  B whole, extra rules  n/a     n/a     n/a     n/a       n/a  n/a (running, drc on extra4)
+clean-3b   deb6136  B whole, PASS         +0.278  0.000   +0.029  0         0    1,543,115
 =========  =======  ====================  ======  ======  ======  ========  ===  =========================
 
 Runs marked (tree) were made on the working tree before the flow was

@@ -128,8 +128,21 @@ extra rules, started alone at 01:56 on 7 cores. Stopping the killed run's
 parent had left one of its KLayout jobs (extra4) running; it was found and
 ended at 03:53. At 04:50 every check of clean-3b but drc had passed
 (frozen among them, with the 67 pin changes that it allows), and drc had
-finished every rule set but extra4 with no item in any report. Its figures
-come with its report, when the run ends.
+finished every rule set but extra4 with no item in any report. The run
+ended at 05:10 after 3 hours 14 minutes and passed::
+
+    PASS  frozen       6 of 6 items passed, 319 s
+            note: pins: frozen.except allows 67 changes
+    PASS  drc          3 of 3 items passed, 11616 s
+            note: density was not checked
+    figures: ... setup_slack_ns=0.27791 hold_slack_ns=0.029244 ...
+    SIGNOFF PASS nbfe_b: 31 passed; not applicable: rebuilt, levels, faults
+
+Its figures equal release-b's (cells_added 67, cells_moved 0, port skew
+0.192 ns, IR drop 0.058%, 107.96 mW). So the kit's extra DRC rules pass on
+revision B as on A (clean-2), and each part of ``make signoff`` has passed
+from a clean checkout on the same databases, though not yet in one run of
+the target.
 
 CI after the Makefile change (ci-2)
 -----------------------------------

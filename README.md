@@ -27,7 +27,7 @@ Both revisions are **signed off**. The RTL is frozen at commit 497a6fe
 | A | route-5e: the flow to GDS, then `make timing-eco` (build/flow/results/nbfe/eco/6_final) | release-a, `signoff run signoff/nbfe.toml --release` | deb6136 | SIGNOFF PASS nbfe: 30 passed; not applicable: frozen, rebuilt, levels, faults |
 | A | route-5e rebuilt by `make signoff` from a clean checkout | clean-2, `signoff run signoff/nbfe.toml` within `make signoff`, the kit's extra DRC rules included | 5877ed4 | SIGNOFF PASS nbfe: 30 passed; not applicable: frozen, rebuilt, levels, faults |
 | B | eco-b2: `make eco-b` on route-5e (build/eco_b/results/6_final) | release-b, `signoff run signoff/nbfe_b.toml --release` | deb6136 | SIGNOFF PASS nbfe_b: 31 passed; not applicable: rebuilt, levels, faults |
-| B | eco-b2 rebuilt by `make signoff` from a clean checkout (clean-3) | clean-3b, `signoff run signoff/nbfe_b.toml` on that database, the kit's extra DRC rules included | deb6136 | not yet ended: every check but drc had passed, and drc was on the last of the kit's extra rule sets, the other sets with no error |
+| B | eco-b2 rebuilt by `make signoff` from a clean checkout (clean-3) | clean-3b, `signoff run signoff/nbfe_b.toml` on that database, the kit's extra DRC rules included | deb6136 | SIGNOFF PASS nbfe_b: 31 passed; not applicable: rebuilt, levels, faults |
 
 The project's own checks pass on both layouts: the floorplan check
 (revision B in its own mode), the scan shift through all 12 chains, the
@@ -99,8 +99,9 @@ From clean checkouts with empty build folders:
   runs side by side, and the kernel ended B's for want of memory; A's was
   then stopped with every check but drc passed. B's whole sign-off with the
   extra rules, run alone on the database that the target built (clean-3b),
-  had not ended when these lines were written: every check but drc had
-  passed, and drc was on the last of the kit's extra rule sets.
+  gave SIGNOFF PASS nbfe_b (31 passed; not applicable: rebuilt, levels,
+  faults), with drc on the kit's extra rules (11,616 s) and the figures of
+  release-b.
 - A build of commit 30de4c2 (`make eco-b`, run clean-1) gave the same
   databases as well.
 
