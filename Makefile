@@ -3,7 +3,7 @@ BUILD       := build
 CONFIG      := signoff/nbfe.toml
 UNIT_BENCHES = $(sort $(dir $(wildcard tests/unit/*/Makefile)))
 
-.PHONY: all model unit bench mutants early check-floorplan check-scan check-reset check-final-floorplan checks ci signoff release clean
+.PHONY: drc-extra drc-extra-a drc-extra-b all model unit bench mutants early check-floorplan check-scan check-reset check-final-floorplan checks ci signoff release clean
 
 all: model unit bench
 
@@ -51,7 +51,8 @@ checks: check-final-floorplan check-topmetal2 check-scan check-reset
 
 # Revision B's ECO needs only A's final database, so it runs beside A's sign-off (its output in its log, printed
 # when it ends). The two whole sign-off runs follow one another: run side by side they need more than the machine's
-# 48 GB, and in clean-3 the kernel ended B's run for want of memory. SIGNOFF_CORES sets each run's cores.
+# 48 GB, and in clean-3 the kernel ended B's run for want of memory. SIGNOFF_CORES sets each run's cores. The kit's
+# extra DRC rules are left out of sign-off (signoff/nbfe_design.toml says why); drc-extra runs them.
 SIGNOFF_CORES ?= 7
 ECO_B_LOG := $(BUILD)/eco-b.log
 
@@ -65,6 +66,25 @@ signoff: timing-eco
 	echo "== revision B's ECO ($(ECO_B_LOG))"; tail -n 20 $(ECO_B_LOG); \
 	$(MAKE) --no-print-directory signoff-b || status=1; \
 	exit $$status
+
+# The kit's extra DRC rules on each revision's final GDS: signoff's drc check alone, with a copy of the sign-off
+# configuration made in build/ that sets decks.extra_rules. About 3 hours per revision; A's and B's runs follow one
+# another for memory.
+EXTRA_CONFIG := $(BUILD)/drc-extra/signoff
+drc-extra: drc-extra-a drc-extra-b
+
+$(EXTRA_CONFIG)/%.toml: signoff/%.toml signoff/nbfe_design.toml
+	mkdir -p $(EXTRA_CONFIG)
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/nbfe_design.toml > $(EXTRA_CONFIG)/nbfe_design.toml
+	grep -q '^extra_rules = true$$' $(EXTRA_CONFIG)/nbfe_design.toml
+	sed -e 's#"signoff/nbfe_design.toml"#"$(EXTRA_CONFIG)/nbfe_design.toml"#' $< > $@
+	grep -q '$(EXTRA_CONFIG)/nbfe_design.toml' $@
+
+drc-extra-a: timing-eco $(EXTRA_CONFIG)/nbfe.toml
+	signoff run $(EXTRA_CONFIG)/nbfe.toml --only drc -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/drc-extra-a
+
+drc-extra-b: eco-b $(EXTRA_CONFIG)/nbfe_b.toml
+	signoff run $(EXTRA_CONFIG)/nbfe_b.toml --only drc -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/drc-extra-b
 
 clean:
 	rm -rf $(BUILD)/*

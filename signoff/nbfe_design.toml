@@ -100,3 +100,10 @@ reason = "each side's view of the other reset returns through a two-stage synchr
 # cycles apart, the cycle of each REWRITE's WRITE and the cycle after each ADD leave the port free, and STORE and
 # DMRS jobs read nothing, so a buffered write always reaches the port before the next push. The accumulator's unit
 # bench and its proof, which allow the full rate rule, catch this mutant.
+
+# The kit's extra DRC rules (latch-up and the maximal rule set) take about 3 hours per revision on one core each
+# and 2 to 6 GB per KLayout job; with them a whole run of both revisions does not fit one working day on a 48 GB
+# machine. Sign-off applies the rule set of a release run (the main rules); `make drc-extra` runs the extra rules
+# on each revision's final GDS in a run of its own.
+[decks]
+extra_rules = false
