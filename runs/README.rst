@@ -1,53 +1,55 @@
 Runs
 ====
 
-=========  =======  ====================  ======  ======  ======  ========  ===  =========================
-Run        Commit   Stage reached         WNS ns  TNS ns  Hold    Overflow  DRC  Area (cells, um2)
-=========  =======  ====================  ======  ======  ======  ========  ===  =========================
-synth-1    (tree)   synthesis             n/a     n/a     n/a     n/a       n/a  578,342, 45,459 cells
-place-1    (tree)   detailed placement    -2.84   -8,851  n/a     n/a       n/a  n/a
-synth-2    232fc51  synthesis             n/a     n/a     n/a     n/a       n/a  1,105,603, 77,343 cells
-place-2    232fc51  detailed placement    -0.193  -0.316  n/a     n/a       n/a  1,355,796
-grt-1      (tree)   global route          n/a     n/a     n/a     830       n/a  n/a
-synth-3    497a6fe  synthesis             n/a     n/a     n/a     n/a       n/a  1,130,736, 78,591 cells
-place-3    497a6fe  detailed placement    +0.008  0.000   n/a     n/a       n/a  1,388,452
-cts-1      (tree)   clock tree            -0.549  -1,566  +0.050  n/a       n/a  n/a
-cts-2      (tree)   global route          -0.359  -2.01   +0.049  33        n/a  n/a
-grt-2      bcaebbc  global route          0.000   0.000   +0.050  0         n/a  n/a
-route-1    (tree)   GDS, sign-off         -3.120  -152.9  +0.001  0         0    1,528,545
-eco-1      (tree)   timing ECO            -5.378  -734    n/a     n/a       n/a  n/a
-route-2    86349c7  GDS, sign-off part    -0.609  -3.38   -0.051  0         n/a  1,538,700
-mut-1      633b096  function checks       n/a     n/a     n/a     n/a       n/a  n/a
-eco-2      (tree)   ECO route trial       n/a     n/a     n/a     n/a       n/a  n/a
-eco-3      (tree)   ECO route trial       n/a     n/a     n/a     n/a       n/a  n/a
-eco-4      (tree)   timing ECO, routed    -0.435  -1.715  +0.112  n/a       n/a  1,555,620
-place-4    f2642c9  detailed placement    -0.066  -0.323  n/a     n/a       n/a  1,394,321
-cts-3      f2642c9  clock tree            +0.001  0.000   +0.050  n/a       n/a  n/a
-grt-3      f2642c9  global route          +0.439  0.000   +0.050  0         n/a  n/a
-route-3    f2642c9  GDS, sign-off timing  +0.721  0.000   -0.071  0         n/a  1,533,562
-route-4    1142404  GDS, sign-off part    met     0.000   -0.049  0         n/a  1,534,966
-place-5    10b282d  global placement      n/a     n/a     n/a     n/a       n/a  n/a (fence failed twice)
-place-5    f2d3c1b  detailed placement    +0.158  0.000   n/a     n/a       n/a  1,397,046
-route-5    f2d3c1b  GDS, sign-off part    +0.288  0.000   -0.023  0         n/a  1,541,489
-eco-b      6973916  revision B, sign-off  +0.289  0.000   -0.022  n/a       n/a  n/a (67 cells added)
-route-5e   fcc21bf  timing ECO, sign-off  +0.278  0.000   +0.029  n/a       n/a  n/a (29 added, 7 resized)
-record-a   acd4d10  sign-off figures      +0.278  0.000   +0.029  n/a       n/a  1,541,946
-signoff-a  21060a2  whole sign-off, PASS  +0.278  0.000   +0.029  0         0    1,541,946
-eco-b2     acd4d10  revision B, routed    n/a     n/a     n/a     n/a       n/a  n/a (67 cells added)
-record-b   dd58112  B sign-off figures    +0.278  0.000   +0.029  n/a       n/a  1,543,115
-signoff-b  dd58112  B whole, PASS         +0.278  0.000   +0.029  0         0    1,543,115
-clean-1    30de4c2  A and B rebuilt       n/a     n/a     n/a     n/a       n/a  n/a (equal to route-5e, eco-b2)
-clean-2    5877ed4  make signoff, A PASS  +0.278  0.000   +0.029  0         0    1,541,946 (B part stopped)
-release-a  deb6136  whole sign-off, PASS  +0.278  0.000   +0.029  0         0    1,541,946
-release-b  deb6136  B whole, PASS         +0.278  0.000   +0.029  0         0    1,543,115
-density-a  deb6136  kit's density rules   n/a     n/a     n/a     n/a       13   n/a (minimums, no fill)
-density-b  deb6136  kit's density rules   n/a     n/a     n/a     n/a       13   n/a (minimums, no fill)
-antenna-a  deb6136  strict antenna deck   n/a     n/a     n/a     n/a       1    n/a (one net at 204.7)
-antenna-b  deb6136  strict antenna deck   n/a     n/a     n/a     n/a       1    n/a (the same net)
-antkit-a   deb6136  kit's antenna deck    n/a     n/a     n/a     n/a       0    n/a
-clean-3    deb6136  A, B rebuilt; checks  n/a     n/a     n/a     n/a       n/a  n/a (equal; B sign-off out of memory)
-clean-3b   deb6136  B whole, PASS         +0.278  0.000   +0.029  0         0    1,543,115
-=========  =======  ====================  ======  ======  ======  ========  ===  =========================
+===========  =======  ====================  ======  ======  ======  ========  ===  =========================
+Run          Commit   Stage reached         WNS ns  TNS ns  Hold    Overflow  DRC  Area (cells, um2)
+===========  =======  ====================  ======  ======  ======  ========  ===  =========================
+synth-1      (tree)   synthesis             n/a     n/a     n/a     n/a       n/a  578,342, 45,459 cells
+place-1      (tree)   detailed placement    -2.84   -8,851  n/a     n/a       n/a  n/a
+synth-2      232fc51  synthesis             n/a     n/a     n/a     n/a       n/a  1,105,603, 77,343 cells
+place-2      232fc51  detailed placement    -0.193  -0.316  n/a     n/a       n/a  1,355,796
+grt-1        (tree)   global route          n/a     n/a     n/a     830       n/a  n/a
+synth-3      497a6fe  synthesis             n/a     n/a     n/a     n/a       n/a  1,130,736, 78,591 cells
+place-3      497a6fe  detailed placement    +0.008  0.000   n/a     n/a       n/a  1,388,452
+cts-1        (tree)   clock tree            -0.549  -1,566  +0.050  n/a       n/a  n/a
+cts-2        (tree)   global route          -0.359  -2.01   +0.049  33        n/a  n/a
+grt-2        bcaebbc  global route          0.000   0.000   +0.050  0         n/a  n/a
+route-1      (tree)   GDS, sign-off         -3.120  -152.9  +0.001  0         0    1,528,545
+eco-1        (tree)   timing ECO            -5.378  -734    n/a     n/a       n/a  n/a
+route-2      86349c7  GDS, sign-off part    -0.609  -3.38   -0.051  0         n/a  1,538,700
+mut-1        633b096  function checks       n/a     n/a     n/a     n/a       n/a  n/a
+eco-2        (tree)   ECO route trial       n/a     n/a     n/a     n/a       n/a  n/a
+eco-3        (tree)   ECO route trial       n/a     n/a     n/a     n/a       n/a  n/a
+eco-4        (tree)   timing ECO, routed    -0.435  -1.715  +0.112  n/a       n/a  1,555,620
+place-4      f2642c9  detailed placement    -0.066  -0.323  n/a     n/a       n/a  1,394,321
+cts-3        f2642c9  clock tree            +0.001  0.000   +0.050  n/a       n/a  n/a
+grt-3        f2642c9  global route          +0.439  0.000   +0.050  0         n/a  n/a
+route-3      f2642c9  GDS, sign-off timing  +0.721  0.000   -0.071  0         n/a  1,533,562
+route-4      1142404  GDS, sign-off part    met     0.000   -0.049  0         n/a  1,534,966
+place-5      10b282d  global placement      n/a     n/a     n/a     n/a       n/a  n/a (fence failed twice)
+place-5      f2d3c1b  detailed placement    +0.158  0.000   n/a     n/a       n/a  1,397,046
+route-5      f2d3c1b  GDS, sign-off part    +0.288  0.000   -0.023  0         n/a  1,541,489
+eco-b        6973916  revision B, sign-off  +0.289  0.000   -0.022  n/a       n/a  n/a (67 cells added)
+route-5e     fcc21bf  timing ECO, sign-off  +0.278  0.000   +0.029  n/a       n/a  n/a (29 added, 7 resized)
+record-a     acd4d10  sign-off figures      +0.278  0.000   +0.029  n/a       n/a  1,541,946
+signoff-a    21060a2  whole sign-off, PASS  +0.278  0.000   +0.029  0         0    1,541,946
+eco-b2       acd4d10  revision B, routed    n/a     n/a     n/a     n/a       n/a  n/a (67 cells added)
+record-b     dd58112  B sign-off figures    +0.278  0.000   +0.029  n/a       n/a  1,543,115
+signoff-b    dd58112  B whole, PASS         +0.278  0.000   +0.029  0         0    1,543,115
+clean-1      30de4c2  A and B rebuilt       n/a     n/a     n/a     n/a       n/a  n/a (equal to route-5e, eco-b2)
+clean-2      5877ed4  make signoff, A PASS  +0.278  0.000   +0.029  0         0    1,541,946 (B part stopped)
+release-a    deb6136  whole sign-off, PASS  +0.278  0.000   +0.029  0         0    1,541,946
+release-b    deb6136  B whole, PASS         +0.278  0.000   +0.029  0         0    1,543,115
+density-a    deb6136  kit's density rules   n/a     n/a     n/a     n/a       13   n/a (minimums, no fill)
+density-b    deb6136  kit's density rules   n/a     n/a     n/a     n/a       13   n/a (minimums, no fill)
+antenna-a    deb6136  strict antenna deck   n/a     n/a     n/a     n/a       1    n/a (one net at 204.7)
+antenna-b    deb6136  strict antenna deck   n/a     n/a     n/a     n/a       1    n/a (the same net)
+antkit-a     deb6136  kit's antenna deck    n/a     n/a     n/a     n/a       0    n/a
+clean-3      deb6136  A, B rebuilt; checks  n/a     n/a     n/a     n/a       n/a  n/a (equal; B sign-off out of memory)
+clean-3b     deb6136  B whole, PASS         +0.278  0.000   +0.029  0         0    1,543,115
+clean-4      209489f  make signoff, A PASS  +0.278  0.000   +0.029  0         0    1,541,946
+clean-4      209489f  make signoff, B PASS  +0.278  0.000   +0.029  0         0    1,543,115 (67 added, 0 moved)
+===========  =======  ====================  ======  ======  ======  ========  ===  =========================
 
 Runs marked (tree) were made on the working tree before the flow was
 committed, and are kept for what they decided. Up to grt-2, WNS and TNS are
@@ -65,7 +67,7 @@ place-4, planted faults), corner.rst (place-4 to route-5e and signoff-a on the
 corner floorplan), cap_ratio.rst (extracted against estimated capacitance),
 eco_route.rst (incremental routing on the routed database, eco-2 to eco-4),
 revision_b.rst (the trials, eco-b, eco-b2 and signoff-b), views.rst and
-release.rst (make signoff from a clean checkout, clean-1 to clean-3b, and
+release.rst (make signoff from a clean checkout, clean-1 to clean-4, and
 the release runs). The layout pictures are
 place.png (place-5) and route.png (route-5e), drawn by flow/layout_image.py
 at 800 pixels. record-a and record-b wrote runs/signoff.csv with ``--record``

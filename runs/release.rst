@@ -144,6 +144,61 @@ revision B as on A (clean-2), and each part of ``make signoff`` has passed
 from a clean checkout on the same databases, though not yet in one run of
 the target.
 
+One make signoff gives both verdicts (clean-4)
+----------------------------------------------
+
+Without ``--release``, sign-off's drc runs the kit's extra rules on a
+design of over 10,000 cells, and they set the length of each run: in
+clean-3b the extra4 rule set ran 3 hours 5 minutes on one core and extra0
+1 hour 53 minutes, while every other check had ended within 25 minutes.
+Run one after the other, A's and B's whole runs therefore took about 6
+hours, and side by side they do not fit in the machine's 48 GB: the KLayout
+logs of clean-3b give the jobs' peak memory as 5.6 GB (extra0), 3.9 GB
+(front), 3.6 GB (extra5), 3.3 GB (extra4) and 1.8 to 3.2 GB for the
+others, beside 9 to 11 GB for each run's own process. Commit 209489f sets
+``decks.extra_rules = false`` in signoff/nbfe_design.toml, so that
+``make signoff`` applies the rule set of a release run, and adds ``make
+drc-extra``, which runs sign-off's drc alone with the extra rules on each
+revision's final GDS from a copy of the configuration made in build/.
+
+At that commit ``make signoff`` was started in a clean checkout with an
+empty build folder at 05:40:54, beside drc-extra-a on the main build (4
+cores, its processes marked to be the first that the kernel's memory killer
+ends). The flow to GDS and the timing ECO ended at 07:16; A's whole sign-off
+(7 cores) and ``make eco-b`` then ran side by side. A's run ended at 07:40
+and passed, and ``make checks`` passed: the floorplan check, TopMetal2 with
+no shape, the scan shift (12 passed, 0 failed) and the four-state reset
+check (4 passed, 0 failed)::
+
+    PASS  drc          3 of 3 items passed, 1295 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+            note: density was not checked
+    PASS  mutants      2 of 2 items passed, 1420 s
+    figures: ... power_mw=107.96 period_ns=8.51 setup_slack_ns=0.27791 hold_slack_ns=0.029244 ...
+    SIGNOFF PASS nbfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+B's ECO ended at 07:50 and its whole sign-off at 08:12; ``make checks-b``
+passed (floorplan in B's mode, scan shift 12 passed, reset 4 passed,
+TopMetal2 with no shape)::
+
+    PASS  frozen       6 of 6 items passed, 357 s
+            note: pins: frozen.except allows 67 changes
+    PASS  drc          3 of 3 items passed, 1060 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 1277 s
+    SIGNOFF PASS nbfe_b: 31 passed; not applicable: rebuilt, levels, faults
+
+    real    153m59.008s
+    make signoff exit 0
+
+The target took 2 hours 34 minutes. B's figures: cells_added 67,
+cells_moved 0, port skew 0.192 ns, IR drop 0.058%, setup +0.278 ns, hold
++0.029 ns, the same as release-b. Every database of the target equals the
+main build's: 1_synth.v, the routed 6_final.def, the ECO's 6_final.def and
+.v and B's 6_final.def and .v byte for byte, and both final GDS by
+scripts/same_layout.py (SAME). The extra rules had passed on these same
+databases in clean-2 (A) and clean-3b (B).
+
 CI after the Makefile change (ci-2)
 -----------------------------------
 

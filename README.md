@@ -140,7 +140,8 @@ Python 3, KLayout and the IHP SG13G2 kit in $PDK_ROOT/ihp-sg13g2.
 | `make bench` | the top-level bench through sign-off |
 | `make place`, `make cts`, `make route`, `make final` | the flow by stage; each stage is redone when the content of its inputs changes, at its own pinned thread count |
 | `make timing-eco` | the last timing and electrical repairs on the final database, routed incrementally, in build/flow/results/nbfe/eco |
-| `make signoff` | the flow to GDS and the timing ECO; revision A's whole sign-off and `make checks`, with revision B's ECO beside them (log in build/eco-b.log); then B's whole sign-off and `make checks-b`; each sign-off on 7 cores (SIGNOFF_CORES), about 7.5 hours in all |
+| `make signoff` | the flow to GDS and the timing ECO; revision A's whole sign-off and `make checks`, with revision B's ECO beside them (log in build/eco-b.log); then B's whole sign-off and `make checks-b`; each sign-off on 7 cores (SIGNOFF_CORES), with the kit's main DRC rules as at a release |
+| `make drc-extra` | sign-off's drc with the kit's extra rules (latch-up and the maximal rule set) on each revision's final GDS, one revision after the other, about 3 hours each (build/signoff/drc-extra-a, drc-extra-b) |
 | `make checks`, `make checks-b` | the project's own checks on each revision's layout: floorplan and scan targets, scan shift, four-state reset, TopMetal2 |
 | `make eco-b`, `make signoff-b` | revision B as an ECO on A's signed-off database, and its sign-off and own checks |
 | `make views` | hand-off views in build/views/a and build/views/b: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC, then the view check |
