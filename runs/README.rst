@@ -49,6 +49,10 @@ clean-3      deb6136  A, B rebuilt; checks  n/a     n/a     n/a     n/a       n/
 clean-3b     deb6136  B whole, PASS         +0.278  0.000   +0.029  0         0    1,543,115
 clean-4      209489f  make signoff, A PASS  +0.278  0.000   +0.029  0         0    1,541,946
 clean-4      209489f  make signoff, B PASS  +0.278  0.000   +0.029  0         0    1,543,115 (67 added, 0 moved)
+release-4a   209489f  whole sign-off, PASS  +0.278  0.000   +0.029  0         0    1,541,946
+release-4b   209489f  B whole, PASS         +0.278  0.000   +0.029  0         0    1,543,115
+drc-extra-a  209489f  drc with extra rules  n/a     n/a     n/a     n/a       0    n/a
+views-4      209489f  views of A and B      n/a     n/a     n/a     n/a       n/a  n/a (view check passed)
 ===========  =======  ====================  ======  ======  ======  ========  ===  =========================
 
 Runs marked (tree) were made on the working tree before the flow was

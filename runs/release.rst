@@ -199,6 +199,58 @@ main build's: 1_synth.v, the routed 6_final.def, the ECO's 6_final.def and
 scripts/same_layout.py (SAME). The extra rules had passed on these same
 databases in clean-2 (A) and clean-3b (B).
 
+Release runs at commit 209489f (release-4a, release-4b)
+-------------------------------------------------------
+
+After clean-4, ``signoff run signoff/nbfe.toml -j 4 --release --out
+build/signoff/release-a`` and the same for signoff/nbfe_b.toml ran in
+clean-4's checkout on the databases that the target had built, the second
+started 17 minutes after the first. Both passed, with the figures of
+clean-4::
+
+    PASS  drc          3 of 3 items passed, 1504 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    SIGNOFF PASS nbfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    real    35m31.401s
+
+    PASS  frozen       6 of 6 items passed, 390 s
+    PASS  drc          3 of 3 items passed, 1712 s
+    SIGNOFF PASS nbfe_b: 31 passed; not applicable: rebuilt, levels, faults
+    real    36m15.742s
+
+In release-4b, cells_added is 67 and cells_moved 0; setup slack is +0.278
+ns, hold slack +0.029 ns and port skew 0.192 ns in both.
+
+The extra rules in a run of their own (drc-extra-a)
+---------------------------------------------------
+
+``make drc-extra-a SIGNOFF_CORES=4`` ran on the main build at commit
+209489f, on revision A's final GDS (the database that clean-4 rebuilt
+unchanged), from 05:41 to 08:34, beside clean-4. Its drc ran the main rule
+sets (front, back, wells) and the six extra ones (extra0 to extra5, with
+the latch-up rules), and no report holds a marker::
+
+    PASS  drc          3 of 3 items passed, 10353 s
+            note: density was not checked
+    SIGNOFF PARTIAL nbfe (not signed off): 1 passed; not run: lock, design, ...
+
+A run with ``--only`` is no sign-off, as the verdict says; it stands beside
+clean-4's whole run for the extra rules. ``make drc-extra-b`` was not run at
+this commit, since it takes over 3 hours; on revision B the extra rules
+passed in clean-3b's whole run, on the same database.
+
+Views from clean-4's databases (views-4)
+----------------------------------------
+
+``make views`` in clean-4's checkout after the target built both
+revisions' views in 7 minutes 20 seconds, and the view check passed on
+each: the sources are the databases that sign-off judged with the verdict
+PASS, the LEF has VDD and VSS on TopMetal1 (35 and 36 straps) and 473
+signal pins on their edges, the Liberty models at the slow, typical and
+fast corners have 473 ports and 717 arcs of the constrained ports, the
+SPEF at each corner (A 906.8, 809.6 and 712.4 pF; B 909.2, 811.8 and 714.4
+pF) and the SDC of both modes.
+
 CI after the Makefile change (ci-2)
 -----------------------------------
 

@@ -19,26 +19,36 @@ integration needs doc/integration.rst.
 
 ## Status
 
-Both revisions are **signed off**. The RTL is frozen at commit 497a6fe
-(doc/plan.rst, RTL freeze). signoff/pending is empty.
+Both revisions are **signed off**, both by one `make signoff` from a clean
+checkout (run clean-4). The RTL is frozen at commit 497a6fe (doc/plan.rst,
+RTL freeze). signoff/pending is empty.
 
 | Revision | Database | Run | Commit | Verdict |
 |---|---|---|---|---|
-| A | route-5e: the flow to GDS, then `make timing-eco` (build/flow/results/nbfe/eco/6_final) | release-a, `signoff run signoff/nbfe.toml --release` | deb6136 | SIGNOFF PASS nbfe: 30 passed; not applicable: frozen, rebuilt, levels, faults |
-| A | route-5e rebuilt by `make signoff` from a clean checkout | clean-2, `signoff run signoff/nbfe.toml` within `make signoff`, the kit's extra DRC rules included | 5877ed4 | SIGNOFF PASS nbfe: 30 passed; not applicable: frozen, rebuilt, levels, faults |
-| B | eco-b2: `make eco-b` on route-5e (build/eco_b/results/6_final) | release-b, `signoff run signoff/nbfe_b.toml --release` | deb6136 | SIGNOFF PASS nbfe_b: 31 passed; not applicable: rebuilt, levels, faults |
-| B | eco-b2 rebuilt by `make signoff` from a clean checkout (clean-3) | clean-3b, `signoff run signoff/nbfe_b.toml` on that database, the kit's extra DRC rules included | deb6136 | SIGNOFF PASS nbfe_b: 31 passed; not applicable: rebuilt, levels, faults |
+| A | route-5e, rebuilt by `make signoff` from a clean checkout (build/flow/results/nbfe/eco/6_final) | clean-4, `signoff run signoff/nbfe.toml` within `make signoff` | 209489f | SIGNOFF PASS nbfe: 30 passed; not applicable: frozen, rebuilt, levels, faults |
+| B | eco-b2, rebuilt by the same `make signoff` on A's final database (build/eco_b/results/6_final) | clean-4, `signoff run signoff/nbfe_b.toml` within `make signoff` | 209489f | SIGNOFF PASS nbfe_b: 31 passed; not applicable: rebuilt, levels, faults |
+| A | route-5e, clean-4's database | release-4a, `signoff run signoff/nbfe.toml --release` | 209489f | SIGNOFF PASS nbfe: 30 passed; not applicable: frozen, rebuilt, levels, faults |
+| B | eco-b2, clean-4's database | release-4b, `signoff run signoff/nbfe_b.toml --release` | 209489f | SIGNOFF PASS nbfe_b: 31 passed; not applicable: rebuilt, levels, faults |
+| A | route-5e, the kit's extra DRC rules | clean-2, whole `signoff run signoff/nbfe.toml` with the extra rules | 5877ed4 | SIGNOFF PASS nbfe: 30 passed |
+| B | eco-b2, the kit's extra DRC rules | clean-3b, whole `signoff run signoff/nbfe_b.toml` with the extra rules | deb6136 | SIGNOFF PASS nbfe_b: 31 passed |
+
+`make signoff` applies the rule set of a release run (`decks.extra_rules =
+false`); the kit's extra DRC rules, about 3 hours per revision, run in
+`make drc-extra`. The databases of clean-4 equal those of the other runs in
+the table (DEF and netlist byte for byte, GDS by scripts/same_layout.py).
 
 The project's own checks pass on both layouts: the floorplan check
 (revision B in its own mode), the scan shift through all 12 chains, the
 four-state reset check and TopMetal2 (`make checks`, `make checks-b`). The
 hand-off views of both revisions are built from the signed-off databases and
 pass the view check (runs/views.rst). The figures below come from the
-release runs at commit deb6136, which equal those of signoff-a and
-signoff-b; the records are runs/corner.rst (A), runs/revision_b.rst (B) and
-runs/release.rst.
+release runs release-4a and release-4b at commit 209489f; every figure in
+their reports but the simulation time equals that of the release runs
+release-a and release-b at commit deb6136, and clean-4 gave the same
+setup, hold, power, port skew, IR drop and ECO figures. The records are
+runs/corner.rst (A), runs/revision_b.rst (B) and runs/release.rst.
 
-| Target | Specification | Revision A (release-a, deb6136) | Revision B (release-b, deb6136) |
+| Target | Specification | Revision A (release-4a, 209489f) | Revision B (release-4b, 209489f) |
 |---|---|---|---|
 | core clock | 117.5 MHz (8.51 ns), ring 25 MHz | setup +0.278 ns (func, slow, extracted); scan shift +3.240 ns | +0.278 ns; scan shift +3.240 ns |
 | hold | no negative slack, fast corner too | +0.029 ns (fast), both modes | +0.029 ns |
@@ -55,7 +65,7 @@ runs/release.rst.
 | static IR drop | 3% per rail | 0.058% VDD, 0.053% VSS | passed |
 | power | | 108.0 mW, workload at the typical corner | 108.0 mW |
 | layers | signals Metal1 to Metal5, TopMetal2 free | no net above Metal5, no shape on TopMetal2 | the same |
-| DRC | clean, no waiver | 0 (590 rules; the kit's extra rules not run; density not in sign-off, see below) | 0 |
+| DRC | clean, no waiver | 0 (590 rules of the main deck; with the kit's extra rules 0 in clean-2 and drc-extra-a; density not in sign-off, see below) | 0 (with the extra rules 0 in clean-3b) |
 | LVS | clean | passed | passed |
 | RTL coverage | 90% lines and branches | 98.87% and 98.13% | the same |
 | mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | the same |
@@ -63,8 +73,9 @@ runs/release.rst.
 
 What the checks leave out is written in the runs' notes and stands here in
 brief. DRC ran the kit's main deck in tiles with the SRAMs as black boxes,
-without the kit's extra rules (sign-off leaves them out above 10,000 cells)
-and without density. The static drop is computed with ideal supplies on the
+without the kit's extra rules (a release leaves them out above 10,000 cells,
+and `make signoff` sets `decks.extra_rules = false`; they run in `make
+drc-extra`) and without density. The static drop is computed with ideal supplies on the
 TopMetal1 straps, so the chip's own drop above them adds to it. Power comes
 from a workload run without cell delays, so glitch power is left out. The
 equivalence and rtl checks compare with scan_en and test_mode at 0, and the
@@ -82,36 +93,45 @@ requirements' Targets and Change order B.
 
 ## Release 1.0
 
-Release 1.0 is the commit that last changed this section. Its verdicts are
-SIGNOFF PASS for nbfe (revision A) and SIGNOFF PASS for nbfe_b (revision
-B), from the release runs release-a and release-b at commit deb6136 in the
-table above.
+Release 1.0 is commit 209489f: `make signoff` at that commit, from a clean
+checkout with an empty build folder (run clean-4), rebuilt revision A to
+GDS with its timing ECO and revision B on A's final database, and gave
+SIGNOFF PASS nbfe (revision A, 30 passed; not applicable: frozen, rebuilt,
+levels, faults) and SIGNOFF PASS nbfe_b (revision B, 31 passed; not
+applicable: rebuilt, levels, faults), and `make checks` and `make checks-b`
+passed, in 2 hours 34 minutes. The release runs at that commit, on
+clean-4's databases, say the same: release-4a, `signoff run
+signoff/nbfe.toml --release`, SIGNOFF PASS nbfe (30 passed), and
+release-4b, `signoff run signoff/nbfe_b.toml --release`, SIGNOFF PASS
+nbfe_b (31 passed). `make views` then built both revisions' views from
+those databases, and the view check passed on each (views-4). Later commits
+change only documents and run records.
 
-From clean checkouts with empty build folders:
+Earlier runs from clean checkouts with empty build folders:
 
 - `make signoff` at commit 5877ed4 (run clean-2) rebuilt revision A and
-  gave SIGNOFF PASS nbfe in a run without `--release`, so with the kit's
-  extra DRC rules, and `make checks` passed.
+  gave SIGNOFF PASS nbfe with the kit's extra DRC rules, and `make checks`
+  passed.
 - `make signoff` at commit deb6136 (run clean-3) rebuilt A, its timing ECO
-  and revision B, each equal to the signed-off databases (DEF and netlist
-  byte for byte, GDS by scripts/same_layout.py), and `make checks` and
-  `make checks-b` passed. That version of the target ran the two sign-off
-  runs side by side, and the kernel ended B's for want of memory; A's was
-  then stopped with every check but drc passed. B's whole sign-off with the
-  extra rules, run alone on the database that the target built (clean-3b),
-  gave SIGNOFF PASS nbfe_b (31 passed; not applicable: rebuilt, levels,
-  faults), with drc on the kit's extra rules (11,616 s) and the figures of
-  release-b.
+  and revision B, each equal to the signed-off databases, and `make checks`
+  and `make checks-b` passed; its two whole sign-off runs side by side
+  exceeded the machine's memory. B's whole sign-off with the extra rules on
+  that database (clean-3b) gave SIGNOFF PASS nbfe_b.
 - A build of commit 30de4c2 (`make eco-b`, run clean-1) gave the same
   databases as well.
 
+The kit's extra DRC rules are not part of `make signoff` since commit
+209489f. They passed on both revisions' databases: A in clean-2's whole run
+and in drc-extra-a (`make drc-extra-a` at 209489f, drc alone, 10,353 s), B
+in clean-3b's whole run.
+
 Open:
 
-- No single `make signoff` has yet given both verdicts in one run. Each
-  part has run from a clean checkout on the same databases (clean-2,
-  clean-3, clean-3b), but the target, which now runs the two whole
-  sign-off runs one after the other, takes about 7.5 hours, since each run
-  without `--release` spends about 2 hours 40 minutes on the extra rules.
+- The kit's extra DRC rules (latch-up and the maximal rule set) are
+  outside `make signoff`, which applies a release run's rule set so that
+  both revisions' verdicts come in one run of under 3 hours. They passed on
+  A's database at 209489f (drc-extra-a) and on B's identical database at
+  deb6136 (clean-3b); `make drc-extra-b` has not been run at 209489f.
 - Density is not part of sign-off's DRC. The kit's density rules on both
   final layouts (runs density-a and density-b, runs/layout_probes.rst) fail
   13 minimum rules, global and in 800 um windows (Metal2 13.91% against
