@@ -52,6 +52,7 @@ clean-4      209489f  make signoff, B PASS  +0.278  0.000   +0.029  0         0 
 release-4a   209489f  whole sign-off, PASS  +0.278  0.000   +0.029  0         0    1,541,946
 release-4b   209489f  B whole, PASS         +0.278  0.000   +0.029  0         0    1,543,115
 drc-extra-a  209489f  drc with extra rules  n/a     n/a     n/a     n/a       0    n/a
+ci-3         b49b7db  make ci               n/a     n/a     n/a     n/a       n/a  n/a (passed, 14 min 45 s)
 views-4      209489f  views of A and B      n/a     n/a     n/a     n/a       n/a  n/a (view check passed)
 ===========  =======  ====================  ======  ======  ======  ========  ===  =========================
 

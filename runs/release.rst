@@ -259,3 +259,10 @@ with an empty build folder in 15 minutes 35 seconds, run at a lower
 priority beside clean-3b: the model, the unit benches, sign-off's lock,
 design, bench, coverage and mutants, the flow through global placement with
 its checks, and ``signoff run --early``.
+
+CI at the release (ci-3)
+------------------------
+
+``make ci`` passed in a clean checkout of commit b49b7db, whose
+configuration and scripts are those of 209489f, with an empty build folder
+and an empty HOME, in 14 minutes 45 seconds, beside no other run.
