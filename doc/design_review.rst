@@ -200,3 +200,66 @@ changed plan was checked against worked failure cases in the same way.
        these included (runs/corner.rst); bench runs with random demod_tready
        during drains of both channels (multitone, single_tone, lte_m,
        backpressure, resets) on the final RTL, run mut-1 (runs/function.rst)
+
+Power recovery review
+---------------------
+
+Release 1.1 gates enabled register banks to cut the power of the signed-off
+block. The changed plan was checked against worked failure cases across the
+whole design in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - The demodulator output slice loads under demod_tready, a port, and the
+       grant register under grant_valid and grant_ready. A gate on either
+       takes its enable from a port, or registers the ready and sends every
+       RE twice, and the gate with the buffer that 66 clock pins need adds
+       latency to port registers under revision B's 52% output budget.
+     - high
+     - Port registers and every bank whose enable depends on a port stay
+       ungated.
+     - open
+   * - P2
+     - A ring write makes the synchronized request toggle differ from the
+       last one seen, so a register-file gate's enable is high for the next
+       core edge. If ring_rst_n cleared logic on that path asynchronously,
+       the enable could fall while the latch is open and pass a short clock
+       pulse to the bank.
+     - high
+     - Gate enables come only from registers of the gate's own domain, and
+       none depends on logic that the other domain's reset clears
+       asynchronously.
+     - open
+   * - P3
+     - Removing the hold multiplexers lowers the starting utilization below
+       48%.
+     - medium
+     - None to the outline. The die stays 1.0's, the specification states
+       1.1's utilization beside the outline's derivation, and no logic is
+       added to reach a size.
+     - open
+   * - P4
+     - Before the tree a gate and its bank share zero latency, so an enable
+       path is checked against the full period, while after the tree the
+       gate's clock is early by its subtree's latency.
+     - medium
+     - Placement and global-route timing put a latency on each gate's clock
+       pin, and the gating checks meet with margin before detailed routing.
+     - open
+   * - P5
+     - A second gate level would lengthen the branches farthest from the
+       clock entry (channel 1's front end in the south-west).
+     - medium
+     - At most one gate between the root and any flip-flop: a bank gate in a
+       unit with a unit gate takes the ungated clock and the AND of both
+       registered enables. Insertion delay, port-register latency and port
+       skew are read right after the tree is built.
+     - open

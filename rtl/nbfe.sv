@@ -104,6 +104,8 @@ module nbfe #(
     nbfe_dfe_rx u_dfe_rx (
         .clk        (core_clk),
         .rst_n      (core_rst_sync_n),
+        .test_mode  (test_mode),
+        .scan_en    (scan_en),
         .dfe_tvalid (dfe_tvalid),
         .dfe_tdata  (dfe_tdata),
         .sf_strobe  (sf_strobe),
@@ -226,6 +228,8 @@ module nbfe #(
     ) u_ctrl (
         .clk            (core_clk),
         .rst_n          (core_rst_sync_n),
+        .test_mode      (test_mode),
+        .scan_en        (scan_en),
         .grant_valid    (grant_valid),
         .grant_data     (grant_data),
         .grant_ready    (grant_ready),
@@ -267,6 +271,8 @@ module nbfe #(
     ) u_set_control (
         .clk           (core_clk),
         .rst_n         (core_rst_sync_n),
+        .test_mode     (test_mode),
+        .scan_en       (scan_en),
         .chan_enabled  (chan_enabled),
         .chan_grid     (chan_grid),
         .set_valid     (set_valid),
@@ -358,6 +364,8 @@ module nbfe #(
         nbfe_accumulator u_accumulator (
             .clk          (core_clk),
             .rst_n        (core_rst_sync_n),
+            .test_mode    (test_mode),
+            .scan_en      (scan_en),
             .acc_valid    (acc_valid[c]),
             .acc_op       (acc_op[c]),
             .acc_addr     (acc_addr[c]),
@@ -378,6 +386,8 @@ module nbfe #(
     ) u_demod_tx (
         .clk            (core_clk),
         .rst_n          (core_rst_sync_n),
+        .test_mode      (test_mode),
+        .scan_en        (scan_en),
         .hdr_valid      (hdr_valid),
         .hdr_ready      (hdr_ready),
         .hdr_data       (hdr_data),

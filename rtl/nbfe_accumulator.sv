@@ -1,6 +1,8 @@
 module nbfe_accumulator (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
+    input  logic        scan_en,
     input  logic        acc_valid,
     input  logic [1:0]  acc_op,
     input  logic [8:0]  acc_addr,
@@ -142,28 +144,43 @@ module nbfe_accumulator (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (port_write) begin
-            if (buffer_valid[1]) begin
-                buffer_addr[0] <= buffer_addr[1];
-                buffer_data[0] <= buffer_data[1];
-            end else if (push) begin
-                buffer_addr[0] <= stage_addr[3];
-                buffer_data[0] <= push_data;
-            end
-            if (buffer_valid[1] && push) begin
-                buffer_addr[1] <= stage_addr[3];
-                buffer_data[1] <= push_data;
-            end
-        end else if (push) begin
-            if (buffer_valid[0]) begin
-                buffer_addr[1] <= stage_addr[3];
-                buffer_data[1] <= push_data;
-            end else begin
-                buffer_addr[0] <= stage_addr[3];
-                buffer_data[0] <= push_data;
-            end
+    // entry gates
+    logic load_old;
+    logic load_young;
+    logic old_clk;
+    logic young_clk;
+
+    assign load_old   = port_write ? (buffer_valid[1] || push) : (push && !buffer_valid[0]);
+    assign load_young = push && (port_write ? buffer_valid[1] : buffer_valid[0]);
+
+    nbfe_clock_gate u_old_gate (
+        .clk         (clk),
+        .enable      (load_old),
+        .test_enable (test_mode & scan_en),
+        .gated_clk   (old_clk)
+    );
+
+    nbfe_clock_gate u_young_gate (
+        .clk         (clk),
+        .enable      (load_young),
+        .test_enable (test_mode & scan_en),
+        .gated_clk   (young_clk)
+    );
+
+    // the oldest entry takes the younger one as it drains
+    always_ff @(posedge old_clk) begin
+        if (port_write && buffer_valid[1]) begin
+            buffer_addr[0] <= buffer_addr[1];
+            buffer_data[0] <= buffer_data[1];
+        end else begin
+            buffer_addr[0] <= stage_addr[3];
+            buffer_data[0] <= push_data;
         end
+    end
+
+    always_ff @(posedge young_clk) begin
+        buffer_addr[1] <= stage_addr[3];
+        buffer_data[1] <= push_data;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -24,6 +24,7 @@ module nbfe_channel (
 );
 
     logic               gated_clk;
+    logic               unit_enable;
     logic               start;
     logic               busy;
     logic               beat;
@@ -46,9 +47,13 @@ module nbfe_channel (
     logic [5:0]         front_pipe;
 
     // the clock runs while enabled and until the pipeline has drained
+    // the units' bank gates take the ungated clk with unit_enable in their enables, so that no flip-flop sits
+    // behind two gates
+    assign unit_enable = cfg_enable | enabled | busy;
+
     nbfe_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (cfg_enable | enabled | busy),
+        .enable      (unit_enable),
         .test_enable (test_mode & scan_en),
         .gated_clk   (gated_clk)
     );
@@ -70,6 +75,10 @@ module nbfe_channel (
 
     nbfe_symbol_timer u_symbol_timer (
         .clk          (gated_clk),
+        .ungated_clk  (clk),
+        .unit_enable  (unit_enable),
+        .test_mode    (test_mode),
+        .scan_en      (scan_en),
         .rst_n        (rst_n),
         .start        (start),
         .enabled      (enabled),
@@ -88,6 +97,10 @@ module nbfe_channel (
 
     nbfe_nco u_nco (
         .clk          (gated_clk),
+        .ungated_clk  (clk),
+        .unit_enable  (unit_enable),
+        .test_mode    (test_mode),
+        .scan_en      (scan_en),
         .rst_n        (rst_n),
         .start        (start),
         .beat         (beat),
@@ -103,6 +116,10 @@ module nbfe_channel (
 
     nbfe_mixer u_mixer (
         .clk         (gated_clk),
+        .ungated_clk (clk),
+        .unit_enable (unit_enable),
+        .test_mode   (test_mode),
+        .scan_en     (scan_en),
         .rst_n       (rst_n),
         .beat        (beat),
         .beat_data   (beat_data),
@@ -116,6 +133,10 @@ module nbfe_channel (
 
     nbfe_decimator u_decimator (
         .clk         (gated_clk),
+        .ungated_clk (clk),
+        .unit_enable (unit_enable),
+        .test_mode   (test_mode),
+        .scan_en     (scan_en),
         .rst_n       (rst_n),
         .clear       (start),
         .grid        (grid),
@@ -134,6 +155,10 @@ module nbfe_channel (
 
     nbfe_capture_writer u_capture_writer (
         .clk          (gated_clk),
+        .ungated_clk  (clk),
+        .unit_enable  (unit_enable),
+        .test_mode    (test_mode),
+        .scan_en      (scan_en),
         .rst_n        (rst_n),
         .enabled      (enabled),
         .grid         (grid),

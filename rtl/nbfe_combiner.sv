@@ -58,6 +58,9 @@ module nbfe_combiner #(
         .gated_clk   (gated_clk)
     );
 
+    // The bank gates take the ungated clk and AND their own enable with
+    // clock_enable, so that no register sits behind two gates.
+
     // job registers
     logic               accept;
     logic [1:0]         channel;
@@ -95,7 +98,25 @@ module nbfe_combiner #(
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            busy        <= 1'b0;
+            busy <= 1'b0;
+        end else if (accept) begin
+            busy <= 1'b1;
+        end else if (job_done) begin
+            busy <= 1'b0;
+        end
+    end
+
+    logic job_clk;
+
+    nbfe_clock_gate u_job_gate (
+        .clk         (clk),
+        .enable      (clock_enable && accept),
+        .test_enable (test_enable),
+        .gated_clk   (job_clk)
+    );
+
+    always_ff @(posedge job_clk or negedge rst_n) begin
+        if (!rst_n) begin
             channel     <= '0;
             half        <= 1'b0;
             op          <= OP_STORE;
@@ -110,24 +131,19 @@ module nbfe_combiner #(
             phase_shift <= '0;
             freq_shift  <= '0;
         end else begin
-            if (accept) begin
-                busy        <= 1'b1;
-                channel     <= job_channel;
-                half        <= job_half;
-                op          <= job_op;
-                grid        <= job_grid;
-                first_bin   <= job_first_bin;
-                tones_m1    <= job_tones_m1;
-                entry       <= job_entry;
-                theta       <= job_theta;
-                distance    <= job_distance;
-                first       <= job_first;
-                dmrs_ref    <= selected_dmrs_ref;
-                phase_shift <= selected_phase_shift;
-                freq_shift  <= selected_freq_shift;
-            end else if (job_done) begin
-                busy <= 1'b0;
-            end
+            channel     <= job_channel;
+            half        <= job_half;
+            op          <= job_op;
+            grid        <= job_grid;
+            first_bin   <= job_first_bin;
+            tones_m1    <= job_tones_m1;
+            entry       <= job_entry;
+            theta       <= job_theta;
+            distance    <= job_distance;
+            first       <= job_first;
+            dmrs_ref    <= selected_dmrs_ref;
+            phase_shift <= selected_phase_shift;
+            freq_shift  <= selected_freq_shift;
         end
     end
 
@@ -174,6 +190,10 @@ module nbfe_combiner #(
 
     nbfe_combiner_phase u_phase (
         .clk               (gated_clk),
+        .core_clk          (clk),
+        .clock_enable      (clock_enable),
+        .test_mode         (test_mode),
+        .scan_en           (scan_en),
         .rst_n             (rst_n),
         .start             (accept),
         .op                (op),
@@ -217,8 +237,13 @@ module nbfe_combiner #(
         .NUM_CHANNELS (NUM_CHANNELS)
     ) u_reader (
         .clk            (gated_clk),
+        .core_clk       (clk),
+        .clock_enable   (clock_enable),
+        .test_mode      (test_mode),
+        .scan_en        (scan_en),
         .rst_n          (rst_n),
         .start          (accept),
+        .job_tones_m1   (job_tones_m1),
         .capture_enable (capture_enable),
         .entry_enable   (entry_enable),
         .channel        (channel),
@@ -265,19 +290,33 @@ module nbfe_combiner #(
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            feed_step  <= '0;
+            feed_step <= '0;
+        end else if (accept) begin
+            feed_step <= '0;
+        end else if (feed_start || feed_step != 2'd0) begin
+            feed_step <= feed_step + 2'd1;
+        end
+    end
+
+    logic feed_clk;
+
+    nbfe_clock_gate u_feed_gate (
+        .clk         (clk),
+        .enable      (clock_enable && (accept || feed_step == 2'd3)),
+        .test_enable (test_enable),
+        .gated_clk   (feed_clk)
+    );
+
+    always_ff @(posedge feed_clk or negedge rst_n) begin
+        if (!rst_n) begin
             feed_count <= '0;
             code_index <= '0;
         end else if (accept) begin
-            feed_step  <= '0;
             feed_count <= '0;
             code_index <= '0;
-        end else if (feed_start || feed_step != 2'd0) begin
-            feed_step <= feed_step + 2'd1;
-            if (feed_step == 2'd3) begin
-                feed_count <= feed_count + 8'd1;
-                code_index <= (code_index == 4'd11) ? 4'd0 : code_index + 4'd1;
-            end
+        end else begin
+            feed_count <= feed_count + 8'd1;
+            code_index <= (code_index == 4'd11) ? 4'd0 : code_index + 4'd1;
         end
     end
 
@@ -294,8 +333,12 @@ module nbfe_combiner #(
     nbfe_rotator #(
         .TAG_WIDTH (1)
     ) u_rotator (
-        .clk       (gated_clk),
-        .rst_n     (rst_n),
+        .clk          (gated_clk),
+        .core_clk     (clk),
+        .clock_enable (clock_enable),
+        .test_mode    (test_mode),
+        .scan_en      (scan_en),
+        .rst_n        (rst_n),
         .in_valid  (feed_valid && rotating),
         .in_second (feed_second),
         .in_tag    (feed_antenna),
@@ -315,6 +358,10 @@ module nbfe_combiner #(
         .NUM_CHANNELS (NUM_CHANNELS)
     ) u_dmrs (
         .clk               (gated_clk),
+        .core_clk          (clk),
+        .clock_enable      (clock_enable),
+        .test_mode         (test_mode),
+        .scan_en           (scan_en),
         .rst_n             (rst_n),
         .start             (accept),
         .channel           (channel),
@@ -338,11 +385,18 @@ module nbfe_combiner #(
     logic signed [16:0] held_i;
     logic signed [16:0] held_q;
 
-    always_ff @(posedge gated_clk) begin
-        if (rotated_valid && !rotated_antenna) begin
-            held_i <= rotated_i;
-            held_q <= rotated_q;
-        end
+    logic held_clk;
+
+    nbfe_clock_gate u_held_gate (
+        .clk         (clk),
+        .enable      (clock_enable && rotated_valid && !rotated_antenna),
+        .test_enable (test_enable),
+        .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+        held_i <= rotated_i;
+        held_q <= rotated_q;
     end
 
     function automatic logic [15:0] saturate(input logic signed [16:0] value);
@@ -379,28 +433,67 @@ module nbfe_combiner #(
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            request_op    <= ACC_WRITE;
-            request_addr  <= '0;
-            request_data  <= '0;
-            acc_valid     <= '0;
-            write_count   <= '0;
-            job_done      <= 1'b0;
+            acc_valid <= '0;
+            job_done  <= 1'b0;
         end else begin
-            acc_valid     <= (write_now || entry_grant) ? channel_select : '0;
-            job_done      <= (write_now && write_count == {1'b0, tones_m1}) || dmrs_done;
-            if (accept) begin
-                write_count <= '0;
-            end else if (write_now) begin
-                write_count <= write_count + 8'd1;
-            end
-            if (write_now) begin
-                request_op   <= (op == OP_ADD) ? ACC_ADD : ACC_WRITE;
-                request_addr <= entry + 9'(write_count);
-                request_data <= write_data;
-            end else if (entry_grant) begin
-                request_op   <= ACC_READ;
-                request_addr <= entry + 9'(entry_tone);
-            end
+            acc_valid <= (write_now || entry_grant) ? channel_select : '0;
+            job_done  <= (write_now && write_count == {1'b0, tones_m1}) || dmrs_done;
+        end
+    end
+
+    logic count_clk;
+    logic request_clk;
+    logic request_data_clk;
+
+    nbfe_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (clock_enable && (accept || write_now)),
+        .test_enable (test_enable),
+        .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_count <= '0;
+        end else if (accept) begin
+            write_count <= '0;
+        end else begin
+            write_count <= write_count + 8'd1;
+        end
+    end
+
+    nbfe_clock_gate u_request_gate (
+        .clk         (clk),
+        .enable      (clock_enable && (write_now || entry_grant)),
+        .test_enable (test_enable),
+        .gated_clk   (request_clk)
+    );
+
+    always_ff @(posedge request_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_op   <= ACC_WRITE;
+            request_addr <= '0;
+        end else if (write_now) begin
+            request_op   <= (op == OP_ADD) ? ACC_ADD : ACC_WRITE;
+            request_addr <= entry + 9'(write_count);
+        end else begin
+            request_op   <= ACC_READ;
+            request_addr <= entry + 9'(entry_tone);
+        end
+    end
+
+    nbfe_clock_gate u_request_data_gate (
+        .clk         (clk),
+        .enable      (clock_enable && write_now),
+        .test_enable (test_enable),
+        .gated_clk   (request_data_clk)
+    );
+
+    always_ff @(posedge request_data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_data <= '0;
+        end else begin
+            request_data <= write_data;
         end
     end
 

@@ -1,5 +1,9 @@
 module nbfe_combiner_phase (
     input  logic                   clk,
+    input  logic                   core_clk,
+    input  logic                   clock_enable,
+    input  logic                   test_mode,
+    input  logic                   scan_en,
     input  logic                   rst_n,
     input  logic                   start,
     input  logic [1:0]             op,
@@ -66,15 +70,8 @@ module nbfe_combiner_phase (
             state       <= IDLE;
             antenna     <= 1'b0;
             ready       <= 1'b0;
-            steps       <= '0;
             slope_count <= '0;
-            angle       <= '0;
-            addend      <= '0;
             subtract    <= 1'b0;
-            difference  <= '0;
-            product     <= '0;
-            cosine      <= '0;
-            sine        <= '0;
         end else begin
             case (state)
                 IDLE: begin
@@ -86,11 +83,7 @@ module nbfe_combiner_phase (
                 end
 
                 LOAD: begin
-                    angle       <= (op == OP_REWRITE) ? 24'd0 : {theta, 8'd0};
-                    steps       <= distance[4] ? -distance : distance;
-                    addend      <= (op == OP_ADD) ? loop_phase[antenna] : {measured_current[antenna], 8'd0};
                     subtract    <= 1'b1;
-                    difference  <= measured_current[antenna] - measured_previous[antenna];
                     slope_count <= '0;
                     if (op == OP_STORE) begin
                         state <= SINE;
@@ -100,10 +93,7 @@ module nbfe_combiner_phase (
                 end
 
                 OFFSET: begin
-                    angle    <= angle_sum;
-                    addend   <= (op == OP_ADD) ? loop_freq[antenna] : '0;
                     subtract <= !distance[4];
-                    product  <= 38'(difference);
                     if (op == OP_REWRITE && !first) begin
                         state <= SLOPE;
                     end else begin
@@ -112,7 +102,6 @@ module nbfe_combiner_phase (
                 end
 
                 SLOPE: begin
-                    product     <= (product <<< 3) + 38'(difference);
                     slope_count <= slope_count + 3'd1;
                     if (slope_count == 3'd6) begin
                         state <= ROUND;
@@ -120,26 +109,20 @@ module nbfe_combiner_phase (
                 end
 
                 ROUND: begin
-                    addend <= 24'(product_rounded >>> 16);
-                    state  <= STEP;
+                    state <= STEP;
                 end
 
                 STEP: begin
                     if (steps == 5'd0) begin
                         state <= SINE;
-                    end else begin
-                        angle <= angle_sum;
-                        steps <= steps - 5'd1;
                     end
                 end
 
                 SINE: begin
-                    sine[antenna] <= table_value;
-                    state         <= COSINE;
+                    state <= COSINE;
                 end
 
                 COSINE: begin
-                    cosine[antenna] <= table_value;
                     if (antenna) begin
                         ready <= 1'b1;
                         state <= IDLE;
@@ -151,6 +134,138 @@ module nbfe_combiner_phase (
 
                 default: state <= IDLE;
             endcase
+        end
+    end
+
+    logic test_enable;
+    logic stepping;
+    logic angle_clk;
+    logic steps_clk;
+    logic addend_clk;
+    logic difference_clk;
+    logic product_clk;
+
+    assign test_enable = test_mode && scan_en;
+    assign stepping    = state == STEP && steps != 5'd0;
+
+    nbfe_clock_gate u_angle_gate (
+        .clk         (core_clk),
+        .enable      (clock_enable && (state == LOAD || state == OFFSET || stepping)),
+        .test_enable (test_enable),
+        .gated_clk   (angle_clk)
+    );
+
+    always_ff @(posedge angle_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            angle <= '0;
+        end else if (state == LOAD) begin
+            angle <= (op == OP_REWRITE) ? 24'd0 : {theta, 8'd0};
+        end else begin
+            angle <= angle_sum;
+        end
+    end
+
+    nbfe_clock_gate u_steps_gate (
+        .clk         (core_clk),
+        .enable      (clock_enable && (state == LOAD || stepping)),
+        .test_enable (test_enable),
+        .gated_clk   (steps_clk)
+    );
+
+    always_ff @(posedge steps_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            steps <= '0;
+        end else if (state == LOAD) begin
+            steps <= distance[4] ? -distance : distance;
+        end else begin
+            steps <= steps - 5'd1;
+        end
+    end
+
+    nbfe_clock_gate u_addend_gate (
+        .clk         (core_clk),
+        .enable      (clock_enable && (state == LOAD || state == OFFSET || state == ROUND)),
+        .test_enable (test_enable),
+        .gated_clk   (addend_clk)
+    );
+
+    always_ff @(posedge addend_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            addend <= '0;
+        end else if (state == LOAD) begin
+            addend <= (op == OP_ADD) ? loop_phase[antenna] : {measured_current[antenna], 8'd0};
+        end else if (state == OFFSET) begin
+            addend <= (op == OP_ADD) ? loop_freq[antenna] : '0;
+        end else begin
+            addend <= 24'(product_rounded >>> 16);
+        end
+    end
+
+    nbfe_clock_gate u_difference_gate (
+        .clk         (core_clk),
+        .enable      (clock_enable && state == LOAD),
+        .test_enable (test_enable),
+        .gated_clk   (difference_clk)
+    );
+
+    always_ff @(posedge difference_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            difference <= '0;
+        end else begin
+            difference <= measured_current[antenna] - measured_previous[antenna];
+        end
+    end
+
+    nbfe_clock_gate u_product_gate (
+        .clk         (core_clk),
+        .enable      (clock_enable && (state == OFFSET || state == SLOPE)),
+        .test_enable (test_enable),
+        .gated_clk   (product_clk)
+    );
+
+    always_ff @(posedge product_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product <= '0;
+        end else if (state == OFFSET) begin
+            product <= 38'(difference);
+        end else begin
+            product <= (product <<< 3) + 38'(difference);
+        end
+    end
+
+    // coefficients, one gate per antenna for each
+    for (genvar a = 0; a < 2; a++) begin : g_coefficient
+        logic sine_clk;
+        logic cosine_clk;
+
+        nbfe_clock_gate u_sine_gate (
+            .clk         (core_clk),
+            .enable      (clock_enable && state == SINE && antenna == 1'(a)),
+            .test_enable (test_enable),
+            .gated_clk   (sine_clk)
+        );
+
+        nbfe_clock_gate u_cosine_gate (
+            .clk         (core_clk),
+            .enable      (clock_enable && state == COSINE && antenna == 1'(a)),
+            .test_enable (test_enable),
+            .gated_clk   (cosine_clk)
+        );
+
+        always_ff @(posedge sine_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                sine[a] <= '0;
+            end else begin
+                sine[a] <= table_value;
+            end
+        end
+
+        always_ff @(posedge cosine_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                cosine[a] <= '0;
+            end else begin
+                cosine[a] <= table_value;
+            end
         end
     end
 

@@ -2,8 +2,13 @@ module nbfe_combiner_reader #(
     parameter int NUM_CHANNELS = 2
 ) (
     input  logic                                 clk,
+    input  logic                                 core_clk,
+    input  logic                                 clock_enable,
+    input  logic                                 test_mode,
+    input  logic                                 scan_en,
     input  logic                                 rst_n,
     input  logic                                 start,
+    input  logic [6:0]                           job_tones_m1,
     input  logic                                 capture_enable,
     input  logic                                 entry_enable,
     input  logic [1:0]                           channel,
@@ -63,19 +68,47 @@ module nbfe_combiner_reader #(
         end
     end
 
+    logic       test_enable;
+    logic [6:0] tones_next;
+
+    assign test_enable = test_mode && scan_en;
+    assign tones_next  = start ? job_tones_m1 : tones_m1;
+
     // entry reads take a queue place in both antennas
     logic [7:0] entry_count;
+    logic [7:0] entry_count_next;
+    logic       entry_left;
     logic [1:0] credit;
 
-    assign entry_tone    = entry_count;
-    assign entry_request = entry_enable && entry_count <= {1'b0, tones_m1} && credit[0] && credit[1];
+    // entry_left is entry_count <= tones_m1 a cycle early, to keep the
+    // compare out of the request and count gate enables
+    assign entry_tone       = entry_count;
+    assign entry_request    = entry_enable && entry_left && credit[0] && credit[1];
+    assign entry_count_next = start ? 8'd0 : entry_count + 8'(entry_grant);
 
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_left <= 1'b1;
+        end else begin
+            entry_left <= (entry_count_next <= {1'b0, tones_next});
+        end
+    end
+
+    logic entry_clk;
+
+    nbfe_clock_gate u_entry_gate (
+        .clk         (core_clk),
+        .enable      (clock_enable && (start || entry_grant)),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
         if (!rst_n) begin
             entry_count <= '0;
         end else if (start) begin
             entry_count <= '0;
-        end else if (entry_grant) begin
+        end else begin
             entry_count <= entry_count + 8'd1;
         end
     end
@@ -98,12 +131,20 @@ module nbfe_combiner_reader #(
         logic        push;
         logic [31:0] push_data;
 
-        assign credit[a]   = outstanding != 2'(DEPTH) || pop[a];
-        assign accepted    = read_waiting && channel_ready[a];
-        assign retry       = read_waiting && !channel_ready[a];
-        assign issue_tone  = read_count + 8'(accepted);
-        assign issue       = capture_enable && !read_valid && !retry
-                          && issue_tone <= {1'b0, tones_m1} && credit[a];
+        // read_left and read_left_after are read_count <= tones_m1 and
+        // read_count + 1 <= tones_m1 registered a cycle early, so that issue
+        // and the address gate enable carry no adder or compare
+        logic [7:0] read_count_next;
+        logic       read_left;
+        logic       read_left_after;
+
+        assign credit[a]       = outstanding != 2'(DEPTH) || pop[a];
+        assign accepted        = read_waiting && channel_ready[a];
+        assign retry           = read_waiting && !channel_ready[a];
+        assign issue_tone      = read_count + 8'(accepted);
+        assign read_count_next = start ? 8'd0 : issue_tone;
+        assign issue           = capture_enable && !read_valid && !retry
+                              && (accepted ? read_left_after : read_left) && credit[a];
 
         assign read_valid_next[a] = issue || retry;
 
@@ -121,29 +162,62 @@ module nbfe_combiner_reader #(
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                read_valid   <= 1'b0;
-                read_waiting <= 1'b0;
-                read_count   <= '0;
-                read_addr    <= '0;
-                outstanding  <= '0;
-                arrival      <= '0;
-            end else if (start) begin
-                read_valid   <= 1'b0;
-                read_waiting <= 1'b0;
-                read_count   <= '0;
-                outstanding  <= '0;
-                arrival      <= '0;
+                read_valid      <= 1'b0;
+                read_waiting    <= 1'b0;
+                outstanding     <= '0;
+                arrival         <= '0;
+                read_left       <= 1'b1;
+                read_left_after <= 1'b0;
             end else begin
-                read_valid   <= read_valid_next[a];
-                read_waiting <= read_valid;
-                if (accepted) begin
-                    read_count <= read_count + 8'd1;
+                if (start) begin
+                    read_valid   <= 1'b0;
+                    read_waiting <= 1'b0;
+                    outstanding  <= '0;
+                    arrival      <= '0;
+                end else begin
+                    read_valid   <= read_valid_next[a];
+                    read_waiting <= read_valid;
+                    outstanding  <= outstanding + 2'(issue || entry_grant) - 2'(pop[a]);
+                    arrival      <= {arrival[0], accepted};
                 end
-                if (issue) begin
-                    read_addr <= {half, reversed};
-                end
-                outstanding <= outstanding + 2'(issue || entry_grant) - 2'(pop[a]);
-                arrival     <= {arrival[0], accepted};
+                read_left       <= (read_count_next <= {1'b0, tones_next});
+                read_left_after <= (read_count_next < {1'b0, tones_next});
+            end
+        end
+
+        logic count_clk;
+        logic address_clk;
+
+        nbfe_clock_gate u_count_gate (
+            .clk         (core_clk),
+            .enable      (clock_enable && (start || accepted)),
+            .test_enable (test_enable),
+            .gated_clk   (count_clk)
+        );
+
+        always_ff @(posedge count_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                read_count <= '0;
+            end else if (start) begin
+                read_count <= '0;
+            end else begin
+                read_count <= read_count + 8'd1;
+            end
+        end
+
+        // a start leaves the address as it was
+        nbfe_clock_gate u_address_gate (
+            .clk         (core_clk),
+            .enable      (clock_enable && !start && issue),
+            .test_enable (test_enable),
+            .gated_clk   (address_clk)
+        );
+
+        always_ff @(posedge address_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                read_addr <= '0;
+            end else begin
+                read_addr <= {half, reversed};
             end
         end
 

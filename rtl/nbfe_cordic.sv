@@ -1,5 +1,9 @@
 module nbfe_cordic (
     input  logic               clk,
+    input  logic               core_clk,
+    input  logic               clock_enable,
+    input  logic               test_mode,
+    input  logic               scan_en,
     input  logic               rst_n,
     input  logic               start,
     input  logic signed [23:0] x_in,
@@ -59,34 +63,32 @@ module nbfe_cordic (
 
     assign z_rounded = z + 20'd8;
 
+    // a normalization step doubles both
+    logic grow;
+
+    assign grow = shift_count != 5'd23 && x_small && y_small;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state       <= IDLE;
-            done        <= 1'b0;
-            angle       <= '0;
-            shift_count <= '0;
-            iteration   <= '0;
+            state <= IDLE;
+            done  <= 1'b0;
         end else begin
             done <= 1'b0;
             case (state)
                 IDLE: begin
                     if (start) begin
-                        shift_count <= '0;
-                        state       <= NORMALIZE;
+                        state <= NORMALIZE;
                     end
                 end
 
                 NORMALIZE: begin
-                    if (shift_count == 5'd23 || !x_small || !y_small) begin
+                    if (!grow) begin
                         state <= PREROTATE;
-                    end else begin
-                        shift_count <= shift_count + 5'd1;
                     end
                 end
 
                 PREROTATE: begin
-                    iteration <= '0;
-                    state     <= SHIFT;
+                    state <= SHIFT;
                 end
 
                 SHIFT: begin
@@ -94,7 +96,6 @@ module nbfe_cordic (
                 end
 
                 ITERATE: begin
-                    iteration <= iteration + 4'd1;
                     if (iteration == 4'd15) begin
                         state <= ROUND;
                     end else begin
@@ -103,7 +104,6 @@ module nbfe_cordic (
                 end
 
                 ROUND: begin
-                    angle <= 16'(z_rounded >> 4);
                     done  <= 1'b1;
                     state <= IDLE;
                 end
@@ -113,8 +113,46 @@ module nbfe_cordic (
         end
     end
 
+    logic test_enable;
+    logic count_clk;
+    logic vector_clk;
+    logic iterate_clk;
+    logic shift_clk;
+    logic angle_clk;
+
+    assign test_enable = test_mode && scan_en;
+
+    // shift count
+    nbfe_clock_gate u_count_gate (
+        .clk         (core_clk),
+        .enable      (clock_enable && ((state == IDLE && start) || (state == NORMALIZE && grow))),
+        .test_enable (test_enable),
+        .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shift_count <= '0;
+        end else if (state == IDLE) begin
+            shift_count <= '0;
+        end else begin
+            shift_count <= shift_count + 5'd1;
+        end
+    end
+
+    // The vector is loaded from x_in only when a start is taken. An idle
+    // load without a start is overwritten before the next use, so the
+    // angle is the same.
+    nbfe_clock_gate u_vector_gate (
+        .clk         (core_clk),
+        .enable      (clock_enable && ((state == IDLE && start) || (state == NORMALIZE && grow)
+                                       || (state == PREROTATE && x[25]) || state == ITERATE)),
+        .test_enable (test_enable),
+        .gated_clk   (vector_clk)
+    );
+
     // an iteration shifts in one cycle and adds in the next, which keeps the path short
-    always_ff @(posedge clk) begin
+    always_ff @(posedge vector_clk) begin
         case (state)
             IDLE: begin
                 x <= 26'(x_in);
@@ -122,43 +160,83 @@ module nbfe_cordic (
             end
 
             NORMALIZE: begin
-                if (shift_count != 5'd23 && x_small && y_small) begin
-                    x <= x <<< 1;
-                    y <= y <<< 1;
-                end
+                x <= x <<< 1;
+                y <= y <<< 1;
             end
 
             // the complement replaces the negation to save an adder, an error of one LSB
             PREROTATE: begin
-                if (x[25]) begin
-                    x <= ~x;
-                    y <= ~y;
-                    z <= 20'h80000;
-                end else begin
-                    z <= '0;
-                end
+                x <= ~x;
+                y <= ~y;
             end
 
-            SHIFT: begin
-                x_shifted      <= x >>> iteration;
-                y_shifted      <= y >>> iteration;
-                arctangent_now <= arctangent;
-            end
-
-            ITERATE: begin
+            // iterate
+            default: begin
                 if (!y[25]) begin
                     x <= x + y_shifted;
                     y <= y - x_shifted;
-                    z <= z + arctangent_now;
                 end else begin
                     x <= x - y_shifted;
                     y <= y + x_shifted;
-                    z <= z - arctangent_now;
                 end
             end
-
-            default: ;
         endcase
+    end
+
+    // angle accumulator and iteration count
+    nbfe_clock_gate u_iterate_gate (
+        .clk         (core_clk),
+        .enable      (clock_enable && (state == PREROTATE || state == ITERATE)),
+        .test_enable (test_enable),
+        .gated_clk   (iterate_clk)
+    );
+
+    always_ff @(posedge iterate_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            iteration <= '0;
+        end else if (state == PREROTATE) begin
+            iteration <= '0;
+        end else begin
+            iteration <= iteration + 4'd1;
+        end
+    end
+
+    always_ff @(posedge iterate_clk) begin
+        if (state == PREROTATE) begin
+            z <= x[25] ? 20'h80000 : '0;
+        end else if (!y[25]) begin
+            z <= z + arctangent_now;
+        end else begin
+            z <= z - arctangent_now;
+        end
+    end
+
+    nbfe_clock_gate u_shift_gate (
+        .clk         (core_clk),
+        .enable      (clock_enable && state == SHIFT),
+        .test_enable (test_enable),
+        .gated_clk   (shift_clk)
+    );
+
+    always_ff @(posedge shift_clk) begin
+        x_shifted      <= x >>> iteration;
+        y_shifted      <= y >>> iteration;
+        arctangent_now <= arctangent;
+    end
+
+    nbfe_clock_gate u_angle_gate (
+        .clk         (core_clk),
+        .enable      (clock_enable && state == ROUND),
+        .test_enable (test_enable),
+        .gated_clk   (angle_clk)
+    );
+
+    always_ff @(posedge angle_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            angle <= '0;
+        end else begin
+            angle <= 16'(z_rounded >> 4);
+        end
     end
 
 endmodule

@@ -3,6 +3,8 @@ module nbfe_ctrl #(
 ) (
     input  logic                          clk,
     input  logic                          rst_n,
+    input  logic                          test_mode,
+    input  logic                          scan_en,
 
     input  logic                          grant_valid,
     input  logic [31:0]                   grant_data,
@@ -36,6 +38,10 @@ module nbfe_ctrl #(
         HEAD_OFFER,
         HEAD_REFUSE
     } head_state_t;
+
+    logic test_enable;
+
+    assign test_enable = test_mode && scan_en;
 
     // pin registers
     logic        pin_valid;
@@ -77,16 +83,40 @@ module nbfe_ctrl #(
     logic [3:0]            words_next;
     logic                  pop;
 
-    always_ff @(posedge clk) begin
-        if (word_taken && !second_word) begin
-            queue_channel[tail]   <= pin_data[1:0];
-            queue_first_bin[tail] <= pin_data[11:4];
-            queue_tones_m1[tail]  <= pin_data[18:12];
-            queue_slots_m1[tail]  <= pin_data[22:19];
-            queue_tag[tail]       <= pin_data[31:24];
+    // each entry takes its first word and its block word under a gate of its own
+    logic [DEPTH-1:0] queue_load;
+    logic [DEPTH-1:0] block_load;
+    logic [DEPTH-1:0] queue_clk;
+    logic [DEPTH-1:0] block_clk;
+
+    for (genvar t = 0; t < DEPTH; t++) begin : g_entry
+        assign queue_load[t] = word_taken && !second_word && tail == 2'(t);
+        assign block_load[t] = word_taken && second_word && tail == 2'(t);
+
+        nbfe_clock_gate u_queue_gate (
+            .clk         (clk),
+            .enable      (queue_load[t]),
+            .test_enable (test_enable),
+            .gated_clk   (queue_clk[t])
+        );
+
+        nbfe_clock_gate u_block_gate (
+            .clk         (clk),
+            .enable      (block_load[t]),
+            .test_enable (test_enable),
+            .gated_clk   (block_clk[t])
+        );
+
+        always_ff @(posedge queue_clk[t]) begin
+            queue_channel[t]   <= pin_data[1:0];
+            queue_first_bin[t] <= pin_data[11:4];
+            queue_tones_m1[t]  <= pin_data[18:12];
+            queue_slots_m1[t]  <= pin_data[22:19];
+            queue_tag[t]       <= pin_data[31:24];
         end
-        if (word_taken && second_word) begin
-            queue_block_m1[tail] <= pin_data[8:0];
+
+        always_ff @(posedge block_clk[t]) begin
+            queue_block_m1[t] <= pin_data[8:0];
         end
     end
 
@@ -144,25 +174,63 @@ module nbfe_ctrl #(
     logic        head_taken;
     logic [12:0] header_count;
 
-    always_ff @(posedge clk) begin
-        if (head_state == HEAD_IDLE) begin
-            head_channel   <= queue_channel[head];
-            head_first_bin <= queue_first_bin[head];
-            head_tones_m1  <= queue_tones_m1[head];
-            head_slots_m1  <= queue_slots_m1[head];
-            head_block_m1  <= queue_block_m1[head];
-            head_tag       <= queue_tag[head];
-            head_tones     <= {1'b0, queue_tones_m1[head]} + 8'd1;
-            head_slots     <= {1'b0, queue_slots_m1[head]} + 5'd1;
+    // The head copies the queue entry at head in every idle cycle. It is loaded only
+    // while head_stale is set, which a queue write or a pop sets and an idle load
+    // clears, so it holds exactly the value that a copy in every idle cycle would give.
+    // In reset it loads in every cycle, as it did with the copy.
+    logic head_stale;
+    logic head_clk;
+    logic product_clk;
+    logic count_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_stale <= 1'b1;
+        end else begin
+            head_stale <= word_taken || pop || (head_stale && head_state != HEAD_IDLE);
         end
-        if (head_state == HEAD_PRODUCT) begin
-            head_product <= head_tones * 12'(head_slots);
-        end
-        if (head_state == HEAD_COUNT) begin
-            head_res          <= {head_product, 2'b00} + {1'b0, head_product, 1'b0};
-            head_oversize     <= head_tones > 8'(MAX_TONES);
-            head_out_of_range <= 32'(head_channel) >= NUM_CHANNELS;
-        end
+    end
+
+    nbfe_clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      ((head_state == HEAD_IDLE && head_stale) || !rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (head_clk)
+    );
+
+    nbfe_clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (head_state == HEAD_PRODUCT),
+        .test_enable (test_enable),
+        .gated_clk   (product_clk)
+    );
+
+    nbfe_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (head_state == HEAD_COUNT),
+        .test_enable (test_enable),
+        .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+        head_channel   <= queue_channel[head];
+        head_first_bin <= queue_first_bin[head];
+        head_tones_m1  <= queue_tones_m1[head];
+        head_slots_m1  <= queue_slots_m1[head];
+        head_block_m1  <= queue_block_m1[head];
+        head_tag       <= queue_tag[head];
+        head_tones     <= {1'b0, queue_tones_m1[head]} + 8'd1;
+        head_slots     <= {1'b0, queue_slots_m1[head]} + 5'd1;
+    end
+
+    always_ff @(posedge product_clk) begin
+        head_product <= head_tones * 12'(head_slots);
+    end
+
+    always_ff @(posedge count_clk) begin
+        head_res          <= {head_product, 2'b00} + {1'b0, head_product, 1'b0};
+        head_oversize     <= head_tones > 8'(MAX_TONES);
+        head_out_of_range <= 32'(head_channel) >= NUM_CHANNELS;
     end
 
     always_comb begin
@@ -181,12 +249,11 @@ module nbfe_ctrl #(
     // dispatch
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            head_state     <= HEAD_IDLE;
-            set_valid      <= '0;
-            refused_valid  <= 1'b0;
-            refused_header <= '0;
-            grant_refused  <= 1'b0;
-            pop            <= 1'b0;
+            head_state    <= HEAD_IDLE;
+            set_valid     <= '0;
+            refused_valid <= 1'b0;
+            grant_refused <= 1'b0;
+            pop           <= 1'b0;
         end else begin
             grant_refused <= 1'b0;
             pop           <= 1'b0;
@@ -221,17 +288,38 @@ module nbfe_ctrl #(
                 end
                 HEAD_REFUSE: begin
                     if (!refused_valid || refused_ready) begin
-                        refused_valid  <= 1'b1;
-                        refused_header <= {32'h0, head_tag, 4'h0, head_channel, 2'd2, 3'h0, header_count};
-                        grant_refused  <= 1'b1;
-                        pop            <= 1'b1;
-                        head_state     <= HEAD_IDLE;
+                        refused_valid <= 1'b1;
+                        grant_refused <= 1'b1;
+                        pop           <= 1'b1;
+                        head_state    <= HEAD_IDLE;
                     end
                 end
                 default: begin
                     head_state <= HEAD_IDLE;
                 end
             endcase
+        end
+    end
+
+    // refused header, loaded as the refusal leaves the head
+    logic refused_load;
+    logic refused_clk;
+
+    // also open in reset, so that the reset value loads where reset has no edge
+    assign refused_load = (head_state == HEAD_REFUSE && (!refused_valid || refused_ready)) || !rst_n;
+
+    nbfe_clock_gate u_refused_gate (
+        .clk         (clk),
+        .enable      (refused_load),
+        .test_enable (test_enable),
+        .gated_clk   (refused_clk)
+    );
+
+    always_ff @(posedge refused_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            refused_header <= '0;
+        end else begin
+            refused_header <= {32'h0, head_tag, 4'h0, head_channel, 2'd2, 3'h0, header_count};
         end
     end
 

@@ -1,5 +1,9 @@
 module nbfe_decimator (
     input  logic               clk,
+    input  logic               ungated_clk,
+    input  logic               unit_enable,
+    input  logic               test_mode,
+    input  logic               scan_en,
     input  logic               rst_n,
     input  logic               clear,
     input  logic               grid,
@@ -43,6 +47,11 @@ module nbfe_decimator (
     logic signed [16:0]       insert_value;
     logic [3:0]               pending;
     logic                     fir_busy;
+    logic                     test_enable;
+    logic                     capture_clk;
+    logic                     comb_clk;
+
+    assign test_enable = test_mode & scan_en;
 
     // flags of the beat, delayed to the integrator output
     always_ff @(posedge clk or negedge rst_n) begin
@@ -59,35 +68,42 @@ module nbfe_decimator (
 
     // integrators, antennas interleaved
     nbfe_decimator_integrator u_integrator_i (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .clear    (clear),
-        .grid     (grid),
-        .enable   (mix_valid),
-        .sample   (mix_i),
-        .antenna0 (integral_i[0]),
-        .antenna1 (integral_i[1])
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .clear       (clear),
+        .grid        (grid),
+        .enable      (mix_valid),
+        .sample      (mix_i),
+        .antenna0    (integral_i[0]),
+        .antenna1    (integral_i[1])
     );
 
     nbfe_decimator_integrator u_integrator_q (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .clear    (clear),
-        .grid     (grid),
-        .enable   (mix_valid),
-        .sample   (mix_q),
-        .antenna0 (integral_q[0]),
-        .antenna1 (integral_q[1])
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .clear       (clear),
+        .grid        (grid),
+        .enable      (mix_valid),
+        .sample      (mix_q),
+        .antenna0    (integral_q[0]),
+        .antenna1    (integral_q[1])
     );
 
     // capture at the last beat of a CIC block, streams I0 Q0 I1 Q1
     // the comb reads these within 15 cycles, and the next capture is at least 24 cycles away
-    always_ff @(posedge clk or negedge rst_n) begin
+    nbfe_clock_gate u_capture_gate (
+        .clk         (ungated_clk),
+        .enable      (unit_enable & capture_pipe[CAPTURE_DELAY-1]),
+        .test_enable (test_enable),
+        .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
         if (!rst_n) begin
             captured     <= '0;
             captured_odd <= 1'b0;
             captured_tag <= 1'b0;
-        end else if (capture_pipe[CAPTURE_DELAY-1]) begin
+        end else begin
             captured[0]  <= integral_i[0][22:1];
             captured[1]  <= integral_q[0][22:1];
             captured[2]  <= integral_i[1][22:1];
@@ -106,13 +122,8 @@ module nbfe_decimator (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            comb_active   <= 1'b0;
-            comb_stream   <= '0;
-            comb_stage    <= '0;
-            comb_work     <= '0;
-            comb_delay    <= '0;
-            insert_valid  <= 1'b0;
-            insert_stream <= '0;
+            comb_active  <= 1'b0;
+            insert_valid <= 1'b0;
         end else begin
             insert_valid <= comb_step && comb_stage == 2'd2;
 
@@ -121,21 +132,37 @@ module nbfe_decimator (
             end else if (comb_step && comb_stage == 2'd2 && comb_stream == 2'd3) begin
                 comb_active <= 1'b0;
             end
+        end
+    end
 
-            if (comb_step) begin
-                comb_work <= comb_difference;
-                for (int k = 0; k < 11; k++) begin
-                    comb_delay[k] <= comb_delay[k+1];
-                end
-                comb_delay[11] <= comb_operand;
+    // differences, delay ring and stream counters
+    nbfe_clock_gate u_comb_gate (
+        .clk         (ungated_clk),
+        .enable      (unit_enable & comb_step),
+        .test_enable (test_enable),
+        .gated_clk   (comb_clk)
+    );
 
-                if (comb_stage == 2'd2) begin
-                    comb_stage    <= '0;
-                    comb_stream   <= comb_stream + 2'd1;
-                    insert_stream <= comb_stream;
-                end else begin
-                    comb_stage <= comb_stage + 2'd1;
-                end
+    always_ff @(posedge comb_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            comb_stream   <= '0;
+            comb_stage    <= '0;
+            comb_work     <= '0;
+            comb_delay    <= '0;
+            insert_stream <= '0;
+        end else begin
+            comb_work <= comb_difference;
+            for (int k = 0; k < 11; k++) begin
+                comb_delay[k] <= comb_delay[k+1];
+            end
+            comb_delay[11] <= comb_operand;
+
+            if (comb_stage == 2'd2) begin
+                comb_stage    <= '0;
+                comb_stream   <= comb_stream + 2'd1;
+                insert_stream <= comb_stream;
+            end else begin
+                comb_stage <= comb_stage + 2'd1;
             end
         end
     end
@@ -148,6 +175,10 @@ module nbfe_decimator (
 
     nbfe_decimator_fir u_fir (
         .clk           (clk),
+        .ungated_clk   (ungated_clk),
+        .unit_enable   (unit_enable),
+        .test_mode     (test_mode),
+        .scan_en       (scan_en),
         .rst_n         (rst_n),
         .insert_valid  (insert_valid),
         .insert_stream (insert_stream),

@@ -1,5 +1,9 @@
 module nbfe_decimator_fir (
     input  logic               clk,
+    input  logic               ungated_clk,
+    input  logic               unit_enable,
+    input  logic               test_mode,
+    input  logic               scan_en,
     input  logic               rst_n,
     input  logic               insert_valid,
     input  logic [1:0]         insert_stream,
@@ -32,21 +36,39 @@ module nbfe_decimator_fir (
     logic [1:0]         first_pipe;
     logic [2:0]         last_pipe;
     logic [2:0][1:0]    stream_pipe;
+    logic signed [15:0] saturated;
+    logic               test_enable;
+    logic               output_clk;
+
+    assign test_enable = test_mode & scan_en;
 
     assign rotating = pending[pass_stream];
 
     // delay lines, one ring of eight per stream
     for (genvar s = 0; s < 4; s++) begin : g_ring
         logic [7:0][16:0] line;
+        logic             line_load;
+        logic             line_clk;
 
         assign oldest[s] = line[7];
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        // pending[s] with pass_stream == s is rotating for this stream, and keeps the selection of pending out
+        // of the gate enable
+        assign line_load = (insert_valid & insert_stream == 2'(s)) | (pending[s] & pass_stream == 2'(s));
+
+        nbfe_clock_gate u_line_gate (
+            .clk         (ungated_clk),
+            .enable      (unit_enable & line_load),
+            .test_enable (test_enable),
+            .gated_clk   (line_clk)
+        );
+
+        always_ff @(posedge line_clk or negedge rst_n) begin
             if (!rst_n) begin
                 line <= '0;
             end else if (insert_valid && insert_stream == 2'(s)) begin
                 line <= {line[6:0], insert_value};
-            end else if (rotating && pass_stream == 2'(s)) begin
+            end else begin
                 line <= {line[6:0], line[7]};
             end
         end
@@ -119,20 +141,37 @@ module nbfe_decimator_fir (
     end
 
     // round by the start value, keep 16 bits with symmetric saturation
-    assign result = accumulator[33:16];
+    assign result    = accumulator[33:16];
+    assign saturated = result > LIMIT ? 16'sd32767 : result < -LIMIT ? -16'sd32767 : result[15:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            out_data  <= '0;
             out_valid <= 1'b0;
-            out_tag   <= 1'b0;
         end else begin
             out_valid <= valid_pipe[2] && last_pipe[2] && stream_pipe[2] == 2'd3;
-            if (valid_pipe[2] && last_pipe[2]) begin
-                out_data[stream_pipe[2]] <= result > LIMIT ? 16'sd32767 : result < -LIMIT ? -16'sd32767 : result[15:0];
-                if (stream_pipe[2] == 2'd3) begin
-                    out_tag <= pass_tag;
+        end
+    end
+
+    // output registers, one gate for the four streams
+    nbfe_clock_gate u_output_gate (
+        .clk         (ungated_clk),
+        .enable      (unit_enable & valid_pipe[2] & last_pipe[2]),
+        .test_enable (test_enable),
+        .gated_clk   (output_clk)
+    );
+
+    always_ff @(posedge output_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_data <= '0;
+            out_tag  <= 1'b0;
+        end else begin
+            for (int s = 0; s < 4; s++) begin
+                if (stream_pipe[2] == 2'(s)) begin
+                    out_data[s] <= saturated;
                 end
+            end
+            if (stream_pipe[2] == 2'd3) begin
+                out_tag <= pass_tag;
             end
         end
     end

@@ -3,6 +3,8 @@ module nbfe_demod_tx #(
 ) (
     input  logic                           clk,
     input  logic                           rst_n,
+    input  logic                           test_mode,
+    input  logic                           scan_en,
     input  logic [NUM_CHANNELS-1:0]        hdr_valid,
     output logic [NUM_CHANNELS-1:0]        hdr_ready,
     input  logic [NUM_CHANNELS-1:0][63:0]  hdr_data,
@@ -118,22 +120,50 @@ module nbfe_demod_tx #(
         end
     end
 
+    // Pointers and count change only in a drain or as one starts. Their clock runs
+    // in a drain, while a header waits and in reset, so the start's own decode stays
+    // off the enable and the hold multiplexers stay.
+    logic drain_clk;
+
+    nbfe_clock_gate u_drain_gate (
+        .clk         (clk),
+        .enable      (draining || (!refused_valid && hdr_valid != '0) || !rst_n),
+        .test_enable (test_mode && scan_en),
+        .gated_clk   (drain_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            draining       <= 1'b0;
-            channel        <= '0;
-            count          <= '0;
-            read_pointer   <= '0;
-            accept_pointer <= '0;
-            flight_live    <= '0;
-            drain_done     <= '0;
+            draining    <= 1'b0;
+            flight_live <= '0;
+            drain_done  <= '0;
         end else begin
             drain_done  <= '0;
             flight_live <= {flight_live[2:1], issued};
 
             if (!draining) begin
                 if (pick_channel != '0 && slice_ready && !picked_alone) begin
-                    draining       <= 1'b1;
+                    draining <= 1'b1;
+                end
+            end else if (take && final_entry) begin
+                draining    <= 1'b0;
+                flight_live <= '0;
+                for (int c = 0; c < NUM_CHANNELS; c++) begin
+                    drain_done[c] <= channel == 2'(c);
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge drain_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            channel        <= '0;
+            count          <= '0;
+            read_pointer   <= '0;
+            accept_pointer <= '0;
+        end else begin
+            if (!draining) begin
+                if (pick_channel != '0 && slice_ready && !picked_alone) begin
                     count          <= picked_count;
                     read_pointer   <= '0;
                     accept_pointer <= '0;
@@ -151,22 +181,18 @@ module nbfe_demod_tx #(
                 end
                 if (take) begin
                     accept_pointer <= accept_pointer + 10'd1;
-                    if (final_entry) begin
-                        draining    <= 1'b0;
-                        flight_live <= '0;
-                        for (int c = 0; c < NUM_CHANNELS; c++) begin
-                            drain_done[c] <= channel == 2'(c);
-                        end
-                    end
                 end
             end
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge drain_clk) begin
         if (issued) begin
             flight_addr[1] <= read_pointer[8:0];
         end
+    end
+
+    always_ff @(posedge clk) begin
         flight_addr[3:2] <= flight_addr[2:1];
     end
 

@@ -1,6 +1,8 @@
 module nbfe_dfe_rx (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
+    input  logic        scan_en,
     input  logic        dfe_tvalid,
     input  logic [63:0] dfe_tdata,
     input  logic        sf_strobe,
@@ -41,25 +43,46 @@ module nbfe_dfe_rx (
         end
     end
 
-    // fan-out stage
+    // Fan-out stage, data and count clocked only for a beat. The count's gate also
+    // opens in reset, so that its reset value loads in two-state simulation where
+    // reset has no edge.
+    logic beat_clk;
+    logic count_clk;
+
+    nbfe_clock_gate u_beat_gate (
+        .clk         (clk),
+        .enable      (pin_valid),
+        .test_enable (test_mode && scan_en),
+        .gated_clk   (beat_clk)
+    );
+
+    nbfe_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (pin_valid || !rst_n),
+        .test_enable (test_mode && scan_en),
+        .gated_clk   (count_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             beat_valid <= 1'b0;
             beat_sf    <= 1'b0;
-            beat_count <= LAST_BEAT;
         end else begin
             beat_valid <= pin_valid;
             beat_sf    <= pin_valid && pin_strobe;
-            if (pin_valid) begin
-                beat_count <= next_count;
-            end
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (pin_valid) begin
-            beat_data <= pin_data;
+    always_ff @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beat_count <= LAST_BEAT;
+        end else begin
+            beat_count <= next_count;
         end
+    end
+
+    always_ff @(posedge beat_clk) begin
+        beat_data <= pin_data;
     end
 
 endmodule

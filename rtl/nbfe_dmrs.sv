@@ -2,6 +2,10 @@ module nbfe_dmrs #(
     parameter int NUM_CHANNELS = 2
 ) (
     input  logic                                clk,
+    input  logic                                core_clk,
+    input  logic                                clock_enable,
+    input  logic                                test_mode,
+    input  logic                                scan_en,
     input  logic                                rst_n,
     input  logic                                start,
     input  logic [1:0]                          channel,
@@ -51,11 +55,21 @@ module nbfe_dmrs #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (sample_valid) begin
-            difference <= 18'($signed(sample[15:0])) - 18'($signed(sample[31:16]));
-            sum        <= 18'($signed(sample[15:0])) + 18'($signed(sample[31:16]));
-        end
+    logic test_enable;
+    logic sample_clk;
+
+    assign test_enable = test_mode && scan_en;
+
+    nbfe_clock_gate u_sample_gate (
+        .clk         (core_clk),
+        .enable      (clock_enable && sample_valid),
+        .test_enable (test_enable),
+        .gated_clk   (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+        difference <= 18'($signed(sample[15:0])) - 18'($signed(sample[31:16]));
+        sum        <= 18'($signed(sample[15:0])) + 18'($signed(sample[31:16]));
     end
 
     // y (1 + j) j^k, the conjugate reference scaled by sqrt(2)
@@ -88,13 +102,24 @@ module nbfe_dmrs #(
     logic signed [1:0][23:0] correlation_q;
     logic                    correlated;
 
-    always_ff @(posedge clk) begin
-        if (start) begin
-            correlation_i <= '0;
-            correlation_q <= '0;
-        end else if (term_valid) begin
-            correlation_i[term_antenna] <= correlation_i[term_antenna] + 24'(term_i);
-            correlation_q[term_antenna] <= correlation_q[term_antenna] + 24'(term_q);
+    for (genvar a = 0; a < 2; a++) begin : g_correlation
+        logic correlation_clk;
+
+        nbfe_clock_gate u_correlation_gate (
+            .clk         (core_clk),
+            .enable      (clock_enable && (start || (term_valid && term_antenna == 1'(a)))),
+            .test_enable (test_enable),
+            .gated_clk   (correlation_clk)
+        );
+
+        always_ff @(posedge correlation_clk) begin
+            if (start) begin
+                correlation_i[a] <= '0;
+                correlation_q[a] <= '0;
+            end else begin
+                correlation_i[a] <= correlation_i[a] + 24'(term_i);
+                correlation_q[a] <= correlation_q[a] + 24'(term_q);
+            end
         end
     end
 
@@ -114,13 +139,17 @@ module nbfe_dmrs #(
     logic [15:0] cordic_angle;
 
     nbfe_cordic u_cordic (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .start (cordic_start),
-        .x_in  (correlation_i[antenna]),
-        .y_in  (correlation_q[antenna]),
-        .done  (cordic_done),
-        .angle (cordic_angle)
+        .clk          (clk),
+        .core_clk     (core_clk),
+        .clock_enable (clock_enable),
+        .test_mode    (test_mode),
+        .scan_en      (scan_en),
+        .rst_n        (rst_n),
+        .start        (cordic_start),
+        .x_in         (correlation_i[antenna]),
+        .y_in         (correlation_q[antenna]),
+        .done         (cordic_done),
+        .angle        (cordic_angle)
     );
 
     // loop state, one entry per channel and antenna
@@ -185,11 +214,6 @@ module nbfe_dmrs #(
             antenna      <= 1'b0;
             cordic_start <= 1'b0;
             done         <= 1'b0;
-            measured     <= '0;
-            phase_held   <= '0;
-            freq_held    <= '0;
-            predicted    <= '0;
-            error        <= '0;
         end else begin
             cordic_start <= 1'b0;
             done         <= 1'b0;
@@ -204,20 +228,15 @@ module nbfe_dmrs #(
 
                 MEASURE: begin
                     if (cordic_done) begin
-                        measured   <= cordic_angle + theta;
-                        phase_held <= phase_now;
-                        freq_held  <= freq_now;
-                        state      <= PREDICT;
+                        state <= PREDICT;
                     end
                 end
 
                 PREDICT: begin
-                    predicted <= phase_held + {freq_held[20:0], 3'd0} - freq_held;
-                    state     <= COMPARE;
+                    state <= COMPARE;
                 end
 
                 COMPARE: begin
-                    error <= {measured, 8'd0} - predicted;
                     state <= UPDATE;
                 end
 
@@ -237,20 +256,83 @@ module nbfe_dmrs #(
         end
     end
 
-    // reset so that a job ahead of the first DMRS sees zeros
-    always_ff @(posedge clk or negedge rst_n) begin
+    // loop update steps
+    logic measure_clk;
+    logic predict_clk;
+    logic compare_clk;
+
+    nbfe_clock_gate u_measure_gate (
+        .clk         (core_clk),
+        .enable      (clock_enable && state == MEASURE && cordic_done),
+        .test_enable (test_enable),
+        .gated_clk   (measure_clk)
+    );
+
+    nbfe_clock_gate u_predict_gate (
+        .clk         (core_clk),
+        .enable      (clock_enable && state == PREDICT),
+        .test_enable (test_enable),
+        .gated_clk   (predict_clk)
+    );
+
+    nbfe_clock_gate u_compare_gate (
+        .clk         (core_clk),
+        .enable      (clock_enable && state == COMPARE),
+        .test_enable (test_enable),
+        .gated_clk   (compare_clk)
+    );
+
+    always_ff @(posedge measure_clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int e = 0; e < ENTRIES; e++) begin
+            measured   <= '0;
+            phase_held <= '0;
+            freq_held  <= '0;
+        end else begin
+            measured   <= cordic_angle + theta;
+            phase_held <= phase_now;
+            freq_held  <= freq_now;
+        end
+    end
+
+    always_ff @(posedge predict_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            predicted <= '0;
+        end else begin
+            predicted <= phase_held + {freq_held[20:0], 3'd0} - freq_held;
+        end
+    end
+
+    always_ff @(posedge compare_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            error <= '0;
+        end else begin
+            error <= {measured, 8'd0} - predicted;
+        end
+    end
+
+    // reset so that a job ahead of the first DMRS sees zeros
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+        logic entry_clk;
+
+        nbfe_clock_gate u_entry_gate (
+            .clk         (core_clk),
+            .enable      (clock_enable && state == UPDATE && entry_valid && entry == ENTRY_WIDTH'(e)),
+            .test_enable (test_enable),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk or negedge rst_n) begin
+            if (!rst_n) begin
                 phase_state[e]    <= '0;
                 freq_state[e]     <= '0;
                 previous_state[e] <= '0;
                 current_state[e]  <= '0;
+            end else begin
+                phase_state[e]    <= phase_next;
+                freq_state[e]     <= freq_next;
+                previous_state[e] <= measured_now;
+                current_state[e]  <= measured;
             end
-        end else if (state == UPDATE && entry_valid) begin
-            phase_state[entry]    <= phase_next;
-            freq_state[entry]     <= freq_next;
-            previous_state[entry] <= measured_now;
-            current_state[entry]  <= measured;
         end
     end
 

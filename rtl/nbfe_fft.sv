@@ -23,6 +23,7 @@ module nbfe_fft #(
     localparam int CHANNEL_BITS = NUM_CHANNELS > 2 ? 2 : 1;
 
     logic                    gated_clk;
+    logic                    clock_enable;
     logic                    start;
     logic [CHANNEL_BITS-1:0] start_channel;
     logic                    start_half;
@@ -54,6 +55,8 @@ module nbfe_fft #(
     ) u_scheduler (
         .clk           (clk),
         .rst_n         (rst_n),
+        .test_mode     (test_mode),
+        .scan_en       (scan_en),
         .chan_grid     (chan_grid),
         .sym_done      (sym_done),
         .sym_half      (sym_half),
@@ -70,10 +73,13 @@ module nbfe_fft #(
         .xf_half       (xf_half)
     );
 
-    // the engine stops while no job runs or waits
+    // The engine stops while no job runs or waits. Its bank gates take the free-running clock and AND their
+    // enables with this one, so no flip-flop sits behind two gates.
+    assign clock_enable = busy | pending_any;
+
     nbfe_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (busy | pending_any),
+        .enable      (clock_enable),
         .test_enable (test_mode & scan_en),
         .gated_clk   (gated_clk)
     );
@@ -83,7 +89,11 @@ module nbfe_fft #(
         .CHANNEL_BITS (CHANNEL_BITS)
     ) u_sequencer (
         .clk           (gated_clk),
+        .free_clk      (clk),
+        .unit_enable   (clock_enable),
         .rst_n         (rst_n),
+        .test_mode     (test_mode),
+        .scan_en       (scan_en),
         .start         (start),
         .start_channel (start_channel),
         .start_half    (start_half),
@@ -108,6 +118,10 @@ module nbfe_fft #(
 
     nbfe_fft_butterfly u_butterfly (
         .clk         (gated_clk),
+        .free_clk    (clk),
+        .unit_enable (clock_enable),
+        .test_mode   (test_mode),
+        .scan_en     (scan_en),
         .parity      (parity),
         .read_word   (read_word),
         .twiddle     (twiddle),
@@ -118,18 +132,22 @@ module nbfe_fft #(
     nbfe_fft_write_queue #(
         .MACROS (MACROS)
     ) u_write_queue (
-        .clk        (gated_clk),
-        .rst_n      (rst_n),
-        .push       (push),
-        .push_macro (push_macro),
-        .push_addr  (push_addr),
-        .push_data  (parity ? first_word : second_word),
-        .wr_valid   (wr_valid),
-        .wr_addr    (write_addr),
-        .wr_data    (write_data),
-        .wr_ready   (wr_ready),
-        .refused    (refused),
-        .empty      (queue_empty)
+        .clk         (gated_clk),
+        .free_clk    (clk),
+        .unit_enable (clock_enable),
+        .rst_n       (rst_n),
+        .test_mode   (test_mode),
+        .scan_en     (scan_en),
+        .push        (push),
+        .push_macro  (push_macro),
+        .push_addr   (push_addr),
+        .push_data   (parity ? first_word : second_word),
+        .wr_valid    (wr_valid),
+        .wr_addr     (write_addr),
+        .wr_data     (write_data),
+        .wr_ready    (wr_ready),
+        .refused     (refused),
+        .empty       (queue_empty)
     );
 
     // one address and data register set serves every macro

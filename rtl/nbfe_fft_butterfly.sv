@@ -1,5 +1,9 @@
 module nbfe_fft_butterfly (
     input  logic        clk,
+    input  logic        free_clk,
+    input  logic        unit_enable,
+    input  logic        test_mode,
+    input  logic        scan_en,
     input  logic        parity,
     input  logic [31:0] read_word,
     input  logic [6:0]  twiddle,
@@ -31,14 +35,31 @@ module nbfe_fft_butterfly (
     logic               real_sticky;
     logic [17:0]        imag_high;
     logic               imag_sticky;
+    logic               odd_clk;
+    logic               even_clk;
+
+    // bank gates on the free-running clock, each also closed with the engine's gate
+    nbfe_clock_gate u_odd_gate (
+        .clk         (free_clk),
+        .enable      (unit_enable & parity),
+        .test_enable (test_mode & scan_en),
+        .gated_clk   (odd_clk)
+    );
+
+    nbfe_clock_gate u_even_gate (
+        .clk         (free_clk),
+        .enable      (unit_enable & ~parity),
+        .test_enable (test_mode & scan_en),
+        .gated_clk   (even_clk)
+    );
 
     // operands, the upper word arrives first
-    always_ff @(posedge clk) begin
-        if (parity) begin
-            upper_word <= read_word;
-        end else begin
-            lower_word <= read_word;
-        end
+    always_ff @(posedge odd_clk) begin
+        upper_word <= read_word;
+    end
+
+    always_ff @(posedge even_clk) begin
+        lower_word <= read_word;
     end
 
     // one table gives the cosine in the even cycle and the sine in the odd one
@@ -51,10 +72,8 @@ module nbfe_fft_butterfly (
         .value (table_value)
     );
 
-    always_ff @(posedge clk) begin
-        if (!parity) begin
-            cosine_early <= table_value;
-        end
+    always_ff @(posedge even_clk) begin
+        cosine_early <= table_value;
     end
 
     // sum and difference, the cosine sign moves into the difference
@@ -63,14 +82,12 @@ module nbfe_fft_butterfly (
     assign difference_imag = negative ? 17'(signed'(lower_word[31:16])) - 17'(signed'(upper_word[31:16]))
                                       : 17'(signed'(upper_word[31:16])) - 17'(signed'(lower_word[31:16]));
 
-    always_ff @(posedge clk) begin
-        if (parity) begin
-            sum_real         <= 17'(signed'(upper_word[15:0])) + 17'(signed'(lower_word[15:0]));
-            sum_imag         <= 17'(signed'(upper_word[31:16])) + 17'(signed'(lower_word[31:16]));
-            cosine           <= cosine_early;
-            sine             <= table_value;
-            negative_product <= negative;
-        end
+    always_ff @(posedge odd_clk) begin
+        sum_real         <= 17'(signed'(upper_word[15:0])) + 17'(signed'(lower_word[15:0]));
+        sum_imag         <= 17'(signed'(upper_word[31:16])) + 17'(signed'(lower_word[31:16]));
+        cosine           <= cosine_early;
+        sine             <= table_value;
+        negative_product <= negative;
     end
 
     // operands swap after the real products, so no multiplexer sits in front of the multipliers
@@ -111,14 +128,14 @@ module nbfe_fft_butterfly (
     assign product_sum = subtract ? 33'(cosine_product) - 33'(sine_product)
                                   : 33'(cosine_product) + 33'(sine_product);
 
-    always_ff @(posedge clk) begin
-        if (parity) begin
-            imag_high   <= product_sum[32:15];
-            imag_sticky <= |product_sum[14:0];
-        end else begin
-            real_high   <= product_sum[32:15];
-            real_sticky <= |product_sum[14:0];
-        end
+    always_ff @(posedge odd_clk) begin
+        imag_high   <= product_sum[32:15];
+        imag_sticky <= |product_sum[14:0];
+    end
+
+    always_ff @(posedge even_clk) begin
+        real_high   <= product_sum[32:15];
+        real_sticky <= |product_sum[14:0];
     end
 
     assign second_word[15:0]  = round_product(real_high, real_sticky);

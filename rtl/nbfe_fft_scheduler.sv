@@ -4,6 +4,8 @@ module nbfe_fft_scheduler #(
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
+    input  logic                    test_mode,
+    input  logic                    scan_en,
     input  logic [NUM_CHANNELS-1:0] chan_grid,
     input  logic [NUM_CHANNELS-1:0] sym_done,
     input  logic [NUM_CHANNELS-1:0] sym_half,
@@ -50,20 +52,36 @@ module nbfe_fft_scheduler #(
 
     // one waiting job per channel, the time to its deadline counts down
     for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
+        logic entry_clk;
+
+        nbfe_clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (sym_done[c] | pending[c]),
+            .test_enable (test_mode & scan_en),
+            .gated_clk   (entry_clk)
+        );
+
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                pending[c]      <= 1'b0;
+                pending[c] <= 1'b0;
+            end else if (sym_done[c]) begin
+                pending[c] <= 1'b1;
+            end else if (start && start_channel == CHANNEL_BITS'(c)) begin
+                pending[c] <= 1'b0;
+            end
+        end
+
+        // the count holds in the cycle its job starts and stops at 0
+        always_ff @(posedge entry_clk or negedge rst_n) begin
+            if (!rst_n) begin
                 pending_half[c] <= 1'b0;
                 pending_grid[c] <= 1'b0;
                 remaining[c]    <= 16'h0;
             end else if (sym_done[c]) begin
-                pending[c]      <= 1'b1;
                 pending_half[c] <= sym_half[c];
                 pending_grid[c] <= chan_grid[c];
                 remaining[c]    <= chan_grid[c] ? PERIOD_3P75KHZ : PERIOD_15KHZ;
-            end else if (start && start_channel == CHANNEL_BITS'(c)) begin
-                pending[c] <= 1'b0;
-            end else if (pending[c] && remaining[c] != 16'h0) begin
+            end else if (!(start && start_channel == CHANNEL_BITS'(c)) && remaining[c] != 16'h0) begin
                 remaining[c] <= remaining[c] - 16'd1;
             end
         end

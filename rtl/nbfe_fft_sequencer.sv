@@ -3,7 +3,11 @@ module nbfe_fft_sequencer #(
     parameter int CHANNEL_BITS = 1
 ) (
     input  logic                        clk,
+    input  logic                        free_clk,
+    input  logic                        unit_enable,
     input  logic                        rst_n,
+    input  logic                        test_mode,
+    input  logic                        scan_en,
     input  logic                        start,
     input  logic [CHANNEL_BITS-1:0]     start_channel,
     input  logic                        start_half,
@@ -35,7 +39,12 @@ module nbfe_fft_sequencer #(
     logic       issue;
     logic       skip;
     logic       last_index;
+    logic       index_step;
+    logic       stage_end;
     logic [7:0] first_addr;
+    logic       tag_clk;
+    logic       index_clk;
+    logic       job_clk;
 
     // butterfly tags: valid, antenna, first address, stage bit position
     logic [3:0]      tag_valid;
@@ -65,30 +74,42 @@ module nbfe_fft_sequencer #(
     assign skip  = busy & issuing & parity & (skips != 2'd0);
     assign issue = busy & issuing & parity & (skips == 2'd0);
 
+    // butterfly index, then stage, then antenna
+    assign index_step = busy & ~parity & tag_valid[0];
+    assign stage_end  = index_step & last_index;
+
+    // bank gates on the free-running clock, each also closed with the engine's gate
+    nbfe_clock_gate u_tag_gate (
+        .clk         (free_clk),
+        .enable      (unit_enable & busy & parity),
+        .test_enable (test_mode & scan_en),
+        .gated_clk   (tag_clk)
+    );
+
+    nbfe_clock_gate u_index_gate (
+        .clk         (free_clk),
+        .enable      (unit_enable & (start | index_step)),
+        .test_enable (test_mode & scan_en),
+        .gated_clk   (index_clk)
+    );
+
+    nbfe_clock_gate u_job_gate (
+        .clk         (free_clk),
+        .enable      (unit_enable & (start | stage_end)),
+        .test_enable (test_mode & scan_en),
+        .gated_clk   (job_clk)
+    );
+
     // job state
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            busy        <= 1'b0;
-            issuing     <= 1'b0;
-            parity      <= 1'b0;
-            job_channel <= '0;
-            job_half    <= 1'b0;
-            job_grid    <= 1'b0;
-            antenna     <= 1'b0;
-            position    <= 3'd0;
-            index       <= 7'd0;
-            skips       <= 2'd0;
+            busy   <= 1'b0;
+            parity <= 1'b0;
+            skips  <= 2'd0;
         end else if (start) begin
-            busy        <= 1'b1;
-            issuing     <= 1'b1;
-            parity      <= 1'b1;
-            job_channel <= start_channel;
-            job_half    <= start_half;
-            job_grid    <= start_grid;
-            antenna     <= 1'b0;
-            position    <= start_grid ? 3'd7 : 3'd6;
-            index       <= 7'd0;
-            skips       <= 2'd0;
+            busy   <= 1'b1;
+            parity <= 1'b1;
+            skips  <= 2'd0;
         end else if (busy) begin
             parity <= ~parity;
             if (finish) begin
@@ -100,57 +121,74 @@ module nbfe_fft_sequencer #(
             end else if (skip && !refused) begin
                 skips <= skips - 2'd1;
             end
+        end
+    end
 
-            // butterfly index, then stage, then antenna
-            if (!parity && tag_valid[0]) begin
-                if (last_index) begin
-                    index <= 7'd0;
-                    if (position == 3'd0) begin
-                        position <= job_grid ? 3'd7 : 3'd6;
-                        antenna  <= 1'b1;
-                        issuing  <= ~antenna;
-                    end else begin
-                        position <= position - 3'd1;
-                    end
-                end else begin
-                    index <= index + 7'd1;
-                end
-            end
+    always_ff @(posedge index_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            index <= 7'd0;
+        end else if (start || last_index) begin
+            index <= 7'd0;
+        end else begin
+            index <= index + 7'd1;
+        end
+    end
+
+    // loads at a job start and at the end of every stage
+    always_ff @(posedge job_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issuing     <= 1'b0;
+            job_channel <= '0;
+            job_half    <= 1'b0;
+            job_grid    <= 1'b0;
+            antenna     <= 1'b0;
+            position    <= 3'd0;
+        end else if (start) begin
+            issuing     <= 1'b1;
+            job_channel <= start_channel;
+            job_half    <= start_half;
+            job_grid    <= start_grid;
+            antenna     <= 1'b0;
+            position    <= start_grid ? 3'd7 : 3'd6;
+        end else if (position == 3'd0) begin
+            position <= job_grid ? 3'd7 : 3'd6;
+            antenna  <= 1'b1;
+            issuing  <= ~antenna;
+        end else begin
+            position <= position - 3'd1;
         end
     end
 
     // reads: the first address in an even cycle, the second in the odd cycle after
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rd_valid <= '0;
-            rd_addr  <= 9'h0;
+            rd_addr <= 9'h0;
         end else if (busy && parity) begin
-            rd_valid <= issue ? macro_select(job_channel, antenna) : '0;
-            rd_addr  <= {job_half, first_addr};
+            rd_addr <= {job_half, first_addr};
         end else if (busy) begin
-            rd_addr  <= {job_half, tag_addr[0] | (8'h1 << tag_position[0])};
+            rd_addr <= {job_half, tag_addr[0] | (8'h1 << tag_position[0])};
         end
     end
 
     // tags move on at the end of every odd cycle
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge tag_clk or negedge rst_n) begin
         if (!rst_n) begin
+            rd_valid   <= '0;
             tag_valid  <= '0;
             late_valid <= '0;
-        end else if (busy && parity) begin
+        end else begin
+            rd_valid   <= issue ? macro_select(job_channel, antenna) : '0;
             tag_valid  <= {tag_valid[2:0], issue};
             late_valid <= {late_valid[0], tag_valid[3]};
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (busy && parity) begin
-            tag_antenna  <= {tag_antenna[2:0], antenna};
-            tag_addr     <= {tag_addr[2:0], first_addr};
-            tag_position <= {tag_position[2:0], position};
-            late_antenna <= {late_antenna[0], tag_antenna[3]};
-            late_addr    <= {late_addr[0], tag_addr[3] | (8'h1 << tag_position[3])};
-        end
+    always_ff @(posedge tag_clk) begin
+        tag_antenna  <= {tag_antenna[2:0], antenna};
+        tag_addr     <= {tag_addr[2:0], first_addr};
+        tag_position <= {tag_position[2:0], position};
+        late_antenna <= {late_antenna[0], tag_antenna[3]};
+        late_addr    <= {late_addr[0], tag_addr[3] | (8'h1 << tag_position[3])};
     end
 
     // read data of the first address returns in an odd cycle, of the second in an even one

@@ -2,7 +2,11 @@ module nbfe_fft_write_queue #(
     parameter int MACROS = 4
 ) (
     input  logic              clk,
+    input  logic              free_clk,
+    input  logic              unit_enable,
     input  logic              rst_n,
+    input  logic              test_mode,
+    input  logic              scan_en,
     input  logic              push,
     input  logic [MACROS-1:0] push_macro,
     input  logic [8:0]        push_addr,
@@ -22,6 +26,7 @@ module nbfe_fft_write_queue #(
     logic              presented;
     logic              accepted;
     logic              advance;
+    logic              spare_clk;
 
     assign presented = |wr_valid;
     assign accepted  = |(wr_valid & wr_ready);
@@ -59,12 +64,17 @@ module nbfe_fft_write_queue #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (push && (spare_valid || !advance)) begin
-            spare_macro <= push_macro;
-            spare_addr  <= push_addr;
-            spare_data  <= push_data;
-        end
+    nbfe_clock_gate u_spare_gate (
+        .clk         (free_clk),
+        .enable      (unit_enable & push & (spare_valid | ~advance)),
+        .test_enable (test_mode & scan_en),
+        .gated_clk   (spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+        spare_macro <= push_macro;
+        spare_addr  <= push_addr;
+        spare_data  <= push_data;
     end
 
 endmodule

@@ -1,5 +1,9 @@
 module nbfe_mixer (
     input  logic               clk,
+    input  logic               ungated_clk,
+    input  logic               unit_enable,
+    input  logic               test_mode,
+    input  logic               scan_en,
     input  logic               rst_n,
     input  logic               beat,
     input  logic [63:0]        beat_data,
@@ -26,19 +30,32 @@ module nbfe_mixer (
     /* verilator lint_on UNUSEDSIGNAL */
     logic signed [16:0] rounded_i;
     logic signed [16:0] rounded_q;
+    logic               sample_clk;
+
+    // beat data
+    nbfe_clock_gate u_sample_gate (
+        .clk         (ungated_clk),
+        .enable      (unit_enable & beat),
+        .test_enable (test_mode & scan_en),
+        .gated_clk   (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample <= '0;
+        end else begin
+            sample <= beat_data;
+        end
+    end
 
     // antenna 0 factors in the cosine cycle, antenna 1 a cycle later
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sample     <= '0;
             in_i       <= '0;
             in_q       <= '0;
             second     <= 1'b0;
             valid_pipe <= '0;
         end else begin
-            if (beat) begin
-                sample <= beat_data;
-            end
             in_i       <= nco_valid ? sample[47:32] : sample[15:0];
             in_q       <= nco_valid ? sample[63:48] : sample[31:16];
             second     <= nco_valid;

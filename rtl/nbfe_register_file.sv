@@ -7,6 +7,7 @@ module nbfe_register_file #(
 
     input  logic [7:0]                    address,
     input  logic [31:0]                   write_data,
+    input  logic                          execute,
     input  logic                          write_enable,
     output logic [31:0]                   read_value,
     output logic                          read_mapped,
@@ -47,9 +48,11 @@ module nbfe_register_file #(
     logic                          update;
     logic                          gated_clk;
 
-    // the clock runs only for a write or a status event, and in reset, so that the
-    // non-zero LOOP value also loads in two-state simulation where reset has no edge
-    assign update = write_enable || (|set_complete) || (|set_dropped) || grant_refused || !rst_n;
+    // The clock runs only for an access, a status event or reset, so that the non-zero
+    // LOOP value also loads in two-state simulation where reset has no edge. A read
+    // also opens it and changes nothing. The enable leaves out the held write flag,
+    // which is a ring_clk register, and keeps to core_clk registers.
+    assign update = execute || (|set_complete) || (|set_dropped) || grant_refused || !rst_n;
 
     nbfe_clock_gate u_clock_gate (
         .clk         (clk),

@@ -1,6 +1,7 @@
 module nbfe_ring_frame (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
 
     input  logic        ring_in_valid,
     input  logic [7:0]  ring_in_data,
@@ -254,21 +255,45 @@ module nbfe_ring_frame (
     // only after the core side has blocked
     always_ff @(posedge clk) begin
         if (handshake_clear) begin
-            req        <= 1'b0;
-            address    <= '0;
-            write_data <= '0;
-            write      <= 1'b0;
+            req <= 1'b0;
+        end else if (start_pending && !core_blocked) begin
+            req <= !req;
+        end
+    end
+
+    // held access, gated at its loads and at the clear
+    logic address_clk;
+    logic write_data_clk;
+
+    nbfe_clock_gate u_address_gate (
+        .clk         (clk),
+        .enable      (handshake_clear || start),
+        .test_enable (test_enable),
+        .gated_clk   (address_clk)
+    );
+
+    nbfe_clock_gate u_write_data_gate (
+        .clk         (clk),
+        .enable      (handshake_clear || (start && write_request)),
+        .test_enable (test_enable),
+        .gated_clk   (write_data_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+        if (handshake_clear) begin
+            address <= '0;
+            write   <= 1'b0;
         end else begin
-            if (start) begin
-                address <= read_request ? stage_data[1] : stage_data[6];
-                write   <= write_request;
-                if (write_request) begin
-                    write_data <= {stage_data[2], stage_data[3], stage_data[4], stage_data[5]};
-                end
-            end
-            if (start_pending && !core_blocked) begin
-                req <= !req;
-            end
+            address <= read_request ? stage_data[1] : stage_data[6];
+            write   <= write_request;
+        end
+    end
+
+    always_ff @(posedge write_data_clk) begin
+        if (handshake_clear) begin
+            write_data <= '0;
+        end else begin
+            write_data <= {stage_data[2], stage_data[3], stage_data[4], stage_data[5]};
         end
     end
 

@@ -90,6 +90,7 @@ module nbfe_ring_node #(
     logic [31:0] core_read_data;
     logic        core_mapped;
     logic        core_open;
+    logic        execute;
     logic        write_enable;
     logic [31:0] read_value;
     logic        read_mapped;
@@ -113,6 +114,7 @@ module nbfe_ring_node #(
     nbfe_ring_frame u_frame (
         .clk             (ring_clk),
         .rst_n           (ring_rst_sync_n),
+        .test_enable     (test_mode && scan_en),
         .ring_in_valid   (ring_in_valid),
         .ring_in_data    (ring_in_data),
         .ring_out_valid  (ring_out_valid),
@@ -132,12 +134,14 @@ module nbfe_ring_node #(
 
     nbfe_ring_access u_access (
         .clk             (core_clk),
+        .test_enable     (test_mode && scan_en),
         .core_open       (core_open),
         .handshake_clear (!ring_open_at_core),
         .req             (req_at_core),
         .write           (write),
         .read_value      (read_value),
         .read_mapped     (read_mapped),
+        .execute         (execute),
         .write_enable    (write_enable),
         .ack             (ack),
         .read_data       (core_read_data),
@@ -153,6 +157,7 @@ module nbfe_ring_node #(
         .test_enable     (test_mode && scan_en),
         .address         (address),
         .write_data      (write_data),
+        .execute         (execute),
         .write_enable    (write_enable),
         .read_value      (read_value),
         .read_mapped     (read_mapped),

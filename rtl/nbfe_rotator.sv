@@ -2,6 +2,10 @@ module nbfe_rotator #(
     parameter int TAG_WIDTH = 1
 ) (
     input  logic                 clk,
+    input  logic                 core_clk,
+    input  logic                 clock_enable,
+    input  logic                 test_mode,
+    input  logic                 scan_en,
     input  logic                 rst_n,
     input  logic                 in_valid,
     input  logic                 in_second,
@@ -33,6 +37,9 @@ module nbfe_rotator #(
     end
 
     // multiplier inputs, cosine then sine for i, sine then cosine for q
+
+    // The input and product banks load in most cycles of a rotating job, so
+    // they keep their enables on the unit clock and have no gate of their own.
     logic signed [15:0] sample_i;
     logic signed [15:0] sample_q;
     logic signed [15:0] factor_i;
@@ -73,15 +80,33 @@ module nbfe_rotator #(
 
     assign sum = product_i + (second[2] ? product_q : ~product_q) + (second[2] ? 32'sd16384 : 32'sd16385);
 
-    always_ff @(posedge clk) begin
-        if (valid[2]) begin
-            if (second[2]) begin
-                out_q <= 17'(sum >>> 15);
-                out_i <= real_part;
-            end else begin
-                real_part <= 17'(sum >>> 15);
-            end
-        end
+    logic test_enable;
+    logic real_clk;
+    logic result_clk;
+
+    assign test_enable = test_mode && scan_en;
+
+    nbfe_clock_gate u_real_gate (
+        .clk         (core_clk),
+        .enable      (clock_enable && valid[2] && !second[2]),
+        .test_enable (test_enable),
+        .gated_clk   (real_clk)
+    );
+
+    nbfe_clock_gate u_result_gate (
+        .clk         (core_clk),
+        .enable      (clock_enable && valid[2] && second[2]),
+        .test_enable (test_enable),
+        .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge real_clk) begin
+        real_part <= 17'(sum >>> 15);
+    end
+
+    always_ff @(posedge result_clk) begin
+        out_q <= 17'(sum >>> 15);
+        out_i <= real_part;
     end
 
     assign out_valid = valid[3] && second[3];

@@ -3,6 +3,8 @@ module nbfe_set_control #(
 ) (
     input  logic                           clk,
     input  logic                           rst_n,
+    input  logic                           test_mode,
+    input  logic                           scan_en,
     input  logic [NUM_CHANNELS-1:0]        chan_enabled,
     input  logic [NUM_CHANNELS-1:0]        chan_grid,
     input  logic [NUM_CHANNELS-1:0]        set_valid,
@@ -40,6 +42,10 @@ module nbfe_set_control #(
     output logic [NUM_CHANNELS-1:0]        set_dropped
 );
 
+    logic test_enable;
+
+    assign test_enable = test_mode && scan_en;
+
     // per-channel job requests
     logic [NUM_CHANNELS-1:0]              request;
     logic [NUM_CHANNELS-1:0][1:0]         request_op;
@@ -60,6 +66,7 @@ module nbfe_set_control #(
         ) u_sequencer (
             .clk           (clk),
             .rst_n         (rst_n),
+            .test_enable   (test_enable),
             .enabled       (chan_enabled[c]),
             .grid          (chan_grid[c]),
             .set_valid     (set_valid[c]),
@@ -124,7 +131,6 @@ module nbfe_set_control #(
         if (!rst_n) begin
             job_valid  <= 1'b0;
             job_active <= 1'b0;
-            job_owner  <= '0;
         end else begin
             if (grant != '0) begin
                 job_valid <= 1'b1;
@@ -134,16 +140,22 @@ module nbfe_set_control #(
             end else if (job_done) begin
                 job_active <= 1'b0;
             end
-            for (int c = 0; c < NUM_CHANNELS; c++) begin
-                if (grant[c]) begin
-                    job_owner <= 2'(c);
-                end
-            end
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // job fields, loaded at each grant and in reset
+    logic job_clk;
+
+    nbfe_clock_gate u_job_gate (
+        .clk         (clk),
+        .enable      (grant != '0 || !rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (job_clk)
+    );
+
+    always_ff @(posedge job_clk or negedge rst_n) begin
         if (!rst_n) begin
+            job_owner     <= '0;
             job_half      <= 1'b0;
             job_op        <= '0;
             job_grid      <= 1'b0;
@@ -154,8 +166,20 @@ module nbfe_set_control #(
             job_distance  <= '0;
             job_first     <= 1'b0;
         end else begin
-            for (int c = 0; c < NUM_CHANNELS; c++) begin
+            // grant is one-hot whenever this clock runs
+            job_owner     <= '0;
+            job_half      <= request_half[0];
+            job_op        <= request_op[0];
+            job_grid      <= request_grid[0];
+            job_first_bin <= request_first_bin[0];
+            job_tones_m1  <= request_tones_m1[0];
+            job_entry     <= request_entry[0];
+            job_theta     <= request_theta[0];
+            job_distance  <= request_distance[0];
+            job_first     <= request_first[0];
+            for (int c = 1; c < NUM_CHANNELS; c++) begin
                 if (grant[c]) begin
+                    job_owner     <= 2'(c);
                     job_half      <= request_half[c];
                     job_op        <= request_op[c];
                     job_grid      <= request_grid[c];

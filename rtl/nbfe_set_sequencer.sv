@@ -3,6 +3,7 @@ module nbfe_set_sequencer #(
 ) (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              test_enable,
     input  logic              enabled,
     input  logic              grid,
     input  logic              set_valid,
@@ -341,16 +342,9 @@ module nbfe_set_sequencer #(
             record_state[0] <= REC_FREE;
             record_state[1] <= REC_FREE;
             record_overrun  <= '0;
-            record_count    <= '0;
-            record_sizing   <= '0;
             older           <= 1'b0;
         end else begin
             for (int r = 0; r < 2; r++) begin
-                if (record_sizing[r] != 5'd0) begin
-                    record_sizing[r] <= record_sizing[r] - 5'd1;
-                    record_count[r]  <= record_count[r] + 13'({record_tones_m1[r], 2'b0})
-                                      + 13'({record_tones_m1[r], 1'b0}) + 13'd6;
-                end
                 if (is_armed[r] && slot_start) begin
                     record_state[r] <= REC_WAIT;
                 end
@@ -377,32 +371,79 @@ module nbfe_set_sequencer #(
             end
 
             if (take) begin
-                record_state[take_index]  <= REC_ARMED;
-                record_count[take_index]  <= '0;
-                record_sizing[take_index] <= {1'b0, set_slots_m1} + 5'd1;
+                record_state[take_index] <= REC_ARMED;
             end
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (take) begin
-            record_first_bin[take_index] <= set_first_bin;
-            record_tones_m1[take_index]  <= set_tones_m1;
-            record_slots_m1[take_index]  <= set_slots_m1;
-            record_block_m1[take_index]  <= set_block_m1;
-            record_tag[take_index]       <= set_tag;
-            record_grid[take_index]      <= grid;
+    // record fields and sizing, gated per record
+    logic [1:0] take_record;
+    logic [1:0] sizing_load;
+    logic [1:0] record_clk;
+    logic [1:0] sizing_clk;
+
+    for (genvar r = 0; r < 2; r++) begin : g_record
+        assign take_record[r] = take && take_index == 1'(r);
+        assign sizing_load[r] = take_record[r] || record_sizing[r] != 5'd0 || !rst_n;
+
+        nbfe_clock_gate u_record_gate (
+            .clk         (clk),
+            .enable      (take_record[r]),
+            .test_enable (test_enable),
+            .gated_clk   (record_clk[r])
+        );
+
+        nbfe_clock_gate u_sizing_gate (
+            .clk         (clk),
+            .enable      (sizing_load[r]),
+            .test_enable (test_enable),
+            .gated_clk   (sizing_clk[r])
+        );
+
+        always_ff @(posedge record_clk[r]) begin
+            record_first_bin[r] <= set_first_bin;
+            record_tones_m1[r]  <= set_tones_m1;
+            record_slots_m1[r]  <= set_slots_m1;
+            record_block_m1[r]  <= set_block_m1;
+            record_tag[r]       <= set_tag;
+            record_grid[r]      <= grid;
+        end
+
+        // RE count, one slot per cycle after the take
+        always_ff @(posedge sizing_clk[r] or negedge rst_n) begin
+            if (!rst_n) begin
+                record_count[r]  <= '0;
+                record_sizing[r] <= '0;
+            end else if (take_record[r]) begin
+                record_count[r]  <= '0;
+                record_sizing[r] <= {1'b0, set_slots_m1} + 5'd1;
+            end else begin
+                record_sizing[r] <= record_sizing[r] - 5'd1;
+                record_count[r]  <= record_count[r] + 13'({record_tones_m1[r], 2'b0})
+                                  + 13'({record_tones_m1[r], 1'b0}) + 13'd6;
+            end
         end
     end
 
-    // position of the running set
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Symbol bank, the task and the position of the running set. Gates of banks with
+    // an asynchronous reset also open in reset, so that the reset value loads in
+    // two-state simulation where reset has no edge.
+    logic symbol_clk;
+
+    nbfe_clock_gate u_symbol_gate (
+        .clk         (clk),
+        .enable      (accept_symbol || !rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (symbol_clk)
+    );
+
+    always_ff @(posedge symbol_clk or negedge rst_n) begin
         if (!rst_n) begin
             position_trans <= '0;
             position_slot  <= '0;
             position_entry <= '0;
             position_base  <= '0;
-        end else if (accept_symbol) begin
+        end else begin
             position_trans <= current_trans;
             position_slot  <= current_slot;
             position_entry <= current_entry;
@@ -428,44 +469,24 @@ module nbfe_set_sequencer #(
     // task, batch and engine
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            task_valid        <= 1'b0;
-            task_done         <= 1'b0;
-            task_issued       <= 1'b0;
-            task_owner        <= 1'b0;
-            task_first_symbol <= 1'b0;
-            task_last         <= 1'b0;
-            task_half         <= 1'b0;
-            task_theta        <= '0;
-            task_op           <= OP_STORE;
-            task_entry        <= '0;
-            task_distance     <= '0;
-            task_first        <= 1'b0;
-            task_follow       <= FOLLOW_NONE;
-            task_base         <= '0;
-            batch_active      <= 1'b0;
-            batch_owner       <= 1'b0;
-            batch_last        <= 1'b0;
-            batch_entry       <= '0;
-            batch_distance    <= '0;
-            batch_symbol      <= '0;
-            batch_count       <= '0;
-            batch_first       <= 1'b0;
-            engine_busy       <= 1'b0;
-            engine_batch      <= 1'b0;
-            engine_orphan     <= 1'b0;
-            job_owner         <= 1'b0;
+            task_valid    <= 1'b0;
+            task_done     <= 1'b0;
+            task_issued   <= 1'b0;
+            batch_active  <= 1'b0;
+            batch_owner   <= 1'b0;
+            batch_last    <= 1'b0;
+            batch_first   <= 1'b0;
+            engine_busy   <= 1'b0;
+            engine_batch  <= 1'b0;
+            engine_orphan <= 1'b0;
+            job_owner     <= 1'b0;
         end else begin
             // engine
             if (job_grant) begin
                 engine_busy  <= 1'b1;
                 engine_batch <= grant_batch;
                 job_owner    <= grant_owner;
-                if (grant_batch) begin
-                    batch_entry    <= batch_entry + 9'(batch_tones);
-                    batch_distance <= batch_distance + ((batch_symbol == batch_dmrs_symbol - 3'd1) ? 5'd2 : 5'd1);
-                    batch_symbol   <= (batch_symbol == 3'd5) ? 3'd0 : batch_symbol + 3'd1;
-                    batch_count    <= batch_count - 4'd1;
-                end else begin
+                if (!grant_batch) begin
                     task_issued <= 1'b1;
                 end
             end
@@ -478,14 +499,10 @@ module nbfe_set_sequencer #(
                 task_done <= 1'b1;
             end
             if (load_batch) begin
-                batch_active   <= 1'b1;
-                batch_owner    <= task_owner;
-                batch_last     <= task_last;
-                batch_entry    <= task_base;
-                batch_distance <= follow_distance;
-                batch_symbol   <= follow_symbol;
-                batch_count    <= follow_count;
-                batch_first    <= follow_first;
+                batch_active <= 1'b1;
+                batch_owner  <= task_owner;
+                batch_last   <= task_last;
+                batch_first  <= follow_first;
             end
             if (finish_batch && batch_count == 4'd0) begin
                 batch_active <= 1'b0;
@@ -493,20 +510,9 @@ module nbfe_set_sequencer #(
 
             // new symbol
             if (accept_symbol) begin
-                task_valid        <= 1'b1;
-                task_done         <= 1'b0;
-                task_issued       <= 1'b0;
-                task_owner        <= owner;
-                task_first_symbol <= owner_first;
-                task_last         <= symbol_last;
-                task_half         <= sym_half;
-                task_theta        <= sym_theta;
-                task_op           <= symbol_dmrs ? OP_DMRS : (symbol_first_trans ? OP_STORE : OP_ADD);
-                task_entry        <= current_entry;
-                task_distance     <= symbol_distance;
-                task_first        <= symbol_dmrs && symbol_first_trans && current_slot == 4'd0;
-                task_follow       <= symbol_follow;
-                task_base         <= current_base;
+                task_valid  <= 1'b1;
+                task_done   <= 1'b0;
+                task_issued <= 1'b0;
             end else if (drop[task_owner]) begin
                 task_valid <= 1'b0;
             end
@@ -521,6 +527,66 @@ module nbfe_set_sequencer #(
             if (drop[grant_owner] && job_grant) begin
                 engine_orphan <= 1'b1;
             end
+        end
+    end
+
+    always_ff @(posedge symbol_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            task_owner        <= 1'b0;
+            task_first_symbol <= 1'b0;
+            task_last         <= 1'b0;
+            task_half         <= 1'b0;
+            task_theta        <= '0;
+            task_op           <= OP_STORE;
+            task_entry        <= '0;
+            task_distance     <= '0;
+            task_first        <= 1'b0;
+            task_follow       <= FOLLOW_NONE;
+            task_base         <= '0;
+        end else begin
+            task_owner        <= owner;
+            task_first_symbol <= owner_first;
+            task_last         <= symbol_last;
+            task_half         <= sym_half;
+            task_theta        <= sym_theta;
+            task_op           <= symbol_dmrs ? OP_DMRS : (symbol_first_trans ? OP_STORE : OP_ADD);
+            task_entry        <= current_entry;
+            task_distance     <= symbol_distance;
+            task_first        <= symbol_dmrs && symbol_first_trans && current_slot == 4'd0;
+            task_follow       <= symbol_follow;
+            task_base         <= current_base;
+        end
+    end
+
+    // batch steps, loaded from the task or advanced by a batch grant
+    logic batch_load;
+    logic batch_clk;
+
+    assign batch_load = (job_grant && grant_batch) || load_batch || !rst_n;
+
+    nbfe_clock_gate u_batch_gate (
+        .clk         (clk),
+        .enable      (batch_load),
+        .test_enable (test_enable),
+        .gated_clk   (batch_clk)
+    );
+
+    always_ff @(posedge batch_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            batch_entry    <= '0;
+            batch_distance <= '0;
+            batch_symbol   <= '0;
+            batch_count    <= '0;
+        end else if (load_batch) begin
+            batch_entry    <= task_base;
+            batch_distance <= follow_distance;
+            batch_symbol   <= follow_symbol;
+            batch_count    <= follow_count;
+        end else begin
+            batch_entry    <= batch_entry + 9'(batch_tones);
+            batch_distance <= batch_distance + ((batch_symbol == batch_dmrs_symbol - 3'd1) ? 5'd2 : 5'd1);
+            batch_symbol   <= (batch_symbol == 3'd5) ? 3'd0 : batch_symbol + 3'd1;
+            batch_count    <= batch_count - 4'd1;
         end
     end
 

@@ -1,5 +1,9 @@
 module nbfe_symbol_timer (
     input  logic        clk,
+    input  logic        ungated_clk,
+    input  logic        unit_enable,
+    input  logic        test_mode,
+    input  logic        scan_en,
     input  logic        rst_n,
     input  logic        start,
     input  logic        enabled,
@@ -42,6 +46,7 @@ module nbfe_symbol_timer (
     logic [4:0] position;
     logic       block_first;
     logic       guard_next;
+    logic       step_clk;
 
     assign beat = beat_valid & enabled;
 
@@ -68,8 +73,6 @@ module nbfe_symbol_timer (
             mid_slot    <= 1'b0;
             slot_seen   <= 1'b0;
             first_block <= 1'b0;
-            countdown   <= '0;
-            symbol      <= '0;
             slot_start  <= 1'b0;
             guard       <= 1'b0;
         end else begin
@@ -103,19 +106,29 @@ module nbfe_symbol_timer (
                 first_block <= slot_seen;
                 slot_seen   <= 1'b0;
             end
+        end
+    end
 
-            // symbol countdown in steps of R beats
-            if (beat & step_first) begin
-                if (slot_first) begin
-                    symbol    <= '0;
-                    countdown <= grid ? FIRST_USEFUL_3K75 : FIRST_USEFUL_15K;
-                end else if (useful_start) begin
-                    symbol    <= symbol + 3'd1;
-                    countdown <= grid ? SYMBOL_3K75 : SYMBOL_15K;
-                end else if (countdown != 9'd0) begin
-                    countdown <= countdown - 9'd1;
-                end
-            end
+    // symbol countdown in steps of R beats
+    nbfe_clock_gate u_step_gate (
+        .clk         (ungated_clk),
+        .enable      (unit_enable & beat & step_first),
+        .test_enable (test_mode & scan_en),
+        .gated_clk   (step_clk)
+    );
+
+    always_ff @(posedge step_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            countdown <= '0;
+            symbol    <= '0;
+        end else if (slot_first) begin
+            symbol    <= '0;
+            countdown <= grid ? FIRST_USEFUL_3K75 : FIRST_USEFUL_15K;
+        end else if (useful_start) begin
+            symbol    <= symbol + 3'd1;
+            countdown <= grid ? SYMBOL_3K75 : SYMBOL_15K;
+        end else if (countdown != 9'd0) begin
+            countdown <= countdown - 9'd1;
         end
     end
 

@@ -34,6 +34,8 @@ sym_index      out    3       symbol in the slot (0 to 6), valid with sym_done
 sym_theta      out    16      symbol phase of the symbol, valid with sym_done
 enabled        out    1       the channel runs
 grid           out    1       grid latched at the start
+test_mode      in     1       with scan_en, opens every clock gate of the channel
+scan_en        in     1       scan shift
 =============  =====  ======  ==========================================================
 
 cap_wr_valid, cap_wr_addr, slot_start, sym_done, sym_half, sym_index,
@@ -45,10 +47,12 @@ is valid from sym_done until the next symbol's first useful beat.
 Enable and clock
 ^^^^^^^^^^^^^^^^
 
-The channel's logic runs on the output of one ``nbfe_clock_gate``. Its enable
-is cfg_enable OR enabled OR busy, where busy is high while any beat, CIC sample,
-FIR pass or output pulse is still in the pipeline. Its test enable is
-test_mode AND scan_en.
+The channel's clock is stopped by one ``nbfe_clock_gate``, the unit gate. Its
+enable, unit_enable, is cfg_enable OR enabled OR busy, where busy is high while
+any beat, CIC sample, FIR pass or output pulse is still in the pipeline. Its
+test enable is test_mode AND scan_en. The register banks listed in Clock
+gating have gates of their own, and every other flip-flop runs on the unit
+gate's output.
 
 The channel starts in the first cycle in which cfg_enable is high and the
 pipeline is empty. That edge sets enabled, latches cfg_grid, clears both phase
@@ -330,6 +334,84 @@ cap_wr_valid (last beat of the block)              51
 sym_done (last beat of the symbol's last block)    52
 =================================================  ======
 
+Clock gating
+^^^^^^^^^^^^
+
+A register bank that loads under one condition and holds otherwise has its own
+``nbfe_clock_gate`` in place of hold multiplexers. A bank gate is fed from the
+channel's ungated clock and its enable is unit_enable AND the bank's load
+condition, so no flip-flop sits behind more than one gate. The test enable of
+every gate is test_mode AND scan_en, so scan shift clocks every flip-flop and
+capture uses the functional enables. A bank loads at the edge that ends a
+cycle in which its enable is high, as it did through its multiplexers, and
+every output is cycle-exact with the multiplexer form.
+
+Each channel has the 13 bank gates below with 1,222 flip-flops. The table
+gives the flip-flops of one gate, and each delay line has a gate of its own. The share is the fraction of the channel's running cycles in
+which the bank loads, worked out from a beat every 3.8 cycles on the 15 kHz
+grid. It is an estimate, not a measurement. On the 3.75 kHz grid the banks
+from the CIC capture onwards load half as often.
+
+==============================  =========================  =====  ==============================  =====
+Gate                            Registers                  Flops  Load condition                  Share
+==============================  =========================  =====  ==============================  =====
+u_symbol_timer.u_step_gate      countdown, symbol          12     beat AND step_first             1.6%
+u_nco.u_phase_gate              mix_phase, sym_phase       64     start OR beat                   26%
+u_nco.u_beat_gate               sine, beat_phase, theta    42     beat                            26%
+u_nco.u_cosine_gate             cosine                     16     cosine_due                      26%
+u_mixer.u_sample_gate           sample                     64     beat                            26%
+u_decimator.u_capture_gate      captured, captured_odd,    90     capture_pipe[9]                 3.3%
+                                captured_tag
+u_decimator.u_comb_gate         comb_delay, comb_work,     292    comb_step                       39%
+                                comb_stage, comb_stream,
+                                insert_stream
+u_fir.g_ring[s].u_line_gate     line                       136    insert into stream s, or        16%
+                                                                  pending[s] AND pass_stream = s
+u_fir.u_output_gate             out_data, out_tag          65     valid_pipe[2] AND last_pipe[2]  6.6%
+u_capture_writer.u_sample_gate  writing, skip, position,   33     enabled AND sample_valid        1.6%
+                                symbol, half, wr_addr,
+                                sym_half, sym_index
+==============================  =========================  =====  ==============================  =====
+
+Some registers under a bank gate load under a narrower condition and keep a
+multiplexer for it. countdown holds at a step with nothing to count and symbol
+changes only at a slot start or a first useful beat. theta loads at a first
+useful beat only, under the beat gate, because useful_start decodes about 30
+register bits and is kept out of gate enables. comb_stream and insert_stream
+change at the last comb stage of a stream, each output register at the end of
+its own stream's pass, and the capture writer's registers only in the states
+named in Capture.
+
+Every enable is a decode of the channel's own registers and of the DFE
+receiver's beat_valid and beat_count registers, through AND and OR, the
+selection of pending by the 2-bit pass_stream and equality compares of
+counters with constants. None comes from an adder, a multiplier, a macro
+output, a port or the ring_clk domain, and ring_rst_n clears none of its
+sources. The deepest are the enables with start, whose busy term is an OR of
+about 30 flags. The four streams' output registers share one gate, because at
+their rate four gates would cost more clock power than the multiplexers they
+remove.
+
+These flip-flops keep the unit gate's clock:
+
+* banks of one to three flip-flops, which keep their multiplexers because a
+  gate costs more than it saves: enabled, grid, guard, synced, mid_slot,
+  slot_seen and first_block of the timer, comb_active, pending, pass_tag and
+  the capture writer's synced
+* the integrator stages (head1 to head3 and tail1 to tail3 of both
+  integrators, 312 flip-flops), the FIR accumulator (34), pass_step and
+  pass_stream (5), which load in about half the cycles on the 15 kHz grid
+  (two mixer outputs per beat), so they count as banks that load in most
+  cycles and keep their multiplexers
+* registers without an enable, which load in every cycle of the channel clock:
+  front_pipe, the decimator's capture, odd and tag pipes, the mixer's factors,
+  products, sums and outputs, the FIR's factors, product and flag pipes, and
+  the output pulses
+
+The unit testbench counts the clock edges of every bank gate and compares them
+with the loads that the beats, starts, CIC samples and outputs call for. It
+also changes beat_data in every cycle without a beat.
+
 Size
 ^^^^
 
@@ -354,8 +436,9 @@ channel                 13,284  2,125  including the clock gate
 
 The channel is about two thirds above the first estimate of 8,000 cells (since
 re-planned in the Size section), because the library has neither a full adder
-nor an enable flip-flop. Every enabled register bit costs a multiplexer, and
-the FIR delay lines alone (four streams of eight 17-bit samples) take about
-1,100 cells. The two-stage multipliers add about 1,900 cells to the mixer, of
+nor an enable flip-flop. At that commit every enabled register bit cost a
+multiplexer, and the FIR delay lines alone (four streams of eight 17-bit
+samples) took about 1,100 cells. The bank gates remove most of these
+multiplexers. The two-stage multipliers add about 1,900 cells to the mixer, of
 which about 600 are the multiplexers of their tied enables, which a
 hierarchical synthesis keeps.

@@ -19,7 +19,8 @@ per antenna. The unit contains:
 * the request stage, which combines the antennas and drives the accumulator
   requests.
 
-Every register runs on the output of one ``nbfe_clock_gate``.
+Every register sits behind exactly one ``nbfe_clock_gate``, either the unit
+gate or the gate of its bank (see Bank gates).
 
 Ports
 ^^^^^
@@ -335,6 +336,102 @@ Each is written before it is used, under a valid flag or a state that is
 reset. A reset abandons a running job without job_done and leaves the loop
 state at 0.
 
+Bank gates
+^^^^^^^^^^
+
+A register bank that loads under an enable of its own has its own
+``nbfe_clock_gate`` in place of the hold multiplexers. Every bank gate takes
+the unit's ungated clk, and its enable is the AND of the unit gate's enable
+(job_valid OR busy) and the bank's load condition, so no register is behind
+two gates. Its test enable is test_mode AND scan_en, as for the unit gate, so
+scan shift clocks every register. A bank loads at the edge that ends a cycle
+in which its enable is high, as through the multiplexer in release 1.0, and
+the unit's outputs are cycle-exact with release 1.0. Where a bank loads under
+several conditions the data multiplexer between them remains.
+
+The share is the fraction of unit clock cycles in which the enable is high,
+counted over the top-level bench's workload run (+test=workload +seed=1,
+9,920 cycles of the unit clock).
+
+==========================================  ====================================  ======  =============================================  =========
+Gate                                        Registers                             Bits    Load condition                                 Share
+==========================================  ====================================  ======  =============================================  =========
+u_job_gate                                  job fields, dmrs_ref, shifts          84      accept                                         1.3%
+u_feed_gate                                 feed_count, code_index                12      accept, or feed_step = 3                       17.0%
+u_count_gate                                write_count                           8       accept, or write_now                           15.8%
+u_held_gate                                 held_i, held_q                        34      antenna 0 result                               14.5%
+u_request_gate                              request_op, request_addr              11      write_now or entry_grant                       21.8%
+u_request_data_gate                         request_data                          64      write_now                                      14.5%
+u_reader.u_entry_gate                       entry_count                           8       start or entry_grant                           8.6%
+u_reader.g_antenna[a].u_count_gate          read_count                            2 x 8   start or accepted                              9.8%
+u_reader.g_antenna[a].u_address_gate        read_addr                             2 x 9   issue without start                            8.5%
+u_rotator.u_real_gate                       real_part                             17      valid[2], not second[2]                        29.0%
+u_rotator.u_result_gate                     out_i, out_q                          34      valid[2] and second[2]                         29.0%
+u_dmrs.u_sample_gate                        difference, sum                       36      sample_valid                                   2.4%
+u_dmrs.g_correlation[a].u_correlation_gate  correlation_i[a], correlation_q[a]    2 x 48  start, or term_valid of antenna a              2.5%
+u_dmrs.u_measure_gate                       measured, phase_held, freq_held       64      MEASURE and cordic_done                        0.2%
+u_dmrs.u_predict_gate                       predicted                             24      PREDICT                                        0.2%
+u_dmrs.u_compare_gate                       error                                 24      COMPARE                                        0.2%
+u_dmrs.g_entry[e].u_entry_gate              loop state of entry e                 4 x 80  UPDATE of entry e                              0.05%
+u_cordic.u_count_gate                       shift_count                           5       start in IDLE, or a normalization step         2.0%
+u_cordic.u_vector_gate                      x, y                                  52      as shift_count, PREROTATE with X < 0, ITERATE  5.3%
+u_cordic.u_iterate_gate                     z, iteration                          24      PREROTATE or ITERATE                           3.4%
+u_cordic.u_shift_gate                       x_shifted, y_shifted, arctangent_now  72      SHIFT                                          3.2%
+u_cordic.u_angle_gate                       angle                                 16      ROUND                                          0.2%
+u_phase.u_angle_gate                        angle                                 24      LOAD, OFFSET, or STEP with steps > 0           7.7%
+u_phase.u_steps_gate                        steps                                 5       LOAD, or STEP with steps > 0                   6.3%
+u_phase.u_addend_gate                       addend                                24      LOAD, OFFSET or ROUND                          4.5%
+u_phase.u_difference_gate                   difference                            16      LOAD                                           2.6%
+u_phase.u_product_gate                      product                               38      OFFSET or SLOPE                                4.8%
+u_phase.g_coefficient[a].u_sine_gate        sine[a]                               2 x 16  SINE of antenna a                              1.3% each
+u_phase.g_coefficient[a].u_cosine_gate      cosine[a]                             2 x 16  COSINE of antenna a                            1.3% each
+==========================================  ====================================  ======  =============================================  =========
+
+The CORDIC vector (x, y) takes x_in only in the cycle in which a start is
+taken. In release 1.0 it also loaded x_in in every idle cycle, 91% of the
+unit clock cycles in the same run. Those loads were overwritten before any
+use, so the angle is unchanged.
+
+Three enables would otherwise contain a magnitude compare of tones_m1 with a
+count, and the read address enable also the count's increment. Their compares
+are registered a cycle early from the next values of the count and of
+tones_m1 (job_tones_m1 in the cycle of a start):
+
+===============  ===============================  =====================================
+Register         Stands for                       Used in
+===============  ===============================  =====================================
+entry_left       entry_count <= tones_m1          entry_request, so entry_grant
+read_left        read_count <= tones_m1           issue of antenna a, without a read
+read_left_after  read_count + 1 <= tones_m1       issue of antenna a, after a read
+===============  ===============================  =====================================
+
+Every other enable is a decode of registers of the unit and of job_valid, a
+register of the set control unit. None depends on the ring clock domain or on
+ring_rst_n.
+
+The following registers keep their release 1.0 form:
+
+=============================  ====  ==================================================
+Registers                      Bits  Reason
+=============================  ====  ==================================================
+u_rotator inputs and products  224   load in 58.1% of unit clock cycles, most of the
+                                     cycles in which the unit clock runs (sample_i,
+                                     sample_q, factor_i, factor_q, the partial products
+                                     and the products of both multipliers)
+u_reader queue storage         128   loaded directly from the capture macro output, or
+                                     from acc_rdata, which carries the repetition macro
+                                     output
+capture_enable, entry_enable   2     below the specification's 4-bit threshold
+feed_step                      2     below 4 bits
+u_phase slope_count, state     3, 3  below 4 bits
+u_dmrs state, u_cordic state   3, 3  below 4 bits
+single enabled bits            1     busy, antenna and ready of u_phase, subtract,
+                                     antenna of u_dmrs, queue indices
+every-cycle registers                no enable: pipeline valid flags, acc_valid,
+                                     job_done, rd_valid, read handshake, ready_seen,
+                                     entry_left, read_left, read_left_after
+=============================  ====  ==================================================
+
 Size
 ^^^^
 
@@ -385,7 +482,15 @@ bench runs under Verilator and, four-state, under Icarus, and checks
 * the loop state of both antennas after every DMRS job,
 * one job_done per job, with no capture read still outstanding,
 * no request or read outside the running job's channel,
-* that the gated clock does not tick while the unit is idle.
+* that the unit clock and every bank clock stay still while the unit is idle,
+* that acc_op, acc_addr and acc_data change only into a cycle with acc_valid,
+  and rd_addr only into a cycle with rd_valid of the job's channel,
+* the number of loads per job of the banks whose contents are dead outside
+  their load window: the rotator result and real part (2n in a rotating job),
+  held and request data (n), the DMRS sample (2n in a DMRS job), the loop
+  steps and the CORDIC angle (2), the CORDIC shift (32) and iterate (34)
+  banks, the phase difference (2) and product (0 for STORE, 16 for REWRITE
+  with a slope, 2 otherwise).
 
 A separate check runs the model alone on longer sets and requires every
 combined RE to lie in the quadrant of its QPSK symbol. It also holds the

@@ -323,9 +323,10 @@ Register file
 """""""""""""
 
 The registers are flip-flops on a clock gated by ``nbfe_clock_gate``. The gate
-is enabled in a cycle with an executed write or with set_complete,
-set_dropped or grant_refused high, and is forced open by test_mode and
-scan_en. The read value and the mapped flag are decoded from the held address
+is enabled in a cycle with an executed access (read or write), with
+set_complete, set_dropped or grant_refused high, or in reset, and is forced
+open by test_mode and scan_en. A read opens it and changes nothing. The
+enable leaves out the held write flag, which is a ring_clk register. The read value and the mapped flag are decoded from the held address
 and registered in the core half of the handshake.
 
 ======= ============ ========== ================================================================
@@ -349,6 +350,64 @@ nothing. Any other address, including offsets 6 to 15 of a channel block and
 the blocks of channels that do not exist, is not mapped. A read of it returns
 0, a write is ignored, and both are answered 0x01. The cfg outputs are the register fields
 themselves.
+
+Clocking
+^^^^^^^^
+
+Register banks that load under one enable are clocked through a bank gate
+(``nbfe_clock_gate``, test enable test_mode and scan_en) instead of holding
+through a multiplexer. Each enable is a register of the gate's own clock or a
+few gates of decode on such registers. None depends on a port or on a
+register that the other domain's reset clears asynchronously. Banks with an
+asynchronous reset also open their gate while rst_n is low, so that their
+reset value loads in two-state simulation where the reset has no edge.
+
+====================================== ======== ============ ==========================================
+Gate                                   Clock    Bank         Enable
+====================================== ======== ============ ==========================================
+u_dfe_rx.u_beat_gate                   core_clk 64           pin_valid (beat_data)
+u_dfe_rx.u_count_gate                  core_clk 15           pin_valid, reset (beat_count)
+u_ctrl.g_entry[t].u_queue_gate         core_clk 29 per slot  word 0 taken and tail = t
+u_ctrl.g_entry[t].u_block_gate         core_clk 9 per slot   word 1 taken and tail = t
+u_ctrl.u_head_gate                     core_clk 51           decode state and head_stale, reset
+u_ctrl.u_product_gate                  core_clk 12           product state
+u_ctrl.u_count_gate                    core_clk 15           count state
+u_ctrl.u_refused_gate                  core_clk 24           refused header loaded, reset
+u_ring_node.u_access.u_result_gate     core_clk 33           handshake cleared or req_at_core != ack
+u_ring_node.u_frame.u_address_gate     ring_clk 9            handshake cleared or access started
+u_ring_node.u_frame.u_write_data_gate  ring_clk 32           handshake cleared or write started
+====================================== ======== ============ ==========================================
+
+Bank widths count the flip-flops that remain after synthesis. The head fields
+of ctrl copy the queue slot at head in every cycle of the decode state. Their
+gate opens only while head_stale is set, which a queue write or a pop sets and
+a load in the decode state clears, so the fields hold the same value as with a
+copy in every cycle.
+
+The result gate of the core half takes its enable from ack and from the
+outputs of u_req_sync and u_ring_open_at_core, none of which has an
+asynchronous reset. The register file's gate adds core_rst_sync_n and the
+output of u_ring_reset_at_core, which the core reset clears and which samples
+ring_rst_n only as data. The frame gates take theirs from ring_clk registers
+and from u_core_reset_at_ring and u_core_open_at_ring, which the core reset
+never clears asynchronously.
+
+These registers stay on the ungated clock.
+
+=========================================================== =================================================
+Registers                                                   Reason
+=========================================================== =================================================
+dfe_rx and ctrl pin registers, grant_ready, ring_out_*      port registers
+u_access.staged_value and staged_mapped                     load in every cycle
+u_frame.result_data                                         destination of the qualified crossing from
+                                                            u_access.read_data, kept on its load multiplexer
+register file banks                                         the unit gate already stops them between
+                                                            accesses and status events, and a bank gate on
+                                                            the ungated clock would cost more than it saves
+ctrl tail, head, head_state, second_word, set_valid         fewer than four flip-flops under their enable
+frame access_slot, req, out_execute, out_read, data_shown   fewer than four flip-flops under their enable
+frame byte pipeline, synchronizers                          no enable, or synchronizers
+=========================================================== =================================================
 
 Verification
 ^^^^^^^^^^^^

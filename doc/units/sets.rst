@@ -374,6 +374,58 @@ by 8,360 cycles later even behind another job, and L is above 60,000 cycles.
 A stall beyond L drops the new set with status overrun. Nothing else is lost,
 since the complete set's REs stay in the buffer until they are read.
 
+Clocking
+^^^^^^^^
+
+Register banks that load under one enable are clocked through a bank gate
+(``nbfe_clock_gate``, test enable test_mode and scan_en) instead of holding
+through a multiplexer. Every enable is a core_clk register or a few gates of
+decode on such registers, from this unit, ctrl, the channels' capture writers
+or the combiner. None comes from a port, an SRAM output or an adder. A gate of
+a bank with an asynchronous reset also opens while rst_n is low, so that the
+reset value loads in two-state simulation where the reset has no edge.
+
+=========================================== ============== ================================================
+Gate (per sequencer unless stated)          Bank           Enable
+=========================================== ============== ================================================
+u_symbol_gate                               80             accept_symbol, reset (task and position fields)
+g_record[r].u_record_gate                   37 per record  take into record r (parameters)
+g_record[r].u_sizing_gate                   17 per record  take into record r, sizing not 0, reset
+                                                           (record_count, record_sizing)
+u_batch_gate                                21             batch grant or batch load, reset
+u_set_control.u_job_gate (once)             51             any grant, reset (job fields and owner)
+u_demod_tx.u_drain_gate (once)              40             draining, a header waiting, reset
+accumulator u_old_gate, u_young_gate        73 each        load of write-buffer entry 0 or 1
+=========================================== ============== ================================================
+
+Each accumulator's write-buffer entries (address and data, 73 flip-flops)
+are clocked through their own gates from core_clk. The enables decode
+buffer_valid, stage_write[3] and the combiner's registered acc_valid and
+acc_op. The repetition RAM wrapper registers the write data ahead of the
+macro, so the buffer is not an SRAM interface register. The request stages
+and the history have no enable.
+
+Bank widths count the flip-flops that remain after synthesis. take decodes
+set_ready, which compares the running position with the record's last slot
+and transmission (a 13-bit equality of registers, no arithmetic). The drain
+gate's enable is a superset of the loads of count, channel, both pointers and
+the first flight address, which keep their multiplexers, so the start
+condition with its header decode stays off the enable. The bank is clocked
+during drains and while a header waits.
+
+These registers stay on the ungated clock.
+
+============================================================== ==============================================
+Registers                                                      Reason
+============================================================== ==============================================
+demod_tx head register (demod_tdata, demod_tlast, tvalid)      port registers, loaded under demod_tready
+demod_tx skid register                                         enable depends on demod_tready
+demod_tx flight_addr stages 2 and 3                            no enable, shift in every cycle
+batch_owner, batch_last, batch_first                           three flip-flops under load_batch
+engine_batch, job_owner of a sequencer, older, task_issued     fewer than four under their enable
+job_valid, job_active, state, flags and counter pulses         no enable or fewer than four
+============================================================== ==============================================
+
 Size
 ^^^^
 
@@ -451,12 +503,14 @@ bench fails when the reference takes a wrong ADD distance, when the history
 forwarding is removed from the accumulator, and when the rewrite distance does
 not skip the DMRS.
 
-A proof by induction (``make formal``, smtbmc with z3, about four minutes)
+A proof by induction (``make formal``, smtbmc with yices, about a minute)
 checks the accumulator with a macro stand-in that stores one entry. Under the
 rate rule every READ and drain read of that entry returns the value given by
 the requests in order, and no push meets a full buffer, in every reachable
 state. Entries are symmetric in the design, so one tracked entry stands for
-all. The induction runs over six cycles and rests on invariants that the
+all. The clock toggles at every step of the proof (multiclock), so the gated
+entries are modelled through the gate's cell model, and the induction runs over
+twelve steps (six cycles) and rests on invariants that the
 proof checks as well. The tracked entry's reference value equals the value
 that the buffer, the wrapper's registers and the macro will leave in it, with
 the requests in the three stages applied. The buffer's fill is bounded by the

@@ -80,6 +80,26 @@ module channel_tb;
     bit    mixer_second = 0;
     int    mixer_expected [4];
 
+    // loads that the datapath calls for, against the clock edges of each gated register bank
+    localparam int COMB_STEPS = 12;
+    localparam int FIR_TAPS = 8;
+    int     starts = 0;
+    int     disables = 0;
+    longint steps = 0;
+    longint cic_samples = 0;
+    longint odd_samples = 0;
+    longint writer_samples = 0;
+    longint step_edges = 0;
+    longint phase_edges = 0;
+    longint beat_edges = 0;
+    longint cosine_edges = 0;
+    longint sample_edges = 0;
+    longint capture_edges = 0;
+    longint comb_edges = 0;
+    longint line_edges [4] = '{0, 0, 0, 0};
+    longint output_edges = 0;
+    longint writer_edges = 0;
+
     // tone alignment: radians per beat and phase at beat 0 of each antenna's tone after the mixer
     int     alignment_file;
     int     alignment_on = 0;
@@ -194,9 +214,60 @@ module channel_tb;
         end
     end
 
+    // bank clocks
+    always @(posedge dut.u_symbol_timer.step_clk) step_edges++;
+    always @(posedge dut.u_nco.phase_clk) phase_edges++;
+    always @(posedge dut.u_nco.beat_clk) beat_edges++;
+    always @(posedge dut.u_nco.cosine_clk) cosine_edges++;
+    always @(posedge dut.u_mixer.sample_clk) sample_edges++;
+    always @(posedge dut.u_decimator.capture_clk) capture_edges++;
+    always @(posedge dut.u_decimator.comb_clk) comb_edges++;
+    always @(posedge dut.u_decimator.u_fir.g_ring[0].line_clk) line_edges[0]++;
+    always @(posedge dut.u_decimator.u_fir.g_ring[1].line_clk) line_edges[1]++;
+    always @(posedge dut.u_decimator.u_fir.g_ring[2].line_clk) line_edges[2]++;
+    always @(posedge dut.u_decimator.u_fir.g_ring[3].line_clk) line_edges[3]++;
+    always @(posedge dut.u_decimator.u_fir.output_clk) output_edges++;
+    always @(posedge dut.u_capture_writer.sample_clk) writer_edges++;
+
+    // each gated bank must be clocked exactly as often as it loads
+    task automatic check_bank_clocks();
+        $display("bank clocks: %0d beats, %0d starts, %0d disables, %0d steps, %0d CIC samples (%0d odd)",
+                 beats_taken, starts, disables, steps, cic_samples, odd_samples);
+        check(odd_samples > 0, "no decimator output to check the bank clocks against");
+
+        check(step_edges == steps,
+              $sformatf("timer step bank clocked %0d times for %0d steps", step_edges, steps));
+        check(phase_edges == beats_taken + starts,
+              $sformatf("phase accumulators clocked %0d times for %0d beats and %0d starts", phase_edges,
+                        beats_taken, starts));
+        check(beat_edges == beats_taken,
+              $sformatf("sine bank clocked %0d times for %0d beats", beat_edges, beats_taken));
+        check(cosine_edges == beats_taken,
+              $sformatf("cosine clocked %0d times for %0d beats", cosine_edges, beats_taken));
+        check(sample_edges == beats_taken,
+              $sformatf("mixer sample clocked %0d times for %0d beats", sample_edges, beats_taken));
+
+        check(capture_edges == cic_samples,
+              $sformatf("CIC capture clocked %0d times for %0d CIC samples", capture_edges, cic_samples));
+        check(comb_edges == COMB_STEPS * cic_samples,
+              $sformatf("comb clocked %0d times for %0d CIC samples", comb_edges, cic_samples));
+        for (int s = 0; s < 4; s++) begin
+            check(line_edges[s] == cic_samples + FIR_TAPS * odd_samples,
+                  $sformatf("delay line %0d clocked %0d times for %0d CIC samples, %0d odd", s, line_edges[s],
+                            cic_samples, odd_samples));
+        end
+        check(output_edges == 4 * odd_samples,
+              $sformatf("FIR output clocked %0d times for %0d outputs", output_edges, odd_samples));
+        check(writer_edges == writer_samples,
+              $sformatf("capture writer clocked %0d times for %0d outputs while enabled", writer_edges,
+                        writer_samples));
+    endtask
+
     always @(negedge clk) begin
         int     status;
         int     a, b, c, d, e;
+        int     ratio;
+        int     position;
         longint beat;
         logic [31:0] data0;
         logic [31:0] data1;
@@ -228,6 +299,27 @@ module channel_tb;
             // the clock stops only once every beat taken has left the mixer, one output per antenna
             if (dut.beat) begin
                 beats_taken++;
+            end
+
+            // steps of R beats and CIC blocks of R / 2 beats, the blocks offset by D
+            if (dut.start) begin
+                starts++;
+            end
+            if (dut.beat) begin
+                ratio    = grid ? 32 : 16;
+                position = ((int'(beat_count) - (grid ? 15 : 7)) % ratio + ratio) % ratio;
+                if (int'(beat_count) % ratio == 0) begin
+                    steps++;
+                end
+                if (position % (ratio / 2) == ratio / 2 - 1) begin
+                    cic_samples++;
+                    if (position >= ratio / 2) begin
+                        odd_samples++;
+                    end
+                end
+            end
+            if (dut.decimated_valid && enabled) begin
+                writer_samples++;
             end
             if (!dut.u_clock_gate.enable) begin
                 check(mixer_outputs == 2 * beats_taken,
@@ -352,16 +444,20 @@ module channel_tb;
             #1;
             beat_valid = 1'b0;
             beat_sf    = 1'b0;
+            beat_data  = {$urandom, $urandom};
             if (cfg_enable && !enable[0]) begin
                 disabled_since = cycle;
+                disables++;
             end
             if (enable[0]) begin
                 disabled_since = -1;
             end
             cfg_enable = enable[0];
+            // beat_data is read in the beat cycle only, so it changes in every other cycle
             repeat (gap) begin
                 @(posedge clk);
                 #1;
+                beat_data = {$urandom, $urandom};
             end
             beat_valid = 1'b1;
             beat_data  = data;
@@ -378,9 +474,11 @@ module channel_tb;
         repeat (200) @(posedge clk);
         #1 cfg_enable = 1'b0;
         disabled_since = cycle;
+        disables++;
         repeat (200) @(posedge clk);
         check(gated_edges == 0, $sformatf("%0d channel clock edges after the drain", gated_edges));
         check(!enabled, "enabled still high after disable");
+        check_bank_clocks();
 
         check_consumed(nco_file, "nco");
         check_consumed(mixer_file, "mixer");

@@ -170,6 +170,99 @@ module tb_combiner;
         end
     end
 
+    // bank clocks, high in the first half of a cycle in which their gate is open
+    localparam int BANKS = 39;
+
+    logic [BANKS-1:0] bank_clock;
+    string            bank_name [BANKS];
+    int               bank_ticks [BANKS];
+    int               idle_bank_ticks;
+
+    assign bank_clock = {
+        u_dut.job_clk, u_dut.feed_clk, u_dut.held_clk, u_dut.count_clk, u_dut.request_clk,
+        u_dut.request_data_clk, u_dut.u_reader.entry_clk, u_dut.u_reader.g_antenna[0].count_clk,
+        u_dut.u_reader.g_antenna[1].count_clk, u_dut.u_reader.g_antenna[0].address_clk,
+        u_dut.u_reader.g_antenna[1].address_clk, u_dut.u_rotator.real_clk, u_dut.u_rotator.result_clk,
+        u_dut.u_dmrs.sample_clk, u_dut.u_dmrs.g_correlation[0].correlation_clk,
+        u_dut.u_dmrs.g_correlation[1].correlation_clk, u_dut.u_dmrs.measure_clk,
+        u_dut.u_dmrs.predict_clk, u_dut.u_dmrs.compare_clk, u_dut.u_dmrs.g_entry[0].entry_clk,
+        u_dut.u_dmrs.g_entry[1].entry_clk, u_dut.u_dmrs.g_entry[2].entry_clk,
+        u_dut.u_dmrs.g_entry[3].entry_clk, u_dut.u_dmrs.u_cordic.count_clk,
+        u_dut.u_dmrs.u_cordic.vector_clk, u_dut.u_dmrs.u_cordic.iterate_clk,
+        u_dut.u_dmrs.u_cordic.shift_clk, u_dut.u_dmrs.u_cordic.angle_clk, u_dut.u_phase.angle_clk,
+        u_dut.u_phase.steps_clk, u_dut.u_phase.addend_clk, u_dut.u_phase.difference_clk,
+        u_dut.u_phase.product_clk, u_dut.u_phase.g_coefficient[0].sine_clk,
+        u_dut.u_phase.g_coefficient[1].sine_clk, u_dut.u_phase.g_coefficient[0].cosine_clk,
+        u_dut.u_phase.g_coefficient[1].cosine_clk, u_dut.gated_clk, 1'b0
+    };
+
+    initial begin
+        bank_name = '{"job", "feed", "held", "write count", "request", "request data", "entry count",
+                      "read count 0", "read count 1", "read address 0", "read address 1", "real part",
+                      "rotator result", "dmrs sample", "correlation 0", "correlation 1", "measure",
+                      "predict", "compare", "loop entry 0", "loop entry 1", "loop entry 2", "loop entry 3",
+                      "shift count", "cordic vector", "cordic iterate", "cordic shift", "cordic angle",
+                      "phase angle", "phase steps", "phase addend", "phase difference", "phase product",
+                      "sine 0", "sine 1", "cosine 0", "cosine 1", "unit", "none"};
+        idle_bank_ticks = 0;
+    end
+
+    always @(posedge clk) begin
+        #1;
+        for (int b = 0; b < BANKS; b++) begin
+            if (bank_clock[BANKS-1-b]) begin
+                bank_ticks[b]++;
+                if (expect_stopped) begin
+                    idle_bank_ticks++;
+                    if (idle_bank_ticks <= 5) begin
+                        $display("FAIL %s clock ticks while the unit is idle", bank_name[b]);
+                    end
+                end
+            end
+        end
+    end
+
+    function automatic int ticks(input string name);
+        for (int b = 0; b < BANKS; b++) begin
+            if (bank_name[b] == name) begin
+                return bank_ticks[b];
+            end
+        end
+        $display("FAIL no bank %s", name);
+        return -1;
+    endfunction
+
+    // request and address outputs change only into a cycle that presents them
+    logic [NUM_CHANNELS-1:0][1:0]  last_acc_op;
+    logic [NUM_CHANNELS-1:0][8:0]  last_acc_addr;
+    logic [NUM_CHANNELS-1:0][63:0] last_acc_data;
+    logic [MACROS-1:0][8:0]        last_rd_addr;
+    int                            request_changes;
+    int                            address_changes;
+
+    initial begin
+        request_changes = 0;
+        address_changes = 0;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            if ((acc_op != last_acc_op || acc_addr != last_acc_addr || acc_data != last_acc_data)
+                && acc_valid == '0) begin
+                request_changes++;
+            end
+            for (int m = 0; m < MACROS; m++) begin
+                if (rd_addr[m] != last_rd_addr[m] && !rd_valid[2 * job_channel_now + m % 2]) begin
+                    address_changes++;
+                end
+            end
+        end
+        last_acc_op   = acc_op;
+        last_acc_addr = acc_addr;
+        last_acc_data = acc_data;
+        last_rd_addr  = rd_addr;
+    end
+
     int    file;
     int    status;
     string kind;
@@ -185,6 +278,9 @@ module tb_combiner;
         repeat ($urandom_range(4)) @(negedge clk);
         @(negedge clk);
         job_channel_now = channel;
+        for (int b = 0; b < BANKS; b++) begin
+            bank_ticks[b] = 0;
+        end
         write_seen      = 0;
         read_seen       = 0;
         done_seen       = 0;
@@ -225,6 +321,35 @@ module tb_combiner;
         job_running    = 1'b0;
         expect_stopped = 1'b1;
         repeat ($urandom_range(3)) @(negedge clk);
+    endtask
+
+    // banks whose value is dead outside its load window, counted per job
+    task automatic check_bank_ticks(input int op, input int tones, input int first);
+        int dmrs;
+        int rotating;
+        int slope;
+        dmrs     = op == 2;
+        rotating = !dmrs;
+        slope    = op == 3 && !first;
+        check(ticks("rotator result") == 2 * tones * rotating && ticks("real part") == 2 * tones * rotating,
+              $sformatf("job %0d: rotator result and real part loaded %0d and %0d times", jobs_run,
+                        ticks("rotator result"), ticks("real part")));
+        check(ticks("held") == tones * rotating && ticks("request data") == tones * rotating,
+              $sformatf("job %0d: held and request data loaded %0d and %0d times", jobs_run, ticks("held"),
+                        ticks("request data")));
+        check(ticks("dmrs sample") == 2 * tones * dmrs,
+              $sformatf("job %0d: dmrs sample loaded %0d times", jobs_run, ticks("dmrs sample")));
+        check(ticks("measure") == 2 * dmrs && ticks("predict") == 2 * dmrs && ticks("compare") == 2 * dmrs
+              && ticks("cordic angle") == 2 * dmrs,
+              $sformatf("job %0d: loop steps loaded %0d %0d %0d %0d times", jobs_run, ticks("measure"),
+                        ticks("predict"), ticks("compare"), ticks("cordic angle")));
+        check(ticks("cordic shift") == 32 * dmrs && ticks("cordic iterate") == 34 * dmrs,
+              $sformatf("job %0d: cordic shift and iterate loaded %0d and %0d times", jobs_run,
+                        ticks("cordic shift"), ticks("cordic iterate")));
+        check(ticks("phase difference") == 2
+              && ticks("phase product") == (op == 0 ? 0 : slope ? 16 : 2),
+              $sformatf("job %0d: phase difference and product loaded %0d and %0d times", jobs_run,
+                        ticks("phase difference"), ticks("phase product")));
     endtask
 
     initial begin
@@ -350,6 +475,7 @@ module tb_combiner;
                                     u_dut.u_dmrs.current_state[state_entry],
                                     24'(phase), 24'(frequency), 16'(previous), 16'(current)));
                 end
+                check_bank_ticks(op, tones_m1 + 1, first);
                 if (!finished) begin
                     break;
                 end
@@ -365,6 +491,11 @@ module tb_combiner;
         check(stray == 0, $sformatf("%0d requests outside the running job's channel", stray));
         check(idle_cycles > 0 && stopped_ticks == 0,
               $sformatf("gated clock ticked %0d times in %0d idle cycles", stopped_ticks, idle_cycles));
+        check(idle_bank_ticks == 0, $sformatf("bank clocks ticked %0d times while idle", idle_bank_ticks));
+        check(request_changes == 0,
+              $sformatf("request outputs changed %0d times without acc_valid", request_changes));
+        check(address_changes == 0,
+              $sformatf("read addresses changed %0d times without rd_valid", address_changes));
         $display("%0d jobs", jobs_run);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) begin

@@ -50,6 +50,8 @@ module ctrl_tb;
     ) u_ctrl (
         .clk            (clk),
         .rst_n          (rst_n),
+        .test_mode      (1'b0),
+        .scan_en        (1'b0),
         .grant_valid    (grant_valid),
         .grant_data     (grant_data),
         .grant_ready    (grant_ready),

@@ -36,6 +36,8 @@ module dfe_rx_tb;
     nbfe_dfe_rx u_dfe_rx (
         .clk        (clk),
         .rst_n      (rst_n),
+        .test_mode  (1'b0),
+        .scan_en    (1'b0),
         .dfe_tvalid (dfe_tvalid),
         .dfe_tdata  (dfe_tdata),
         .sf_strobe  (sf_strobe),

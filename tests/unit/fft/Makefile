@@ -31,7 +31,7 @@ $(BUILD)/fft_vectors: fft_vectors.c model
 
 $(BUILD)/obj/tb_fft: tb_fft.sv $(RTL)
 	@mkdir -p $(BUILD)
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL -j 4 \
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL -j 2 \
 	    --Mdir $(BUILD)/obj --top-module tb_fft -o tb_fft \
 	    $(RTL) $(CELLS) tb_fft.sv > $(BUILD)/verilator.log 2>&1 || (tail -20 $(BUILD)/verilator.log; exit 1)
 

@@ -173,6 +173,59 @@ module tb_fft;
 
     always @(posedge u_fft.gated_clk) gated_edges++;
 
+    // bank clocks behind their own gates
+    localparam int BANKS = 8;
+
+    string bank_name [BANKS] = '{"butterfly odd", "butterfly even", "tag", "index", "job", "spare", "channel 0 entry",
+                                 "channel 1 entry"};
+    int    bank_edges [BANKS] = '{default: 0};
+
+    logic [BANKS-1:0] bank_clk;
+    logic [BANKS-1:0] bank_in_use = '0;
+    int               bank_idle_edges [BANKS] = '{default: 0};
+
+    assign bank_clk = {u_fft.u_scheduler.g_channel[1].entry_clk, u_fft.u_scheduler.g_channel[0].entry_clk,
+                       u_fft.u_write_queue.spare_clk, u_fft.u_sequencer.job_clk, u_fft.u_sequencer.index_clk,
+                       u_fft.u_sequencer.tag_clk, u_fft.u_butterfly.even_clk, u_fft.u_butterfly.odd_clk};
+
+    function automatic int bank_total();
+        int total = 0;
+        for (int b = 0; b < BANKS; b++) begin
+            total += bank_edges[b];
+        end
+        return total;
+    endfunction
+
+    // A bank may be clocked only while it is in use: the butterfly while the engine runs, the tags while a job
+    // runs, the index and job fields also at a start, the spare entry while it holds a result or a write is
+    // refused, and a channel's entry while its job waits or at its sym_done. The flags are sampled in the low
+    // phase, as the gates sample their enables.
+    logic scan_shift;
+
+    assign scan_shift = test_mode & scan_en;
+
+    always @(negedge clk) begin
+        bank_in_use[0] = u_fft.clock_enable;
+        bank_in_use[1] = u_fft.clock_enable;
+        bank_in_use[2] = u_fft.busy;
+        bank_in_use[3] = u_fft.busy | u_fft.start;
+        bank_in_use[4] = u_fft.busy | u_fft.start;
+        bank_in_use[5] = u_fft.u_write_queue.spare_valid | u_fft.u_write_queue.refused;
+        for (int c = 0; c < NUM_CHANNELS; c++) begin
+            bank_in_use[6 + c] = u_fft.u_scheduler.pending[c] | sym_done[c];
+        end
+        bank_in_use = bank_in_use | {BANKS{scan_shift}};
+    end
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+        always @(posedge bank_clk[b]) begin
+            bank_edges[b]++;
+            if (!bank_in_use[b]) begin
+                bank_idle_edges[b]++;
+            end
+        end
+    end
+
     // capture writer of one channel, both antennas in the same cycle
     task automatic capture(input int channel);
         int points;
@@ -337,6 +390,7 @@ module tb_fft;
 
     task automatic run_scenario();
         int edges;
+        int banks;
         for (int c = 0; c < NUM_CHANNELS; c++) begin
             chan_grid[c]       = 1'(scenario_grid[c]);
             next_half[c]       = 0;
@@ -368,11 +422,13 @@ module tb_fft;
         $display("scenario %s: %0d refused writes, %0d stalled reads, %0d jobs ahead of earlier ones", scenario_label,
                  scenario_refused, scenario_stalled, scenario_reordered);
 
-        // the engine clock stops when idle
+        // the engine clock and every bank clock stop when idle
         repeat (10) step();
         edges = gated_edges;
+        banks = bank_total();
         repeat (50) step();
         check(gated_edges == edges, "engine clock runs while idle");
+        check(bank_total() == banks, "a bank clock runs while idle");
     endtask
 
     // a reset in the middle of a job abandons it, and the next job runs normally
@@ -419,6 +475,7 @@ module tb_fft;
         int    plan;
         int    scenarios;
         int    edges;
+        int    banks_before [BANKS];
 
         if (!$value$plusargs("vectors=%s", vectors)) begin
             vectors = ".";
@@ -448,6 +505,14 @@ module tb_fft;
         rst_n = 1'b1;
         repeat (5) step();
 
+        // no clock runs after reset before the first job
+        scenario_label = "after reset";
+        edges = gated_edges;
+        banks_before[0] = bank_total();
+        repeat (50) step();
+        check(gated_edges == edges, "engine clock runs after reset");
+        check(bank_total() == banks_before[0], "a bank clock runs after reset");
+
         for (int s = 0; s < scenarios; s++) begin
             if ($fscanf(plan, "%s %d %d %d %d %d %d %d %d %d %d", scenario_label, scenario_grid[0], scenario_grid[1],
                         scenario_symbols[0], scenario_symbols[1], spacing[0], spacing[1], jitter, offset, read_gap,
@@ -460,15 +525,31 @@ module tb_fft;
         $fclose(plan);
         reset_during_job();
 
-        // scan shift opens the gate
+        // every bank ran and was clocked only in use
+        scenario_label = "bank gates";
+        for (int b = 0; b < BANKS; b++) begin
+            check(bank_edges[b] > 0, $sformatf("%s bank was never clocked", bank_name[b]));
+        end
+        for (int b = 0; b < BANKS; b++) begin
+            check(bank_idle_edges[b] == 0, $sformatf("%s bank clocked %0d times out of use", bank_name[b],
+                                                     bank_idle_edges[b]));
+        end
+
+        // scan shift opens every gate
         scenario_label = "clock gate";
         edges = gated_edges;
+        for (int b = 0; b < BANKS; b++) begin
+            banks_before[b] = bank_edges[b];
+        end
         test_mode = 1'b1;
         scan_en   = 1'b1;
         repeat (20) step();
         test_mode = 1'b0;
         scan_en   = 1'b0;
         check(gated_edges - edges >= 19, "scan enable opens the engine clock");
+        for (int b = 0; b < BANKS; b++) begin
+            check(bank_edges[b] - banks_before[b] >= 19, $sformatf("scan enable opens the %s bank clock", bank_name[b]));
+        end
 
         scenario_label = "contention";
         check(refused_writes > 0, "capture writes collided with FFT writes on port B");
@@ -479,6 +560,9 @@ module tb_fft;
         $display("job length, 256 points: %0d to %0d cycles", job_shortest[1], job_longest[1]);
         $display("%0d refused FFT writes, %0d stalled combiner reads, %0d jobs served ahead of earlier arrivals",
                  refused_writes, stalled_reads, reordered);
+        for (int b = 0; b < BANKS; b++) begin
+            $display("%s bank: %0d clock edges in %0d cycles", bank_name[b], bank_edges[b], cycle);
+        end
         $display("bench: %0d passed, %0d failed", passed, failed);
         $finish;
     end

@@ -6,8 +6,8 @@ SRAM     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 PYTHON   ?= python3
 
 RTL := $(addprefix $(ROOT)/rtl/, \
-	nbfe_set_control.sv nbfe_set_sequencer.sv nbfe_accumulator.sv \
-	nbfe_repetition_ram.sv nbfe_demod_tx.sv) \
+	nbfe_clock_gate.sv nbfe_set_control.sv nbfe_set_sequencer.sv nbfe_accumulator.sv \
+	nbfe_repetition_ram.sv nbfe_demod_tx.sv) $(ROOT)/tb/cells/sg13g2_slgcp_1.sv \
 	$(SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 VERILATOR := verilator --binary --timing -Wno-fatal --assert -DFUNCTIONAL -j 4 --timescale 1ns/1ps
@@ -51,7 +51,7 @@ $(BUILD)/%/result.txt: $(BUILD)/%/run.log
 		$(@D)/bench.log $* > $@ 2>&1
 	@grep -v '^pass' $@ || true
 
-# proof of the accumulator's forwarding by induction, unbounded, about four minutes
+# proof of the accumulator's forwarding by induction, unbounded, about a minute
 formal:
 	@mkdir -p $(BUILD)/formal
 	cd formal && sby -f --prefix $(BUILD)/formal/accumulator accumulator.sby

@@ -82,6 +82,8 @@ module tb_sets;
     ) u_set_control (
         .clk           (clk),
         .rst_n         (rst_n),
+        .test_mode     (1'b0),
+        .scan_en       (1'b0),
         .chan_enabled  (chan_enabled),
         .chan_grid     (chan_grid),
         .set_valid     (set_valid),
@@ -123,6 +125,8 @@ module tb_sets;
         nbfe_accumulator u_accumulator (
             .clk          (clk),
             .rst_n        (rst_n),
+            .test_mode    (1'b0),
+            .scan_en      (1'b0),
             .acc_valid    (acc_valid[c]),
             .acc_op       (acc_op[c]),
             .acc_addr     (acc_addr[c]),
@@ -142,6 +146,8 @@ module tb_sets;
     ) u_demod_tx (
         .clk            (clk),
         .rst_n          (rst_n),
+        .test_mode      (1'b0),
+        .scan_en        (1'b0),
         .hdr_valid      (hdr_valid),
         .hdr_ready      (hdr_ready),
         .hdr_data       (hdr_data),

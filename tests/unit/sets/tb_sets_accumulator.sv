@@ -17,6 +17,8 @@ module tb_sets_accumulator;
     nbfe_accumulator dut (
         .clk          (clk),
         .rst_n        (rst_n),
+        .test_mode    (1'b0),
+        .scan_en      (1'b0),
         .acc_valid    (acc_valid),
         .acc_op       (acc_op),
         .acc_addr     (acc_addr),

@@ -23,9 +23,17 @@ module formal_accumulator (
 
     assign rst_n = !starting;
 
+    // The buffer entries run on clock gates, so the proof steps the global clock twice a cycle and clk toggles
+    // at each step. Inputs are sampled in the step before a rising edge, as the gates sample their enables.
+    formal_clock u_clock (
+        .clk (clk)
+    );
+
     nbfe_accumulator dut (
         .clk          (clk),
         .rst_n        (rst_n),
+        .test_mode    (1'b0),
+        .scan_en      (1'b0),
         .acc_valid    (acc_valid),
         .acc_op       (acc_op),
         .acc_addr     (acc_addr),
@@ -143,7 +151,7 @@ module formal_accumulator (
 
     // The buffer's fill is bounded by the last three requests, 2 fill + w1 + 2 w3 <= 4 + r1 + r3 with rk and wk
     // the read and write flags of stage k. All 110 reachable states of the port schedule meet the bound, and with
-    // it six steps of induction exclude a push into a full buffer.
+    // it six cycles (twelve steps) of induction exclude a push into a full buffer.
     logic [2:0] fill;
 
     assign fill = 3'(dut.buffer_valid[0]) + 3'(dut.buffer_valid[1]);
