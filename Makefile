@@ -3,7 +3,7 @@ BUILD       := build
 CONFIG      := signoff/nbfe.toml
 UNIT_BENCHES = $(sort $(dir $(wildcard tests/unit/*/Makefile)))
 
-.PHONY: drc-extra drc-extra-a drc-extra-b all model unit bench mutants early check-floorplan check-scan check-reset check-final-floorplan checks ci signoff release clean
+.PHONY: power-report drc-extra drc-extra-a drc-extra-b all model unit bench mutants early check-floorplan check-scan check-reset check-final-floorplan checks ci signoff release clean
 
 all: model unit bench
 
@@ -48,6 +48,17 @@ check-final-floorplan: timing-eco
 	NBFE_CHECK_ODB=$(SIGNOFF_ODB) $(FLOORPLAN_CHECK)
 
 checks: check-final-floorplan check-topmetal2 check-scan check-reset
+
+# the workload's power by group, clock network part and unit, from the sign-off folder of revision A's whole run;
+# POWER_RTL points at the RTL whose enabled banks are counted
+POWER_RTL ?= rtl
+
+power-report:
+	@mkdir -p $(BUILD)/power
+	POWER_SIGNOFF=$(BUILD)/signoff/nbfe POWER_OUT=$(BUILD)/power/run openroad -no_init -threads 1 -exit scripts/power_breakdown.tcl \
+		> $(BUILD)/power/run.log || { tail -20 $(BUILD)/power/run.log; exit 1; }
+	python3 scripts/power_breakdown.py --signoff $(BUILD)/signoff/nbfe --run $(BUILD)/power/run --rtl $(POWER_RTL) \
+		--out $(BUILD)/power/summary.txt
 
 # Revision B's ECO needs only A's final database, so it runs beside A's sign-off (its output in its log, printed
 # when it ends). The two whole sign-off runs follow one another: run side by side they need more than the machine's

@@ -11,6 +11,20 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# clock gates before the tree
+# An ideal clock reaches a gate's latch together with its bank, which would time the enable against the full period.
+# Until the tree is built, each gate's clock pin is set early by the latency of the subtree that it drives, as the
+# specification derives it, and the flow removes these latencies once the tree is built.
+set unit_gate_lead 1.7
+set bank_gate_lead 0.8
+if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
+    foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+        set name [get_full_name $gate]
+        set lead [expr {[string match */u_clock_gate/* $name] ? $unit_gate_lead : $bank_gate_lead}]
+        set_clock_latency [expr {-$lead}] [get_pins $name/CLK]
+    }
+}
+
 source constraints/nbfe_ports.tcl
 
 # test controls

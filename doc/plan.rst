@@ -173,8 +173,86 @@ domain, at most about 1,000 flip-flops each. test_mode bypasses the reset
 synchronizers. With test_mode and scan_en high, every clock gate is open. No
 chain ends on a synchronizer's first stage.
 
-Clock gates (the kit's sg13g2_slgcp_1 behind a wrapper) stop each channel,
-the FFT, the combiner and the register file while they are idle.
+Clock gates (the kit's sg13g2_slgcp_1 behind the wrapper nbfe_clock_gate)
+stop each channel, the FFT, the combiner and the register file while they
+are idle. These are the unit gates.
+
+The kit has no flip-flop with an enable, so in release 1.0 every register
+that holds did so through a multiplexer and was clocked in every cycle. On
+the workload at the typical corner the clock network took 78.1 mW of
+107.96 mW: 45.8 mW in the tree, whose buffers were all sg13g2_buf_16, and
+32.3 mW in the flip-flops' clock pins (run power-1). Release 1.1 therefore
+builds the tree from sg13g2_buf_8, which had the same insertion delay and
+skew in a trial tree on 1.0's placement with 39% less clock power, and
+gives register banks gates of their own.
+
+A bank gate with its own sg13g2_buf_8 leaf (30.84 and 23.59 um2) costs
+less area than the multiplexers it removes (18.14 um2 each) from four
+flip-flops. By power it pays from two flip-flops at one load in 3.8 cycles
+(run power-1, Break-even width). A bank of four or more flip-flops that
+load under one condition is therefore clocked through its own gate, except
+for these, which keep their multiplexers (review P1):
+
+* port registers and every bank whose enable depends on a port, such as the
+  demodulator output slice under demod_tready and the grant register
+* banks that load in most of the cycles in which their unit's clock runs
+  (the integrator stages, the FIR accumulator, the rotator's multipliers)
+* the synchronizers, the reset synchronizers and the pass-through stages
+* the SRAM interface registers, whose hold and read margins were closed with
+  the macros clocked early, and registers loaded directly from an SRAM
+  output (the combiner's read queues)
+
+A gate samples its enable at the rising edge at its own clock pin, earlier
+than its bank's flip-flops by the latency of the subtree it drives, and it
+has a setup time of its own. A gate enable is therefore a register of the
+gate's own domain or a shallow decode of such registers (AND, OR, a small
+selection, an equality compare with a constant), never a multiplier, an
+adder, a magnitude compare, an SRAM output or a port. Where an enable had a
+magnitude compare (the combiner reader's counts), the compare is registered
+a cycle early from the next count. No enable depends on logic that the
+other domain's reset clears asynchronously (review P2). The register-file
+gate's enable uses the synchronized request toggle and no ring_clk
+register, and the ring-reset-at-core synchronizer that enters it is reset
+by the core reset only. The gates of a bank with an asynchronous reset also
+open while the reset is asserted, so that the reset value is clocked in as
+it was with a free-running clock.
+
+No flip-flop sits behind more than one gate (review P5). In a unit with a
+unit gate, a bank gate takes the unit's ungated clock and the AND of the
+unit gate's enable and its own, both registered, and the unit gate clocks
+only the flip-flops outside its banks. Every gate's test enable is
+test_mode AND scan_en, so shift clocks every flip-flop and capture uses the
+functional enables.
+
+=================  ==========  ==========
+Unit               Unit gates  Bank gates
+=================  ==========  ==========
+channel, each      1           13
+combiner, dmrs     1           37
+fft                1           8
+accumulator, each  0           2
+set_control        0           13
+ctrl               0           12
+ring_node          1           3
+dfe_rx, demod_tx   0           3
+total              5           106
+=================  ==========  ==========
+
+Two of ring_node's bank gates are in the ring_clk domain under the same
+rules. Each unit's document lists its banks, their enables and what stays
+ungated.
+
+Before the clock tree is built, placement and global-route timing would see
+a gate's clock pin and its bank at the same ideal latency, so an enable
+would be timed against the full period (review P4). The functional
+constraints therefore set each gate's clock pin early until the tree is
+built: unit gates by 1.7 ns and bank gates by 0.8 ns. The unit figure is the
+largest lead of a unit gate over the mean arrival at its registers in 1.0's
+tree (0.81 to 1.95 ns at the slow corner with placement wires, flow/report_tree.tcl
+on 1.0's tree database), and the bank figure is that of a three-level
+subtree of sg13g2_buf_8. The flow removes these latencies once the tree is
+built, and reads each gate's actual lead, the insertion delay and the
+port registers' latency and skew right after the tree.
 
 Units
 -----

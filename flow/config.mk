@@ -62,6 +62,10 @@ export TNS_END_PERCENT = 100
 
 # clock tree, with timing repair after the constraints are read again in the hook
 export CTS_CLUSTER_SIZE = 8
+# Left to choose, the tree builder used sg13g2_buf_16 for every buffer, whose internal power made 1.0's tree the largest
+# share of the block's power (run power-1). A tree of sg13g2_buf_8 from 1.0's placement had the same insertion delay and
+# skew at the typical corner with 40% less clock power.
+export CTS_BUF_LIST = sg13g2_buf_8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

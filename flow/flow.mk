@@ -27,7 +27,7 @@ PLACED_ODB := $(RESULTS)/3_place.odb
 FLOORPLAN_CHECK := openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
 export NBFE_CHECK_ODB ?= $(PLACED_ODB)
 
-.PHONY: synth floorplan global-place place place-report grt-report route-report cts grt route final ci-place
+.PHONY: synth floorplan global-place place place-report tree-report grt-report route-report cts grt route final ci-place
 
 synth:
 	ORFS='$(ORFS) NUM_CORES=$(PLACE_CORES)' $(STAGE) synth "$(VERILOG_FILES) $(CONSTRAINTS) $(FLOW_SETTINGS) flow/synth_report.tcl flow/synth_names.tcl" \
@@ -86,6 +86,10 @@ ci-place: global-place
 	NBFE_MODE=func NBFE_CHECK_ODB=$(GLOBAL_PLACED_ODB) openroad -exit -no_splash -threads $(NUM_CORES) flow/ci_checks.tcl
 	NBFE_MODE=scan NBFE_CHECK_ODB=$(GLOBAL_PLACED_ODB) openroad -exit -no_splash -threads $(NUM_CORES) flow/ci_checks.tcl
 	NBFE_CHECK_ODB=$(GLOBAL_PLACED_ODB) $(FLOORPLAN_CHECK)
+
+tree-report: cts
+	NBFE_TREE_ODB=$(RESULTS)/4_cts.odb NBFE_REPORT_DIR=$(FLOW_BUILD)/reports \
+		openroad -exit -no_splash -threads $(NUM_CORES) flow/report_tree.tcl
 
 grt-report: grt
 	NBFE_GRT_ODB=$(RESULTS)/5_1_grt.odb NBFE_REPORT_DIR=$(FLOW_BUILD)/reports \

@@ -56,6 +56,12 @@ while {$found} {
 utl::info FLW 931 "removed $removed buffers left without loads"
 global_connect
 
+# The early clocks that the constraints put on the gates' clock pins were for the ideal clocks of placement. Left in,
+# they would make the clock ideal from each gate on, so they go before the constraints are read again.
+foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+    unset_clock_latency [get_pins [get_full_name $gate]/CLK]
+}
+
 # port delays follow the built tree, so the constraints are read again before timing repair
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)

@@ -13,6 +13,8 @@ set out [open $report_dir/grt_timing.txt w]
 puts $out [format "setup WNS (slow, func)     %10.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $out [format "setup TNS (slow, func)     %10.3f ns" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $out [format "failing endpoints          %10d" [sta::endpoint_violation_count max]]
+source [file join [file dirname [info script]] gate_slack.tcl]
+report_gate_slack $out
 close $out
 report_checks -path_delay max -path_group core_clk -group_path_count 30 -format end >> $report_dir/grt_timing.txt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report_dir/grt_worst_paths.txt

@@ -19,9 +19,19 @@ integration needs doc/integration.rst.
 
 ## Status
 
-Both revisions are **signed off**, both by one `make signoff` from a clean
-checkout (run clean-4). The RTL is frozen at commit 497a6fe (doc/plan.rst,
-RTL freeze). signoff/pending is empty.
+Release 1.0 (commit 209489f) is **signed off** on both revisions, both by
+one `make signoff` from a clean checkout (run clean-4), and the tables
+below are its figures. Release 1.0's RTL is frozen at commit 497a6fe
+(doc/plan.rst, RTL freeze). signoff/pending is empty.
+
+Release 1.1, power recovery, is **in progress and not signed off**. Its
+RTL gates the enabled register banks behind 106 new clock gates and its
+flow builds the clock tree from sg13g2_buf_8, both for the reason found in
+run power-1 (runs/power.rst): the clock network took 78.1 mW of 1.0's
+107.96 mW. The unit benches and the locked top-level bench pass on 1.1's
+RTL (263 sample pairs per kcycle). Layout, timing, power and sign-off of
+1.1 have not run yet, so commits after a5fb970 are not signed off;
+release 1.0 stays buildable from commit 209489f.
 
 | Revision | Database | Run | Commit | Verdict |
 |---|---|---|---|---|
