@@ -14,14 +14,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # clock gates before the tree
 # An ideal clock reaches a gate's latch together with its bank, which would time the enable against the full period.
 # Until the tree is built, each gate's clock pin is set early by the latency of the subtree that it drives, as the
-# specification derives it, and the flow removes these latencies once the tree is built.
-set unit_gate_lead 1.7
-set bank_gate_lead 0.8
+# specification derives it, and its output pin back to zero, because an ideal latency on a pin also reaches every
+# register behind it. The flow removes these latencies once the tree is built.
+set unit_gate_lead 1.5
+set bank_gate_lead 0.85
 if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
     foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
         set name [get_full_name $gate]
         set lead [expr {[string match */u_clock_gate/* $name] ? $unit_gate_lead : $bank_gate_lead}]
         set_clock_latency [expr {-$lead}] [get_pins $name/CLK]
+        set_clock_latency 0.0 [get_pins $name/GCLK]
     }
 }
 

@@ -246,13 +246,20 @@ Before the clock tree is built, placement and global-route timing would see
 a gate's clock pin and its bank at the same ideal latency, so an enable
 would be timed against the full period (review P4). The functional
 constraints therefore set each gate's clock pin early until the tree is
-built: unit gates by 1.7 ns and bank gates by 0.8 ns. The unit figure is the
-largest lead of a unit gate over the mean arrival at its registers in 1.0's
-tree (0.81 to 1.95 ns at the slow corner with placement wires, flow/report_tree.tcl
-on 1.0's tree database), and the bank figure is that of a three-level
-subtree of sg13g2_buf_8. The flow removes these latencies once the tree is
-built, and reads each gate's actual lead, the insertion delay and the
-port registers' latency and skew right after the tree.
+built, unit gates by 1.5 ns and bank gates by 0.85 ns, and the gate's
+output pin back to zero, because an ideal latency on a pin also reaches
+every register behind it. The figures are rounded up from the largest leads
+of a gate over the mean arrival at its registers in a trial tree of 1.1
+(1.41 and 0.81 ns at the slow corner with placement wires, run tree-1,
+trial v6). The flow removes these latencies once the tree is built, and
+reads each gate's actual lead, the insertion delay and the port registers'
+latency and skew right after the tree.
+
+The tree is built from sg13g2_buf_8 with buffers every 200 um. With
+buffers every 100 um, as in 1.0, the bank gates lengthened the mean
+register latency by 0.26 ns, because the tree builder balances a gate's
+clock pin as if it were a register and the gate's subtree comes on top.
+Fewer trunk repeaters take that back and more (run tree-1).
 
 Units
 -----

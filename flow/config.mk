@@ -66,7 +66,10 @@ export CTS_CLUSTER_SIZE = 8
 # share of the block's power (run power-1). A tree of sg13g2_buf_8 from 1.0's placement had the same insertion delay and
 # skew at the typical corner with 40% less clock power.
 export CTS_BUF_LIST = sg13g2_buf_8
-export CTS_BUF_DISTANCE = 100
+# With the bank gates, buffers every 100 um made the mean register latency 3.68 ns at the slow corner with placement
+# wires, against 3.18 ns for 1.0's tree read the same way. Every 200 um gave 2.97 ns in a trial tree, with neither slew
+# nor capacitance over their limits.
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0.0

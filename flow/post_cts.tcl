@@ -60,6 +60,7 @@ global_connect
 # they would make the clock ideal from each gate on, so they go before the constraints are read again.
 foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
     unset_clock_latency [get_pins [get_full_name $gate]/CLK]
+    unset_clock_latency [get_pins [get_full_name $gate]/GCLK]
 }
 
 # port delays follow the built tree, so the constraints are read again before timing repair

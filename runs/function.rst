@@ -128,3 +128,42 @@ that skipped the entry after a dropped return failed five runs ("demod_tlast
 on RE 142 of 144 in set 0"). A scratch copy with one more register on
 drain_rvalid and drain_rdata stopped the drain in all nine runs that carry
 sets, and passed all twelve once flight_live and flight_addr had four stages.
+
+Run mut-2 (release 1.1's RTL)
+-----------------------------
+
+``signoff run signoff/nbfe.toml --only lock,design,bench,coverage,mutants -j 6
+--out build/signoff/function11`` on the RTL of commit 2946b59, with the bank
+gates, passes lock, design, bench (16 of 16 runs, 263 sample pairs per
+kcycle) and coverage, and fails mutants over all modules::
+
+    FAIL  mutants      1 of 2 items passed, 436 s
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+
+The draw comes from each expression's text, so the changed files moved it.
+Over all modules mutants 3, 4, 18, 21, 25 and 26 survive, against 3, 4, 13
+and 26 in release 1.0's draw. In control logic 16 of 20 are caught (bar 14)
+with survivors 92, 97, 99 and 101; release 1.0's proof replaced mutants 96,
+97 and 101 of its control draw as equivalent, and these proofs did not
+finish within their limit on the gated RTL.
+
+============  ====================================================  ==========================
+Mutant        Change                                                Note
+============  ====================================================  ==========================
+3             channel 1's busy loses the oscillator and mixer      a survivor in 1.0 as well
+              terms
+4             register file read case for ADDR_ERROR stuck at 1     a survivor in 1.0 as well
+18            accumulator 0's write-buffer entry 1, data bit 22     new draw in changed code
+              stuck at 0
+21            ring frame address gate, scan_en stuck at 0 in its    shows only in scan shift
+              test enable
+25            FFT butterfly sine operand bit 1 inverted             new draw in changed code
+26            channel 1's mixer saturation compare bit 3 stuck     a survivor in 1.0 as well
+              at 0
+============  ====================================================  ==========================
+
+The top-level bench is locked for release 1.1 and cannot take a better
+test, so the check stays open (signoff/pending) until the survivors are
+answered. Mutant 21 changes only the test enable of a gate, which
+[[inserted]] holds at 0, but the analysis that sets such a mutant aside did
+not finish on this design.

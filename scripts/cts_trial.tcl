@@ -1,6 +1,7 @@
 # trial clock tree on a placed database at the typical corner, with placement wires, to compare tree buffers:
 # NBFE_TRIAL_ODB is the placed database, NBFE_TRIAL_BUFFERS the buffer list (empty: the tree builder's own choice),
-# and NBFE_TRIAL_OUT, if set, the database written with the tree
+# NBFE_TRIAL_ARGUMENTS further arguments of the tree builder, and NBFE_TRIAL_OUT, if set, the database written with
+# the tree
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -17,6 +18,9 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set arguments [list -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 -sink_clustering_size 8]
 if {$::env(NBFE_TRIAL_BUFFERS) ne ""} {
     lappend arguments -buf_list $::env(NBFE_TRIAL_BUFFERS)
+}
+if {[info exists ::env(NBFE_TRIAL_ARGUMENTS)]} {
+    lappend arguments {*}$::env(NBFE_TRIAL_ARGUMENTS)
 }
 clock_tree_synthesis {*}$arguments
 set_propagated_clock [all_clocks]

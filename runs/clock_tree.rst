@@ -1,0 +1,55 @@
+Clock tree of release 1.1 (tree-1 to tree-3)
+=============================================
+
+Release 1.1 adds 106 bank gates to the five unit gates, and its tree is
+built from sg13g2_buf_8 (runs/power.rst). The tree builder puts every gate's
+clock pin on the macro tree beside the SRAM clock pins and balances that
+tree against the register tree. The figures below are read by
+flow/report_tree.tcl right after the tree, at the slow corner with
+placement wires. They run about 0.44 ns above sign-off's extracted figures:
+1.0's tree reads 3.182 ns here against sign-off's 2.742 ns.
+
+Tree-1 was the flow's tree stage on a first 1.1 placement (74 gates, before
+the combiner's bank gates), with buffers every 100 um. Its registers arrive
+at 3.438 ns on average, 0.26 ns later than 1.0's, and the bank-gated
+registers latest (3.531 ns on average). Path reports show chains of up to
+nine delay buffers ahead of late bank gates, so the builder balances a
+gate's clock pin as if it were a register and the subtree behind the gate
+comes on top. Six trial trees on that placement (scripts/cts_trial.tcl,
+without the flow's macro clock moves and repair) compared the options:
+
+=====  ==================================  =========  ========  ========  =========
+Trial  Tree builder settings               clock mW   mean ns   max ns    port
+                                           (typical)  (slow)    (slow)    spread ns
+=====  ==================================  =========  ========  ========  =========
+1.0    1.0's tree database (flow)          n/a        3.182     3.517     0.401
+v1     buf_8, buffers every 100 um         31.4       3.455     3.902     0.419
+v2     v1 and -balance_levels              31.4       3.455     3.902     0.419
+v3     buf_16 tree, buf_8 leaves           42.6       3.370     3.753     0.402
+v4     v1, macro clusters of 8 in 300 um   31.4       3.471     4.010     0.419
+v5     v1, macro clusters of 4 in 150 um   31.9       3.721     4.180     0.419
+v6     buf_8, buffers every 200 um         30.0       2.966     3.359     0.432
+=====  ==================================  =========  ========  ========  =========
+
+The clock power is the trial's report_power clock group with the default
+activity, so it compares trees only. Tighter macro clusters lengthen the
+tree and -balance_levels changes nothing. Fewer repeaters on the trunk (v6)
+take 0.49 ns off the mean against v1 and leave it 0.22 ns under 1.0's, with
+no slew, capacitance or fanout over its limit. In v6 the bank gates lead
+their registers by 0.40 to 0.81 ns and the unit gates by 0.74 to 1.41 ns,
+and the gating checks have at least +1.31 ns after the tree.
+
+Tree-2 was the flow's tree stage on the full 1.1 placement (111 gates) with
+buffers every 100 um, before that setting changed: mean 3.682 ns, max
+4.125 ns, port registers within 0.313 ns, gate leads 0.41 to 1.68 ns and
+gating slack +0.817 ns. Its placement also showed that an ideal latency set
+on a gate's clock pin reaches every register behind the gate, so the bank
+was timed early with its gate (a recovery path into the FIR's product
+register at -0.609 ns, with -1.700 ns of ideal network delay at its clock
+pin). The constraints now set each gate's output pin back to zero latency,
+and the early clocks are 1.5 ns for unit gates and 0.85 ns for bank gates,
+rounded up from v6's largest leads. The flow's buffer spacing is 200 um.
+
+runs/clock_tree holds the tree reports of 1.0 (tree_1_0.txt), v6
+(trial_v6.txt) and tree-2 (tree_1_1_spacing100.txt). The trial databases
+were not kept in the repository.
