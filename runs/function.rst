@@ -167,3 +167,28 @@ test, so the check stays open (signoff/pending) until the survivors are
 answered. Mutant 21 changes only the test enable of a gate, which
 [[inserted]] holds at 0, but the analysis that sets such a mutant aside did
 not finish on this design.
+
+Each survivor was then applied by hand to a copy of the RTL and the unit
+bench of its unit was run. Survivors 3, 4, 18, 25 and 26 fail a unit bench
+as the benches were, 21 and 92 fail after new checks (the ring bench counts
+every bank gate's edges under test_mode and scan_en, and the FFT bench's new
+scenario order_256 needs a job to go ahead of a lower channel's waiting job),
+and 97, 99 and 101 change nothing that an output can show within the
+interface's rules (by reasoning, not by proof). The unit benches do not
+count for sign-off's mutants check, so the check stays open.
+
+========  ==================================================================
+Mutant    Unit bench failure
+========  ==================================================================
+3         channel: channel clock stopped with 119996 mixer outputs for 60000
+          beats taken
+4         ring: register 00 reads 1 4e424675, model 1 4e424645
+18        sets: READ responses in order, expected 3e723c5c4bcd9eb3, observed
+          3e723c5c4b8d9eb3
+21        ring (new): test_mode 1 scan_en 1, node address gate passed 0
+          edges, expected 24
+25        fft: random_128, macro 1 half 0 differs from the model
+26        channel: mixer antenna 0 -32767 101, expected -32760 101
+92        fft (new): order_256, job of channel 0 started out of deadline
+          order
+========  ==================================================================

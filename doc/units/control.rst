@@ -431,7 +431,10 @@ core_clk at 58.8, 117.5 and 200 MHz, each from a random start state, and one
 run with the derived minimum lengths (210 ns core, 100 ns ring) instead of the
 specification's. A separate four-state run (Icarus) starts every flip-flop
 unknown and checks that no output or handshake register is unknown after the
-resets.
+resets. At the end of each run the bench counts, over 24 cycles, the clock
+edges through every bank gate of both nodes (address, write data, result and
+register file): with test_mode and scan_en high every gate passes every
+edge, and with either alone none passes one.
 
 The ctrl bench (tests/unit/ctrl) checks the grant queue against a reference
 queue for order, set fields, refusals (510 and 516 REs, 72 and 73 tones, channels

@@ -159,6 +159,7 @@ module tb_fft;
     int     refused_writes = 0;
     int     stalled_reads = 0;
     int     reordered = 0;
+    int     overtaken = 0;
     int     scenario_refused;
     int     scenario_stalled;
     int     scenario_reordered;
@@ -330,6 +331,9 @@ module tb_fft;
                     if (waiting_since[c] < waiting_since[chosen] && deadline[chosen] < deadline[c]) begin
                         reordered++;
                         scenario_reordered++;
+                    end
+                    if (c < chosen && scenario_grid[c] == scenario_grid[chosen]) begin
+                        overtaken++;
                     end
                 end
             end
@@ -555,11 +559,13 @@ module tb_fft;
         check(refused_writes > 0, "capture writes collided with FFT writes on port B");
         check(stalled_reads > 0, "combiner reads waited for FFT reads on port A");
         check(reordered > 0, "a later job with an earlier deadline went first");
+        check(overtaken > 0, "a job went ahead of a lower channel's waiting job on the same grid");
 
         $display("job length, 128 points: %0d to %0d cycles", job_shortest[0], job_longest[0]);
         $display("job length, 256 points: %0d to %0d cycles", job_shortest[1], job_longest[1]);
         $display("%0d refused FFT writes, %0d stalled combiner reads, %0d jobs served ahead of earlier arrivals",
                  refused_writes, stalled_reads, reordered);
+        $display("%0d jobs served ahead of a lower channel's waiting job on the same grid", overtaken);
         for (int b = 0; b < BANKS; b++) begin
             $display("%s bank: %0d clock edges in %0d cycles", bank_name[b], bank_edges[b], cycle);
         end

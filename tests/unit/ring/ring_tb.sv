@@ -48,6 +48,10 @@ module ring_tb;
     int tb_passed = 0;
     int tb_failed = 0;
 
+    // test inputs of both nodes, low except in the scan trials at the end
+    logic test_mode = 1'b0;
+    logic scan_en   = 1'b0;
+
     // clocks with a random phase between them
     initial begin
         ring_ps = 40000;
@@ -89,8 +93,8 @@ module ring_tb;
         .core_clk        (core_clk),
         .core_rst_n      (core_rst_n),
         .core_rst_sync_n (core_rst_sync_n),
-        .test_mode       (1'b0),
-        .scan_en         (1'b0),
+        .test_mode       (test_mode),
+        .scan_en         (scan_en),
         .ring_in_valid   (ring_in_valid),
         .ring_in_data    (ring_in_data),
         .ring_out_valid  (middle_valid),
@@ -115,8 +119,8 @@ module ring_tb;
         .core_clk        (core_clk),
         .core_rst_n      (downstream_core_rst_n),
         .core_rst_sync_n (downstream_core_rst_sync_n),
-        .test_mode       (1'b0),
-        .scan_en         (1'b0),
+        .test_mode       (test_mode),
+        .scan_en         (scan_en),
         .ring_in_valid   (middle_valid),
         .ring_in_data    (middle_data),
         .ring_out_valid  (ring_out_valid),
@@ -332,6 +336,78 @@ module ring_tb;
         read_register(target, 8);
     endtask
 
+    // bank gates of both nodes, each counted against its own clock in a window that opens
+    // and closes on that clock's falling edge
+    localparam int GATES = 8;
+    localparam int SCAN_CYCLES = 24;
+
+    string gate_name [GATES] = '{"node address", "node write data", "node result", "node register file",
+                                 "downstream address", "downstream write data", "downstream result",
+                                 "downstream register file"};
+    bit    [GATES-1:0] gate_on_ring = 8'b0011_0011;
+    logic  [GATES-1:0] gate_clk;
+    int    gate_edges [GATES];
+    bit    ring_window = 1'b0;
+    bit    core_window = 1'b0;
+    int    ring_window_edges;
+    int    core_window_edges;
+
+    assign gate_clk = {u_downstream.u_register_file.gated_clk, u_downstream.u_access.result_clk,
+                       u_downstream.u_frame.write_data_clk, u_downstream.u_frame.address_clk,
+                       u_node.u_register_file.gated_clk, u_node.u_access.result_clk,
+                       u_node.u_frame.write_data_clk, u_node.u_frame.address_clk};
+
+    always @(posedge ring_clk) if (ring_window) ring_window_edges++;
+    always @(posedge core_clk) if (core_window) core_window_edges++;
+
+    for (genvar g = 0; g < GATES; g++) begin : g_gate
+        always @(posedge gate_clk[g]) begin
+            if (gate_on_ring[g] ? ring_window : core_window) gate_edges[g]++;
+        end
+    end
+
+    // with the ring idle and no status events every gate is closed, so each gate must pass
+    // every edge of its clock exactly when test_mode and scan_en are both high
+    task automatic scan_trial(input logic mode, input logic enable);
+        bit open;
+        int expected;
+        open = mode && enable;
+        @(negedge ring_clk);
+        test_mode = mode;
+        scan_en   = enable;
+        repeat (4) @(negedge ring_clk);
+        ring_window_edges = 0;
+        core_window_edges = 0;
+        for (int g = 0; g < GATES; g++) gate_edges[g] = 0;
+        fork
+            begin
+                ring_window = 1'b1;
+                repeat (SCAN_CYCLES) @(negedge ring_clk);
+                ring_window = 1'b0;
+            end
+            begin
+                @(negedge core_clk);
+                core_window = 1'b1;
+                repeat (SCAN_CYCLES) @(negedge core_clk);
+                core_window = 1'b0;
+            end
+        join
+        for (int g = 0; g < GATES; g++) begin
+            expected = open ? (gate_on_ring[g] ? ring_window_edges : core_window_edges) : 0;
+            if (gate_edges[g] == expected && ring_window_edges == SCAN_CYCLES && core_window_edges == SCAN_CYCLES) begin
+                tb_passed++;
+            end else begin
+                tb_failed++;
+                $display("FAIL test_mode %b scan_en %b: %s gate passed %0d edges, expected %0d", mode, enable,
+                         gate_name[g], gate_edges[g], expected);
+            end
+        end
+        @(negedge ring_clk);
+        test_mode = 1'b0;
+        scan_en   = 1'b0;
+        repeat (4) @(negedge ring_clk);
+    endtask
+
     // the specification's reset lengths, stretched by the same derivation for slower
     // ring clocks
     initial begin
@@ -448,6 +524,12 @@ module ring_tb;
         end
 
         idle(40);
+
+        // scan shift opens every bank gate, either test input alone opens none
+        scan_trial(1'b1, 1'b1);
+        scan_trial(1'b1, 1'b0);
+        scan_trial(1'b0, 1'b1);
+
         u_check.finish();
         u_downstream_check.finish();
         if (u_check.executions < 100 || u_downstream_check.executions < 20) begin
