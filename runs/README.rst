@@ -54,10 +54,12 @@ release-4b   209489f  B whole, PASS         +0.278  0.000   +0.029  0         0 
 drc-extra-a  209489f  drc with extra rules  n/a     n/a     n/a     n/a       0    n/a
 ci-3         b49b7db  make ci               n/a     n/a     n/a     n/a       n/a  n/a (passed, 14 min 45 s)
 views-4      209489f  views of A and B      n/a     n/a     n/a     n/a       n/a  n/a (view check passed)
-power-1      a5fb970  power of 1.0         n/a     n/a     n/a     n/a       n/a  n/a (107.96 mW, clock 78.1)
+power-1      a5fb970  power of 1.0          n/a     n/a     n/a     n/a       n/a  n/a (107.96 mW, clock 78.1)
 mut-2        2946b59  function checks       n/a     n/a     n/a     n/a       n/a  n/a (mutants 24 of 30, failed)
 tree-1       638f27f  clock tree trials     n/a     n/a     n/a     n/a       n/a  n/a (mean latency 2.97 ns)
 tree-2       638f27f  clock tree            n/a     n/a     n/a     n/a       n/a  n/a (mean latency 3.68 ns)
+place-6      cb7e129  detailed placement    +0.262  0.000   n/a     n/a       n/a  1,313,722
+tree-3       cb7e129  clock tree            n/a     n/a     +0.146  n/a       n/a  n/a (mean latency 3.07 ns)
 ===========  =======  ====================  ======  ======  ======  ========  ===  =========================
 
 Runs marked (tree) were made on the working tree before the flow was
@@ -74,7 +76,7 @@ attempts, the global router over the SRAMs, DRC), function.rst (bench,
 coverage, mutants), floorplan_check.rst (the floorplan check on route-2 and
 place-4, planted faults), corner.rst (place-4 to route-5e and signoff-a on the
 corner floorplan), cap_ratio.rst (extracted against estimated capacitance),
-power.rst (power-1), clock_tree.rst (tree-1, tree-2), function.rst (mut-2), eco_route.rst (incremental routing on the routed database, eco-2 to eco-4),
+power.rst (power-1), clock_tree.rst (tree-1 to tree-3), function.rst (mut-2), eco_route.rst (incremental routing on the routed database, eco-2 to eco-4),
 revision_b.rst (the trials, eco-b, eco-b2 and signoff-b), views.rst and
 release.rst (make signoff from a clean checkout, clean-1 to clean-4, and
 the release runs). The layout pictures are

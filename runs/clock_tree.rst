@@ -1,5 +1,5 @@
 Clock tree of release 1.1 (tree-1 to tree-3)
-=============================================
+============================================
 
 Release 1.1 adds 106 bank gates to the five unit gates, and its tree is
 built from sg13g2_buf_8 (runs/power.rst). The tree builder puts every gate's
@@ -50,6 +50,33 @@ pin). The constraints now set each gate's output pin back to zero latency,
 and the early clocks are 1.5 ns for unit gates and 0.85 ns for bank gates,
 rounded up from v6's largest leads. The flow's buffer spacing is 200 um.
 
+Tree-3 is the flow's tree stage on the full 1.1 placement at commit
+cb7e129, with buffers every 200 um. From its report::
+
+    core_clk registers           9978  min  2.702  mean  3.068  max  3.376  spread  0.674 ns
+    port registers                489  min  2.725  mean  2.920  max  3.119  spread  0.395 ns
+    gate leads                    111  min  0.416  mean  0.584  max  1.410  spread  0.994 ns
+    gate enables                      111, worst setup slack 1.522 ns
+
+=============================  =========  =========  =========
+Figure (slow, placement RC)    1.0        tree-2     tree-3
+=============================  =========  =========  =========
+mean register latency          3.182 ns   3.682 ns   3.068 ns
+latest register                3.517 ns   4.125 ns   3.376 ns
+port registers, mean           3.121 ns   3.554 ns   2.920 ns
+port registers, spread         0.401 ns   0.313 ns   0.395 ns
+bank gate leads                n/a        0.41-0.81  0.42-0.81
+unit gate leads                0.81-1.95  0.75-1.68  0.75-1.41
+gating setup after the tree    n/a        +0.817 ns  +1.522 ns
+=============================  =========  =========  =========
+
+The insertion delay is 0.11 ns shorter than 1.0's, the port registers
+arrive 0.20 ns earlier with the same spread, and every lead lies within the
+early clocks that the constraints give the gates before the tree (0.85 and
+1.5 ns). The gating checks had +1.841 ns at placement with those early
+clocks. After the tree, setup repair found no violation and hold repair
+added 122 buffers.
+
 runs/clock_tree holds the tree reports of 1.0 (tree_1_0.txt), v6
-(trial_v6.txt) and tree-2 (tree_1_1_spacing100.txt). The trial databases
-were not kept in the repository.
+(trial_v6.txt), tree-2 (tree_1_1_spacing100.txt) and tree-3
+(tree_1_1.txt). The trial databases were not kept in the repository.

@@ -147,20 +147,20 @@ with survivors 92, 97, 99 and 101; release 1.0's proof replaced mutants 96,
 97 and 101 of its control draw as equivalent, and these proofs did not
 finish within their limit on the gated RTL.
 
-============  ====================================================  ==========================
-Mutant        Change                                                Note
-============  ====================================================  ==========================
-3             channel 1's busy loses the oscillator and mixer      a survivor in 1.0 as well
-              terms
-4             register file read case for ADDR_ERROR stuck at 1     a survivor in 1.0 as well
-18            accumulator 0's write-buffer entry 1, data bit 22     new draw in changed code
-              stuck at 0
-21            ring frame address gate, scan_en stuck at 0 in its    shows only in scan shift
-              test enable
-25            FFT butterfly sine operand bit 1 inverted             new draw in changed code
-26            channel 1's mixer saturation compare bit 3 stuck     a survivor in 1.0 as well
-              at 0
-============  ====================================================  ==========================
+======  ====================================================  =========================
+Mutant  Change                                                Note
+======  ====================================================  =========================
+3       channel 1's busy loses the oscillator and mixer       a survivor in 1.0 as well
+        terms
+4       register file read case for ADDR_ERROR stuck at 1     a survivor in 1.0 as well
+18      accumulator 0's write-buffer entry 1, data bit 22     new draw in changed code
+        stuck at 0
+21      ring frame address gate, scan_en stuck at 0 in its    shows only in scan shift
+        test enable
+25      FFT butterfly sine operand bit 1 inverted             new draw in changed code
+26      channel 1's mixer saturation compare bit 3 stuck at   a survivor in 1.0 as well
+        0
+======  ====================================================  =========================
 
 The top-level bench is locked for release 1.1 and cannot take a better
 test, so the check stays open (signoff/pending) until the survivors are

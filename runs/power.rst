@@ -312,17 +312,17 @@ group's power does not depend on the data activity. From the two logs::
     own choice   Clock  4.28e-02  1.96e-02  3.73e-06  6.24e-02  14.7%
     buf_8 only   Clock  2.17e-02  1.61e-02  1.90e-06  3.78e-02   9.4%
 
-=========================  ==============  ==============
-Figure (typical)           own choice      sg13g2_buf_8
-=========================  ==============  ==============
-clock group power          62.4 mW         37.8 mW
-tree buffers               2,435 buf_16,   2,460 buf_8
+=========================  ================  ================
+Figure (typical)           own choice        sg13g2_buf_8
+=========================  ================  ================
+clock group power          62.4 mW           37.8 mW
+tree buffers               2,435 buf_16,     2,460 buf_8
                            128 buf_8, 1
                            buf_2
-register latency           1.82 to 2.48 ns 1.85 to 2.48 ns
-skew                       0.66 ns         0.62 ns
-slew, cap, fanout          none over       none over
-=========================  ==============  ==============
+register latency           1.82 to 2.48 ns   1.85 to 2.48 ns
+skew                       0.66 ns           0.62 ns
+slew, cap, fanout          none over         none over
+=========================  ================  ================
 
 The insertion delay and skew are the same, and the clock power falls by
 24.6 mW (39%) at this corner and activity. The flow's tree stage therefore
