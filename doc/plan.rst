@@ -132,6 +132,11 @@ cells in the placement stage of run cts-1), and the clock tree and hold
 repair add more. The outline follows the synthesized area at 48% starting
 utilization (Implementation).
 
+Release 1.1's bank gates remove most hold multiplexers. Its synthesis gives
+74,863 cells, 71,092 of them logic cells, against 85,030 and 80,145 for
+release 1.0, with 10,173 flip-flops and 111 clock gates. The outline stays
+1.0's, which 1.1's synthesized area fills to 46.2% at the start.
+
 Timing budgets
 --------------
 

@@ -58,8 +58,8 @@ power-1      a5fb970  power of 1.0          n/a     n/a     n/a     n/a       n/
 mut-2        2946b59  function checks       n/a     n/a     n/a     n/a       n/a  n/a (mutants 24 of 30, failed)
 tree-1       638f27f  clock tree trials     n/a     n/a     n/a     n/a       n/a  n/a (mean latency 2.97 ns)
 tree-2       638f27f  clock tree            n/a     n/a     n/a     n/a       n/a  n/a (mean latency 3.68 ns)
-place-6      cb7e129  detailed placement    +0.262  0.000   n/a     n/a       n/a  1,313,722
-tree-3       cb7e129  clock tree            n/a     n/a     +0.146  n/a       n/a  n/a (mean latency 3.07 ns)
+place-6      cb7e129  detailed placement    +0.262  0.000   n/a     n/a       n/a  1,313,722 (die too small)
+tree-3       cb7e129  clock tree            n/a     n/a     +0.146  n/a       n/a  n/a (die too small)
 ===========  =======  ====================  ======  ======  ======  ========  ===  =========================
 
 Runs marked (tree) were made on the working tree before the flow was
@@ -76,7 +76,7 @@ attempts, the global router over the SRAMs, DRC), function.rst (bench,
 coverage, mutants), floorplan_check.rst (the floorplan check on route-2 and
 place-4, planted faults), corner.rst (place-4 to route-5e and signoff-a on the
 corner floorplan), cap_ratio.rst (extracted against estimated capacitance),
-power.rst (power-1), clock_tree.rst (tree-1 to tree-3), function.rst (mut-2), eco_route.rst (incremental routing on the routed database, eco-2 to eco-4),
+power.rst (power-1), clock_tree.rst (tree-1 to tree-4), function.rst (mut-2), eco_route.rst (incremental routing on the routed database, eco-2 to eco-4),
 revision_b.rst (the trials, eco-b, eco-b2 and signoff-b), views.rst and
 release.rst (make signoff from a clean checkout, clean-1 to clean-4, and
 the release runs). The layout pictures are

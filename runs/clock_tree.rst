@@ -1,4 +1,4 @@
-Clock tree of release 1.1 (tree-1 to tree-3)
+Clock tree of release 1.1 (tree-1 to tree-4)
 ============================================
 
 Release 1.1 adds 106 bank gates to the five unit gates, and its tree is
@@ -8,6 +8,12 @@ tree against the register tree. The figures below are read by
 flow/report_tree.tcl right after the tree, at the slow corner with
 placement wires. They run about 0.44 ns above sign-off's extracted figures:
 1.0's tree reads 3.182 ns here against sign-off's 2.742 ns.
+
+The flow sized the core from the synthesized area at 48% until commit
+9249dd3, so the placements of tree-1 to tree-3 had a core of 2,475.84 x
+1,651.86 um (1.1's smaller synthesized area) and not 1.0's 2,521.92 x
+1,682.10 um. The die is locked to 1.0's, and the flow now keeps 1.0's core
+(tree-4).
 
 Tree-1 was the flow's tree stage on a first 1.1 placement (74 gates, before
 the combiner's bank gates), with buffers every 100 um. Its registers arrive

@@ -31,18 +31,23 @@ The core is never narrower than the macros need. Two capture buffers of
 685.49 um with their 40 um channel, a 24.5 um channel and a repetition buffer
 of 784.48 um give a minimum width of 2,220 um and, at 3:2, a minimum core of
 2,220 x 1,480 um. The outline was fixed at RTL freeze at the size below, and
-the specification's limits hold the die area to it.
+the specification's limits hold the die area to it. Release 1.0's flow
+derived it from its own synthesis (2,521.92 x 1,682.10 um of core).
 
-================================  =============================
-Quantity                          synth-3 (frozen RTL)
-================================  =============================
-standard cells without buffers    1,130,736 um2
-macros (four 2P, two 1P)          902,805 um2
-core at 48%                       4,236,544 um2
-core                              2,520.96 x 1,682.10 um
-die                               2,570.88 x 1,732.50 um
-starting utilization              48.0%
-================================  =============================
+The chip's floorplan holds the block's footprint, so release 1.1 keeps
+release 1.0's core and die, and the flow sets them directly. The bank gates
+remove most hold multiplexers, so 1.1's synthesized area fills that core to
+46.2% at the start (review P3). Nothing is added to reach 48%.
+
+================================  =======================  =======================
+Quantity                          synth-3 (frozen RTL)     release 1.1
+================================  =======================  =======================
+standard cells without buffers    1,130,736 um2            1,058,312 um2
+macros (four 2P, two 1P)          902,805 um2              902,805 um2
+core                              2,520.96 x 1,682.10 um   2,521.92 x 1,682.10 um
+die                               2,570.88 x 1,732.50 um   2,571.84 x 1,732.50 um
+starting utilization              48.0%                    46.2%
+================================  =======================  =======================
 
 Macros
 ^^^^^^
