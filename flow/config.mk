@@ -67,9 +67,11 @@ export CTS_CLUSTER_SIZE = 8
 # skew at the typical corner with 40% less clock power.
 export CTS_BUF_LIST = sg13g2_buf_8
 # With the bank gates, buffers every 100 um made the mean register latency 3.68 ns at the slow corner with placement
-# wires, against 3.18 ns for 1.0's tree read the same way. Every 200 um gave 2.97 ns in a trial tree, with neither slew
-# nor capacitance over their limits.
+# wires, against 3.18 ns for 1.0's tree read the same way, and every 200 um 3.08 ns. Clusters of at most 60 um then
+# keep the port registers within 0.23 ns of their mean, where wide clusters had left the DFE input registers on one
+# long leaf net 0.46 ns late (run tree-4, trials t1 and t3).
 export CTS_BUF_DISTANCE = 200
+export CTS_CLUSTER_DIAMETER = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0.0

@@ -23,8 +23,8 @@ proc ::spread {name values} {
     set low [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    return [format "%-26s %6d  min %6.3f  mean %6.3f  max %6.3f  spread %6.3f ns" $name [llength $values] $low $mean $high \
-        [expr {$high - $low}]]
+    return [format "%-26s %6d  min %6.3f  mean %6.3f  max %6.3f  spread %6.3f  from mean %6.3f ns" $name [llength $values] \
+        $low $mean $high [expr {$high - $low}] [expr {max($high - $mean, $mean - $low)}]]
 }
 
 # register clock pins behind a clock driver, through the tree's buffers and inverters

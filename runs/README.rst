@@ -60,6 +60,8 @@ tree-1       638f27f  clock tree trials     n/a     n/a     n/a     n/a       n/
 tree-2       638f27f  clock tree            n/a     n/a     n/a     n/a       n/a  n/a (mean latency 3.68 ns)
 place-6      cb7e129  detailed placement    +0.262  0.000   n/a     n/a       n/a  1,313,722 (die too small)
 tree-3       cb7e129  clock tree            n/a     n/a     +0.146  n/a       n/a  n/a (die too small)
+place-7      ef754f8  detailed placement    n/a     n/a     n/a     n/a       n/a  n/a
+tree-4       ef754f8  clock tree            n/a     n/a     n/a     n/a       n/a  n/a (port registers 0.46 ns late)
 ===========  =======  ====================  ======  ======  ======  ========  ===  =========================
 
 Runs marked (tree) were made on the working tree before the flow was

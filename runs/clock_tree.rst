@@ -83,6 +83,32 @@ early clocks that the constraints give the gates before the tree (0.85 and
 clocks. After the tree, setup repair found no violation and hold repair
 added 122 buffers.
 
+Tree-4 is the flow's tree stage with 1.0's core restored (commit ef754f8),
+buffers every 200 um. Its registers arrive at 3.091 ns on average and at
+3.493 ns at the latest, but the port registers spread over 0.662 ns, and
+the latest of them lie 0.46 ns after their mean. These are the DFE input
+registers of u_dfe_rx, whose leaf buffers hang on one level-6 net of
+350 fF, driven with a slew of 0.245 ns, which slows each leaf buffer to
+0.45 ns. Four trial trees on tree-4's placement compared the remedies
+(``from mean`` is the largest distance of a port register from the port
+registers' mean, which sign-off holds to 0.3 ns):
+
+=====  ======================================  ========  ========  =========
+Trial  Tree builder settings                   mean ns   max ns    from mean
+=====  ======================================  ========  ========  =========
+t1     buffers every 200 um (as the flow)      3.084     3.490     0.463
+t2     buffers every 150 um                    3.477     3.808     0.439
+t3     every 200 um, clusters within 60 um     3.140     3.584     0.233
+t4     every 200 um, branch buffers at 100 um  3.944     4.374     0.500
+=====  ======================================  ========  ========  =========
+
+Release 1.0's tree reads 3.182 ns mean, 3.517 ns latest and 0.221 ns from
+the port mean the same way. Tighter leaf clusters (t3) bring the port
+registers back to 1.0's figure and keep the mean 0.04 ns under 1.0's, so the
+flow takes clusters of at most 60 um (CTS_CLUSTER_DIAMETER). The latest
+register is 0.067 ns later than in 1.0.
+
 runs/clock_tree holds the tree reports of 1.0 (tree_1_0.txt), v6
-(trial_v6.txt), tree-2 (tree_1_1_spacing100.txt) and tree-3
-(tree_1_1.txt). The trial databases were not kept in the repository.
+(trial_v6.txt), tree-2 (tree_1_1_spacing100.txt), tree-3 (tree_1_1.txt),
+tree-4 (tree_4.txt) and t3 (trial_t3.txt). The trial databases were not kept in the
+repository.
