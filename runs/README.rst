@@ -62,6 +62,8 @@ place-6      cb7e129  detailed placement    +0.262  0.000   n/a     n/a       n/
 tree-3       cb7e129  clock tree            n/a     n/a     +0.146  n/a       n/a  n/a (die too small)
 place-7      ef754f8  detailed placement    n/a     n/a     n/a     n/a       n/a  n/a
 tree-4       ef754f8  clock tree            n/a     n/a     n/a     n/a       n/a  n/a (port registers 0.46 ns late)
+place-8      67297b9  detailed placement    +0.217  0.000   n/a     n/a       n/a  n/a (52.3% with buffers)
+tree-5       67297b9  clock tree            n/a     n/a     -0.084  n/a       n/a  n/a (mean latency 3.12 ns)
 ===========  =======  ====================  ======  ======  ======  ========  ===  =========================
 
 Runs marked (tree) were made on the working tree before the flow was
@@ -78,7 +80,7 @@ attempts, the global router over the SRAMs, DRC), function.rst (bench,
 coverage, mutants), floorplan_check.rst (the floorplan check on route-2 and
 place-4, planted faults), corner.rst (place-4 to route-5e and signoff-a on the
 corner floorplan), cap_ratio.rst (extracted against estimated capacitance),
-power.rst (power-1), clock_tree.rst (tree-1 to tree-4), function.rst (mut-2), eco_route.rst (incremental routing on the routed database, eco-2 to eco-4),
+power.rst (power-1), clock_tree.rst (tree-1 to tree-5), function.rst (mut-2), eco_route.rst (incremental routing on the routed database, eco-2 to eco-4),
 revision_b.rst (the trials, eco-b, eco-b2 and signoff-b), views.rst and
 release.rst (make signoff from a clean checkout, clean-1 to clean-4, and
 the release runs). The layout pictures are

@@ -1,4 +1,4 @@
-Clock tree of release 1.1 (tree-1 to tree-4)
+Clock tree of release 1.1 (tree-1 to tree-5)
 ============================================
 
 Release 1.1 adds 106 bank gates to the five unit gates, and its tree is
@@ -108,7 +108,36 @@ registers back to 1.0's figure and keep the mean 0.04 ns under 1.0's, so the
 flow takes clusters of at most 60 um (CTS_CLUSTER_DIAMETER). The latest
 register is 0.067 ns later than in 1.0.
 
+Tree-5 is the flow's tree stage at commit 67297b9, with clusters of at most
+60 um. From its report::
+
+    core_clk registers           9978  min  2.823  mean  3.123  max  3.464  spread  0.641  from mean  0.341 ns
+    port registers                489  min  2.872  mean  3.052  max  3.288  spread  0.416  from mean  0.236 ns
+    gate leads                    111  min  0.419  mean  0.581  max  1.443  spread  1.024  from mean  0.862 ns
+    gate enables                      111, worst setup slack 0.635 ns
+
+=============================  =========  =========
+Figure (slow, placement RC)    1.0        tree-5
+=============================  =========  =========
+mean register latency          3.182 ns   3.123 ns
+latest register                3.517 ns   3.464 ns
+port registers, mean           3.121 ns   3.052 ns
+port registers, from mean      0.221 ns   0.236 ns
+port registers, spread         0.401 ns   0.416 ns
+bank gate leads                n/a        0.42-0.82
+unit gate leads                0.81-1.95  0.72-1.44
+gating setup, placement        n/a        +1.850 ns
+gating setup, after the tree   n/a        +0.635 ns
+=============================  =========  =========
+
+The insertion delay is 0.06 ns shorter than 1.0's and the port registers'
+latency and spread are within 0.07 and 0.015 ns of 1.0's. Every lead lies
+within the early clocks of the constraints. After the tree, setup repair
+found no violation and hold repair added 144 buffers, leaving -0.084 ns on a
+scan-data input of accumulator 1 (buffer_addr[12]). The placement before
+it (place-8) met setup at +0.217 ns at the slow corner.
+
 runs/clock_tree holds the tree reports of 1.0 (tree_1_0.txt), v6
 (trial_v6.txt), tree-2 (tree_1_1_spacing100.txt), tree-3 (tree_1_1.txt),
-tree-4 (tree_4.txt) and t3 (trial_t3.txt). The trial databases were not kept in the
+tree-4 (tree_4.txt), tree-5 (tree_5.txt) and t3 (trial_t3.txt). The trial databases were not kept in the
 repository.
