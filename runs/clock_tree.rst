@@ -130,6 +130,12 @@ gating setup, placement        n/a        +1.850 ns
 gating setup, after the tree   n/a        +0.635 ns
 =============================  =========  =========
 
+Global routing of this database (grt-4, 8 minutes) left no overflow
+(26.5% of the routing resource used, Metal2 44.5%, Metal3 41.6%), with
+setup at +0.018 ns at the slow corner with the flow's layer values, no
+failing endpoint, hold at +0.114 ns after 11 more buffers, and the gating
+checks at +1.239 ns (the FIR output gate of channel 1).
+
 The insertion delay is 0.06 ns shorter than 1.0's and the port registers'
 latency and spread are within 0.07 and 0.015 ns of 1.0's. Every lead lies
 within the early clocks of the constraints. After the tree, setup repair
