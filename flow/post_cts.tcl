@@ -54,6 +54,8 @@ while {$found} {
     }
 }
 utl::info FLW 931 "removed $removed buffers left without loads"
+
+source [file join [file dirname [info script]] clock_fanout.tcl]
 global_connect
 
 # The early clocks that the constraints put on the gates' clock pins were for the ideal clocks of placement. Left in,

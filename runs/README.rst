@@ -65,6 +65,7 @@ tree-4       ef754f8  clock tree            n/a     n/a     n/a     n/a       n/
 place-8      67297b9  detailed placement    +0.217  0.000   n/a     n/a       n/a  n/a (52.3% with buffers)
 tree-5       67297b9  clock tree            n/a     n/a     -0.084  n/a       n/a  n/a (mean latency 3.12 ns)
 grt-4        476c5d4  global route          +0.018  0.000   +0.114  0         n/a  n/a (92,053 cells)
+route-6      476c5d4  detailed route        n/a     n/a     n/a     0         0    n/a (20 clock fanouts over 8)
 ===========  =======  ====================  ======  ======  ======  ========  ===  =========================
 
 Runs marked (tree) were made on the working tree before the flow was

@@ -40,8 +40,10 @@ v6     buf_8, buffers every 200 um         30.0       2.966     3.359     0.432
 The clock power is the trial's report_power clock group with the default
 activity, so it compares trees only. Tighter macro clusters lengthen the
 tree and -balance_levels changes nothing. Fewer repeaters on the trunk (v6)
-take 0.49 ns off the mean against v1 and leave it 0.22 ns under 1.0's, with
-no slew, capacitance or fanout over its limit. In v6 the bank gates lead
+take 0.49 ns off the mean against v1 and leave it 0.22 ns under 1.0's. The
+trial's own report lists 42 fanout violations, 16 of them on tree buffers:
+the root buffer of a small gated net drives all its leaf clusters (see
+tree-5 below). In v6 the bank gates lead
 their registers by 0.40 to 0.81 ns and the unit gates by 0.74 to 1.41 ns,
 and the gating checks have at least +1.31 ns after the tree.
 
@@ -142,6 +144,19 @@ within the early clocks of the constraints. After the tree, setup repair
 found no violation and hold repair added 144 buffers, leaving -0.084 ns on a
 scan-data input of accumulator 1 (buffer_addr[12]). The placement before
 it (place-8) met setup at +0.217 ns at the slow corner.
+
+Detailed routing of tree-5's database (route-6) ended with no violation,
+but the final report listed 20 tree buffers over the Liberty's fanout limit
+of eight, all roots of small gated nets (clkbuf_0 of the FIR delay lines
+drives 32 leaf buffers, the mixer's sample gate 16). The tree builder gives
+such a net one root buffer for all its leaf clusters. The trials on 1.0's
+placement had none, because 1.0 had only the five unit gates with their
+large trees. The flow now splits, right after the tree, the loads of every
+clock driver over the limit into groups of at most eight neighbours, each
+behind a new sg13g2_buf_8 at the group's centre (flow/clock_fanout.tcl). On
+tree-5's database that split 20 nets behind 54 buffers and left none over
+the limit. Route-6 was stopped in its timing ECO and the flow restarted at
+the tree stage.
 
 runs/clock_tree holds the tree reports of 1.0 (tree_1_0.txt), v6
 (trial_v6.txt), tree-2 (tree_1_1_spacing100.txt), tree-3 (tree_1_1.txt),

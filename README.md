@@ -176,6 +176,8 @@ Python 3, KLayout and the IHP SG13G2 kit in $PDK_ROOT/ihp-sg13g2.
 | `make eco-b`, `make signoff-b` | revision B as an ECO on A's signed-off database, and its sign-off and own checks |
 | `make views` | hand-off views in build/views/a and build/views/b: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC, then the view check |
 | `make grt-report`, `make place-report`, `make route-report` | timing, detours, density and the layout picture |
+| `make tree-report` | the clock tree right after it is built: insertion delay, port-register latency and skew, each gate's lead over its registers, and the gating checks (build/flow/reports/tree.txt) |
+| `make power-report` | the workload's power from revision A's sign-off folder, by group, clock network part, unit and cell type (build/power/summary.txt) |
 | `make density-report` | the kit's density rules on both revisions' final GDS, as figures for the chip's fill (build/density) |
 
 Build output goes to build/. `design.json` is written by
