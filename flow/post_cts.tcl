@@ -55,6 +55,8 @@ while {$found} {
 }
 utl::info FLW 931 "removed $removed buffers left without loads"
 
+# the edits above went around the estimator, which the buffer insertion below checks
+estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_fanout.tcl]
 global_connect
 
