@@ -66,6 +66,7 @@ place-8      67297b9  detailed placement    +0.217  0.000   n/a     n/a       n/
 tree-5       67297b9  clock tree            n/a     n/a     -0.084  n/a       n/a  n/a (mean latency 3.12 ns)
 grt-4        476c5d4  global route          +0.018  0.000   +0.114  0         n/a  n/a (92,053 cells)
 route-6      476c5d4  detailed route        n/a     n/a     n/a     0         0    n/a (20 clock fanouts over 8)
+tree-6       660321f  clock tree            n/a     n/a     -0.084  n/a       n/a  n/a (mean latency 3.12 ns)
 ===========  =======  ====================  ======  ======  ======  ========  ===  =========================
 
 Runs marked (tree) were made on the working tree before the flow was
@@ -82,7 +83,7 @@ attempts, the global router over the SRAMs, DRC), function.rst (bench,
 coverage, mutants), floorplan_check.rst (the floorplan check on route-2 and
 place-4, planted faults), corner.rst (place-4 to route-5e and signoff-a on the
 corner floorplan), cap_ratio.rst (extracted against estimated capacitance),
-power.rst (power-1), clock_tree.rst (tree-1 to tree-5), function.rst (mut-2), eco_route.rst (incremental routing on the routed database, eco-2 to eco-4),
+power.rst (power-1), clock_tree.rst (tree-1 to tree-6), function.rst (mut-2), eco_route.rst (incremental routing on the routed database, eco-2 to eco-4),
 revision_b.rst (the trials, eco-b, eco-b2 and signoff-b), views.rst and
 release.rst (make signoff from a clean checkout, clean-1 to clean-4, and
 the release runs). The layout pictures are

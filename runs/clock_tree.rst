@@ -1,4 +1,4 @@
-Clock tree of release 1.1 (tree-1 to tree-5)
+Clock tree of release 1.1 (tree-1 to tree-6)
 ============================================
 
 Release 1.1 adds 106 bank gates to the five unit gates, and its tree is
@@ -158,7 +158,13 @@ tree-5's database that split 20 nets behind 54 buffers and left none over
 the limit. Route-6 was stopped in its timing ECO and the flow restarted at
 the tree stage.
 
+Tree-6 is the flow's tree stage at commit 660321f with the split, which
+again put 54 buffers on 20 nets. It reads mean 3.116 ns, latest 3.464 ns,
+port registers within 0.236 ns of their mean, gate leads 0.42 to 1.44 ns and
+gating setup +0.635 ns. Hold repair added 139 buffers and left -0.084 ns on
+a scan-data input of accumulator 1, for repair at global route.
+
 runs/clock_tree holds the tree reports of 1.0 (tree_1_0.txt), v6
 (trial_v6.txt), tree-2 (tree_1_1_spacing100.txt), tree-3 (tree_1_1.txt),
-tree-4 (tree_4.txt), tree-5 (tree_5.txt) and t3 (trial_t3.txt). The trial databases were not kept in the
+tree-4 (tree_4.txt), tree-5 (tree_5.txt), tree-6 (tree_6.txt) and t3 (trial_t3.txt). The trial databases were not kept in the
 repository.
