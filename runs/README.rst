@@ -67,6 +67,7 @@ tree-5       67297b9  clock tree            n/a     n/a     -0.084  n/a       n/
 grt-4        476c5d4  global route          +0.018  0.000   +0.114  0         n/a  n/a (92,053 cells)
 route-6      476c5d4  detailed route        n/a     n/a     n/a     0         0    n/a (20 clock fanouts over 8)
 tree-6       660321f  clock tree            n/a     n/a     -0.084  n/a       n/a  n/a (mean latency 3.12 ns)
+grt-5        660321f  global route          +0.020  0.000   +0.119  0         n/a  n/a (gating +1.309 ns)
 ===========  =======  ====================  ======  ======  ======  ========  ===  =========================
 
 Runs marked (tree) were made on the working tree before the flow was

@@ -162,7 +162,9 @@ Tree-6 is the flow's tree stage at commit 660321f with the split, which
 again put 54 buffers on 20 nets. It reads mean 3.116 ns, latest 3.464 ns,
 port registers within 0.236 ns of their mean, gate leads 0.42 to 1.44 ns and
 gating setup +0.635 ns. Hold repair added 139 buffers and left -0.084 ns on
-a scan-data input of accumulator 1, for repair at global route.
+a scan-data input of accumulator 1, for repair at global route. Global
+routing of it (grt-5) left no overflow, setup at +0.020 ns and hold at
++0.119 ns at the slow corner, and the gating checks at +1.309 ns.
 
 runs/clock_tree holds the tree reports of 1.0 (tree_1_0.txt), v6
 (trial_v6.txt), tree-2 (tree_1_1_spacing100.txt), tree-3 (tree_1_1.txt),
