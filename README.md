@@ -25,13 +25,28 @@ below are its figures. Release 1.0's RTL is frozen at commit 497a6fe
 (doc/plan.rst, RTL freeze). signoff/pending is empty.
 
 Release 1.1, power recovery, is **in progress and not signed off**. Its
-RTL gates the enabled register banks behind 106 new clock gates and its
-flow builds the clock tree from sg13g2_buf_8, both for the reason found in
-run power-1 (runs/power.rst): the clock network took 78.1 mW of 1.0's
-107.96 mW. The unit benches and the locked top-level bench pass on 1.1's
-RTL (263 sample pairs per kcycle). Layout, timing, power and sign-off of
-1.1 have not run yet, so commits after a5fb970 are not signed off;
-release 1.0 stays buildable from commit 209489f.
+RTL gates the enabled register banks behind 106 new clock gates, and its
+flow builds the clock tree from sg13g2_buf_8 with buffers every 200 um,
+leaf clusters within 60 um and no clock driver over eight loads. Both
+changes rest on run power-1 (runs/power.rst): the clock network took
+78.1 mW of 1.0's 107.96 mW. What stands for 1.1:
+
+- The unit benches and the locked top-level bench pass on 1.1's RTL (263
+  sample pairs per kcycle), and so does coverage.
+- Sign-off's mutants check fails with the locked top-level bench: the
+  changed RTL moved its draw, and 24 of 30 mutants over all modules are
+  caught (bar 26, run mut-2, runs/function.rst). The unit benches catch
+  all but three survivors, which change nothing an output can show, but
+  they do not count for the check. It stands in signoff/pending.
+- The tree is built and routed (runs/clock_tree.rst, tree-6 and grt-5):
+  mean register latency 3.12 ns against 1.0's 3.18 ns and port registers
+  within 0.236 ns of their mean (1.0: 0.221 ns), read the same way at the
+  slow corner with placement wires; gating checks +1.85 ns at placement,
+  +0.64 ns after the tree, +1.31 ns at global route.
+- Detailed routing, the timing ECO, sign-off and the power figure of 1.1
+  are running at the time of this commit and are not yet recorded.
+
+Release 1.0 stays buildable from commit 209489f.
 
 | Revision | Database | Run | Commit | Verdict |
 |---|---|---|---|---|
