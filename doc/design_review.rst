@@ -226,7 +226,10 @@ whole design in the same way.
      - high
      - Port registers and every bank whose enable depends on a port stay
        ungated.
-     - open
+     - bench runs with random demod_tready and the grants run on 1.1's
+       RTL (run mut-2, 16 of 16 runs); port registers within 0.236 ns of
+       their mean after the tree (tree-6, 1.0: 0.221 ns); port budgets of
+       A and B at sign-off open
    * - P2
      - A ring write makes the synchronized request toggle differ from the
        last one seen, so a register-file gate's enable is high for the next
@@ -237,7 +240,10 @@ whole design in the same way.
      - Gate enables come only from registers of the gate's own domain, and
        none depends on logic that the other domain's reset clears
        asynchronously.
-     - open
+     - bench runs with each reset alone and together on 1.1's RTL (mut-2);
+       ring unit bench sweeping core, ring and both resets over every
+       cycle of a frame; the netlists and the crossing check at sign-off
+       open
    * - P3
      - Removing the hold multiplexers lowers the starting utilization below
        48%.
@@ -245,7 +251,9 @@ whole design in the same way.
      - None to the outline. The die stays 1.0's, the specification states
        1.1's utilization beside the outline's derivation, and no logic is
        added to reach a size.
-     - open
+     - floorplan check on place-8's database (die 2,571.8 x 1,732.5 um,
+       49.8% without buffers, 46.2% at the start); the outline goal at
+       sign-off open
    * - P4
      - Before the tree a gate and its bank share zero latency, so an enable
        path is checked against the full period, while after the tree the
@@ -253,7 +261,8 @@ whole design in the same way.
      - medium
      - Placement and global-route timing put a latency on each gate's clock
        pin, and the gating checks meet with margin before detailed routing.
-     - open
+     - gating setup +1.850 ns at placement (place-8), +0.635 ns after the
+       tree (tree-6), +1.309 ns at global route (grt-5); at sign-off open
    * - P5
      - A second gate level would lengthen the branches farthest from the
        clock entry (channel 1's front end in the south-west).
@@ -262,4 +271,7 @@ whole design in the same way.
        unit with a unit gate takes the ungated clock and the AND of both
        registered enables. Insertion delay, port-register latency and port
        skew are read right after the tree is built.
-     - open
+     - tree-6 against 1.0's tree: mean register latency 3.116 against
+       3.182 ns, latest 3.464 against 3.517 ns, port registers within
+       0.236 against 0.221 ns of their mean (runs/clock_tree.rst); port
+       budgets at sign-off open
