@@ -68,6 +68,9 @@ grt-4        476c5d4  global route          +0.018  0.000   +0.114  0         n/
 route-6      476c5d4  detailed route        n/a     n/a     n/a     0         0    n/a (20 clock fanouts over 8)
 tree-6       660321f  clock tree            n/a     n/a     -0.084  n/a       n/a  n/a (mean latency 3.12 ns)
 grt-5        660321f  global route          +0.020  0.000   +0.119  0         n/a  n/a (gating +1.309 ns)
+route-7      660321f  GDS, timing ECO       +0.320  0.000   +0.037  0         0    1,443,362
+signoff-11a  660321f  A whole, FAIL record  +0.320  0.000   +0.037  0         0    1,443,362 (67.65 mW)
+power-2      660321f  power of 1.1          n/a     n/a     n/a     n/a       n/a  n/a (67.65 mW, clock 38.1)
 ===========  =======  ====================  ======  ======  ======  ========  ===  =========================
 
 Runs marked (tree) were made on the working tree before the flow was
@@ -84,7 +87,7 @@ attempts, the global router over the SRAMs, DRC), function.rst (bench,
 coverage, mutants), floorplan_check.rst (the floorplan check on route-2 and
 place-4, planted faults), corner.rst (place-4 to route-5e and signoff-a on the
 corner floorplan), cap_ratio.rst (extracted against estimated capacitance),
-power.rst (power-1), clock_tree.rst (tree-1 to tree-6), function.rst (mut-2), eco_route.rst (incremental routing on the routed database, eco-2 to eco-4),
+power.rst (power-1, power-2), signoff_1_1.rst (route-7, signoff-11a), clock_tree.rst (tree-1 to tree-6), function.rst (mut-2), eco_route.rst (incremental routing on the routed database, eco-2 to eco-4),
 revision_b.rst (the trials, eco-b, eco-b2 and signoff-b), views.rst and
 release.rst (make signoff from a clean checkout, clean-1 to clean-4, and
 the release runs). The layout pictures are

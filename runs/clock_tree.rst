@@ -93,7 +93,8 @@ registers of u_dfe_rx, whose leaf buffers hang on one level-6 net of
 350 fF, driven with a slew of 0.245 ns, which slows each leaf buffer to
 0.45 ns. Four trial trees on tree-4's placement compared the remedies
 (``from mean`` is the largest distance of a port register from the port
-registers' mean, which sign-off holds to 0.3 ns):
+registers' mean; sign-off holds its own reading of it to 0.5 ns in a block
+with macros):
 
 =====  ======================================  ========  ========  =========
 Trial  Tree builder settings                   mean ns   max ns    from mean

@@ -328,3 +328,39 @@ The insertion delay and skew are the same, and the clock power falls by
 24.6 mW (39%) at this corner and activity. The flow's tree stage therefore
 takes sg13g2_buf_8 only (CTS_BUF_LIST). These trial trees are not the
 flow's: the macro clock pins are not moved and no repair followed.
+
+Release 1.1 (power-2)
+---------------------
+
+``make power-report`` on the sign-off folder of signoff-11a (release 1.1's
+revision A, runs/signoff_1_1.rst) ran the same scripts on 1.1's database,
+with its own workload annotation from that sign-off run. The report_power
+total, 67.6513 mW, is 0.0044% under the sign-off's 67.6543 mW, and the
+instance table equals the sign-off's. runs/power_2/summary.txt is the full
+output.
+
+======================================  ==========  ==========
+Part, mW                                1.0         1.1
+======================================  ==========  ==========
+tree buffers and inverters              45.784      19.192
+clock gates                             0.021       0.258
+flip-flop clock pins                    32.328      18.625
+clock network                           78.134      38.076
+sequential data (internal, switching)   10.761      11.288
+combinational                           18.264      17.490
+SRAM macros                             0.801       0.801
+total (sign-off)                        107.960     67.654
+======================================  ==========  ==========
+
+The tree holds 2,643 sg13g2_buf_8 (1.0: 2,316 sg13g2_buf_16), whose leaf
+level costs 11.0 mW against 28.3 mW. A free-running flip-flop's clock pin
+still costs 3.9 uW, and the 8,006 flip-flops behind the 111 gates average
+1.27 uW. The largest units are the two channels (14.2 and 13.8 mW, against
+18.1 and 17.6 mW), whose integrators, FIR accumulator and mixer products
+load in most cycles and keep their clock, and the pass-through stages
+(6.7 mW), which have no enable.
+
+The estimate of this section's first part (gating 18 to 23 mW, smaller
+tree buffers 18 to 28 mW) is met in sum: the clock network fell by
+40.1 mW. The clock-pin figure still rests on OpenSTA's reading of the
+flip-flop's default internal-power group, as for 1.0.

@@ -1,0 +1,74 @@
+Release 1.1 layout and sign-off (route-7, signoff-11a)
+======================================================
+
+Route-7 is ``make signoff`` at commit 660321f's flow with the post-tree
+hook of the next commit, in the main build: the tree of tree-6, global
+routing (grt-5), detailed routing to no violation, fill, the final stage
+and the timing ECO, which added 8 buffers, moved 1 cell and resized 3 for 7
+nets over their fanout or capacitance limit, with no setup or hold repair
+needed (extracted slack before it +0.338 ns setup and +0.029 ns hold). The
+ECO's incremental routing ended with no violation. Then came revision A's
+whole sign-off (signoff-11a, 7 cores, 23 minutes), ``make checks``, revision
+B's ECO beside it and B's whole sign-off. The layout picture is
+runs/route_1_1.png.
+
+signoff-11a ends::
+
+    FAIL  record       11 of 16 items passed, 0 s
+            fail cell_area_um2: 1.4434e+06, recorded as 1.542e+06 (within 3.08e+04)
+            fail excepted_endpoints: 13470, recorded as 13446 (within 0.02)
+            fail power_mw: 67.654, recorded as 107.96 (within 2.16)
+            fail synth_cells: 74863, recorded as 85030 (within 1.7e+03)
+            fail wire_length_um: 4.712e+06, recorded as 4.948e+06 (within 9.9e+04)
+    SIGNOFF FAIL nbfe (not signed off): 28 passed; failed: record; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passes: slack (39 items), electrical, clocks, corners,
+constrained, exceptions, sdc, power, ir, drc, lvs, routing, antenna,
+gatesim on both netlists, rtl, equiv, crossings, structure, coverage and
+bench. The record check compares the figures with runs/signoff.csv, which
+still holds release 1.0's, and fails where 1.1 moved them, as it should
+until 1.1's figures are recorded with ``--record``. Mutants stays open
+(runs/function.rst, mut-2): this run's draw is the same, with 24 of 30
+caught over all modules and 16 of 20 in control logic. ``make checks``
+passed: the floorplan check, no shape on TopMetal2, the scan shift through
+12 chains (10,173 scan flip-flops, 12 passed) and the four-state reset
+check (4 passed).
+
+=====================================  ===============  ================
+Figure (sign-off's report)             1.0, release-4a  1.1, signoff-11a
+=====================================  ===============  ================
+power, workload at typical             107.96 mW        67.65 mW
+clock network group                    45.81 mW         19.45 mW
+sequential                             43.09 mW         29.91 mW
+combinational                          18.26 mW         17.49 mW
+SRAM macros                            0.80 mW          0.80 mW
+setup slack, func, slow                +0.278 ns        +0.320 ns
+scan-mode setup slack, slow            +0.755 ns        +1.883 ns
+hold slack, fast                       +0.029 ns        +0.037 ns
+insertion delay, core_clk, slow        2.742 ns         2.786 ns
+clock skew                             0.652 ns         0.771 ns
+port skew (limit 0.5 ns)               0.192 ns         0.257 ns
+clock-pin slew at typical (limit 150)  111 ps           130 ps
+synthesized cells, logic cells         85,030, 80,145   74,863, 71,092
+flip-flops                             10,171           10,173
+placed cells                           100,314          92,105
+cell area                              1,541,946 um2    1,443,362 um2
+utilization after routing              57.8%            55.4%
+wire length                            4,947,977 um     4,711,991 um
+static IR drop, VDD                    0.058%           0.037%
+DRC markers                            0                0
+lines and branches covered             98.87%, 98.13%   99.20%, 98.44%
+mutants caught, all and control        26/30, 18/20     24/30, 16/20
+=====================================  ===============  ================
+
+The power falls by 40.3 mW (37.3%), below the 86.0 mW target. The clock
+network group falls by 26.4 mW with the smaller tree buffers and the gated
+subtrees, and the sequential group by 13.2 mW with the clock pins that the
+bank gates stop.
+
+The tree is 0.044 ns longer than 1.0's at sign-off (2.786 against 2.742
+ns, slow corner, extracted), although it read 0.066 ns shorter right after
+the tree with placement wires (tree-6). The plan asks that the gated tree
+not lengthen the insertion delay, so this is a miss of 44 ps, and it is
+listed open. The port registers' skew rose from 0.192 to 0.257 ns and stays
+under sign-off's 0.5 ns for a block with macros.

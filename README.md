@@ -13,6 +13,8 @@ routed database that moves the demodulator stream to the south edge.
 
 ![routed layout of revision A, route-5e](runs/route.png)
 
+![routed layout of release 1.1's revision A, route-7](runs/route_1_1.png)
+
 The specification is doc/plan.rst, the port and register reference
 doc/interface.rst, the review table doc/design_review.rst and what chip
 integration needs doc/integration.rst.
@@ -43,8 +45,23 @@ changes rest on run power-1 (runs/power.rst): the clock network took
   within 0.236 ns of their mean (1.0: 0.221 ns), read the same way at the
   slow corner with placement wires; gating checks +1.85 ns at placement,
   +0.64 ns after the tree, +1.31 ns at global route.
-- Detailed routing, the timing ECO, sign-off and the power figure of 1.1
-  are running at the time of this commit and are not yet recorded.
+- Revision A of 1.1 is routed and its timing ECO done (route-7), and its
+  whole sign-off (signoff-11a, runs/signoff_1_1.rst) passes every check
+  but two: **record**, because runs/signoff.csv still holds 1.0's figures
+  and 1.1 has not been recorded yet, and **mutants**, open as above. The
+  verdict is SIGNOFF FAIL nbfe (28 passed; failed: record; open:
+  mutants). `make checks` passed on it.
+- Sign-off's power figure on the workload at the typical corner is
+  **67.65 mW** against 1.0's 107.96 mW (37.3% lower, target 86.0 mW):
+  clock network 19.45 mW (45.81), sequential 29.91 mW (43.09),
+  combinational 17.49 mW (18.26), SRAMs 0.80 mW. Setup slack is
+  +0.320 ns, hold +0.037 ns.
+- Open against the plan: the insertion delay at sign-off is 2.786 ns,
+  0.044 ns longer than 1.0's 2.742 ns (it read 0.066 ns shorter right
+  after the tree with placement wires). Port skew is 0.257 ns (1.0: 0.192,
+  limit 0.5).
+- Revision B of 1.1 (its ECO on this database and its sign-off) was
+  running at the time of this commit.
 
 Release 1.0 stays buildable from commit 209489f.
 
@@ -73,28 +90,28 @@ release-a and release-b at commit deb6136, and clean-4 gave the same
 setup, hold, power, port skew, IR drop and ECO figures. The records are
 runs/corner.rst (A), runs/revision_b.rst (B) and runs/release.rst.
 
-| Target | Specification | Revision A (release-4a, 209489f) | Revision B (release-4b, 209489f) |
-|---|---|---|---|
-| core clock | 117.5 MHz (8.51 ns), ring 25 MHz | setup +0.278 ns (func, slow, extracted); scan shift +3.240 ns | +0.278 ns; scan shift +3.240 ns |
-| hold | no negative slack, fast corner too | +0.029 ns (fast), both modes | +0.029 ns |
-| pass-through budget | 50% (4.26 ns) each side | pt_out +2.153 ns, the worst output | met; every output at least +1.330 ns |
-| demodulator budget | A 40% (3.40 ns), B 52% (4.43 ns) | met; every output at least +2.153 ns | +1.330 ns (demod_tlast) |
-| grant input budget | A 45%, B 55% (4.68 ns) | met; every register input at least +0.278 ns | met; at least +0.278 ns |
-| slew, capacitance, fanout | Liberty and SDC limits | none over (worst 0.572 ns, 288.9 fF) | none over |
-| port skew | sign-off's limit 0.5 ns | 0.192 ns (core_clk, slow) | 0.192 ns |
-| sustained input | one sample pair per 3.8 cycles (263 a kcycle) | 263 | 263 |
-| cells | about 32,000 planned, re-planned to 64,000 (doc/plan.rst, Size) | 80,145 logic cells synthesized, 100,314 placed | 100,417 placed |
-| ECO size | at most 1,000 cells added or moved | | 67 added, 0 moved |
-| outline | about 3:2, die 4,410,000 to 4,499,000 um2 | 2,571.84 x 1,732.50 um (4,455,713 um2, 1.48:1) | the same |
-| utilization | 48% at the start | 57.8% after routing, macros included | 57.8% |
-| static IR drop | 3% per rail | 0.058% VDD, 0.053% VSS | passed |
-| power | | 108.0 mW, workload at the typical corner | 108.0 mW |
-| layers | signals Metal1 to Metal5, TopMetal2 free | no net above Metal5, no shape on TopMetal2 | the same |
-| DRC | clean, no waiver | 0 (590 rules of the main deck; with the kit's extra rules 0 in clean-2 and drc-extra-a; density not in sign-off, see below) | 0 (with the extra rules 0 in clean-3b) |
-| LVS | clean | passed | passed |
-| RTL coverage | 90% lines and branches | 98.87% and 98.13% | the same |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | the same |
-| scan chains | about 1,000 flip-flops at most, ring on its own | 11 core chains of 906 or 907 and a ring chain of 195, all shift | the same |
+| Target | Specification | Revision A (release-4a, 209489f) | Revision B (release-4b, 209489f) | Revision A 1.1 (signoff-11a, not signed off) |
+|---|---|---|---|---|
+| core clock | 117.5 MHz (8.51 ns), ring 25 MHz | setup +0.278 ns (func, slow, extracted); scan shift +3.240 ns | +0.278 ns; scan shift +3.240 ns | +0.320 ns; scan shift +1.883 ns |
+| hold | no negative slack, fast corner too | +0.029 ns (fast), both modes | +0.029 ns | +0.037 ns (fast) |
+| pass-through budget | 50% (4.26 ns) each side | pt_out +2.153 ns, the worst output | met; every output at least +1.330 ns | met (sign-off slack passed) |
+| demodulator budget | A 40% (3.40 ns), B 52% (4.43 ns) | met; every output at least +2.153 ns | +1.330 ns (demod_tlast) | met |
+| grant input budget | A 45%, B 55% (4.68 ns) | met; every register input at least +0.278 ns | met; at least +0.278 ns | met |
+| slew, capacitance, fanout | Liberty and SDC limits | none over (worst 0.572 ns, 288.9 fF) | none over | none over |
+| port skew | sign-off's limit 0.5 ns | 0.192 ns (core_clk, slow) | 0.192 ns | 0.257 ns |
+| sustained input | one sample pair per 3.8 cycles (263 a kcycle) | 263 | 263 | 263 |
+| cells | about 32,000 planned, re-planned to 64,000 (doc/plan.rst, Size) | 80,145 logic cells synthesized, 100,314 placed | 100,417 placed | 71,092 logic cells synthesized, 92,105 placed |
+| ECO size | at most 1,000 cells added or moved | | 67 added, 0 moved | |
+| outline | about 3:2, die 4,410,000 to 4,499,000 um2 | 2,571.84 x 1,732.50 um (4,455,713 um2, 1.48:1) | the same | the same |
+| utilization | 48% at the start | 57.8% after routing, macros included | 57.8% | 46.2% at the start, 55.4% after routing |
+| static IR drop | 3% per rail | 0.058% VDD, 0.053% VSS | passed | 0.037% VDD |
+| power | workload at the typical corner; 1.1's target 86.0 mW | 108.0 mW (107.96) | 108.0 mW | **67.65 mW**, target 86.0 mW |
+| layers | signals Metal1 to Metal5, TopMetal2 free | no net above Metal5, no shape on TopMetal2 | the same | the same |
+| DRC | clean, no waiver | 0 (590 rules of the main deck; with the kit's extra rules 0 in clean-2 and drc-extra-a; density not in sign-off, see below) | 0 (with the extra rules 0 in clean-3b) | 0 (main deck) |
+| LVS | clean | passed | passed | passed |
+| RTL coverage | 90% lines and branches | 98.87% and 98.13% | the same | 99.20% and 98.44% |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | the same | 24 of 30 (fails, pending), 16 of 20 |
+| scan chains | about 1,000 flip-flops at most, ring on its own | 11 core chains of 906 or 907 and a ring chain of 195, all shift | the same | 11 core chains of 905 to 909 and the ring chain, all shift |
 
 What the checks leave out is written in the runs' notes and stands here in
 brief. DRC ran the kit's main deck in tiles with the SRAMs as black boxes,
