@@ -228,8 +228,8 @@ whole design in the same way.
        ungated.
      - bench runs with random demod_tready and the grants run on 1.1's
        RTL (run mut-2, 16 of 16 runs); port registers within 0.236 ns of
-       their mean after the tree (tree-6, 1.0: 0.221 ns); port budgets of
-       A and B at sign-off open
+       their mean after the tree (tree-6, 1.0: 0.221 ns); A's port budgets
+       and port skew (0.257 ns) at sign-off (signoff-11a); B's open
    * - P2
      - A ring write makes the synchronized request toggle differ from the
        last one seen, so a register-file gate's enable is high for the next
@@ -242,8 +242,9 @@ whole design in the same way.
        asynchronously.
      - bench runs with each reset alone and together on 1.1's RTL (mut-2);
        ring unit bench sweeping core, ring and both resets over every
-       cycle of a frame; the netlists and the crossing check at sign-off
-       open
+       cycle of a frame; the same runs on both netlists and the crossing
+       check at sign-off (signoff-11a, gatesim 24 of 24, crossings 12 of
+       12)
    * - P3
      - Removing the hold multiplexers lowers the starting utilization below
        48%.
@@ -252,8 +253,8 @@ whole design in the same way.
        1.1's utilization beside the outline's derivation, and no logic is
        added to reach a size.
      - floorplan check on place-8's database (die 2,571.8 x 1,732.5 um,
-       49.8% without buffers, 46.2% at the start); the outline goal at
-       sign-off open
+       49.8% without buffers, 46.2% at the start); the outline goal and the
+       floorplan check on the final database (signoff-11a, make checks)
    * - P4
      - Before the tree a gate and its bank share zero latency, so an enable
        path is checked against the full period, while after the tree the
@@ -262,7 +263,9 @@ whole design in the same way.
      - Placement and global-route timing put a latency on each gate's clock
        pin, and the gating checks meet with margin before detailed routing.
      - gating setup +1.850 ns at placement (place-8), +0.635 ns after the
-       tree (tree-6), +1.309 ns at global route (grt-5); at sign-off open
+       tree (tree-6), +1.309 ns at global route (grt-5), +1.568 ns at the
+       slow corner with sign-off's extraction (signoff-11a, whose slack
+       check passed)
    * - P5
      - A second gate level would lengthen the branches farthest from the
        clock entry (channel 1's front end in the south-west).
@@ -273,5 +276,6 @@ whole design in the same way.
        skew are read right after the tree is built.
      - tree-6 against 1.0's tree: mean register latency 3.116 against
        3.182 ns, latest 3.464 against 3.517 ns, port registers within
-       0.236 against 0.221 ns of their mean (runs/clock_tree.rst); port
-       budgets at sign-off open
+       0.236 against 0.221 ns of their mean (runs/clock_tree.rst); at
+       sign-off 2.786 against 2.742 ns insertion, 44 ps longer, open
+       (signoff-11a)

@@ -167,6 +167,20 @@ a scan-data input of accumulator 1, for repair at global route. Global
 routing of it (grt-5) left no overflow, setup at +0.020 ns and hold at
 +0.119 ns at the slow corner, and the gating checks at +1.309 ns.
 
+On the final database of route-7, with sign-off's slow-corner extraction
+(flow/report_gates.tcl), the gate enables have at least +1.568 ns
+(gates_signoff_11a.txt), against +1.149 ns on 1.0's five gates read the
+same way.
+
+=====================  ==========
+Gating setup, slow     worst
+=====================  ==========
+placement (place-8)    +1.850 ns
+after the tree         +0.635 ns
+global route (grt-5)   +1.309 ns
+sign-off extraction    +1.568 ns
+=====================  ==========
+
 runs/clock_tree holds the tree reports of 1.0 (tree_1_0.txt), v6
 (trial_v6.txt), tree-2 (tree_1_1_spacing100.txt), tree-3 (tree_1_1.txt),
 tree-4 (tree_4.txt), tree-5 (tree_5.txt), tree-6 (tree_6.txt) and t3 (trial_t3.txt). The trial databases were not kept in the
