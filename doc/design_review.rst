@@ -229,7 +229,8 @@ whole design in the same way.
      - bench runs with random demod_tready and the grants run on 1.1's
        RTL (run mut-2, 16 of 16 runs); port registers within 0.236 ns of
        their mean after the tree (tree-6, 1.0: 0.221 ns); A's port budgets
-       and port skew (0.257 ns) at sign-off (signoff-11a); B's open
+       and port skew (0.257 ns) at sign-off (signoff-11a); B's budgets at
+       sign-off, worst demodulator output +1.442 ns (signoff-11b)
    * - P2
      - A ring write makes the synchronized request toggle differ from the
        last one seen, so a register-file gate's enable is high for the next

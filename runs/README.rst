@@ -71,6 +71,8 @@ grt-5        660321f  global route          +0.020  0.000   +0.119  0         n/
 route-7      660321f  GDS, timing ECO       +0.320  0.000   +0.037  0         0    1,443,362
 signoff-11a  660321f  A whole, FAIL record  +0.320  0.000   +0.037  0         0    1,443,362 (67.65 mW)
 power-2      660321f  power of 1.1          n/a     n/a     n/a     n/a       n/a  n/a (67.65 mW, clock 38.1)
+eco-b3       660321f  B ECO on route-7      +0.320  0.000   +0.037  0         0    1,444,674 (71 added, 0 moved)
+signoff-11b  660321f  B whole, FAIL record  +0.320  0.000   +0.037  0         0    1,444,674 (67.66 mW)
 ===========  =======  ====================  ======  ======  ======  ========  ===  =========================
 
 Runs marked (tree) were made on the working tree before the flow was
@@ -87,7 +89,7 @@ attempts, the global router over the SRAMs, DRC), function.rst (bench,
 coverage, mutants), floorplan_check.rst (the floorplan check on route-2 and
 place-4, planted faults), corner.rst (place-4 to route-5e and signoff-a on the
 corner floorplan), cap_ratio.rst (extracted against estimated capacitance),
-power.rst (power-1, power-2), signoff_1_1.rst (route-7, signoff-11a), clock_tree.rst (tree-1 to tree-6), function.rst (mut-2), eco_route.rst (incremental routing on the routed database, eco-2 to eco-4),
+power.rst (power-1, power-2), signoff_1_1.rst (route-7, signoff-11a, eco-b3, signoff-11b), clock_tree.rst (tree-1 to tree-6), function.rst (mut-2), eco_route.rst (incremental routing on the routed database, eco-2 to eco-4),
 revision_b.rst (the trials, eco-b, eco-b2 and signoff-b), views.rst and
 release.rst (make signoff from a clean checkout, clean-1 to clean-4, and
 the release runs). The layout pictures are

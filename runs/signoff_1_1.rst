@@ -1,5 +1,5 @@
-Release 1.1 layout and sign-off (route-7, signoff-11a)
-======================================================
+Release 1.1 layout and sign-off (route-7, signoff-11a, eco-b3, signoff-11b)
+===========================================================================
 
 Route-7 is ``make signoff`` at commit 660321f's flow with the post-tree
 hook of the next commit, in the main build: the tree of tree-6, global
@@ -72,3 +72,30 @@ the tree with placement wires (tree-6). The plan asks that the gated tree
 not lengthen the insertion delay, so this is a miss of 44 ps, and it is
 listed open. The port registers' skew rose from 0.192 to 0.257 ns and stays
 under sign-off's 0.5 ns for a block with macros.
+
+Revision B (eco-b3, signoff-11b)
+--------------------------------
+
+Revision B's unchanged ECO script, run by the same ``make signoff`` on
+route-7's final database (eco-b3), added 71 cells and moved none, and B's
+whole sign-off (signoff-11b, 7 cores) ends::
+
+    FAIL  record       11 of 17 items passed, 0 s
+            fail cell_area_um2: 1.4447e+06, recorded as 1.5431e+06 (within 3.09e+04)
+            fail eco_cells: 71, recorded as 67 (within 1.34)
+            fail excepted_endpoints: 13470, recorded as 13446 (within 0.02)
+            fail power_mw: 67.657, recorded as 107.96 (within 2.16)
+            fail synth_cells: 74863, recorded as 85030 (within 1.7e+03)
+            fail wire_length_um: 4.7333e+06, recorded as 4.9696e+06 (within 9.94e+04)
+    SIGNOFF FAIL nbfe_b (not signed off): 29 passed; failed: record; open: mutants; not applicable: rebuilt, levels, faults
+
+Every other check passes, frozen among them (ports, logic, clock tree,
+outline and pins unchanged from A's final database but for the
+demodulator stream), and ``make checks-b`` passed (scan shift 12 passed,
+reset 4 passed). B's budgets hold on A's new tree: the worst demodulator
+output has +1.442 ns at the slow corner (1.0: +1.330 ns, demod_tlast), and
+the slack check, which times every grant input against its 55% budget,
+passed. Setup +0.320 ns, hold +0.037 ns, power 67.66 mW, port skew
+0.257 ns, as on A. The whole ``make signoff`` took 121 minutes.
+
+On A the worst pass-through output has +1.748 ns (1.0: +2.153 ns).

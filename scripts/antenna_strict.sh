@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # Reads one layout with the stricter copy of the kit's antenna deck that the sign-off command's guide gives (it
 # credits a diffusion only on the layers up to where it joins the net) and writes every marker's cumulative ratios
-# to OUT/summary.txt, with the nets over the kit's limit of 200. This is a reading, not a sign-off check. It fails
+# to OUT/summary.txt, with the markers over the kit's limit of 200. This is a reading, not a sign-off check. It fails
 # when the run does not complete or its report cannot be read, never on a ratio.
 set -euo pipefail
-gds=$1
-out=$2
+gds=$(realpath -m "$1")
+out=$(realpath -m "$2")
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
 rm -rf "$out"

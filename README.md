@@ -60,8 +60,12 @@ changes rest on run power-1 (runs/power.rst): the clock network took
   0.044 ns longer than 1.0's 2.742 ns (it read 0.066 ns shorter right
   after the tree with placement wires). Port skew is 0.257 ns (1.0: 0.192,
   limit 0.5).
-- Revision B of 1.1 (its ECO on this database and its sign-off) was
-  running at the time of this commit.
+- Revision B of 1.1, built by its unchanged ECO script on that database
+  in the same `make signoff` (eco-b3: 71 cells added, 0 moved), passes
+  every check of its whole sign-off (signoff-11b) but record and mutants,
+  frozen included: SIGNOFF FAIL nbfe_b (29 passed; failed: record; open:
+  mutants). `make checks-b` passed. Its worst demodulator output has
+  +1.442 ns against its 52% budget (1.0: +1.330 ns).
 
 Release 1.0 stays buildable from commit 209489f.
 
@@ -101,7 +105,7 @@ runs/corner.rst (A), runs/revision_b.rst (B) and runs/release.rst.
 | port skew | sign-off's limit 0.5 ns | 0.192 ns (core_clk, slow) | 0.192 ns | 0.257 ns |
 | sustained input | one sample pair per 3.8 cycles (263 a kcycle) | 263 | 263 | 263 |
 | cells | about 32,000 planned, re-planned to 64,000 (doc/plan.rst, Size) | 80,145 logic cells synthesized, 100,314 placed | 100,417 placed | 71,092 logic cells synthesized, 92,105 placed |
-| ECO size | at most 1,000 cells added or moved | | 67 added, 0 moved | |
+| ECO size | at most 1,000 cells added or moved | | 67 added, 0 moved | B: 71 added, 0 moved (signoff-11b) |
 | outline | about 3:2, die 4,410,000 to 4,499,000 um2 | 2,571.84 x 1,732.50 um (4,455,713 um2, 1.48:1) | the same | the same |
 | utilization | 48% at the start | 57.8% after routing, macros included | 57.8% | 46.2% at the start, 55.4% after routing |
 | static IR drop | 3% per rail | 0.058% VDD, 0.053% VSS | passed | 0.037% VDD |
