@@ -73,6 +73,8 @@ signoff-11a  660321f  A whole, FAIL record  +0.320  0.000   +0.037  0         0 
 power-2      660321f  power of 1.1          n/a     n/a     n/a     n/a       n/a  n/a (67.65 mW, clock 38.1)
 eco-b3       660321f  B ECO on route-7      +0.320  0.000   +0.037  0         0    1,444,674 (71 added, 0 moved)
 signoff-11b  660321f  B whole, FAIL record  +0.320  0.000   +0.037  0         0    1,444,674 (67.66 mW)
+record-11a   72dddcf  A whole, OPEN         +0.320  0.000   +0.037  0         0    1,443,362 (recorded)
+antenna-11a  72dddcf  strict antenna, A     n/a     n/a     n/a     n/a       0    n/a (no marker)
 ===========  =======  ====================  ======  ======  ======  ========  ===  =========================
 
 Runs marked (tree) were made on the working tree before the flow was

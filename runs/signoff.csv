@@ -1,18 +1,18 @@
 name,figure,value
 nbfe,bench_sample_pairs_per_kcycle,263
-nbfe,cell_area_um2,1.54195e+06
+nbfe,cell_area_um2,1.44336e+06
 nbfe,core_area_um2,4.23259e+06
 nbfe,die_area_um2,4.45571e+06
-nbfe,excepted_endpoints,13446
+nbfe,excepted_endpoints,13470
 nbfe,exceptions,14
-nbfe,hold_slack_ns,0.029244
+nbfe,hold_slack_ns,0.036981
 nbfe,max_delays_ns,8.51
 nbfe,period_ns,8.51
-nbfe,power_mw,107.96
-nbfe,setup_slack_ns,0.277905
-nbfe,synth_cells,85030
-nbfe,timed_endpoints,53458
-nbfe,wire_length_um,4.94798e+06
+nbfe,power_mw,67.6543
+nbfe,setup_slack_ns,0.320492
+nbfe,synth_cells,74863
+nbfe,timed_endpoints,53677
+nbfe,wire_length_um,4.71199e+06
 nbfe_b,bench_sample_pairs_per_kcycle,263
 nbfe_b,cell_area_um2,1.54311e+06
 nbfe_b,core_area_um2,4.23259e+06

@@ -1,5 +1,5 @@
-Release 1.1 layout and sign-off (route-7, signoff-11a, eco-b3, signoff-11b)
-===========================================================================
+Release 1.1 layout and sign-off (route-7, signoff-11a, eco-b3, signoff-11b, record-11a)
+=======================================================================================
 
 Route-7 is ``make signoff`` at commit 660321f's flow with the post-tree
 hook of the next commit, in the main build: the tree of tree-6, global
@@ -99,3 +99,31 @@ passed. Setup +0.320 ns, hold +0.037 ns, power 67.66 mW, port skew
 0.257 ns, as on A. The whole ``make signoff`` took 121 minutes.
 
 On A the worst pass-through output has +1.748 ns (1.0: +2.153 ns).
+
+Recorded figures (record-11a)
+-----------------------------
+
+``signoff run signoff/nbfe.toml -j 7 --record --out
+build/signoff/record-11a``, a whole run on route-7's database, wrote A's 14
+figures into runs/signoff.csv and ends::
+
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN nbfe (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+Beside the figures above, the recorded timed endpoints rose from 53,458 to
+53,677 and the excepted ones from 13,446 to 13,470, with the same 14
+exceptions: the 111 clock gates add their enable pins, and the gates of
+banks with an asynchronous reset take the synchronized reset into their
+enable, which the reset's bound covers.
+
+Strict antenna reading
+----------------------
+
+scripts/antenna_strict.sh, the kit's antenna deck with the three
+substitutions of the sign-off command's guide, reads 204.67 on 1.0's final
+GDS (the memory enable of accumulator 1's SRAM, as in runs antenna-a and
+antenna-b) and no marker on route-7's final GDS (runs/antenna_1_1)::
+
+    markers 0, over 200: 0
+
+The net was routed afresh in 1.1, so nothing needed repair on A.
