@@ -23,8 +23,9 @@ integration needs doc/integration.rst.
 
 Release 1.0 (commit 209489f) is **signed off** on both revisions, both by
 one `make signoff` from a clean checkout (run clean-4), and the tables
-below are its figures. Release 1.0's RTL is frozen at commit 497a6fe
-(doc/plan.rst, RTL freeze). signoff/pending is empty.
+below give its figures, with 1.1's revision A in a column of its own. Release 1.0's RTL is frozen at commit 497a6fe
+(doc/plan.rst, RTL freeze). signoff/pending was empty at release 1.0, and
+now holds one row, 1.1's mutants check.
 
 Release 1.1, power recovery, is **in progress and not signed off**. Its
 RTL gates the enabled register banks behind 106 new clock gates, and its
