@@ -75,6 +75,9 @@ eco-b3       660321f  B ECO on route-7      +0.320  0.000   +0.037  0         0 
 signoff-11b  660321f  B whole, FAIL record  +0.320  0.000   +0.037  0         0    1,444,674 (67.66 mW)
 record-11a   72dddcf  A whole, OPEN         +0.320  0.000   +0.037  0         0    1,443,362 (recorded)
 antenna-11a  72dddcf  strict antenna, A     n/a     n/a     n/a     n/a       0    n/a (no marker)
+record-11b   5509bb3  B whole, OPEN         +0.320  0.000   +0.037  0         0    1,444,674 (recorded)
+antenna-11b  5509bb3  strict antenna, B     n/a     n/a     n/a     n/a       0    n/a (no marker)
+ci-4         5509bb3  make ci               n/a     n/a     n/a     n/a       n/a  n/a (passed, 15 min 26 s)
 ===========  =======  ====================  ======  ======  ======  ========  ===  =========================
 
 Runs marked (tree) were made on the working tree before the flow was
@@ -91,7 +94,7 @@ attempts, the global router over the SRAMs, DRC), function.rst (bench,
 coverage, mutants), floorplan_check.rst (the floorplan check on route-2 and
 place-4, planted faults), corner.rst (place-4 to route-5e and signoff-a on the
 corner floorplan), cap_ratio.rst (extracted against estimated capacitance),
-power.rst (power-1, power-2), signoff_1_1.rst (route-7, signoff-11a, eco-b3, signoff-11b), clock_tree.rst (tree-1 to tree-6), function.rst (mut-2), eco_route.rst (incremental routing on the routed database, eco-2 to eco-4),
+power.rst (power-1, power-2), signoff_1_1.rst (route-7, signoff-11a, eco-b3, signoff-11b, record-11a and b, antenna-11a and b, ci-4), clock_tree.rst (tree-1 to tree-6), function.rst (mut-2), eco_route.rst (incremental routing on the routed database, eco-2 to eco-4),
 revision_b.rst (the trials, eco-b, eco-b2 and signoff-b), views.rst and
 release.rst (make signoff from a clean checkout, clean-1 to clean-4, and
 the release runs). The layout pictures are

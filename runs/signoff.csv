@@ -14,17 +14,17 @@ nbfe,synth_cells,74863
 nbfe,timed_endpoints,53677
 nbfe,wire_length_um,4.71199e+06
 nbfe_b,bench_sample_pairs_per_kcycle,263
-nbfe_b,cell_area_um2,1.54311e+06
+nbfe_b,cell_area_um2,1.44467e+06
 nbfe_b,core_area_um2,4.23259e+06
 nbfe_b,die_area_um2,4.45571e+06
-nbfe_b,eco_cells,67
-nbfe_b,excepted_endpoints,13446
+nbfe_b,eco_cells,71
+nbfe_b,excepted_endpoints,13470
 nbfe_b,exceptions,14
-nbfe_b,hold_slack_ns,0.029244
+nbfe_b,hold_slack_ns,0.036981
 nbfe_b,max_delays_ns,8.51
 nbfe_b,period_ns,8.51
-nbfe_b,power_mw,107.961
-nbfe_b,setup_slack_ns,0.277905
-nbfe_b,synth_cells,85030
-nbfe_b,timed_endpoints,53458
-nbfe_b,wire_length_um,4.96965e+06
+nbfe_b,power_mw,67.6565
+nbfe_b,setup_slack_ns,0.320492
+nbfe_b,synth_cells,74863
+nbfe_b,timed_endpoints,53677
+nbfe_b,wire_length_um,4.73331e+06

@@ -126,4 +126,22 @@ antenna-b) and no marker on route-7's final GDS (runs/antenna_1_1)::
 
     markers 0, over 200: 0
 
-The net was routed afresh in 1.1, so nothing needed repair on A.
+The net was routed afresh in 1.1, so nothing needed repair on A. On
+revision B's final GDS (eco-b3) the reading finds no marker either
+(antenna-11b).
+
+``signoff run signoff/nbfe_b.toml -j 7 --record --out
+build/signoff/record-11b`` then recorded B's figures and ends::
+
+    SIGNOFF OPEN nbfe_b (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+
+CI (ci-4)
+---------
+
+``make ci`` in a clean clone of commit 5509bb3 with an empty build folder
+and its own HOME, at low priority beside the record run of B, passed in 15
+minutes 26 seconds: the model, every unit bench, sign-off's lock, design,
+bench, coverage and mutants (SIGNOFF PARTIAL, open: mutants, which counts
+as listed), the flow through global placement with its checks, and the
+early sign-off run (SIGNOFF PARTIAL). The apt step of .ci/run was not part
+of this run.

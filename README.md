@@ -61,10 +61,16 @@ changes rest on run power-1 (runs/power.rst): the clock network took
   0.044 ns longer than 1.0's 2.742 ns (it read 0.066 ns shorter right
   after the tree with placement wires). Port skew is 0.257 ns (1.0: 0.192,
   limit 0.5).
-- A's figures are recorded in runs/signoff.csv (record-11a, a whole run
-  with `--record`), which ends SIGNOFF OPEN nbfe: 28 passed, open:
-  mutants. A stricter reading of the kit's antenna deck finds no marker on
-  A's layout, where 1.0 had one net at 204.7 (runs/signoff_1_1.rst).
+- Both revisions' figures are recorded in runs/signoff.csv by whole runs
+  with `--record` on the same databases: record-11a ends SIGNOFF OPEN
+  nbfe (28 passed, open: mutants) and record-11b SIGNOFF OPEN nbfe_b (29
+  passed, open: mutants). With the figures recorded, mutants is the one
+  item between 1.1 and SIGNOFF PASS. A stricter reading of the kit's
+  antenna deck finds no marker on either layout, where 1.0 had one net at
+  204.7 (runs/signoff_1_1.rst). `make ci` passed in a clean clone of
+  5509bb3 (ci-4).
+- Not run for 1.1 yet: `make signoff` from a clean checkout, the
+  `--release` runs, `make views` and `make drc-extra`.
 - Revision B of 1.1, built by its unchanged ECO script on that database
   in the same `make signoff` (eco-b3: 71 cells added, 0 moved), passes
   every check of its whole sign-off (signoff-11b) but record and mutants,
