@@ -60,18 +60,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export TNS_END_PERCENT = 100
 
-# clock tree, with timing repair after the constraints are read again in the hook
-export CTS_CLUSTER_SIZE = 8
-# Left to choose, the tree builder used sg13g2_buf_16 for every buffer, whose internal power made 1.0's tree the largest
-# share of the block's power (run power-1). A tree of sg13g2_buf_8 from 1.0's placement had the same insertion delay and
-# skew at the typical corner with 40% less clock power.
-export CTS_BUF_LIST = sg13g2_buf_8
-# With the bank gates, buffers every 100 um made the mean register latency 3.68 ns at the slow corner with placement
-# wires, against 3.18 ns for 1.0's tree read the same way, and every 200 um 3.08 ns. Clusters of at most 60 um then
-# keep the port registers within 0.23 ns of their mean, where wide clusters had left the DFE input registers on one
-# long leaf net 0.46 ns late (run tree-4, trials t1 and t3).
-export CTS_BUF_DISTANCE = 200
-export CTS_CLUSTER_DIAMETER = 60
+# clock tree, with timing repair after the constraints are read again in the hook; the tree builder's settings are in
+# flow/cts.mk, an input of the tree stage alone, so that a change to them reruns the flow from the tree and not from
+# synthesis
+include $(FLOW_DIR)/cts.mk
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0.0

@@ -53,7 +53,7 @@ place: global-place
 		"$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc"
 
 cts: place
-	ORFS='$(ORFS) NUM_CORES=$(ROUTE_CORES)' $(STAGE) cts "$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CONSTRAINTS) $(FLOW_SETTINGS) flow/post_cts.tcl \
+	ORFS='$(ORFS) NUM_CORES=$(ROUTE_CORES)' $(STAGE) cts "$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CONSTRAINTS) $(FLOW_SETTINGS) flow/post_cts.tcl flow/cts.mk \
 		flow/clock_fanout.tcl" \
 		"do-cts" \
 		"$(RESULTS)/4_cts.odb"
