@@ -256,21 +256,24 @@ output pin back to zero, because an ideal latency on a pin also reaches
 every register behind it. The figures are rounded up from the largest leads
 of a gate over the mean arrival at its registers in a trial tree of 1.1
 (1.41 and 0.81 ns at the slow corner with placement wires, run tree-1,
-trial v6), and the flow's tree keeps within them (1.44 and 0.82 ns, run
-tree-6). The flow removes these latencies once the tree is built, and
+trial v6), and the flow's tree keeps within them (1.26 and 0.80 ns, run
+route-8). The flow removes these latencies once the tree is built, and
 reads each gate's actual lead, the insertion delay and the port registers'
 latency and skew right after the tree.
 
-The tree is built from sg13g2_buf_8 with buffers every 200 um and leaf
+The tree is built from sg13g2_buf_8 with buffers every 300 um and leaf
 clusters within 60 um. With buffers every 100 um, as in 1.0, the bank gates
 lengthened the mean register latency by 0.26 ns, because the tree builder
 balances a gate's clock pin as if it were a register and the gate's subtree
-comes on top. Fewer trunk repeaters take that back (run tree-1), and the
-tighter clusters keep the port registers as close to their mean as in 1.0
-(run tree-4). The tree builder gives a small gated net one root buffer for
-all its leaf clusters, so right after the tree the flow splits the loads of
-every clock driver over the Liberty's fanout limit of eight behind new
-buffers.
+comes on top (run tree-1). Every 200 um the trunk ahead of the late bank
+gates was still a chain of about fifteen buffers, and sign-off read the
+mean latency 0.044 ns over 1.0's (run signoff-11a); every 300 um shortens
+it by 0.37 ns with global-route wires, the reading that ranks trees as
+sign-off does (run tree-7). The tighter clusters keep the port registers
+close to their mean (run tree-4). The tree builder gives a small gated net
+one root buffer for all its leaf clusters, so right after the tree the
+flow splits the loads of every clock driver over the Liberty's fanout limit
+of eight behind new buffers.
 
 Units
 -----

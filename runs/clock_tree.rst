@@ -1,4 +1,4 @@
-Clock tree of release 1.1 (tree-1 to tree-6)
+Clock tree of release 1.1 (tree-1 to tree-7)
 ============================================
 
 Release 1.1 adds 106 bank gates to the five unit gates, and its tree is
@@ -181,7 +181,77 @@ global route (grt-5)   +1.309 ns
 sign-off extraction    +1.568 ns
 =====================  ==========
 
+Tree-7: buffers every 300 um
+----------------------------
+
+Sign-off read route-7's mean register latency at 2.786 ns at the slow
+corner, 0.044 ns over 1.0's 2.742 ns (signoff-11a), although right after
+the tree it had read 0.066 ns under 1.0's. Every register's clock path was
+listed (scripts/clock_arrivals.tcl) on the databases of 1.0 and route-7 with
+three kinds of wires: placement wires after the tree, global-route wires
+after global routing, and sign-off's slow-corner extraction of the final
+database. scripts/clock_arrivals.py summarizes the lists over the core
+clock's registers (arrivals_tree7.txt; 1.0's lists were read with 1.0's
+constraints, from a checkout of a5fb970). The summary stops with an error
+on a line it cannot parse and on an empty list; both were tried::
+
+    list         registers    mean  latest  ungated   gated  (ns, slow corner)
+    1.0-tree          9640   3.182   3.517    3.107   3.218
+    1.0-grt           9640   3.133   3.409    3.087   3.155
+    1.0-signoff       9640   2.878   3.259    2.951   2.842
+    r7-tree           9642   3.115   3.464    3.065   3.128
+    r7-grt            9642   3.231   3.604    3.118   3.260
+    r7-signoff        9642   2.924   3.387    2.980   2.909
+
+The script's mean over the registers lies 0.137 ns above sign-off's own
+figure on both databases, and its difference between them (+0.046 ns) is
+sign-off's (+0.044 ns). Placement wires rank route-7's tree under 1.0's,
+global-route wires rank it over 1.0's, as sign-off does: from placement
+wires to sign-off the mean falls by 0.30 ns on 1.0 and by 0.19 ns on
+route-7. Against 1.0, route-7's registers behind a gate arrive 0.067 ns
+later and the others 0.029 ns later. On route-7 the clock of accumulator
+0's write buffer passes fifteen sg13g2_buf_8 of about 0.10 ns each before
+its bank gate.
+
+Fewer trunk repeaters were tried on route-7's placement with the flow's
+own tree and global-route stages in folders of their own, at four threads
+where the flow runs eight, with only the buffer spacing changed (trials
+d300 and d400; trial_d300.txt and trial_d400.txt are their tree reports)::
+
+    list         registers    mean  latest  ungated   gated  (ns, slow corner)
+    d300-tree         9642   2.744   3.086    2.693   2.757
+    d300-grt          9642   2.857   3.156    2.732   2.889
+    d400-tree         9642   2.688   3.168    2.760   2.670
+    d400-grt          9642   2.826   3.284    2.856   2.818
+
+=================================  ==========  ==========  ==========
+Figure (slow)                      route-7     d300        d400
+=================================  ==========  ==========  ==========
+buffer spacing                     200 um      300 um      400 um
+clock buffers from the builder     2,436       2,310       2,264
+delay buffers for balance          163         141         137
+hold buffers after the tree        139         5           672
+mean latency, global-route wires   3.231 ns    2.857 ns    2.826 ns
+latest register, global-route      3.604 ns    3.156 ns    3.284 ns
+port registers, from mean (tree)   0.236 ns    0.300 ns    0.296 ns
+bank gate leads (tree)             0.42-0.77   0.42-0.80   0.42-0.75
+unit gate leads (tree)             0.72-1.44   0.72-1.26   0.72-1.25
+gating setup after the tree        +0.635 ns   +0.605 ns   +0.565 ns
+setup after global route           +0.020 ns   +0.029 ns   -0.149 ns
+hold after global route            +0.119 ns   +0.102 ns   +0.150 ns
+gating setup after global route    +1.309 ns   +1.517 ns   +1.503 ns
+=================================  ==========  ==========  ==========
+
+Every 400 um needs 672 hold buffers after the tree and 102 more at global
+route, and leaves setup failing after global routing. Every 300 um shortens the mean
+by 0.37 ns with global-route wires and the latest register by 0.45 ns,
+leaves fewer buffers, and keeps every gate's lead within the early clocks
+of the constraints (0.85 and 1.5 ns). The port registers spread a little
+more about their mean (0.300 ns against 0.236 ns), within sign-off's
+0.5 ns. The flow takes buffers every 300 um (flow/cts.mk, which only the
+tree stage reads).
+
 runs/clock_tree holds the tree reports of 1.0 (tree_1_0.txt), v6
 (trial_v6.txt), tree-2 (tree_1_1_spacing100.txt), tree-3 (tree_1_1.txt),
-tree-4 (tree_4.txt), tree-5 (tree_5.txt), tree-6 (tree_6.txt) and t3 (trial_t3.txt). The trial databases were not kept in the
+tree-4 (tree_4.txt), tree-5 (tree_5.txt), tree-6 (tree_6.txt), t3 (trial_t3.txt), d300 and d400 (trial_d300.txt, trial_d400.txt), and the summary of the clock arrival lists of tree-7 (arrivals_tree7.txt). The trial databases were not kept in the
 repository.
