@@ -227,10 +227,10 @@ whole design in the same way.
      - Port registers and every bank whose enable depends on a port stay
        ungated.
      - bench runs with random demod_tready and the grants run on 1.1's
-       RTL (run mut-2, 16 of 16 runs); port registers within 0.236 ns of
-       their mean after the tree (tree-6, 1.0: 0.221 ns); A's port budgets
-       and port skew (0.257 ns) at sign-off (signoff-11a); B's budgets at
-       sign-off, worst demodulator output +1.442 ns (signoff-11b)
+       RTL (run mut-2, 16 of 16 runs); port registers within 0.300 ns of
+       their mean after the tree (route-8, 1.0: 0.221 ns); A's port budgets
+       and port skew (0.220 ns) at sign-off (signoff-12a); B's budgets at
+       sign-off, worst demodulator output +1.332 ns (signoff-12b)
    * - P2
      - A ring write makes the synchronized request toggle differ from the
        last one seen, so a register-file gate's enable is high for the next
@@ -244,7 +244,7 @@ whole design in the same way.
      - bench runs with each reset alone and together on 1.1's RTL (mut-2);
        ring unit bench sweeping core, ring and both resets over every
        cycle of a frame; the same runs on both netlists and the crossing
-       check at sign-off (signoff-11a, gatesim 24 of 24, crossings 12 of
+       check at sign-off (signoff-12a, gatesim 24 of 24, crossings 12 of
        12)
    * - P3
      - Removing the hold multiplexers lowers the starting utilization below
@@ -255,7 +255,7 @@ whole design in the same way.
        added to reach a size.
      - floorplan check on place-8's database (die 2,571.8 x 1,732.5 um,
        49.8% without buffers, 46.2% at the start); the outline goal and the
-       floorplan check on the final database (signoff-11a, make checks)
+       floorplan check on the final database (signoff-12a, make checks)
    * - P4
      - Before the tree a gate and its bank share zero latency, so an enable
        path is checked against the full period, while after the tree the
@@ -263,10 +263,10 @@ whole design in the same way.
      - medium
      - Placement and global-route timing put a latency on each gate's clock
        pin, and the gating checks meet with margin before detailed routing.
-     - gating setup +1.850 ns at placement (place-8), +0.635 ns after the
-       tree (tree-6), +1.309 ns at global route (grt-5), +1.568 ns at the
-       slow corner with sign-off's extraction (signoff-11a, whose slack
-       check passed)
+     - gating setup +1.850 ns at placement (place-8), +0.605 ns after the
+       tree, +1.517 ns at global route, +1.215 ns at the slow corner with
+       sign-off's extraction (route-8; signoff-12a, whose slack check
+       passed)
    * - P5
      - A second gate level would lengthen the branches farthest from the
        clock entry (channel 1's front end in the south-west).
@@ -275,8 +275,10 @@ whole design in the same way.
        unit with a unit gate takes the ungated clock and the AND of both
        registered enables. Insertion delay, port-register latency and port
        skew are read right after the tree is built.
-     - tree-6 against 1.0's tree: mean register latency 3.116 against
-       3.182 ns, latest 3.464 against 3.517 ns, port registers within
-       0.236 against 0.221 ns of their mean (runs/clock_tree.rst); at
-       sign-off 2.786 against 2.742 ns insertion, 44 ps longer, open
-       (signoff-11a)
+     - route-8's tree against 1.0's: mean register latency 2.745 against
+       3.182 ns, latest 3.086 against 3.517 ns, port registers within
+       0.300 against 0.221 ns of their mean, right after the tree with
+       placement wires (runs/clock_tree.rst, tree-7); at sign-off 2.432
+       against 2.742 ns insertion (signoff-12a). Route-7's tree, every
+       200 um, had read 2.786 ns at sign-off, 44 ps longer, which led to
+       the 300 um spacing

@@ -78,6 +78,14 @@ antenna-11a  72dddcf  strict antenna, A     n/a     n/a     n/a     n/a       0 
 record-11b   5509bb3  B whole, OPEN         +0.320  0.000   +0.037  0         0    1,444,674 (recorded)
 antenna-11b  5509bb3  strict antenna, B     n/a     n/a     n/a     n/a       0    n/a (no marker)
 ci-4         5509bb3  make ci               n/a     n/a     n/a     n/a       n/a  n/a (passed, 15 min 26 s)
+ci-5         282c9d9  make ci               n/a     n/a     n/a     n/a       n/a  n/a (passed, 14 min 22 s)
+tree-7       282c9d9  clock tree trials     +0.029  0.000   +0.102  0         n/a  n/a (every 300 um: 2.86 ns at grt)
+route-8      2abda3b  GDS, timing ECO       +0.424  0.000   +0.053  0         0    1,434,160
+signoff-12a  2abda3b  A whole, FAIL record  +0.424  0.000   +0.053  0         0    1,434,160 (66.51 mW)
+power-3      2abda3b  power of 1.1, 300 um  n/a     n/a     n/a     n/a       n/a  n/a (66.51 mW, clock 37.1)
+eco-b4       2abda3b  B ECO on route-8      +0.424  0.000   +0.053  0         0    1,435,488 (71 added, 0 moved)
+signoff-12b  2abda3b  B whole, FAIL record  +0.424  0.000   +0.053  0         0    1,435,488 (66.51 mW)
+record-12a   ba959c8  A whole, OPEN         +0.424  0.000   +0.053  0         0    1,434,160 (recorded)
 ===========  =======  ====================  ======  ======  ======  ========  ===  =========================
 
 Runs marked (tree) were made on the working tree before the flow was
@@ -94,7 +102,7 @@ attempts, the global router over the SRAMs, DRC), function.rst (bench,
 coverage, mutants), floorplan_check.rst (the floorplan check on route-2 and
 place-4, planted faults), corner.rst (place-4 to route-5e and signoff-a on the
 corner floorplan), cap_ratio.rst (extracted against estimated capacitance),
-power.rst (power-1, power-2), signoff_1_1.rst (route-7, signoff-11a, eco-b3, signoff-11b, record-11a and b, antenna-11a and b, ci-4), clock_tree.rst (tree-1 to tree-6), function.rst (mut-2), eco_route.rst (incremental routing on the routed database, eco-2 to eco-4),
+power.rst (power-1 to power-3), signoff_1_1.rst (route-7, signoff-11a, eco-b3, signoff-11b, record-11a and b, antenna-11a and b, ci-4; route-8, signoff-12a, eco-b4, signoff-12b, record-12a and b, ci-5), clock_tree.rst (tree-1 to tree-7, route-8), function.rst (mut-2), eco_route.rst (incremental routing on the routed database, eco-2 to eco-4),
 revision_b.rst (the trials, eco-b, eco-b2 and signoff-b), views.rst and
 release.rst (make signoff from a clean checkout, clean-1 to clean-4, and
 the release runs). The layout pictures are

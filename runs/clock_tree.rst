@@ -251,7 +251,25 @@ more about their mean (0.300 ns against 0.236 ns), within sign-off's
 0.5 ns. The flow takes buffers every 300 um (flow/cts.mk, which only the
 tree stage reads).
 
+Route-8 is the flow at commit 2abda3b with buffers every 300 um. Its tree
+stage gave the same tree report as trial d300, and its global routing the
+same timing. Sign-off puts its mean latency at 2.432 ns against 1.0's
+2.742 ns and route-7's 2.786 ns (signoff-12a, runs/signoff_1_1.rst), and
+the lists read the same way give (arrivals_route8.txt, with the units)::
+
+    list         registers    mean  latest  ungated   gated  (ns, slow corner)
+    r7-signoff        9642   2.924   3.387    2.980   2.909
+    r8-grt            9642   2.857   3.156    2.732   2.889
+    r8-signoff        9642   2.551   3.015    2.595   2.540
+    1.0-signoff       9640   2.878   3.259    2.951   2.842
+
+Every unit's registers arrive earlier than in 1.0 and in route-7. The
+gating checks have at least +1.215 ns with sign-off's slow-corner
+extraction on route-8's final database and on revision B's
+(gates_signoff_12a.txt, gates_signoff_12b.txt), against +1.568 ns on
+route-7; the least is still the FIR output gate of channel 1.
+
 runs/clock_tree holds the tree reports of 1.0 (tree_1_0.txt), v6
 (trial_v6.txt), tree-2 (tree_1_1_spacing100.txt), tree-3 (tree_1_1.txt),
-tree-4 (tree_4.txt), tree-5 (tree_5.txt), tree-6 (tree_6.txt), t3 (trial_t3.txt), d300 and d400 (trial_d300.txt, trial_d400.txt), and the summary of the clock arrival lists of tree-7 (arrivals_tree7.txt). The trial databases were not kept in the
+tree-4 (tree_4.txt), tree-5 (tree_5.txt), tree-6 (tree_6.txt), t3 (trial_t3.txt), d300 and d400 (trial_d300.txt, trial_d400.txt), the summaries of the clock arrival lists of tree-7 and route-8 (arrivals_tree7.txt, arrivals_route8.txt), and the gate enables at sign-off extraction of route-7 and route-8 (gates_signoff_11a.txt, gates_signoff_12a.txt, gates_signoff_12b.txt). The trial databases were not kept in the
 repository.

@@ -364,3 +364,26 @@ The estimate of this section's first part (gating 18 to 23 mW, smaller
 tree buffers 18 to 28 mW) is met in sum: the clock network fell by
 40.1 mW. The clock-pin figure still rests on OpenSTA's reading of the
 flip-flop's default internal-power group, as for 1.0.
+
+Release 1.1 on the 300 um tree (power-3)
+----------------------------------------
+
+``make power-report`` on the sign-off folder of signoff-12a (route-8,
+buffers every 300 um, runs/signoff_1_1.rst) gives 66.5054 mW from the
+sign-off; report_power's total is 0.0046% under it. runs/power_3/summary.txt
+is the full output.
+
+======================================  ==========  ==========
+Part, mW                                power-2     power-3
+======================================  ==========  ==========
+tree buffers and inverters              19.192      18.184
+clock gates                             0.258       0.258
+flip-flop clock pins                    18.625      18.625
+clock network                           38.076      37.067
+combinational                           17.490      17.372
+total (sign-off)                        67.654      66.505
+======================================  ==========  ==========
+
+The tree holds 2,515 sg13g2_buf_8 against 2,643, and its buffers and
+inverters take 1.0 mW less. The flip-flops' clock pins and the gates are
+unchanged, since the RTL is the same.

@@ -1,5 +1,103 @@
-Release 1.1 layout and sign-off (route-7, signoff-11a, eco-b3, signoff-11b, record-11a)
-=======================================================================================
+Release 1.1 layout and sign-off (route-7, route-8 and their sign-off runs)
+==========================================================================
+
+Route-8 (buffers every 300 um): signoff-12a, eco-b4, signoff-12b
+----------------------------------------------------------------
+
+Route-8 is ``make signoff`` in the main build at commit 2abda3b, whose
+only change to the flow is the tree builder's buffer spacing, 300 um where
+route-7 had 200 um (runs/clock_tree.rst, tree-7). The stamps reran the flow
+from synthesis, since the settings moved out of flow/config.mk; synthesis
+and placement came out byte for byte as route-7's. The tree stage added 5
+hold buffers (route-7: 139), global routing left no overflow with setup at
++0.029 ns and hold at +0.102 ns, detailed routing ended with no violation,
+and the timing ECO found setup at +0.424 ns and hold at +0.048 ns before
+it and added 12 buffers, moved 1 cell and resized 2 for 7 fanout and 1
+capacitance violations. The whole ``make signoff`` took 119 minutes. The
+layout picture runs/route_1_1.png is route-8's.
+
+Revision A's whole sign-off (signoff-12a, 7 cores) passes every check but
+two, as on route-7::
+
+    FAIL  record       15 of 16 items passed, 0 s
+            fail excepted_endpoints: 13468, recorded as 13470 (within 0.02)
+    SIGNOFF FAIL nbfe (not signed off): 28 passed; failed: record; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The recorded figures are route-7's, and all but the count of excepted
+endpoints lie within their tolerance. Mutants stays open with the same
+draw (24 of 30, 16 of 20). ``make checks`` passed (scan shift 12 passed,
+reset 4 passed, floorplan, TopMetal2).
+
+Revision B's unchanged ECO script on route-8's final database (eco-b4)
+added 71 cells and moved none; sign-off counts 71 ECO cells. Its own
+repair, on placement wires with every cell but the changed ones held,
+read -0.133 ns at the enable of channel 1's FIR output gate and left it;
+with sign-off's extraction that enable has +1.215 ns on B's final database
+(runs/clock_tree/gates_signoff_12b.txt). B's whole sign-off (signoff-12b)
+ends the same way, frozen included::
+
+    FAIL  record       16 of 17 items passed, 0 s
+            fail excepted_endpoints: 13468, recorded as 13470 (within 0.02)
+    SIGNOFF FAIL nbfe_b (not signed off): 29 passed; failed: record; open: mutants; not applicable: rebuilt, levels, faults
+
+``make checks-b`` passed (scan shift 12 passed, reset 4 passed,
+floorplan in B's mode, TopMetal2). B's budgets hold on route-8's tree: the
+worst demodulator output has +1.332 ns at the slow corner (route-7:
++1.442 ns, 1.0: +1.330 ns), and the slack check, which times every grant
+input against its 55% budget, passed. On A the worst output is pt_out[50]
+with +1.548 ns (route-7: +1.748 ns, 1.0: +2.153 ns). These are sign-off's
+output_setup items of its slack check.
+
+=====================================  ===============  ================  ================
+Figure (sign-off's report)             1.0, release-4a  route-7, 11a      route-8, 12a
+=====================================  ===============  ================  ================
+power, workload at typical             107.96 mW        67.65 mW          66.51 mW
+clock network group                    45.81 mW         19.45 mW          18.44 mW
+setup slack, func, slow                +0.278 ns        +0.320 ns         +0.424 ns
+scan-mode setup slack, slow            +0.755 ns        +1.883 ns         +1.862 ns
+hold slack, fast                       +0.029 ns        +0.037 ns         +0.053 ns
+insertion delay, core_clk, slow        2.742 ns         2.786 ns          2.432 ns
+clock skew                             0.652 ns         0.771 ns          0.760 ns
+port skew (limit 0.5 ns)               0.192 ns         0.257 ns          0.220 ns
+clock-pin slew at typical (limit 150)  111 ps           130 ps            134 ps
+placed cells                           100,314          92,105            91,631
+cell area                              1,541,946 um2    1,443,362 um2     1,434,160 um2
+utilization after routing              57.8%            55.4%             55.2%
+wire length                            4,947,977 um     4,711,991 um      4,703,203 um
+static IR drop, VDD                    0.058%           0.037%            0.043%
+DRC markers                            0                0                 0
+B: ECO cells, power                    67, 107.96 mW    71, 67.66 mW      71, 66.51 mW
+=====================================  ===============  ================  ================
+
+The insertion delay is now 0.310 ns shorter than 1.0's, which meets the
+plan, and the port registers' skew is back to within 0.03 ns of 1.0's.
+
+``signoff run signoff/nbfe.toml -j 7 --record --out
+build/signoff/record-12a``, a whole run on route-8's database beside
+``make drc-extra-a``, wrote A's 14 figures into runs/signoff.csv and ends::
+
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN nbfe (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+Against route-7's recorded figures the timed endpoints fell from 53,677 to
+53,676 and the excepted ones from 13,470 to 13,468, with the same 14
+exceptions; the cause of the difference of two was not traced.
+``signoff run signoff/nbfe_b.toml -j 7 --record --out
+build/signoff/record-12b`` then recorded B's 15 figures (the ECO's 71 cells
+among them) and ends::
+
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN nbfe_b (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+
+CI (ci-5)
+---------
+
+``make ci`` in a clean clone of commit 282c9d9 with an empty build folder
+and its own HOME passed in 14 minutes 22 seconds.
+The apt step of .ci/run was not part of this run.
+
+Route-7 (buffers every 200 um)
+------------------------------
 
 Route-7 is ``make signoff`` at commit 660321f's flow with the post-tree
 hook of the next commit, in the main build: the tree of tree-6, global

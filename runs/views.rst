@@ -83,3 +83,16 @@ The check does not compare the models' figures with sign-off's timing, and
 it reads the GDS only for its hash. The models list VDD and VSS as plain
 inputs without arcs, as OpenROAD writes them. The views were not read into
 a chip-level flow.
+
+Release 1.1 views (views-5)
+---------------------------
+
+``make views`` on route-8's final database and on eco-b4's (commit
+2abda3b's flow), beside the record run of revision B, built both revisions'
+views in 8 minutes, and the view check passed on each with the same
+counts as 1.0's: 473 ports and 717 arcs at each corner, 217 output arcs in
+corner order, the LEF pins on their edges and the SPEF capacitance falling
+from slow (843.8 pF for A, 846.3 pF for B) to typical to fast. The check
+names the verdict of the sign-off run that judged each database, and both
+were SIGNOFF FAIL (signoff-12a and signoff-12b: record and mutants), so
+these views come from databases that are not signed off.

@@ -13,7 +13,7 @@ routed database that moves the demodulator stream to the south edge.
 
 ![routed layout of revision A, route-5e](runs/route.png)
 
-![routed layout of release 1.1's revision A, route-7](runs/route_1_1.png)
+![routed layout of release 1.1's revision A, route-8](runs/route_1_1.png)
 
 The specification is doc/plan.rst, the port and register reference
 doc/interface.rst, the review table doc/design_review.rst and what chip
@@ -29,10 +29,12 @@ now holds one row, 1.1's mutants check.
 
 Release 1.1, power recovery, is **in progress and not signed off**. Its
 RTL gates the enabled register banks behind 106 new clock gates, and its
-flow builds the clock tree from sg13g2_buf_8 with buffers every 200 um,
+flow builds the clock tree from sg13g2_buf_8 with buffers every 300 um,
 leaf clusters within 60 um and no clock driver over eight loads. Both
 changes rest on run power-1 (runs/power.rst): the clock network took
-78.1 mW of 1.0's 107.96 mW. What stands for 1.1:
+78.1 mW of 1.0's 107.96 mW. What stands for 1.1, from the runs on commit
+2abda3b's flow (route-8, signoff-12a and 12b, record-12a and 12b,
+runs/signoff_1_1.rst):
 
 - The unit benches and the locked top-level bench pass on 1.1's RTL (263
   sample pairs per kcycle), and so does coverage.
@@ -40,43 +42,40 @@ changes rest on run power-1 (runs/power.rst): the clock network took
   changed RTL moved its draw, and 24 of 30 mutants over all modules are
   caught (bar 26, run mut-2, runs/function.rst). The unit benches catch
   all but three survivors, which change nothing an output can show, but
-  they do not count for the check. It stands in signoff/pending.
-- The tree is built and routed (runs/clock_tree.rst, tree-6 and grt-5):
-  mean register latency 3.12 ns against 1.0's 3.18 ns and port registers
-  within 0.236 ns of their mean (1.0: 0.221 ns), read the same way at the
-  slow corner with placement wires; gating checks +1.85 ns at placement,
-  +0.64 ns after the tree, +1.31 ns at global route.
-- Revision A of 1.1 is routed and its timing ECO done (route-7), and its
-  whole sign-off (signoff-11a, runs/signoff_1_1.rst) passes every check
-  but two: **record**, because runs/signoff.csv still holds 1.0's figures
-  and 1.1 has not been recorded yet, and **mutants**, open as above. The
-  verdict is SIGNOFF FAIL nbfe (28 passed; failed: record; open:
-  mutants). `make checks` passed on it.
+  they do not count for the check. It stands in signoff/pending, and it is
+  the one check between 1.1 and SIGNOFF PASS.
+- Revision A of 1.1 is routed and its timing ECO done (route-8, commit
+  2abda3b). Its whole sign-off (signoff-12a) passes every check but record
+  and mutants: SIGNOFF FAIL nbfe (28 passed; failed: record, whose one
+  miss is the count of excepted endpoints, 13,468 against route-7's
+  recorded 13,470; open: mutants). The figures were then recorded with a
+  whole `--record` run on the same database: record-12a ends SIGNOFF OPEN
+  nbfe (28 passed, open: mutants).
 - Sign-off's power figure on the workload at the typical corner is
-  **67.65 mW** against 1.0's 107.96 mW (37.3% lower, target 86.0 mW):
-  clock network 19.45 mW (45.81), sequential 29.91 mW (43.09),
-  combinational 17.49 mW (18.26), SRAMs 0.80 mW. Setup slack is
-  +0.320 ns, hold +0.037 ns.
-- Open against the plan: the insertion delay at sign-off is 2.786 ns,
-  0.044 ns longer than 1.0's 2.742 ns (it read 0.066 ns shorter right
-  after the tree with placement wires). Port skew is 0.257 ns (1.0: 0.192,
-  limit 0.5).
-- Both revisions' figures are recorded in runs/signoff.csv by whole runs
-  with `--record` on the same databases: record-11a ends SIGNOFF OPEN
-  nbfe (28 passed, open: mutants) and record-11b SIGNOFF OPEN nbfe_b (29
-  passed, open: mutants). With the figures recorded, mutants is the one
-  item between 1.1 and SIGNOFF PASS. A stricter reading of the kit's
-  antenna deck finds no marker on either layout, where 1.0 had one net at
-  204.7 (runs/signoff_1_1.rst). `make ci` passed in a clean clone of
-  5509bb3 (ci-4).
+  **66.51 mW** against 1.0's 107.96 mW (38.4% lower, target 86.0 mW):
+  clock network group 18.44 mW (1.0: 45.81), sequential 29.89 mW (43.09),
+  combinational 17.37 mW (18.26), SRAMs 0.80 mW (run power-3). Setup
+  slack is +0.424 ns, hold +0.053 ns.
+- The insertion delay at sign-off is **2.432 ns**, 0.310 ns shorter than
+  1.0's 2.742 ns, and port skew 0.220 ns (1.0: 0.192, limit 0.5). With
+  buffers every 200 um (route-7, commit 660321f) it had been 2.786 ns,
+  0.044 ns longer than 1.0's, which the plan does not allow; trials read
+  with global-route wires, which rank trees as sign-off does, led to the
+  300 um spacing (runs/clock_tree.rst, tree-7). The gating checks have at
+  least +1.215 ns at sign-off extraction.
+- Revision B of 1.1, built by its unchanged ECO script on route-8's final
+  database in the same `make signoff` (eco-b4: 71 cells added, 0 moved),
+  passes every check of its whole sign-off (signoff-12b) but record and
+  mutants, frozen included, with the same record miss: SIGNOFF FAIL nbfe_b
+  (29 passed; failed: record; open: mutants). record-12b then recorded B's figures and ends
+  SIGNOFF OPEN nbfe_b (29 passed, open: mutants). `make checks` and
+  `make checks-b` passed. B's worst demodulator output has +1.332 ns
+  against its 52% budget (1.0: +1.330 ns).
+- `make ci` passed in a clean clone of 282c9d9 in 14 min 22 s (ci-5); the
+  later commits change the tree's spacing, scripts that only report, and
+  documents.
 - Not run for 1.1 yet: `make signoff` from a clean checkout, the
-  `--release` runs, `make views` and `make drc-extra`.
-- Revision B of 1.1, built by its unchanged ECO script on that database
-  in the same `make signoff` (eco-b3: 71 cells added, 0 moved), passes
-  every check of its whole sign-off (signoff-11b) but record and mutants,
-  frozen included: SIGNOFF FAIL nbfe_b (29 passed; failed: record; open:
-  mutants). `make checks-b` passed. Its worst demodulator output has
-  +1.442 ns against its 52% budget (1.0: +1.330 ns).
+  `--release` runs, `make views` and `make drc-extra`. DRCEXTRA
 
 Release 1.0 stays buildable from commit 209489f.
 
@@ -105,22 +104,23 @@ release-a and release-b at commit deb6136, and clean-4 gave the same
 setup, hold, power, port skew, IR drop and ECO figures. The records are
 runs/corner.rst (A), runs/revision_b.rst (B) and runs/release.rst.
 
-| Target | Specification | Revision A (release-4a, 209489f) | Revision B (release-4b, 209489f) | Revision A 1.1 (signoff-11a, not signed off) |
+| Target | Specification | Revision A (release-4a, 209489f) | Revision B (release-4b, 209489f) | Revision A 1.1 (signoff-12a, 2abda3b, not signed off) |
 |---|---|---|---|---|
-| core clock | 117.5 MHz (8.51 ns), ring 25 MHz | setup +0.278 ns (func, slow, extracted); scan shift +3.240 ns | +0.278 ns; scan shift +3.240 ns | +0.320 ns; scan shift +1.883 ns |
-| hold | no negative slack, fast corner too | +0.029 ns (fast), both modes | +0.029 ns | +0.037 ns (fast) |
-| pass-through budget | 50% (4.26 ns) each side | pt_out +2.153 ns, the worst output | met; every output at least +1.330 ns | met (sign-off slack passed) |
+| core clock | 117.5 MHz (8.51 ns), ring 25 MHz | setup +0.278 ns (func, slow, extracted); scan shift +3.240 ns | +0.278 ns; scan shift +3.240 ns | +0.424 ns; scan shift +1.862 ns |
+| hold | no negative slack, fast corner too | +0.029 ns (fast), both modes | +0.029 ns | +0.053 ns (fast) |
+| pass-through budget | 50% (4.26 ns) each side | pt_out +2.153 ns, the worst output | met; every output at least +1.330 ns | pt_out +1.548 ns, the worst output |
 | demodulator budget | A 40% (3.40 ns), B 52% (4.43 ns) | met; every output at least +2.153 ns | +1.330 ns (demod_tlast) | met |
 | grant input budget | A 45%, B 55% (4.68 ns) | met; every register input at least +0.278 ns | met; at least +0.278 ns | met |
 | slew, capacitance, fanout | Liberty and SDC limits | none over (worst 0.572 ns, 288.9 fF) | none over | none over |
-| port skew | sign-off's limit 0.5 ns | 0.192 ns (core_clk, slow) | 0.192 ns | 0.257 ns |
+| insertion delay | 1.1 not longer than 1.0 (the plan) | 2.742 ns (core_clk, slow, mean) | 2.742 ns | 2.432 ns |
+| port skew | sign-off's limit 0.5 ns | 0.192 ns (core_clk, slow) | 0.192 ns | 0.220 ns |
 | sustained input | one sample pair per 3.8 cycles (263 a kcycle) | 263 | 263 | 263 |
-| cells | about 32,000 planned, re-planned to 64,000 (doc/plan.rst, Size) | 80,145 logic cells synthesized, 100,314 placed | 100,417 placed | 71,092 logic cells synthesized, 92,105 placed |
-| ECO size | at most 1,000 cells added or moved | | 67 added, 0 moved | B: 71 added, 0 moved (signoff-11b) |
+| cells | about 32,000 planned, re-planned to 64,000 (doc/plan.rst, Size) | 80,145 logic cells synthesized, 100,314 placed, 1,541,946 um2 | 100,417 placed | 71,092 logic cells synthesized, 91,631 placed, 1,434,160 um2 |
+| ECO size | at most 1,000 cells added or moved | | 67 added, 0 moved | B: 71 added, 0 moved (signoff-12b) |
 | outline | about 3:2, die 4,410,000 to 4,499,000 um2 | 2,571.84 x 1,732.50 um (4,455,713 um2, 1.48:1) | the same | the same |
-| utilization | 48% at the start | 57.8% after routing, macros included | 57.8% | 46.2% at the start, 55.4% after routing |
-| static IR drop | 3% per rail | 0.058% VDD, 0.053% VSS | passed | 0.037% VDD |
-| power | workload at the typical corner; 1.1's target 86.0 mW | 108.0 mW (107.96) | 108.0 mW | **67.65 mW**, target 86.0 mW |
+| utilization | 48% at the start | 57.8% after routing, macros included | 57.8% | 46.2% at the start, 55.2% after routing |
+| static IR drop | 3% per rail | 0.058% VDD, 0.053% VSS | passed | 0.043% VDD |
+| power | workload at the typical corner; 1.1's target 86.0 mW | 108.0 mW (107.96) | 108.0 mW | **66.51 mW**, target 86.0 mW (power-3) |
 | layers | signals Metal1 to Metal5, TopMetal2 free | no net above Metal5, no shape on TopMetal2 | the same | the same |
 | DRC | clean, no waiver | 0 (590 rules of the main deck; with the kit's extra rules 0 in clean-2 and drc-extra-a; density not in sign-off, see below) | 0 (with the extra rules 0 in clean-3b) | 0 (main deck) |
 | LVS | clean | passed | passed | passed |
