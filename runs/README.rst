@@ -86,6 +86,8 @@ power-3      2abda3b  power of 1.1, 300 um  n/a     n/a     n/a     n/a       n/
 eco-b4       2abda3b  B ECO on route-8      +0.424  0.000   +0.053  0         0    1,435,488 (71 added, 0 moved)
 signoff-12b  2abda3b  B whole, FAIL record  +0.424  0.000   +0.053  0         0    1,435,488 (66.51 mW)
 record-12a   ba959c8  A whole, OPEN         +0.424  0.000   +0.053  0         0    1,434,160 (recorded)
+record-12b   ba959c8  B whole, OPEN         +0.424  0.000   +0.053  0         0    1,435,488 (recorded)
+views-5      ba959c8  views of A and B      n/a     n/a     n/a     n/a       n/a  n/a (view check passed)
 ===========  =======  ====================  ======  ======  ======  ========  ===  =========================
 
 Runs marked (tree) were made on the working tree before the flow was

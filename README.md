@@ -74,8 +74,12 @@ runs/signoff_1_1.rst):
 - `make ci` passed in a clean clone of 282c9d9 in 14 min 22 s (ci-5); the
   later commits change the tree's spacing, scripts that only report, and
   documents.
+- `make views` built both revisions' views from route-8's and eco-b4's
+  databases, and the view check passed on each (views-5,
+  runs/views.rst); they come from databases that are not signed off.
 - Not run for 1.1 yet: `make signoff` from a clean checkout, the
-  `--release` runs, `make views` and `make drc-extra`. DRCEXTRA
+  `--release` runs and `make drc-extra-b`. `make drc-extra-a` on route-8's
+  layout is running as this is written.
 
 Release 1.0 stays buildable from commit 209489f.
 
