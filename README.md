@@ -77,9 +77,15 @@ runs/signoff_1_1.rst):
 - `make views` built both revisions' views from route-8's and eco-b4's
   databases, and the view check passed on each (views-5,
   runs/views.rst); they come from databases that are not signed off.
-- Not run for 1.1 yet: `make signoff` from a clean checkout, the
-  `--release` runs and `make drc-extra-b`. `make drc-extra-a` on route-8's
-  layout is running as this is written.
+- The release runs on the same databases, `signoff run signoff/nbfe.toml
+  --release` (release-12a) and the same for nbfe_b (release-12b), fail
+  mutants alone, since a release allows nothing open: SIGNOFF FAIL nbfe
+  (29 passed; failed: mutants) and SIGNOFF FAIL nbfe_b (30 passed; failed:
+  mutants). The stricter antenna reading finds no marker on route-8's
+  layouts of either revision (antenna-12a, antenna-12b).
+- Not run for 1.1 yet: `make signoff` from a clean checkout and `make
+  drc-extra-b`; `make drc-extra-a` on route-8's layout (drc-extra-12a)
+  has no result yet.
 
 Release 1.0 stays buildable from commit 209489f.
 
