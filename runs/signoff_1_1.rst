@@ -115,6 +115,16 @@ marker on either (runs/antenna_1_1/a12_summary.txt, b12_summary.txt)::
 
     markers 0, over 200: 0
 
+Extra DRC rules on route-8 (drcx-12a, stopped)
+----------------------------------------------
+
+``make drc-extra-a SIGNOFF_CORES=4`` on route-8's final GDS ran beside the
+record, view and release runs and was stopped after 3 hours 19 minutes,
+with one KLayout rule set (extra4) still running, so sign-off gave no
+verdict. In 1.0 the same run took 2 hours 53 minutes alone
+(drc-extra-a). Neither revision of 1.1 has a result with the kit's extra
+rules.
+
 CI (ci-5)
 ---------
 

@@ -84,8 +84,9 @@ runs/signoff_1_1.rst):
   mutants). The stricter antenna reading finds no marker on route-8's
   layouts of either revision (antenna-12a, antenna-12b).
 - Not run for 1.1 yet: `make signoff` from a clean checkout and `make
-  drc-extra-b`; `make drc-extra-a` on route-8's layout (drc-extra-12a)
-  has no result yet.
+  drc-extra-b`. `make drc-extra-a` on route-8's layout (drcx-12a)
+  was stopped after 3 hours 19 minutes with one of its rule sets (extra4)
+  unfinished, so it gave no verdict.
 
 Release 1.0 stays buildable from commit 209489f.
 
