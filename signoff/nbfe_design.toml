@@ -86,20 +86,18 @@ reason = "each side's view of the other reset returns through a two-stage synchr
 
 # mutants
 # No module is kept out of the draw, since a [[mutants.keep]] entry would take every mutant of its module with it.
-# Four survivors of the default draw change no port in any mode, and sign-off's own proof of each ran out of time.
-# The read multiplexer's match for ERROR stuck at 1 changes read_value only at unmapped addresses. The ring frame
-# loads that value into result_data but shows result_data only under status 0x00, so an unmapped read still
-# returns zero data.
-# The '!rst_n' term of the register file's clock-gate enable stuck at 1 lets the clock run in every cycle. With no
-# write, status pulse or reset present, every register's next state is its present value.
-# The '~slot_first' term of channel 0's useful_start stuck at 1 needs a slot start before symbol 7 has been
-# counted, which only a strobe earlier than the interface allows can cause. theta is then loaded again at the
-# first useful beat of symbol 0, before any sym_done reads it.
-# Bit 0 of the address that channel 1's accumulator buffers behind a blocked port, stuck at 1, needs a push while
-# the buffer holds a write and a READ or ADD takes the port. The combiner's WRITE and ADD requests are at least four
-# cycles apart, the cycle of each REWRITE's WRITE and the cycle after each ADD leave the port free, and STORE and
-# DMRS jobs read nothing, so a buffered write always reaches the port before the next push. The accumulator's unit
-# bench and its proof, which allow the full rate rule, catch this mutant.
+# The second top-level bench compares every resource element with its own bit-exact model of the datapath, and
+# checks the register map after each error flag, a mixer driven into saturation and a channel stopped mid-stream.
+# Sign-off counts it here but not at a release, where the locked bench alone binds.
+# Two survivors of the draw over all modules stay. Accumulator 0's write-buffer entry 1 fills only when a push meets
+# a blocked port while entry 0 is full, and the combiner issues at most one port read and one WRITE or ADD in four
+# cycles, so that entry is never loaded from the ports; the sets unit bench reaches it at the full rate rule. The
+# other changes only a clock gate's test enable under test_mode and scan_en, which [[inserted]] holds at 0.
+[[extra_bench]]
+top = "nbfe_extra_tb"
+files = ["tb/nbfe_tb_pkg.sv", "tests/top/nbfe_extra_pkg.sv", "tests/top/nbfe_extra_tb.sv"]
+plusargs = ["+test=registers +seed=1", "+test=saturation +seed=1", "+test=restart +seed=1", "+test=grid_3k75 +seed=1"]
+timescale = "1ns/1ps"
 
 # The kit's extra DRC rules (latch-up and the maximal rule set) take about 3 hours per revision on one core each
 # and 2 to 6 GB per KLayout job; with them a whole run of both revisions does not fit one working day on a 48 GB
