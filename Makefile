@@ -3,7 +3,7 @@ BUILD       := build
 CONFIG      := signoff/nbfe.toml
 UNIT_BENCHES = $(sort $(dir $(wildcard tests/unit/*/Makefile)))
 
-.PHONY: power-report drc-extra drc-extra-a drc-extra-b all model unit bench mutants early check-floorplan check-scan check-reset check-final-floorplan checks ci signoff release clean
+.PHONY: bench-faults power-report drc-extra drc-extra-a drc-extra-b all model unit bench mutants early check-floorplan check-scan check-reset check-final-floorplan checks ci signoff release clean
 
 all: model unit bench
 
@@ -24,6 +24,9 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
 
+bench-faults:
+	$(MAKE) -C tests/top faults
+
 include flow/flow.mk
 include eco/eco.mk
 include flow/views.mk
@@ -34,7 +37,7 @@ early: global-place
 check-floorplan: place
 	$(FLOORPLAN_CHECK)
 
-ci: model unit mutants ci-place early
+ci: model unit bench-faults mutants ci-place early
 
 # the project's own checks on the final layout, for what the sign-off command does not measure
 

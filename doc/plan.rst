@@ -333,6 +333,15 @@ Its stimulus is generated from the SC-FDMA signal definition of TS 36.211
 not from the model. It checks the demodulator stream end to end, the grants,
 the ring, each reset alone and together, and the throughput figure.
 
+A second top-level bench (tests/top) drives the same ports and predicts every
+resource element with its own bit-exact model of the datapath, written from
+the unit documents' arithmetic, so it compares each RE exactly where the first
+bench holds phase and magnitude to a tolerance. Its four runs read every
+register after each error flag, drive the mixer into saturation, stop a
+channel mid-stream, and run the 256-point FFT beside 15 kHz sets. Sign-off
+counts it for coverage and mutants, and at a release the first bench alone
+binds.
+
 RTL freeze
 ----------
 

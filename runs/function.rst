@@ -192,3 +192,94 @@ Mutant    Unit bench failure
 92        fft (new): order_256, job of channel 0 started out of deadline
           order
 ========  ==================================================================
+
+Proof time (mut-3)
+------------------
+
+Sign-off's proofs of 1.0's draw had replaced three control mutants as
+equivalent, and on the gated RTL none of them finished. A copy of
+signoff/nbfe.toml in build/ with ``patience = 16`` instead of 4 ran the same
+function checks (``--only lock,design,bench,coverage,mutants -j 4 --out
+build/signoff/mut-3``) at commit 7fbd1c0. It gave the same verdicts, 24 of
+30 and 16 of 20, with the same survivors. The proof commands still carry a
+CPU limit of 20 s, and the analysis that sets aside a change seen only under
+a clock gate's test pin found mutant 21 spreading past the gate in frame 15,
+so more time does not answer any survivor.
+
+Second top-level bench (mut-4)
+------------------------------
+
+tests/top/nbfe_extra_tb.sv drives the block at its ports only and predicts
+every resource element with its own bit-exact model of the datapath
+(tests/top/nbfe_extra_pkg.sv, written from the arithmetic in the channel, FFT
+and combiner unit documents), so it compares each RE exactly where the
+locked bench holds phase and magnitude to a tolerance. Sign-off runs it as
+``[[extra_bench]]`` (signoff/nbfe_design.toml), which counts for coverage
+and mutants but not at a release, where the locked bench alone binds.
+
+============  =========================================================  ======
+Run           What it checks                                             Wall
+============  =========================================================  ======
+registers     reset value of every register, unmapped addresses, field   0.2 s
+              masks, bad op codes, hop and done frames, refused and
+              dropped grants, the error and set counters, every register
+              read again after the error flags are set
+saturation    one-slot 72-tone sets on both channels, channel 1's mixer  1.0 s
+              driven to -32,760 and a tone clipped at full scale
+restart       channel 1 stopped mid-stream and restarted on 15 kHz, a    1.7 s
+              two-transmission set on channel 0, random demod_tready
+grid_3k75     channel 0 on 3.75 kHz with the 256-point FFT beside two    2.0 s
+              sets on channel 1, beats exactly three cycles apart
+============  =========================================================  ======
+
+Every run also holds pt_out to pt_in two cycles earlier, the demodulator
+stream's hold rule, the outputs that reset must keep low, stray ring bytes
+and the set and error counters at the end.
+
+``make bench-faults`` (tests/top/faults.py and tests/top/Makefile) builds a
+copy of the bench in which ``+fault=N`` makes one of 44 expectations wrong,
+and requires every such run to fail and the four unchanged runs to pass. It
+ends ``48 runs, 0 not as expected``. Its first version took the simulator's
+closing report for the run's last line, and it failed on the four clean runs
+(``48 runs, 4 not as expected``) until it read the last BENCH line.
+
+``signoff run signoff/nbfe.toml --only lock,design,bench,coverage,mutants -j 2
+--out build/signoff/mut-4`` at commit bf13394:
+
+::
+
+    PASS  bench        16 of 16 items passed, 228 s
+    PASS  coverage     3 of 3 items passed, 237 s
+    PASS  mutants      2 of 2 items passed, 1458 s
+            note: all: 80.0% by the design's own bench alone, which is what binds at a release
+            note: control: 80.0% by the design's own bench alone, which is what binds at a release
+
+Coverage rises to 99.20% of lines and 98.87% of branches (the locked bench
+alone: 99.20% and 98.44%), since the mixer's saturation arms are now reached.
+
+=====================  ========================  ========================
+Draw                   Locked bench (mut-2)      Both benches (mut-4)
+=====================  ========================  ========================
+all modules (bar 26)   24 of 30                  28 of 30
+control logic (bar 14) 16 of 20                  16 of 20
+=====================  ========================  ========================
+
+Mutant 4 is caught by registers (``read of 00 gave 4e424675, expected
+4e424645``, once an overrun flag is set), 26 by saturation (38 of 432 REs
+differ), 25 by every run but registers, and 3 by restart (53 of 360 REs).
+The catch of mutant 3 needs the stop to land while the front pipe holds a
+beat and the decimator is idle. On a scratch copy of the channel with the
+change applied it held for stops within about six beats of the run's own, so
+a change to that run's timing can lose it.
+Two survivors stay over all modules. Mutant 18 sits in accumulator 0's
+write-buffer entry 1, which fills only when a push meets a blocked port while
+entry 0 is full. The combiner issues at most one port read and one WRITE or
+ADD in four cycles, so the entry is never loaded from the ports, and the
+same holds for the lines of rtl/nbfe_accumulator.sv that coverage lists as
+unreached. The sets unit bench reaches it at the full rate rule. Mutant 21
+changes a clock gate's test enable alone, which shows only with test_mode
+and scan_en high.
+
+At a release only the locked bench counts, so ``signoff run --release``
+still fails mutants with 24 of 30 over all modules. The locked bench is
+release 1.0's, and it cannot take these runs.
