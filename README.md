@@ -223,9 +223,10 @@ Python 3, KLayout and the IHP SG13G2 kit in $PDK_ROOT/ihp-sg13g2.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model, unit benches, sign-off's lock, design, bench, coverage and mutants, the flow through global placement with its checks, and `signoff run --early` |
+| `make ci` | the test command: model, unit benches, the second bench's planted faults, sign-off's lock, design, bench, coverage and mutants, the flow through global placement with its checks, and `signoff run --early` |
 | `make unit` | unit benches against the C model |
-| `make bench` | the top-level bench through sign-off |
+| `make bench` | the locked top-level bench through sign-off |
+| `make bench-faults` | the second top-level bench (tests/top) with each of its expectations made wrong in turn; every such run must fail |
 | `make place`, `make cts`, `make route`, `make final` | the flow by stage; each stage is redone when the content of its inputs changes, at its own pinned thread count |
 | `make timing-eco` | the last timing and electrical repairs on the final database, routed incrementally, in build/flow/results/nbfe/eco |
 | `make signoff` | the flow to GDS and the timing ECO; revision A's whole sign-off and `make checks`, with revision B's ECO beside them (log in build/eco-b.log); then B's whole sign-off and `make checks-b`; each sign-off on 7 cores (SIGNOFF_CORES), with the kit's main DRC rules as at a release |
