@@ -95,6 +95,12 @@ antenna-12b  9c53b0f  strict antenna, B     n/a     n/a     n/a     n/a       0 
 drcx-12a     9c53b0f  drc with extra rules  n/a     n/a     n/a     n/a       n/a  n/a (stopped, extra4 unfinished)
 mut-3        7fbd1c0  function checks       n/a     n/a     n/a     n/a       n/a  n/a (patience 16, 24 of 30)
 mut-4        bf13394  function checks       n/a     n/a     n/a     n/a       n/a  n/a (two benches, 28 of 30)
+clean-5      bf13394  make signoff, A PASS  +0.424  0.000   +0.053  0         0    1,434,160 (equal to route-8)
+release-13a  bf13394  A release, FAIL       +0.424  0.000   +0.053  0         0    1,434,160 (mutants only)
+release-13b  bf13394  B release, FAIL       +0.424  0.000   +0.053  0         0    1,435,488 (mutants only)
+drcx-13a     7fbd1c0  drc with extra rules  n/a     n/a     n/a     n/a       0    n/a (862 rules)
+drcx-13b     7fbd1c0  drc with extra rules  n/a     n/a     n/a     n/a       0    n/a (862 rules)
+ci-6         fa388f7  make ci               n/a     n/a     n/a     n/a       n/a  n/a (passed, 31 min, busy)
 ===========  =======  ====================  ======  ======  ======  ========  ===  =========================
 
 Runs marked (tree) were made on the working tree before the flow was
@@ -111,7 +117,7 @@ attempts, the global router over the SRAMs, DRC), function.rst (bench,
 coverage, mutants), floorplan_check.rst (the floorplan check on route-2 and
 place-4, planted faults), corner.rst (place-4 to route-5e and signoff-a on the
 corner floorplan), cap_ratio.rst (extracted against estimated capacitance),
-power.rst (power-1 to power-3), signoff_1_1.rst (route-7, signoff-11a, eco-b3, signoff-11b, record-11a and b, antenna-11a and b, ci-4; route-8, signoff-12a, eco-b4, signoff-12b, record-12a and b, release-12a and b, antenna-12a and b, drcx-12a, ci-5), clock_tree.rst (tree-1 to tree-7, route-8), function.rst (mut-2 to mut-4), eco_route.rst (incremental routing on the routed database, eco-2 to eco-4),
+power.rst (power-1 to power-3), signoff_1_1.rst (route-7, signoff-11a, eco-b3, signoff-11b, record-11a and b, antenna-11a and b, ci-4; route-8, signoff-12a, eco-b4, signoff-12b, record-12a and b, release-12a and b, antenna-12a and b, drcx-12a, ci-5; clean-5, release-13a and b, drcx-13a and b, views-6, ci-6), clock_tree.rst (tree-1 to tree-7, route-8), function.rst (mut-2 to mut-4), eco_route.rst (incremental routing on the routed database, eco-2 to eco-4),
 revision_b.rst (the trials, eco-b, eco-b2 and signoff-b), views.rst and
 release.rst (make signoff from a clean checkout, clean-1 to clean-4, and
 the release runs). The layout pictures are

@@ -1,5 +1,84 @@
-Release 1.1 layout and sign-off (route-7, route-8 and their sign-off runs)
-==========================================================================
+Release 1.1 layout and sign-off (route-7, route-8, clean-5 and their sign-off runs)
+===================================================================================
+
+Release 1.1 at commit bf13394: clean-5, release-13a and 13b
+-----------------------------------------------------------
+
+Commit bf13394 adds the second top-level bench (runs/function.rst, mut-4)
+to the sign-off configuration and empties signoff/pending. ``make signoff``
+was started at that commit in a clean clone with an empty build folder
+(run clean-5) at 04:07:49. The flow to GDS and the timing ECO ended at
+about 05:50. Synthesis, global placement and the final database after the
+ECO came out byte for byte as route-8's (1_synth.v, 3_3_place_gp.odb,
+6_final.odb, 6_final.def, 6_final.v), and scripts/same_layout.py finds the
+final GDS the same as route-8's. A's whole sign-off then ends::
+
+    PASS  mutants      2 of 2 items passed, 2285 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS nbfe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The clone does not sit beside the locked limits, so sign-off found no lock
+to compare and gave lock as not applicable. The release runs below ran in
+the main checkout, where lock passes (0 of 8 locked files changed).
+Record passes against route-8's recorded figures, excepted endpoints among
+them (13,468). ``make checks`` passed: the floorplan check, TopMetal2 with no
+shape, the scan shift through 12 chains of 10,173 flip-flops and the
+four-state reset check.
+
+Revision B's ECO in the same run gave a final database equal to eco-b4's
+(6_final.odb, .def and .v byte for byte, the GDS by scripts/same_layout.py),
+and B's whole sign-off was running at this commit.
+
+Every figure of clean-5's report equals route-8's: setup +0.424 ns and
+hold +0.053 ns, 66.51 mW, insertion delay 2.432 ns, port skew 0.220 ns,
+91,631 placed cells in 1,434,160 um2. Coverage with both benches is 99.20%
+of lines and 98.87% of branches, and mutants 28 of 30 over all modules and
+16 of 20 in control logic.
+
+``signoff run signoff/nbfe.toml --release -j 5 --out
+build/signoff/release-13a`` and the same for nbfe_b (release-13b), in the
+main checkout at commit bf13394 on route-8's and eco-b4's databases, which
+equal clean-5's, end::
+
+    FAIL  mutants      1 of 2 items passed, 2367 s
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL nbfe (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+    FAIL  mutants      1 of 2 items passed, 2959 s
+    SIGNOFF FAIL nbfe_b (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+At a release only the design's own bench counts for mutants, and that bench
+is release 1.0's locked bench, which catches 24 of the 30 mutants drawn
+from 1.1's RTL (bar 26). The release bar is therefore not met on either
+revision, and every other check passes there, lock and record among them.
+
+Extra DRC rules (drcx-13a, drcx-13b)
+------------------------------------
+
+``make drc-extra-a SIGNOFF_CORES=4`` and ``make drc-extra-b
+SIGNOFF_CORES=4`` ran side by side in the main checkout at commit 7fbd1c0,
+on route-8's and eco-b4's final GDS, from 01:43. Each ran the main rule
+sets and the six extra ones, 862 KLayout rules, and no report holds a
+marker::
+
+    PASS  drc          3 of 3 items passed, 13561 s
+    PASS  drc          3 of 3 items passed, 13760 s
+
+Rule set extra0 ended at 04:05 and extra4 at 05:29, alone for its last
+hour and a half. Both GDS equal clean-5's (scripts/same_layout.py), and
+only the sign-off configuration, a bench and documents differ between
+7fbd1c0 and bf13394.
+
+CI (ci-6)
+---------
+
+``make ci`` in a clean clone of commit fa388f7 with an empty build folder
+and its own HOME passed in 31 minutes, beside clean-5's sign-off and
+release-13b, so more than the machine's cores were busy for most of it.
+It now includes ``make bench-faults`` (48 runs, 0 not as expected) and
+the second bench in sign-off's mutants. The apt step of .ci/run was not
+part of this run.
 
 Route-8 (buffers every 300 um): signoff-12a, eco-b4, signoff-12b
 ----------------------------------------------------------------

@@ -21,77 +21,73 @@ integration needs doc/integration.rst.
 
 ## Status
 
-Release 1.0 (commit 209489f) is **signed off** on both revisions, both by
-one `make signoff` from a clean checkout (run clean-4), and the tables
-below give its figures, with 1.1's revision A in a column of its own. Release 1.0's RTL is frozen at commit 497a6fe
-(doc/plan.rst, RTL freeze). signoff/pending was empty at release 1.0, and
-now holds one row, 1.1's mutants check.
+Release 1.1, power recovery, is commit bf13394. `make signoff` at that
+commit, from a clean checkout with an empty build folder (run clean-5),
+gave **SIGNOFF PASS nbfe** (29 passed; not applicable: lock, frozen,
+rebuilt, levels, faults) and `make checks` passed; revision B's whole
+sign-off in the same run had not ended at this commit. The release bar is **not met**:
+`signoff run --release` fails mutants on both revisions (release-13a,
+SIGNOFF FAIL nbfe, 29 passed; release-13b, SIGNOFF FAIL nbfe_b, 30
+passed), since at a release only the design's own bench counts, and release
+1.0's locked top-level bench catches 24 of the 30 mutants drawn from 1.1's
+RTL (bar 26). With the second top-level bench in tests/top, which sign-off
+counts outside a release, 28 of 30 are caught. Every other check passes at
+the release bars on both revisions. The records are runs/signoff_1_1.rst
+and runs/function.rst.
 
-Release 1.1, power recovery, is **in progress and not signed off**. Its
-RTL gates the enabled register banks behind 106 new clock gates, and its
-flow builds the clock tree from sg13g2_buf_8 with buffers every 300 um,
-leaf clusters within 60 um and no clock driver over eight loads. Both
-changes rest on run power-1 (runs/power.rst): the clock network took
-78.1 mW of 1.0's 107.96 mW. What stands for 1.1, from the runs on commit
-2abda3b's flow (route-8, signoff-12a and 12b, record-12a and 12b,
-runs/signoff_1_1.rst):
+Release 1.0 (commit 209489f) stays signed off on both revisions, by one
+`make signoff` from a clean checkout (clean-4) and by its release runs,
+and stays buildable from its commit.
 
-- The unit benches and the locked top-level bench pass on 1.1's RTL (263
-  sample pairs per kcycle), and so does coverage.
-- Sign-off's mutants check fails with the locked top-level bench: the
-  changed RTL moved its draw, and 24 of 30 mutants over all modules are
-  caught (bar 26, run mut-2, runs/function.rst). The unit benches catch
-  all but three survivors, which change nothing an output can show, but
-  they do not count for the check. It stands in signoff/pending, and it is
-  the one check between 1.1 and SIGNOFF PASS.
-- Revision A of 1.1 is routed and its timing ECO done (route-8, commit
-  2abda3b). Its whole sign-off (signoff-12a) passes every check but record
-  and mutants: SIGNOFF FAIL nbfe (28 passed; failed: record, whose one
-  miss is the count of excepted endpoints, 13,468 against route-7's
-  recorded 13,470; open: mutants). The figures were then recorded with a
-  whole `--record` run on the same database: record-12a ends SIGNOFF OPEN
-  nbfe (28 passed, open: mutants).
+What 1.1 changed and what it gives (figures from clean-5 at bf13394, equal
+to route-8's):
+
+- The RTL gates the enabled register banks behind 106 new clock gates, and
+  the flow builds the clock tree from sg13g2_buf_8 with buffers every 300
+  um, leaf clusters within 60 um and no clock driver over eight loads. Both
+  rest on run power-1 (runs/power.rst): the clock network took 78.1 mW of
+  1.0's 107.96 mW.
 - Sign-off's power figure on the workload at the typical corner is
   **66.51 mW** against 1.0's 107.96 mW (38.4% lower, target 86.0 mW):
   clock network group 18.44 mW (1.0: 45.81), sequential 29.89 mW (43.09),
-  combinational 17.37 mW (18.26), SRAMs 0.80 mW (run power-3). Setup
-  slack is +0.424 ns, hold +0.053 ns.
-- The insertion delay at sign-off is **2.432 ns**, 0.310 ns shorter than
-  1.0's 2.742 ns, and port skew 0.220 ns (1.0: 0.192, limit 0.5). With
-  buffers every 200 um (route-7, commit 660321f) it had been 2.786 ns,
-  0.044 ns longer than 1.0's, which the plan does not allow; trials read
-  with global-route wires, which rank trees as sign-off does, led to the
-  300 um spacing (runs/clock_tree.rst, tree-7). The gating checks have at
-  least +1.215 ns at sign-off extraction.
-- Revision B of 1.1, built by its unchanged ECO script on route-8's final
-  database in the same `make signoff` (eco-b4: 71 cells added, 0 moved),
-  passes every check of its whole sign-off (signoff-12b) but record and
-  mutants, frozen included, with the same record miss: SIGNOFF FAIL nbfe_b
-  (29 passed; failed: record; open: mutants). record-12b then recorded B's figures and ends
-  SIGNOFF OPEN nbfe_b (29 passed, open: mutants). `make checks` and
-  `make checks-b` passed. B's worst demodulator output has +1.332 ns
-  against its 52% budget (1.0: +1.330 ns).
-- `make ci` passed in a clean clone of 282c9d9 in 14 min 22 s (ci-5); the
-  later commits change the tree's spacing, scripts that only report, and
-  documents.
-- `make views` built both revisions' views from route-8's and eco-b4's
-  databases, and the view check passed on each (views-5,
-  runs/views.rst); they come from databases that are not signed off.
-- The release runs on the same databases, `signoff run signoff/nbfe.toml
-  --release` (release-12a) and the same for nbfe_b (release-12b), fail
-  mutants alone, since a release allows nothing open: SIGNOFF FAIL nbfe
-  (29 passed; failed: mutants) and SIGNOFF FAIL nbfe_b (30 passed; failed:
-  mutants). The stricter antenna reading finds no marker on route-8's
-  layouts of either revision (antenna-12a, antenna-12b).
-- Not run for 1.1 yet: `make signoff` from a clean checkout and `make
-  drc-extra-b`. `make drc-extra-a` on route-8's layout (drcx-12a)
-  was stopped after 3 hours 19 minutes with one of its rule sets (extra4)
-  unfinished, so it gave no verdict.
+  combinational 17.37 mW (18.26), SRAMs 0.80 mW (run power-3).
+- Setup slack +0.424 ns, hold +0.053 ns. The insertion delay is 2.432 ns,
+  0.310 ns shorter than 1.0's 2.742 ns, and port skew 0.220 ns (1.0:
+  0.192, limit 0.5). The gating checks have at least +1.215 ns at sign-off
+  extraction (runs/clock_tree.rst).
+- Revision B, built by its unchanged ECO script on A's final database,
+  adds 71 cells and moves none, and its worst demodulator output has
+  +1.332 ns against its 52% budget (1.0: +1.330 ns).
+- The kit's extra DRC rules pass on both revisions' layouts (drcx-13a and
+  drcx-13b, `make drc-extra`, 862 rules, no marker), and the stricter
+  antenna reading finds no marker on either (antenna-12a, antenna-12b).
+- `make ci` passed in a clean clone of fa388f7 in 31 minutes on a busy
+  machine (ci-6).
 
-Release 1.0 stays buildable from commit 209489f.
+Open, and why:
+
+- The release bar for mutants. The locked bench cannot take the runs that
+  catch the new draw, and the second bench does not count at a release.
+  Two survivors stay even with both benches: accumulator 0's write-buffer
+  entry 1, which the combiner's request rate never fills from the ports,
+  and one clock gate's test enable, seen only in scan shift.
+- clean-5 ran outside the folder that holds the locked limits, so its lock
+  check was not applicable. The release runs, in the main checkout, passed
+  lock.
+- `make ci` took 31 minutes beside two whole sign-off runs, over its
+  20-minute aim; its time alone on 1.1 has not been measured.
+- Density is outside sign-off's DRC, and the block carries no fill, as in
+  1.0 (see Release 1.0 below); the kit's density rules have not been run on
+  1.1's layouts.
 
 | Revision | Database | Run | Commit | Verdict |
 |---|---|---|---|---|
+| A 1.1 | route-8, rebuilt by `make signoff` from a clean checkout (build/flow/results/nbfe/eco/6_final) | clean-5, `signoff run signoff/nbfe.toml` within `make signoff` | bf13394 | SIGNOFF PASS nbfe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults |
+| B 1.1 | eco-b4, rebuilt by the same `make signoff` (build/eco_b/results/6_final) | clean-5, `signoff run signoff/nbfe_b.toml` within `make signoff` | bf13394 | running at this commit |
+| A 1.1 | route-8, equal to clean-5's | release-13a, `signoff run signoff/nbfe.toml --release` | bf13394 | SIGNOFF FAIL nbfe: 29 passed; failed: mutants (24 of 30 with the locked bench) |
+| B 1.1 | eco-b4, equal to clean-5's | release-13b, `signoff run signoff/nbfe_b.toml --release` | bf13394 | SIGNOFF FAIL nbfe_b: 30 passed; failed: mutants (24 of 30 with the locked bench) |
+| A 1.1 | route-8, the kit's extra DRC rules | drcx-13a, `make drc-extra-a` | 7fbd1c0 | drc passed, 862 rules, no marker (SIGNOFF PARTIAL, drc alone) |
+| B 1.1 | eco-b4, the kit's extra DRC rules | drcx-13b, `make drc-extra-b` | 7fbd1c0 | drc passed, 862 rules, no marker (SIGNOFF PARTIAL, drc alone) |
 | A | route-5e, rebuilt by `make signoff` from a clean checkout (build/flow/results/nbfe/eco/6_final) | clean-4, `signoff run signoff/nbfe.toml` within `make signoff` | 209489f | SIGNOFF PASS nbfe: 30 passed; not applicable: frozen, rebuilt, levels, faults |
 | B | eco-b2, rebuilt by the same `make signoff` on A's final database (build/eco_b/results/6_final) | clean-4, `signoff run signoff/nbfe_b.toml` within `make signoff` | 209489f | SIGNOFF PASS nbfe_b: 31 passed; not applicable: rebuilt, levels, faults |
 | A | route-5e, clean-4's database | release-4a, `signoff run signoff/nbfe.toml --release` | 209489f | SIGNOFF PASS nbfe: 30 passed; not applicable: frozen, rebuilt, levels, faults |
@@ -102,7 +98,9 @@ Release 1.0 stays buildable from commit 209489f.
 `make signoff` applies the rule set of a release run (`decks.extra_rules =
 false`); the kit's extra DRC rules, about 3 hours per revision, run in
 `make drc-extra`. The databases of clean-4 equal those of the other runs in
-the table (DEF and netlist byte for byte, GDS by scripts/same_layout.py).
+the table (DEF and netlist byte for byte, GDS by scripts/same_layout.py), and
+so do clean-5's with route-8's and eco-b4's, on which the 1.1 release and
+extra-rule runs were made.
 
 The project's own checks pass on both layouts: the floorplan check
 (revision B in its own mode), the scan shift through all 12 chains, the
@@ -115,7 +113,7 @@ release-a and release-b at commit deb6136, and clean-4 gave the same
 setup, hold, power, port skew, IR drop and ECO figures. The records are
 runs/corner.rst (A), runs/revision_b.rst (B) and runs/release.rst.
 
-| Target | Specification | Revision A (release-4a, 209489f) | Revision B (release-4b, 209489f) | Revision A 1.1 (signoff-12a, 2abda3b, not signed off) |
+| Target | Specification | Revision A (release-4a, 209489f) | Revision B (release-4b, 209489f) | Revision A 1.1 (clean-5, bf13394) |
 |---|---|---|---|---|
 | core clock | 117.5 MHz (8.51 ns), ring 25 MHz | setup +0.278 ns (func, slow, extracted); scan shift +3.240 ns | +0.278 ns; scan shift +3.240 ns | +0.424 ns; scan shift +1.862 ns |
 | hold | no negative slack, fast corner too | +0.029 ns (fast), both modes | +0.029 ns | +0.053 ns (fast) |
@@ -127,16 +125,16 @@ runs/corner.rst (A), runs/revision_b.rst (B) and runs/release.rst.
 | port skew | sign-off's limit 0.5 ns | 0.192 ns (core_clk, slow) | 0.192 ns | 0.220 ns |
 | sustained input | one sample pair per 3.8 cycles (263 a kcycle) | 263 | 263 | 263 |
 | cells | about 32,000 planned, re-planned to 64,000 (doc/plan.rst, Size) | 80,145 logic cells synthesized, 100,314 placed, 1,541,946 um2 | 100,417 placed | 71,092 logic cells synthesized, 91,631 placed, 1,434,160 um2 |
-| ECO size | at most 1,000 cells added or moved | | 67 added, 0 moved | B: 71 added, 0 moved (signoff-12b) |
+| ECO size | at most 1,000 cells added or moved | | 67 added, 0 moved | B: 71 added, 0 moved (clean-5) |
 | outline | about 3:2, die 4,410,000 to 4,499,000 um2 | 2,571.84 x 1,732.50 um (4,455,713 um2, 1.48:1) | the same | the same |
 | utilization | 48% at the start | 57.8% after routing, macros included | 57.8% | 46.2% at the start, 55.2% after routing |
 | static IR drop | 3% per rail | 0.058% VDD, 0.053% VSS | passed | 0.043% VDD |
 | power | workload at the typical corner; 1.1's target 86.0 mW | 108.0 mW (107.96) | 108.0 mW | **66.51 mW**, target 86.0 mW (power-3) |
 | layers | signals Metal1 to Metal5, TopMetal2 free | no net above Metal5, no shape on TopMetal2 | the same | the same |
-| DRC | clean, no waiver | 0 (590 rules of the main deck; with the kit's extra rules 0 in clean-2 and drc-extra-a; density not in sign-off, see below) | 0 (with the extra rules 0 in clean-3b) | 0 (main deck) |
+| DRC | clean, no waiver | 0 (590 rules of the main deck; with the kit's extra rules 0 in clean-2 and drc-extra-a; density not in sign-off, see below) | 0 (with the extra rules 0 in clean-3b) | 0 (main deck; with the extra rules 0 in drcx-13a, B 0 in drcx-13b) |
 | LVS | clean | passed | passed | passed |
-| RTL coverage | 90% lines and branches | 98.87% and 98.13% | the same | 99.20% and 98.44% |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | the same | 24 of 30 (fails, pending), 16 of 20 |
+| RTL coverage | 90% lines and branches | 98.87% and 98.13% | the same | 99.20% and 98.87% with both benches (98.44% of branches with the locked bench alone) |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | the same | 28 of 30 with both benches, 16 of 20; at a release 24 of 30 with the locked bench (fails) |
 | scan chains | about 1,000 flip-flops at most, ring on its own | 11 core chains of 906 or 907 and a ring chain of 195, all shift | the same | 11 core chains of 905 to 909 and the ring chain, all shift |
 
 What the checks leave out is written in the runs' notes and stands here in
@@ -148,8 +146,9 @@ TopMetal1 straps, so the chip's own drop above them adds to it. Power comes
 from a workload run without cell delays, so glitch power is left out. The
 equivalence and rtl checks compare with scan_en and test_mode at 0, and the
 project's scan shift check simulates the shift through every chain of the
-final netlist. Six mutants survive
-(runs/function.rst): two are caught by unit benches and four change no port.
+final netlist. Six mutants survive in 1.0's draw, and six in 1.1's with
+both top-level benches, two over all modules and four in control logic
+(runs/function.rst, mut-4).
 
 The design has one level, so flat timing across a hierarchy does not apply,
 and the constraints do not limit clock-path slew, so no own slew check is
