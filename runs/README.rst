@@ -96,11 +96,13 @@ drcx-12a     9c53b0f  drc with extra rules  n/a     n/a     n/a     n/a       n/
 mut-3        7fbd1c0  function checks       n/a     n/a     n/a     n/a       n/a  n/a (patience 16, 24 of 30)
 mut-4        bf13394  function checks       n/a     n/a     n/a     n/a       n/a  n/a (two benches, 28 of 30)
 clean-5      bf13394  make signoff, A PASS  +0.424  0.000   +0.053  0         0    1,434,160 (equal to route-8)
+clean-5      bf13394  make signoff, B PASS  +0.424  0.000   +0.053  0         0    1,435,488 (71 added, 0 moved)
 release-13a  bf13394  A release, FAIL       +0.424  0.000   +0.053  0         0    1,434,160 (mutants only)
 release-13b  bf13394  B release, FAIL       +0.424  0.000   +0.053  0         0    1,435,488 (mutants only)
 drcx-13a     7fbd1c0  drc with extra rules  n/a     n/a     n/a     n/a       0    n/a (862 rules)
 drcx-13b     7fbd1c0  drc with extra rules  n/a     n/a     n/a     n/a       0    n/a (862 rules)
 ci-6         fa388f7  make ci               n/a     n/a     n/a     n/a       n/a  n/a (passed, 31 min, busy)
+views-6      bf13394  views of A and B      n/a     n/a     n/a     n/a       n/a  n/a (view check passed)
 ===========  =======  ====================  ======  ======  ======  ========  ===  =========================
 
 Runs marked (tree) were made on the working tree before the flow was

@@ -25,9 +25,19 @@ them (13,468). ``make checks`` passed: the floorplan check, TopMetal2 with no
 shape, the scan shift through 12 chains of 10,173 flip-flops and the
 four-state reset check.
 
-Revision B's ECO in the same run gave a final database equal to eco-b4's
-(6_final.odb, .def and .v byte for byte, the GDS by scripts/same_layout.py),
-and B's whole sign-off was running at this commit.
+Revision B's ECO beside A's sign-off gave a final database equal to
+eco-b4's (6_final.odb, .def and .v byte for byte, the GDS by
+scripts/same_layout.py), and B's whole sign-off ends::
+
+    PASS  frozen       6 of 6 items passed, 363 s
+    PASS  mutants      2 of 2 items passed, 1856 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS nbfe_b: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+``make checks-b`` passed (floorplan in B's mode, scan shift 12 passed,
+reset 4 passed, TopMetal2). ``make signoff`` ended with exit 0 at
+07:10:26, after 3 hours 3 minutes, beside the extra-rule and release runs
+and CI.
 
 Every figure of clean-5's report equals route-8's: setup +0.424 ns and
 hold +0.053 ns, 66.51 mW, insertion delay 2.432 ns, port skew 0.220 ns,
@@ -70,8 +80,14 @@ hour and a half. Both GDS equal clean-5's (scripts/same_layout.py), and
 only the sign-off configuration, a bench and documents differ between
 7fbd1c0 and bf13394.
 
-CI (ci-6)
----------
+Views (views-6) and CI (ci-6)
+-----------------------------
+
+``make views`` in clean-5's checkout after the target built both
+revisions' views in 9 minutes 18 seconds, and the view check passed on
+each with 1.1's counts (473 ports and 717 arcs at each corner, 217 output
+arcs in corner order, slow SPEF 843.8 pF for A and 846.3 pF for B). It
+names clean-5's verdicts, SIGNOFF PASS for both databases.
 
 ``make ci`` in a clean clone of commit fa388f7 with an empty build folder
 and its own HOME passed in 31 minutes, beside clean-5's sign-off and

@@ -96,3 +96,12 @@ from slow (843.8 pF for A, 846.3 pF for B) to typical to fast. The check
 names the verdict of the sign-off run that judged each database, and both
 were SIGNOFF FAIL (signoff-12a and signoff-12b: record and mutants), so
 these views come from databases that are not signed off.
+
+Release 1.1 views from clean-5 (views-6)
+----------------------------------------
+
+``make views`` in clean-5's checkout of commit bf13394, after its ``make
+signoff``, built both revisions' views in 9 minutes 18 seconds, and the view
+check passed on each with the counts of views-5. The check names the
+verdict of the run that judged each database, now SIGNOFF PASS for both
+(clean-5), so these are views of signed-off databases.

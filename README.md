@@ -22,10 +22,11 @@ integration needs doc/integration.rst.
 ## Status
 
 Release 1.1, power recovery, is commit bf13394. `make signoff` at that
-commit, from a clean checkout with an empty build folder (run clean-5),
-gave **SIGNOFF PASS nbfe** (29 passed; not applicable: lock, frozen,
-rebuilt, levels, faults) and `make checks` passed; revision B's whole
-sign-off in the same run had not ended at this commit. The release bar is **not met**:
+commit, from a clean checkout with an empty build folder (run clean-5,
+3 hours 3 minutes), gave **SIGNOFF PASS nbfe** (29 passed; not applicable: lock, frozen,
+rebuilt, levels, faults) and **SIGNOFF PASS nbfe_b** (30 passed; not applicable: lock, rebuilt,
+levels, faults), and
+`make checks` and `make checks-b` passed. The release bar is **not met**:
 `signoff run --release` fails mutants on both revisions (release-13a,
 SIGNOFF FAIL nbfe, 29 passed; release-13b, SIGNOFF FAIL nbfe_b, 30
 passed), since at a release only the design's own bench counts, and release
@@ -61,6 +62,8 @@ to route-8's):
 - The kit's extra DRC rules pass on both revisions' layouts (drcx-13a and
   drcx-13b, `make drc-extra`, 862 rules, no marker), and the stricter
   antenna reading finds no marker on either (antenna-12a, antenna-12b).
+- `make views` built both revisions' views from clean-5's databases and
+  the view check passed on each (views-6, runs/views.rst).
 - `make ci` passed in a clean clone of fa388f7 in 31 minutes on a busy
   machine (ci-6).
 
@@ -83,7 +86,7 @@ Open, and why:
 | Revision | Database | Run | Commit | Verdict |
 |---|---|---|---|---|
 | A 1.1 | route-8, rebuilt by `make signoff` from a clean checkout (build/flow/results/nbfe/eco/6_final) | clean-5, `signoff run signoff/nbfe.toml` within `make signoff` | bf13394 | SIGNOFF PASS nbfe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults |
-| B 1.1 | eco-b4, rebuilt by the same `make signoff` (build/eco_b/results/6_final) | clean-5, `signoff run signoff/nbfe_b.toml` within `make signoff` | bf13394 | running at this commit |
+| B 1.1 | eco-b4, rebuilt by the same `make signoff` (build/eco_b/results/6_final) | clean-5, `signoff run signoff/nbfe_b.toml` within `make signoff` | bf13394 | SIGNOFF PASS nbfe_b: 30 passed; not applicable: lock, rebuilt, levels, faults |
 | A 1.1 | route-8, equal to clean-5's | release-13a, `signoff run signoff/nbfe.toml --release` | bf13394 | SIGNOFF FAIL nbfe: 29 passed; failed: mutants (24 of 30 with the locked bench) |
 | B 1.1 | eco-b4, equal to clean-5's | release-13b, `signoff run signoff/nbfe_b.toml --release` | bf13394 | SIGNOFF FAIL nbfe_b: 30 passed; failed: mutants (24 of 30 with the locked bench) |
 | A 1.1 | route-8, the kit's extra DRC rules | drcx-13a, `make drc-extra-a` | 7fbd1c0 | drc passed, 862 rules, no marker (SIGNOFF PARTIAL, drc alone) |
