@@ -22,10 +22,10 @@ integration needs doc/integration.rst.
 ## Status
 
 Release 1.1, power recovery, is commit bf13394. `make signoff` at that
-commit, from a clean checkout with an empty build folder (run clean-5,
-3 hours 3 minutes), gave **SIGNOFF PASS nbfe** (29 passed; not applicable: lock, frozen,
-rebuilt, levels, faults) and **SIGNOFF PASS nbfe_b** (30 passed; not applicable: lock, rebuilt,
-levels, faults), and
+commit, from a clean checkout with an empty build folder (run clean-5, 3
+hours 3 minutes), gave **SIGNOFF PASS nbfe** (29 passed; not applicable:
+lock, frozen, rebuilt, levels, faults) and **SIGNOFF PASS nbfe_b** (30
+passed; not applicable: lock, rebuilt, levels, faults), and
 `make checks` and `make checks-b` passed. The release bar is **not met**:
 `signoff run --release` fails mutants on both revisions (release-13a,
 SIGNOFF FAIL nbfe, 29 passed; release-13b, SIGNOFF FAIL nbfe_b, 30
@@ -74,6 +74,8 @@ Open, and why:
   Two survivors stay even with both benches: accumulator 0's write-buffer
   entry 1, which the combiner's request rate never fills from the ports,
   and one clock gate's test enable, seen only in scan shift.
+  The second bench's catch of channel 1's busy term depends on where its
+  restart run stops the input, within about six beats (runs/function.rst).
 - clean-5 ran outside the folder that holds the locked limits, so its lock
   check was not applicable. The release runs, in the main checkout, passed
   lock.
