@@ -3,7 +3,7 @@ BUILD       := build
 CONFIG      := signoff/nbfe.toml
 UNIT_BENCHES = $(sort $(dir $(wildcard tests/unit/*/Makefile)))
 
-.PHONY: bench-faults power-report drc-extra drc-extra-a drc-extra-b all model unit bench mutants early check-floorplan check-scan check-reset check-final-floorplan checks ci signoff release clean
+.PHONY: bench-faults power-report drc-extra drc-extra-a drc-extra-b all model unit bench mutants early check-floorplan check-scan check-reset check-final-floorplan checks ci ci-function ci-layout signoff release clean
 
 all: model unit bench
 
@@ -37,7 +37,23 @@ early: global-place
 check-floorplan: place
 	$(FLOORPLAN_CHECK)
 
-ci: model unit bench-faults mutants ci-place early
+# CI's two parts share no file: the function part (model, unit benches, the second bench's faults, sign-off's
+# function checks) and the layout part (synthesis to global placement, its checks and the early run) go side by
+# side, and the layout part's output is printed when it ends.
+CI_LAYOUT_LOG := $(BUILD)/ci-layout.log
+
+ci:
+	@status=0; mkdir -p $(BUILD); \
+	$(MAKE) --no-print-directory ci-layout > $(CI_LAYOUT_LOG) 2>&1 & l=$$!; \
+	echo "ci: the layout part runs beside the function part, its log in $(CI_LAYOUT_LOG)"; \
+	$(MAKE) --no-print-directory ci-function || status=1; \
+	wait $$l || { echo "ci: the layout part failed"; status=1; }; \
+	echo "== layout part ($(CI_LAYOUT_LOG))"; cat $(CI_LAYOUT_LOG); \
+	exit $$status
+
+ci-function: model unit bench-faults mutants
+
+ci-layout: ci-place early
 
 # the project's own checks on the final layout, for what the sign-off command does not measure
 

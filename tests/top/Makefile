@@ -15,16 +15,25 @@ VERILATOR := verilator --binary --timing -Wno-fatal --assert -DFUNCTIONAL -j 4 -
 
 .PHONY: faults clean
 
-# every expectation of the second top-level bench, made wrong in turn, must fail its run
+# every expectation of the second top-level bench, made wrong in turn, must fail its run with BENCH FAIL, and the
+# unchanged runs must end with BENCH PASS; a run that ends with neither counts as not as expected. FAULT_JOBS runs go
+# side by side, each into its own log.
+FAULT_JOBS ?= 4
+
 faults: $(BUILD)/faults/obj/Vnbfe_extra_tb
-	@rm -f $(BUILD)/faults/results.txt
-	@while read -r fault test; do \
-	    line=$$(cd $(ROOT) && $(BUILD)/faults/obj/Vnbfe_extra_tb +test=$$test +seed=1 +fault=$$fault +period_ns=8.51 2>&1 | grep -E "BENCH (PASS|FAIL)" | tail -n 1); \
-	    echo "fault $$fault $$test: $$line" >> $(BUILD)/faults/results.txt; \
-	done < <(echo "0 registers"; echo "0 saturation"; echo "0 restart"; echo "0 grid_3k75"; cat $(BUILD)/faults/list.txt)
-	@awk '{ n++ } $$2 == 0 && !/BENCH PASS$$/ { print "no fault, yet: " $$0; bad++ } \
-	     $$2 != 0 && /BENCH PASS$$/ { print "not caught: " $$0; bad++ } \
-	     END { if (n < 5) bad++; printf "%d runs, %d not as expected\n", n, bad; exit bad != 0 }' $(BUILD)/faults/results.txt
+	@rm -rf $(BUILD)/faults/runs $(BUILD)/faults/results.txt; mkdir -p $(BUILD)/faults/runs
+	@{ echo "0 registers"; echo "0 saturation"; echo "0 restart"; echo "0 grid_3k75"; cat $(BUILD)/faults/list.txt; } \
+	    | awk '{ printf "%03d %s\n", NR, $$0 }' > $(BUILD)/faults/runs/list.txt
+	@cd $(ROOT) && xargs -P $(FAULT_JOBS) -L 1 bash -c '$(BUILD)/faults/obj/Vnbfe_extra_tb +test=$$2 +seed=1 +fault=$$1 \
+	    +period_ns=8.51 > $(BUILD)/faults/runs/$$0.log 2>&1; \
+	    echo "fault $$1 $$2: $$(grep -E "BENCH (PASS|FAIL)" $(BUILD)/faults/runs/$$0.log | tail -n 1)" \
+	    > $(BUILD)/faults/runs/$$0.txt' < $(BUILD)/faults/runs/list.txt
+	@cat $(BUILD)/faults/runs/[0-9]*.txt > $(BUILD)/faults/results.txt
+	@awk -v expected=$$(wc -l < $(BUILD)/faults/runs/list.txt) '{ n++ } \
+	     $$2 == 0 && !/BENCH PASS$$/ { print "no fault, yet: " $$0; bad++ } \
+	     $$2 != 0 && !/BENCH FAIL$$/ { print "not caught: " $$0; bad++ } \
+	     END { if (n != expected || n < 5) { print n " results for " expected " runs"; bad++ } \
+	           printf "%d runs, %d not as expected\n", n, bad; exit bad != 0 }' $(BUILD)/faults/results.txt
 
 $(BUILD)/faults/nbfe_extra_tb.sv: nbfe_extra_tb.sv faults.py
 	@mkdir -p $(@D)
