@@ -61,6 +61,10 @@ f(44, 'registers', '''    wait_cycles(100);
     check(ring_received.size() == 0,''', '''    wait_cycles(100);
     check(ring_received.size() == (fault == 44),''')
 f(45, 'restart', "24'(0) - {measured[c][a], 8'h00}", "24'(0) - {measured[c][a] + 16'(fault == 45 ? 64 : 0), 8'h00}")
+f(46, 'restart', "check(core_cycle == planned_cycle,", "check(core_cycle == planned_cycle + (fault == 46),")
+f(47, 'restart', "check(frame_start > byte_edge - 1.0 &&", "check(frame_start > byte_edge - (fault == 47 ? -1.0 : 1.0) &&")
+f(48, 'restart', "check(beat_index > planned_beat,", "check(beat_index > planned_beat + (fault == 48 ? 100 : 0),")
+f(49, 'restart', "if (beat_index > (slot + 1) * slot_beats(GRID_15K) + 4000)", "if (beat_index > (slot + 1) * slot_beats(GRID_15K) + (fault == 49 ? 100 : 4000))")
 
 
 out = src.replace("  string test_name;", "  int fault = 0;\n  initial void'($value$plusargs(\"fault=%d\", fault));\n  string test_name;")

@@ -169,6 +169,7 @@ module nbfe_extra_tb;
   // ring master
   logic [7:0] ring_received [$];
   longint ring_received_at [$];
+  realtime frame_start;
 
   always @(posedge ring_clk) begin
     ring_cycle++;
@@ -187,6 +188,7 @@ module nbfe_extra_tb;
       ring_in_valid = 1'b1;
       ring_in_data = frame[b];
       sent_at[b] = ring_cycle + 1;
+      if (b == 0) frame_start = $realtime;
     end
     @(negedge ring_clk);
     ring_in_valid = 1'b0;
@@ -315,6 +317,14 @@ module nbfe_extra_tb;
   bit beats_paused = 1'b0;
   int fixed_spacing = 0;
   longint beat_index = 0;
+  longint beat_not_before = 0;
+
+  // stop placement
+  int stop_shift = 0;
+  int stopping = -1;
+  realtime stop_window [2];
+  longint planned_beat = -1;
+  longint planned_cycle = 0;
 
   // stimulus
   localparam int TONES = 6;
@@ -760,6 +770,17 @@ module nbfe_extra_tb;
     return (index % 40) % 6 == 0 ? 3 : 4;
   endfunction
 
+  // a beat that completes a CIC sample of the stopping channel waits until the write of its stop has surely
+  // taken effect, so that the model knows every sample that reached the comb
+  function automatic bit beat_held(longint index);
+    int position;
+    int mask;
+    if (stopping < 0 || $realtime < stop_window[0] || $realtime > stop_window[1]) return 1'b0;
+    position = int'(index % SUBFRAME_BEATS) - (model_grid[stopping] == GRID_15K ? 7 : 15);
+    mask = model_grid[stopping] == GRID_15K ? 7 : 15;
+    return (position & mask) == mask;
+  endfunction
+
   initial begin
     int wait_left;
     longint last_beat;
@@ -772,8 +793,13 @@ module nbfe_extra_tb;
       sf_strobe = 1'b0;
       if (wait_left > 0) begin
         wait_left--;
-      end else if (beats_on && !beats_paused) begin
+      end else if (beats_on && !beats_paused && core_cycle >= beat_not_before && !beat_held(beat_index)) begin
         if (core_cycle - last_beat < 3) fail("two beats less than 3 cycles apart");
+        if (beat_index == planned_beat) begin
+          check(core_cycle == planned_cycle,
+                $sformatf("beat %0d left in cycle %0d, planned for %0d", beat_index, core_cycle, planned_cycle));
+        end
+        if (stopping >= 0 && $realtime >= stop_window[0]) model_on[stopping] = 1'b0;
         last_beat = core_cycle;
         data = stimulus(beat_index);
         dfe_tdata = data;
@@ -846,6 +872,59 @@ module nbfe_extra_tb;
   task automatic disable_channel(int c);
     model_on[c] = 1'b0;
     reg_write(channel_register(c, ADDR_CH_CTRL[3:0]), shadow_ctrl[c] & ~32'h1);
+  endtask
+
+  // the write of a stop toggles its request 8.5 ring cycles after byte 0 is driven, and the core executes it
+  // within 3 cycles of that, so beats within two ring cycles of the toggle may or may not be taken. The last beat
+  // of a decimation block leaves delay cycles ahead of the toggle, with the beats around it 6 cycles apart.
+  task automatic stop_after_block(int c, int delay);
+    realtime byte_edge;
+    realtime request;
+    longint now_cycle;
+    longint resume;
+    longint block_end;
+    int offset;
+    int block_mask;
+    int spacing;
+    spacing = fixed_spacing;
+    delay += stop_shift;
+    offset = model_grid[c] == GRID_15K ? 7 : 15;
+    block_mask = model_grid[c] == GRID_15K ? 15 : 31;
+    @(negedge ring_clk);
+    byte_edge = $realtime + 2 * RING_PERIOD_NS;
+    @(negedge core_clk);
+    beats_paused = 1'b1;
+    fixed_spacing = 6;
+    now_cycle = core_cycle;
+    block_end = beat_index + 1;
+    while (((int'(block_end % SUBFRAME_BEATS) - offset) & block_mask) != block_mask) block_end++;
+
+    // first beat of the run up to the block end, at least 8 cycles ahead
+    forever begin
+      request = byte_edge + RING_PERIOD_NS / 2 + 8 * RING_PERIOD_NS;
+      resume = now_cycle + longint'($ceil((request - $realtime) / core_period - 0.001)) - delay
+               - 6 * (block_end - beat_index);
+      if (resume >= now_cycle + 8) break;
+      byte_edge += RING_PERIOD_NS;
+    end
+    beat_not_before = resume;
+    planned_beat = block_end;
+    planned_cycle = resume + 6 * (block_end - beat_index);
+    stop_window[0] = request - 2 * RING_PERIOD_NS;
+    stop_window[1] = request + 2 * RING_PERIOD_NS;
+    stopping = c;
+    beats_paused = 1'b0;
+
+    while ($realtime < byte_edge - 1.5 * RING_PERIOD_NS) @(negedge ring_clk);
+    reg_write(channel_register(c, ADDR_CH_CTRL[3:0]), shadow_ctrl[c] & ~32'h1);
+    check(frame_start > byte_edge - 1.0 && frame_start < byte_edge + 1.0,
+          $sformatf("stop frame started at %0.1f ns, planned for %0.1f ns", frame_start, byte_edge));
+    while ($realtime <= stop_window[1]) @(posedge core_clk);
+    check(beat_index > planned_beat, $sformatf("beat %0d of the stop was not sent", planned_beat));
+    stopping = -1;
+    planned_beat = -1;
+    model_on[c] = 1'b0;
+    fixed_spacing = spacing;
   endtask
 
   task automatic configure_channel(int c, logic [31:0] mix_word, logic [31:0] sym_word, logic [31:0] dmrs_ref,
@@ -1021,9 +1100,23 @@ module nbfe_extra_tb;
   endtask
 
   // channel 1 runs on the 3.75 kHz grid, stops in mid-stream and starts again on the 15 kHz grid before
-  // slot 1, while channel 0 runs a set of two transmissions
+  // slot 1, while channel 0 runs a set of two transmissions. Channel 1 then stops and starts again after each
+  // of its sets, and the set after every start is checked.
+  localparam int ROUNDS = 6;
+
+  function automatic bit channel_pending(int c);
+    foreach (plans[p]) begin
+      if (plans[p].channel == c) return 1'b1;
+    end
+    return expected_headers[c].size() != 0;
+  endfunction
+
   task automatic run_restart();
     real frequencies [2][TONES] = '{'{-30.3, -12.7, -1.1, 6.6, 19.2, 28.9}, '{-25.8, -7.4, 2.3, 9.9, 15.5, 33.1}};
+    int delays [ROUNDS] = '{133, 20, 39, 58, 77, 96};
+    int first_bins [ROUNDS] = '{-30, -36, -24, -33, -18, -28};
+    int tone_counts [ROUNDS] = '{60, 72, 48, 66, 36, 56};
+    longint slot;
     for (int a = 0; a < 2; a++) begin
       for (int k = 0; k < TONES; k++) begin
         tone_bin[a][k] = frequencies[a][k];
@@ -1040,17 +1133,29 @@ module nbfe_extra_tb;
     grant_set(0, -36, MAX_TONES, 2, 8'h61, 0);
     start_beats();
 
-    // beats 6 cycles apart keep one in the front pipeline, and a stop started at beat 6,081 lands
-    // between two CIC samples, while the decimator is idle
+    // stop distances from the end of a block, in cycles, where the 15 kHz rounds step by three beats and one
+    // cycle, so that the six rounds meet every phase of the beat and the 15 kHz rounds spread over the block
     wait_beat(6000);
-    fixed_spacing = 6;
-    wait_beat(6081);
-    disable_channel(1);
-    fixed_spacing = 0;
-
+    stop_after_block(1, delays[0]);
     wait_beat(14800);
     enable_channel(1, GRID_15K);
-    grant_set(1, -30, 60, 1, 8'h62, 1);
+    grant_set(1, first_bins[0], tone_counts[0], 1, 8'h62, 1);
+
+    // beats 3 cycles apart outside the stops keep the later rounds short
+    for (int r = 1; r < ROUNDS; r++) begin
+      slot = 2 * r - 1;
+      while (channel_pending(1)) begin
+        @(posedge core_clk);
+        if (beat_index > (slot + 1) * slot_beats(GRID_15K) + 4000) begin
+          fail($sformatf("round %0d: the set of slot %0d is still owed at beat %0d", r, slot, beat_index));
+        end
+      end
+      fixed_spacing = 3;
+      stop_after_block(1, delays[r]);
+      wait_cycles(200);
+      enable_channel(1, GRID_15K);
+      grant_set(1, first_bins[r], tone_counts[r], 1, 8'h62 + r, slot + 2);
+    end
   endtask
 
   // channel 0 on the 3.75 kHz grid beside two sets of channel 1, with every beat 3 cycles after the last
@@ -1081,9 +1186,11 @@ module nbfe_extra_tb;
     self = process::self();
     if (!$value$plusargs("test=%s", test_name)) test_name = "registers";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if ($value$plusargs("stop_shift=%d", stop_shift)) $display("every stop %0d cycles later", stop_shift);
     self.srandom(seed);
     case (test_name)
       "registers": watchdog_ns = 0.5e6;
+      "restart": watchdog_ns = 8.0e6;
       default: watchdog_ns = 2.5e6;
     endcase
     $display("%s run, seed %0d, core_clk %0.2f ns", test_name, seed, core_period);
