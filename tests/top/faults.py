@@ -65,6 +65,9 @@ f(46, 'restart', "check(core_cycle == planned_cycle,", "check(core_cycle == plan
 f(47, 'restart', "check(frame_start > byte_edge - 1.0 &&", "check(frame_start > byte_edge - (fault == 47 ? -1.0 : 1.0) &&")
 f(48, 'restart', "check(beat_index > planned_beat,", "check(beat_index > planned_beat + (fault == 48 ? 100 : 0),")
 f(49, 'restart', "if (beat_index > (slot + 1) * slot_beats(GRID_15K) + 4000)", "if (beat_index > (slot + 1) * slot_beats(GRID_15K) + (fault == 49 ? 100 : 4000))")
+f(50, 'restart_0', "wait_beat(slot * slot_beats(GRID_15K) - 8);", "wait_beat(slot * slot_beats(GRID_15K) - (fault == 50 ? slot_beats(GRID_15K) - 100 : 8));")
+f(51, 'restart_0', "grant_set(0, first_bins[r], tone_counts[r], 1, 8'h82 + r, slot + 1);", "grant_set(0, first_bins[r], tone_counts[r], 1, 8'h82 + r, slot + 1);\n      if (fault == 51 && r == ROUNDS_0 - 1) plans[plans.size() - 1].first_bin++;")
+f(52, 'restart_0', '"restart_0": watchdog_ns = 8.0e6;', '"restart_0": watchdog_ns = fault == 52 ? 5.0e6 : 8.0e6;')
 
 
 out = src.replace("  string test_name;", "  int fault = 0;\n  initial void'($value$plusargs(\"fault=%d\", fault));\n  string test_name;")

@@ -361,6 +361,7 @@ module nbfe_extra_tb;
     case (test_name)
       "saturation": return {tone_sum(1, index), 16'(-300), 16'(-32760)};
       "restart": return {tone_sum(1, index), tone_sum(0, index)};
+      "restart_0": return {tone_sum(1, index), tone_sum(0, index)};
       default: return '0;
     endcase
   endfunction
@@ -1158,6 +1159,56 @@ module nbfe_extra_tb;
     end
   endtask
 
+  // channel 0 stops just after the start of slot 0 on the 3.75 kHz grid and of every third slot after it on
+  // the 15 kHz grid, and starts again on the 15 kHz grid for a set in the next slot, while channel 1 runs a set
+  // of two transmissions. The slot ahead of a stop holds no set of channel 0, because symbol 6 of a 15 kHz set
+  // ends with output 0 of the next slot.
+  localparam int ROUNDS_0 = 5;
+
+  task automatic run_restart_0();
+    real frequencies [2][TONES] = '{'{-32.6, -17.9, -5.2, 4.4, 14.8, 27.3}, '{-29.5, -10.6, -2.8, 7.1, 20.6, 34.2}};
+    int distances [ROUNDS_0] = '{17, -2, -22, -42, -62};
+    int first_bins [ROUNDS_0] = '{-32, -20, -36, -27, -16};
+    int tone_counts [ROUNDS_0] = '{64, 40, 72, 54, 32};
+    longint slot;
+    for (int a = 0; a < 2; a++) begin
+      for (int k = 0; k < TONES; k++) begin
+        tone_bin[a][k] = frequencies[a][k];
+        tone_amplitude[a][k] = 6000.0 - 600.0 * k;
+        tone_phase[a][k] = real'($urandom_range(999)) / 1000.0;
+      end
+    end
+    noise_amplitude = 250;
+    ready_random = 1'b1;
+    fixed_spacing = 3;
+    configure_channel(0, 32'hFF70_0000, 32'h0013_3333, 32'h00A7_31E6, LOOP_RESET);
+    configure_channel(1, 32'h0068_0000, 32'hFFF0_0000, 32'h005C_93D2, 32'h32);
+    enable_channel(0, GRID_3K75);
+    enable_channel(1, GRID_15K);
+    grant_set(1, -36, MAX_TONES, 2, 8'h81, 0);
+    start_beats();
+
+    // each stop comes its distance in cycles after the end of block 0 of the slot, planned from the end of the
+    // block before it. A stop up to about 40 cycles after that end leaves the decimator working on block 0,
+    // whose output carries the slot mark and must not reach the capture writer after the restart. The 15 kHz
+    // distances step by 20 cycles, so that a shift of every stop by up to a block keeps one stop in that range
+    // and another in the gap before a block end, where only the beats still in the oscillator and mixer keep
+    // the channel busy.
+    for (int r = 0; r < ROUNDS_0; r++) begin
+      slot = 3 * r;
+      if (r > 0) begin
+        wait_beat(slot * slot_beats(GRID_15K) - 8);
+        check(!channel_pending(0), $sformatf("round %0d: the set of slot %0d is still owed at beat %0d", r, slot - 2,
+                                             beat_index));
+      end
+      stop_after_block(0, distances[r] + 6 * (model_grid[0] == GRID_15K ? 16 : 32));
+      wait_cycles(200);
+      enable_channel(0, GRID_15K);
+      wait_beat(slot * slot_beats(GRID_15K) + 250);
+      grant_set(0, first_bins[r], tone_counts[r], 1, 8'h82 + r, slot + 1);
+    end
+  endtask
+
   // channel 0 on the 3.75 kHz grid beside two sets of channel 1, with every beat 3 cycles after the last
   task automatic run_grid_3k75();
     real frequencies [2][TONES] = '{'{-21.7, -8.4, -2.6, 3.3, 12.1, 30.2}, '{-33.9, -16.2, -0.4, 5.8, 17.7, 24.5}};
@@ -1191,6 +1242,7 @@ module nbfe_extra_tb;
     case (test_name)
       "registers": watchdog_ns = 0.5e6;
       "restart": watchdog_ns = 8.0e6;
+      "restart_0": watchdog_ns = 8.0e6;
       default: watchdog_ns = 2.5e6;
     endcase
     $display("%s run, seed %0d, core_clk %0.2f ns", test_name, seed, core_period);
@@ -1206,6 +1258,7 @@ module nbfe_extra_tb;
       "registers": run_registers();
       "saturation": run_saturation();
       "restart": run_restart();
+      "restart_0": run_restart_0();
       "grid_3k75": run_grid_3k75();
       default: fail($sformatf("no test named %s", test_name));
     endcase
