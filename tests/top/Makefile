@@ -22,7 +22,8 @@ FAULT_JOBS ?= 4
 
 faults: $(BUILD)/faults/obj/Vnbfe_extra_tb
 	@rm -rf $(BUILD)/faults/runs $(BUILD)/faults/results.txt; mkdir -p $(BUILD)/faults/runs
-	@{ echo "0 registers"; echo "0 saturation"; echo "0 restart"; echo "0 grid_3k75"; cat $(BUILD)/faults/list.txt; } \
+	@{ echo "0 registers"; echo "0 saturation"; echo "0 restart"; echo "0 grid_3k75"; \
+	    echo "0 ring_slots"; echo "0 two_slot"; echo "0 late_drop"; cat $(BUILD)/faults/list.txt; } \
 	    | awk '{ printf "%03d %s\n", NR, $$0 }' > $(BUILD)/faults/runs/list.txt
 	@cd $(ROOT) && xargs -P $(FAULT_JOBS) -L 1 bash -c '$(BUILD)/faults/obj/Vnbfe_extra_tb +test=$$2 +seed=1 +fault=$$1 \
 	    +period_ns=8.51 > $(BUILD)/faults/runs/$$0.log 2>&1; \

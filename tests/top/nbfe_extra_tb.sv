@@ -310,6 +310,136 @@ module nbfe_extra_tb;
     end
   endtask
 
+  // ring bursts, one entry per ring cycle with the byte driven and the byte expected back under a mask
+  bit burst_valid [$];
+  logic [7:0] burst_data [$];
+  logic [7:0] burst_expected [$];
+  logic [7:0] burst_mask [$];
+
+  function automatic void burst_idle(int cycles);
+    repeat (cycles) begin
+      burst_valid.push_back(1'b0);
+      burst_data.push_back(8'h00);
+      burst_expected.push_back(8'h00);
+      burst_mask.push_back(8'h00);
+    end
+  endfunction
+
+  function automatic void burst_frame(logic [7:0] frame [FRAME_BYTES], logic [7:0] reply [FRAME_BYTES],
+                                      logic [7:0] mask [FRAME_BYTES], int length, int gap);
+    for (int b = 0; b < length; b++) begin
+      burst_valid.push_back(1'b1);
+      burst_data.push_back(frame[b]);
+      burst_expected.push_back(reply[b]);
+      burst_mask.push_back(mask[b]);
+    end
+    burst_idle(gap);
+  endfunction
+
+  function automatic void make_frame(int op, logic [7:0] address, logic [31:0] data,
+                                     output logic [7:0] frame [FRAME_BYTES]);
+    frame[0] = {1'b0, 2'(op), 5'd0};
+    frame[1] = address;
+    frame[2] = data[7:0];
+    frame[3] = data[15:8];
+    frame[4] = data[23:16];
+    frame[5] = data[31:24];
+    frame[6] = 8'h00;
+  endfunction
+
+  function automatic void burst_read(logic [7:0] address, int gap);
+    logic [7:0] frame [FRAME_BYTES];
+    logic [7:0] reply [FRAME_BYTES];
+    logic [7:0] mask [FRAME_BYTES] = '{default: 8'hFF};
+    logic [31:0] value;
+    bit mapped;
+    mapped = register_value(address, value);
+    make_frame(OP_READ, address, 32'h0, frame);
+    make_frame(OP_READ, address, value, reply);
+    reply[0] = frame[0] | 8'h80;
+    reply[6] = mapped ? RING_DONE : RING_UNMAPPED;
+    burst_frame(frame, reply, mask, FRAME_BYTES, gap);
+  endfunction
+
+  function automatic void burst_write(logic [7:0] address, logic [31:0] value, int gap);
+    logic [7:0] frame [FRAME_BYTES];
+    logic [7:0] reply [FRAME_BYTES];
+    logic [7:0] mask [FRAME_BYTES] = '{default: 8'hFF};
+    logic [31:0] unused;
+    bit mapped;
+    mapped = register_value(address, unused);
+    make_frame(OP_WRITE, address, value, frame);
+    reply = frame;
+    reply[0] = frame[0] | 8'h80;
+    reply[6] = mapped ? RING_DONE : RING_UNMAPPED;
+    burst_frame(frame, reply, mask, FRAME_BYTES, gap);
+    if (mapped) shadow_write(address, value);
+  endfunction
+
+  // a read behind a write still in progress is answered busy, and its data bytes are not defined
+  function automatic void burst_busy_read(logic [7:0] address, int gap);
+    logic [7:0] frame [FRAME_BYTES];
+    logic [7:0] reply [FRAME_BYTES];
+    logic [7:0] mask [FRAME_BYTES] = '{8'hFF, 8'hFF, 8'h00, 8'h00, 8'h00, 8'h00, 8'hFF};
+    make_frame(OP_READ, address, 32'h0, frame);
+    reply = frame;
+    reply[0] = frame[0] | 8'h80;
+    reply[6] = RING_BUSY;
+    burst_frame(frame, reply, mask, FRAME_BYTES, gap);
+  endfunction
+
+  // a frame cut before its status byte passes as it arrived
+  function automatic void burst_cut(int op, logic [7:0] address, int length, int gap);
+    logic [7:0] frame [FRAME_BYTES];
+    logic [7:0] reply [FRAME_BYTES];
+    logic [7:0] mask [FRAME_BYTES] = '{default: 8'hFF};
+    make_frame(op, address, 32'h5A5A_A5A5, frame);
+    reply = frame;
+    burst_frame(frame, reply, mask, length, gap);
+  endfunction
+
+  task automatic ring_burst();
+    longint sent_at [$];
+    int waited;
+    int sent;
+    check(ring_received.size() == 0, "ring bytes before a burst");
+    foreach (burst_valid[k]) begin
+      @(negedge ring_clk);
+      ring_in_valid = burst_valid[k];
+      ring_in_data = burst_data[k];
+      if (burst_valid[k]) sent_at.push_back(ring_cycle + 1);
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+
+    waited = 0;
+    while (ring_received.size() < sent_at.size()) begin
+      @(negedge ring_clk);
+      waited++;
+      if (waited > 2 * FRAME_TIMEOUT) fail($sformatf("burst of %0d bytes returned %0d", sent_at.size(), ring_received.size()));
+    end
+    repeat (RING_GAP) @(negedge ring_clk);
+    check(ring_received.size() == sent_at.size(),
+          $sformatf("burst of %0d bytes returned %0d", sent_at.size(), ring_received.size()));
+    sent = 0;
+    foreach (burst_valid[k]) begin
+      if (!burst_valid[k]) continue;
+      check(ring_received_at[0] == sent_at[sent] + RING_LATENCY,
+            $sformatf("burst byte %0d left %0d ring cycles after it arrived", sent, ring_received_at[0] - sent_at[sent]));
+      check((ring_received[0] & burst_mask[k]) == (burst_expected[k] & burst_mask[k]),
+            $sformatf("burst byte %0d came back as %h, expected %h under mask %h", sent, ring_received[0],
+                      burst_expected[k], burst_mask[k]));
+      void'(ring_received.pop_front());
+      void'(ring_received_at.pop_front());
+      sent++;
+    end
+    burst_valid.delete();
+    burst_data.delete();
+    burst_expected.delete();
+    burst_mask.delete();
+  endtask
+
   // dfe stream
   bit beats_on = 1'b0;
   bit beats_paused = 1'b0;
@@ -350,7 +480,7 @@ module nbfe_extra_tb;
   function automatic logic [63:0] stimulus(longint index);
     case (test_name)
       "saturation": return {tone_sum(1, index), 16'(-300), 16'(-32760)};
-      "restart": return {tone_sum(1, index), tone_sum(0, index)};
+      "restart", "two_slot", "late_drop": return {tone_sum(1, index), tone_sum(0, index)};
       default: return '0;
     endcase
   endfunction
@@ -511,6 +641,7 @@ module nbfe_extra_tb;
     longint slot;
     int first_bin;
     int tones;
+    int slots;
     int transmissions;
     int tag;
   } plan_t;
@@ -520,6 +651,7 @@ module nbfe_extra_tb;
   logic [23:0] loop_phase [NUM_CHANNELS][2];
   logic [23:0] loop_frequency [NUM_CHANNELS][2];
   logic [15:0] measured [NUM_CHANNELS][2];
+  logic [15:0] previous [NUM_CHANNELS][2];
 
   logic [63:0] expected_headers [NUM_CHANNELS][$];
   logic [63:0] expected_res [NUM_CHANNELS][$];
@@ -549,7 +681,39 @@ module nbfe_extra_tb;
       loop_phase[c][a] = predicted + 24'(error >>> shadow_loop[c][3:0]);
       loop_frequency[c][a] = loop_frequency[c][a] + 24'(error >>> shadow_loop[c][7:4]);
     end
+    previous[c][a] = measured[c][a];
     measured[c][a] = phase;
+  endfunction
+
+  // rewrites data symbols first to last of the first transmission, each at its distance from the reference dmrs
+  function automatic void rewrite(int c, int tones, int first, int last, int reference, int dmrs, bit slope);
+    logic [15:0] difference;
+    logic [23:0] step [2];
+    logic [23:0] rotation [2];
+    logic [63:0] entry;
+    longint part_i [2];
+    longint part_q [2];
+    longint sum_i;
+    longint sum_q;
+    int distance;
+    for (int a = 0; a < 2; a++) begin
+      difference = measured[c][a] - previous[c][a];
+      step[a] = slope ? 24'((longint'($signed(difference)) * 2396745 + 32768) >>> 16) : 24'(0);
+    end
+    for (int g = first; g <= last; g++) begin
+      distance = 7 * (g / 6) + g % 6 + int'(g % 6 >= dmrs) - reference;
+      for (int a = 0; a < 2; a++) begin
+        rotation[a] = 24'(0) - {measured[c][a], 8'h00} - 24'(longint'(distance) * longint'($signed(step[a])));
+      end
+      for (int t = 0; t < tones; t++) begin
+        entry = entries[c][g * tones + t];
+        rotate(entry[31:0], int'(rotation[0]), part_i[0], part_q[0]);
+        rotate(entry[63:32], int'(rotation[1]), part_i[1], part_q[1]);
+        sum_i = part_i[0] + part_i[1];
+        sum_q = part_q[0] + part_q[1];
+        entries[c][g * tones + t] = {sum_q[31:0], sum_i[31:0]};
+      end
+    end
   endfunction
 
   function automatic void symbol_captured(int c, longint slot, int symbol);
@@ -558,7 +722,10 @@ module nbfe_extra_tb;
     int points;
     int bits;
     int dmrs;
+    int relative;
     int transmission;
+    int slot_index;
+    int base;
     int tones;
     int data_symbol;
     int distance;
@@ -568,15 +735,14 @@ module nbfe_extra_tb;
     logic [63:0] entry;
     longint part_i [2];
     longint part_q [2];
-    longint sum_i;
-    longint sum_q;
     longint correlation_i [2];
     longint correlation_q [2];
     plan_t plan;
 
     found = -1;
     foreach (plans[p]) begin
-      if (plans[p].channel == c && slot >= plans[p].slot && slot < plans[p].slot + plans[p].transmissions) found = p;
+      if (plans[p].channel == c && slot >= plans[p].slot
+          && slot < plans[p].slot + plans[p].slots * plans[p].transmissions) found = p;
     end
     if (found < 0) return;
     plan = plans[found];
@@ -584,8 +750,11 @@ module nbfe_extra_tb;
     points = grid == GRID_15K ? 128 : 256;
     bits = grid == GRID_15K ? 7 : 8;
     dmrs = dmrs_symbol(grid);
-    transmission = int'(slot - plan.slot);
+    relative = int'(slot - plan.slot);
+    transmission = relative / plan.slots;
+    slot_index = relative % plan.slots;
     tones = plan.tones;
+    base = 6 * slot_index * tones;
     if (theta_slot[c][symbol] != slot) fail($sformatf("model: no symbol phase for symbol %0d of slot %0d", symbol, slot));
 
     // fft of both antennas
@@ -603,7 +772,13 @@ module nbfe_extra_tb;
           correlate(correlation_i[a], correlation_q[a], words[a][bin], int'(shadow_dmrs[c] >> (2 * (t % 12))));
         end
         loop_update(c, a, 16'(cordic_angle(correlation_i[a], correlation_q[a]) + theta[c][symbol]),
-                    transmission == 0);
+                    transmission == 0 && slot_index == 0);
+      end
+
+      // from the second slot on, the first transmission is rewritten up to this dmrs with the slope
+      if (transmission == 0 && slot_index > 0) begin
+        rewrite(c, tones, slot_index == 1 ? 0 : 6 * (slot_index - 1) + dmrs, 6 * slot_index + dmrs - 1,
+                7 * slot_index + dmrs, dmrs, 1'b1);
       end
     end else begin
       data_symbol = symbol - int'(symbol > dmrs);
@@ -616,34 +791,28 @@ module nbfe_extra_tb;
         bin = bit_reverse((plan.first_bin + t) & (points - 1), bits);
         for (int a = 0; a < 2; a++) rotate(words[a][bin], int'(rotation[a]), part_i[a], part_q[a]);
         if (transmission == 0) begin
-          entries[c][data_symbol * tones + t] = {16'(clip(part_q[1], -32768, 32767)), 16'(clip(part_i[1], -32768, 32767)),
-                                                 16'(clip(part_q[0], -32768, 32767)), 16'(clip(part_i[0], -32768, 32767))};
+          entries[c][base + data_symbol * tones + t] = {16'(clip(part_q[1], -32768, 32767)), 16'(clip(part_i[1], -32768, 32767)),
+                                                        16'(clip(part_q[0], -32768, 32767)), 16'(clip(part_i[0], -32768, 32767))};
         end else begin
-          entry = entries[c][data_symbol * tones + t];
+          entry = entries[c][base + data_symbol * tones + t];
           entry[31:0] = entry[31:0] + 32'(part_i[0] + part_i[1]);
           entry[63:32] = entry[63:32] + 32'(part_q[0] + part_q[1]);
-          entries[c][data_symbol * tones + t] = entry;
+          entries[c][base + data_symbol * tones + t] = entry;
         end
       end
     end
     if (symbol != 6) return;
 
-    // a set of one-slot transmissions rewrites its first transmission without a slope
-    if (transmission == 0) begin
-      for (int a = 0; a < 2; a++) rotation[a] = 24'(0) - {measured[c][a], 8'h00};
-      for (int e = 0; e < 6 * tones; e++) begin
-        entry = entries[c][e];
-        rotate(entry[31:0], int'(rotation[0]), part_i[0], part_q[0]);
-        rotate(entry[63:32], int'(rotation[1]), part_i[1], part_q[1]);
-        sum_i = part_i[0] + part_i[1];
-        sum_q = part_q[0] + part_q[1];
-        entries[c][e] = {sum_q[31:0], sum_i[31:0]};
-      end
+    // a set of one-slot transmissions rewrites its first transmission without a slope, a longer one its last
+    // slot's symbols after the dmrs with the slope
+    if (transmission == 0 && plan.slots == 1) rewrite(c, tones, 0, 5, dmrs, dmrs, 1'b0);
+    else if (transmission == 0 && slot_index == plan.slots - 1) begin
+      rewrite(c, tones, 6 * slot_index + dmrs, 6 * slot_index + 5, 7 * slot_index + dmrs, dmrs, 1'b1);
     end
-    if (transmission != plan.transmissions - 1) return;
+    if (relative != plan.slots * plan.transmissions - 1) return;
 
-    expected_headers[c].push_back(header(6 * tones, SET_COMPLETE, c, plan.tag));
-    for (int e = 0; e < 6 * tones; e++) expected_res[c].push_back(entries[c][e]);
+    expected_headers[c].push_back(header(6 * tones * plan.slots, SET_COMPLETE, c, plan.tag));
+    for (int e = 0; e < 6 * tones * plan.slots; e++) expected_res[c].push_back(entries[c][e]);
     plans.delete(found);
   endfunction
 
@@ -657,7 +826,9 @@ module nbfe_extra_tb;
   logic stalled_last;
   int sets_received = 0;
 
-  always @(negedge core_clk) demod_tready = ready_random ? 1'($urandom_range(1)) : 1'b1;
+  bit ready_hold = 1'b0;
+
+  always @(negedge core_clk) demod_tready = ready_hold ? 1'b0 : ready_random ? 1'($urandom_range(1)) : 1'b1;
 
   function automatic void header_alone(logic [63:0] beat);
     int channel;
@@ -815,7 +986,8 @@ module nbfe_extra_tb;
   endtask
 
   // the set runs in the channel's next slot, which the caller names
-  task automatic grant_set(int channel, int first_bin, int tones, int transmissions, int tag, longint slot);
+  task automatic grant_set(int channel, int first_bin, int tones, int transmissions, int tag, longint slot,
+                           int slots = 1);
     plan_t plan;
     longint into_slot;
     into_slot = beat_index - slot_origin[channel] - slot * slot_beats(model_grid[channel]);
@@ -826,11 +998,28 @@ module nbfe_extra_tb;
     plan.slot = slot;
     plan.first_bin = first_bin;
     plan.tones = tones;
+    plan.slots = slots;
     plan.transmissions = transmissions;
     plan.tag = tag;
     plans.push_back(plan);
     sets_complete[channel]++;
-    send_grant(grant_word0(channel, first_bin, tones, 1, tag), grant_word1(transmissions));
+    send_grant(grant_word0(channel, first_bin, tones, slots, tag), grant_word1(transmissions));
+  endtask
+
+  // a set that waits in the queue for its channel, so its slot follows from the dispatch rule
+  task automatic grant_queued(int channel, int first_bin, int tones, int slots, int transmissions, int tag,
+                              longint slot);
+    plan_t plan;
+    plan.channel = channel;
+    plan.slot = slot;
+    plan.first_bin = first_bin;
+    plan.tones = tones;
+    plan.slots = slots;
+    plan.transmissions = transmissions;
+    plan.tag = tag;
+    plans.push_back(plan);
+    sets_complete[channel]++;
+    send_grant(grant_word0(channel, first_bin, tones, slots, tag), grant_word1(transmissions));
   endtask
 
   // channel control
@@ -883,6 +1072,7 @@ module nbfe_extra_tb;
         loop_phase[c][a] = '0;
         loop_frequency[c][a] = '0;
         measured[c][a] = '0;
+        previous[c][a] = '0;
       end
       for (int l = 0; l < 7; l++) theta_slot[c][l] = -1;
     end
@@ -1076,6 +1266,111 @@ module nbfe_extra_tb;
     grant_set(1, -20, 40, 1, 8'h73, 2);
   endtask
 
+  // last beat of symbol l of a 15 kHz slot, which its sym_done follows by 52 cycles
+  function automatic longint symbol_end(int symbol);
+    return 16 * (11 + 137 * symbol + 127) + 22;
+  endfunction
+
+  // result slots of the ring node: a read that claims the second slot as the status of the first one leaves,
+  // and a read cut after byte 2, each followed by a write with a read close behind it, which needs both slots
+  task automatic run_ring_slots();
+    reg_write(channel_register(0, ADDR_MIX_WORD[3:0]), 32'h1357_9BDF);
+    burst_read(channel_register(0, ADDR_MIX_WORD[3:0]), 4);
+    burst_read(ADDR_ID, 24);
+    ring_burst();
+
+    burst_write(channel_register(1, ADDR_MIX_WORD[3:0]), 32'h2468_ACE0, 1);
+    burst_busy_read(ADDR_CONFIG, 24);
+    ring_burst();
+
+    burst_cut(OP_READ, ADDR_ID, 3, 24);
+    burst_write(channel_register(1, ADDR_SYM_WORD[3:0]), 32'h0F1E_2D3C, 0);
+    burst_busy_read(channel_register(1, ADDR_SYM_WORD[3:0]), 24);
+    ring_burst();
+
+    grant_refused(0, 0, 12, 1, 1, 8'hA1);
+  endtask
+
+  // channel 1 takes a two-slot set into its second record, and the grant behind it may leave the queue only
+  // when that set enters its last slot, with the sym_done of symbol 6 of its first slot
+  task automatic run_two_slot();
+    real frequencies [2][TONES] = '{'{-19.6, -11.2, -3.7, 4.4, 10.8, 20.3}, '{-17.1, -8.9, -1.3, 6.2, 13.5, 18.7}};
+    longint taken_at [2] = '{-1, -1};
+    for (int a = 0; a < 2; a++) begin
+      for (int k = 0; k < TONES; k++) begin
+        tone_bin[a][k] = frequencies[a][k];
+        tone_amplitude[a][k] = 5000.0 + 600.0 * k;
+        tone_phase[a][k] = real'($urandom_range(999)) / 1000.0;
+      end
+    end
+    noise_amplitude = 250;
+    configure_channel(1, 32'h0058_0000, 32'h0010_0000, 32'h004E_B7C6, LOOP_RESET);
+    enable_channel(1, GRID_15K);
+    grant_set(1, -36, MAX_TONES, 1, 8'h81, 0);
+    grant_queued(1, -21, 42, 2, 1, 8'h82, 1);
+    grant_queued(1, -30, 60, 1, 1, 8'h83, 3);
+    grant_refused(2, 0, 12, 1, 1, 8'h84);
+    grant_refused(3, -4, 8, 1, 1, 8'h85);
+    start_beats();
+
+    // each grant below finds the queue full and enters as the set at its head is taken
+    fork
+      begin
+        grant_refused(1, 0, 73, 1, 1, 8'h86);
+        taken_at[0] = beat_index;
+        grant_refused(2, 0, 12, 1, 1, 8'h87);
+        taken_at[1] = beat_index;
+      end
+    join_none
+
+    wait_beat(15360 + symbol_end(6) + 200);
+    check(taken_at[0] > symbol_end(0), $sformatf("the two-slot set was taken at beat %0d, before the first set's symbol 0 ended",
+                                                 taken_at[0]));
+    check(taken_at[0] >= 0 && taken_at[0] <= symbol_end(0) + 100,
+          $sformatf("the two-slot set was taken at beat %0d, not with the first set's symbol 0", taken_at[0]));
+    check(taken_at[1] < 0 || taken_at[1] > 15360 + symbol_end(6),
+          $sformatf("the grant behind the two-slot set was taken at beat %0d, before the set entered its last slot",
+                    taken_at[1]));
+    check(taken_at[1] >= 0 && taken_at[1] <= 15360 + symbol_end(6) + 100,
+          $sformatf("the grant behind the two-slot set was taken at beat %0d, not as the set entered its last slot",
+                    taken_at[1]));
+  endtask
+
+  // channel 0's second set waits for the first one's drain until just before its symbol 1 ends, so the set
+  // drops and its store, already offered, still runs while the fft reads symbol 1 from the same macros. A
+  // two-slot set follows.
+  task automatic run_late_drop();
+    real frequencies [2][TONES] = '{'{-33.4, -20.1, -6.8, 1.7, 14.6, 27.9}, '{-29.2, -15.5, -4.1, 8.3, 22.6, 34.4}};
+    for (int a = 0; a < 2; a++) begin
+      for (int k = 0; k < TONES; k++) begin
+        tone_bin[a][k] = frequencies[a][k];
+        tone_amplitude[a][k] = 3500.0 + 1100.0 * k;
+        tone_phase[a][k] = real'($urandom_range(999)) / 1000.0;
+      end
+    end
+    noise_amplitude = 300;
+    configure_channel(0, 32'hFFD0_0000, 32'h0010_0000, 32'h0027_E4B9, LOOP_RESET);
+    enable_channel(0, GRID_15K);
+    grant_set(0, -36, MAX_TONES, 1, 8'h91, 0);
+    send_grant(grant_word0(0, -36, MAX_TONES, 1, 8'h92), grant_word1(1));
+    sets_dropped[0]++;
+    start_beats();
+
+    // The stall ends 140 beats (about 590 cycles) before symbol 1 of slot 1 ends. The drain of 432 REs and the
+    // store of 72 tones then cannot both finish by its sym_done, and the store is offered about 150 cycles ahead.
+    wait_beat(12000);
+    ready_hold = 1'b1;
+    wait_beat(15360 + symbol_end(1) - 140);
+    check(demod_tvalid === 1'b1 && demod_tdata == header(6 * MAX_TONES, SET_COMPLETE, 0, 8'h91),
+          "the first set's header was not waiting when the stall ended");
+    expected_headers[0].push_back(header(6 * MAX_TONES, SET_OVERRUN, 0, 8'h92));
+    shadow_error |= 32'h10;
+    ready_hold = 1'b0;
+
+    wait_beat(15360 + 8000);
+    grant_set(0, -20, 36, 1, 8'h93, 2, 2);
+  endtask
+
   initial begin
     process self;
     self = process::self();
@@ -1083,7 +1378,8 @@ module nbfe_extra_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     self.srandom(seed);
     case (test_name)
-      "registers": watchdog_ns = 0.5e6;
+      "registers", "ring_slots": watchdog_ns = 0.5e6;
+      "two_slot": watchdog_ns = 3.0e6;
       default: watchdog_ns = 2.5e6;
     endcase
     $display("%s run, seed %0d, core_clk %0.2f ns", test_name, seed, core_period);
@@ -1100,6 +1396,9 @@ module nbfe_extra_tb;
       "saturation": run_saturation();
       "restart": run_restart();
       "grid_3k75": run_grid_3k75();
+      "ring_slots": run_ring_slots();
+      "two_slot": run_two_slot();
+      "late_drop": run_late_drop();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_test(200000);
