@@ -96,7 +96,8 @@ reason = "each side's view of the other reset returns through a two-stage synchr
 [[extra_bench]]
 top = "nbfe_extra_tb"
 files = ["tb/nbfe_tb_pkg.sv", "tests/top/nbfe_extra_pkg.sv", "tests/top/nbfe_extra_tb.sv"]
-plusargs = ["+test=registers +seed=1", "+test=saturation +seed=1", "+test=restart +seed=1", "+test=grid_3k75 +seed=1"]
+plusargs = ["+test=registers +seed=1", "+test=saturation +seed=1", "+test=restart +seed=1", "+test=restart_0 +seed=1",
+            "+test=grid_3k75 +seed=1", "+test=ring_slots +seed=1", "+test=two_slot +seed=1", "+test=late_drop +seed=1"]
 timescale = "1ns/1ps"
 
 # The kit's extra DRC rules (latch-up and the maximal rule set) take about 3 hours per revision on one core each
