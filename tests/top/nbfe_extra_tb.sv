@@ -14,6 +14,8 @@ module nbfe_extra_tb;
   localparam logic [31:0] ERROR_REFUSED = 32'h1;
 
   string test_name;
+  bit run_started = 1'b0;
+  bit run_finished = 1'b0;
   int unsigned seed;
   real core_period;
   real watchdog_ns = 1.0e6;
@@ -1549,18 +1551,80 @@ module nbfe_extra_tb;
     join_none
 
     power_on();
-    case (test_name)
-      "registers": run_registers();
-      "saturation": run_saturation();
-      "restart": run_restart();
-      "restart_0": run_restart_0();
-      "grid_3k75": run_grid_3k75();
-      "ring_slots": run_ring_slots();
-      "two_slot": run_two_slot();
-      "late_drop": run_late_drop();
-      default: fail($sformatf("no test named %s", test_name));
-    endcase
+    run_started = 1'b1;
+    wait (run_finished);
     finish_test(200000);
+  end
+
+  // one process for each run. Verilator inlines every task into the process that calls it, and a single process
+  // holding all eight runs took eight minutes to compile.
+  initial begin
+    wait (run_started);
+    if (test_name == "registers") begin
+      run_registers();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "saturation") begin
+      run_saturation();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "restart") begin
+      run_restart();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "restart_0") begin
+      run_restart_0();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "grid_3k75") begin
+      run_grid_3k75();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "ring_slots") begin
+      run_ring_slots();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "two_slot") begin
+      run_two_slot();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "late_drop") begin
+      run_late_drop();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (!(test_name inside {"registers", "saturation", "restart", "restart_0", "grid_3k75", "ring_slots", "two_slot", "late_drop"})) fail($sformatf("no test named %s", test_name));
   end
 
 endmodule
