@@ -148,9 +148,9 @@ The block has mux-D scan on every flip-flop in twelve chains. Each chain
 runs from scan_in[n] to scan_out[n].
 
 =========  ==========  ==================================
-Chains     Clock       Flip-flops (route-5e)
+Chains     Clock       Flip-flops (route-8)
 =========  ==========  ==================================
-0 to 10    core_clk    907 each, 906 in chain 5, 9,976 in all
+0 to 10    core_clk    905 to 909, 9,978 in all
 11         ring_clk    195
 =========  ==========  ==================================
 
@@ -185,34 +185,39 @@ Fill and density
 
 The block is delivered without metal, Activ or GatPoly fill, and the
 sign-off DRC leaves density out. The kit's density rules, run on each
-revision's final GDS by ``make density-report`` (runs/layout_probes.rst,
-runs density-a and density-b), give these figures for revision A:
+revision's final GDS of release 1.1 (runs/layout_probes.rst, runs
+density-14a and density-14b), give these figures for revision A:
 
 ==========  =======  ============  ======================================
 Layer       Density  Kit's limits  Rules that fail without fill
 ==========  =======  ============  ======================================
-Activ       31.03%   35% to 55%    AFil.g (global minimum)
-GatPoly     18.44%   at least 15%  none
-Metal1      26.46%   35% to 60%    M1.j, M1Fil.h in 3 windows of 800 um
-Metal2      13.91%   35% to 60%    M2.j, M2Fil.h in 24 windows
-Metal3      17.18%   35% to 60%    M3.j, M3Fil.h in 24 windows
-Metal4      13.44%   35% to 60%    M4.j, M4Fil.h in 23 windows
-Metal5      12.17%   35% to 60%    M5.j, M5Fil.h in 24 windows
+Activ       30.34%   35% to 55%    AFil.g (global minimum), AFil.g2 in
+                                   the south-east window of 800 um
+GatPoly     18.59%   at least 15%  none
+Metal1      25.73%   35% to 60%    M1.j, M1Fil.h in 4 windows of 800 um
+Metal2      13.41%   35% to 60%    M2.j, M2Fil.h in 24 windows
+Metal3      16.72%   35% to 60%    M3.j, M3Fil.h in 24 windows
+Metal4      13.21%   35% to 60%    M4.j, M4Fil.h in 23 windows
+Metal5      12.18%   35% to 60%    M5.j, M5Fil.h in 24 windows
 TopMetal1   16.27%   25% to 70%    TM1.c
 TopMetal2   0%       25% to 70%    TM2.c (left free for the chip)
 ==========  =======  ============  ======================================
 
-Revision B's figures differ by at most 0.06 points. No maximum-density rule
-fails, so the chip's fill over the block can bring every layer to its
-minimum; fill and the density check belong to chip integration, with the
-chip's own TopMetal2 wiring counted on that layer.
+Revision B's figures differ by at most 0.07 points. The south-east window
+(x from 1,771.84 um to the east edge, y up to 800 um) holds 24.77% Activ
+against a minimum of 25%, short by 1,502 um2. The window met its minimum in
+release 1.0, whose Activ was 31.03% over the block before the hold
+multiplexers were removed. No maximum-density rule fails, so the chip's fill
+over the block can bring every layer to its minimum. Fill and the density
+check belong to chip integration, with the chip's own TopMetal2 wiring
+counted on that layer.
 
 Views
 -----
 
 Each revision has its own set of views, built from the databases that its
 sign-off configuration names: revision A from the final database after the
-timing ECO (route-5e) and revision B from its own ECO on that database. The
+timing ECO (route-8 in release 1.1) and revision B from its own ECO on that database. The
 views are built, never committed. Each GDS passes the TopMetal2 check
 (scripts/check_topmetal2.py) before it is copied.
 

@@ -336,11 +336,13 @@ the ring, each reset alone and together, and the throughput figure.
 A second top-level bench (tests/top) drives the same ports and predicts every
 resource element with its own bit-exact model of the datapath, written from
 the unit documents' arithmetic, so it compares each RE exactly where the first
-bench holds phase and magnitude to a tolerance. Its four runs read every
-register after each error flag, drive the mixer into saturation, stop a
-channel mid-stream, and run the 256-point FFT beside 15 kHz sets. Sign-off
-counts it for coverage and mutants, and at a release the first bench alone
-binds.
+bench holds phase and magnitude to a tolerance. Its eight runs read every
+register after each error flag, drive the mixer into saturation, stop and
+restart each channel at stepped distances from the end of a decimation
+block, run the 256-point FFT beside 15 kHz sets, send ring frames back to
+back into both result slots, run two-slot sets with their phase-slope
+rewrites, and stall the demodulator until a set is dropped. Sign-off counts
+it for coverage and mutants, and at a release the first bench alone binds.
 
 RTL freeze
 ----------

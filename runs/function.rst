@@ -222,8 +222,8 @@ Run           What it checks                                             Wall
 ============  =========================================================  ======
 registers     reset value of every register, unmapped addresses, field   0.2 s
               masks, bad op codes, hop and done frames, refused and
-              dropped grants, the error and set counters, every register
-              read again after the error flags are set
+              dropped grants, the error and set counters, every
+              register read again after the error flags are set
 saturation    one-slot 72-tone sets on both channels, channel 1's mixer  1.0 s
               driven to -32,760 and a tone clipped at full scale
 restart       channel 1 stopped mid-stream and restarted on 15 kHz, a    1.7 s
@@ -257,12 +257,12 @@ closing report for the run's last line, and it failed on the four clean runs
 Coverage rises to 99.20% of lines and 98.87% of branches (the locked bench
 alone: 99.20% and 98.44%), since the mixer's saturation arms are now reached.
 
-=====================  ========================  ========================
-Draw                   Locked bench (mut-2)      Both benches (mut-4)
-=====================  ========================  ========================
-all modules (bar 26)   24 of 30                  28 of 30
-control logic (bar 14) 16 of 20                  16 of 20
-=====================  ========================  ========================
+======================  ========================  ========================
+Draw                    Locked bench (mut-2)      Both benches (mut-4)
+======================  ========================  ========================
+all modules (bar 26)    24 of 30                  28 of 30
+control logic (bar 14)  16 of 20                  16 of 20
+======================  ========================  ========================
 
 Mutant 4 is caught by registers (``read of 00 gave 4e424675, expected
 4e424645``, once an overrun flag is set), 26 by saturation (38 of 432 REs
@@ -283,3 +283,133 @@ and scan_en high.
 At a release only the locked bench counts, so ``signoff run --release``
 still fails mutants with 24 of 30 over all modules. The locked bench is
 release 1.0's, and it cannot take these runs.
+
+Review draw (mut-5s2)
+---------------------
+
+``signoff run signoff/nbfe.toml --only lock,design,bench,coverage,mutants
+--seed 2 -j 6 --out build/signoff/mut-5s2`` at commit 8ff99ca draws 30 and
+20 other mutants from the same RTL, for a review of both benches. The run
+fails::
+
+    FAIL  mutants      1 of 2 items passed, 696 s
+            fail all: 73.333 % (at least 85), 22 of 30 caught (2 others proved equivalent)
+            note: all: 70.0% by the design's own bench alone, which is what binds at a release
+            note: control: 80.0% by the design's own bench alone, which is what binds at a release
+
+Control logic gives 16 of 20. The survivors over all modules are accumulator
+0's write history (an address bit stuck), sequencer 1's fifth record slot
+count, the FFT butterfly's negative saturation bound, one bit of the DMRS
+unit's stored state, the combiner phase angle's reset, channel 0's
+decimator busy flag and the same busy term as mutant 3 on channel 0, and
+one clock gate's test enable (test_mode stuck at 1). In control logic they
+are two claims of the ring frame, the combiner reader's retry on channel 1
+and a second test enable. So sign-off's own draw, 28 of 30, overstated how
+much of the RTL the two benches test.
+
+New runs of the second bench (mut-6, mut-6s2)
+---------------------------------------------
+
+The restart run now stops channel 1 six times, each at a planned distance
+from the end of a decimation block, and four runs were added. Every round
+and set is predicted bit-exactly as before.
+
+============  ==========================================================  ======
+Run           What it checks                                              Wall
+============  ==========================================================  ======
+restart       channel 1 stopped and restarted six times, 3.75 kHz then    5.7 s
+              15 kHz, stops 20 to 133 cycles from a block end, stepped
+              so that every phase of the beat is met
+restart_0     channel 0 stopped five times, 17 to -62 cycles from the     5.1 s
+              end of a slot's first block, beside a channel 1 set
+ring_slots    ring frames 4, 1 and 0 idle cycles apart, so that both      0.02 s
+              result slots are claimed, a read answered busy behind a
+              write, a frame cut after byte 2
+two_slot      a two-slot set with its phase-slope rewrites between        1.7 s
+              one-slot sets, and the cycle in which the queue takes the
+              grants behind it
+late_drop     demod_tready held low until a second set must drop with an  1.8 s
+              overrun header while its store meets the FFT's reads, then
+              a two-slot set bit-exact
+============  ==========================================================  ======
+
+Each mutant of the review draw was first applied by hand to a scratch copy
+of the RTL, and the run named caught it. Over +stop_shift from 0 to 96
+cycles, which moves every stop later, the restart run catches mutant 3 and
+restart_0 the two channel-0 busy mutants at every shift, and the unchanged
+RTL passes at every shift. ``make bench-faults`` now plants 69 faults in
+the eight runs and ends ``77 runs, 0 not as expected``.
+
+With all eight runs in one initial process, Verilator inlined every run into
+one coroutine of 78,000 lines of C++, and the bench took eight minutes to
+compile (two and a half before the new runs). Sign-off's bench check took
+820 s against 75 s in ci-6. One initial process for each run brought the
+build to 55 s, and every run prints the same check counts as before.
+
+Sign-off's mutants check at commit cbeef56, whose runs print the same check
+counts as 8409046's, with sign-off's draw (mut-6) and the review draw (mut-6s2), -j 4 each::
+
+    mut-6    PASS  mutants      2 of 2 items passed, 1577 s
+    mut-6s2  PASS  mutants      2 of 2 items passed, 1823 s
+
+======================  ==============  ==============  ==============
+Draw                    mut-4           mut-5s2         mut-6 / mut-6s2
+======================  ==============  ==============  ==============
+sign-off's, all         28 of 30        n/a             28 of 30
+sign-off's, control     16 of 20        n/a             16 of 20
+review, all             n/a             22 of 30        26 of 30
+review, control         n/a             16 of 20        19 of 20
+======================  ==============  ==============  ==============
+
+In the review draw two_slot catches the record slot count, restart_0 the
+two channel-0 busy mutants, late_drop the DMRS state bit and the reader's
+retry, and ring_slots both frame claims. The locked bench alone catches 21
+of 30 (70%) and 16 of 20. Coverage stays at 99.20% of lines and 98.87% of
+branches.
+
+Four survivors of the review draw stay over all modules and one in control
+logic:
+
+* Accumulator 0's history address bit 4 changes a result only when a READ or
+  ADD in stage 3 meets a write to the same entry, or to that entry minus 16,
+  one or two cycles after the read was issued. ADD tones are four cycles
+  apart, REWRITE reads run at most two queue entries ahead of their writes,
+  the entries of one job are distinct, and two capture jobs of a channel are
+  at least one transform (1,806 cycles) apart, so the combiner never makes
+  that pattern. A scratch monitor over all eight runs counted no such match
+  in 5,208 accumulator reads.
+* The butterfly's bound ``rounded < -32768`` reads only bits 16 and 15,
+  since the constant's low 15 bits are zero, so bit 13 stuck at 1 changes
+  nothing. This is reasoning, not a proof, and the tool's proof did not
+  decide it. No run drives a butterfly result past full scale, so the
+  butterfly's saturation itself is reached only in the FFT unit bench.
+* The combiner phase angle is written in the LOAD state before the sine
+  table reads it, and every path to SINE or COSINE passes through LOAD after
+  the reset, so the angle's reset value never reaches an output.
+* The two test enables with test_mode stuck (one per draw) differ only when
+  scan_en is high and test_mode low, which the integration document rules
+  out in operation. [[inserted]] holds both at 0, and the analysis that
+  would set such a mutant aside did not finish.
+
+Sign-off's draw keeps its survivors 18 and 21 (above) and 92, 97, 99 and
+101 in control logic (run mut-2).
+
+Weaknesses found while writing the runs:
+
+* Under Verilator 5.046, ``process::srandom`` does not reseed ``$urandom``,
+  so every run draws the same stimulus whatever its +seed. All runs that
+  sign-off makes use +seed=1, so no run is lost, but no second seed has been
+  run. ``+verilator+seed+5`` does change the stimulus, and with it restart_0
+  passes and still catches the channel busy mutant.
+* The interface requires at least 4 idle ring cycles between frames, and it
+  also defines a busy answer for a read fewer than 3 idle cycles behind a
+  write. ring_slots drives that case, and the two frame-claim mutants show
+  only there. The data bytes of a busy read are not specified, so the run
+  masks them.
+* late_drop catches the reader's retry only if the stall ends within about
+  150 cycles of the point derived from the store and drain lengths.
+* The stop rounds catch the busy mutants for stop shifts from 0 to 96
+  cycles. Outside that range, or with another stop spacing, the distances
+  would have to be chosen again.
+* A slope error below about 2^12 per symbol does not show through the
+  1/1024-turn sine table.

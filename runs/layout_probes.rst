@@ -46,6 +46,41 @@ open item of the hand-off (doc/integration.rst, Fill and density).
 The script was seen to fail on a missing GDS and on an empty file (the
 kit's run stops, and the script reports that it did not complete).
 
+Density of release 1.1 (density-14a, density-14b)
+-------------------------------------------------
+
+scripts/density_report.sh ran at commit f18445a on route-8's GDS
+(build/flow/results/nbfe/eco/6_final.gds) and eco-b4's, two threads each,
+side by side in 16 minutes. Both GDS equal clean-5's. Revision A::
+
+    Activ      Density % = 30.34%  [Min = 35.00%,  Max = 55.00%]
+    GatPoly    Density % = 18.59%  [Min = 15.00%]
+    Metal1     Density % = 25.73%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 13.41%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 16.72%  [Min = 35.00%,  Max = 60.00%]
+    Metal4     Density % = 13.21%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % = 12.18%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal1  Density % = 16.27%  [Min = 25.00%,  Max = 70.00%]
+    TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+    LBE        Density % =  0.00%  [Max = 20.00%]
+
+Revision B differs by at most 0.07 points (Metal2 13.48%). Each fails 14
+minimum rules, the 13 of release 1.0 and AFil.g2, the minimum Activ in any
+800 x 800 um window. The report's one AFil.g2 marker is the south-east
+window::
+
+    window_bbox_um    : (1771.840,0.000) - (2571.840,800.000)
+    ratio_percent     : 24.765
+    limit_percent     : 25.000 (min)
+    area_gap_um2      : 1501.773
+
+B's window holds 24.82%. Activ over the block fell from 31.03% in release
+1.0 to 30.34%, with the hold multiplexers removed, and this window went
+below its minimum by 0.24 points. The windows failing M1Fil.h rose from 3
+to 4, and M2Fil.h to M5Fil.h fail in 24, 24, 23 and 24 windows as before.
+No maximum rule fails. Activ fill at chip integration meets AFil.g2 as it
+meets AFil.g, so the item stays with the fill in doc/integration.rst.
+
 Stricter antenna reading (antenna-a, antenna-b)
 -----------------------------------------------
 

@@ -1,5 +1,42 @@
-Release 1.1 layout and sign-off (route-7, route-8, clean-5 and their sign-off runs)
-===================================================================================
+Release 1.1 layout and sign-off (route-7, route-8, clean-5, clean-6 and their sign-off runs)
+============================================================================================
+
+Release 1.1 beside the lock: clean-6 at commit f18445a
+------------------------------------------------------
+
+clean-5 ran in a clone that does not sit beside the locked limits, so its
+lock check had nothing to compare. ``make signoff`` was therefore started
+again at 07:49 in a clean clone of commit f18445a beside them, with an
+empty build folder (run clean-6). Between bf13394 and f18445a only
+documents, run records and ``make bench-faults`` changed, and the RTL, the
+benches, the flow and signoff/ are the same. The flow to GDS and the timing
+ECO ended at 09:17, and the final odb, def and netlist are byte for byte
+route-8's, the GDS the same by scripts/same_layout.py. The timing ECO
+reported the same 397 rerouted nets as route-8's (wires.txt). A's whole
+sign-off ends::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 1807 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS nbfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and B's, on a database byte for byte eco-b4's::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 387 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS nbfe_b: 31 passed; not applicable: rebuilt, levels, faults
+
+``make checks`` and ``make checks-b`` passed (scan shift 12 passed, reset 4
+passed, floorplan, TopMetal2 with no shape), and ``make signoff`` ended
+with exit 0 at 10:40:16, after 2 hours 51 minutes. Setup +0.424 ns, hold
++0.053 ns, 66.51 mW (B 66.51 mW) and B's 71 added cells with none moved
+equal clean-5's.
+
+``make ci`` in a clean clone of commit 8ff99ca with its own empty HOME,
+beside clean-6's flow (run ci-7), passed in 780 s. From that commit the
+layout part runs beside the function part, and the faults target runs four
+runs at a time. ci-6 took 31 minutes, in series, on a busier machine.
 
 Release 1.1 at commit bf13394: clean-5, release-13a and 13b
 -----------------------------------------------------------
