@@ -1558,73 +1558,30 @@ module nbfe_extra_tb;
 
   // one process for each run. Verilator inlines every task into the process that calls it, and a single process
   // holding all eight runs took eight minutes to compile.
-  initial begin
-    wait (run_started);
-    if (test_name == "registers") begin
-      run_registers();
-      run_finished = 1'b1;
-    end
+`define RUN_PROCESS(name, task_name) \
+  initial begin \
+    wait (run_started); \
+    if (test_name == name) begin \
+      task_name(); \
+      run_finished = 1'b1; \
+    end \
   end
+
+  `RUN_PROCESS("registers", run_registers)
+  `RUN_PROCESS("saturation", run_saturation)
+  `RUN_PROCESS("restart", run_restart)
+  `RUN_PROCESS("restart_0", run_restart_0)
+  `RUN_PROCESS("grid_3k75", run_grid_3k75)
+  `RUN_PROCESS("ring_slots", run_ring_slots)
+  `RUN_PROCESS("two_slot", run_two_slot)
+  `RUN_PROCESS("late_drop", run_late_drop)
 
   initial begin
     wait (run_started);
-    if (test_name == "saturation") begin
-      run_saturation();
-      run_finished = 1'b1;
+    if (!(test_name inside {"registers", "saturation", "restart", "restart_0", "grid_3k75", "ring_slots", "two_slot",
+                            "late_drop"})) begin
+      fail($sformatf("no test named %s", test_name));
     end
-  end
-
-  initial begin
-    wait (run_started);
-    if (test_name == "restart") begin
-      run_restart();
-      run_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (test_name == "restart_0") begin
-      run_restart_0();
-      run_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (test_name == "grid_3k75") begin
-      run_grid_3k75();
-      run_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (test_name == "ring_slots") begin
-      run_ring_slots();
-      run_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (test_name == "two_slot") begin
-      run_two_slot();
-      run_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (test_name == "late_drop") begin
-      run_late_drop();
-      run_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (!(test_name inside {"registers", "saturation", "restart", "restart_0", "grid_3k75", "ring_slots", "two_slot", "late_drop"})) fail($sformatf("no test named %s", test_name));
   end
 
 endmodule

@@ -21,15 +21,18 @@ integration needs doc/integration.rst.
 
 ## Status
 
-Release 1.1, power recovery, is commit bf13394. `make signoff` at that
-commit, from a clean checkout with an empty build folder (run clean-5, 3
-hours 3 minutes), gave **SIGNOFF PASS nbfe** (29 passed; not applicable:
-lock, frozen, rebuilt, levels, faults) and **SIGNOFF PASS nbfe_b** (30
-passed; not applicable: lock, rebuilt, levels, faults), and
-`make checks` and `make checks-b` passed. The release bar is **not met**:
+Release 1.1, power recovery, is commit f18445a. `make signoff` at that
+commit, from a clean checkout beside the locked limits with an empty build
+folder (run clean-6, 2 hours 51 minutes), gave **SIGNOFF PASS nbfe** (30
+passed; not applicable: frozen, rebuilt, levels, faults) and **SIGNOFF
+PASS nbfe_b** (31 passed; not applicable: rebuilt, levels, faults), lock
+included, and `make checks` and `make checks-b` passed. Its databases are
+byte for byte those of clean-5 at bf13394, the first clean run of 1.1,
+whose clone did not sit beside the lock. The release bar is **not met**:
 `signoff run --release` fails mutants on both revisions (release-13a,
 SIGNOFF FAIL nbfe, 29 passed; release-13b, SIGNOFF FAIL nbfe_b, 30
-passed), since at a release only the design's own bench counts, and release
+passed, at bf13394, whose RTL, benches and sign-off configuration equal
+f18445a's). At a release only the design's own bench counts, and release
 1.0's locked top-level bench catches 24 of the 30 mutants drawn from 1.1's
 RTL (bar 26). With the second top-level bench in tests/top, which sign-off
 counts outside a release, 28 of 30 are caught. Every other check passes at
@@ -40,8 +43,8 @@ Release 1.0 (commit 209489f) stays signed off on both revisions, by one
 `make signoff` from a clean checkout (clean-4) and by its release runs,
 and stays buildable from its commit.
 
-What 1.1 changed and what it gives (figures from clean-5 at bf13394, equal
-to route-8's):
+What 1.1 changed and what it gives (figures from clean-6 at f18445a, equal
+to clean-5's and route-8's):
 
 - The RTL gates the enabled register banks behind 106 new clock gates, and
   the flow builds the clock tree from sg13g2_buf_8 with buffers every 300
@@ -64,29 +67,37 @@ to route-8's):
   antenna reading finds no marker on either (antenna-12a, antenna-12b).
 - `make views` built both revisions' views from clean-5's databases and
   the view check passed on each (views-6, runs/views.rst).
-- `make ci` passed in a clean clone of fa388f7 in 31 minutes on a busy
-  machine (ci-6).
+- `make ci` passed in a clean clone of 8ff99ca in 13 minutes beside
+  clean-6's flow (ci-7), with its layout and function parts side by side.
+
+The second top-level bench has eight runs (runs/function.rst). A review
+draw with another seed (`--seed 2`, mut-5s2) first caught 22 of 30, and
+the runs added for its survivors raise that draw to 26 of 30 and 19 of 20
+(mut-6s2), while sign-off's own draw stays at 28 of 30 and 16 of 20
+(mut-6). `make bench-faults` plants 69 faults in those runs, and each is
+caught.
 
 Open, and why:
 
 - The release bar for mutants. The locked bench cannot take the runs that
   catch the new draw, and the second bench does not count at a release.
-  Two survivors stay even with both benches: accumulator 0's write-buffer
-  entry 1, which the combiner's request rate never fills from the ports,
-  and one clock gate's test enable, seen only in scan shift.
-  The second bench's catch of channel 1's busy term depends on where its
-  restart run stops the input, within about six beats (runs/function.rst).
-- clean-5 ran outside the folder that holds the locked limits, so its lock
-  check was not applicable. The release runs, in the main checkout, passed
-  lock.
-- `make ci` took 31 minutes beside two whole sign-off runs, over its
-  20-minute aim; its time alone on 1.1 has not been measured.
+  Two survivors of sign-off's draw stay even with both benches:
+  accumulator 0's write-buffer entry 1, which the combiner's request rate
+  never fills from the ports, and one clock gate's test enable, seen only
+  in scan shift. The review draw's four survivors over all modules are
+  listed with their reasons in runs/function.rst.
+- Under Verilator 5.046 a bench's +seed does not reseed `$urandom`, so each
+  run of the second bench has been simulated with one stimulus only.
 - Density is outside sign-off's DRC, and the block carries no fill, as in
-  1.0 (see Release 1.0 below); the kit's density rules have not been run on
-  1.1's layouts.
+  1.0. The kit's density rules on 1.1's layouts (density-14a, density-14b,
+  runs/layout_probes.rst) fail 14 minimum rules and no maximum: the 13 of
+  1.0 and AFil.g2, where one 800 um window holds 24.77% Activ against 25%.
+  Fill is left to chip integration (doc/integration.rst).
 
 | Revision | Database | Run | Commit | Verdict |
 |---|---|---|---|---|
+| A 1.1 | route-8, rebuilt by `make signoff` from a clean checkout beside the lock (build/flow/results/nbfe/eco/6_final) | clean-6, `signoff run signoff/nbfe.toml` within `make signoff` | f18445a | SIGNOFF PASS nbfe: 30 passed; not applicable: frozen, rebuilt, levels, faults |
+| B 1.1 | eco-b4, rebuilt by the same `make signoff` (build/eco_b/results/6_final) | clean-6, `signoff run signoff/nbfe_b.toml` within `make signoff` | f18445a | SIGNOFF PASS nbfe_b: 31 passed; not applicable: rebuilt, levels, faults |
 | A 1.1 | route-8, rebuilt by `make signoff` from a clean checkout (build/flow/results/nbfe/eco/6_final) | clean-5, `signoff run signoff/nbfe.toml` within `make signoff` | bf13394 | SIGNOFF PASS nbfe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults |
 | B 1.1 | eco-b4, rebuilt by the same `make signoff` (build/eco_b/results/6_final) | clean-5, `signoff run signoff/nbfe_b.toml` within `make signoff` | bf13394 | SIGNOFF PASS nbfe_b: 30 passed; not applicable: lock, rebuilt, levels, faults |
 | A 1.1 | route-8, equal to clean-5's | release-13a, `signoff run signoff/nbfe.toml --release` | bf13394 | SIGNOFF FAIL nbfe: 29 passed; failed: mutants (24 of 30 with the locked bench) |
@@ -104,8 +115,8 @@ Open, and why:
 false`); the kit's extra DRC rules, about 3 hours per revision, run in
 `make drc-extra`. The databases of clean-4 equal those of the other runs in
 the table (DEF and netlist byte for byte, GDS by scripts/same_layout.py), and
-so do clean-5's with route-8's and eco-b4's, on which the 1.1 release and
-extra-rule runs were made.
+so do clean-5's and clean-6's with route-8's and eco-b4's, on which the 1.1
+release and extra-rule runs were made.
 
 The project's own checks pass on both layouts: the floorplan check
 (revision B in its own mode), the scan shift through all 12 chains, the
@@ -118,7 +129,7 @@ release-a and release-b at commit deb6136, and clean-4 gave the same
 setup, hold, power, port skew, IR drop and ECO figures. The records are
 runs/corner.rst (A), runs/revision_b.rst (B) and runs/release.rst.
 
-| Target | Specification | Revision A (release-4a, 209489f) | Revision B (release-4b, 209489f) | Revision A 1.1 (clean-5, bf13394) |
+| Target | Specification | Revision A (release-4a, 209489f) | Revision B (release-4b, 209489f) | Revision A 1.1 (clean-6, f18445a) |
 |---|---|---|---|---|
 | core clock | 117.5 MHz (8.51 ns), ring 25 MHz | setup +0.278 ns (func, slow, extracted); scan shift +3.240 ns | +0.278 ns; scan shift +3.240 ns | +0.424 ns; scan shift +1.862 ns |
 | hold | no negative slack, fast corner too | +0.029 ns (fast), both modes | +0.029 ns | +0.053 ns (fast) |
@@ -139,7 +150,7 @@ runs/corner.rst (A), runs/revision_b.rst (B) and runs/release.rst.
 | DRC | clean, no waiver | 0 (590 rules of the main deck; with the kit's extra rules 0 in clean-2 and drc-extra-a; density not in sign-off, see below) | 0 (with the extra rules 0 in clean-3b) | 0 (main deck; with the extra rules 0 in drcx-13a, B 0 in drcx-13b) |
 | LVS | clean | passed | passed | passed |
 | RTL coverage | 90% lines and branches | 98.87% and 98.13% | the same | 99.20% and 98.87% with both benches (98.44% of branches with the locked bench alone) |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | the same | 28 of 30 with both benches, 16 of 20; at a release 24 of 30 with the locked bench (fails) |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | the same | 28 of 30 with both benches, 16 of 20 (mut-6); at a release 24 of 30 with the locked bench (fails); review draw 26 of 30, 19 of 20 (mut-6s2) |
 | scan chains | about 1,000 flip-flops at most, ring on its own | 11 core chains of 906 or 907 and a ring chain of 195, all shift | the same | 11 core chains of 905 to 909 and the ring chain, all shift |
 
 What the checks leave out is written in the runs' notes and stands here in
@@ -153,7 +164,7 @@ equivalence and rtl checks compare with scan_en and test_mode at 0, and the
 project's scan shift check simulates the shift through every chain of the
 final netlist. Six mutants survive in 1.0's draw, and six in 1.1's with
 both top-level benches, two over all modules and four in control logic
-(runs/function.rst, mut-4).
+(runs/function.rst, mut-6).
 
 The design has one level, so flat timing across a hierarchy does not apply,
 and the constraints do not limit clock-path slew, so no own slew check is
@@ -227,7 +238,7 @@ Python 3, KLayout and the IHP SG13G2 kit in $PDK_ROOT/ihp-sg13g2.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model, unit benches, the second bench's planted faults, sign-off's lock, design, bench, coverage and mutants, the flow through global placement with its checks, and `signoff run --early` |
+| `make ci` | the test command: model, unit benches, the second bench's planted faults, sign-off's lock, design, bench, coverage and mutants, and beside them the flow through global placement with its checks and `signoff run --early` (its log printed at the end) |
 | `make unit` | unit benches against the C model |
 | `make bench` | the locked top-level bench through sign-off |
 | `make bench-faults` | the second top-level bench (tests/top) with each of its expectations made wrong in turn; every such run must fail |
