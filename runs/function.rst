@@ -392,7 +392,19 @@ logic:
   would set such a mutant aside did not finish.
 
 Sign-off's draw keeps its survivors 18 and 21 (above) and 92, 97, 99 and
-101 in control logic (run mut-2).
+101 in control logic (run mut-2). Mutant 92 stops the FFT scheduler's
+deadline count, so the engine then orders waiting jobs by grid and channel
+alone. The order differs only when two jobs wait together at a start and
+channel 1's was first on the same grid, or the 3.75 kHz job has waited
+25,156 cycles longer than the other. With beats at least 3 cycles apart, a
+channel's captures come at least 48 cycles (15 kHz) or 96 cycles (3.75 kHz)
+apart, so a job lasts at most about 1,885 or 4,197 cycles, while two symbols
+of one 15 kHz channel end at least 6,576 cycles apart. Two jobs therefore
+wait together only when both symbols end in the same cycle, where both
+orders agree. A scratch monitor in a copy of the scheduler, over all 20 runs
+of both benches, found no start at which the mutant would choose another
+job, and the mutant passes all eight runs of the second bench. The FFT unit
+bench's order_256, which writes a capture every 16 cycles, catches it.
 
 Weaknesses found while writing the runs:
 

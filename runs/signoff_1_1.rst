@@ -37,6 +37,9 @@ equal clean-5's.
 beside clean-6's flow (run ci-7), passed in 780 s. From that commit the
 layout part runs beside the function part, and the faults target runs four
 runs at a time. ci-6 took 31 minutes, in series, on a busier machine.
+``make ci`` at commit 8409046, with the second bench's eight runs, passed
+in 823 s in the same way (ci-8), mutants taking 558 s of it, beside the
+two mutants runs of runs/function.rst.
 
 Release 1.1 at commit bf13394: clean-5, release-13a and 13b
 -----------------------------------------------------------

@@ -68,7 +68,8 @@ to clean-5's and route-8's):
 - `make views` built both revisions' views from clean-5's databases and
   the view check passed on each (views-6, runs/views.rst).
 - `make ci` passed in a clean clone of 8ff99ca in 13 minutes beside
-  clean-6's flow (ci-7), with its layout and function parts side by side.
+  clean-6's flow (ci-7), with its layout and function parts side by side,
+  and in 14 minutes at 8409046 with the second bench's eight runs (ci-8).
 
 The second top-level bench has eight runs (runs/function.rst). A review
 draw with another seed (`--seed 2`, mut-5s2) first caught 22 of 30, and
