@@ -1529,12 +1529,13 @@ module nbfe_extra_tb;
   endtask
 
   initial begin
-    process self;
-    self = process::self();
     if (!$value$plusargs("test=%s", test_name)) test_name = "registers";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if ($value$plusargs("stop_shift=%d", stop_shift)) $display("every stop %0d cycles later", stop_shift);
-    self.srandom(seed);
+
+    // a process's srandom is lost at its first delay in this simulator, so the seed goes to $urandom, which every
+    // process draws from
+    void'($urandom(seed));
     case (test_name)
       "registers", "ring_slots": watchdog_ns = 0.5e6;
       "two_slot": watchdog_ns = 3.0e6;
