@@ -408,11 +408,17 @@ bench's order_256, which writes a capture every 16 cycles, catches it.
 
 Weaknesses found while writing the runs:
 
-* Under Verilator 5.046, ``process::srandom`` does not reseed ``$urandom``,
-  so every run draws the same stimulus whatever its +seed. All runs that
-  sign-off makes use +seed=1, so no run is lost, but no second seed has been
-  run. ``+verilator+seed+5`` does change the stimulus, and with it restart_0
-  passes and still catches the channel busy mutant.
+* Under Verilator 5.046 a process's ``srandom`` is lost at its first delay,
+  so every +seed gave the same stimulus. The bench now passes the seed to
+  ``$urandom``, as the locked bench does, and the counts of checks change
+  with the seed (restart: 596,543 at seed 1, 596,195 at seed 2). All eight
+  runs pass with seeds 1 to 4. With the new seed 1, the restart run catches
+  mutant 3 and restart_0 both channel-0 busy mutants at every stop shift
+  from 0 to 96 cycles in steps of 4 (25 shifts each), and the unchanged RTL
+  passes both runs at all 25. Sign-off's mutants check on that bench, at
+  commit a91c0ee, gives the same counts and survivors in both draws as
+  mut-6 and mut-6s2 (runs mut-7, 1100 s, and mut-7s2, 1344 s, -j 4 each),
+  with coverage at 99.20% of lines and 98.87% of branches.
 * The interface requires at least 4 idle ring cycles between frames, and it
   also defines a busy answer for a read fewer than 3 idle cycles behind a
   write. ring_slots drives that case, and the two frame-claim mutants show

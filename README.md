@@ -74,9 +74,13 @@ to clean-5's and route-8's):
 The second top-level bench has eight runs (runs/function.rst). A review
 draw with another seed (`--seed 2`, mut-5s2) first caught 22 of 30, and
 the runs added for its survivors raise that draw to 26 of 30 and 19 of 20
-(mut-6s2), while sign-off's own draw stays at 28 of 30 and 16 of 20
-(mut-6). `make bench-faults` plants 69 faults in those runs, and each is
-caught.
+(mut-6s2, and mut-7s2 once the bench's seed took effect), while sign-off's
+own draw stays at 28 of 30 and 16 of 20 (mut-6, mut-7). Every run passes
+with seeds 1 to 4. `make bench-faults` plants 69 faults in those runs, and
+each is caught. These runs came after the release commit. They change only
+tests/top and the second bench's run list in signoff/nbfe_design.toml, and
+sign-off's function checks pass on them (mut-7), but no whole `make
+signoff` has run at a later commit.
 
 Open, and why:
 
@@ -87,8 +91,6 @@ Open, and why:
   never fills from the ports, and one clock gate's test enable, seen only
   in scan shift. The review draw's four survivors over all modules are
   listed with their reasons in runs/function.rst.
-- Under Verilator 5.046 a bench's +seed does not reseed `$urandom`, so each
-  run of the second bench has been simulated with one stimulus only.
 - Density is outside sign-off's DRC, and the block carries no fill, as in
   1.0. The kit's density rules on 1.1's layouts (density-14a, density-14b,
   runs/layout_probes.rst) fail 14 minimum rules and no maximum: the 13 of
@@ -151,7 +153,7 @@ runs/corner.rst (A), runs/revision_b.rst (B) and runs/release.rst.
 | DRC | clean, no waiver | 0 (590 rules of the main deck; with the kit's extra rules 0 in clean-2 and drc-extra-a; density not in sign-off, see below) | 0 (with the extra rules 0 in clean-3b) | 0 (main deck; with the extra rules 0 in drcx-13a, B 0 in drcx-13b) |
 | LVS | clean | passed | passed | passed |
 | RTL coverage | 90% lines and branches | 98.87% and 98.13% | the same | 99.20% and 98.87% with both benches (98.44% of branches with the locked bench alone) |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | the same | 28 of 30 with both benches, 16 of 20 (mut-6); at a release 24 of 30 with the locked bench (fails); review draw 26 of 30, 19 of 20 (mut-6s2) |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | the same | 28 of 30 with both benches, 16 of 20 (mut-7); at a release 24 of 30 with the locked bench (fails); review draw 26 of 30, 19 of 20 (mut-7s2) |
 | scan chains | about 1,000 flip-flops at most, ring on its own | 11 core chains of 906 or 907 and a ring chain of 195, all shift | the same | 11 core chains of 905 to 909 and the ring chain, all shift |
 
 What the checks leave out is written in the runs' notes and stands here in
@@ -165,7 +167,7 @@ equivalence and rtl checks compare with scan_en and test_mode at 0, and the
 project's scan shift check simulates the shift through every chain of the
 final netlist. Six mutants survive in 1.0's draw, and six in 1.1's with
 both top-level benches, two over all modules and four in control logic
-(runs/function.rst, mut-6).
+(runs/function.rst, mut-7).
 
 The design has one level, so flat timing across a hierarchy does not apply,
 and the constraints do not limit clock-path slew, so no own slew check is
