@@ -469,6 +469,17 @@ module nbfe_extra_tb;
     return 16'(clip(longint'($floor(value + 0.5)), -32768, 32767));
   endfunction
 
+  // six tones an antenna, with amplitudes in steps and random phases
+  function automatic void set_tones(real frequencies [2][TONES], real first_amplitude, real amplitude_step);
+    for (int a = 0; a < 2; a++) begin
+      for (int k = 0; k < TONES; k++) begin
+        tone_bin[a][k] = frequencies[a][k];
+        tone_amplitude[a][k] = first_amplitude + amplitude_step * k;
+        tone_phase[a][k] = real'($urandom_range(999)) / 1000.0;
+      end
+    end
+  endfunction
+
   function automatic logic [31:0] tone_sum(int antenna, longint index);
     real in_phase;
     real quadrature;
@@ -1309,13 +1320,7 @@ module nbfe_extra_tb;
     int first_bins [ROUNDS] = '{-30, -36, -24, -33, -18, -28};
     int tone_counts [ROUNDS] = '{60, 72, 48, 66, 36, 56};
     longint slot;
-    for (int a = 0; a < 2; a++) begin
-      for (int k = 0; k < TONES; k++) begin
-        tone_bin[a][k] = frequencies[a][k];
-        tone_amplitude[a][k] = 4000.0 + 900.0 * k;
-        tone_phase[a][k] = real'($urandom_range(999)) / 1000.0;
-      end
-    end
+    set_tones(frequencies, 4000.0, 900.0);
     noise_amplitude = 300;
     ready_random = 1'b1;
     configure_channel(0, 32'hFF98_0000, 32'h0010_0000, 32'h00B1_4E27, 32'h21);
@@ -1362,13 +1367,7 @@ module nbfe_extra_tb;
     int first_bins [ROUNDS_0] = '{-32, -20, -36, -27, -16};
     int tone_counts [ROUNDS_0] = '{64, 40, 72, 54, 32};
     longint slot;
-    for (int a = 0; a < 2; a++) begin
-      for (int k = 0; k < TONES; k++) begin
-        tone_bin[a][k] = frequencies[a][k];
-        tone_amplitude[a][k] = 6000.0 - 600.0 * k;
-        tone_phase[a][k] = real'($urandom_range(999)) / 1000.0;
-      end
-    end
+    set_tones(frequencies, 6000.0, -600.0);
     noise_amplitude = 250;
     ready_random = 1'b1;
     fixed_spacing = 3;
@@ -1403,13 +1402,7 @@ module nbfe_extra_tb;
   // channel 0 on the 3.75 kHz grid beside two sets of channel 1, with every beat 3 cycles after the last
   task automatic run_grid_3k75();
     real frequencies [2][TONES] = '{'{-21.7, -8.4, -2.6, 3.3, 12.1, 30.2}, '{-33.9, -16.2, -0.4, 5.8, 17.7, 24.5}};
-    for (int a = 0; a < 2; a++) begin
-      for (int k = 0; k < TONES; k++) begin
-        tone_bin[a][k] = frequencies[a][k];
-        tone_amplitude[a][k] = 6500.0 - 700.0 * k;
-        tone_phase[a][k] = real'($urandom_range(999)) / 1000.0;
-      end
-    end
+    set_tones(frequencies, 6500.0, -700.0);
     noise_amplitude = 200;
     fixed_spacing = 3;
     configure_channel(0, 32'h0031_0000, 32'h0013_3333, 32'h0036_C9E4, 32'h42);
@@ -1453,13 +1446,7 @@ module nbfe_extra_tb;
   task automatic run_two_slot();
     real frequencies [2][TONES] = '{'{-19.6, -11.2, -3.7, 4.4, 10.8, 20.3}, '{-17.1, -8.9, -1.3, 6.2, 13.5, 18.7}};
     longint taken_at [2] = '{-1, -1};
-    for (int a = 0; a < 2; a++) begin
-      for (int k = 0; k < TONES; k++) begin
-        tone_bin[a][k] = frequencies[a][k];
-        tone_amplitude[a][k] = 5000.0 + 600.0 * k;
-        tone_phase[a][k] = real'($urandom_range(999)) / 1000.0;
-      end
-    end
+    set_tones(frequencies, 5000.0, 600.0);
     noise_amplitude = 250;
     configure_channel(1, 32'h0058_0000, 32'h0010_0000, 32'h004E_B7C6, LOOP_RESET);
     enable_channel(1, GRID_15K);
@@ -1498,13 +1485,7 @@ module nbfe_extra_tb;
   // two-slot set follows.
   task automatic run_late_drop();
     real frequencies [2][TONES] = '{'{-33.4, -20.1, -6.8, 1.7, 14.6, 27.9}, '{-29.2, -15.5, -4.1, 8.3, 22.6, 34.4}};
-    for (int a = 0; a < 2; a++) begin
-      for (int k = 0; k < TONES; k++) begin
-        tone_bin[a][k] = frequencies[a][k];
-        tone_amplitude[a][k] = 3500.0 + 1100.0 * k;
-        tone_phase[a][k] = real'($urandom_range(999)) / 1000.0;
-      end
-    end
+    set_tones(frequencies, 3500.0, 1100.0);
     noise_amplitude = 300;
     configure_channel(0, 32'hFFD0_0000, 32'h0010_0000, 32'h0027_E4B9, LOOP_RESET);
     enable_channel(0, GRID_15K);
