@@ -214,13 +214,8 @@ module nbfe_extra_tb;
   task automatic ring_frame(input int op, input int hop, input bit done, input logic [7:0] address,
                             input logic [31:0] data, output logic [7:0] reply [FRAME_BYTES]);
     logic [7:0] frame [FRAME_BYTES];
+    make_frame(op, address, data, frame);
     frame[0] = {done, 2'(op), 5'(hop)};
-    frame[1] = address;
-    frame[2] = data[7:0];
-    frame[3] = data[15:8];
-    frame[4] = data[23:16];
-    frame[5] = data[31:24];
-    frame[6] = 8'h00;
     ring_transfer(frame, reply);
     check(reply[1] == address, $sformatf("ring address byte %h came back as %h", address, reply[1]));
   endtask
@@ -1027,22 +1022,12 @@ module nbfe_extra_tb;
   // the set runs in the channel's next slot, which the caller names
   task automatic grant_set(int channel, int first_bin, int tones, int transmissions, int tag, longint slot,
                            int slots = 1);
-    plan_t plan;
     longint into_slot;
     into_slot = beat_index - slot_origin[channel] - slot * slot_beats(model_grid[channel]);
     if (beats_on && (into_slot > -200 || into_slot < 200 - slot_beats(model_grid[channel]))) begin
       fail($sformatf("grant for slot %0d sent %0d beats before it", slot, -into_slot));
     end
-    plan.channel = channel;
-    plan.slot = slot;
-    plan.first_bin = first_bin;
-    plan.tones = tones;
-    plan.slots = slots;
-    plan.transmissions = transmissions;
-    plan.tag = tag;
-    plans.push_back(plan);
-    sets_complete[channel]++;
-    send_grant(grant_word0(channel, first_bin, tones, slots, tag), grant_word1(transmissions));
+    grant_queued(channel, first_bin, tones, slots, transmissions, tag, slot);
   endtask
 
   // a set that waits in the queue for its channel, so its slot follows from the dispatch rule
