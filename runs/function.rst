@@ -418,7 +418,10 @@ Weaknesses found while writing the runs:
   passes both runs at all 25. Sign-off's mutants check on that bench, at
   commit a91c0ee, gives the same counts and survivors in both draws as
   mut-6 and mut-6s2 (runs mut-7, 1100 s, and mut-7s2, 1344 s, -j 4 each),
-  with coverage at 99.20% of lines and 98.87% of branches.
+  with coverage at 99.20% of lines and 98.87% of branches. After two shared
+  tasks were folded together at commit bd8bb83, every run prints the same
+  check counts at seeds 1 and 2, and sign-off's bench and coverage checks
+  pass again with the same coverage (run cov-8).
 * The interface requires at least 4 idle ring cycles between frames, and it
   also defines a busy answer for a read fewer than 3 idle cycles behind a
   write. ring_slots drives that case, and the two frame-claim mutants show
