@@ -33,6 +33,26 @@ with exit 0 at 10:40:16, after 2 hours 51 minutes. Setup +0.424 ns, hold
 +0.053 ns, 66.51 mW (B 66.51 mW) and B's 71 added cells with none moved
 equal clean-5's.
 
+``signoff run signoff/nbfe.toml --release -j 7 --out
+build/signoff/release-14a`` in clean-6's checkout, beside the lock, ends
+as release-13a did::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    FAIL  mutants      1 of 2 items passed, 2012 s
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+    SIGNOFF FAIL nbfe (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The same run of signoff/nbfe_b.toml after it (release-14b) ends as
+release-13b did::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    FAIL  mutants      1 of 2 items passed, 1683 s
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+    SIGNOFF FAIL nbfe_b (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+At the release commit, then, every check passes on both revisions but
+mutants, which counts the locked bench alone.
+
 ``make ci`` in a clean clone of commit 8ff99ca with its own empty HOME,
 beside clean-6's flow (run ci-7), passed in 780 s. From that commit the
 layout part runs beside the function part, and the faults target runs four

@@ -29,15 +29,15 @@ PASS nbfe_b** (31 passed; not applicable: rebuilt, levels, faults), lock
 included, and `make checks` and `make checks-b` passed. Its databases are
 byte for byte those of clean-5 at bf13394, the first clean run of 1.1,
 whose clone did not sit beside the lock. The release bar is **not met**:
-`signoff run --release` fails mutants on both revisions (release-13a,
-SIGNOFF FAIL nbfe, 29 passed; release-13b, SIGNOFF FAIL nbfe_b, 30
-passed, at bf13394, whose RTL, benches and sign-off configuration equal
-f18445a's). At a release only the design's own bench counts, and release
-1.0's locked top-level bench catches 24 of the 30 mutants drawn from 1.1's
-RTL (bar 26). With the second top-level bench in tests/top, which sign-off
-counts outside a release, 28 of 30 are caught. Every other check passes at
-the release bars on both revisions. The records are runs/signoff_1_1.rst
-and runs/function.rst.
+`signoff run --release` in clean-6's checkout fails mutants on both
+revisions and passes every other check, lock included (release-14a,
+SIGNOFF FAIL nbfe, 29 passed; release-14b, SIGNOFF FAIL nbfe_b, 30
+passed), as it did at bf13394 (release-13a, release-13b). At a release
+only the design's own bench counts, and release 1.0's locked top-level
+bench catches 24 of the 30 mutants drawn from 1.1's RTL (bar 26). With the
+second top-level bench in tests/top, which sign-off counts outside a
+release, 28 of 30 are caught. The records are runs/signoff_1_1.rst and
+runs/function.rst.
 
 Release 1.0 (commit 209489f) stays signed off on both revisions, by one
 `make signoff` from a clean checkout (clean-4) and by its release runs,
@@ -103,6 +103,8 @@ Open, and why:
 | B 1.1 | eco-b4, rebuilt by the same `make signoff` (build/eco_b/results/6_final) | clean-6, `signoff run signoff/nbfe_b.toml` within `make signoff` | f18445a | SIGNOFF PASS nbfe_b: 31 passed; not applicable: rebuilt, levels, faults |
 | A 1.1 | route-8, rebuilt by `make signoff` from a clean checkout (build/flow/results/nbfe/eco/6_final) | clean-5, `signoff run signoff/nbfe.toml` within `make signoff` | bf13394 | SIGNOFF PASS nbfe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults |
 | B 1.1 | eco-b4, rebuilt by the same `make signoff` (build/eco_b/results/6_final) | clean-5, `signoff run signoff/nbfe_b.toml` within `make signoff` | bf13394 | SIGNOFF PASS nbfe_b: 30 passed; not applicable: lock, rebuilt, levels, faults |
+| A 1.1 | route-8, clean-6's database | release-14a, `signoff run signoff/nbfe.toml --release` | f18445a | SIGNOFF FAIL nbfe: 29 passed; failed: mutants (24 of 30 with the locked bench) |
+| B 1.1 | eco-b4, clean-6's database | release-14b, `signoff run signoff/nbfe_b.toml --release` | f18445a | SIGNOFF FAIL nbfe_b: 30 passed; failed: mutants (24 of 30 with the locked bench) |
 | A 1.1 | route-8, equal to clean-5's | release-13a, `signoff run signoff/nbfe.toml --release` | bf13394 | SIGNOFF FAIL nbfe: 29 passed; failed: mutants (24 of 30 with the locked bench) |
 | B 1.1 | eco-b4, equal to clean-5's | release-13b, `signoff run signoff/nbfe_b.toml --release` | bf13394 | SIGNOFF FAIL nbfe_b: 30 passed; failed: mutants (24 of 30 with the locked bench) |
 | A 1.1 | route-8, the kit's extra DRC rules | drcx-13a, `make drc-extra-a` | 7fbd1c0 | drc passed, 862 rules, no marker (SIGNOFF PARTIAL, drc alone) |
