@@ -25,7 +25,7 @@ mutants:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
 
 bench-faults:
-	$(MAKE) -C tests/top faults
+	$(MAKE) -C tests/bench_faults faults
 
 include flow/flow.mk
 include eco/eco.mk
@@ -37,7 +37,7 @@ early: global-place
 check-floorplan: place
 	$(FLOORPLAN_CHECK)
 
-# CI's two parts share no file: the function part (model, unit benches, the second bench's faults, sign-off's
+# CI's two parts share no file: the function part (model, unit benches, the bench's planted faults, sign-off's
 # function checks) and the layout part (synthesis to global placement, its checks and the early run) go side by
 # side, and the layout part's output is printed when it ends.
 CI_LAYOUT_LOG := $(BUILD)/ci-layout.log

@@ -75,24 +75,26 @@
     "top": "nbfe_tb",
     "files": [
       "tb/nbfe_tb.sv",
-      "tb/nbfe_tb_pkg.sv"
+      "tb/nbfe_tb_exact.sv",
+      "tb/nbfe_tb_pkg.sv",
+      "tb/nbfe_tb_symbols.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=multitone +seed=1",
-      "+test=single_tone +seed=1",
-      "+test=narrowband +seed=1",
-      "+test=lte_m +seed=1",
-      "+test=grants +seed=1",
+      "+test=multitone,saturation +seed=1",
+      "+test=single_tone,grid_3k75 +seed=1",
+      "+test=narrowband,two_slot +seed=1",
+      "+test=lte_m,late_drop +seed=1",
+      "+test=grants,registers +seed=1",
       "+test=backpressure +seed=1",
-      "+test=ring +seed=1",
+      "+test=ring,ring_slots +seed=1",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=handshake +seed=1",
-      "+test=passthrough +seed=1"
+      "+test=handshake,restart +seed=1",
+      "+test=passthrough,restart_0 +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -25,7 +25,7 @@ Plan review
      - high
      - A second accumulator latches the symbol-referenced phase at each
        symbol's first useful beat, and the combiner removes it.
-     - bench run test=multitone (every symbol of a 15 kHz multi-tone set);
+     - bench scenario multitone (every symbol of a 15 kHz multi-tone set);
        combiner unit bench
    * - R2
      - The first transmission had no phase estimate, so antennas at 0 and 180
@@ -35,21 +35,21 @@ Plan review
      - Loop per antenna updated at every DMRS symbol. The first transmission
        is stored uncombined and rewritten once the DMRS on both sides of
        each symbol are known.
-     - bench runs test=multitone (opposite antennas, block length 1) and
-       test=single_tone (40 Hz offset)
+     - bench scenarios multitone (opposite antennas, block length 1) and
+       single_tone (40 Hz offset)
    * - R3
      - With eight repetitions the UE changes scrambling every four, so
        accumulating all eight summed different data.
      - high
      - A set is one block of identical transmissions, with its own grant.
-     - bench run test=multitone (two blocks of four as two sets)
+     - bench scenario multitone (two blocks of four as two sets)
    * - R4
      - A refused set left the demodulator out of step, and two sets finishing
        together left in an undefined order.
      - medium
      - Header beat ahead of every set, header alone for refused or dropped
        sets, fixed pick order between sets.
-     - bench run test=grants (516-RE grant between two good ones, both
+     - bench scenario grants (516-RE grant between two good ones, both
        channels finishing together)
    * - R5
      - The throughput figure could only pass in very long runs, and the
@@ -58,7 +58,7 @@ Plan review
      - The figure counts beats and cycles between the first and last DFE
        beat, loss is judged separately, and the strobe comes every 30,720
        beats.
-     - bench run test=workload
+     - bench scenario workload
    * - R6
      - A reset of one domain alone replayed a held ring write or invented an
        access.
@@ -66,26 +66,26 @@ Plan review
      - Each side blocks the handshake when it sees the other domain's reset
        and only then clears its half. Frames during a core reset get an error
        status and are never executed later.
-     - bench run test=resets; ring unit bench (reset in every cycle of a
+     - bench scenario resets; ring unit bench (reset in every cycle of a
        handshake)
    * - R7
      - A registered demod_tready sent every RE twice.
      - medium
      - demod_tready drives the output slice's load enables directly.
-     - bench run test=backpressure (random demod_tready)
+     - bench scenario backpressure (random demod_tready)
    * - R8
      - A stalled demodulator let the next set overwrite an undrained buffer
        without a status.
      - medium
      - A set's first symbol waits for the drain, and a symbol not read before
        the channel's next symbol is captured drops the set as overrun.
-     - bench run test=backpressure (ready low just under and just over the
+     - bench scenario backpressure (ready low just under and just over the
        bound)
    * - R9
      - A core reset blanked the pass-through bus.
      - medium
      - The pass-through flops have no reset.
-     - bench run test=passthrough
+     - bench scenario passthrough
    * - R10
      - Abutted repetition buffers break Metal2 and NWell spacing at the seam.
      - high
@@ -126,14 +126,14 @@ Second review
      - high
      - SYM_WORD is k times the subcarrier spacing for a single tone, so the
        latched symbol phase removes the step.
-     - bench run test=single_tone (15 kHz, k = 2)
+     - bench scenario single_tone (15 kHz, k = 2)
    * - S2
      - The length of a transmission was undefined, and reading it as the whole
        codeword summed slots 0, 0, 2 and 2.
      - high
      - A multi-tone NB-IoT transmission is one two-slot unit, and every block
        of identical transmissions has its own grant.
-     - bench run test=multitone (6 tones, 2 slots, block length 4)
+     - bench scenario multitone (6 tones, 2 slots, block length 4)
    * - S3
      - A 32 ms single-tone set derotated from one final frequency estimate
        turned a 4 Hz error into 46 degrees.
@@ -141,21 +141,21 @@ Second review
      - The first transmission is rewritten symbol by symbol from the DMRS
        phases on either side, with extrapolation only outside the first and
        last DMRS.
-     - bench run test=single_tone (4 Hz offset); combiner unit bench
+     - bench scenario single_tone (4 Hz offset); combiner unit bench
    * - S4
      - A ring reset during a register write could store a mix of old and
        cleared bits while the core keeps running.
      - high
      - The core side copies address and data before the write and blocks on
        the synchronized ring reset before the ring side clears its half.
-     - ring unit bench and bench run test=resets (reset in mid-write)
+     - ring unit bench and bench scenario resets (reset in mid-write)
    * - S5
      - A waiting set that starts late could be overwritten by the next symbol
        and still be reported complete.
      - medium
      - Port A gives the FFT priority, and a symbol not read before the
        channel's next symbol is captured drops the set as overrun.
-     - bench run test=backpressure (held first symbol)
+     - bench scenario backpressure (held first symbol)
 
 Floorplan review
 ----------------
@@ -282,3 +282,62 @@ whole design in the same way.
        against 2.742 ns insertion (signoff-12a). Route-7's tree, every
        200 um, had read 2.786 ns at sign-off, 44 ps longer, which led to
        the 300 um spacing
+
+Bench review
+------------
+
+Release 1.1.1 folds the two top-level benches into one, so that a run can
+hold a scenario of each engine in sequence. The changed bench was checked
+against worked failure cases in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - V1
+     - A scenario that follows another in its run starts with what the
+       first left behind: SRAM contents, registers without a reset, clock
+       gate latches and a stream cut off mid-set. A check could then pass
+       or fail on the earlier scenario's account.
+     - high
+     - Each scenario starts with its own power-on reset of both domains
+       after the other engine's clocks have stopped, and the bit-exact
+       engine restores every input to its idle value first. SRAM contents
+       are not cleared, as after a reset on the chip.
+     - every run passes with seeds 1 to 4 (seeds-1); gatesim's random
+       starts fill the memories ahead of a run's first scenario, and the
+       second starts on what the first wrote; each bit-exact scenario
+       gives the check counts of a run of its own within 24 core cycles
+       (runs/function.rst)
+   * - V2
+     - The bit-exact engine's power-on sequence and restart distances were
+       written for fixed phases of the core and ring clocks. A later start
+       moves the ring clock against the core clock.
+     - medium
+     - The bench starts a bit-exact scenario only at a core clock edge
+       where both clocks stand as at its own time 0, which recurs every
+       4,000 core cycles.
+     - the restart scenarios' planned-cycle checks at seeds 1 to 4
+       (seeds-1) and the planted faults on them (bench-faults-1)
+   * - V3
+     - A multiplexer from the two engines to the design's inputs, as a
+       continuous assignment, reached the asynchronous resets only at the
+       next clock edge in Verilator 5.046, so a reset pulse between edges
+       went unseen by the design while the engine expected it.
+     - high
+     - A process copies the active engine's outputs to the design's inputs
+       on every change.
+     - passthrough and resets scenarios, which pulse each reset between
+       clock edges (seeds-1)
+   * - V4
+     - A failed check in a scenario's last step could be followed in the
+       same time step by the scenario's end and the run's BENCH PASS.
+     - high
+     - An engine reports its scenario done only when no check has failed.
+     - planted fault 44 on the last check of a bit-exact scenario
+       (bench-faults-1)

@@ -327,22 +327,31 @@ rather than only end to end, follows the practice described in "A Case Study
 on Formal Equivalence Verification Between a C/C++ Model and Its RTL Design"
 (section 5.2, Verification Strategy), where intermediate equivalent points
 split a long cone of influence into small comparisons. Here the points are
-compared in simulation. The top-level bench is written from the interface document.
-Its stimulus is generated from the SC-FDMA signal definition of TS 36.211
-(Physical channels and modulation, SC-FDMA baseband signal generation) and
-not from the model. It checks the demodulator stream end to end, the grants,
-the ring, each reset alone and together, and the throughput figure.
+compared in simulation.
 
-A second top-level bench (tests/top) drives the same ports and predicts every
-resource element with its own bit-exact model of the datapath, written from
-the unit documents' arithmetic, so it compares each RE exactly where the first
-bench holds phase and magnitude to a tolerance. Its eight runs read every
-register after each error flag, drive the mixer into saturation, stop and
-restart each channel at stepped distances from the end of a decimation
-block, run the 256-point FFT beside 15 kHz sets, send ring frames back to
-back into both result slots, run two-slot sets with their phase-slope
-rewrites, and stall the demodulator until a set is dropped. Sign-off counts
-it for coverage and mutants, and at a release the first bench alone binds.
+The top-level bench (tb/) holds the design once and drives it from two
+scenario engines. The first is written from the interface document. Its
+stimulus is generated from the SC-FDMA signal definition of TS 36.211
+(Physical channels and modulation, SC-FDMA baseband signal generation) and
+not from the model, and it holds each resource element to a tolerance in
+phase and magnitude around its transmitted symbol. It checks the
+demodulator stream end to end, the grants, the ring, each reset alone and
+together, and the throughput figure. The second predicts every resource
+element with its own bit-exact model of the datapath, written from the unit
+documents' arithmetic, and compares each one exactly. It reads every
+register after each error flag, drives the mixer into saturation, stops and
+restarts each channel at stepped distances from the end of a decimation
+block, runs the 256-point FFT beside 15 kHz sets, sends ring frames back to
+back into both result slots, runs two-slot sets with their phase-slope
+rewrites, and stalls the demodulator until a set is dropped.
+
+Sign-off allows twelve runs, so a run can hold one scenario of each engine
+in sequence. Each scenario starts from its own power-on reset, prints its
+own check count, and a failed check ends the run with BENCH FAIL. A
+bit-exact scenario starts at the clock phase that its power-on sequence was
+written for, so it sees the same clock edges as a run of its own. The
+bench's planted faults (`make bench-faults`) make each expectation wrong in
+turn, and each such run must fail.
 
 RTL freeze
 ----------

@@ -134,8 +134,9 @@ place-4, planted faults), corner.rst (place-4 to route-5e and signoff-a on the
 corner floorplan), cap_ratio.rst (extracted against estimated capacitance),
 power.rst (power-1 to power-3), signoff_1_1.rst (route-7, signoff-11a, eco-b3, signoff-11b, record-11a and b, antenna-11a and b, ci-4; route-8, signoff-12a, eco-b4, signoff-12b, record-12a and b, release-12a and b, antenna-12a and b, drcx-12a, ci-5; clean-5, release-13a and b, drcx-13a and b, views-6, ci-6; clean-6, release-14a and b, ci-7, ci-8), clock_tree.rst (tree-1 to tree-7, route-8), function.rst (mut-2 to mut-7s2), eco_route.rst (incremental routing on the routed database, eco-2 to eco-4),
 revision_b.rst (the trials, eco-b, eco-b2 and signoff-b), views.rst and
-release.rst (make signoff from a clean checkout, clean-1 to clean-4, and
-the release runs). The layout pictures are
+release.rst (releases 1.0 and 1.1: their verdicts, what each changes and
+leaves open, what the checks leave out, and 1.0's runs of make signoff from
+a clean checkout, clean-1 to clean-4, with its release runs). The layout pictures are
 place.png (place-5) and route.png (route-5e), drawn by flow/layout_image.py
 at 800 pixels. record-a and record-b wrote runs/signoff.csv with ``--record``
 and every check that gives a figure. signoff-a and signoff-b are whole runs

@@ -1,5 +1,205 @@
-make signoff from a clean checkout
-==================================
+Releases
+========
+
+Release 1.0 of nbfe is commit 209489f, and release 1.1, power recovery, is
+commit f18445a. At each of them ``make signoff``, from a clean checkout with
+an empty build folder, rebuilds revision A to GDS with its timing ECO and
+revision B on A's final database, then runs both revisions' whole sign-off
+and the project's own checks. A's final database is written to
+build/flow/results/nbfe/eco/6_final and B's to build/eco_b/results/6_final.
+The release runs are ``signoff run signoff/nbfe.toml --release`` and the
+same for signoff/nbfe_b.toml on the databases of such a build or on equal
+ones.
+
+``make signoff`` applies the rule set of a release run (``decks.extra_rules
+= false``). The kit's extra DRC rules take about 3 hours per revision and
+run in ``make drc-extra``. The project's own checks are the floorplan check
+(revision B in its own mode), the scan shift through all 12 chains, the
+four-state reset check and TopMetal2 (``make checks``, ``make checks-b``),
+and they pass on both layouts of both releases. The hand-off views of both
+revisions are built from the signed-off databases and pass the view check
+(runs/views.rst).
+
+The layout picture of release 1.1's revision A is runs/route_1_1.png
+(route-8), and that of release 1.0's is runs/route.png (route-5e).
+
+Release 1.1
+-----------
+
+``make signoff`` at commit f18445a, from a clean checkout beside the locked
+limits with an empty build folder (run clean-6, 2 hours 51 minutes), gave
+SIGNOFF PASS nbfe (30 passed) and SIGNOFF PASS nbfe_b (31 passed), lock
+included, and ``make checks`` and ``make checks-b`` passed. Its databases
+are byte for byte those of clean-5 at bf13394, the first clean run of 1.1,
+whose clone did not sit beside the lock.
+
+The release bar is not met. ``signoff run --release`` in clean-6's checkout
+fails mutants on both revisions and passes every other check, lock included
+(release-14a, release-14b), as it did at bf13394 (release-13a, release-13b).
+At a release only the design's own bench counts, and release 1.0's locked
+top-level bench catches 24 of the 30 mutants drawn from 1.1's RTL (bar 26).
+With the second top-level bench in tests/top, which sign-off counts outside
+a release, 28 of 30 are caught. The runs are recorded in
+runs/signoff_1_1.rst and runs/function.rst.
+
+1.1 verdicts
+~~~~~~~~~~~~
+
+===========  =======  ========  ===========================  ================================================
+Run          Commit   Revision  Database                     Verdict
+===========  =======  ========  ===========================  ================================================
+clean-6      f18445a  A         route-8, rebuilt             SIGNOFF PASS nbfe, 30 passed
+clean-6      f18445a  B         eco-b4, rebuilt              SIGNOFF PASS nbfe_b, 31 passed
+clean-5      bf13394  A         route-8, rebuilt             SIGNOFF PASS nbfe, 29 passed
+clean-5      bf13394  B         eco-b4, rebuilt              SIGNOFF PASS nbfe_b, 30 passed
+release-14a  f18445a  A         route-8, clean-6's           SIGNOFF FAIL nbfe, 29 passed, failed: mutants
+release-14b  f18445a  B         eco-b4, clean-6's            SIGNOFF FAIL nbfe_b, 30 passed, failed: mutants
+release-13a  bf13394  A         route-8, equal to clean-5's  SIGNOFF FAIL nbfe, 29 passed, failed: mutants
+release-13b  bf13394  B         eco-b4, equal to clean-5's   SIGNOFF FAIL nbfe_b, 30 passed, failed: mutants
+drcx-13a     7fbd1c0  A         route-8                      drc passed, 862 rules, no marker
+drcx-13b     7fbd1c0  B         eco-b4                       drc passed, 862 rules, no marker
+===========  =======  ========  ===========================  ================================================
+
+The clean runs are ``signoff run signoff/nbfe.toml`` and ``signoff run
+signoff/nbfe_b.toml`` within ``make signoff``. clean-6 sat beside the lock.
+clean-5's clone did not, so lock was not applicable in its runs. In every
+whole run the checks frozen, rebuilt, levels and faults are not applicable
+to A, and rebuilt, levels and faults to B. The release runs add
+``--release``. drcx-13a and drcx-13b are ``make drc-extra-a`` and ``make
+drc-extra-b``, sign-off's drc alone, so their verdict is SIGNOFF PARTIAL.
+The databases of clean-5 and clean-6 equal route-8's and eco-b4's (DEF and
+netlist byte for byte, GDS by scripts/same_layout.py), on which the release
+runs at bf13394 and the extra-rule runs were made.
+
+What 1.1 changes
+~~~~~~~~~~~~~~~~
+
+The figures below come from clean-6 at f18445a and equal clean-5's and
+route-8's.
+
+- The RTL gates the enabled register banks behind 106 new clock gates, and
+  the flow builds the clock tree from sg13g2_buf_8 with buffers every 300
+  um, leaf clusters within 60 um and no clock driver over eight loads.
+  Both rest on run power-1 (runs/power.rst), in which the clock network
+  took 78.1 mW of 1.0's 107.96 mW.
+- Sign-off's power figure on the workload at the typical corner is 66.51
+  mW against 1.0's 107.96 mW (38.4% lower, target 86.0 mW). The clock
+  network group takes 18.44 mW (1.0: 45.81), sequential 29.89 mW (43.09),
+  combinational 17.37 mW (18.26) and the SRAMs 0.80 mW (run power-3).
+- Setup slack is +0.424 ns and hold +0.053 ns. The insertion delay is
+  2.432 ns, 0.310 ns shorter than 1.0's 2.742 ns, and port skew 0.220 ns
+  (1.0: 0.192, limit 0.5). The gating checks have at least +1.215 ns at
+  sign-off extraction (runs/clock_tree.rst).
+- Revision B, built by its unchanged ECO script on A's final database,
+  adds 71 cells and moves none, and its worst demodulator output has
+  +1.332 ns against its 52% budget (1.0: +1.330 ns).
+- The kit's extra DRC rules pass on both revisions' layouts (drcx-13a and
+  drcx-13b, ``make drc-extra``, 862 rules, no marker), and the stricter
+  antenna reading finds no marker on either (antenna-12a, antenna-12b).
+- ``make views`` built both revisions' views from clean-5's databases, and
+  the view check passed on each (views-6, runs/views.rst).
+- ``make ci`` passed in a clean clone of 8ff99ca in 13 minutes beside
+  clean-6's flow (ci-7), with its layout and function parts side by side,
+  and in 14 minutes at 8409046 with the second bench's eight runs (ci-8).
+
+Second top-level bench
+~~~~~~~~~~~~~~~~~~~~~~
+
+The second top-level bench has eight runs (runs/function.rst). A review draw
+with another seed (``--seed 2``, mut-5s2) first caught 22 of 30. The runs
+added for its survivors raise that draw to 26 of 30 and 19 of 20 (mut-6s2,
+and mut-7s2 once the bench's seed took effect), while sign-off's own draw
+stays at 28 of 30 and 16 of 20 (mut-6, mut-7). Every run passes with seeds 1
+to 4. ``make bench-faults`` plants 69 faults in those runs, and each is
+caught.
+
+These runs came after the release commit. They change only tests/top and the
+second bench's run list in signoff/nbfe_design.toml, and sign-off's function
+checks pass on them (mut-7), but no whole ``make signoff`` has run at a
+later commit.
+
+Open at 1.1
+~~~~~~~~~~~
+
+- The release bar for mutants. The locked bench cannot take the runs that
+  catch the new draw, and the second bench does not count at a release.
+  Two survivors of sign-off's draw stay even with both benches:
+  accumulator 0's write-buffer entry 1, which the combiner's request rate
+  never fills from the ports, and one clock gate's test enable, seen only
+  in scan shift. The review draw's four survivors over all modules are
+  listed with their reasons in runs/function.rst.
+- Density is outside sign-off's DRC, and the block carries no fill, as in
+  1.0. The kit's density rules on 1.1's layouts (density-14a, density-14b,
+  runs/layout_probes.rst) fail 14 minimum rules and no maximum: the 13 of
+  1.0, and AFil.g2, where one 800 um window holds 24.77% Activ against
+  25%. Fill is left to chip integration (doc/integration.rst).
+
+Release 1.0
+-----------
+
+``make signoff`` at commit 209489f, from a clean checkout with an empty
+build folder (run clean-4, 2 hours 34 minutes), gave SIGNOFF PASS nbfe (30
+passed) and SIGNOFF PASS nbfe_b (31 passed), and ``make checks`` and ``make
+checks-b`` passed. The release runs on clean-4's databases (release-4a,
+release-4b) say the same, and ``make views`` then built both revisions'
+views from those databases, which passed the view check (views-4). The
+commits after 209489f up to a5fb970 change only documents and run records,
+and 1.1's RTL starts at 2946b59. Release 1.0 stays signed off on both
+revisions and stays buildable from its commit.
+
+1.0 verdicts
+~~~~~~~~~~~~
+
+==========  =======  ========  ===================================  ==============================
+Run         Commit   Revision  Database                             Verdict
+==========  =======  ========  ===================================  ==============================
+clean-4     209489f  A         route-5e, rebuilt                    SIGNOFF PASS nbfe, 30 passed
+clean-4     209489f  B         eco-b2, rebuilt on A's database      SIGNOFF PASS nbfe_b, 31 passed
+release-4a  209489f  A         route-5e, clean-4's                  SIGNOFF PASS nbfe, 30 passed
+release-4b  209489f  B         eco-b2, clean-4's                    SIGNOFF PASS nbfe_b, 31 passed
+clean-2     5877ed4  A         route-5e, the kit's extra DRC rules  SIGNOFF PASS nbfe, 30 passed
+clean-3b    deb6136  B         eco-b2, the kit's extra DRC rules    SIGNOFF PASS nbfe_b, 31 passed
+==========  =======  ========  ===================================  ==============================
+
+clean-4's runs are the whole sign-offs within ``make signoff``, and the
+release runs add ``--release``. clean-2 and clean-3b are whole runs of
+``signoff run signoff/nbfe.toml`` and ``signoff/nbfe_b.toml`` with the kit's
+extra rules. The checks not applicable are the same as in 1.1. The databases
+of clean-4 equal those of the other runs in the table (DEF and netlist byte
+for byte, GDS by scripts/same_layout.py).
+
+The figures of 1.0 in README.md's target table come from release-4a and
+release-4b. Every figure in their reports but the simulation time equals
+that of the release runs release-a and release-b at commit deb6136, and
+clean-4 gave the same setup, hold, power, port skew, IR drop and ECO
+figures. The runs are recorded in runs/corner.rst (A), runs/revision_b.rst
+(B) and the sections below, which also hold the earlier runs from clean
+checkouts (clean-1 to clean-3b).
+
+Open at 1.0
+~~~~~~~~~~~
+
+- The kit's extra DRC rules (latch-up and the maximal rule set) are
+  outside ``make signoff``, which applies a release run's rule set so that
+  both revisions' verdicts come in one run of under 3 hours. They passed
+  on A's database at 209489f (drc-extra-a) and on B's identical database
+  at deb6136 (clean-3b). ``make drc-extra-b`` has not been run at 209489f.
+- Density is not part of sign-off's DRC. The kit's density rules on both
+  final layouts (runs density-a and density-b, runs/layout_probes.rst)
+  fail 13 minimum rules, global and in 800 um windows (Metal2 13.91%
+  against 35%, for one), and no maximum rule. The block carries no fill,
+  so fill and the density check are left to chip integration
+  (doc/integration.rst).
+- A stricter copy of the kit's antenna deck, from the sign-off command's
+  guide, reads a cumulative ratio of 204.7 (limit 200, up to 220 allowed
+  by the guide for that reading) on one net, the memory enable of
+  accumulator 1's SRAM, in both revisions (runs antenna-a and antenna-b).
+  The kit's own antenna deck (antkit-a) and sign-off's antenna check pass
+  it. It is not repaired, because a diode there would change the
+  signed-off databases.
+
+Rebuilt from committed files (clean-1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each flow stage now runs at the thread count that built route-5e (six for
 synthesis to placement, eight for the clock tree to the final report, six
@@ -37,7 +237,7 @@ and B's GDS, and on a copy of route-5's GDS with one coordinate changed by
 one unit, and stopped with an error on a copy cut short.
 
 make signoff (clean-2)
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` was started in a second clean checkout of commit 5877ed4
 with an empty build folder. The flow to GDS and the timing ECO took 1 hour
@@ -70,7 +270,7 @@ takes about 7 hours. On revision B the extra rules have not been run; its
 release run (signoff-b) passed without them, as the release bar allows.
 
 Release runs at the release commit (release-a, release-b)
----------------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/nbfe.toml -j 4 --release`` and ``signoff run
 signoff/nbfe_b.toml -j 4 --release`` ran side by side at commit deb6136 on
@@ -91,7 +291,7 @@ They took 34 and 36 minutes. In release-b, cells_added is 67 and
 cells_moved 0, as in signoff-b.
 
 make signoff with the two sign-off runs side by side (clean-3)
---------------------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At commit deb6136 ``make signoff`` ran revision B's ECO and whole sign-off
 beside revision A's whole sign-off, each on 7 cores, to bring the target
@@ -145,7 +345,7 @@ from a clean checkout on the same databases, though not yet in one run of
 the target.
 
 One make signoff gives both verdicts (clean-4)
-----------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Without ``--release``, sign-off's drc runs the kit's extra rules on a
 design of over 10,000 cells, and they set the length of each run: in
@@ -200,7 +400,7 @@ scripts/same_layout.py (SAME). The extra rules had passed on these same
 databases in clean-2 (A) and clean-3b (B).
 
 Release runs at commit 209489f (release-4a, release-4b)
--------------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After clean-4, ``signoff run signoff/nbfe.toml -j 4 --release --out
 build/signoff/release-a`` and the same for signoff/nbfe_b.toml ran in
@@ -222,7 +422,7 @@ In release-4b, cells_added is 67 and cells_moved 0; setup slack is +0.278
 ns, hold slack +0.029 ns and port skew 0.192 ns in both.
 
 The extra rules in a run of their own (drc-extra-a)
----------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make drc-extra-a SIGNOFF_CORES=4`` ran on the main build at commit
 209489f, on revision A's final GDS (the database that clean-4 rebuilt
@@ -240,7 +440,7 @@ this commit, since it takes over 3 hours; on revision B the extra rules
 passed in clean-3b's whole run, on the same database.
 
 Views from clean-4's databases (views-4)
-----------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make views`` in clean-4's checkout after the target built both
 revisions' views in 7 minutes 20 seconds, and the view check passed on
@@ -252,7 +452,7 @@ SPEF at each corner (A 906.8, 809.6 and 712.4 pF; B 909.2, 811.8 and 714.4
 pF) and the SDC of both modes.
 
 CI after the Makefile change (ci-2)
------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make ci``, the test command, passed in a clean checkout of commit e8cbaff
 with an empty build folder in 15 minutes 35 seconds, run at a lower
@@ -261,8 +461,32 @@ design, bench, coverage and mutants, the flow through global placement with
 its checks, and ``signoff run --early``.
 
 CI at the release (ci-3)
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make ci`` passed in a clean checkout of commit b49b7db, whose
 configuration and scripts are those of 209489f, with an empty build folder
 and an empty HOME, in 14 minutes 45 seconds, beside no other run.
+
+What the checks leave out
+-------------------------
+
+The runs' notes give the details, and they are summed up here. DRC ran the
+kit's main deck in tiles with the SRAMs as black boxes, without density and
+without the kit's extra rules. A release leaves the extra rules out above
+10,000 cells, ``make signoff`` sets ``decks.extra_rules = false``, and they
+run in ``make drc-extra``. The static drop is computed with ideal supplies
+on the TopMetal1 straps, so the chip's own drop above them adds to it. Power
+comes from a workload run without cell delays, so glitch power is left out.
+The equivalence and rtl checks compare with scan_en and test_mode at 0, and
+the project's scan shift check simulates the shift through every chain of
+the final netlist. Six mutants survive in 1.0's draw, and six in 1.1's with
+both top-level benches, two over all modules and four in control logic
+(runs/function.rst, mut-7).
+
+The design has one level, so flat timing across a hierarchy does not apply.
+The constraints do not limit clock-path slew, so no own slew check is
+needed. The accumulator's forwarding proof (``make -C tests/unit/sets
+formal``) is unbounded, k-induction over six cycles with smtbmc and z3. No
+locked limit was found to misstate the requirements in the comparison of
+signoff/nbfe.limits.toml and signoff/nbfe_b.limits.toml with the
+requirements' Targets and Change order B.

@@ -86,19 +86,10 @@ reason = "each side's view of the other reset returns through a two-stage synchr
 
 # mutants
 # No module is kept out of the draw, since a [[mutants.keep]] entry would take every mutant of its module with it.
-# The second top-level bench compares every resource element with its own bit-exact model of the datapath, and
-# checks the register map after each error flag, a mixer driven into saturation and a channel stopped mid-stream.
-# Sign-off counts it here but not at a release, where the locked bench alone binds.
 # Two survivors of the draw over all modules stay. Accumulator 0's write-buffer entry 1 fills only when a push meets
 # a blocked port while entry 0 is full, and the combiner issues at most one port read and one WRITE or ADD in four
 # cycles, so that entry is never loaded from the ports; the sets unit bench reaches it at the full rate rule. The
 # other changes only a clock gate's test enable under test_mode and scan_en, which [[inserted]] holds at 0.
-[[extra_bench]]
-top = "nbfe_extra_tb"
-files = ["tb/nbfe_tb_pkg.sv", "tests/top/nbfe_extra_pkg.sv", "tests/top/nbfe_extra_tb.sv"]
-plusargs = ["+test=registers +seed=1", "+test=saturation +seed=1", "+test=restart +seed=1", "+test=restart_0 +seed=1",
-            "+test=grid_3k75 +seed=1", "+test=ring_slots +seed=1", "+test=two_slot +seed=1", "+test=late_drop +seed=1"]
-timescale = "1ns/1ps"
 
 # The kit's extra DRC rules (latch-up and the maximal rule set) take about 3 hours per revision on one core each
 # and 2 to 6 GB per KLayout job; with them a whole run of both revisions does not fit one working day on a 48 GB

@@ -1,10 +1,36 @@
-module nbfe_extra_tb;
+module nbfe_tb_exact (
+  input  logic         core_clk,
+  input  logic         ring_clk,
+  input  logic         start,
+  output logic         done,
+  output logic         core_rst_n,
+  output logic         ring_rst_n,
+  output logic         dfe_tvalid,
+  output logic [63:0]  dfe_tdata,
+  output logic [128:0] pt_in,
+  input  logic [128:0] pt_out,
+  input  logic         demod_tvalid,
+  input  logic         demod_tlast,
+  input  logic [63:0]  demod_tdata,
+  output logic         demod_tready,
+  output logic         grant_valid,
+  output logic [31:0]  grant_data,
+  input  logic         grant_ready,
+  output logic         sf_strobe,
+  output logic         ring_in_valid,
+  output logic [7:0]   ring_in_data,
+  input  logic         ring_out_valid,
+  input  logic [7:0]   ring_out_data,
+  output logic         test_mode,
+  output logic         scan_en,
+  output logic [11:0]  scan_in,
+  input  logic [11:0]  scan_out
+);
 
   timeunit 1ns;
   timeprecision 1ps;
 
   import nbfe_tb_pkg::*;
-  import nbfe_extra_pkg::*;
 
   localparam real RING_PERIOD_NS = 40.0;
   localparam int FRAME_BYTES = 7;
@@ -20,41 +46,10 @@ module nbfe_extra_tb;
   real core_period;
   real watchdog_ns = 1.0e6;
 
-  // clocks and resets
-  logic core_clk;
-  logic ring_clk;
-  logic core_rst_n;
-  logic ring_rst_n;
-
-  // dfe, grants and the subframe strobe
-  logic dfe_tvalid;
-  logic [63:0] dfe_tdata;
-  logic sf_strobe;
-  logic grant_valid;
-  logic [31:0] grant_data;
-  logic grant_ready;
-
-  // demodulator stream
-  logic [63:0] demod_tdata;
-  logic demod_tlast;
-  logic demod_tvalid;
-  logic demod_tready;
-
-  // register ring
-  logic ring_in_valid;
-  logic [7:0] ring_in_data;
-  logic ring_out_valid;
-  logic [7:0] ring_out_data;
-
-  // pass-through and scan
-  logic [128:0] pt_in;
-  logic [128:0] pt_out;
-  logic test_mode;
-  logic scan_en;
-  logic [11:0] scan_in;
-  logic [11:0] scan_out;
-
   initial begin
+    done = 1'b0;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.51;
+    wait (start);
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
     dfe_tvalid = 1'b0;
@@ -68,46 +63,6 @@ module nbfe_extra_tb;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
-  end
-
-  nbfe dut (
-    .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
-    .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_n),
-    .dfe_tvalid     (dfe_tvalid),
-    .dfe_tdata      (dfe_tdata),
-    .pt_in          (pt_in),
-    .pt_out         (pt_out),
-    .demod_tvalid   (demod_tvalid),
-    .demod_tlast    (demod_tlast),
-    .demod_tdata    (demod_tdata),
-    .demod_tready   (demod_tready),
-    .grant_valid    (grant_valid),
-    .grant_data     (grant_data),
-    .grant_ready    (grant_ready),
-    .sf_strobe      (sf_strobe),
-    .ring_in_valid  (ring_in_valid),
-    .ring_in_data   (ring_in_data),
-    .ring_out_valid (ring_out_valid),
-    .ring_out_data  (ring_out_data),
-    .test_mode      (test_mode),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out)
-  );
-
-  // clocks
-  initial begin
-    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.51;
-    core_clk = 1'b0;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
-  end
-
-  initial begin
-    ring_clk = 1'b0;
-    #5.1;
-    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
 
   // verdicts, where only the first failure is printed because a process runs on after $finish
@@ -1173,11 +1128,9 @@ module nbfe_extra_tb;
     check_registers();
     wait_cycles(100);
     check(ring_received.size() == 0, "ring bytes without a frame");
-    if (!failed) begin
-      $display("%0d checks passed, %0d sets, %0d beats, %0d core cycles", checks, sets_received, beat_index, core_cycle);
-      $display("BENCH PASS");
-    end
-    $finish;
+    $display("%s: %0d checks passed, %0d sets, %0d beats, %0d core cycles", test_name, checks, sets_received, beat_index,
+             core_cycle);
+    if (!failed) done = 1'b1;
   endtask
 
   // register map, ring frames, refusals, drops and the error flags
@@ -1495,7 +1448,7 @@ module nbfe_extra_tb;
   endtask
 
   initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "registers";
+    wait (start);
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if ($value$plusargs("stop_shift=%d", stop_shift)) $display("every stop %0d cycles later", stop_shift);
 
@@ -1513,7 +1466,7 @@ module nbfe_extra_tb;
     fork
       begin
         #(watchdog_ns);
-        fail($sformatf("watchdog: the test did not finish within %0.1f ms", watchdog_ns / 1.0e6));
+        if (!done) fail($sformatf("watchdog: the test did not finish within %0.1f ms", watchdog_ns / 1.0e6));
       end
     join_none
 
@@ -1523,8 +1476,8 @@ module nbfe_extra_tb;
     finish_test(200000);
   end
 
-  // one process for each run. Verilator inlines every task into the process that calls it, and a single process
-  // holding all eight runs took eight minutes to compile.
+  // one process for each scenario. Verilator inlines every task into the process that calls it, and a single process
+  // holding all eight scenarios took eight minutes to compile.
 `define RUN_PROCESS(name, task_name) \
   initial begin \
     wait (run_started); \

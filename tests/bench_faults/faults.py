@@ -1,0 +1,208 @@
+import re
+import sys
+
+# copies of both scenario engines in which +fault=N turns one expectation wrong, and the run that must then fail
+if len(sys.argv) != 5:
+    sys.exit('usage: faults.py SYMBOLS EXACT FOLDER LIST')
+symbols_source, exact_source, folder, listing = sys.argv[1:]
+
+F = []
+
+def exact(n, test, old, new, count=1):
+    F.append((n, 'exact', test, old, new, count))
+
+def symbols(n, test, old, new, count=1):
+    F.append((n, 'symbols', test, old, new, count))
+
+# bit-exact engine
+exact(1, 'registers', "if (since_release < 3 && grant_ready !== 1'b0)", "if (since_release < 3 && grant_ready !== (fault == 1))")
+exact(2, 'registers', "if (!core_rst_n && demod_tvalid !== 1'b0)", "if (!core_rst_n && demod_tvalid !== (fault == 2))")
+exact(3, 'registers', "if (!ring_rst_n && ring_out_valid !== 1'b0)", "if (!ring_rst_n && ring_out_valid !== (fault == 3))")
+exact(4, 'registers', "if (pt_out !== pt_sampled[1])", "if (pt_out !== pt_sampled[fault == 4 ? 0 : 1])")
+exact(5, 'registers', 'check(ring_received.size() == 0, "ring bytes without a frame");\n    for', 'check(ring_received.size() == (fault == 5), "ring bytes without a frame");\n    for')
+exact(6, 'registers', "if (waited > FRAME_TIMEOUT)", "if (waited > (fault == 6 ? 5 : FRAME_TIMEOUT))")
+exact(7, 'registers', "== RING_LATENCY,", "== RING_LATENCY + (fault == 7),")
+exact(8, 'registers', "check(reply[1] == address,", "check(reply[1] == address + 8'(fault == 8),")
+exact(9, 'registers', "check(reply[0] == {1'b1, 2'(OP_READ), 5'd0}, $sformatf(\"read of", "check(reply[0] == {fault != 9, 2'(OP_READ), 5'd0}, $sformatf(\"read of")
+exact(10, 'registers', "check(reply[6] == (mapped ? RING_DONE : RING_UNMAPPED),\n          $sformatf(\"read of", "check(reply[6] == (mapped ^ (fault == 10) ? RING_DONE : RING_UNMAPPED),\n          $sformatf(\"read of")
+exact(11, 'registers', "check(value == expected,", "check(value == (expected ^ 32'(fault == 11)),")
+exact(12, 'registers', "check(reply[0] == {1'b1, 2'(OP_WRITE), 5'd0}, $sformatf(\"write of", "check(reply[0] == {fault != 12, 2'(OP_WRITE), 5'd0}, $sformatf(\"write of")
+exact(13, 'registers', "check({reply[5], reply[4], reply[3], reply[2]} == value,", "check({reply[5], reply[4], reply[3], reply[2]} == (value ^ 32'(fault == 13)),")
+exact(14, 'registers', "check(reply[6] == (mapped ? RING_DONE : RING_UNMAPPED),\n          $sformatf(\"write of", "check(reply[6] == (mapped ^ (fault == 14) ? RING_DONE : RING_UNMAPPED),\n          $sformatf(\"write of")
+exact(15, 'registers', "check(reply[0] == {1'b1, 2'(op), 5'd0}", "check(reply[0] == {fault != 15, 2'(op), 5'd0}")
+exact(16, 'registers', "check(reply[6] == RING_BAD_OP,", "check(reply[6] == (fault == 16 ? RING_DONE : RING_BAD_OP),")
+exact(17, 'registers', "check(reply[0] == {1'b0, 2'(OP_WRITE), 5'd4}", "check(reply[0] == {1'b0, 2'(OP_WRITE), fault == 17 ? 5'd5 : 5'd4}")
+exact(18, 'registers', "== 40'h00_0BAD_F00D, \"hop 5", "== 40'h00_0BAD_F00D + 40'(fault == 18), \"hop 5")
+exact(19, 'registers', "check(reply[0] == {1'b1, 2'(OP_READ), 5'd0}, $sformatf(\"done frame", "check(reply[0] == {fault != 19, 2'(OP_READ), 5'd0}, $sformatf(\"done frame")
+exact(20, 'registers', "== 40'h00_CAFE_0123, \"done frame", "== 40'h00_CAFE_0123 + 40'(fault == 20), \"done frame")
+exact(21, 'registers', "check(grant_ready === 1'b0, \"grant_ready is high with four", "check(grant_ready === (fault == 21), \"grant_ready is high with four")
+exact(22, 'registers', "check(grant_words == words_before,", "check(grant_words == words_before + 2 * (fault == 22),")
+exact(23, 'registers', "check(expected_refused.size() == 4 &&", "check(expected_refused.size() == 4 - (fault == 23) &&")
+exact(24, 'registers', "    expected_refused.push_back(header(tones * 6 * slots, SET_REFUSED, channel, tag));", "    if (fault != 24) expected_refused.push_back(header(tones * 6 * slots, SET_REFUSED, channel, tag));")
+exact(25, 'registers', "header(tones * 6 * slots, SET_REFUSED, channel, tag)", "header(tones * 6 * slots, SET_REFUSED, channel, tag + (fault == 25))")
+exact(26, 'registers', "    expected_headers[1].push_back(header(432, SET_OVERRUN, 1, 8'h35));", "    if (fault != 26) expected_headers[1].push_back(header(432, SET_OVERRUN, 1, 8'h35));")
+exact(27, 'registers', "header(510, SET_OVERRUN, 0, 8'h30)", "header(510 + (fault == 27), SET_OVERRUN, 0, 8'h30)")
+exact(28, 'registers', "check(beat[17:16] != 2'(SET_COMPLETE) || beat[12:0] == 0,", "check(beat[17:16] != 2'(fault == 28 ? SET_OVERRUN : SET_COMPLETE) || beat[12:0] == 0,")
+exact(29, 'saturation', "    expected_headers[c].push_back(header(6 * tones * plan.slots, SET_COMPLETE, c, plan.tag));", "    if (fault != 29 || c == 1) expected_headers[c].push_back(header(6 * tones * plan.slots, SET_COMPLETE, c, plan.tag));")
+exact(30, 'saturation', "header(6 * tones * plan.slots, SET_COMPLETE, c, plan.tag)", "header(6 * tones * plan.slots, SET_COMPLETE, c, plan.tag + (fault == 30))")
+exact(31, 'saturation', "check(set_res.size() == int'(set_header[12:0]),", "check(set_res.size() == int'(set_header[12:0]) + (fault == 31),")
+exact(32, 'saturation', "      if (set_res[e] != expected) begin", "      if (set_res[e] != (expected ^ 64'(fault == 32 && e == 17))) begin")
+exact(33, 'saturation', "    for (int e = 0; e < 6 * tones * plan.slots; e++) expected_res[c].push_back(entries[c][e]);", "    for (int e = 0; e < 6 * tones * plan.slots - (fault == 33); e++) expected_res[c].push_back(entries[c][e]);")
+exact(34, 'saturation', "check(demod_tdata[17:16] == 2'(SET_COMPLETE),", "check(demod_tdata[17:16] == 2'(fault == 34 ? SET_REFUSED : SET_COMPLETE),")
+exact(35, 'registers', "demod_tdata !== stalled_data ||", "demod_tdata !== (stalled_data ^ 64'(fault == 35)) ||")
+exact(36, 'registers', "      if (waited > limit) fail(", "      if (waited > (fault == 36 ? 1 : limit)) fail(")
+exact(37, 'registers', "check(!stream_pending() && sets_received > 0,", "check(!stream_pending() && sets_received > 100 * (fault == 37),")
+exact(38, 'saturation', "- (fault == 33); e++)", "- (fault == 33) + (fault == 38); e++)")
+exact(39, 'saturation', "if (core_cycle - last_beat < 3)", "if (core_cycle - last_beat < (fault == 39 ? 5 : 3))")
+exact(40, 'restart', "(into_slot > -200 ||", "(into_slot > (fault == 40 ? -10000 : -200) ||")
+exact(41, 'saturation', "if (theta_slot[c][symbol] != slot)", "if (theta_slot[c][symbol] != slot + (fault == 41))")
+exact(42, 'saturation', '''    fork
+      begin
+        #(watchdog_ns);''', '''    if (fault == 42) watchdog_ns = 1.0e5;
+    fork
+      begin
+        #(watchdog_ns);''')
+exact(44, 'registers', '''    wait_cycles(100);
+    check(ring_received.size() == 0,''', '''    wait_cycles(100);
+    check(ring_received.size() == (fault == 44),''')
+exact(45, 'restart', "24'(0) - {measured[c][a], 8'h00}", "24'(0) - {measured[c][a] + 16'(fault == 45 ? 64 : 0), 8'h00}")
+exact(46, 'restart', "check(core_cycle == planned_cycle,", "check(core_cycle == planned_cycle + (fault == 46),")
+exact(47, 'restart', "check(frame_start > byte_edge - 1.0 &&", "check(frame_start > byte_edge - (fault == 47 ? -1.0 : 1.0) &&")
+exact(48, 'restart', "check(beat_index > planned_beat,", "check(beat_index > planned_beat + (fault == 48 ? 100 : 0),")
+exact(49, 'restart', "if (beat_index > (slot + 1) * slot_beats(GRID_15K) + 4000)", "if (beat_index > (slot + 1) * slot_beats(GRID_15K) + (fault == 49 ? 100 : 4000))")
+exact(50, 'restart_0', "wait_beat(slot * slot_beats(GRID_15K) - 8);", "wait_beat(slot * slot_beats(GRID_15K) - (fault == 50 ? slot_beats(GRID_15K) - 100 : 8));")
+exact(51, 'restart_0', "grant_set(0, first_bins[r], tone_counts[r], 1, 8'h82 + r, slot + 1);", "grant_set(0, first_bins[r], tone_counts[r], 1, 8'h82 + r, slot + 1);\n      if (fault == 51 && r == ROUNDS_0 - 1) plans[plans.size() - 1].first_bin++;")
+exact(52, 'restart_0', '"restart_0": watchdog_ns = 8.0e6;', '"restart_0": watchdog_ns = fault == 52 ? 5.0e6 : 8.0e6;')
+exact(100, 'ring_slots', "check(ring_received_at[0] == sent_at[sent] + RING_LATENCY,", "check(ring_received_at[0] == sent_at[sent] + RING_LATENCY + (fault == 100),")
+exact(101, 'ring_slots', "== (burst_expected[k] & burst_mask[k]),", "== ((burst_expected[k] ^ 8'(fault == 101)) & burst_mask[k]),")
+exact(102, 'ring_slots', "check(ring_received.size() == sent_at.size(),", "check(ring_received.size() == sent_at.size() + (fault == 102),")
+exact(103, 'ring_slots', "make_frame(OP_READ, address, value, reply);", "make_frame(OP_READ, address, value ^ 32'(fault == 103), reply);")
+exact(104, 'ring_slots', "    reply[6] = mapped ? RING_DONE : RING_UNMAPPED;\n    burst_frame(frame, reply, mask, FRAME_BYTES, gap);\n    if (mapped) shadow_write", "    reply[6] = mapped ? (fault == 104 ? RING_BUSY : RING_DONE) : RING_UNMAPPED;\n    burst_frame(frame, reply, mask, FRAME_BYTES, gap);\n    if (mapped) shadow_write")
+exact(105, 'ring_slots', "    reply[6] = RING_BUSY;", "    reply[6] = fault == 105 ? RING_DONE : RING_BUSY;")
+exact(106, 'ring_slots', "    reply = frame;\n    burst_frame(frame, reply, mask, length, gap);", "    reply = frame;\n    reply[2] ^= 8'(fault == 106);\n    burst_frame(frame, reply, mask, length, gap);")
+exact(107, 'ring_slots', "while (ring_received.size() < sent_at.size()) begin", "while (ring_received.size() < sent_at.size() + (fault == 107)) begin")
+exact(108, 'two_slot', "check(taken_at[0] > symbol_end(0),", "check(taken_at[0] > symbol_end(0) + 1000 * (fault == 108),")
+exact(109, 'two_slot', "taken_at[0] <= symbol_end(0) + 100,", "taken_at[0] <= symbol_end(0) + (fault == 109 ? 0 : 100),")
+exact(110, 'two_slot', "taken_at[1] > 15360 + symbol_end(6),", "taken_at[1] > 15360 + symbol_end(6) + 1000 * (fault == 110),")
+exact(111, 'two_slot', "taken_at[1] <= 15360 + symbol_end(6) + 100,", "taken_at[1] <= 15360 + symbol_end(6) + (fault == 111 ? 0 : 100),")
+exact(112, 'two_slot', "step[a] = slope ? 24'(", "step[a] = slope ? 24'(fault == 112 ? 4096 : 0) + 24'(")
+exact(113, 'two_slot', "base = 6 * slot_index * tones;", "base = 6 * slot_index * tones + (fault == 113);")
+exact(114, 'late_drop', "    expected_headers[0].push_back(header(6 * MAX_TONES, SET_OVERRUN, 0, 8'h92));", "    if (fault != 114) expected_headers[0].push_back(header(6 * MAX_TONES, SET_OVERRUN, 0, 8'h92));")
+exact(115, 'late_drop', "    sets_dropped[0]++;\n    start_beats();", "    sets_dropped[0] += fault != 115;\n    start_beats();")
+exact(116, 'late_drop', "    shadow_error |= 32'h10;\n    ready_hold = 1'b0;", "    shadow_error |= fault == 116 ? 32'h0 : 32'h10;\n    ready_hold = 1'b0;")
+exact(117, 'late_drop', "demod_tdata == header(6 * MAX_TONES, SET_COMPLETE, 0, 8'h91),", "demod_tdata == header(6 * MAX_TONES, SET_COMPLETE, 0, 8'h91 + (fault == 117)),")
+
+# symbols engine. Its check of the test name has no entry, because the top module starts only the names it
+# lists. The top module's own checks (scenario names and order) sequence the bench and expect nothing of the
+# design, so they have none either.
+symbols(200, 'passthrough', "missed(pt_filled >= 2 && pt_out !== pt_history[1])", "missed(pt_filled >= 2 && pt_out !== pt_history[fault == 200 ? 0 : 1])")
+symbols(201, 'passthrough', "if (missed(grant_ready)) fail(\"grant_ready high while", "if (missed(grant_ready ^ (fault == 201))) fail(\"grant_ready high while")
+symbols(202, 'passthrough', "if (missed(demod_tvalid)) fail(\"demod_tvalid high while", "if (missed(demod_tvalid ^ (fault == 202))) fail(\"demod_tvalid high while")
+symbols(203, 'passthrough', "if (missed(grant_ready)) fail(\"grant_ready high in a release", "if (missed(grant_ready ^ (fault == 203))) fail(\"grant_ready high in a release")
+symbols(204, 'passthrough', "if (missed(demod_tvalid)) fail(\"demod_tvalid high in a release", "if (missed(demod_tvalid ^ (fault == 204))) fail(\"demod_tvalid high in a release")
+symbols(205, 'single_tone', "demod_tdata !== waiting_data ||", "demod_tdata !== (waiting_data ^ 64'(fault == 205)) ||")
+symbols(206, 'workload', "data[63:32] != 0))", "data[63:32] != 32'(fault == 206)))")
+symbols(207, 'workload', "if (missed(!set_outstanding[tag])) begin", "if (missed(!set_outstanding[tag + (fault == 207)])) begin")
+symbols(208, 'workload', "channel != set_channel[tag] % 4", "channel != (set_channel[tag] + (fault == 208)) % 4")
+symbols(209, 'workload', "count != (set_re_count[tag] & 32'h1FFF)", "count != ((set_re_count[tag] + (fault == 209)) & 32'h1FFF)")
+symbols(210, 'workload', "((set_allowed[tag] >> status) & 1) == 0", "(((set_allowed[tag] ^ (fault == 210 ? ALLOW_COMPLETE : 0)) >> status) & 1) == 0")
+symbols(211, 'ring', "refused_queue[0] != tag", "refused_queue[0] != tag + (fault == 211)")
+symbols(212, 'workload', "expect_list[channel][expect_head[channel] % MAX_SETS] != tag", "expect_list[channel][expect_head[channel] % MAX_SETS] != tag + (fault == 212)")
+symbols(213, 'workload', "if (missed(last)) fail($sformatf(\"demod_tlast set on the header", "if (missed(last ^ (fault == 213))) fail($sformatf(\"demod_tlast set on the header")
+symbols(214, 'ring', "if (missed(!last)) fail($sformatf(\"header-only set", "if (missed(last != (fault != 214))) fail($sformatf(\"header-only set")
+symbols(215, 'workload', "if (parse_index == parse_count - 1) begin", "if (parse_index == parse_count - 1 - (fault == 215)) begin")
+symbols(216, 'workload', "    end else if (missed(last)) begin", "    end else if (missed(last != (fault == 216 && parse_index == parse_count - 2))) begin")
+symbols(217, 'workload', "if (quadrant(element_i[e], element_q[e]) != expected) begin", "if (quadrant(element_i[e], element_q[e]) != (expected + (fault == 217)) % 4) begin")
+symbols(218, 'workload', "MAGNITUDE_TOLERANCE) * median", "(fault == 218 ? 0.002 : MAGNITUDE_TOLERANCE)) * median", count=2)
+symbols(219, 'backpressure', "> PRECISION_DEGREES", "> (fault == 219 ? 0.1 : PRECISION_DEGREES)")
+symbols(220, 'backpressure', "> PRECISION_MAGNITUDE)", "> (fault == 220 ? 0.002 : PRECISION_MAGNITUDE))")
+symbols(221, 'single_tone', "> SINGLE_TONE_MAGNITUDE", "> (fault == 221 ? 0.00001 : SINGLE_TONE_MAGNITUDE)")
+symbols(222, 'single_tone', "> SINGLE_TONE_DEGREES", "> (fault == 222 ? 0.05 : SINGLE_TONE_DEGREES)")
+symbols(223, 'backpressure', "evm > PRECISION_EVM", "evm > (fault == 223 ? 0.001 : PRECISION_EVM)")
+symbols(224, 'backpressure', "worst_tone > PRECISION_TONE_DEGREES", "worst_tone > (fault == 224 ? 0.3 : PRECISION_TONE_DEGREES)")
+symbols(225, 'workload', "rounded > 32767.0 || rounded < -32768.0", "rounded > (fault == 225 ? 1000.0 : 32767.0) || rounded < -32768.0")
+symbols(226, 'passthrough', "if (missed(ring_out_valid)) fail(", "if (missed(ring_out_valid ^ (fault == 226))) fail(")
+symbols(227, 'passthrough', "missed(ring_release < 3 && ring_out_valid)", "missed(ring_release < 3 && ring_out_valid != (fault == 227))")
+symbols(228, 'passthrough', "if (missed(waited > patience)) fail(\"no frame came back", "if (missed(waited > (fault == 228 ? 2 : patience))) fail(\"no frame came back")
+symbols(229, 'passthrough', "if (missed(rx_frames.size() != 0)) fail($sformatf(\"ring frame %h arrived", "if (missed(rx_frames.size() != (fault == 229))) fail($sformatf(\"ring frame %h arrived")
+symbols(230, 'passthrough', "if (missed(length != 7)) fail($sformatf(\"ring frame %h came back", "if (missed(length != 7 + (fault == 230))) fail($sformatf(\"ring frame %h came back")
+symbols(231, 'passthrough', "if (missed(cycle - first != RING_LATENCY)) fail(", "if (missed(cycle - first != RING_LATENCY + (fault == 231))) fail(")
+symbols(232, 'passthrough', "response[7:0] != {1'b1, 2'(access_op), 5'd0}", "response[7:0] != {fault != 232, 2'(access_op), 5'd0}")
+symbols(233, 'passthrough', "response[15:8] != access_address", "response[15:8] != access_address + 8'(fault == 233)")
+symbols(234, 'ring', "access_op == OP_WRITE && response[47:16] != access_data", "access_op == OP_WRITE && response[47:16] != (access_data ^ 32'(fault == 234))")
+symbols(235, 'passthrough', "access_kind != ACCESS_RAW && access_status != RING_DONE", "access_kind != ACCESS_RAW && access_status != (fault == 235 ? RING_BUSY : RING_DONE)")
+symbols(236, 'passthrough', "access_kind == ACCESS_EXPECT && access_result != access_data", "access_kind == ACCESS_EXPECT && access_result != (access_data ^ 32'(fault == 236))")
+symbols(237, 'ring', "data[15:0] != 16'(complete_count[c])", "data[15:0] != 16'(complete_count[c] + (fault == 237))")
+symbols(238, 'ring', "data[31:16] != 16'(dropped_count[c])", "data[31:16] != 16'(dropped_count[c] + (fault == 238))")
+symbols(239, 'resets', "enable_beat / period != beat_index / period", "enable_beat / period != beat_index / period + (fault == 239)")
+symbols(240, 'workload', "if (missed(waited > patience)) fail($sformatf(\"grant word 0", "if (missed(waited > (fault == 240 ? 0 : patience))) fail($sformatf(\"grant word 0")
+symbols(241, 'workload', "if (missed(waited > patience)) fail($sformatf(\"grant word 1", "if (missed(waited > (fault == 241 ? 0 : patience))) fail($sformatf(\"grant word 1")
+symbols(242, 'workload', "if (missed(set_outstanding[tag])) fail(", "if (missed(set_outstanding[tag] ^ (fault == 242))) fail(")
+symbols(243, 'workload', "ch_busy_until[channel] - accepted < GRANT_MARGIN", "ch_busy_until[channel] - accepted < (fault == 243 ? 100000 : GRANT_MARGIN)")
+symbols(244, 'resets', "set_start[tag] - accepted < GRANT_MARGIN", "set_start[tag] - accepted < (fault == 244 ? 100000 : GRANT_MARGIN)")
+symbols(245, 'workload', "      waited += 64;\n      if (missed(waited > patience)) begin", "      waited += 64;\n      if (missed(waited > (fault == 245 ? 0 : patience))) begin")
+symbols(246, 'grants', "      waited += 16;\n      if (missed(waited > patience))", "      waited += 16;\n      if (missed(waited > (fault == 246 ? 0 : patience)))")
+symbols(247, 'grants', "first_at < 0 || second_at < 0 || first_at > second_at", "first_at < 0 || second_at < 0 || (fault == 247 ? first_at < second_at : first_at > second_at)")
+symbols(248, 'passthrough', "if (missed(parse_state != 0)) fail(", "if (missed(parse_state != (fault == 248))) fail(")
+symbols(249, 'single_tone', "header_order.size() == 0 && test_name", "header_order.size() <= (fault == 249 ? 100 : 0) && test_name")
+symbols(250, 'passthrough', "if (missed(rx_frames.size() != 0)) fail(\"unexplained frames", "if (missed(rx_frames.size() != (fault == 250))) fail(\"unexplained frames")
+symbols(251, 'grants', "if (missed(accepted < 15360))", "if (missed(accepted < (fault == 251 ? 2 : 1) * 15360))")
+symbols(252, 'grants', "boundary = boundary_cycle(15360);", "boundary = boundary_cycle(15360 * (fault == 252 ? 2 : 1));")
+symbols(253, 'grants', "set_status[p] >= 0 || set_status[q] >= 0", "set_status[fault == 253 ? held : p] >= 0 || set_status[q] >= 0")
+symbols(254, 'ring', "if (missed(response != expected))", "if (missed(response != (expected ^ 56'(fault == 254))))")
+symbols(255, 'ring', "status != RING_UNMAPPED || result != 0", "status != (fault == 255 ? RING_DONE : RING_UNMAPPED) || result != 0")
+symbols(256, 'ring', "|| result != 0)) fail(", "|| result != 32'(fault == 256))) fail(")
+symbols(257, 'ring', "if (missed(status != RING_UNMAPPED)) fail(", "if (missed(status != (fault == 257 ? RING_DONE : RING_UNMAPPED))) fail(")
+symbols(258, 'ring', "if (missed(length != 7 || cycle - first != RING_LATENCY)) fail(\"first of two", "if (missed(length != 7 || cycle - first != RING_LATENCY + (fault == 258))) fail(\"first of two")
+symbols(259, 'ring', "if (missed(received != expected_response(frame)))", "if (missed(received != (expected_response(frame) ^ 56'(fault == 259))))")
+symbols(260, 'ring', "if (missed(length != 7)) fail(\"second of two", "if (missed(length != 7 + (fault == 260))) fail(\"second of two")
+symbols(261, 'ring', "if (missed(received != response))", "if (missed(received != (response ^ 56'(fault == 261))))")
+symbols(262, 'ring', "if (missed(length != bytes ||", "if (missed(length != bytes + (fault == 262) ||")
+symbols(263, 'ring', "received[8 * b +: 8] != frame[8 * b +: 8]", "received[8 * b +: 8] != (frame[8 * b +: 8] ^ 8'(fault == 263))")
+symbols(264, 'ring', "response[7:0] != 8'hC0 || response[55:48] != RING_IN_RESET ||", "response[7:0] != 8'hC0 || response[55:48] != (fault == 264 ? RING_DONE : RING_IN_RESET) ||")
+symbols(265, 'ring', "response[7:0] != 8'hA0 ||", "response[7:0] != (8'hA0 ^ 8'(fault == 265)) ||")
+symbols(266, 'ring', "received[47:0] != {frame[47:8], 8'hC0}", "received[47:0] != {frame[47:8], fault == 266 ? 8'hC1 : 8'hC0}")
+symbols(267, 'ring', "if (missed(received[55:48] != RING_DONE && received[55:48] != RING_IN_RESET)) fail($sformatf(\"write at the end", "if (missed(received[55:48] != (fault == 267 ? RING_BUSY : RING_DONE) && received[55:48] != (fault == 267 ? RING_BAD_OP : RING_IN_RESET))) fail($sformatf(\"write at the end")
+symbols(268, 'handshake', "if (missed(length != 7 || cycle - first != RING_LATENCY)) fail(\"write frame", "if (missed(length != 7 || cycle - first != RING_LATENCY + (fault == 268))) fail(\"write frame")
+symbols(269, 'handshake', "received[7:0] != 8'hC0 || received[47:8] != frame[47:8]", "received[7:0] != (fault == 269 ? 8'hC1 : 8'hC0) || received[47:8] != frame[47:8]")
+symbols(270, 'handshake', "if (missed(received[55:48] != RING_DONE && received[55:48] != RING_IN_RESET)) fail($sformatf(\"write across", "if (missed(received[55:48] != (fault == 270 ? RING_BUSY : RING_DONE) && received[55:48] != (fault == 270 ? RING_BAD_OP : RING_IN_RESET))) fail($sformatf(\"write across")
+symbols(271, 'handshake', "delay < -100.0 && received[55:48] != RING_IN_RESET", "delay < -100.0 && received[55:48] != (fault == 271 ? RING_DONE : RING_IN_RESET)")
+symbols(272, 'handshake', "delay > 200.0 && received[55:48] != RING_DONE", "delay > 200.0 && received[55:48] != (fault == 272 ? RING_IN_RESET : RING_DONE)")
+symbols(273, 'handshake', "if (missed(data != reset_value(address)))", "if (missed(data != (reset_value(address) ^ 32'(fault == 273))))")
+symbols(274, 'handshake', "if (missed(data != old && data != value))", "if (missed(data != (old ^ 32'(fault == 274)) && data != (value ^ 32'(fault == 274))))")
+symbols(275, 'handshake', "delay < -20.0 && data != old", "delay < -20.0 && data != (old ^ 32'(fault == 275))")
+symbols(276, 'handshake', "delay > 200.0 && data != value", "delay > 200.0 && data != (value ^ 32'(fault == 276))")
+symbols(277, 'resets', "if (missed(total >= 7))", "if (missed(total >= 7 - 2 * (fault == 277)))")
+symbols(278, 'resets', "received[8 * b +: 8] != after[8 * (7 - length + b) +: 8]", "received[8 * b +: 8] != (after[8 * (7 - length + b) +: 8] ^ 8'(fault == 278))")
+symbols(279, 'resets', "if (missed(!set_outstanding[second]))", "if (missed(!set_outstanding[fault == 279 ? first : second]))")
+symbols(280, 'resets', "set_allowed[late] != ALLOW_REFUSED", "set_allowed[late] != (fault == 280 ? ALLOW_COMPLETE : ALLOW_REFUSED)")
+symbols(281, 'resets', "if (missed(set_outstanding[fourth] ||", "if (missed(set_outstanding[fault == 281 ? sixth : fourth] ||")
+symbols(282, 'workload', "      default: watchdog_ms = 7.0;", "      default: watchdog_ms = fault == 282 ? 1.0 : 7.0;")
+
+# the switch goes in ahead of every other declaration of each engine
+SWITCH = "  import nbfe_tb_pkg::*;\n"
+texts = {}
+for engine, source in (('symbols', symbols_source), ('exact', exact_source)):
+    text = open(source).read()
+    if text.count(SWITCH) != 1:
+        sys.exit('%s: fault switch: text not found once' % engine)
+    texts[engine] = text.replace(SWITCH, SWITCH + "\n  int fault = 0;\n  initial void'($value$plusargs(\"fault=%d\", fault));\n")
+
+# every entry must change its own text and name its own number
+rows = []
+numbers = set()
+for n, engine, test, old, new, count in F:
+    if n in numbers:
+        sys.exit('fault %d: listed twice' % n)
+    numbers.add(n)
+    if old == new or not re.search(r'fault [!=]= %d\b' % n, new):
+        sys.exit('fault %d: the replacement does not switch on the fault number' % n)
+    found = texts[engine].count(old)
+    if found != count:
+        sys.exit('fault %d: text found %d times, expected %d: %r' % (n, found, count, old))
+    texts[engine] = texts[engine].replace(old, new)
+    rows.append('%d +test=%s +seed=1' % (n, test))
+
+for engine in texts:
+    open('%s/nbfe_tb_%s.sv' % (folder, engine), 'w').write(texts[engine])
+open(listing, 'w').write('\n'.join(rows) + '\n')
