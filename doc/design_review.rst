@@ -323,7 +323,7 @@ against worked failure cases in the same way.
        where both clocks stand as at its own time 0, which recurs every
        4,000 core cycles.
      - the restart scenarios' planned-cycle checks at seeds 1 to 4
-       (seeds-1) and the planted faults on them (bench-faults-1)
+       (seeds-1) and the planted faults on them (faults-1)
    * - V3
      - A multiplexer from the two engines to the design's inputs, as a
        continuous assignment, reached the asynchronous resets only at the
@@ -340,4 +340,4 @@ against worked failure cases in the same way.
      - high
      - An engine reports its scenario done only when no check has failed.
      - planted fault 44 on the last check of a bit-exact scenario
-       (bench-faults-1)
+       (faults-1)

@@ -434,3 +434,111 @@ Weaknesses found while writing the runs:
   would have to be chosen again.
 * A slope error below about 2^12 per symbol does not show through the
   1/1024-turn sine table.
+
+One top-level bench (fn-1, seeds-1, faults-1)
+---------------------------------------------------
+
+Release 1.1.1 folds the second top-level bench into tb/. The top module
+holds the design once and two scenario engines, each a module of its own:
+the bench that checks against the transmitted symbols (the former locked
+bench) and the bit-exact bench (the former tests/top). Sign-off allows
+twelve runs, so a run takes one scenario of the first engine and then, in
+eight of the twelve, one of the second. Each scenario starts from its own
+power-on reset and prints its own check count, and a failed check ends the
+run. Only the active engine sees clock edges, and the top copies its
+outputs to the design's inputs. The bit-exact engine starts at a core clock
+edge where both clocks stand as at its own time 0, so its scenarios see the
+clock edges they were written for.
+
+=====================================  ==================================
+Run                                    Scenarios
+=====================================  ==================================
+test=workload,seed=1                   workload
+test=multitone,saturation,seed=1       multitone, then saturation
+test=single_tone,grid_3k75,seed=1      single_tone, then grid_3k75
+test=narrowband,two_slot,seed=1        narrowband, then two_slot
+test=lte_m,late_drop,seed=1            lte_m, then late_drop
+test=grants,registers,seed=1           grants, then registers
+test=backpressure,seed=1               backpressure
+test=ring,ring_slots,seed=1            ring, then ring_slots
+test=resets,seed=1                     resets
+test=resets,seed=2                     resets
+test=handshake,restart,seed=1          handshake, then restart
+test=passthrough,restart_0,seed=1      passthrough, then restart_0
+=====================================  ==================================
+
+Every check of both benches stays with its tolerance. The first engine's
+checks now count themselves, and each bit-exact scenario gives the check
+count of its own run in the second bench to within 108 checks and 24 core
+cycles at seed 1 (restart: 596,435 against 596,543). The difference comes
+from the design state that the first scenario leaves in the SRAMs and from
+the order in which the simulator runs processes in one time step.
+
+Sign-off's function checks on this bench alone (run fn-1, `signoff run
+signoff/nbfe.toml --only lock,design,bench,gatesim,coverage,mutants -j 8`
+on the working tree just ahead of commit 17d85bc, whose bench differs only
+in two edits: an engine reports its end only when no check failed, and the
+bit-exact engine sets its idle values at its start):
+
+======================  ==============  ====================  =====
+Figure                  fn-1            1.1, both benches     Bar
+                                        (mut-7)
+======================  ==============  ====================  =====
+mutants, all            28 of 30        28 of 30              26
+mutants, control        16 of 20        16 of 20              14
+lines                   99.20%          99.20%                90%
+branches                98.87%          98.87%                90%
+gatesim                 24 of 24        n/a                   all
+runs together           114 s           54 s and 24 s         40 s
+======================  ==============  ====================  =====
+
+The survivors are those of mut-7: 18 and 21 over all modules, 92, 97, 99
+and 101 in control logic, with their causes above. The twelve runs take
+114 s of simulation together in fn-1, which ran beside other jobs, against
+sign-off's 40 s. The first bench alone took 54 s in cov-8, the second 24 s,
+and a run of the merged bench is slower again than the two scenarios run
+apart (workload 4.9 s alone, 6.5 s in the merged bench, on the same busy
+machine). The simulated time is what the scenarios need, about 58 ms in
+all, at 0.6 to 0.9 ms a second, so the 40 s figure is not met without
+cutting scenarios, which this release does not do.
+
+The review draw on the merged bench (run mut-8s2, `--seed 2 -j 4`, on commit
+17d85bc's tree) catches 26 of 30 over all modules and 19 of 20 in control
+logic, as mut-7s2 did with both benches. Its survivors are mut-7s2's:
+accumulator 0's history address bit 4 (0), a combiner reader gate's test
+enable with test_mode stuck at 1 (9), the butterfly's bound bit 13 (11) and
+the combiner phase angle's reset (28) over all modules, and the FIR line
+gate's test enable with test_mode stuck at 0 (98) in control logic. Their
+causes stand above, under the review draw of mut-6s2: the history address
+by reasoning and a scratch monitor, the bound bit and the angle reset by
+reasoning, none of them proved, and the test enables by the integration
+document's rule that scan_en stays low in operation.
+
+Every run passes with seeds 1 to 4 (run seeds-1, 44 runs of the final
+bench text, 4 at a time). `make bench-faults` now plants 152 faults in the
+merged bench (run faults-1): the 69 of the bit-exact engine and 83 in
+the first engine, one for each of its 77 checks and one more for each
+further limit in four of them. Each makes its expectation wrong, mostly by
+moving an expected value or tightening a tolerance below what the clean
+datapath reaches (the error vector to 0.1% against 0.19%), and where a check
+has no expected value, by inverting its verdict. All 152 runs end BENCH
+FAIL and the 12 unchanged runs BENCH PASS (164 runs, 0 not as expected,
+about 2.5 minutes at 4 runs side by side). The scenario-order checks of the
+top module and the unknown-scenario branch of the first engine are
+sequencing, not expectations of the design, and carry no fault.
+
+Weaknesses found while merging:
+
+* A multiplexer from the two engines to the design's inputs, written as a
+  continuous assignment, reached the asynchronous resets only at the next
+  clock edge in Verilator 5.046, and the passthrough scenario failed on
+  grant_ready during a reset pulse that the design had not yet seen. A
+  process now copies the inputs.
+* `ref` ports, which would let both engines write the design's inputs
+  directly, built but lost writes in the same simulator (the core reset
+  never released), so the bench does not use them.
+* A failed check in a bit-exact scenario's last step set the scenario done
+  in the same time step, and the top then printed BENCH PASS after BENCH
+  FAIL. Sign-off fails such a run, since it reads BENCH FAIL anywhere in the
+  log, but the log read wrongly. An engine now reports its end only when no
+  check has failed, and planted fault 44 shows it.

@@ -1,11 +1,12 @@
 Releases
 ========
 
-Release 1.0 of nbfe is commit 209489f, and release 1.1, power recovery, is
-commit f18445a. At each of them ``make signoff``, from a clean checkout with
-an empty build folder, rebuilds revision A to GDS with its timing ECO and
-revision B on A's final database, then runs both revisions' whole sign-off
-and the project's own checks. A's final database is written to
+Release 1.0 of nbfe is commit 209489f, release 1.1, power recovery, is
+commit f18445a, and release 1.1.1, one top-level bench, is commit 17d85bc.
+At each of them ``make signoff``, from a clean checkout with an empty build
+folder, rebuilds revision A to GDS with its timing ECO and revision B on A's
+final database, then runs both revisions' whole sign-off and the project's
+own checks. A's final database is written to
 build/flow/results/nbfe/eco/6_final and B's to build/eco_b/results/6_final.
 The release runs are ``signoff run signoff/nbfe.toml --release`` and the
 same for signoff/nbfe_b.toml on the databases of such a build or on equal
@@ -22,6 +23,115 @@ revisions are built from the signed-off databases and pass the view check
 
 The layout picture of release 1.1's revision A is runs/route_1_1.png
 (route-8), and that of release 1.0's is runs/route.png (route-5e).
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 folds the second top-level bench into tb/, so that the design
+has one top-level bench and the release bar counts all of its checks
+(runs/function.rst). The RTL, constraints, flow, limits and both
+revisions' databases are 1.1's.
+
+``make signoff`` at commit 17d85bc, from a clean checkout beside the locked
+limits with an empty build folder (run clean-7, 3 hours 39 minutes), gave SIGNOFF
+PASS nbfe (30 passed) and SIGNOFF PASS nbfe_b (31 passed), lock included,
+and ``make checks`` and ``make checks-b`` passed. ``signoff run --release``
+on A's database from that run gave SIGNOFF PASS nbfe (30 passed, run
+release-15a). B's release run (release-15b) had not ended at this commit. At the release bar the bench catches 28 of 30 mutants over
+all modules and 16 of 20 in control logic on sign-off's draw (bars 26 and
+14), and covers 99.20% of lines and 98.87% of branches. The review draw
+(``--seed 2``, run mut-8s2) gives 26 of 30 and 19 of 20.
+
+Both final databases are byte for byte route-8's and eco-b4's: the odb, DEF
+and netlist files are identical, the GDS files differ only in their date
+records (scripts/same_layout.py), and the SPEF files only in their date
+line. ``make views`` built both revisions' views from clean-7's databases
+and the view check passed on each (run views-7, runs/views.rst), and ``make
+ci`` passed in a clean clone of 17d85bc in 16 minutes beside clean-7's flow
+(ci-9).
+
+1.1.1 verdicts
+~~~~~~~~~~~~~~
+
+===========  =======  ========  ==================  ==============================================
+Run          Commit   Revision  Database            Verdict
+===========  =======  ========  ==================  ==============================================
+clean-7      17d85bc  A         route-8, rebuilt    SIGNOFF PASS nbfe, 30 passed
+clean-7      17d85bc  B         eco-b4, rebuilt     SIGNOFF PASS nbfe_b, 31 passed
+release-15a  17d85bc  A         clean-7's           SIGNOFF PASS nbfe, 30 passed
+===========  =======  ========  ==================  ==============================================
+
+In every run the checks frozen, rebuilt, levels and faults are not
+applicable to A, and rebuilt, levels and faults to B. The first attempt at
+release-15b ran beside clean-7's B sign-off and release-15a and was stopped
+after 10 minutes, when the machine's free memory fell to 3 GB, and run
+again once clean-7's layout checks had ended. The twelve bench runs take 72
+s of simulation together in release-15a, against sign-off's advice of 40 s
+(runs/function.rst).
+
+Worst paths
+~~~~~~~~~~~
+
+The worst paths are read from the timing reports of release-15a for A and
+of clean-7's B run (clean-7b) for B by scripts/worst_paths.py, whose output
+is runs/worst_paths.rst, with the full tables and report excerpts. Revision B
+gives the same paths with the same slacks as A, because its ECO touches
+only the demodulator outputs. Setup is at the slow corner in the
+functional mode, hold at the fast corner.
+
+=========  =========================================================  ========  =========================  ===========================
+Kind       Start to end                                               Slack ns  Units                      Limited by
+=========  =========================================================  ========  =========================  ===========================
+setup 1    accumulator 0, stage_addr[26] to buffer_data[62]           +0.424    accumulator 0              logic depth, 41 stages
+setup 2    accumulator 0, stage_addr[26] to buffer_data[60]           +0.452    accumulator 0              logic depth, 39 stages
+setup 3    accumulator 1, stage_addr[19] to buffer_data[31]           +0.477    accumulator 1              logic depth, 46 stages
+setup 4    accumulator 0, stage_addr[26] to buffer_data[126]          +0.487    accumulator 0              logic depth, 40 stages
+setup 5    accumulator 0, stage_addr[26] to buffer_data[31]           +0.496    accumulator 0              logic depth, 45 stages
+scan mode  core_rst_n to channel 1 decimator comb_delay[18]           +1.862    reset input, channel 1     wire, 14 buffers in 6.34 ns
+hold 1     grant_valid to the grant register pin_valid                +0.053    grant control              clock skew, 0.076 ns
+hold 2     accumulator 0 buffer_data[59] to RAM write_data_q[59]      +0.061    accumulator 0              clock skew, 0.270 ns
+hold 3     grant_data[29] to the grant register pin_data[29]          +0.061    grant control              clock skew, 0.075 ns
+hold 4     channel 1 NCO cosine_due to channel 0 comb_delay[245]      +0.061    channel 1, channel 0       clock skew, 0.229 ns
+hold 5     channel 0 FIR out_data[17] to capture port 1 wr_data_q[6]  +0.067    channel 0, capture port 1  clock skew, 0.121 ns
+=========  =========================================================  ========  =========================  ===========================
+
+The worst setup path, from release-15a's timing/func/slow_1p08V_125C/setup.rpt::
+
+    Fanout       Cap      Slew     Delay      Time   Description
+    -------------------------------------------------------------------------------------
+                        0.0484    0.0024    2.4882 ^ g_accumulator[0].u_accumulator/stage_addr[26]$_DFF_P_/CLK (sg13g2_sdfrbpq_2)
+         8   99.0645    0.2786    0.5927    3.0809 v g_accumulator[0].u_accumulator/stage_addr[26]$_DFF_P_/Q (sg13g2_sdfrbpq_2)
+         1    3.1047    0.0890    0.1427    3.2236 ^ g_accumulator[0].u_accumulator/_1661_/Y (sg13g2_nand2b_1)
+        [39 rows left out]
+         1    3.3113    0.0568    0.0903    9.7602 v g_accumulator[0].u_accumulator/_2550_/Y (sg13g2_nand2_2)
+                        0.0568    0.0002    9.7605 v g_accumulator[0].u_accumulator/buffer_data[62]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                                            9.7605   data arrival time
+                        0.0430    0.0012   10.7912 ^ g_accumulator[0].u_accumulator/buffer_data[62]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+                                 -0.2600   10.5312   clock uncertainty
+                                  0.0000   10.5312   clock reconvergence pessimism
+                                 -0.3468   10.1845   library setup time
+                                           10.1845   data required time
+                                            0.4240   slack (MET)
+
+In scan mode the worst setup check is the recovery of the core reset into
+channel 1's decimator against its 8.51 ns bound, and the worst hold path is
+the functional mode's, grant_valid into the grant register.
+
+Clock skew in the hold rows is how much later the capture clock arrives
+than the launch clock (or the input delay's reference). If margin were
+needed, the accumulator paths would be shortened first. Each runs from the
+stage-3 address through the four forwarding compares, the forwarding select
+and the 32-bit add into the write buffer, with most cells at drive 1. The
+compares can be made a cycle earlier against the entries that the buffer
+will hold, which takes them off the path without changing the unit's
+latency, and upsizing along the add would come next. The scan-mode reset
+recovery is the buffered fanout of core_rst_n across the block. It is a
+test-mode check with 1.86 ns to spare, and a stronger buffer tree from the
+pin would shorten it if that were ever needed. The hold paths have one
+stage or none between flops whose capture clock comes late, and hold
+buffers on those pins would add margin from setup slack that the same
+endpoints have in plenty (at least 3.510 ns in A and 2.659 ns in B at the
+slow corner).
 
 Release 1.1
 -----------

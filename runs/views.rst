@@ -105,3 +105,15 @@ signoff``, built both revisions' views in 9 minutes 18 seconds, and the view
 check passed on each with the counts of views-5. The check names the
 verdict of the run that judged each database, now SIGNOFF PASS for both
 (clean-5), so these are views of signed-off databases.
+
+Release 1.1.1 views from clean-7 (views-7)
+------------------------------------------
+
+``make views`` in clean-7's checkout of commit 17d85bc, after its ``make
+signoff``, built both revisions' views in 6 minutes 19 seconds, and the view
+check passed on each with the counts of views-5 and views-6: 473 ports and
+717 arcs at each corner, 217 output arcs in corner order, the LEF pins on
+their edges and the SPEF capacitance falling from slow (843.8 pF for A,
+846.3 pF for B) to typical to fast. The check names the verdict of the run
+that judged each database, SIGNOFF PASS for both (clean-7), so these are
+views of signed-off databases.

@@ -561,6 +561,9 @@ def render(runs):
     revisions = words(f"revision {revision}" for _, revision, _ in runs)
     met = all(path["facts"]["met"] for _, _, kinds in runs for _, (paths, _) in kinds for path in paths)
     out = ["Worst timing paths", "==================", ""]
+    out.append("This page is written by scripts/worst_paths.py from the sign-off folders named below, "
+               "and is not edited by hand.")
+    out.append("")
     out.append(f"The worst timing paths of {revisions} of nbfe are read here from the sign-off runs "
                f"{words(labels)}. The worst functional setup slack at {SLOW} is {summary(runs, 'func', 'setup')}, "
                f"and the worst functional hold slack at {FAST} is {summary(runs, 'func', 'hold')}. In scan shift "

@@ -20,47 +20,50 @@ integration needs doc/integration.rst.
 ## Targets and results
 
 Each column header names the run and commit of its figures, and a figure
-from another run names that run. The runs, their verdicts and what the
-checks leave out are described in runs/release.rst.
+from another run names that run. Release 1.1.1's databases are 1.1's, byte
+for byte. The runs, their verdicts and what the checks leave out are
+described in runs/release.rst.
 
-| Target | Specification | 1.0 A (release-4a, 209489f) | 1.0 B (release-4b, 209489f) | Current 1.1 A (clean-6, f18445a) | Current 1.1 B (clean-6, f18445a) |
+| Target | Specification | 1.0 A (release-4a, 209489f) | 1.0 B (release-4b, 209489f) | 1.1.1 A (release-15a, 17d85bc) | 1.1.1 B (clean-7, 17d85bc) |
 |---|---|---|---|---|---|
-| core clock | 117.5 MHz (8.51 ns), ring 25 MHz | setup +0.278 ns (func, slow, extracted); scan shift +3.240 ns | +0.278 ns; scan shift +3.240 ns | +0.424 ns; scan shift +1.862 ns | +0.424 ns; scan shift not recorded |
-| hold | no negative slack, fast corner too | +0.029 ns (fast), both modes | +0.029 ns | +0.053 ns (fast) | +0.053 ns |
-| pass-through budget | 50% (4.26 ns) each side | worst pt_out +2.153 ns | met, every output at least +1.330 ns | worst pt_out +1.548 ns | met |
-| demodulator budget | A 40% (3.40 ns), B 52% (4.43 ns) | met, every output at least +2.153 ns | +1.330 ns (demod_tlast) | met | +1.332 ns |
-| grant input budget | A 45%, B 55% (4.68 ns) | met, every register input at least +0.278 ns | met, at least +0.278 ns | met | met |
-| slew, capacitance, fanout | Liberty and SDC limits | none over (worst 0.572 ns, 288.9 fF) | none over | none over | none over |
-| insertion delay | 1.1 not longer than 1.0 (the plan) | 2.742 ns (core_clk, slow, mean) | 2.742 ns | 2.432 ns | not recorded |
-| port skew | sign-off's limit 0.5 ns | 0.192 ns (core_clk, slow) | 0.192 ns | 0.220 ns | not recorded |
-| sustained input | one sample pair per 3.8 cycles (263 a kcycle) | 263 | 263 | 263 | 263 (record-12b) |
-| cells | about 32,000 planned, re-planned to 64,000 (doc/plan.rst, Size) | 80,145 logic synthesized, 100,314 placed, 1,541,946 um2 | 100,417 placed | 71,092 logic synthesized, 91,631 placed, 1,434,160 um2 | 1,435,488 um2 |
+| core clock | 117.5 MHz (8.51 ns), ring 25 MHz | setup +0.278 ns (func, slow, extracted); scan mode +0.755 ns | +0.278 ns; scan mode +0.755 ns | +0.424 ns; scan mode +1.862 ns | +0.424 ns; scan mode +1.862 ns |
+| hold | no negative slack, fast corner too | +0.029 ns (fast), both modes | +0.029 ns | +0.053 ns (fast), both modes | +0.053 ns |
+| pass-through budget | 50% (4.26 ns) each side | worst pt_out +2.153 ns | met, every output at least +1.330 ns | worst pt_out +1.548 ns | met, every output at least +1.332 ns |
+| demodulator budget | A 40% (3.40 ns), B 52% (4.43 ns) | met, every output at least +2.153 ns | +1.330 ns (demod_tlast) | met, every output at least +1.548 ns | +1.332 ns (demod_tdata[56]) |
+| grant input budget | A 45%, B 55% (4.68 ns) | met, every register input at least +0.278 ns | met, at least +0.278 ns | met, at least +0.424 ns | met, at least +0.424 ns |
+| slew, capacitance, fanout | Liberty and SDC limits | none over (worst 0.572 ns, 288.9 fF) | none over | none over (worst capacitance 292.6 of 300 fF) | none over |
+| insertion delay | 1.1 not longer than 1.0 (the plan) | 2.742 ns (core_clk, slow, mean) | 2.742 ns | 2.432 ns | 2.432 ns |
+| port skew | sign-off's limit 0.5 ns | 0.192 ns (core_clk, slow) | 0.192 ns | 0.220 ns | 0.220 ns |
+| sustained input | one sample pair per 3.8 cycles (263 a kcycle) | 263 | 263 | 263 | 263 |
+| cells | about 32,000 planned, re-planned to 64,000 (doc/plan.rst, Size) | 80,145 logic synthesized, 100,314 placed, 1,541,946 um2 | 100,417 placed | 71,092 logic synthesized, 91,631 placed, 1,434,160 um2 | 91,750 placed, 1,435,488 um2 |
 | ECO size | at most 1,000 cells added or moved | | 67 added, 0 moved | | 71 added, 0 moved |
 | outline | about 3:2, die 4,410,000 to 4,499,000 um2 | 2,571.84 x 1,732.50 um (4,455,713 um2, 1.48:1) | the same | the same | the same |
-| utilization | 48% at the start | 57.8% after routing, macros included | 57.8% | 46.2% at the start, 55.2% after routing | not recorded |
-| static IR drop | 3% per rail | 0.058% VDD, 0.053% VSS | passed | 0.043% VDD | passed |
+| utilization | 48% at the start | 57.8% after routing, macros included | 57.8% | 46.2% at the start (place-8), 55.2% after routing | 55.2% after routing |
+| static IR drop | 3% per rail | 0.058% VDD, 0.053% VSS | passed | 0.043% | 0.043% |
 | power | workload at the typical corner; 1.1's target 86.0 mW | 108.0 mW (107.96) | 108.0 mW | **66.51 mW** | 66.51 mW |
-| layers | signals Metal1 to Metal5, TopMetal2 free | no net above Metal5, no shape on TopMetal2 | the same | the same | the same |
-| DRC | clean, no waiver | 0 (main deck, 590 rules); extra rules 0 (clean-2, drc-extra-a) | 0; extra rules 0 (clean-3b) | 0; extra rules 0 (drcx-13a) | 0; extra rules 0 (drcx-13b) |
+| layers | signals Metal1 to Metal5, TopMetal2 free | no net above Metal5, no shape on TopMetal2 | the same | the same (clean-7) | the same (clean-7) |
+| DRC | clean, no waiver | 0 (main deck, 590 rules); extra rules 0 (clean-2, drc-extra-a) | 0; extra rules 0 (clean-3b) | 0; extra rules 0 on the same database (drcx-13a) | 0; extra rules 0 (drcx-13b) |
 | LVS | clean | passed | passed | passed | passed |
-| RTL coverage | 90% lines and branches | 98.87%, 98.13% | the same | 99.20%, 98.87% with both benches (98.44% of branches, locked bench alone) | passed |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | the same | 28 of 30, 16 of 20 with both benches (mut-7); 24 of 30 at the release bar, fails (release-14a); review draw 26 of 30, 19 of 20 (mut-7s2) | passed; 24 of 30 at the release bar, fails (release-14b) |
-| scan chains | about 1,000 flip-flops at most, ring on its own | 11 core chains of 906 or 907 and a ring chain of 195, all shift | the same | 11 core chains of 905 to 909 and the ring chain, all shift | all 12 shift |
+| RTL coverage | 90% lines and branches | 98.87%, 98.13% | the same | 99.20%, 98.87% | 99.20%, 98.87% |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | the same | 28 of 30, 16 of 20; review draw 26 of 30, 19 of 20 (mut-8s2) | 28 of 30, 16 of 20 |
+| scan chains | about 1,000 flip-flops at most, ring on its own | 11 core chains of 906 or 907 and a ring chain of 195, all shift | the same | 11 core chains of 905 to 909 and a ring chain of 195, all shift (clean-7) | all 12 shift (clean-7) |
 
 ## Status
 
-Release 1.1, power recovery, is commit f18445a. One `make signoff` at that
-commit from a clean checkout beside the locked limits (clean-6) gave SIGNOFF
-PASS on both revisions, nbfe and nbfe_b. At the release bar, `signoff run
---release`, both revisions fail mutants alone and pass every other check
-(release-14a, release-14b). A release counts only the design's own bench,
-which is release 1.0's locked bench, and that bench catches 24 of the 30
-mutants drawn from 1.1's RTL (bar 26). Open are the release bar for mutants
-and the kit's density minimums, which are left to the chip's fill
-(runs/release.rst, doc/integration.rst). Release 1.0, commit 209489f, is
-signed off on both revisions by one `make signoff` from a clean checkout
-(clean-4) and at the release bar (release-4a, release-4b), and it stays
-buildable from its commit.
+Release 1.1.1 is commit 17d85bc. It folds the second top-level bench into
+tb/, so that the block has one top-level bench, and leaves the RTL,
+constraints, flow, limits and databases of release 1.1 as they were. One
+`make signoff` at that commit from a clean checkout beside the locked limits
+(clean-7) gave SIGNOFF PASS nbfe and SIGNOFF PASS nbfe_b, with `make checks`
+and `make checks-b` passing, and `signoff run --release` on A's database
+from that run gave SIGNOFF PASS nbfe (release-15a). B's release run on its
+database from clean-7 had not ended at this commit. Open are the kit's density
+minimums, which are left to the chip's fill (doc/integration.rst), and
+sign-off's advice that the bench runs take under 40 s together, where they
+take 72 s (runs/function.rst). Release 1.1 (f18445a) passed `make signoff`
+but missed the release bar on mutants, and release 1.0 (209489f) is signed
+off at the release bar. Both stay buildable from their commits, and
+runs/release.rst gives every release's runs.
 
 ## Tools
 
