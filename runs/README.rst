@@ -124,6 +124,7 @@ ci-9         17d85bc  make ci               n/a     n/a     n/a     n/a       n/
 clean-7      17d85bc  make signoff, A PASS  +0.424  0.000   +0.053  0         0    1,434,160 (lock passed)
 clean-7      17d85bc  make signoff, B PASS  +0.424  0.000   +0.053  0         0    1,435,488 (71 added, 0 moved)
 release-15a  17d85bc  A release, PASS       +0.424  0.000   +0.053  0         0    1,434,160 (28 of 30)
+release-15b  17d85bc  B release, PASS       +0.424  0.000   +0.053  0         0    1,435,488 (28 of 30)
 views-7      17d85bc  views of A and B      n/a     n/a     n/a     n/a       n/a  n/a (view check passed)
 ===========  =======  ====================  ======  ======  ======  ========  ===  =========================
 

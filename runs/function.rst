@@ -494,8 +494,9 @@ runs together           114 s           54 s and 24 s         40 s
 
 The survivors are those of mut-7: 18 and 21 over all modules, 92, 97, 99
 and 101 in control logic, with their causes above. The twelve runs take
-114 s of simulation together in fn-1, which ran beside other jobs, against
-sign-off's 40 s. The first bench alone took 54 s in cov-8, the second 24 s,
+114 s of simulation together in fn-1, which ran beside other jobs, and 67
+to 77 s in the whole and release runs of 1.1.1 (clean-7, release-15a and
+release-15b), against sign-off's 40 s. The first bench alone took 54 s in cov-8, the second 24 s,
 and a run of the merged bench is slower again than the two scenarios run
 apart (workload 4.9 s alone, 6.5 s in the merged bench, on the same busy
 machine). The simulated time is what the scenarios need, about 58 ms in

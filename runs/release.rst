@@ -36,16 +36,18 @@ revisions' databases are 1.1's.
 limits with an empty build folder (run clean-7, 3 hours 39 minutes), gave SIGNOFF
 PASS nbfe (30 passed) and SIGNOFF PASS nbfe_b (31 passed), lock included,
 and ``make checks`` and ``make checks-b`` passed. ``signoff run --release``
-on A's database from that run gave SIGNOFF PASS nbfe (30 passed, run
-release-15a). B's release run (release-15b) had not ended at this commit. At the release bar the bench catches 28 of 30 mutants over
+on each revision's database from that run gave SIGNOFF PASS nbfe (30
+passed, run release-15a) and SIGNOFF PASS nbfe_b (31 passed, run
+release-15b). At the release bar the bench catches 28 of 30 mutants over
 all modules and 16 of 20 in control logic on sign-off's draw (bars 26 and
 14), and covers 99.20% of lines and 98.87% of branches. The review draw
 (``--seed 2``, run mut-8s2) gives 26 of 30 and 19 of 20.
 
-Both final databases are byte for byte route-8's and eco-b4's: the odb, DEF
-and netlist files are identical, the GDS files differ only in their date
-records (scripts/same_layout.py), and the SPEF files only in their date
-line. ``make views`` built both revisions' views from clean-7's databases
+Both final databases (odb) are byte for byte route-8's and eco-b4's, and so
+are their DEF and netlist files. The GDS files are not: they differ only in
+the creation and modification dates that the library's and each structure's
+header records carry, which scripts/same_layout.py skips, and the SPEF files
+differ only in their date line. ``make views`` built both revisions' views from clean-7's databases
 and the view check passed on each (run views-7, runs/views.rst), and ``make
 ci`` passed in a clean clone of 17d85bc in 16 minutes beside clean-7's flow
 (ci-9).
@@ -59,6 +61,7 @@ Run          Commit   Revision  Database            Verdict
 clean-7      17d85bc  A         route-8, rebuilt    SIGNOFF PASS nbfe, 30 passed
 clean-7      17d85bc  B         eco-b4, rebuilt     SIGNOFF PASS nbfe_b, 31 passed
 release-15a  17d85bc  A         clean-7's           SIGNOFF PASS nbfe, 30 passed
+release-15b  17d85bc  B         clean-7's           SIGNOFF PASS nbfe_b, 31 passed
 ===========  =======  ========  ==================  ==============================================
 
 In every run the checks frozen, rebuilt, levels and faults are not
@@ -66,15 +69,15 @@ applicable to A, and rebuilt, levels and faults to B. The first attempt at
 release-15b ran beside clean-7's B sign-off and release-15a and was stopped
 after 10 minutes, when the machine's free memory fell to 3 GB, and run
 again once clean-7's layout checks had ended. The twelve bench runs take 72
-s of simulation together in release-15a, against sign-off's advice of 40 s
+s of simulation together in release-15a and 67 s in release-15b, against sign-off's advice of 40 s
 (runs/function.rst).
 
 Worst paths
 ~~~~~~~~~~~
 
-The worst paths are read from the timing reports of release-15a for A and
-of clean-7's B run (clean-7b) for B by scripts/worst_paths.py, whose output
-is runs/worst_paths.rst, with the full tables and report excerpts. Revision B
+The worst paths of both revisions are read from release-15a's and
+release-15b's timing reports by scripts/worst_paths.py, whose output is
+runs/worst_paths.rst, with the full tables and report excerpts. Revision B
 gives the same paths with the same slacks as A, because its ECO touches
 only the demodulator outputs. Setup is at the slow corner in the
 functional mode, hold at the fast corner.
@@ -132,6 +135,19 @@ stage or none between flops whose capture clock comes late, and hold
 buffers on those pins would add margin from setup slack that the same
 endpoints have in plenty (at least 3.510 ns in A and 2.659 ns in B at the
 slow corner).
+
+Open at 1.1.1
+~~~~~~~~~~~~~
+
+- Density is outside sign-off's DRC and the block carries no fill, as in
+  1.0 and 1.1. The databases are 1.1's, so the kit's density rules fail the
+  14 minimum rules of density-14a and density-14b, and fill is left to chip
+  integration (doc/integration.rst).
+- Sign-off advises that the bench runs take under 40 s together, because
+  gatesim and mutants repeat them. They take 67 to 77 s in clean-7 and the
+  release runs, against 54 s for 1.0's bench alone, and gatesim and mutants
+  take about an hour each in a whole run. Meeting the figure needs shorter
+  scenarios, which this release does not make (runs/function.rst).
 
 Release 1.1
 -----------

@@ -3,7 +3,7 @@ Worst timing paths
 
 This page is written by scripts/worst_paths.py from the sign-off folders named below, and is not edited by hand.
 
-The worst timing paths of revision A and revision B of nbfe are read here from the sign-off runs release-15a and clean-7b. The worst functional setup slack at slow_1p08V_125C is +0.4240 ns in both, and the worst functional hold slack at fast_1p32V_m40C is +0.0535 ns in both. In scan shift the worst setup slack is +1.8622 ns in both and the worst hold slack +0.0535 ns in both. Every path listed meets its check.
+The worst timing paths of revision A and revision B of nbfe are read here from the sign-off runs release-15a and release-15b. The worst functional setup slack at slow_1p08V_125C is +0.4240 ns in both, and the worst functional hold slack at fast_1p32V_m40C is +0.0535 ns in both. In scan shift the worst setup slack is +1.8622 ns in both and the worst hold slack +0.0535 ns in both. Every path listed meets its check.
 
 The paths are taken from the sign-off reports as they stand, without running the timer again. Each report holds the worst paths of every path group, so the worst paths of all groups are among them, and each path chosen is checked against the endpoint slacks that the same timer run listed (sta.tsv). The units of a path are the RTL instances at the top of the hierarchy that its cells belong to, in order, with the top-level buffers left out. Its stages are the cells between start point and end point. Buffers and delay cells count as wire and the other cells as logic, because the reports list no input pins and so do not split a stage into net and cell delay. Clock skew is the capture clock latency less the launch latency, with the reconvergence pessimism credited.
 
@@ -131,10 +131,10 @@ Worst scan hold path, from timing/scan/fast_1p32V_m40C/hold.rpt of release-15a (
 
 The functional setup paths in accumulator 0 and accumulator 1 are limited by logic depth. The logic from stage_addr to buffer_data would be restructured first, by computing part of it a cycle earlier or by a faster form of its arithmetic, and a pipeline stage would follow if the unit's latency allows one. Upsizing the drive-1 cells on the path is the step that leaves the RTL alone. Useful skew would also help, because the clock of buffer_data arrives earlier than that of stage_addr. The scan setup path in the core reset synchronizer and channel 1 is limited by a long buffered net from core_rst_n. Its driver would be replicated per unit or placed nearer its loads, so that each branch is shorter, and the long segments would get stronger buffers. The functional and scan hold paths in the grant control, accumulator 0, channel 1, channel 0 and capture port 1 are limited by clock skew, the capture clock arriving after the launch clock or the input delay's reference. A delay cell at each endpoint would be tried first, which fits because the same endpoints keep at least 3.510 ns of setup slack at the slow corner. Balancing the two clock branches is the alternative that leaves the data path alone.
 
-Revision B (clean-7b)
----------------------
+Revision B (release-15b)
+------------------------
 
-Setup is read at slow_1p08V_125C and hold at fast_1p32V_m40C, from the reports of clean-7b.
+Setup is read at slow_1p08V_125C and hold at fast_1p32V_m40C, from the reports of release-15b.
 
 =============  =====================================================================  =================================================================  ========  ==================================  ===============================================================================================
 Kind           Start                                                                  End                                                                Slack ns  Units crossed                       Limited by
@@ -164,7 +164,7 @@ func hold   fast_1p32V_m40C  +0.0535    +0.053457   +0.053457       yes
 scan hold   fast_1p32V_m40C  +0.0535    +0.053457   +0.053457       yes
 ==========  ===============  =========  ==========  ==============  =====
 
-Worst functional setup path, from timing/func/slow_1p08V_125C/setup.rpt of clean-7b (lines 560 to 661)::
+Worst functional setup path, from timing/func/slow_1p08V_125C/setup.rpt of release-15b (lines 560 to 661)::
 
     Startpoint: g_accumulator[0].u_accumulator/stage_addr[26]$_DFF_P_
                 (rising edge-triggered flip-flop clocked by core_clk)
@@ -188,7 +188,7 @@ Worst functional setup path, from timing/func/slow_1p08V_125C/setup.rpt of clean
                                            10.1845   data required time
                                             0.4240   slack (MET)
 
-Worst scan setup path, from timing/scan/slow_1p08V_125C/setup.rpt of clean-7b (lines 1 to 37)::
+Worst scan setup path, from timing/scan/slow_1p08V_125C/setup.rpt of release-15b (lines 1 to 37)::
 
     Startpoint: core_rst_n (input port clocked by core_clk)
     Endpoint: g_channel[1].u_channel/u_decimator/comb_delay[18]$_DFF_PN0_
@@ -209,7 +209,7 @@ Worst scan setup path, from timing/scan/slow_1p08V_125C/setup.rpt of clean-7b (l
                                             8.1973   data required time
                                             1.8622   slack (MET)
 
-Worst functional hold path, from timing/func/fast_1p32V_m40C/hold.rpt of clean-7b (lines 316 to 378)::
+Worst functional hold path, from timing/func/fast_1p32V_m40C/hold.rpt of release-15b (lines 316 to 378)::
 
     Startpoint: grant_valid (input port clocked by core_clk)
     Endpoint: u_ctrl/pin_valid$_DFF_PN0_
@@ -231,7 +231,7 @@ Worst functional hold path, from timing/func/fast_1p32V_m40C/hold.rpt of clean-7
                                             0.9714   data required time
                                             0.0535   slack (MET)
 
-Worst scan hold path, from timing/scan/fast_1p32V_m40C/hold.rpt of clean-7b (lines 1 to 63)::
+Worst scan hold path, from timing/scan/fast_1p32V_m40C/hold.rpt of release-15b (lines 1 to 63)::
 
     Startpoint: grant_valid (input port clocked by core_clk)
     Endpoint: u_ctrl/pin_valid$_DFF_PN0_

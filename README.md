@@ -24,7 +24,7 @@ from another run names that run. Release 1.1.1's databases are 1.1's, byte
 for byte. The runs, their verdicts and what the checks leave out are
 described in runs/release.rst.
 
-| Target | Specification | 1.0 A (release-4a, 209489f) | 1.0 B (release-4b, 209489f) | 1.1.1 A (release-15a, 17d85bc) | 1.1.1 B (clean-7, 17d85bc) |
+| Target | Specification | 1.0 A (release-4a, 209489f) | 1.0 B (release-4b, 209489f) | 1.1.1 A (release-15a, 17d85bc) | 1.1.1 B (release-15b, 17d85bc) |
 |---|---|---|---|---|---|
 | core clock | 117.5 MHz (8.51 ns), ring 25 MHz | setup +0.278 ns (func, slow, extracted); scan mode +0.755 ns | +0.278 ns; scan mode +0.755 ns | +0.424 ns; scan mode +1.862 ns | +0.424 ns; scan mode +1.862 ns |
 | hold | no negative slack, fast corner too | +0.029 ns (fast), both modes | +0.029 ns | +0.053 ns (fast), both modes | +0.053 ns |
@@ -55,12 +55,12 @@ tb/, so that the block has one top-level bench, and leaves the RTL,
 constraints, flow, limits and databases of release 1.1 as they were. One
 `make signoff` at that commit from a clean checkout beside the locked limits
 (clean-7) gave SIGNOFF PASS nbfe and SIGNOFF PASS nbfe_b, with `make checks`
-and `make checks-b` passing, and `signoff run --release` on A's database
-from that run gave SIGNOFF PASS nbfe (release-15a). B's release run on its
-database from clean-7 had not ended at this commit. Open are the kit's density
+and `make checks-b` passing, and `signoff run --release` on that run's
+databases gave SIGNOFF PASS on both revisions (release-15a, release-15b), so
+release 1.1.1 is signed off at the release bar. Open are the kit's density
 minimums, which are left to the chip's fill (doc/integration.rst), and
 sign-off's advice that the bench runs take under 40 s together, where they
-take 72 s (runs/function.rst). Release 1.1 (f18445a) passed `make signoff`
+take 67 to 77 s (runs/function.rst). Release 1.1 (f18445a) passed `make signoff`
 but missed the release bar on mutants, and release 1.0 (209489f) is signed
 off at the release bar. Both stay buildable from their commits, and
 runs/release.rst gives every release's runs.
