@@ -50,8 +50,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 8.51,
-      "target_ns": 8.51
+      "period_ns": 8.138,
+      "target_ns": 8.138
     },
     {
       "port": "ring_clk",

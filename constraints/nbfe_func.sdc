@@ -1,5 +1,15 @@
-set core_period 8.51
+# core_clk at 122.88 MHz, four times the DFE sample rate (specification, speed grade 122.88 MHz); every bound of one core
+# period below follows it
+set core_period 8.138
 set ring_period 40.0
+
+# External delays of the core-clock ports are the neighbours' logic and wires, which keep their 117.5 MHz times when the
+# clock gets faster: each is the larger of the specification's stated time and its share of 8.51 ns.
+set dfe_delay 3.404
+set pass_delay 4.26
+set grant_delay 3.83
+set demod_delay 3.404
+set test_delay 3.404
 
 # clocks
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -43,25 +53,25 @@ set core_edge [at_mean_arrival core_clk]
 set ring_edge [at_mean_arrival ring_clk]
 
 # DFE stream
-set_input_delay {*}$core_edge -max [expr {0.40 * $core_period}] $dfe_inputs
+set_input_delay {*}$core_edge -max $dfe_delay $dfe_inputs
 set_input_delay {*}$core_edge -min 0.0 $dfe_inputs
 
 # pass-through bus
-set_input_delay {*}$core_edge -max [expr {0.50 * $core_period}] $pass_inputs
+set_input_delay {*}$core_edge -max $pass_delay $pass_inputs
 set_input_delay {*}$core_edge -min 0.0 $pass_inputs
-set_output_delay {*}$core_edge -max [expr {0.50 * $core_period}] $pass_outputs
+set_output_delay {*}$core_edge -max $pass_delay $pass_outputs
 set_output_delay {*}$core_edge -min 0.0 $pass_outputs
 
 # grants and subframe strobe
-set_input_delay {*}$core_edge -max [expr {0.45 * $core_period}] $grant_inputs
+set_input_delay {*}$core_edge -max $grant_delay $grant_inputs
 set_input_delay {*}$core_edge -min 0.0 $grant_inputs
-set_output_delay {*}$core_edge -max [expr {0.45 * $core_period}] $grant_outputs
+set_output_delay {*}$core_edge -max $grant_delay $grant_outputs
 set_output_delay {*}$core_edge -min 0.0 $grant_outputs
 
 # demodulator stream
-set_input_delay {*}$core_edge -max [expr {0.40 * $core_period}] $demod_inputs
+set_input_delay {*}$core_edge -max $demod_delay $demod_inputs
 set_input_delay {*}$core_edge -min 0.0 $demod_inputs
-set_output_delay {*}$core_edge -max [expr {0.40 * $core_period}] $demod_outputs
+set_output_delay {*}$core_edge -max $demod_delay $demod_outputs
 set_output_delay {*}$core_edge -min 0.0 $demod_outputs
 
 # register ring
@@ -71,9 +81,9 @@ set_output_delay {*}$ring_edge -max [expr {0.40 * $ring_period}] $ring_outputs
 set_output_delay {*}$ring_edge -min 0.0 $ring_outputs
 
 # test ports
-set_input_delay {*}$core_edge -max [expr {0.40 * $core_period}] [concat $test_controls $core_chain_in]
+set_input_delay {*}$core_edge -max $test_delay [concat $test_controls $core_chain_in]
 set_input_delay {*}$core_edge -min 0.0 [concat $test_controls $core_chain_in]
-set_output_delay {*}$core_edge -max [expr {0.40 * $core_period}] $core_chain_out
+set_output_delay {*}$core_edge -max $test_delay $core_chain_out
 set_output_delay {*}$core_edge -min 0.0 $core_chain_out
 
 # The flow leaves scan_en free only for hold repair of the shift paths. Its setup belongs to the scan mode, which times

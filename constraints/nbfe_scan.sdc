@@ -1,6 +1,6 @@
 set core_period 40.0
 set ring_period 40.0
-set crossing_bound 8.51
+set crossing_bound 8.138
 
 # clocks
 create_clock -name core_clk -period $core_period [get_ports core_clk]

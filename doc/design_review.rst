@@ -341,3 +341,67 @@ against worked failure cases in the same way.
      - An engine reports its scenario done only when no check has failed.
      - planted fault 44 on the last check of a bit-exact scenario
        (faults-1)
+
+Speed grade review
+------------------
+
+Release 1.2 closes the block at core_clk 8.138 ns (Eleuthera-NBFE
+specification, Speed grade 122.88 MHz). The changed plan and limits were
+checked against worked failure cases at the new period. Recomputed without a
+failing case: the accumulator path (+0.05 ns on 1.1.1's layout), the
+scan-mode reset recovery against an 8.138 ns bound (+1.49 ns), the
+pass-through outputs (+1.17 ns), revision B's demodulator outputs
+(+0.96 ns), the SRAM read margin before useful skew (0.69 ns) and the
+clock-gate enable paths (0.372 ns less).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - A power limit of 1.1's 86.0 mW would not hold the power recovery:
+       with the bench counting cycles, 1.1.1's 66.51 mW at 8.51 ns becomes
+       69.55 mW at 8.138 ns, so a build that left about 40% of 1.1's gated
+       banks in their multiplexer form would still pass.
+     - medium
+     - The limit is 73.0 mW, 69.55 mW with 5% for the synthesis at the
+       shorter period, derived in the specification and a goal on the
+       workload's power.
+     - open: sign-off's power figure on 1.2's final database, with the
+       breakdown by group beside 1.1.1's from the same workload
+   * - S2
+     - Budgets written with the stated times rounded (3.40 ns for 40% and
+       4.68 ns for 55% of 8.51 ns) would fail 1.1.1's percentage budgets at
+       8.51 ns by 4 ps and 0.5 ps, so 1.2's layout would not serve the
+       117.5 MHz grade as stated.
+     - low
+     - Every external delay is the larger of the stated time and the stated
+       share of 8.51 ns: 3.404, 4.26 and 3.83 ns, and in revision B 4.43 and
+       4.681 ns.
+     - open: sign-off's sdc and port checks at 8.138 ns on both revisions,
+       and a timing run of 1.2's final database with the period at 8.51 ns
+   * - S3
+     - A ring entry of ``ring_*`` also matches ring_rst_n and ring_clk, so
+       the ring reset's budget would be 40% of its delay's clock, against
+       the rule of fixed times.
+     - low
+     - The entry names ring_in_* and ring_out_*.
+     - open: sign-off's sdc check on 1.2
+   * - S4
+     - On 1.1.1's layout at 8.138 ns the accumulator's forwarding keeps
+       +0.052 ns: the stage-3 address, four address compares, the
+       forwarding select and the 32-bit add into the write buffer, 39 to 46
+       stages, most of them at drive 1 (run before-1, the only family under
+       +0.15 ns). A new placement at the shorter period has no margin on it.
+     - medium
+     - The compares are made a cycle earlier, in stage 2, against the
+       entries as the buffer and history will hold them, and the match
+       flags are registered. Latency and function are unchanged.
+     - the RTL's four assertions that each flag equals its stage-3 compare,
+       proved with the accumulator's induction proof (formal-12); sets unit
+       bench and the top-level bench (bench-12)

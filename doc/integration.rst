@@ -73,7 +73,7 @@ Clocks and resets
 =========  ======================  ==============================================================
 Clock      Period                  Pin
 =========  ======================  ==============================================================
-core_clk   8.51 ns (117.5 MHz)     north edge, the first pin east of the capture buffers
+core_clk   8.138 ns (122.88 MHz)   north edge, the first pin east of the capture buffers
 ring_clk   40 ns (25 MHz)          north edge, the first pin of the ring group
 =========  ======================  ==============================================================
 
@@ -96,7 +96,7 @@ through a two-stage synchronizer in their own domain, so the chip may release
 them at any time. Both clocks must run while either reset is asserted. The
 minimum lengths let each domain see the other's reset and block the register
 handshake before it is cleared. Inside the block each reset reaches every
-register within one core_clk period (8.51 ns) of its pin. With test_mode high the
+register within one core_clk period (8.138 ns) of its pin. With test_mode high the
 synchronizers are bypassed and the resets drive the registers directly, so
 they must be held inactive during scan shift.
 
@@ -113,25 +113,27 @@ Port budgets
 
 Every data input except demod_tready goes straight to a register, and every
 data output comes straight from one. demod_tready drives the load enables of
-the demodulator stream's output slice. A budget is the share of the clock
-period that belongs to the chip outside the block. It counts from the mean
-clock arrival at the block's registers, as an input or output delay of that
-share. The block is timed
-with a driver of sg13g2_buf_4 and a load of 20 fF at every port, 5% derate
-and a setup uncertainty of 0.26 ns. Every minimum delay is 0.
+the demodulator stream's output slice. A budget is the time of a port path
+that belongs to the chip outside the block. It counts from the mean clock
+arrival at the block's registers, as an input or output delay. The
+core-clock budgets keep their 117.5 MHz times at the 122.88 MHz grade
+(Eleuthera-NBFE specification, Speed grade 122.88 MHz): each is the larger
+of the stated time and its share of 8.51 ns, the share given beside it. The
+block is timed with a driver of sg13g2_buf_4 and a load of 20 fF at every
+port, 5% derate and a setup uncertainty of 0.26 ns. Every minimum delay is 0.
 
 =================================================  =========  ================  ================  ==========
 Ports                                              Clock      func, A           func, B           scan
 =================================================  =========  ================  ================  ==========
-dfe_tvalid, dfe_tdata                              core_clk   40%, 3.404 ns     40%, 3.404 ns     40%, 16 ns
-pt_in, pt_out                                      core_clk   50%, 4.255 ns     50%, 4.255 ns     40%, 16 ns
-grant_valid, grant_data                            core_clk   45%, 3.830 ns     55%, 4.681 ns     40%, 16 ns
-sf_strobe, grant_ready                             core_clk   45%, 3.830 ns     45%, 3.830 ns     40%, 16 ns
-demod_tvalid, demod_tlast, demod_tdata             core_clk   40%, 3.404 ns     52%, 4.425 ns     40%, 16 ns
-demod_tready                                       core_clk   40%, 3.404 ns     40%, 3.404 ns     40%, 16 ns
+dfe_tvalid, dfe_tdata                              core_clk   3.404 ns (40%)    3.404 ns (40%)    40%, 16 ns
+pt_in, pt_out                                      core_clk   4.26 ns (50%)     4.26 ns (50%)     40%, 16 ns
+grant_valid, grant_data                            core_clk   3.83 ns (45%)     4.681 ns (55%)    40%, 16 ns
+sf_strobe, grant_ready                             core_clk   3.83 ns (45%)     3.83 ns (45%)     40%, 16 ns
+demod_tvalid, demod_tlast, demod_tdata             core_clk   3.404 ns (40%)    4.43 ns (52%)     40%, 16 ns
+demod_tready                                       core_clk   3.404 ns (40%)    3.404 ns (40%)    40%, 16 ns
 ring_in_valid, ring_in_data, ring_out_valid,       ring_clk   40%, 16 ns        40%, 16 ns        40%, 16 ns
 ring_out_data
-scan_in and scan_out 0 to 10                       core_clk   40%, 3.404 ns     40%, 3.404 ns     40%, 16 ns
+scan_in and scan_out 0 to 10                       core_clk   3.404 ns (40%)    3.404 ns (40%)    40%, 16 ns
 scan_in[11], scan_out[11]                          ring_clk   40%, 16 ns        40%, 16 ns        40%, 16 ns
 test_mode, scan_en                                 core_clk   held at 0         held at 0         held at 1
 core_rst_n, ring_rst_n                             core_clk   one period        one period        one period
@@ -170,8 +172,9 @@ these points only:
 
 * the 67 demodulator pins stand on the south edge in the window above,
   on Metal2 like the other south pins,
-* the output budget of demod_tvalid, demod_tlast and demod_tdata is 52%
-  and the input budget of grant_valid and grant_data is 55%,
+* the output budget of demod_tvalid, demod_tlast and demod_tdata is
+  4.43 ns (52% of 8.51 ns) and the input budget of grant_valid and
+  grant_data is 4.681 ns (55% of 8.51 ns),
 * each demodulator pin has a buffer of its own beside it, and the nets
   from the port registers to the new pins are routed again, with at most
   1,000 standard cells added or moved in all.

@@ -16,7 +16,7 @@ Ports
 =====================  =====  ========  ==========  ============================================
 Port                   Dir    Width     Clock       Function
 =====================  =====  ========  ==========  ============================================
-core_clk               in     1         (clock)     core clock, 117.5 MHz
+core_clk               in     1         (clock)     core clock, 122.88 MHz
 core_rst_n             in     1         async       core reset, active low
 ring_clk               in     1         (clock)     register ring clock, 25 MHz
 ring_rst_n             in     1         async       ring reset, active low

@@ -20,7 +20,7 @@ Clocks, resets and modes
 ==========  ================  =====================================================
 Clock       Period            Contents
 ==========  ================  =====================================================
-core_clk    8.51 ns           datapath, control, register file, pass-through stages
+core_clk    8.138 ns          datapath, control, register file, pass-through stages
 ring_clk    40 ns             ring node frame logic and the ring side of the
                               handshake, asynchronous to core_clk
 ==========  ================  =====================================================
@@ -36,7 +36,7 @@ derived in the control section below.
 ==========  ======================  ==================================================
 Mode        Case analysis           Clocks
 ==========  ======================  ==================================================
-func        test_mode 0, scan_en 0  core_clk 8.51 ns, ring_clk 40 ns
+func        test_mode 0, scan_en 0  core_clk 8.138 ns, ring_clk 40 ns
 scan        test_mode 1, scan_en 1  both 40 ns, every flip-flop shifts
 ==========  ======================  ==================================================
 
@@ -141,9 +141,10 @@ Timing budgets
 --------------
 
 At the slow corner (1.08 V, 125 C) a register-to-register path has about
-7.3 ns for logic and wire. The period of 8.51 ns loses 0.26 ns of setup
-uncertainty, about 0.43 ns of derate at 5%, about 0.45 ns of clock to output
-and 0.15 ns of setup.
+6.9 ns for logic and wire. The period of 8.138 ns (Speed grade 122.88 MHz,
+below) loses 0.26 ns of setup uncertainty, about 0.41 ns of derate at 5%,
+about 0.45 ns of clock to output and 0.15 ns of setup. Releases 1.0 to 1.1.1
+were built for 8.51 ns, where the same sum left about 7.3 ns.
 
 =====================  ================================================================
 Path                   Rule
@@ -166,8 +167,74 @@ ring to core           held data qualified by a synchronized toggle, bounded by 
 =====================  ================================================================
 
 Placed timing at the slow corner, with scan flip-flops, clock gates, derate
-and uncertainty, must come within 5% of the period (0.43 ns) before routing
+and uncertainty, must come within 5% of the period (0.41 ns) before routing
 starts.
+
+Speed grade 122.88 MHz
+----------------------
+
+The chip's clock plan takes the core clock from the LTE reference at
+122.88 MHz, four times the DFE sample rate of 30.72 Msps, in place of a
+separate 117.5 MHz output, so core_clk is 8.138 ns from release 1.2 on.
+Every figure of releases 1.0 to 1.1.1 in the records is at 8.51 ns unless it
+says otherwise.
+
+What changes with the period:
+
+* Clocks. core_clk is 8.138 ns in func. ring_clk (40 ns), the scan shift
+  clocks (40 ns), the uncertainties (0.26 ns setup, 0.05 ns hold) and the 5%
+  derates stay. Every bound of one core period, on the ring-to-core
+  crossings and on the asynchronous reset inputs, becomes 8.138 ns. The
+  constraints take the period from one variable.
+* Port budgets. The external delay of a port is the neighbour's logic and
+  wire, which does not get faster with the block's clock, so each
+  core-clock budget keeps its 117.5 MHz time: the larger of the stated time
+  and its share of 8.51 ns. Taking the larger covers the 117.5 MHz shares
+  exactly, where a rounded time (3.40 ns for 40%, 4.68 ns for 55%) would
+  fall short of them by up to 4 ps (review S2).
+
+  ======================================  =============  ==================
+  Ports                                   Share          Budget
+  ======================================  =============  ==================
+  DFE, demodulator, test and other ports  40%            3.404 ns
+  pt_in, pt_out                           50%, 4.26 ns   4.26 ns each side
+  grant_valid, grant_data, sf_strobe,     45%            3.83 ns
+  grant_ready
+  ring_in_*, ring_out_*                   40% of ring    16 ns
+  revision B: demod_tvalid, demod_tlast,  52%            4.43 ns
+  demod_tdata
+  revision B: grant_valid, grant_data     55%            4.681 ns
+  ======================================  =============  ==================
+
+  The ring entry names only the ring data ports, so the ring reset and the
+  ring clock do not take a share of ring_clk (review S3). The block's part of
+  each core-clock port path shrinks by 8.51 - 8.138 = 0.372 ns.
+* The 117.5 MHz grade. It needs no layout of its own: every external delay is
+  at least 1.1.1's, every internal budget is shorter, and hold does not
+  depend on the period. One timing run of release 1.2's final database with
+  the period at 8.51 ns backs this.
+* Gating checks. A clock gate samples its enable one gated-subtree latency
+  ahead of its bank, so its enable path also loses 0.372 ns. The latencies
+  set on the gates before the tree (Test and clock gating) stay.
+* Power. The workload counts cycles, so at 8.138 ns the same activity comes
+  4.6% faster. Release 1.1.1's 66.51 mW on the workload at the typical
+  corner becomes 66.51 x 8.51 / 8.138 = 69.55 mW. The limit is 73.0 mW, that
+  figure with 5% for a synthesis at the shorter period, so that a build that
+  loses much of 1.1's bank gating fails it (review S1).
+* Throughput. The bench counts cycles, so the limit stays 263 sample pairs a
+  kilocycle. At 122.88 MHz the DFE delivers a pair every 4.0 cycles, inside
+  it.
+* Unchanged: function, C model, the top-level bench, outline and die area,
+  macros and their places, the pins of both revisions, power grid, clock
+  gating structure, scan targets and the chains' rules.
+
+Release 1.1.1's layout keeps +0.052 ns of setup slack at 8.138 ns (run
+before-1). Five endpoints are under +0.15 ns, all in one family: the
+accumulator's forwarding, from the stage-3 address through four address
+compares, the forwarding select and the 32-bit add into the write buffer
+(39 to 46 stages). The accumulator therefore makes its compares a cycle
+earlier (Accumulator, in Set control and accumulation), so that a new
+placement starts with margin.
 
 Test and clock gating
 ---------------------
@@ -298,9 +365,9 @@ Revision B
 
 Revision B is an ECO on revision A's final routed database, proved equivalent
 to the unchanged RTL. The 67 demodulator pins move to the east half of the
-south edge and their output delay rises to 52% of the period (4.43 ns). The
-grant input delay (grant_valid and grant_data) rises to 55% (4.68 ns), and
-sf_strobe keeps 45%. The clock tree is frozen, so the
+south edge and their output delay rises to 4.43 ns (52% of 8.51 ns). The
+grant input delay (grant_valid and grant_data) rises to 4.681 ns (55% of
+8.51 ns), and sf_strobe keeps 3.83 ns. The clock tree is frozen, so the
 port registers keep their leaves, and at most 1,000 standard cells may be
 added or moved. Revision A prepares for it: the demodulator port registers
 sit in the south-east zone between both pin sites, the grant registers sit

@@ -11,7 +11,7 @@ export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_DIR)/constraints/nbfe_func.sdc
 export FUNC_SDC = $(SDC_FILE)
-export ABC_CLOCK_PERIOD_IN_PS = 8510
+export ABC_CLOCK_PERIOD_IN_PS = 8138
 
 # the flow times the functional constraints with scan_en free, so shift paths get hold repair
 export NBFE_SCAN_FREE = 1

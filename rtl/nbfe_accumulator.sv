@@ -106,11 +106,50 @@ module nbfe_accumulator (
     logic [31:0] sum_q;
     logic        push;
     logic [63:0] push_data;
+    logic [1:0]  buffer_valid_next;
+    logic        load_old;
+    logic        load_young;
 
-    assign match_young   = buffer_valid[1] && buffer_addr[1] == stage_addr[3];
-    assign match_old     = buffer_valid[0] && buffer_addr[0] == stage_addr[3];
-    assign match_recent  = history_valid[1] && history_addr[1] == stage_addr[3];
-    assign match_earlier = history_valid[2] && history_addr[2] == stage_addr[3];
+    // The address compares are made a cycle ahead, in stage 2, against the
+    // entries as the updates below leave them for stage 3, so that the add
+    // into the buffer starts from registered match flags. Stage 2's address
+    // is stage 3's next, since the stages have no enable.
+    logic same_young;
+    logic same_old;
+    logic same_stage;
+    logic same_recent;
+    logic next_young;
+    logic next_old;
+    logic next_recent;
+    logic next_earlier;
+
+    assign same_young  = buffer_addr[1] == stage_addr[2];
+    assign same_old    = buffer_addr[0] == stage_addr[2];
+    assign same_stage  = stage_addr[3] == stage_addr[2];
+    assign same_recent = history_addr[1] == stage_addr[2];
+
+    // young entry: loaded from stage 3 or kept; old entry: kept, moved up
+    // from the young one or loaded from stage 3; history: shifted from the
+    // oldest entry as it reaches the macro
+    assign next_young   = buffer_valid_next[1] && (load_young ? same_stage : same_young);
+    assign next_old     = buffer_valid_next[0] && (!load_old ? same_old :
+                          (port_write && buffer_valid[1]) ? same_young : same_stage);
+    assign next_recent  = port_write && same_old;
+    assign next_earlier = history_valid[1] && same_recent;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            match_young   <= 1'b0;
+            match_old     <= 1'b0;
+            match_recent  <= 1'b0;
+            match_earlier <= 1'b0;
+        end else begin
+            match_young   <= next_young;
+            match_old     <= next_old;
+            match_recent  <= next_recent;
+            match_earlier <= next_earlier;
+        end
+    end
 
     always_comb begin
         if (match_young) begin
@@ -132,21 +171,27 @@ module nbfe_accumulator (
     assign push_data = stage_read[3] ? {sum_q, sum_i} : stage_data[3];
 
     // write buffer update
+    always_comb begin
+        if (port_write) begin
+            buffer_valid_next[0] = buffer_valid[1] || push;
+            buffer_valid_next[1] = buffer_valid[1] && push;
+        end else if (push) begin
+            buffer_valid_next[0] = 1'b1;
+            buffer_valid_next[1] = buffer_valid[0];
+        end else begin
+            buffer_valid_next = buffer_valid;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             buffer_valid <= '0;
-        end else if (port_write) begin
-            buffer_valid[0] <= buffer_valid[1] || push;
-            buffer_valid[1] <= buffer_valid[1] && push;
-        end else if (push) begin
-            buffer_valid[0] <= 1'b1;
-            buffer_valid[1] <= buffer_valid[0];
+        end else begin
+            buffer_valid <= buffer_valid_next;
         end
     end
 
     // entry gates
-    logic load_old;
-    logic load_young;
     logic old_clk;
     logic young_clk;
 
@@ -210,6 +255,19 @@ module nbfe_accumulator (
 
     a_known_op : assert property (@(posedge clk) disable iff (!rst_n)
         !(acc_valid && acc_op == 2'd3));
+
+    // the match flags made in stage 2 equal the compares in stage 3
+    a_match_young : assert property (@(posedge clk) disable iff (!rst_n)
+        match_young == (buffer_valid[1] && buffer_addr[1] == stage_addr[3]));
+
+    a_match_old : assert property (@(posedge clk) disable iff (!rst_n)
+        match_old == (buffer_valid[0] && buffer_addr[0] == stage_addr[3]));
+
+    a_match_recent : assert property (@(posedge clk) disable iff (!rst_n)
+        match_recent == (history_valid[1] && history_addr[1] == stage_addr[3]));
+
+    a_match_earlier : assert property (@(posedge clk) disable iff (!rst_n)
+        match_earlier == (history_valid[2] && history_addr[2] == stage_addr[3]));
     /* verilator lint_on SYNCASYNCNET */
 
 endmodule

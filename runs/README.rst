@@ -126,6 +126,12 @@ clean-7      17d85bc  make signoff, B PASS  +0.424  0.000   +0.053  0         0 
 release-15a  17d85bc  A release, PASS       +0.424  0.000   +0.053  0         0    1,434,160 (28 of 30)
 release-15b  17d85bc  B release, PASS       +0.424  0.000   +0.053  0         0    1,435,488 (28 of 30)
 views-7      17d85bc  views of A and B      n/a     n/a     n/a     n/a       n/a  n/a (view check passed)
+before-1     17d85bc  timing at 8.138 ns    +0.052  0.000   +0.053  n/a       n/a  n/a (route-8 timed, 5 under +0.15)
+formal-12    (tree)   accumulator proof     n/a     n/a     n/a     n/a       n/a  n/a (passed, 9 s)
+unit-12      (tree)   make unit             n/a     n/a     n/a     n/a       n/a  n/a (passed)
+bench-12     (tree)   bench at 8.138 ns     n/a     n/a     n/a     n/a       n/a  n/a (16 of 16, 263)
+flow-18      (tree)   detailed placement    +0.350  0.000   n/a     n/a       n/a  1,311,053 (52.3%)
+flow-18      (tree)   global route          +0.023  0.000   n/a     0         n/a  n/a (gating +1.427 ns)
 ===========  =======  ====================  ======  ======  ======  ========  ===  =========================
 
 Runs marked (tree) were made on the working tree before the flow was
@@ -142,7 +148,7 @@ attempts, the global router over the SRAMs, DRC), function.rst (bench,
 coverage, mutants), floorplan_check.rst (the floorplan check on route-2 and
 place-4, planted faults), corner.rst (place-4 to route-5e and signoff-a on the
 corner floorplan), cap_ratio.rst (extracted against estimated capacitance),
-power.rst (power-1 to power-3), signoff_1_1.rst (route-7, signoff-11a, eco-b3, signoff-11b, record-11a and b, antenna-11a and b, ci-4; route-8, signoff-12a, eco-b4, signoff-12b, record-12a and b, release-12a and b, antenna-12a and b, drcx-12a, ci-5; clean-5, release-13a and b, drcx-13a and b, views-6, ci-6; clean-6, release-14a and b, ci-7, ci-8), release.rst (clean-7, release-15a and b, views-7, ci-9, and the worst paths in worst_paths.rst), clock_tree.rst (tree-1 to tree-7, route-8), function.rst (mut-2 to mut-7s2, fn-1, seeds-1, faults-1, mut-8s2), eco_route.rst (incremental routing on the routed database, eco-2 to eco-4),
+power.rst (power-1 to power-3), signoff_1_1.rst (route-7, signoff-11a, eco-b3, signoff-11b, record-11a and b, antenna-11a and b, ci-4; route-8, signoff-12a, eco-b4, signoff-12b, record-12a and b, release-12a and b, antenna-12a and b, drcx-12a, ci-5; clean-5, release-13a and b, drcx-13a and b, views-6, ci-6; clean-6, release-14a and b, ci-7, ci-8), release.rst (clean-7, release-15a and b, views-7, ci-9, and the worst paths in worst_paths.rst), speed_grade.rst (release 1.2 at 8.138 ns: before-1 and its path list, formal-12, unit-12, bench-12, flow-18), clock_tree.rst (tree-1 to tree-7, route-8), function.rst (mut-2 to mut-7s2, fn-1, seeds-1, faults-1, mut-8s2), eco_route.rst (incremental routing on the routed database, eco-2 to eco-4),
 revision_b.rst (the trials, eco-b, eco-b2 and signoff-b), views.rst and
 release.rst (releases 1.0 and 1.1: their verdicts, what each changes and
 leaves open, what the checks leave out, and 1.0's runs of make signoff from

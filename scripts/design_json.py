@@ -12,7 +12,7 @@ design = {
     "files": files,
     "inc": [],
     "clocks": [
-        {"port": "core_clk", "period_ns": 8.51, "target_ns": 8.51},
+        {"port": "core_clk", "period_ns": 8.138, "target_ns": 8.138},
         {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0},
     ],
     "reset": {"port": "core_rst_n", "active": "low", "sync": False},

@@ -2,17 +2,19 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# demodulator stream on the south edge
+# external delays keep their 117.5 MHz times: the larger of the stated time and its share of 8.51 ns
+
+# demodulator stream on the south edge, 52% of 8.51 ns
 [[timing.port]]
 name = ["demod_tvalid", "demod_tlast", "demod_tdata*"]
 modes = ["func"]
-output_pct = [0, 52]
+output_ns = [0, 4.43]
 
-# grants
+# grants, 55% of 8.51 ns
 [[timing.port]]
 name = ["grant_valid", "grant_data*"]
 modes = ["func"]
-input_pct = [0, 55]
+input_ns = [0, 4.681]
 
 # standard cells added or moved by the ECO
 [[goal]]

@@ -178,7 +178,7 @@ values are never seen half loaded.
 
 The table gives the cycle in which each step is visible, counted in ring_clk
 cycles from the cycle in which byte 0 is on ring_in, for core_clk at
-117.5 MHz.
+117.5 MHz. At 122.88 MHz the core-side steps come a little earlier.
 
 ======================================== ========= ==========
 Step                                     Read      Write
@@ -270,7 +270,8 @@ The minimum reset lengths follow from the synchronizer latencies. A
 two-stage synchronizer on period ``P`` follows its input after more than
 ``P`` and at most ``3P`` (one period to the first sample and one more when
 that sample resolves the wrong way). With ``Tc`` = 8.51 ns and ``Tr`` = 40 ns,
-for a core reset asserted at 0 and released at ``L``:
+for a core reset asserted at 0 and released at ``L`` (the 122.88 MHz grade's
+``Tc`` of 8.138 ns only shortens the upper bounds, so the lengths hold for both):
 
 ==================================================== =========================
 Event                                                Time

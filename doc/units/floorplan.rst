@@ -270,27 +270,27 @@ against the ideal core_clk.
 
    * - Ports
      - Clock
-     - Budget
+     - Budget (core clock: the 117.5 MHz share, kept in ns)
      - func maximum
      - scan maximum
    * - dfe_tvalid, dfe_tdata
      - core_clk
-     - 40%
+     - 40% of 8.51 ns
      - 3.404 ns
      - 16 ns
    * - pt_in, pt_out
      - core_clk
-     - 50%
-     - 4.255 ns
+     - 50% of 8.51 ns, stated 4.26 ns
+     - 4.26 ns
      - 16 ns
    * - grant_valid, grant_data, sf_strobe, grant_ready
      - core_clk
-     - 45%
-     - 3.830 ns
+     - 45% of 8.51 ns
+     - 3.83 ns
      - 16 ns
    * - demod_tvalid, demod_tlast, demod_tdata, demod_tready
      - core_clk
-     - 40%
+     - 40% of 8.51 ns
      - 3.404 ns
      - 16 ns
    * - ring_in_valid, ring_in_data, ring_out_valid, ring_out_data
@@ -300,7 +300,7 @@ against the ideal core_clk.
      - 16 ns
    * - scan_in and scan_out 0 to 10
      - core_clk
-     - 40%
+     - 40% of 8.51 ns
      - 3.404 ns
      - 16 ns
    * - scan_in[11], scan_out[11]
@@ -310,7 +310,7 @@ against the ideal core_clk.
      - 16 ns
    * - test_mode, scan_en
      - core_clk
-     - 40%, held by case analysis
+     - 40% of 8.51 ns, held by case analysis
      - 3.404 ns
      - 16 ns
    * - core_rst_n, ring_rst_n
@@ -319,7 +319,7 @@ against the ideal core_clk.
      - 0 ns
      - 0 ns
 
-Every minimum delay is 0. In func core_clk has a period of 8.51 ns and
+Every minimum delay is 0. In func core_clk has a period of 8.138 ns and
 ring_clk 40 ns, and test_mode and scan_en are held at 0. In scan both clocks
 run at 40 ns and test_mode and scan_en are held at 1.
 
@@ -327,7 +327,7 @@ The exceptions are few, and each has its reason beside it in the
 constraints:
 
 * the resets are asserted asynchronously and must reach every register
-  within one core period (set_max_delay of 8.51 ns with
+  within one core period (set_max_delay of 8.138 ns with
   -ignore_clock_latency), and have no hold check because their release is
   synchronized in each domain,
 * the crossings between core_clk and ring_clk (the request and acknowledge
@@ -336,7 +336,7 @@ constraints:
   have no hold check.
 
 Between core_clk and ring_clk as a whole there is no clock group and no
-setup false path. Every path between them keeps the maximum delay of 8.51 ns,
+setup false path. Every path between them keeps the maximum delay of 8.138 ns,
 and only its hold check is removed (set_false_path -hold in each direction).
 The implementation flow reads the functional constraints with test_mode held
 at 0 and scan_en left free with no setup check from it, so that the shift

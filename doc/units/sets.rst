@@ -246,6 +246,20 @@ read, because a younger write enters the buffer only after the read has left
 stage 3. An ADD followed in the next cycle by an ADD or READ of the same
 entry thus sees the first sum, however long the writes wait for the port.
 
+The four address compares are made a cycle ahead, while the read is in
+stage 2, against the buffer entries and the history register as the updates
+of that cycle leave them, and the four match flags are registered. Stage 2's
+address is stage 3's next, because the stages have no enable, so the flags
+are those of the compares in stage 3 and the unit's latency and function are
+unchanged. The add into the write buffer then starts from registered flags.
+At 8.138 ns the compare in stage 3 was the deepest path of the block
+(Speed grade 122.88 MHz). Four assertions in the RTL state that each flag
+equals its stage-3 compare, and the accumulator proof proves them with the
+rest (Verification, below). The older history entry's address and valid
+flag now feed only that assertion, so synthesis drops them: each accumulator
+has 518 flip-flops, 4 flags more and 10 history bits fewer than 1.1.1's 524
+(run flow-18).
+
 Request rate
 """"""""""""
 
@@ -518,4 +532,8 @@ last three requests, 2 fill + w1 + 2 w3 <= 4 + r1 + r3 with rk and wk the
 read and write flags of stage k, which all 110 states of the port schedule
 meet. With the history forwarding removed, or with bit 0 of a write's address
 lost while it waits behind a blocked port, the induction fails and a search
-of 10 cycles finds a counterexample at step 6.
+of 10 cycles finds a counterexample at step 6. Since release 1.2 the proof also takes the RTL's four
+assertions that each registered match flag equals the compare that it
+replaces, and passes in 9 s (run formal-12). With the old entry's flag taken
+from a wrong compare when the young entry moves up, the induction fails on
+that assertion and on the read values.

@@ -6,6 +6,8 @@ SRAM     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 PYTHON   ?= python3
 
 RTL := $(addprefix $(ROOT)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))"))
+# the runs take the core period that sign-off gives the bench, design.json's core_clk
+PERIOD := $(shell $(PYTHON) -c "import json; print(json.load(open('$(ROOT)/design.json'))['clocks'][0]['period_ns'])")
 CELLS := $(ROOT)/tb/cells/sg13g2_slgcp_1.sv \
          $(SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
          $(SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
@@ -31,7 +33,7 @@ faults: $(BUILD)/obj/Vnbfe_tb
 	   else for n in $(FAULTS); do grep "^$$n " $(BUILD)/list.txt || { echo "fault $$n is not listed" >&2; exit 1; }; done; fi; } \
 	    | awk '{ printf "%03d %s\n", NR, $$0 }' > $(BUILD)/runs/list.txt
 	@cd $(ROOT) && xargs -P $(FAULT_JOBS) -L 1 bash -c 'log=$(BUILD)/runs/$$0.log; \
-	    timeout $(FAULT_SECONDS) $(BUILD)/obj/Vnbfe_tb "$${@:2}" +fault=$$1 +period_ns=8.51 > $$log 2>&1; \
+	    timeout $(FAULT_SECONDS) $(BUILD)/obj/Vnbfe_tb "$${@:2}" +fault=$$1 +period_ns=$(PERIOD) > $$log 2>&1; \
 	    echo "fault $$1 $${*:2}: $$(grep -B 1 -m 1 -E "^BENCH (PASS|FAIL)$$" $$log | head -n 1 | cut -c 1-160) |" \
 	         $$(grep -E "^BENCH (PASS|FAIL)$$" $$log) > $(BUILD)/runs/$$0.txt' < $(BUILD)/runs/list.txt
 	@cat $(BUILD)/runs/[0-9]*.txt > $(BUILD)/results.txt

@@ -3,7 +3,7 @@
 module ctrl_tb;
 
     localparam int NUM_CHANNELS = 2;
-    localparam real PERIOD = 8.51;
+    localparam real PERIOD = 8.138;
 
     logic clk = 1'b0;
     logic raw_rst_n = 1'b1;

@@ -2,7 +2,7 @@
 
 module dfe_rx_tb;
 
-    localparam real PERIOD = 8.51;
+    localparam real PERIOD = 8.138;
     localparam int  SUBFRAME = 30720;
 
     logic        clk = 1'b0;

@@ -2,7 +2,7 @@
 
 module pt_pipe_tb;
 
-    localparam real PERIOD = 8.51;
+    localparam real PERIOD = 8.138;
 
     logic         clk = 1'b0;
     logic [128:0] pt_in = '0;
