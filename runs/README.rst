@@ -127,11 +127,11 @@ release-15a  17d85bc  A release, PASS       +0.424  0.000   +0.053  0         0 
 release-15b  17d85bc  B release, PASS       +0.424  0.000   +0.053  0         0    1,435,488 (28 of 30)
 views-7      17d85bc  views of A and B      n/a     n/a     n/a     n/a       n/a  n/a (view check passed)
 before-1     17d85bc  timing at 8.138 ns    +0.052  0.000   +0.053  n/a       n/a  n/a (route-8 timed, 5 under +0.15)
-formal-12    (tree)   accumulator proof     n/a     n/a     n/a     n/a       n/a  n/a (passed, 9 s)
-unit-12      (tree)   make unit             n/a     n/a     n/a     n/a       n/a  n/a (passed)
-bench-12     (tree)   bench at 8.138 ns     n/a     n/a     n/a     n/a       n/a  n/a (16 of 16, 263)
-flow-18      (tree)   detailed placement    +0.350  0.000   n/a     n/a       n/a  1,311,053 (52.3%)
-flow-18      (tree)   global route          +0.023  0.000   n/a     0         n/a  n/a (gating +1.427 ns)
+formal-12    07049c3  accumulator proof     n/a     n/a     n/a     n/a       n/a  n/a (passed, 9 s)
+unit-12      07049c3  make unit             n/a     n/a     n/a     n/a       n/a  n/a (passed)
+bench-12     07049c3  bench at 8.138 ns     n/a     n/a     n/a     n/a       n/a  n/a (16 of 16, 263)
+flow-18      07049c3  detailed placement    +0.350  0.000   n/a     n/a       n/a  1,311,053 (52.3%)
+flow-18      07049c3  global route          +0.023  0.000   n/a     0         n/a  n/a (gating +1.427 ns)
 ===========  =======  ====================  ======  ======  ======  ========  ===  =========================
 
 Runs marked (tree) were made on the working tree before the flow was

@@ -24,6 +24,15 @@ revisions are built from the signed-off databases and pass the view check
 The layout picture of release 1.1's revision A is runs/route_1_1.png
 (route-8), and that of release 1.0's is runs/route.png (route-5e).
 
+Releases 1.0 to 1.1.1 are the 117.5 MHz speed grade (core_clk 8.51 ns). Each
+was signed off against the limits of its time, whose port budgets were
+shares of 8.51 ns, and each stays buildable from its commit with those
+limits. Release 1.2 is the 122.88 MHz grade (core_clk 8.138 ns), with the
+port budgets kept at their 117.5 MHz times in ns (Eleuthera-NBFE
+specification, Speed grade 122.88 MHz), and its runs are in
+runs/speed_grade.rst. The figures of 1.0 beside 1.1.1's, which the README
+no longer shows, are in the table below.
+
 Release 1.1.1
 -------------
 
@@ -262,6 +271,107 @@ Open at 1.1
 
 Release 1.0
 -----------
+
+Release 1.0's figures
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's targets and results at 8.51 ns, as the README gave them beside
+release 1.1.1's (release-4a and release-4b, commit 209489f). The
+specification column is 1.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Target
+     - Specification
+     - 1.0 A (release-4a, 209489f)
+     - 1.0 B (release-4b, 209489f)
+   * - core clock
+     - 117.5 MHz (8.51 ns), ring 25 MHz
+     - setup +0.278 ns (func, slow, extracted); scan mode +0.755 ns
+     - +0.278 ns; scan mode +0.755 ns
+   * - hold
+     - no negative slack, fast corner too
+     - +0.029 ns (fast), both modes
+     - +0.029 ns
+   * - pass-through budget
+     - 50% (4.26 ns) each side
+     - worst pt_out +2.153 ns
+     - met, every output at least +1.330 ns
+   * - demodulator budget
+     - A 40% (3.40 ns), B 52% (4.43 ns)
+     - met, every output at least +2.153 ns
+     - +1.330 ns (demod_tlast)
+   * - grant input budget
+     - A 45%, B 55% (4.68 ns)
+     - met, every register input at least +0.278 ns
+     - met, at least +0.278 ns
+   * - slew, capacitance, fanout
+     - Liberty and SDC limits
+     - none over (worst 0.572 ns, 288.9 fF)
+     - none over
+   * - insertion delay
+     - 1.1 not longer than 1.0 (the plan)
+     - 2.742 ns (core_clk, slow, mean)
+     - 2.742 ns
+   * - port skew
+     - sign-off's limit 0.5 ns
+     - 0.192 ns (core_clk, slow)
+     - 0.192 ns
+   * - sustained input
+     - one sample pair per 3.8 cycles (263 a kcycle)
+     - 263
+     - 263
+   * - cells
+     - about 32,000 planned, re-planned to 64,000 (doc/plan.rst, Size)
+     - 80,145 logic synthesized, 100,314 placed, 1,541,946 um2
+     - 100,417 placed
+   * - ECO size
+     - at most 1,000 cells added or moved
+     - | 67 added, 0 moved
+     - | 71 added, 0 moved
+   * - outline
+     - about 3:2, die 4,410,000 to 4,499,000 um2
+     - 2,571.84 x 1,732.50 um (4,455,713 um2, 1.48:1)
+     - the same
+   * - utilization
+     - 48% at the start
+     - 57.8% after routing, macros included
+     - 57.8%
+   * - static IR drop
+     - 3% per rail
+     - 0.058% VDD, 0.053% VSS
+     - passed
+   * - power
+     - workload at the typical corner; 1.1's target 86.0 mW
+     - 108.0 mW (107.96)
+     - 108.0 mW
+   * - layers
+     - signals Metal1 to Metal5, TopMetal2 free
+     - no net above Metal5, no shape on TopMetal2
+     - the same
+   * - DRC
+     - clean, no waiver
+     - 0 (main deck, 590 rules); extra rules 0 (clean-2, drc-extra-a)
+     - 0; extra rules 0 (clean-3b)
+   * - LVS
+     - clean
+     - passed
+     - passed
+   * - RTL coverage
+     - 90% lines and branches
+     - 98.87%, 98.13%
+     - the same
+   * - mutants caught
+     - 85% of 30, 70% of 20 in control
+     - 26 of 30, 18 of 20
+     - the same
+   * - scan chains
+     - about 1,000 flip-flops at most, ring on its own
+     - 11 core chains of 906 or 907 and a ring chain of 195, all shift
+     - the same
+
 
 ``make signoff`` at commit 209489f, from a clean checkout with an empty
 build folder (run clean-4, 2 hours 34 minutes), gave SIGNOFF PASS nbfe (30
