@@ -18,6 +18,45 @@ report_tns -digits 3
 # The flow's hold margin covers the error of estimated wires, which extracted wires do not have, so the ECO keeps
 # 0.02 ns and touches only the paths that sign-off would fail.
 eco::begin
+
+# The tree builder hangs a few lone registers straight on a branch net, up to 770 um from the branch's buffer, and
+# sign-off's clock-pin slew at the typical corner then read 190.59 ps on one of them against its limit of 150 ps, with
+# two more at 145 and 147 ps (check-18a). Each register whose clock pin has a slew over 0.15 ns at the slow corner,
+# about 105 ps at the typical one, gets a sg13g2_buf_8 of its own beside it. It goes in ahead of repair, because it
+# moves the register's clock later by a buffer and repair then mends the hold that this costs.
+set clock_slew_limit 0.15
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set slow_pins {}
+foreach pin [all_registers -clock_pins] {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]]
+    if {$inst eq "NULL"} {
+        utl::error FLW 977 "no instance for the register clock pin [get_full_name $pin]"
+    }
+    if {[[$inst getMaster] isBlock]} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $clock_slew_limit} {
+        lappend slow_pins [list $pin $inst $slew]
+    }
+}
+set clock_buffers 0
+foreach entry $slow_pins {
+    lassign $entry pin inst slew
+    lassign [$inst getLocation] x y
+    set name clock_slew_buffer_$clock_buffers
+    set before [llength [$block getInsts]]
+    set result [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -location [list [expr {$x / double($dbu)}] \
+        [expr {$y / double($dbu)}]] -buffer_name $name -net_name clock_slew_net_$clock_buffers]
+    if {[llength [$block getInsts]] != $before + 1} {
+        utl::error FLW 978 "the buffer for [get_full_name $pin] was not inserted"
+    }
+    set name [get_full_name $result]
+    [[$inst findITerm [get_property $pin lib_pin_name]] getNet] setSigType CLOCK
+    utl::info FLW 979 "[get_full_name $pin]: slew [format %.3f $slew] ns at the slow corner, clocked through $name"
+    incr clock_buffers
+}
+utl::info FLW 980 "$clock_buffers register clock pins over [format %.2f $clock_slew_limit] ns given a buffer"
+
 set design_arguments {}
 set timing_arguments [list -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin 0.02]
 if {[info exists ::env(TNS_END_PERCENT)]} {
