@@ -3,7 +3,7 @@ BUILD       := build
 CONFIG      := signoff/nbfe.toml
 UNIT_BENCHES = $(sort $(dir $(wildcard tests/unit/*/Makefile)))
 
-.PHONY: bench-faults power-report drc-extra drc-extra-a drc-extra-b all model unit bench mutants early check-floorplan check-scan check-reset check-final-floorplan checks ci ci-function ci-layout signoff release clean
+.PHONY: timing-117 bench-faults power-report drc-extra drc-extra-a drc-extra-b all model unit bench mutants early check-floorplan check-scan check-reset check-final-floorplan checks ci ci-function ci-layout signoff release clean
 
 all: model unit bench
 
@@ -115,6 +115,25 @@ drc-extra-a: timing-eco $(EXTRA_CONFIG)/nbfe.toml
 
 drc-extra-b: eco-b $(EXTRA_CONFIG)/nbfe_b.toml
 	signoff run $(EXTRA_CONFIG)/nbfe_b.toml --only drc -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/drc-extra-b
+
+# The 117.5 MHz grade on revision A's final database: sign-off's timing checks with core_clk at 8.51 ns in copies of
+# the functional constraints, the limits and design.json made in build/, every other line unchanged. The port budgets are already
+# the larger of the stated times and the shares of 8.51 ns (the specification, Speed grade 122.88 MHz).
+GRADE_DIR := $(BUILD)/grade-117
+timing-117: timing-eco
+	mkdir -p $(GRADE_DIR)
+	sed -e 's/^set core_period 8.138$$/set core_period 8.51/' constraints/nbfe_func.sdc > $(GRADE_DIR)/nbfe_func.sdc
+	grep -q '^set core_period 8.51$$' $(GRADE_DIR)/nbfe_func.sdc
+	sed -e 's/^period_ns = 8.138$$/period_ns = 8.51/; s/^max_delay_ns = 8.138$$/max_delay_ns = 8.51/' \
+		signoff/nbfe.limits.toml > $(GRADE_DIR)/nbfe.limits.toml
+	test $$(grep -c -e '^period_ns = 8.51$$' -e '^max_delay_ns = 8.51$$' $(GRADE_DIR)/nbfe.limits.toml) = 2
+	sed -e 's/"period_ns": 8.138,$$/"period_ns": 8.51,/; s/"target_ns": 8.138$$/"target_ns": 8.51/' design.json \
+		> $(GRADE_DIR)/design.json
+	test $$(grep -c -e '"period_ns": 8.51,$$' -e '"target_ns": 8.51$$' $(GRADE_DIR)/design.json) = 2
+	sed -e 's#"signoff/nbfe.limits.toml"#"$(GRADE_DIR)/nbfe.limits.toml"#' -e 's#^design = "design.json"$$#design = "$(GRADE_DIR)/design.json"#' \
+		-e 's#"constraints/nbfe_func.sdc"#"$(GRADE_DIR)/nbfe_func.sdc"#' signoff/nbfe.toml > $(GRADE_DIR)/nbfe.toml
+	test $$(grep -c '$(GRADE_DIR)/' $(GRADE_DIR)/nbfe.toml) = 3
+	signoff run $(GRADE_DIR)/nbfe.toml --only timing -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/grade-117
 
 clean:
 	rm -rf $(BUILD)/*

@@ -83,3 +83,193 @@ Checks of the change:
 * bench-12: sign-off's bench check at 8.138 ns, the twelve runs of the
   locked top-level bench, 16 of 16 items passed, 263 sample pairs a
   kilocycle.
+
+Flow at 8.138 ns (flow-18, commit 07049c3)
+------------------------------------------
+
+The flow ran from synthesis with the new period (ABC_CLOCK_PERIOD_IN_PS
+8138) and everything else as in 1.1.1: floorplan, outline, macro places,
+pins, power grid, scan targets, the tree builder's settings and the
+clock-gate latencies before the tree. No report showed a cause to change
+any of them. Stage threads are pinned (6 for placement, 8 for routing, 6 for
+the ECO).
+
+=====================================  ===========================  ==========================
+Stage                                  flow-18 at 8.138 ns          1.1.1 at 8.51 ns
+=====================================  ===========================  ==========================
+synthesis, cells (logic and buffers)   74,702 (70,978 and 3,724)    74,863 (71,092 logic)
+synthesized area                       2,007,802 um2                n/a
+flip-flops                             10,161                       10,173
+detailed placement, setup, slow, func  +0.350 ns, 0 failing         +0.217 ns (place-8)
+placement, worst gate enable           +1.842 ns                    +1.850 ns (place-8)
+utilization after placement            52.3%                        52.3% (place-8)
+tree, core_clk registers, mean         2.634 ns (spread 0.683)      2.745 ns
+tree, port registers from their mean   0.301 ns                     0.300 ns
+repair after the tree                  no setup miss, 2,825 hold    n/a
+                                       buffers
+global route, overflow                 0                            0 (grt-5)
+global route, setup, slow, func        +0.023 ns, 0 failing         +0.020 ns (grt-5)
+global route, worst gate enable        +1.427 ns                    +1.309 ns (grt-5)
+detailed route                         0 violations, 17 min         n/a
+=====================================  ===========================  ==========================
+
+The flip-flop count falls by 12: the accumulators gain their four match
+flags each, and lose the older history entry's address and valid flag,
+which only the new assertion reads. The placed and global-route figures are
+the project's reports (``make place-report``, ``make tree-report``, ``make
+grt-report``: slow corner, placement or global-route wires, 5% derate and
+0.26 ns uncertainty), taken before detailed routing started. Global-route
+setup is read with the platform's wire values; the repair inside the stage
+counts Metal5 at 2.4 times its capacitance and ended at -0.055 ns on one
+NCO endpoint, which extraction then cleared.
+
+The route stage's antenna repair ran its five rounds with one net left
+over after each, and the last detailed route cleared it (0 antenna nets at
+the end).
+
+The timing ECO (``make timing-eco``) started from the routed database at
++0.395 ns setup and -0.063 ns hold (its own extraction, slow and fast), and
+added 9 hold buffers and 5 electrical buffers and resized 6 cells.
+
+check-18a (failed)
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/nbfe.toml --only
+size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,ir,timing,goals``
+on that ECO's database failed one check::
+
+    FAIL  clocks       14 of 16 items passed, 300 s
+            fail slew/func/typ_1p20V_25C: 190.59 ps (at most 150), u_ctrl/pin_data[30]$_DFF_P_/CLK; 1 of 10161 pins over
+            fail slew/scan/typ_1p20V_25C: 190.59 ps (at most 150), u_ctrl/pin_data[30]$_DFF_P_/CLK; 1 of 10161 pins over
+
+(goals could not judge the throughput, as the bench was not in the run;
+every other check passed, setup +0.395 ns, hold +0.054 ns, power
+69.643 mW.) The tree builder had hung u_ctrl/pin_data[30], a grant input
+register, straight on the branch net clknet_6_53__leaf_core_clk_regs, 770 um
+(Manhattan) from its sg13g2_buf_8, beside four leaf buffers. The same was
+true of five more registers, two of them within 5 ps of the limit
+(u_dfe_rx/pin_strobe 146.9 ps, u_dfe_rx/pin_valid 145.0 ps at the typical
+corner). 1.1.1's layout had such registers too, up to 842 um from their
+buffer, and passed at 130 ps.
+
+The fix is in the timing ECO (flow/timing_eco.tcl): each register whose clock
+pin has a slew over 0.15 ns at the slow corner, about 105 ps at the typical
+one, gets a sg13g2_buf_8 of its own beside it, ahead of repair, so that the
+hold that the later clock costs is repaired with the rest. Six registers
+got one (slow-corner slews 0.155 to 0.262 ns).
+
+check-18b
+~~~~~~~~~
+
+The same ECO with the clock-pin step (commit 447855c): 27 cells added, 5
+moved, 6 resized. ``signoff run signoff/nbfe.toml --only
+timing,antenna,routing,power`` passes every check::
+
+    PASS  clocks       16 of 16 items passed, 272 s
+    figures: wire_length_um=4.7342e+06 power_mw=69.703 period_ns=8.138 setup_slack_ns=0.39509 hold_slack_ns=0.051836
+             timed_endpoints=53640 exceptions=14 excepted_endpoints=13480 max_delays_ns=8.138
+
+The ECO's incremental route also rewired 25 nets that it had not changed
+(compare_wires, build/flow/results/nbfe/eco/wires.txt), by fractions of a
+um2 of metal, as the router moves neighbours of the nets it routes.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+=======================================  =========================  ======================
+Figure, revision A at 8.138 ns           before-1 (1.1.1's layout)  check-18b (447855c)
+=======================================  =========================  ======================
+setup slack, func, slow                  +0.052 ns                  +0.395 ns
+worst family                             accumulator forwarding     see the worst paths
+hold slack, fast                         +0.053 ns                  +0.052 ns
+workload power, typical                  n/a                        69.703 mW
+=======================================  =========================  ======================
+
+The 117.5 MHz grade (grade-117)
+-------------------------------
+
+``make timing-117`` runs sign-off's timing checks on revision A's final
+database (check-18b's) with core_clk at 8.51 ns. It writes copies of the
+functional constraints, the limits and design.json into build/grade-117
+with the period, the one-period bounds, and the design's period and target
+at 8.51 ns, every other line unchanged, and checks that each edit was made.
+The port budgets stay as they are, since each is already the larger of the
+stated time and its share of 8.51 ns (review S2). All eight timing checks
+pass (parasitics, electrical, slack, corners, exceptions, clocks,
+constrained, sdc)::
+
+    figures: period_ns=8.51 setup_slack_ns=0.76709 hold_slack_ns=0.051836 timed_endpoints=53640
+             exceptions=14 excepted_endpoints=13480 max_delays_ns=16.648
+
+So the layout of 1.2 also serves the 117.5 MHz grade, with +0.767 ns of
+setup slack against 1.1.1's +0.424 ns. (max_delays_ns adds up the bounds of
+both modes: 8.51 ns in func and 8.138 ns in scan, where the crossing bound
+stays at the functional grade's period.) A first version of the target,
+without the copy of design.json, failed only the sdc check's item
+target/core_clk (8.51 ns against the design's target of 8.138 ns), with the
+same slacks.
+
+Power on the workload (signoff-18a, power-4)
+--------------------------------------------
+
+Sign-off's power check on the final database of A (whole run signoff-18a,
+typical corner, activity of the workload run at 8.138 ns) gives 69.703 mW,
+under the specification's 73.0 mW. ``make power-report`` on that run's folder
+writes the breakdown (runs/power_4/summary.txt); 1.1.1's is power-3
+(runs/power_3/summary.txt, route-8 at 8.51 ns, the same workload). The
+third column is 1.1.1's figure times 8.51/8.138, what the same layout would
+draw at the shorter period (review S1):
+
+=======================  ===========  ==============  ============  ========
+Group, mW                1.1.1 at     1.1.1 scaled    1.2 at        1.2 less
+                         8.51 ns      to 8.138 ns     8.138 ns      scaled
+=======================  ===========  ==============  ============  ========
+clock network            18.442       19.285          19.564        +0.279
+sequential               29.890       31.256          31.159        -0.097
+combinational            17.372       18.166          18.138        -0.028
+SRAM macros              0.801        0.838           0.842         +0.004
+total                    66.505       69.546          69.703        +0.157
+=======================  ===========  ==============  ============  ========
+
+======================================  ==========  ==========  =======
+Unit, mW                                1.1.1       1.2         ratio
+======================================  ==========  ==========  =======
+clock tree                              18.184      19.294      1.061
+channel 1                               14.157      14.711      1.039
+channel 0                               13.773      14.460      1.050
+pass-through stages                     6.744       6.960       1.032
+FFT                                     2.517       2.656       1.055
+accumulator 0                           2.093       2.170       1.037
+accumulator 1                           2.105       2.162       1.027
+flip-flop clock pins (clock-only run)   18.625      19.402      1.042
+======================================  ==========  ==========  =======
+
+The total is 0.2% over 1.1.1's scaled figure, so the bank gating of 1.1 is
+kept whole: the 111 gates stand and 8,006 flip-flops sit behind them, as in
+1.1.1. The 12 fewer flip-flops (10,161 against 10,173) are free-running
+ones, the accumulators' 20 history bits less and 8 match flags more. The
+clock tree, with 16 more buffers and inverters (3,218), takes the 0.28 mW.
+
+Function checks at 8.138 ns (fn-2)
+----------------------------------
+
+``signoff run signoff/nbfe.toml --only lock,design,bench,gatesim,coverage,mutants``
+on the RTL and synthesized netlist of 07049c3 passes all six checks. The
+locked bench's twelve runs take 68 s together at the new period (the open
+40 s advice stands, runs/function.rst).
+
+==========================================  ================  ==================
+Figure                                      1.1.1 (fn-1)      1.2 (fn-2)
+==========================================  ================  ==================
+lines, branches covered                     99.20%, 98.87%    99.21%, 98.87%
+mutants caught, all modules (bar 26)        28 of 30          28 of 30
+mutants caught, control logic (bar 14)      16 of 20          16 of 20
+gate-level runs                             24 of 24          24 of 24
+throughput, sample pairs a kilocycle        263               263
+==========================================  ================  ==================
+
+The draw is the same, and so are the six survivors, whose reasons are in
+runs/function.rst: 18 (accumulator 0's buffer_data[86] stuck at 0, now
+reported at line 226 of rtl/nbfe_accumulator.sv), 21, 92, 97, 99 and 101.
+No mutant falls in the new compare logic. signoff-18a, the whole run on
+447855c, gives the same figures.

@@ -282,11 +282,17 @@ def analyse(path):
     else:
         raise Failure(f"{where}: path to {path['end']} has no capture clock pin, output delay or path bound")
     checks = [row for row in capture if row.body.startswith("library ")]
-    if len(checks) != 1:
+    if output and not checks:
+        # an output port has no library check: its output delay, counted above, stands in for it
+        result["check"] = "output"
+        result["check_time"] = 0.0
+        result["check_row"] = result["capture_point"]
+    elif len(checks) != 1:
         raise Failure(f"{where}: path to {path['end']} has {len(checks)} library check rows")
-    result["check"] = checks[0].body.split()[1]
-    result["check_time"] = checks[0].delay
-    result["check_row"] = checks[0]
+    else:
+        result["check"] = checks[0].body.split()[1]
+        result["check_time"] = checks[0].delay
+        result["check_row"] = checks[0]
     end_cell = last.cell
     if not end_cell.startswith("sg13g2_") and end_cell not in ("in", "out"):
         macro["end"] = (end_cell, checks[0].delay)
