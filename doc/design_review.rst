@@ -372,8 +372,10 @@ clock-gate enable paths (0.372 ns less).
      - The limit is 73.0 mW, 69.55 mW with 5% for the synthesis at the
        shorter period, derived in the specification and a goal on the
        workload's power.
-     - open: sign-off's power figure on 1.2's final database, with the
-       breakdown by group beside 1.1.1's from the same workload
+     - sign-off's power on 1.2's final databases, 69.70 mW on A and
+       69.71 mW on B (signoff-18a, record-18b), with the breakdown by group
+       and unit beside 1.1.1's (power-4, runs/speed_grade.rst); open: the
+       release runs
    * - S2
      - Budgets written with the stated times rounded (3.40 ns for 40% and
        4.68 ns for 55% of 8.51 ns) would fail 1.1.1's percentage budgets at
@@ -383,15 +385,18 @@ clock-gate enable paths (0.372 ns less).
      - Every external delay is the larger of the stated time and the stated
        share of 8.51 ns: 3.404, 4.26 and 3.83 ns, and in revision B 4.43 and
        4.681 ns.
-     - open: sign-off's sdc and port checks at 8.138 ns on both revisions,
-       and a timing run of 1.2's final database with the period at 8.51 ns
+     - sign-off's sdc and port checks at 8.138 ns pass on both revisions
+       (signoff-18a, record-18b), and every timing check passes on A's
+       final database at 8.51 ns (grade-117, ``make timing-117``); open:
+       the release runs
    * - S3
      - A ring entry of ``ring_*`` also matches ring_rst_n and ring_clk, so
        the ring reset's budget would be 40% of its delay's clock, against
        the rule of fixed times.
      - low
      - The entry names ring_in_* and ring_out_*.
-     - open: sign-off's sdc check on 1.2
+     - sign-off's sdc check on both revisions of 1.2 (signoff-18a,
+       record-18b); open: the release runs
    * - S4
      - On 1.1.1's layout at 8.138 ns the accumulator's forwarding keeps
        +0.052 ns: the stage-3 address, four address compares, the

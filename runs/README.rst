@@ -139,7 +139,10 @@ fn-2         07049c3  function checks       n/a     n/a     n/a     n/a       n/
 signoff-18a  447855c  A whole, FAIL record  +0.395  0.000   +0.052  0         0    1,432,378 (old record)
 grade-117    447855c  timing at 8.51 ns     +0.767  0.000   +0.052  n/a       n/a  n/a (8 of 8 timing checks)
 power-4      447855c  power of 1.2          n/a     n/a     n/a     n/a       n/a  n/a (69.70 mW, clock 39.0)
-eco-b-18     447855c  B ECO on flow-18      n/a     n/a     n/a     n/a       n/a  n/a (121 added, 0 moved)
+eco-b-18     447855c  B ECO on flow-18      n/a     n/a     n/a     n/a       n/a  n/a (67 added, 0 moved)
+record-18a   447855c  A whole, PASS record  +0.395  0.000   +0.052  0         0    1,432,378 (recorded)
+record-18b   447855c  B whole, PASS record  +0.395  0.000   +0.052  0         0    1,433,645 (recorded)
+clean-8      447855c  A rebuilt, stopped    n/a     n/a     n/a     n/a       n/a  n/a (A equal to flow-18)
 ===========  =======  ====================  ======  ======  ======  ========  ===  =========================
 
 Runs marked (tree) were made on the working tree before the flow was

@@ -273,3 +273,73 @@ runs/function.rst: 18 (accumulator 0's buffer_data[86] stuck at 0, now
 reported at line 226 of rtl/nbfe_accumulator.sv), 21, 92, 97, 99 and 101.
 No mutant falls in the new compare logic. signoff-18a, the whole run on
 447855c, gives the same figures.
+
+Whole sign-off of A on the working build (signoff-18a)
+------------------------------------------------------
+
+``signoff run signoff/nbfe.toml -j 6`` on 447855c's final database of A
+passes 29 checks and fails record alone::
+
+    FAIL  record       12 of 16 items passed, 0 s
+            fail excepted_endpoints: 13480, recorded as 13468 (within 0.02)
+            fail max_delays_ns: 8.138, recorded as 8.51 (within 0.17)
+            fail period_ns: 8.138, recorded as 8.51 (within 0.17)
+            fail power_mw: 69.703, recorded as 66.505 (within 1.33)
+    SIGNOFF FAIL nbfe (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+runs/signoff.csv held 1.1.1's figures, at 8.51 ns. The new period, the
+bounds that follow it and the power that comes with it are the change
+itself, so the figures are recorded again on both revisions' databases
+(record-18a and record-18b, whole runs with ``--record``). Revision B's ECO
+on this database (eco-b-18, ``make eco-b``) added 67 buffers and moved
+nothing, in sign-off's count, which leaves out the 54 antenna diodes that
+its routing placed (1.1.1: 71), under the 1,000-cell limit. ``make
+checks-b`` on B passed. ``make checks`` on A passed: the
+floorplan check, TopMetal2, the scan shift through all 12 chains (11 core
+chains of 902 to 910 flip-flops and a ring chain of 195) and the four-state
+reset check.
+
+A clean build (clean-8, stopped)
+--------------------------------
+
+``make signoff`` at 447855c in a clean clone beside the locked limits, with
+an empty build folder, rebuilt A to its final database and GDS. Its
+synthesized netlist, routed database, final database after the timing ECO,
+its DEF and netlist are byte for byte flow-18's, and scripts/same_layout.py
+finds its GDS equal to flow-18's (12,487,304 records). The run was stopped
+there, as its sign-off would have met the old record as signoff-18a did; a
+clean ``make signoff`` at the commit that holds the new records is the next
+run of the release. An earlier clean run at 3da0d63 was stopped in detailed
+routing when check-18a showed the clock-pin slew.
+
+Records (record-18a, record-18b)
+--------------------------------
+
+Whole runs with ``--record`` on the same databases write the figures of
+both revisions into runs/signoff.csv, and pass every other check::
+
+    SIGNOFF PASS nbfe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS nbfe_b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+======================================  =============  =============
+Figure                                  A, record-18a  B, record-18b
+======================================  =============  =============
+setup slack, func, slow                 +0.395 ns      +0.395 ns
+scan-mode setup slack, slow             +1.079 ns      +1.079 ns
+hold slack, fast                        +0.052 ns      +0.052 ns
+worst pass-through output               +1.551 ns      +1.551 ns
+worst demodulator output                +2.819 ns      +1.090 ns
+worst grant input                       +2.502 ns      +1.651 ns
+insertion delay, core_clk, slow, mean   2.309 ns       2.309 ns
+port skew, core_clk, slow               0.320 ns       0.320 ns
+clock-pin slew, typical                 88.0 ps        88.0 ps
+workload power, typical                 69.703 mW      69.705 mW
+placed cells, cell area                 91,300,        91,421,
+                                        1,432,378 um2  1,433,645 um2
+mutants, all and control                28/30, 16/20   28/30, 16/20
+======================================  =============  =============
+
+Revision B's demodulator outputs keep +1.090 ns against 4.43 ns and its
+grant inputs +1.651 ns against 4.681 ns. ``--record`` takes record out of
+the verdict, so the next whole run on these databases, the clean
+``make signoff`` of the release, is the first to compare them.

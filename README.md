@@ -1,7 +1,8 @@
 # Eleuthera-NBFE
 
 Eleuthera-NBFE is the NB-IoT and LTE-M uplink narrowband front end of a
-small-cell receiver, one flat block `nbfe` in IHP SG13G2 at 117.5 MHz. It
+small-cell receiver, one flat block `nbfe` in IHP SG13G2 with its core clock
+at 122.88 MHz from release 1.2 (releases 1.0 to 1.1.1: 117.5 MHz). It
 takes two antennas from the DFE at 30.72 Msps, mixes one NB-IoT carrier or
 LTE-M narrowband to DC in each of its two extraction channels, decimates to
 1.92 or 0.96 Msps and transforms every symbol with a shared 128/256-point
@@ -15,55 +16,76 @@ The specification is doc/plan.rst, the port and register reference
 doc/interface.rst, the review table doc/design_review.rst and what chip
 integration needs doc/integration.rst.
 
-![routed layout of release 1.1's revision A, route-8](runs/route_1_1.png)
+![routed layout of release 1.2's revision A, flow-18 after its timing ECO](runs/route_1_2.png)
 
 ## Targets and results
 
 Each column header names the run and commit of its figures, and a figure
-from another run names that run. Release 1.1.1's databases are 1.1's, byte
-for byte. The runs, their verdicts and what the checks leave out are
-described in runs/release.rst.
+from another run names that run. The specification column is release 1.2's
+(Eleuthera-NBFE specification, Speed grade 122.88 MHz). Release 1.1.1's
+figures are at 8.51 ns against the limits of its time, whose port budgets
+were the same times as shares of 8.51 ns; release 1.0's are in
+runs/release.rst. Release 1.2's columns come from whole sign-off runs on
+the working build of commit 447855c, not yet from a clean checkout
+(Status). The runs and what the checks leave out are described in
+runs/speed_grade.rst and runs/release.rst.
 
-| Target | Specification | 1.0 A (release-4a, 209489f) | 1.0 B (release-4b, 209489f) | 1.1.1 A (release-15a, 17d85bc) | 1.1.1 B (release-15b, 17d85bc) |
+| Target | Specification | 1.1.1 A (release-15a, 17d85bc) | 1.1.1 B (release-15b, 17d85bc) | 1.2 A (signoff-18a, record-18a, 447855c) | 1.2 B (record-18b, 447855c) |
 |---|---|---|---|---|---|
-| core clock | 117.5 MHz (8.51 ns), ring 25 MHz | setup +0.278 ns (func, slow, extracted); scan mode +0.755 ns | +0.278 ns; scan mode +0.755 ns | +0.424 ns; scan mode +1.862 ns | +0.424 ns; scan mode +1.862 ns |
-| hold | no negative slack, fast corner too | +0.029 ns (fast), both modes | +0.029 ns | +0.053 ns (fast), both modes | +0.053 ns |
-| pass-through budget | 50% (4.26 ns) each side | worst pt_out +2.153 ns | met, every output at least +1.330 ns | worst pt_out +1.548 ns | met, every output at least +1.332 ns |
-| demodulator budget | A 40% (3.40 ns), B 52% (4.43 ns) | met, every output at least +2.153 ns | +1.330 ns (demod_tlast) | met, every output at least +1.548 ns | +1.332 ns (demod_tdata[56]) |
-| grant input budget | A 45%, B 55% (4.68 ns) | met, every register input at least +0.278 ns | met, at least +0.278 ns | met, at least +0.424 ns | met, at least +0.424 ns |
-| slew, capacitance, fanout | Liberty and SDC limits | none over (worst 0.572 ns, 288.9 fF) | none over | none over (worst capacitance 292.6 of 300 fF) | none over |
-| insertion delay | 1.1 not longer than 1.0 (the plan) | 2.742 ns (core_clk, slow, mean) | 2.742 ns | 2.432 ns | 2.432 ns |
-| port skew | sign-off's limit 0.5 ns | 0.192 ns (core_clk, slow) | 0.192 ns | 0.220 ns | 0.220 ns |
+| core clock | 122.88 MHz (8.138 ns) from 1.2, 117.5 MHz (8.51 ns) before; ring 25 MHz | setup +0.424 ns at 8.51 ns (func, slow, extracted); scan mode +1.862 ns | +0.424 ns; scan mode +1.862 ns | setup **+0.395 ns at 8.138 ns**; scan mode +1.079 ns; +0.767 ns at 8.51 ns (grade-117) | +0.395 ns; scan mode +1.079 ns |
+| hold | no negative slack, fast corner too | +0.053 ns (fast), both modes | +0.053 ns | +0.052 ns (fast), both modes | +0.052 ns |
+| pass-through budget | 4.26 ns each side | worst pt_out +1.548 ns | met, every output at least +1.332 ns | worst pt_out +1.551 ns, pt_in +2.223 ns | met, every output at least +1.551 ns |
+| demodulator budget | A 3.404 ns, B 4.43 ns | met, every output at least +1.548 ns | +1.332 ns (demod_tdata[56]) | met, every output at least +2.819 ns | +1.090 ns (demod_tvalid) |
+| grant input budget | A 3.83 ns, B 4.681 ns | met, every register input at least +0.424 ns | met, at least +0.424 ns | met, every grant input at least +2.502 ns | met, every grant input at least +1.651 ns |
+| slew, capacitance, fanout | Liberty and SDC limits | none over (worst capacitance 292.6 of 300 fF) | none over | none over (worst 0.530 of 0.595 ns, 276.8 of 300 fF, fanout 8 of 8) | none over (worst 0.530 ns, 276.8 fF) |
+| clock-pin slew | sign-off's 150 ps at typical | 130 ps or less | the same | 88.0 ps | 88.0 ps |
+| insertion delay | not longer than 1.0's 2.742 ns | 2.432 ns (core_clk, slow, mean) | 2.432 ns | 2.309 ns | 2.309 ns |
+| port skew | sign-off's limit 0.5 ns | 0.220 ns (core_clk, slow) | 0.220 ns | 0.320 ns | 0.320 ns |
 | sustained input | one sample pair per 3.8 cycles (263 a kcycle) | 263 | 263 | 263 | 263 |
-| cells | about 32,000 planned, re-planned to 64,000 (doc/plan.rst, Size) | 80,145 logic synthesized, 100,314 placed, 1,541,946 um2 | 100,417 placed | 71,092 logic synthesized, 91,631 placed, 1,434,160 um2 | 91,750 placed, 1,435,488 um2 |
-| ECO size | at most 1,000 cells added or moved | | 67 added, 0 moved | | 71 added, 0 moved |
+| cells | about 32,000 planned, re-planned to 64,000 (doc/plan.rst, Size) | 71,092 logic synthesized, 91,631 placed, 1,434,160 um2 | 91,750 placed, 1,435,488 um2 | 70,919 logic synthesized, 91,300 placed, 1,432,378 um2 | 91,421 placed, 1,433,645 um2 |
+| ECO size | at most 1,000 cells added or moved | | 71 added, 0 moved | | 67 added, 0 moved, and 54 antenna diodes |
 | outline | about 3:2, die 4,410,000 to 4,499,000 um2 | 2,571.84 x 1,732.50 um (4,455,713 um2, 1.48:1) | the same | the same | the same |
-| utilization | 48% at the start | 57.8% after routing, macros included | 57.8% | 46.2% at the start (place-8), 55.2% after routing | 55.2% after routing |
-| static IR drop | 3% per rail | 0.058% VDD, 0.053% VSS | passed | 0.043% | 0.043% |
-| power | workload at the typical corner; 1.1's target 86.0 mW | 108.0 mW (107.96) | 108.0 mW | **66.51 mW** | 66.51 mW |
-| layers | signals Metal1 to Metal5, TopMetal2 free | no net above Metal5, no shape on TopMetal2 | the same | the same (clean-7) | the same (clean-7) |
-| DRC | clean, no waiver | 0 (main deck, 590 rules); extra rules 0 (clean-2, drc-extra-a) | 0; extra rules 0 (clean-3b) | 0; extra rules 0 on the same database (drcx-13a) | 0; extra rules 0 (drcx-13b) |
+| utilization | 48% at the start | 46.2% at the start (place-8), 55.2% after routing | 55.2% after routing | 52.3% after placement (flow-18), 55.2% after routing | 55.2% after routing |
+| static IR drop | 3% per rail | 0.043% | 0.043% | 0.045% | 0.045% |
+| power | workload at the typical corner, at most 73.0 mW at 8.138 ns | 66.51 mW at 8.51 ns | 66.51 mW | **69.70 mW** (1.1.1 scaled to 8.138 ns: 69.55 mW) | 69.71 mW |
+| layers | signals Metal1 to Metal5, TopMetal2 free | no net above Metal5, no shape on TopMetal2 (clean-7) | the same (clean-7) | the same (signoff-18a, make checks) | the same (record-18b, make checks-b) |
+| DRC | clean, no waiver | 0; extra rules 0 on the same database (drcx-13a) | 0; extra rules 0 (drcx-13b) | 0 (main deck, 590 rules); extra rules not run yet | 0 (main deck); extra rules not run yet |
 | LVS | clean | passed | passed | passed | passed |
-| RTL coverage | 90% lines and branches | 98.87%, 98.13% | the same | 99.20%, 98.87% | 99.20%, 98.87% |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | the same | 28 of 30, 16 of 20; review draw 26 of 30, 19 of 20 (mut-8s2) | 28 of 30, 16 of 20 |
-| scan chains | about 1,000 flip-flops at most, ring on its own | 11 core chains of 906 or 907 and a ring chain of 195, all shift | the same | 11 core chains of 905 to 909 and a ring chain of 195, all shift (clean-7) | all 12 shift (clean-7) |
+| RTL coverage | 90% lines and branches | 99.20%, 98.87% | 99.20%, 98.87% | 99.21%, 98.87% | the same |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20; review draw 26 of 30, 19 of 20 (mut-8s2) | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 |
+| scan chains | about 1,000 flip-flops at most, ring on its own | 11 core chains of 905 to 909 and a ring chain of 195, all shift (clean-7) | all 12 shift (clean-7) | 11 core chains of 902 to 910 and a ring chain of 195, all shift (make checks) | all 12 shift (make checks-b) |
 
 ## Status
 
-Release 1.1.1 is commit 17d85bc. It folds the second top-level bench into
-tb/, so that the block has one top-level bench, and leaves the RTL,
-constraints, flow, limits and databases of release 1.1 as they were. One
-`make signoff` at that commit from a clean checkout beside the locked limits
-(clean-7) gave SIGNOFF PASS nbfe and SIGNOFF PASS nbfe_b, with `make checks`
-and `make checks-b` passing, and `signoff run --release` on that run's
-databases gave SIGNOFF PASS on both revisions (release-15a, release-15b), so
-release 1.1.1 is signed off at the release bar. Open are the kit's density
-minimums, which are left to the chip's fill (doc/integration.rst), and
-sign-off's advice that the bench runs take under 40 s together, where they
-take 67 to 77 s (runs/function.rst). Release 1.1 (f18445a) passed `make signoff`
-but missed the release bar on mutants, and release 1.0 (209489f) is signed
-off at the release bar. Both stay buildable from their commits, and
-runs/release.rst gives every release's runs.
+Release 1.2, the 122.88 MHz grade, is built but not yet released. Its
+design is commit 447855c: the locked limits at core_clk 8.138 ns with the
+port budgets in ns, the accumulator's address compares made a cycle
+earlier (the one path family under +0.15 ns when 1.1.1's layout was timed
+at 8.138 ns, run before-1), and a timing-ECO step that buffers the clock pin
+of any register hung far out on a branch of the tree. Revision A's whole
+sign-off on the working build of that commit passes every check but
+record (signoff-18a), whose file held 1.1.1's figures at 8.51 ns; the
+figures are recorded again in runs/signoff.csv by whole runs with
+`--record`, which give SIGNOFF PASS nbfe (29 passed, record-18a) and
+SIGNOFF PASS nbfe_b (30 passed, record-18b).
+A clean build of 447855c (clean-8) reproduced A's final database and GDS
+byte for byte before it was stopped. The same database passes every timing
+check at 8.51 ns too (grade-117, +0.767 ns), so it also serves the
+117.5 MHz grade. Open for the release: one `make signoff` from a clean
+checkout at the commit that holds the new records, `signoff run --release`
+on both revisions, `make drc-extra`, `make density-report`, `make views`
+and `make ci` in a clean clone, and the worst paths from the release runs.
+Open as before: the kit's density minimums, left to the chip's fill
+(doc/integration.rst), and sign-off's advice that the bench runs take under
+40 s together, where they take 68 s (runs/function.rst).
+
+Release 1.1.1 (17d85bc) is signed off at the release bar at 117.5 MHz
+(clean-7, release-15a, release-15b), as is release 1.0 (209489f); release
+1.1 (f18445a) passed `make signoff` but missed the release bar on mutants.
+Each was signed off against the limits of its time and stays buildable from
+its commit; runs/release.rst gives their runs and runs/speed_grade.rst
+release 1.2's. The figures of this README come from the runs that its
+table names, at commits 17d85bc and 447855c.
 
 ## Tools
 
@@ -90,6 +112,7 @@ Python 3, KLayout and the IHP SG13G2 kit in $PDK_ROOT/ihp-sg13g2.
 | `make grt-report`, `make place-report`, `make route-report` | timing, detours, density and the layout picture |
 | `make tree-report` | the clock tree right after it is built: insertion delay, port-register latency and skew, each gate's lead over its registers, and the gating checks (build/flow/reports/tree.txt) |
 | `make power-report` | the workload's power from revision A's sign-off folder, by group, clock network part, unit and cell type (build/power/summary.txt) |
+| `make timing-117` | sign-off's timing checks on revision A's final database with core_clk at 8.51 ns, the 117.5 MHz grade, from copies of the constraints, limits and design.json made in build/grade-117 |
 | `make density-report` | the kit's density rules on both revisions' final GDS, as figures for the chip's fill (build/density) |
 
 Build output goes to build/. `design.json` is written by
