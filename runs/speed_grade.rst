@@ -343,3 +343,37 @@ Revision B's demodulator outputs keep +1.090 ns against 4.43 ns and its
 grant inputs +1.651 ns against 4.681 ns. ``--record`` takes record out of
 the verdict, so the next whole run on these databases, the clean
 ``make signoff`` of the release, is the first to compare them.
+
+Worst paths of 1.2 (record-18a, record-18b)
+-------------------------------------------
+
+runs/record_18/worst_paths.rst is written by scripts/worst_paths.py from
+record-18a's and record-18b's reports; B's paths equal A's but for hold
+within 1 ps. The release runs will write the same page again.
+
+=============  =========================================  ========  ==================================================
+Kind           Path                                       Slack ns  Limited by
+=============  =========================================  ========  ==================================================
+func setup     channel 0, NCO sine[3] to the mixer's      +0.395    logic depth (23 stages, 17 at drive 1), and the
+               sine product low_product[19]                         launch clock 0.719 ns later than the capture
+func setup     FFT sequencer tag_position[6] to the       +0.397    logic depth (21 stages), launch 0.676 ns late
+               butterfly's sine[1]
+func setup     accumulator 0, SRAM read_data[8] to        +0.536    logic depth (38 stages: select and 32-bit add),
+               buffer_data[31]                                      launch 0.693 ns late
+scan recovery  core_rst_n into the combiner               +1.079    the reset's buffer tree (13 buffers), 8.138 ns
+                                                                    bound
+func hold      channel 1 FIR out_data[47] to capture      +0.052    clock skew (capture 0.224 ns after launch)
+               port 3's wr_data_q[15]
+=============  =========================================  ========  ==================================================
+
+The accumulator's forwarding compare, the worst family of before-1, is no
+longer among them. Each of the three worst setup paths launches from a
+register behind a clock gate (the NCO's phase and beat gates, the FFT
+sequencer's, the accumulator's SRAM output register beside its macro, which
+is clocked early) into an ungated bank, and loses about 0.7 ns to that
+skew. What would be tried next, if margin were wanted: balance the gated
+subtrees' latency against the free-running leaves of the same units after
+the tree (insert_buffer on the capture banks' leaf nets, as useful skew),
+or give the NCO-to-mixer and sequencer-to-butterfly paths a stage of their
+own; both change the timing at the cost of hold margin or a cycle of
+latency, and neither is needed at +0.395 ns.
