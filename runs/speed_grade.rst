@@ -377,3 +377,12 @@ the tree (insert_buffer on the capture banks' leaf nets, as useful skew),
 or give the NCO-to-mixer and sequencer-to-butterfly paths a stage of their
 own; both change the timing at the cost of hold margin or a cycle of
 latency, and neither is needed at +0.395 ns.
+
+CI (ci-10)
+----------
+
+``.ci/run`` in a clean clone of 8bebf9c with an empty HOME passed in 10
+minutes 37 seconds: the model, every unit bench, ``make bench-faults`` (164
+runs at 8.138 ns, 0 not as expected), sign-off's lock, design, bench,
+coverage and mutants, and beside them the flow through global placement
+with its checks and ``signoff run --early``.

@@ -117,3 +117,16 @@ their edges and the SPEF capacitance falling from slow (843.8 pF for A,
 846.3 pF for B) to typical to fast. The check names the verdict of the run
 that judged each database, SIGNOFF PASS for both (clean-7), so these are
 views of signed-off databases.
+
+Release 1.2 views on the working build (views-8)
+------------------------------------------------
+
+``make views`` on the working build of commit 447855c built both
+revisions' views, with the view check pointed at the reports of record-18a
+and record-18b (``VIEWS_A_REPORT``, ``VIEWS_B_REPORT``), which judged the
+same databases with SIGNOFF PASS. The check passed on each: 473 ports and
+717 arcs at each corner, 217 output arcs in corner order, the LEF pins on
+their edges, the SPEF capacitance falling from slow (853.9 pF for A,
+857.0 pF for B) to typical to fast, and the functional constraints at
+core_clk 8.138 ns. These are not yet views of a release: the clean
+``make signoff`` of 1.2 and its views are still to be run.

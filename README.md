@@ -71,10 +71,12 @@ SIGNOFF PASS nbfe_b (30 passed, record-18b).
 A clean build of 447855c (clean-8) reproduced A's final database and GDS
 byte for byte before it was stopped. The same database passes every timing
 check at 8.51 ns too (grade-117, +0.767 ns), so it also serves the
-117.5 MHz grade. Open for the release: one `make signoff` from a clean
+117.5 MHz grade. `make views` with its check passed on both revisions of
+that build (views-8), and `.ci/run` passed in a clean clone of 8bebf9c in
+11 minutes (ci-10). Open for the release: one `make signoff` from a clean
 checkout at the commit that holds the new records, `signoff run --release`
-on both revisions, `make drc-extra`, `make density-report`, `make views`
-and `make ci` in a clean clone, and the worst paths from the release runs.
+on both revisions, and then `make drc-extra`, `make density-report`, the
+release's views and the worst paths from the release runs.
 Open as before: the kit's density minimums, left to the chip's fill
 (doc/integration.rst), and sign-off's advice that the bench runs take under
 40 s together, where they take 68 s (runs/function.rst).
