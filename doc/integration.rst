@@ -188,39 +188,52 @@ Fill and density
 
 The block is delivered without metal, Activ or GatPoly fill, and the
 sign-off DRC leaves density out. The kit's density rules, run on each
-revision's final GDS of release 1.1 (runs/layout_probes.rst, runs
-density-14a and density-14b), give these figures for revision A:
+revision's final GDS of release 1.2 (runs/layout_probes.rst, runs
+density-16a and density-16b), give these figures for revision A:
 
 ==========  =======  ============  ======================================
 Layer       Density  Kit's limits  Rules that fail without fill
 ==========  =======  ============  ======================================
 Activ       30.34%   35% to 55%    AFil.g (global minimum), AFil.g2 in
                                    the south-east window of 800 um
-GatPoly     18.59%   at least 15%  none
-Metal1      25.73%   35% to 60%    M1.j, M1Fil.h in 4 windows of 800 um
-Metal2      13.41%   35% to 60%    M2.j, M2Fil.h in 24 windows
-Metal3      16.72%   35% to 60%    M3.j, M3Fil.h in 24 windows
-Metal4      13.21%   35% to 60%    M4.j, M4Fil.h in 23 windows
-Metal5      12.18%   35% to 60%    M5.j, M5Fil.h in 24 windows
+GatPoly     18.60%   at least 15%  none
+Metal1      25.73%   35% to 60%    M1.j, M1Fil.h in 3 windows of 800 um
+Metal2      13.37%   35% to 60%    M2.j, M2Fil.h in 24 windows
+Metal3      16.75%   35% to 60%    M3.j, M3Fil.h in 23 windows
+Metal4      13.24%   35% to 60%    M4.j, M4Fil.h in 23 windows
+Metal5      12.31%   35% to 60%    M5.j, M5Fil.h in 24 windows
 TopMetal1   16.27%   25% to 70%    TM1.c
 TopMetal2   0%       25% to 70%    TM2.c (left free for the chip)
 ==========  =======  ============  ======================================
 
 Revision B's figures differ by at most 0.07 points. The south-east window
-(x from 1,771.84 um to the east edge, y up to 800 um) holds 24.77% Activ
-against a minimum of 25%, short by 1,502 um2. The window met its minimum in
-release 1.0, whose Activ was 31.03% over the block before the hold
-multiplexers were removed. No maximum-density rule fails, so the chip's fill
-over the block can bring every layer to its minimum. Fill and the density
-check belong to chip integration, with the chip's own TopMetal2 wiring
-counted on that layer.
+(x from 1,771.84 um to the east edge, y up to 800 um) holds 24.54% Activ
+in A and 24.59% in B against a minimum of 25%. The window met its minimum
+in release 1.0, whose Activ was 31.03% over the block before the hold
+multiplexers were removed. No maximum-density rule fails, so the chip's
+fill over the block can bring every layer to its minimum. Fill and the
+density check belong to chip integration, with the chip's own TopMetal2
+wiring counted on that layer.
+
+Antenna at the grant_data[15] input
+-----------------------------------
+
+A stricter reading of the kit's antenna deck than sign-off's (runs
+antenna-16a and antenna-16b, runs/layout_probes.rst) finds one net in
+release 1.2's layouts of both revisions with a cumulative ratio of 201.49
+against the kit's 200: the input port grant_data[15], whose pin on Metal2
+at the north edge runs about 104 um on Metal2 to its only load, a hold
+delay cell, with no diffusion on the net inside the block. Sign-off's
+antenna check passes it. The chip's wiring protects the net if the port's
+driver joins it through Metal2 and the layers below; joined only through a
+higher metal, the net keeps the ratio of 201.49 while Metal2 is etched.
 
 Views
 -----
 
 Each revision has its own set of views, built from the databases that its
 sign-off configuration names: revision A from the final database after the
-timing ECO (route-8 in release 1.1) and revision B from its own ECO on that database. The
+timing ECO (flow-18's build in release 1.2) and revision B from its own ECO on that database. The
 views are built, never committed. Each GDS passes the TopMetal2 check
 (scripts/check_topmetal2.py) before it is copied.
 

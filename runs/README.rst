@@ -145,6 +145,10 @@ record-18b   447855c  B whole, PASS record  +0.395  0.000   +0.052  0         0 
 clean-8      447855c  A rebuilt, stopped    n/a     n/a     n/a     n/a       n/a  n/a (A equal to flow-18)
 views-8      447855c  views of A and B      n/a     n/a     n/a     n/a       n/a  n/a (view check passed)
 ci-10        8bebf9c  make ci               n/a     n/a     n/a     n/a       n/a  n/a (passed, 11 min)
+density-16a  447855c  kit's density rules   n/a     n/a     n/a     n/a       14   n/a (minimums, no fill)
+density-16b  447855c  kit's density rules   n/a     n/a     n/a     n/a       14   n/a (minimums, no fill)
+antenna-16a  447855c  strict antenna, A     n/a     n/a     n/a     n/a       1    n/a (grant_data[15], 201.5)
+antenna-16b  447855c  strict antenna, B     n/a     n/a     n/a     n/a       1    n/a (the same net)
 ===========  =======  ====================  ======  ======  ======  ========  ===  =========================
 
 Runs marked (tree) were made on the working tree before the flow was
@@ -170,7 +174,8 @@ place.png (place-5) and route.png (route-5e), drawn by flow/layout_image.py
 at 800 pixels. record-a and record-b wrote runs/signoff.csv with ``--record``
 and every check that gives a figure. signoff-a and signoff-b are whole runs
 with the release bars, and release-a and release-b repeat them at the
-release commit. density-a, density-b, density-14a and density-14b (the kit's density rules, whose DRC
-column counts failing rules) and antenna-a and antenna-b (a stricter copy of
-the kit's antenna deck, whose column counts nets over 200) and antkit-a
+release commit. density-a, density-b, density-14a, density-14b, density-16a
+and density-16b (the kit's density rules, whose DRC column counts failing
+rules) and antenna-a, antenna-b, antenna-16a and antenna-16b (a stricter
+copy of the kit's antenna deck, whose column counts nets over 200) and antkit-a
 (the kit's antenna deck itself) are recorded in layout_probes.rst.

@@ -119,3 +119,59 @@ the 220 that the guide allows for this reading, on one SRAM input. It is
 listed as a weakness of both layouts and not repaired: an antenna diode
 beside the pin would change revision A's signed-off database and so
 revision B's start.
+
+Release 1.2 (density-16a, density-16b, antenna-16a, antenna-16b)
+----------------------------------------------------------------
+
+Both readings ran at commit 6d2601a in the main checkout on the final GDS of
+flow-18 after its timing ECO (build/flow/results/nbfe/eco/6_final.gds) and
+of eco-b-18 (build/eco_b/results/6_final.gds), the build of 447855c that
+clean-8 reproduced byte for byte for revision A. ``make density-report
+NUM_CORES=2`` took 22 minutes for both. Revision A::
+
+    Activ      Density % = 30.34%  [Min = 35.00%,  Max = 55.00%]
+    GatPoly    Density % = 18.60%  [Min = 15.00%]
+    Metal1     Density % = 25.73%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 13.37%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 16.75%  [Min = 35.00%,  Max = 60.00%]
+    Metal4     Density % = 13.24%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % = 12.31%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal1  Density % = 16.27%  [Min = 25.00%,  Max = 70.00%]
+    TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+    LBE        Density % =  0.00%  [Max = 20.00%]
+
+Revision B differs by at most 0.07 points (Metal2 13.44%). Each fails the
+same 14 minimum rules as release 1.1 (AFil.g, AFil.g2, M1.j to M5.j,
+M1Fil.h to M5Fil.h, TM1.c, TM2.c) and no maximum rule. M1Fil.h fails in 3
+windows of 800 um, M2Fil.h to M5Fil.h in 24, 23, 23 and 24, and the
+south-east window holds 24.54% Activ in A and 24.59% in B against AFil.g2's
+25%. The item stays
+with the fill at chip integration (doc/integration.rst, Fill and density).
+
+scripts/antenna_strict.sh took 19 minutes on A's GDS and 18 on B's, one
+after the other. Each reports one net, with its two gate polygons, under
+Ant.b on Metal2 and every layer above (runs/antenna_1_2/a_summary.txt,
+b_summary.txt)::
+
+    polygon: (1543.82,1628.17;1543.82,1628.59;1543.95,1628.59;1543.95,1628.17)
+    [#m1_ratio] 3.87  [#v1_ratio] 0.33  [#m2_ratio] 197.63  [#m3_ratio] 0
+    [#sum_m1_m2] 201.49  [#has_diode] 0
+
+The gates are the input of the hold delay cell hold25806
+(sg13g2_dlygate4sd3_1), the only load of the input port grant_data[15]. The
+port's pin is on Metal2 at the north edge (1541.66, 1731.5), and the net
+runs about 104 um down Metal2 to the cell, with no diffusion on the net
+inside the block, since its driver is outside. Sign-off's antenna check
+(the LEF values, check_antennas) passes the net, and so did the flow's
+antenna repair, which placed no diode there. Release 1.1's layouts had no
+marker in this reading (antenna-12a, antenna-12b).
+
+Diagnosis: a cumulative ratio of 201.49, 0.7% above the kit's 200 and below
+the 220 that the sign-off command's guide allows for this reading, on one
+input port of both revisions. It is listed as a weakness of release 1.2 and
+not repaired, since a diode would change the database that the release runs
+sign off. The repair, for a later build: an sg13g2_antennanp at the delay
+cell's input, or the input's first cell placed nearer its pin. Chip
+integration meets it too if the port's driver joins the net through Metal2
+and the layers below, so that its diffusion is on the net when Metal2 is
+etched.
