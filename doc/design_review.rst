@@ -372,10 +372,10 @@ clock-gate enable paths (0.372 ns less).
      - The limit is 73.0 mW, 69.55 mW with 5% for the synthesis at the
        shorter period, derived in the specification and a goal on the
        workload's power.
-     - sign-off's power on 1.2's final databases, 69.70 mW on A and
-       69.71 mW on B (signoff-18a, record-18b), with the breakdown by group
-       and unit beside 1.1.1's (power-4, runs/speed_grade.rst); open: the
-       release runs
+     - sign-off's power goal on 1.2's final databases, 69.70 mW on A and
+       69.71 mW on B, passed in the release runs (release-16a,
+       release-16b), with the breakdown by group and unit beside 1.1.1's
+       (power-4, runs/speed_grade.rst)
    * - S2
      - Budgets written with the stated times rounded (3.40 ns for 40% and
        4.68 ns for 55% of 8.51 ns) would fail 1.1.1's percentage budgets at
@@ -386,17 +386,17 @@ clock-gate enable paths (0.372 ns less).
        share of 8.51 ns: 3.404, 4.26 and 3.83 ns, and in revision B 4.43 and
        4.681 ns.
      - sign-off's sdc and port checks at 8.138 ns pass on both revisions
-       (signoff-18a, record-18b), and every timing check passes on A's
-       final database at 8.51 ns (grade-117, ``make timing-117``); open:
-       the release runs
+       in the release runs (release-16a, release-16b), and every timing
+       check passes on A's final database at 8.51 ns (grade-117, ``make
+       timing-117``)
    * - S3
      - A ring entry of ``ring_*`` also matches ring_rst_n and ring_clk, so
        the ring reset's budget would be 40% of its delay's clock, against
        the rule of fixed times.
      - low
      - The entry names ring_in_* and ring_out_*.
-     - sign-off's sdc check on both revisions of 1.2 (signoff-18a,
-       record-18b); open: the release runs
+     - sign-off's sdc check on both revisions of 1.2 in the release runs
+       (release-16a, release-16b)
    * - S4
      - On 1.1.1's layout at 8.138 ns the accumulator's forwarding keeps
        +0.052 ns: the stage-3 address, four address compares, the
@@ -409,4 +409,6 @@ clock-gate enable paths (0.372 ns less).
        flags are registered. Latency and function are unchanged.
      - the RTL's four assertions that each flag equals its stage-3 compare,
        proved with the accumulator's induction proof (formal-12); sets unit
-       bench and the top-level bench (bench-12)
+       bench and the top-level bench (bench-12); slack at 8.138 ns in the
+       release runs, +0.395 ns, with no accumulator compare among the
+       worst paths

@@ -2,7 +2,8 @@ Releases
 ========
 
 Release 1.0 of nbfe is commit 209489f, release 1.1, power recovery, is
-commit f18445a, and release 1.1.1, one top-level bench, is commit 17d85bc.
+commit f18445a, release 1.1.1, one top-level bench, is commit 17d85bc, and
+release 1.2, the 122.88 MHz speed grade, is commit 6d2601a.
 At each of them ``make signoff``, from a clean checkout with an empty build
 folder, rebuilds revision A to GDS with its timing ECO and revision B on A's
 final database, then runs both revisions' whole sign-off and the project's
@@ -17,11 +18,12 @@ ones.
 run in ``make drc-extra``. The project's own checks are the floorplan check
 (revision B in its own mode), the scan shift through all 12 chains, the
 four-state reset check and TopMetal2 (``make checks``, ``make checks-b``),
-and they pass on both layouts of both releases. The hand-off views of both
+and they pass on both layouts of each release. The hand-off views of both
 revisions are built from the signed-off databases and pass the view check
 (runs/views.rst).
 
-The layout picture of release 1.1's revision A is runs/route_1_1.png
+The layout picture of release 1.2's revision A is runs/route_1_2.png
+(flow-18), that of release 1.1's revision A is runs/route_1_1.png
 (route-8), and that of release 1.0's is runs/route.png (route-5e).
 
 Releases 1.0 to 1.1.1 are the 117.5 MHz speed grade (core_clk 8.51 ns). Each
@@ -29,9 +31,151 @@ was signed off against the limits of its time, whose port budgets were
 shares of 8.51 ns, and each stays buildable from its commit with those
 limits. Release 1.2 is the 122.88 MHz grade (core_clk 8.138 ns), with the
 port budgets kept at their 117.5 MHz times in ns (Eleuthera-NBFE
-specification, Speed grade 122.88 MHz), and its runs are in
-runs/speed_grade.rst. The figures of 1.0 beside 1.1.1's, which the README
+specification, Speed grade 122.88 MHz); its release runs are below and the
+runs that built it are in runs/speed_grade.rst. The figures of 1.0 beside 1.1.1's, which the README
 no longer shows, are in the table below.
+
+Release 1.2
+-----------
+
+Release 1.2 is the 122.88 MHz speed grade: core_clk at 8.138 ns with the
+port budgets in ns, the accumulator's forwarding compares a cycle earlier,
+and a timing-ECO step that gives a register hung far out on a branch of
+the tree its own clock buffer (runs/speed_grade.rst). Function, floorplan,
+outline, macros, pins and clock-gating structure are 1.1.1's.
+
+``make signoff`` at commit 6d2601a, from a clean checkout beside the locked
+limits with an empty build folder (run clean-9, from 00:11), rebuilt revision
+A to GDS in 1 hour 26 minutes, with its timing ECO, and revision B on A's
+final database beside A's sign-off. It gave SIGNOFF PASS nbfe (30 passed)
+at 02:34 and SIGNOFF PASS nbfe_b (31 passed) at 03:33, lock and record
+included, and ``make checks`` and ``make checks-b`` passed: the floorplan
+check, the TopMetal2 check, the scan shift through all 12 chains (11 core
+chains of 902 to 910 flip-flops and a ring chain of 195) and the
+four-state reset check (4 passed). ``signoff run --release`` in the same
+checkout on each revision's databases from that run gave SIGNOFF PASS nbfe
+(30 passed, run release-16a, 56 minutes, beside clean-9's B sign-off) and
+SIGNOFF PASS nbfe_b (31 passed, run release-16b, 57 minutes). At the
+release bar the bench catches 28 of 30 mutants over all modules and 16 of
+20 in control logic on sign-off's draw (bars 26 and 14), with the six
+survivors of 1.1.1, and covers 99.21% of lines and 98.87% of branches. The
+verdict lines of the three runs are in runs/release_1_2/verdicts.txt.
+
+Both final databases, their DEF and netlist files are byte for byte those of
+flow-18 and eco-b-18 on the working build of 447855c, and
+scripts/same_layout.py finds A's GDS equal. Only the records, README and
+the Makefile's timing-117 target differ between 447855c and 6d2601a, so
+the runs made on the working build stand for the release's databases:
+
+- ``make drc-extra-a SIGNOFF_CORES=3`` and ``make drc-extra-b
+  SIGNOFF_CORES=3``, side by side in the main checkout from 00:16 (runs
+  drcx-16a and drcx-16b): 862 KLayout rules on each final GDS, no marker
+  (``PASS drc 3 of 3 items passed``, 8,986 s and 9,155 s).
+- ``make density-report`` (density-16a, density-16b): the same 14 minimum
+  rules as 1.1 fail and no maximum, left to the chip's fill
+  (runs/layout_probes.rst, doc/integration.rst).
+- The stricter antenna reading (antenna-16a, antenna-16b): one net of each
+  revision, the input grant_data[15], at a cumulative ratio of 201.49
+  against 200 (runs/layout_probes.rst).
+- grade-117 (the 117.5 MHz grade: every timing check passes at 8.51 ns,
+  +0.767 ns) and power-4 (power by group and unit beside 1.1.1's).
+
+``make views`` built both revisions' views from clean-9's databases and
+the view check passed on each against clean-9's reports (views-9,
+runs/views.rst). ``.ci/run`` passed in a clean clone of 8ab61d0, which adds
+only records and documents to 6d2601a, with an empty HOME in 11 minutes 8
+seconds (ci-11): the model, every unit bench, ``make bench-faults`` (164
+runs, 0 not as expected), sign-off's lock, design, bench, coverage and
+mutants, and the flow through global placement with ``signoff run --early``.
+
+1.2 verdicts
+~~~~~~~~~~~~
+
+===========  =======  ========  ==================  ==============================================
+Run          Commit   Revision  Database            Verdict
+===========  =======  ========  ==================  ==============================================
+clean-9      6d2601a  A         flow-18, rebuilt    SIGNOFF PASS nbfe, 30 passed
+clean-9      6d2601a  B         eco-b-18, rebuilt   SIGNOFF PASS nbfe_b, 31 passed
+release-16a  6d2601a  A         clean-9's           SIGNOFF PASS nbfe, 30 passed
+release-16b  6d2601a  B         clean-9's           SIGNOFF PASS nbfe_b, 31 passed
+drcx-16a     6d2601a  A         flow-18, equal      drc passed, 862 rules, no marker
+drcx-16b     6d2601a  B         eco-b-18, equal     drc passed, 862 rules, no marker
+===========  =======  ========  ==================  ==============================================
+
+In every run the checks frozen, rebuilt, levels and faults are not
+applicable to A, and rebuilt, levels and faults to B. The twelve bench runs
+take 68 s of simulation together in release-16a and 70 s in
+release-16b, against sign-off's advice of 40 s (runs/function.rst).
+
+1.2 figures
+~~~~~~~~~~~
+
+Setup is at the slow corner in the functional mode, hold at the fast
+corner, both from release-16a and release-16b; they equal record-18a's and
+record-18b's, which the record check compared.
+
+======================================  ===============  ===============
+Figure                                  A, release-16a   B, release-16b
+======================================  ===============  ===============
+setup slack, func, slow                 +0.395 ns        +0.395 ns
+scan-mode setup slack (reset recovery)  +1.079 ns        +1.079 ns
+hold slack, fast                        +0.052 ns        +0.052 ns
+insertion delay, core_clk, slow, mean   2.309 ns         2.309 ns
+port skew, core_clk, slow               0.320 ns         0.320 ns
+clock-pin slew, typical                 88.0 ps          88.0 ps
+workload power, typical                 69.703 mW        69.705 mW
+mutants, all and control                28/30, 16/20     28/30, 16/20
+coverage, lines and branches            99.21%, 98.87%   99.21%, 98.87%
+======================================  ===============  ===============
+
+Worst paths
+~~~~~~~~~~~
+
+runs/release_1_2/worst_paths.rst is written by scripts/worst_paths.py from
+release-16a's and release-16b's reports. It lists the same paths with the same
+slacks as record-18a's and record-18b's (runs/record_18/worst_paths.rst),
+as the databases are the same, and B's paths equal A's but for hold within
+1 ps.
+
+=============  =========================================  ========  ==================================================
+Kind           Path                                       Slack ns  Limited by
+=============  =========================================  ========  ==================================================
+func setup     channel 0, NCO sine[3] to the mixer's      +0.395    logic depth (23 stages, 17 at drive 1), and the
+               sine product low_product[19]                         launch clock 0.719 ns later than the capture
+func setup     FFT sequencer tag_position[6] to the       +0.397    logic depth (21 stages), launch 0.676 ns late
+               butterfly's sine[1]
+func setup     accumulator 0, SRAM read_data[8] to        +0.536    logic depth (38 stages: select and 32-bit add),
+               buffer_data[31]                                      launch 0.693 ns late
+scan recovery  core_rst_n into the combiner               +1.079    the reset's buffer tree (13 buffers), 8.138 ns
+                                                                    bound
+func hold      channel 1 FIR out_data[47] to capture      +0.052    clock skew (capture 0.224 ns after launch)
+               port 3's wr_data_q[15]
+=============  =========================================  ========  ==================================================
+
+The accumulator's forwarding compare, the worst family when 1.1.1's layout
+was timed at 8.138 ns (before-1), is not among them. Each of the three
+worst setup paths launches from a register behind a clock gate, or from the
+SRAM's output register, whose clock comes early, into an ungated bank, and
+loses about 0.7 ns to that skew. If margin were wanted, the next steps would
+be useful skew on the capture banks' leaf nets after the tree (insert_buffer
+-load_pins, ahead of repair), or a register stage of their own for the
+NCO-to-mixer and sequencer-to-butterfly paths, at the cost of hold margin
+or a cycle of latency; neither is needed at +0.395 ns. The hold paths have
+at most two stages between flops whose capture clock comes late, and hold
+buffers on those pins would add margin from their setup slack.
+
+Open at 1.2
+~~~~~~~~~~~
+
+- Density is outside sign-off's DRC and the block carries no fill. The
+  kit's density rules fail the same 14 minimum rules as 1.1 (density-16a,
+  density-16b), and fill is left to chip integration (doc/integration.rst).
+- The stricter antenna reading finds grant_data[15] at 201.49 against 200
+  in both revisions (antenna-16a, antenna-16b), within the 220 that the
+  sign-off command's guide allows for that reading; sign-off's antenna check
+  passes it. It is listed in doc/integration.rst and not repaired in 1.2.
+- Sign-off advises that the bench runs take under 40 s together; they take
+  68 s, as in 1.1.1 (runs/function.rst).
 
 Release 1.1.1
 -------------

@@ -3,7 +3,8 @@ Speed grade 122.88 MHz (release 1.2)
 
 Release 1.2 closes both revisions at core_clk 8.138 ns (Eleuthera-NBFE
 specification, Speed grade 122.88 MHz). This page records the runs that
-decided the RTL change and the flow at the new period. Every figure is
+decided the RTL change and the flow at the new period; the release runs
+(clean-9, release-16a, release-16b) are in runs/release.rst. Every figure is
 sign-off's at the slow corner (1.08 V, 125 C) for setup and the fast corner
 (1.32 V, -40 C) for hold unless it says otherwise.
 
@@ -342,14 +343,16 @@ mutants, all and control                28/30, 16/20   28/30, 16/20
 Revision B's demodulator outputs keep +1.090 ns against 4.43 ns and its
 grant inputs +1.651 ns against 4.681 ns. ``--record`` takes record out of
 the verdict, so the next whole run on these databases, the clean
-``make signoff`` of the release, is the first to compare them.
+``make signoff`` of the release, is the first to compare them; clean-9 and
+the release runs did, and passed (runs/release.rst).
 
 Worst paths of 1.2 (record-18a, record-18b)
 -------------------------------------------
 
 runs/record_18/worst_paths.rst is written by scripts/worst_paths.py from
 record-18a's and record-18b's reports; B's paths equal A's but for hold
-within 1 ps. The release runs will write the same page again.
+within 1 ps. The release runs wrote the same paths and slacks again
+(runs/release_1_2/worst_paths.rst, runs/release.rst).
 
 =============  =========================================  ========  ==================================================
 Kind           Path                                       Slack ns  Limited by

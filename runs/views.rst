@@ -128,5 +128,34 @@ same databases with SIGNOFF PASS. The check passed on each: 473 ports and
 717 arcs at each corner, 217 output arcs in corner order, the LEF pins on
 their edges, the SPEF capacitance falling from slow (853.9 pF for A,
 857.0 pF for B) to typical to fast, and the functional constraints at
-core_clk 8.138 ns. These are not yet views of a release: the clean
-``make signoff`` of 1.2 and its views are still to be run.
+core_clk 8.138 ns. They were built before the clean ``make signoff`` of
+1.2; the release's views are views-9, below.
+
+Release 1.2 views (views-9)
+---------------------------
+
+``make views-a views-b NUM_CORES=1`` in clean-9's checkout at commit 6d2601a
+built both revisions' views from clean-9's databases in 7 minutes, beside
+release-16b, and ``make check-views`` then read clean-9's own sign-off
+reports (SIGNOFF PASS nbfe and nbfe_b). The check passed on each::
+
+    revision A views in build/views/a
+      sources: sign-off judged build/flow/results/nbfe/eco/6_final.odb and build/flow/results/nbfe/eco/6_final.gds, verdict PASS
+      LEF: 473 signal pins on their edges, outline 2571.84 x 1732.5 um
+      slow Liberty: 473 ports, 717 arcs of the constrained ports
+      Liberty: 217 output arcs in corner order checked
+      slow SPEF: 90937 nets, 853.9 pF
+      typ SPEF: 90937 nets, 762.4 pF
+      fast SPEF: 90937 nets, 670.9 pF
+      func SDC: core_clk 8.138 ns, ring_clk 40.0 ns
+      scan SDC: core_clk 40.0 ns, ring_clk 40.0 ns
+    PASS
+
+    revision B views in build/views/b
+      sources: sign-off judged build/eco_b/results/6_final.odb and build/eco_b/results/6_final.gds, verdict PASS
+      slow SPEF: 91004 nets, 857.0 pF
+      func SDC: core_clk 8.138 ns, ring_clk 40.0 ns
+    PASS
+
+The counts and capacitances equal views-8's, as the databases are the same.
+These are the views of release 1.2.

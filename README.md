@@ -16,7 +16,7 @@ The specification is doc/plan.rst, the port and register reference
 doc/interface.rst, the review table doc/design_review.rst and what chip
 integration needs doc/integration.rst.
 
-![routed layout of release 1.2's revision A, flow-18 after its timing ECO](runs/route_1_2.png)
+![routed layout of release 1.2's revision A (flow-18 after its timing ECO, rebuilt byte for byte by clean-9)](runs/route_1_2.png)
 
 ## Targets and results
 
@@ -25,12 +25,12 @@ from another run names that run. The specification column is release 1.2's
 (Eleuthera-NBFE specification, Speed grade 122.88 MHz). Release 1.1.1's
 figures are at 8.51 ns against the limits of its time, whose port budgets
 were the same times as shares of 8.51 ns; release 1.0's are in
-runs/release.rst. Release 1.2's columns come from whole sign-off runs on
-the working build of commit 447855c, not yet from a clean checkout
-(Status). The runs and what the checks leave out are described in
-runs/speed_grade.rst and runs/release.rst.
+runs/release.rst. Release 1.2's columns come from its release runs on the
+databases of a clean `make signoff` at commit 6d2601a (clean-9). The runs
+and what the checks leave out are described in runs/release.rst and
+runs/speed_grade.rst.
 
-| Target | Specification | 1.1.1 A (release-15a, 17d85bc) | 1.1.1 B (release-15b, 17d85bc) | 1.2 A (signoff-18a, record-18a, 447855c) | 1.2 B (record-18b, 447855c) |
+| Target | Specification | 1.1.1 A (release-15a, 17d85bc) | 1.1.1 B (release-15b, 17d85bc) | 1.2 A (release-16a, 6d2601a) | 1.2 B (release-16b, 6d2601a) |
 |---|---|---|---|---|---|
 | core clock | 122.88 MHz (8.138 ns) from 1.2, 117.5 MHz (8.51 ns) before; ring 25 MHz | setup +0.424 ns at 8.51 ns (func, slow, extracted); scan mode +1.862 ns | +0.424 ns; scan mode +1.862 ns | setup **+0.395 ns at 8.138 ns**; scan mode +1.079 ns; +0.767 ns at 8.51 ns (grade-117) | +0.395 ns; scan mode +1.079 ns |
 | hold | no negative slack, fast corner too | +0.053 ns (fast), both modes | +0.053 ns | +0.052 ns (fast), both modes | +0.052 ns |
@@ -48,46 +48,50 @@ runs/speed_grade.rst and runs/release.rst.
 | utilization | 48% at the start | 46.2% at the start (place-8), 55.2% after routing | 55.2% after routing | 52.3% after placement (flow-18), 55.2% after routing | 55.2% after routing |
 | static IR drop | 3% per rail | 0.043% | 0.043% | 0.045% | 0.045% |
 | power | workload at the typical corner, at most 73.0 mW at 8.138 ns | 66.51 mW at 8.51 ns | 66.51 mW | **69.70 mW** (1.1.1 scaled to 8.138 ns: 69.55 mW) | 69.71 mW |
-| layers | signals Metal1 to Metal5, TopMetal2 free | no net above Metal5, no shape on TopMetal2 (clean-7) | the same (clean-7) | the same (signoff-18a, make checks) | the same (record-18b, make checks-b) |
-| DRC | clean, no waiver | 0; extra rules 0 on the same database (drcx-13a) | 0; extra rules 0 (drcx-13b) | 0 (main deck, 590 rules); extra rules not run yet | 0 (main deck); extra rules not run yet |
+| layers | signals Metal1 to Metal5, TopMetal2 free | no net above Metal5, no shape on TopMetal2 (clean-7) | the same (clean-7) | the same (clean-9, make checks) | the same (clean-9, make checks-b) |
+| DRC | clean, no waiver | 0; extra rules 0 on the same database (drcx-13a) | 0; extra rules 0 (drcx-13b) | 0 (main deck, 590 rules); extra rules 0 on the same database (drcx-16a) | 0; extra rules 0 (drcx-16b) |
 | LVS | clean | passed | passed | passed | passed |
 | RTL coverage | 90% lines and branches | 99.20%, 98.87% | 99.20%, 98.87% | 99.21%, 98.87% | the same |
 | mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20; review draw 26 of 30, 19 of 20 (mut-8s2) | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 |
-| scan chains | about 1,000 flip-flops at most, ring on its own | 11 core chains of 905 to 909 and a ring chain of 195, all shift (clean-7) | all 12 shift (clean-7) | 11 core chains of 902 to 910 and a ring chain of 195, all shift (make checks) | all 12 shift (make checks-b) |
+| scan chains | about 1,000 flip-flops at most, ring on its own | 11 core chains of 905 to 909 and a ring chain of 195, all shift (clean-7) | all 12 shift (clean-7) | 11 core chains of 902 to 910 and a ring chain of 195, all shift (clean-9) | all 12 shift (clean-9) |
 
 ## Status
 
-Release 1.2, the 122.88 MHz grade, is built but not yet released. Its
-design is commit 447855c: the locked limits at core_clk 8.138 ns with the
-port budgets in ns, the accumulator's address compares made a cycle
-earlier (the one path family under +0.15 ns when 1.1.1's layout was timed
-at 8.138 ns, run before-1), and a timing-ECO step that buffers the clock pin
-of any register hung far out on a branch of the tree. Revision A's whole
-sign-off on the working build of that commit passes every check but
-record (signoff-18a), whose file held 1.1.1's figures at 8.51 ns; the
-figures are recorded again in runs/signoff.csv by whole runs with
-`--record`, which give SIGNOFF PASS nbfe (29 passed, record-18a) and
-SIGNOFF PASS nbfe_b (30 passed, record-18b).
-A clean build of 447855c (clean-8) reproduced A's final database and GDS
-byte for byte before it was stopped. The same database passes every timing
-check at 8.51 ns too (grade-117, +0.767 ns), so it also serves the
-117.5 MHz grade. `make views` with its check passed on both revisions of
-that build (views-8), and `.ci/run` passed in a clean clone of 8bebf9c in
-11 minutes (ci-10). Open for the release: one `make signoff` from a clean
-checkout at the commit that holds the new records, `signoff run --release`
-on both revisions, and then `make drc-extra`, `make density-report`, the
-release's views and the worst paths from the release runs.
-Open as before: the kit's density minimums, left to the chip's fill
-(doc/integration.rst), and sign-off's advice that the bench runs take under
-40 s together, where they take 68 s (runs/function.rst).
+Release 1.2, the 122.88 MHz grade (core_clk 8.138 ns), is commit 6d2601a
+and is signed off at the release bar on both revisions. Its design is
+1.1.1's with the locked limits at 8.138 ns and the port budgets in ns, the
+accumulator's address compares made a cycle earlier (the one path family
+under +0.15 ns when 1.1.1's layout was timed at 8.138 ns, run before-1), and
+a timing-ECO step that buffers the clock pin of any register hung far out
+on a branch of the tree. `make signoff` in a clean checkout of 6d2601a
+beside the locked limits (clean-9, 3 hours 24 minutes) gave SIGNOFF PASS
+nbfe (30 passed) and SIGNOFF PASS nbfe_b (31 passed), record compared, and
+`make checks` and `make checks-b` passed. `signoff run --release` on that
+run's databases gave SIGNOFF PASS nbfe (30 passed, release-16a) and SIGNOFF
+PASS nbfe_b (31 passed, release-16b). Setup is +0.395 ns at 8.138 ns and
++0.767 ns at 8.51 ns (grade-117), so the layout also serves the 117.5 MHz
+grade; power on the workload is 69.70 mW against the specification's
+73.0 mW. The kit's extra DRC rules pass on both layouts (drcx-16a,
+drcx-16b), the views pass their check (views-9), and `.ci/run` passed in a
+clean clone of 8ab61d0 in 11 minutes (ci-11). runs/release.rst gives the
+release's runs and worst paths, and runs/speed_grade.rst how it was built.
+
+Open:
+- the kit's density minimums (14 rules, no maximum), left to the chip's
+  fill (doc/integration.rst);
+- a stricter antenna reading than sign-off's finds the input grant_data[15]
+  at a ratio of 201.49 against 200 in both revisions, within the 220 that
+  the sign-off command's guide allows for that reading; it is an
+  integration note (doc/integration.rst) and is not repaired in 1.2;
+- sign-off's advice that the bench runs take under 40 s together, where
+  they take 68 to 70 s (runs/function.rst).
 
 Release 1.1.1 (17d85bc) is signed off at the release bar at 117.5 MHz
 (clean-7, release-15a, release-15b), as is release 1.0 (209489f); release
 1.1 (f18445a) passed `make signoff` but missed the release bar on mutants.
 Each was signed off against the limits of its time and stays buildable from
-its commit; runs/release.rst gives their runs and runs/speed_grade.rst
-release 1.2's. The figures of this README come from the runs that its
-table names, at commits 17d85bc and 447855c.
+its commit; runs/release.rst gives their runs. The figures of this README
+come from the runs that its table names, at commits 17d85bc and 6d2601a.
 
 ## Tools
 
