@@ -29,6 +29,7 @@
     "rtl/nbfe_fft_sequencer.sv",
     "rtl/nbfe_fft_twiddle.sv",
     "rtl/nbfe_fft_write_queue.sv",
+    "rtl/nbfe_header_queue.sv",
     "rtl/nbfe_mixer.sv",
     "rtl/nbfe_nco.sv",
     "rtl/nbfe_pt_pipe.sv",

@@ -222,9 +222,14 @@ module nbfe #(
     logic                          refused_valid;
     logic                          refused_ready;
     logic [63:0]                   refused_header;
+    logic                          set_header_taken;
+
+    // grants held from word 0 until their header is sent, four queued and two sets a channel
+    localparam int HEADERS = 4 + 2 * NUM_CHANNELS;
 
     nbfe_ctrl #(
-        .NUM_CHANNELS (NUM_CHANNELS)
+        .NUM_CHANNELS (NUM_CHANNELS),
+        .HEADERS      (HEADERS)
     ) u_ctrl (
         .clk            (core_clk),
         .rst_n          (core_rst_sync_n),
@@ -244,7 +249,8 @@ module nbfe #(
         .refused_valid  (refused_valid),
         .refused_ready  (refused_ready),
         .refused_header (refused_header),
-        .grant_refused  (grant_refused)
+        .grant_refused    (grant_refused),
+        .set_header_taken (set_header_taken)
     );
 
     // set sequencing
@@ -266,8 +272,11 @@ module nbfe #(
     logic [NUM_CHANNELS-1:0][63:0] hdr_data;
     logic [NUM_CHANNELS-1:0]       drain_done;
 
+    assign set_header_taken = |(hdr_valid & hdr_ready);
+
     nbfe_set_control #(
-        .NUM_CHANNELS (NUM_CHANNELS)
+        .NUM_CHANNELS (NUM_CHANNELS),
+        .HEADERS      (HEADERS)
     ) u_set_control (
         .clk           (core_clk),
         .rst_n         (core_rst_sync_n),

@@ -1,5 +1,6 @@
 module nbfe_ctrl #(
-    parameter int NUM_CHANNELS = 2
+    parameter int NUM_CHANNELS = 2,
+    parameter int HEADERS      = 8
 ) (
     input  logic                          clk,
     input  logic                          rst_n,
@@ -23,7 +24,8 @@ module nbfe_ctrl #(
     output logic                          refused_valid,
     input  logic                          refused_ready,
     output logic [63:0]                   refused_header,
-    output logic                          grant_refused
+    output logic                          grant_refused,
+    input  logic                          set_header_taken
 );
 
     localparam int DEPTH      = 4;
@@ -82,6 +84,9 @@ module nbfe_ctrl #(
     logic [3:0]            words;
     logic [3:0]            words_next;
     logic                  pop;
+    logic [4:0]            held;
+    logic [4:0]            held_next;
+    logic                  header_taken;
 
     // each entry takes its first word and its block word under a gate of its own
     logic [DEPTH-1:0] queue_load;
@@ -130,7 +135,13 @@ module nbfe_ctrl #(
         end
     end
 
-    // ready leaves room for a word taken in this cycle and one in the next
+    // grants that have left the queue and whose header has not been sent
+    assign header_taken = (refused_valid && refused_ready) || set_header_taken;
+    assign held_next    = held + 5'(pop) - 5'(header_taken);
+
+    // Ready leaves room for a word taken in this cycle and one in the next. The
+    // block holds at most HEADERS grants from word 0 until the header has been
+    // sent, so every header queue has room whatever the demodulator stream does.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tail        <= '0;
@@ -138,6 +149,7 @@ module nbfe_ctrl #(
             second_word <= 1'b0;
             grants      <= '0;
             words       <= '0;
+            held        <= '0;
             grant_ready <= 1'b0;
         end else begin
             if (word_taken) begin
@@ -151,7 +163,9 @@ module nbfe_ctrl #(
             end
             grants      <= grants + 3'(word_taken && second_word) - 3'(pop);
             words       <= words_next;
-            grant_ready <= ({1'b0, words_next} + 5'(grant_ready) + 5'd1) <= 5'(WORDS);
+            held        <= held_next;
+            grant_ready <= ({1'b0, words_next} + 5'(grant_ready) + 5'd1) <= 5'(WORDS)
+                        && ({2'b0, words_next} + 6'(grant_ready) + 6'd1 + {held_next, 1'b0}) <= 6'(2 * HEADERS);
         end
     end
 
@@ -251,15 +265,11 @@ module nbfe_ctrl #(
         if (!rst_n) begin
             head_state    <= HEAD_IDLE;
             set_valid     <= '0;
-            refused_valid <= 1'b0;
             grant_refused <= 1'b0;
             pop           <= 1'b0;
         end else begin
             grant_refused <= 1'b0;
             pop           <= 1'b0;
-            if (refused_valid && refused_ready) begin
-                refused_valid <= 1'b0;
-            end
             case (head_state)
                 HEAD_IDLE: begin
                     if (grants != '0 && !pop) begin
@@ -287,12 +297,9 @@ module nbfe_ctrl #(
                     end
                 end
                 HEAD_REFUSE: begin
-                    if (!refused_valid || refused_ready) begin
-                        refused_valid <= 1'b1;
-                        grant_refused <= 1'b1;
-                        pop           <= 1'b1;
-                        head_state    <= HEAD_IDLE;
-                    end
+                    grant_refused <= 1'b1;
+                    pop           <= 1'b1;
+                    head_state    <= HEAD_IDLE;
                 end
                 default: begin
                     head_state <= HEAD_IDLE;
@@ -301,27 +308,25 @@ module nbfe_ctrl #(
         end
     end
 
-    // refused header, loaded as the refusal leaves the head
-    logic refused_load;
-    logic refused_clk;
+    // refused headers, queued as each refusal leaves the head
+    logic [22:0] refused_entry;
 
-    // also open in reset, so that the reset value loads where reset has no edge
-    assign refused_load = (head_state == HEAD_REFUSE && (!refused_valid || refused_ready)) || !rst_n;
-
-    nbfe_clock_gate u_refused_gate (
+    nbfe_header_queue #(
+        .DEPTH (HEADERS),
+        .WIDTH (23)
+    ) u_refused_queue (
         .clk         (clk),
-        .enable      (refused_load),
+        .rst_n       (rst_n),
         .test_enable (test_enable),
-        .gated_clk   (refused_clk)
+        .push        (head_state == HEAD_REFUSE),
+        .push_data   ({head_tag, head_channel, header_count}),
+        .full        (),
+        .valid       (refused_valid),
+        .pop         (refused_valid && refused_ready),
+        .data        (refused_entry)
     );
 
-    always_ff @(posedge refused_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            refused_header <= '0;
-        end else begin
-            refused_header <= {32'h0, head_tag, 4'h0, head_channel, 2'd2, 3'h0, header_count};
-        end
-    end
+    assign refused_header = {32'h0, refused_entry[22:15], 4'h0, refused_entry[14:13], 2'd2, 3'h0, refused_entry[12:0]};
 
     // fields go to every channel, qualified by its own set_valid
     for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_set_fields

@@ -18,6 +18,7 @@ module nbfe_dfe_rx (
     logic [63:0] pin_data;
     logic        pin_strobe;
     logic [14:0] next_count;
+    logic        timed;
 
     // pin registers
     always_ff @(posedge clk or negedge rst_n) begin
@@ -35,8 +36,13 @@ module nbfe_dfe_rx (
     end
 
     // beat index within the subframe
+    // The count holds at its last beat from reset until the first strobe, because
+    // the stream goes on through a core reset and a beat after it can fall anywhere
+    // in the subframe. No slot, symbol step or decimation block starts until then.
     always_comb begin
-        if (pin_strobe || beat_count == LAST_BEAT) begin
+        if (!timed && !pin_strobe) begin
+            next_count = LAST_BEAT;
+        end else if (pin_strobe || beat_count == LAST_BEAT) begin
             next_count = '0;
         end else begin
             next_count = beat_count + 15'd1;
@@ -76,8 +82,10 @@ module nbfe_dfe_rx (
     always_ff @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
             beat_count <= LAST_BEAT;
+            timed      <= 1'b0;
         end else begin
             beat_count <= next_count;
+            timed      <= timed || pin_strobe;
         end
     end
 

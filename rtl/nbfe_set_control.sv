@@ -1,5 +1,6 @@
 module nbfe_set_control #(
-    parameter int NUM_CHANNELS = 2
+    parameter int NUM_CHANNELS = 2,
+    parameter int HEADERS      = 8
 ) (
     input  logic                           clk,
     input  logic                           rst_n,
@@ -62,7 +63,8 @@ module nbfe_set_control #(
 
     for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_sequencer
         nbfe_set_sequencer #(
-            .CHANNEL (2'(c))
+            .CHANNEL (2'(c)),
+            .HEADERS (HEADERS)
         ) u_sequencer (
             .clk           (clk),
             .rst_n         (rst_n),

@@ -1,5 +1,6 @@
 module nbfe_set_sequencer #(
-    parameter logic [1:0] CHANNEL = 2'd0
+    parameter logic [1:0] CHANNEL = 2'd0,
+    parameter int         HEADERS = 8
 ) (
     input  logic              clk,
     input  logic              rst_n,
@@ -111,6 +112,7 @@ module nbfe_set_sequencer #(
     // take a set
     logic take;
     logic take_index;
+    logic retire;
 
     assign set_ready  = is_free != '0 && is_armed == '0 && is_waiting == '0
                      && (is_running == '0 || in_last_slot);
@@ -365,7 +367,7 @@ module nbfe_set_sequencer #(
                 end
             end
 
-            if (hdr_valid && hdr_ready) begin
+            if (retire) begin
                 record_state[older] <= REC_FREE;
                 older               <= !older;
             end
@@ -611,10 +613,28 @@ module nbfe_set_sequencer #(
         end
     end
 
-    // header of the older record
-    assign hdr_valid = record_state[older] == REC_DONE && record_sizing[older] == 5'd0;
-    assign hdr_data  = {32'd0, record_tag[older], 4'd0, CHANNEL,
-                        1'b0, record_overrun[older], 3'd0, record_count[older]};
+    // header queue, loaded from the older record as its set ends
+    logic        queue_full;
+    logic [21:0] queue_data;
+
+    assign retire = record_state[older] == REC_DONE && record_sizing[older] == 5'd0 && !queue_full;
+
+    nbfe_header_queue #(
+        .DEPTH (HEADERS),
+        .WIDTH (22)
+    ) u_header_queue (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .push        (retire),
+        .push_data   ({record_tag[older], record_overrun[older], record_count[older]}),
+        .full        (queue_full),
+        .valid       (hdr_valid),
+        .pop         (hdr_valid && hdr_ready),
+        .data        (queue_data)
+    );
+
+    assign hdr_data = {32'd0, queue_data[21:14], 4'd0, CHANNEL, 1'b0, queue_data[13], 3'd0, queue_data[12:0]};
 
     // counter pulses, one per set
     logic [1:0] drops_pending;

@@ -7,7 +7,7 @@ VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-ini
 BENCHES := ctrl_tb dfe_rx_tb pt_pipe_tb
 
 GATE           := $(ROOT)/rtl/nbfe_clock_gate.sv $(ROOT)/tb/cells/sg13g2_slgcp_1.sv
-ctrl_tb_RTL    := $(ROOT)/rtl/nbfe_reset_sync.sv $(GATE) $(ROOT)/rtl/nbfe_ctrl.sv
+ctrl_tb_RTL    := $(ROOT)/rtl/nbfe_reset_sync.sv $(GATE) $(ROOT)/rtl/nbfe_header_queue.sv $(ROOT)/rtl/nbfe_ctrl.sv
 dfe_rx_tb_RTL  := $(ROOT)/rtl/nbfe_reset_sync.sv $(GATE) $(ROOT)/rtl/nbfe_dfe_rx.sv
 pt_pipe_tb_RTL := $(ROOT)/rtl/nbfe_pt_pipe.sv
 

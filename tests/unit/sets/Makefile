@@ -6,7 +6,7 @@ SRAM     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 PYTHON   ?= python3
 
 RTL := $(addprefix $(ROOT)/rtl/, \
-	nbfe_clock_gate.sv nbfe_set_control.sv nbfe_set_sequencer.sv nbfe_accumulator.sv \
+	nbfe_clock_gate.sv nbfe_header_queue.sv nbfe_set_control.sv nbfe_set_sequencer.sv nbfe_accumulator.sv \
 	nbfe_repetition_ram.sv nbfe_demod_tx.sv) $(ROOT)/tb/cells/sg13g2_slgcp_1.sv \
 	$(SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
