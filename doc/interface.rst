@@ -51,8 +51,9 @@ DFE stream
 ----------
 
 A beat is one sample of both antennas at 30.72 Msps. Beats are at least 3
-core_clk cycles apart and cannot be refused (there is no ready). At 30.72 Msps
-the mean spacing is 3.825 cycles.
+core_clk cycles apart and cannot be refused (there is no ready). The mean
+spacing over every 2,048 consecutive beats must be at least 3.8 cycles. At
+30.72 Msps it is 4.0 cycles.
 
 =========  ===================================
 Bits       Field
@@ -69,7 +70,10 @@ Subframe strobe
 sf_strobe is high for one cycle, in the same cycle as the dfe_tvalid of the
 first beat of a subframe. A subframe is 30,720 beats. The strobe is
 required at every subframe. A strobe without a beat in the same cycle is
-ignored. Beats counted from the strobe define the symbol timing of TS 36.211
+ignored. After a core reset the block has no symbol timing until the first
+strobe, and the beats before it belong to no slot, because the stream goes on
+through the reset and its first beat can fall anywhere in a subframe. A
+channel enabled before that strobe starts its first slot there. Beats counted from the strobe define the symbol timing of TS 36.211
 (Physical channels and modulation, SC-FDMA baseband signal generation). The
 beat index ``s`` below counts from 0 at a slot's first beat.
 
@@ -93,8 +97,13 @@ Grants
 A grant describes one repetition set: one block of identical transmissions on
 one channel. It is two 32-bit words, word 0 first, each transferred in a cycle
 in which grant_valid and grant_ready are both high. The grant queue holds four
-grants. grant_ready is low while the queue is full and while the core is in
-reset, including the release cycles of the reset synchronizer.
+grants. The block holds at most 4 + 2 x NUM_CHANNELS grants (eight with two
+channels), each from the cycle in which its word 0 is taken until its header
+has been taken by the demodulator stream. grant_ready is low while the queue
+is full, while one more grant would exceed that count, and while the core is
+in reset, including the release cycles of the reset synchronizer. The count is
+reached only while headers wait for the stream. Grants then wait at the port,
+and a grant already taken is never delayed by the stream.
 
 Word 0:
 
@@ -144,7 +153,9 @@ when any of these holds:
 * the set has more than 512 REs.
 
 RE counts are multiples of 6, so the largest accepted set is 510 REs (for
-example 17 tones and 5 slots) and the smallest refused one is 516 REs.
+example 17 tones and 5 slots) and the smallest refused one is 516 REs. A
+refused grant leaves the queue at once, and its header waits for the stream in
+a refused header queue, so a refusal never holds the grants behind it.
 
 Demodulator stream
 ------------------
@@ -182,10 +193,14 @@ slope of about 0.087 degrees per bin, because the capture window starts half a
 beat before the first useful beat (measured on the top-level bench's
 workload and LTE-M runs at commit 63f6521, noise-free).
 
+With demod_tready high, the first RE leaves 4 to 7 cycles after its header
+and the others follow in consecutive cycles.
+
 Between sets the stream picks the next one in a fixed order: a waiting
-refused header first, then channel 0, then channel 1. Refused headers leave
-in grant order. When the sets of both channels are ready in the same cycle,
-channel 0 is therefore sent first.
+refused header first, then the channels in increasing order. Refused headers
+leave in grant order, and the headers of a channel in the order of its sets.
+When sets of several channels are ready in the same cycle, the lowest channel
+is therefore sent first.
 
 Sets and the repetition buffer
 ------------------------------
@@ -193,7 +208,8 @@ Sets and the repetition buffer
 A channel's REs accumulate in its 512-entry repetition buffer. The set is
 complete when its last transmission's last data symbol has been added. Its
 header is then queued for the demodulator stream, followed by the drain of its
-REs. The buffer is drained once its last RE has been read out, which is a few
+REs. The headers of complete and dropped sets wait in a queue of their
+channel, so the end of a set never holds back the sets behind it. The buffer is drained once its last RE has been read out, which is a few
 cycles before that RE leaves the block. A new set may start on the channel
 before the previous one is drained, but its first symbol waits in the capture
 buffer until the drain has finished.
@@ -206,8 +222,8 @@ symbol can miss this. At 15 kHz with the next set granted back to back, symbol
 1 of the new set has been captured about 4,400 beats (16,830 cycles) after the
 slot boundary. The previous set's header is presented after that set's last
 transform and job, and its drain takes one cycle a beat. demod_tready may
-therefore stay low for at least 9,700 cycles after a header is presented
-without loss, at 15 kHz in the worst case (a 72-tone set with both channels'
+therefore stay low for at least 9,700 cycles in all, counted from the first
+header presented after the sets end at a slot boundary, without loss, at 15 kHz in the worst case (a 72-tone set with both channels'
 transforms ending together), and for about 14,000 cycles after a 17-tone set
 of one five-slot transmission when the FFT is otherwise idle. At 3.75 kHz the
 bound is above 60,000 cycles. A dropped set frees the channel at once.
@@ -324,7 +340,8 @@ Resets
 
 Each reset is active low, asserted asynchronously and released through a
 two-stage synchronizer in its own domain. Both clocks must run while either
-reset is asserted. core_rst_n must be held low for at least 300 ns and
+reset is asserted. ring_clk may stop between frames while neither reset is
+asserted. core_rst_n must be held low for at least 300 ns and
 ring_rst_n for at least 320 ns. These lengths let the other domain see the
 reset through its own synchronizer and block the handshake before it is
 cleared.
@@ -375,7 +392,7 @@ capture buffer port B, capture write and FFT write    capture write first, the F
 capture buffer port A, FFT read and combiner read     FFT read first, the combiner read waits
 repetition buffer, accumulator and demod_tx drain     accumulator first, the drain waits
 grant for a busy channel                              waits at the queue head, later grants wait behind it
-grant queue full                                      grant_ready low
+grant queue full, or the block holds its count       grant_ready low
 ring access during a core reset                       status 0x02, never executed
-sets of both channels ready together                  channel 0 first, a refused header before both
+sets of several channels ready together              lower channels first, a refused header before them
 ====================================================  =====================================================

@@ -26,11 +26,18 @@ beat_valid 1 for one cycle per beat
 beat_data  the beat, unchanged
 beat_sf    sf_strobe of the same beat (a strobe without a beat is dropped)
 beat_count 0 if the beat carries the strobe, else the previous count plus 1,
-           and 0 after 30,719
+           and 0 after 30,719, but 30,719 from reset until the first strobe
 ========== ======================================================================
 
-beat_count changes only on beats. It resets to 30,719, so the first beat after
-a reset counts as 0 even when it carries no strobe. The control flip-flops are
+beat_count changes only on beats. It resets to 30,719 and holds there until
+the first beat that carries the strobe, which counts as 0. The DFE stream goes
+on through a core reset, so the first beat after the release can fall anywhere
+in a subframe, and a count started there would place slots and decimation
+blocks wrongly. While the count holds, no channel sees a slot start, a symbol
+step or the end of a decimation block (the block position stays at 24 at
+15 kHz and 16 at 3.75 kHz), and the guard flag stays low because no slot has
+started. A flag ``timed`` in the count bank records that a strobe has been
+seen since the reset. The control flip-flops are
 reset by core_rst_n, so beats and strobes are ignored during the reset and its
 release cycles. The data registers have no reset, and the fan-out data
 register loads only with a beat.
@@ -67,6 +74,22 @@ eighth. It can drop for one cycle when seven words are stored, which costs no
 throughput. grant_ready resets to 0, so it is low during the reset and its
 release cycles and rises in the first cycle after core_rst_sync_n.
 
+A second term bounds the grants that have left the queue but whose header has
+not yet been sent. The counter ``held`` (H) rises with each pop and falls when
+the stream takes a refused header or, through set_header_taken, a set header
+of any channel. The same form of the ready equation must also hold with the
+held grants counted as two words each against 2 x HEADERS words:
+
+.. math::
+
+   W_t + \mathit{taken}_t - 2\,\mathit{pop}_t + \mathit{ready}_t + 1 + 2\,H_{t+1} \le 2\,\mathit{HEADERS}
+
+HEADERS is 4 + 2 x NUM_CHANNELS (eight with two channels), the four queue
+slots and two set records a channel. Every grant taken from word 0 on thus
+has room in the queue that its header will enter, the refused header queue or
+its channel's header queue, each of HEADERS entries. With the stream moving,
+H stays at or below the records in use and the first term alone decides.
+
 The head grant passes through a short pipeline before it is offered.
 
 =========== ========================================================================
@@ -76,7 +99,7 @@ decode      head fields registered, tones = tones_m1 + 1, slots = slots_m1 + 1
 product     tones x slots registered (8 x 5 bits, one multiplier over two stages)
 count       REs = 6 x product (shift and add), tones > 72, channel >= NUM_CHANNELS
 offer       refused, or set_valid[channel] held until set_ready[channel]
-refuse      refused header loaded when the refused slot is free, grant_refused pulses
+refuse      refused header pushed to the refused header queue, grant_refused pulses
 =========== ========================================================================
 
 A grant is refused when its channel is NUM_CHANNELS or more, when its channel
@@ -88,10 +111,14 @@ channel is disabled meanwhile. set_valid is then withdrawn, which is the only
 case where it falls without a transfer.
 
 A grant leaves the queue when its set is taken (set_valid and set_ready high)
-or when its refused header is loaded. Grants are therefore dispatched and
-refused in grant order, and a grant for a busy channel holds every grant
-behind it. The refused header register holds one header until refused_ready.
-Its format is that of the header beat, with status 2, the grant's channel
+or in the cycle of its refusal, one cycle after the offer state finds it
+refused. Grants are therefore dispatched and refused in grant order, and a
+grant for a busy channel holds every grant behind it, but a refused one never
+does. The refused header queue (``nbfe_header_queue``, HEADERS entries of
+tag, channel field and re_count) presents its oldest entry on refused_header
+with refused_valid until refused_ready, so refused headers leave in grant
+order. The queue never fills, by the bound on held grants above. The header's
+format is that of the header beat, with status 2, the grant's channel
 field and tag, and re_count. re_count is saturated at 8,191, the largest value
 of the 13-bit field, which only a grant with more than 72 tones can reach
 (128 tones and 16 slots give 12,288 REs). The set fields go to every channel
@@ -99,7 +126,7 @@ and are qualified by that channel's set_valid.
 
 set_valid rises six cycles after the cycle in which word 1 of a grant is at
 the pins, when the grant finds the queue empty. After a set is taken or a
-refused header is loaded, the next grant is offered six cycles later. Grants
+grant is refused, the next grant is offered six cycles later. Grants
 are at least 0.5 ms apart, so this costs nothing.
 
 Register ring node
@@ -367,13 +394,13 @@ reset value loads in two-state simulation where the reset has no edge.
 Gate                                   Clock    Bank         Enable
 ====================================== ======== ============ ==========================================
 u_dfe_rx.u_beat_gate                   core_clk 64           pin_valid (beat_data)
-u_dfe_rx.u_count_gate                  core_clk 15           pin_valid, reset (beat_count)
+u_dfe_rx.u_count_gate                  core_clk 16           pin_valid, reset (beat_count, timed)
 u_ctrl.g_entry[t].u_queue_gate         core_clk 29 per slot  word 0 taken and tail = t
 u_ctrl.g_entry[t].u_block_gate         core_clk 9 per slot   word 1 taken and tail = t
 u_ctrl.u_head_gate                     core_clk 51           decode state and head_stale, reset
 u_ctrl.u_product_gate                  core_clk 12           product state
 u_ctrl.u_count_gate                    core_clk 15           count state
-u_ctrl.u_refused_gate                  core_clk 24           refused header loaded, reset
+u_ctrl.u_refused_queue (each entry)    core_clk 23 per entry refusal and write_index = e
 u_ring_node.u_access.u_result_gate     core_clk 33           handshake cleared or req_at_core != ack
 u_ring_node.u_frame.u_address_gate     ring_clk 9            handshake cleared or access started
 u_ring_node.u_frame.u_write_data_gate  ring_clk 32           handshake cleared or write started
@@ -406,6 +433,7 @@ register file banks                                         the unit gate alread
                                                             accesses and status events, and a bank gate on
                                                             the ungated clock would cost more than it saves
 ctrl tail, head, head_state, second_word, set_valid         fewer than four flip-flops under their enable
+header queue write_index and read_index, ctrl held          fewer than four under their enable, or no enable
 frame access_slot, req, out_execute, out_read, data_shown   fewer than four flip-flops under their enable
 frame byte pipeline, synchronizers                          no enable, or synchronizers
 =========================================================== =================================================

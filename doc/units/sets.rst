@@ -37,7 +37,7 @@ job_ready      in     1        combiner takes the job
 job_*          out    52       channel 2, half 1, op 2, grid 1, first_bin 8, tones_m1 7,
                                entry 9, theta 16, distance 5 (signed), first 1
 job_done       in     1        the job taken last has finished
-hdr_valid      out    N        header of channel c waiting
+hdr_valid      out    N        header of channel c waiting, from the channel's header queue
 hdr_ready      in     N        demod_tx takes the header in this cycle
 hdr_data       out    N x 64   header beat, format of the interface specification
 drain_done     in     N        the last entry of channel c's complete set has been read
@@ -49,8 +49,7 @@ Taking and starting a set
 """""""""""""""""""""""""
 
 A sequencer holds up to two sets in two records, each with its parameters,
-RE count and state. Headers leave from the older record first. A record
-passes through these states:
+RE count and state. A record passes through these states:
 
 =======  ================================================================
 State    Meaning
@@ -60,11 +59,23 @@ armed    taken, waiting for the channel's next slot_start
 waiting  slot_start seen, waiting for a symbol 0 that no other set owns
 running  receiving the set's symbols
 finish   every symbol received, jobs still to do
-done     complete or dropped, header waiting for hdr_ready
+done     complete or dropped, header moving to the header queue
 =======  ================================================================
 
+A done record passes its header (tag, overrun flag and RE count) to the
+channel's header queue (``nbfe_header_queue``, HEADERS entries, eight with two
+channels) and is free in the next cycle. The older record goes first, so the
+headers of a channel enter the queue, and leave it on hdr_valid and hdr_ready,
+in the order of the sets, whatever their states. The queue never fills,
+because ctrl holds at most HEADERS grants between word 0 and the header's
+departure (Control units, Grant queue). Should it fill, the done record would
+wait, and assertions flag a push into a full queue and a pop from an empty
+one.
+
 set_ready is high when a record is free, no record is armed or waiting, and
-the running set, if any, has entered its last slot. A set enters its last
+the running set, if any, has entered its last slot. A record is free whenever
+no record is armed or waiting, apart from the cycle in which a done record
+moves to the queue, so set_ready never waits for the demodulator stream. A set enters its last
 slot with the sym_done of symbol 6 of the slot before it, or with its first
 symbol when it has one slot in all. A set granted back to back is thus taken
 during the last slot of the running set and starts in the next slot. A set
@@ -159,10 +170,14 @@ A dropped set's remaining work is cancelled. A job already offered or taken
 runs to its job_done, which is then ignored. A set whose last job finishes in
 the cycle of the drop is complete. When the sym_done that drops a set is the
 first symbol of the next set, that set starts with it. A dropped set frees
-its record when its header is taken.
+its record one cycle after the drop, as a complete one does.
 
-The header is sent from the older record, so a set's header always follows
-the header of the set before it on the channel, whatever their states.
+A set's header always follows the header of the set before it on the
+channel, whatever their states. A complete set's header may wait in the queue
+behind dropped sets' headers while its REs stay in the buffer. The first
+symbol of a later set is held until drain_done, so no later set of the
+channel completes before that header has left, and the queue holds at most
+one complete set's header.
 set_complete and set_dropped pulse once per set in the cycle after the
 record becomes done. When two sets drop in one cycle (disable with a taken
 set waiting), the second pulse follows in the next cycle.
@@ -309,16 +324,16 @@ Sets on the stream
 """"""""""""""""""
 
 Between sets the unit takes the next header in a fixed order: a refused
-header, then channel 0, then channel 1. A header is taken in any cycle in
+header first, then the channels in increasing order. A header is taken in any cycle in
 which the slice has room, and it becomes the next beat. A header with status
 complete and a nonzero count is followed by the set's REs, read from entries
 0 to count - 1 of the channel's buffer. Any other header is sent alone with
 demod_tlast high. The last RE carries demod_tlast.
 
 Reads are issued one a cycle while the slice has room, so with demod_tready
-high the REs leave in consecutive cycles. The first RE leaves four cycles
-after its header at the earliest, later while the accumulator still writes
-the set's last entries. Each return is compared with the next entry
+high the REs leave in consecutive cycles. The first RE leaves 4 to 7 cycles
+after its header, later than 4 while the accumulator still writes the set's
+last entries. Each return is compared with the next entry
 expected. A return that finds the slice full is dropped, and reading starts
 again at that entry. The returns of reads issued after it are dropped too,
 because they no longer follow the expected entry.
@@ -353,12 +368,12 @@ When a set is granted back to back, its first symbol's job waits for the
 previous set's drain and must finish before the channel's next sym_done, or
 the set is dropped. Times are counted from the slot boundary
 at which the new set starts. The previous set's header is presented at H,
-its drain of n REs takes n + 5 cycles of demod_tready high, and the new
+its drain of n REs takes n + 6 cycles of demod_tready high, and the new
 set's first job takes J, including a combiner job of the other channel that
 goes first. The longest time that demod_tready can stay low after the header is
 presented is then
 
-    L = S1 - H - (n + 5) - J,
+    L = S1 - H - (n + 6) - J,
 
 with S1 the sym_done of the new set's symbol 1: beat 4,400 of the slot at
 15 kHz (16,830 cycles at 3.825 cycles a beat) and beat 16,896 at 3.75 kHz
@@ -371,22 +386,31 @@ table the new set has as many tones as the previous one, and J includes a
 DMRS job of the other channel when both channels' symbols end together.
 
 ========================================  ===========  ======  ======  ======  =========
-Previous set, 15 kHz                      Transform    H       n + 5   J       L
+Previous set, 15 kHz                      Transform    H       n + 6   J       L
 ========================================  ===========  ======  ======  ======  =========
-17 tones, 5 slots, one transmission       idle         2,200   515     80      14,000
-17 tones, 5 slots, one transmission       both chan.   4,130   515     500     11,700
-72 tones, 1 slot, one transmission        both chan.   5,890   437     720     9,780
+17 tones, 5 slots, one transmission       idle         2,200   516     80      14,000
+17 tones, 5 slots, one transmission       both chan.   4,130   516     500     11,700
+72 tones, 1 slot, one transmission        both chan.   5,890   438     720     9,780
 ========================================  ===========  ======  ======  ======  =========
 
 A set of one transmission ends with its final rewrite batch, 3 jobs for
 17 tones over 5 slots and 6 jobs of 72 tones for a single slot, which sets H.
 With several transmissions the last job is one ADD and H is shorter. The
 bound that holds for every set shape and alignment at 15 kHz is therefore
-about 9,700 cycles after the header is presented. At 3.75 kHz the previous
+about 9,700 cycles in all, counted from the first header presented after the
+sets end at a slot boundary. At 3.75 kHz the previous
 set's last symbol ends 8,813 cycles before the boundary, its transform ends
 by 8,360 cycles later even behind another job, and L is above 60,000 cycles.
 A stall beyond L drops the new set with status overrun. Nothing else is lost,
 since the complete set's REs stay in the buffer until they are read.
+
+A stall may last any number of slots. Every set that starts on the channel
+while the complete set is undrained is dropped with status overrun when its
+symbol 1 arrives, and frees its record at once, so the next grant is still
+dispatched and started by the interface's rules. The headers wait in the
+header queues. Once HEADERS grants are held between word 0 and their header's
+departure, grant_ready falls and further grants wait at the port. The first
+set that starts after the drain has finished runs normally.
 
 Clocking
 ^^^^^^^^
@@ -407,6 +431,7 @@ g_record[r].u_record_gate                   37 per record  take into record r (p
 g_record[r].u_sizing_gate                   17 per record  take into record r, sizing not 0, reset
                                                            (record_count, record_sizing)
 u_batch_gate                                21             batch grant or batch load, reset
+u_header_queue.g_entry[e].u_entry_gate      22 per entry   header push and write_index = e
 u_set_control.u_job_gate (once)             51             any grant, reset (job fields and owner)
 u_demod_tx.u_drain_gate (once)              40             draining, a header waiting, reset
 accumulator u_old_gate, u_young_gate        73 each        load of write-buffer entry 0 or 1
