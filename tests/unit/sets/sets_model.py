@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import hashlib
 import json
 import random
 import sys
@@ -7,6 +8,7 @@ import tomllib
 MASK32 = (1 << 32) - 1
 MASK64 = (1 << 64) - 1
 MARGIN = 300
+HEADERS = 8
 
 OP_STORE, OP_ADD, OP_DMRS, OP_REWRITE = 0, 1, 2, 3
 OP_NAMES = {OP_STORE: "STORE", OP_ADD: "ADD", OP_DMRS: "DMRS", OP_REWRITE: "REWRITE"}
@@ -325,7 +327,7 @@ class Scenario:
     def other_job(self, contention):
         return (4 if self.hazard else 2) * contention[0] + 60
 
-    def channel_pass(self, channel, slow, drain_done, header_pick):
+    def channel_pass(self, channel, slow, drain_done):
         """Start, drops and job times of the channel's sets for one timing pass."""
         symbols = self.symbols[channel]
         starts = self.slot_starts[channel]
@@ -338,12 +340,11 @@ class Scenario:
         outcomes = []
         engine_free = 0
         previous = None
-        for order, (set_id, params) in enumerate(sets):
+        previous_complete = None
+        for set_id, params in sets:
             take = max(params["offer"], enable + 2)
             if previous is not None:
                 take = max(take, previous["idle"])
-            if order >= 2:
-                take = max(take, header_pick.get(outcomes[order - 2]["id"], 0) + 2)
             outcome = {"id": set_id, "channel": channel, "take": take, "jobs": [], "status": None}
             outcomes.append(outcome)
             if take >= disable:
@@ -378,8 +379,8 @@ class Scenario:
                 slot, index = divmod(rest, 7)
                 jobs = symbol_jobs(params, grid, trans, slot, index, symbol["half"], symbol["theta"])
                 ready = max(symbol["xf"], engine_free)
-                if k == 0 and previous is not None and previous["status"] == 0:
-                    ready = max(ready, drain_done.get(previous["id"], 0))
+                if k == 0 and previous_complete is not None:
+                    ready = max(ready, drain_done.get(previous_complete["id"], 0))
                 following = symbols[first + k + 1]["t"] if first + k + 1 < len(symbols) else self.cycles
                 deadline = min(following, disable)
                 if ready > deadline + MARGIN:
@@ -409,6 +410,7 @@ class Scenario:
             else:
                 outcome.update(status=0, end=finish, idle=symbols[entered_last]["t"] + 2,
                                last_symbol_time=symbols[first + total - 1]["t"])
+                previous_complete = outcome
             previous = outcome
         return outcomes
 
@@ -471,20 +473,48 @@ class Scenario:
 
     def timing_pass(self, slow):
         drain_done = {}
-        header_pick = {}
         for _ in range(8):
             outcomes = []
             for channel in sorted(self.channels):
-                outcomes.extend(self.channel_pass(channel, slow, drain_done, header_pick))
+                outcomes.extend(self.channel_pass(channel, slow, drain_done))
             order, pick, drain = self.demod_pass(outcomes, slow)
             new_drain = {i: drain[("set", i)] for i in range(len(self.sets))
                          if ("set", i) in drain}
-            new_pick = {i: pick[("set", i)] for i in range(len(self.sets)) if ("set", i) in pick}
-            if new_drain == drain_done and new_pick == header_pick:
+            if new_drain == drain_done:
+                self.check_storage(pick)
                 return outcomes, order
             drain_done = new_drain
-            header_pick = new_pick
         raise Ambiguous("timing passes do not settle")
+
+    def check_storage(self, pick):
+        # ctrl takes no grant beyond this many and its stand-in does not, so such a case is refused
+        held = [(s["offer"], pick[("set", i)]) for i, s in enumerate(self.sets)]
+        held += [(r["offer"], pick[("refused", n)]) for n, r in enumerate(self.refused)]
+        for start, _ in held:
+            count = sum(1 for a, b in held if a <= start < b + MARGIN)
+            if count > HEADERS:
+                raise Ambiguous("%d grants held near cycle %d, more than %d" % (count, start, HEADERS))
+
+    def slot_digests(self, channel, params):
+        """Digest of the REs that the set would have if it began at each slot of the channel."""
+        symbols = self.symbols[channel]
+        grid = self.channels[channel]["grid"]
+        total = 7 * params["slots"] * params["block"]
+        count = params["tones"] * 6 * params["slots"]
+        sources = {}
+        for first in range(0, len(symbols) - total + 1, 7):
+            memory = {}
+            for k in range(total):
+                symbol = symbols[first + k]
+                trans, rest = divmod(k, 7 * params["slots"])
+                slot, index = divmod(rest, 7)
+                for job in symbol_jobs(params, grid, trans, slot, index, symbol["half"], symbol["theta"]):
+                    apply_job(memory, channel, job, self.hazard)
+            digest = re_digest([memory.get(e % 512) for e in range(count)])
+            if digest in sources:
+                raise Ambiguous("slots %d and %d give the same REs" % (sources[digest], first // 7 + 1))
+            sources[digest] = first // 7 + 1
+        return sources
 
     def expected(self):
         fast, fast_order = self.timing_pass(False)
@@ -509,9 +539,11 @@ class Scenario:
                     jobs[channel].append(job)
                     apply_job(memory[channel], channel, job, self.hazard)
                 count = params["tones"] * 6 * params["slots"]
-                item = {"header": header(count, outcome["status"], channel, params["tag"])}
+                item = {"header": header(count, outcome["status"], channel, params["tag"]),
+                        "sources": self.slot_digests(channel, params)}
                 if outcome["status"] == 0:
                     item["res"] = [memory[channel].get(e % 512) for e in range(count)]
+                    item["slot"] = outcome["first"] // 7 + 1
                 stream[channel].append(item)
                 counts[channel][outcome["status"]] += 1
         refused = [header(r["count"], 2, r["channel"], r["tag"]) for r in self.refused]
@@ -525,6 +557,10 @@ class Scenario:
             "consecutive": self.case.get("tready", "always") == "always" and not self.low,
         }
         return result
+
+
+def re_digest(values):
+    return hashlib.sha1(" ".join(fmt(v) for v in values).encode()).hexdigest()
 
 
 def apply_job(memory, channel, job, hazard):
@@ -628,6 +664,29 @@ def sets_check(case, expected, log_lines, report):
                 problem = "set %d REs: %s" % (n, first_difference(e["res"], o["res"]))
                 break
         report("channel %s sets on the stream (%d)" % (channel, len(sets)), not problem, problem)
+
+    status_names = {0: "complete", 1: "overrun", 2: "refused", 3: "status 3"}
+    for channel, sets in expected["stream"].items():
+        got = [it for it in items if (it["header"] >> 16) & 3 != 2 and (it["header"] >> 18) & 3 == int(channel)]
+        wanted = []
+        observed = []
+        for e in sets:
+            status = (e["header"] >> 16) & 3
+            wanted.append("tag %02x %s" % (e["header"] >> 24 & 0xFF, status_names[status])
+                          + (" from slot %d" % e["slot"] if status == 0 else ""))
+        for n, o in enumerate(got):
+            status = (o["header"] >> 16) & 3
+            text = "tag %02x %s" % (o["header"] >> 24 & 0xFF, status_names[status])
+            if status == 0:
+                sources = sets[n]["sources"] if n < len(sets) else {}
+                slot = sources.get(re_digest(o["res"]))
+                text += " from slot %d" % slot if slot is not None else " with REs of no slot"
+            observed.append(text)
+        differences = ["expected %s, observed %s" % (e, o) for e, o in zip(wanted, observed) if e != o]
+        if len(wanted) != len(observed):
+            differences.append("expected %d sets, observed %d" % (len(wanted), len(observed)))
+        report("channel %s status and slot of every set (%d)" % (channel, len(sets)), not differences,
+               "; ".join(differences))
 
     got_refused = [it["header"] for it in items if (it["header"] >> 16) & 3 == 2]
     if expected["refused"]:
