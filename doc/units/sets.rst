@@ -503,7 +503,9 @@ every RE, and decides from the stimulus timing which sets start, complete or
 drop and in which order they leave. It runs the decisions with lower and
 upper bounds of every job length and refuses a case whose outcome depends on
 the bound. The bench checks the job sequence of each channel field by field,
-every set on the stream with its header and REs, tlast, the stream order
+every set on the stream with its header and REs, the status of every set and
+the slot that a complete set's REs come from (found by matching them against
+every slot of the run), tlast, the stream order
 where a case asks for it, the set_complete and set_dropped pulses, that
 valid, data and last hold while demod_tready is low, and that REs leave one a
 cycle while demod_tready stays high.
@@ -530,12 +532,20 @@ drain_stall_drop and hold   stream stall around a set's completion, with and
 timing15_stall_13000        real 15 kHz timing, stall of 13,000 cycles after the
                             header of 510 REs, nothing dropped
 timing15_stall_14500        the same with 14,500 cycles, the next set dropped
+timing15_drops_2000         real 15 kHz timing, five one-slot sets of 24 tones back to
+and 9000                    back, stall from the start of slot 2 until 2,000 or 9,000
+                            cycles into slot 4, the sets of slots 2 and 3 dropped and
+                            the next two complete with the REs of slots 4 and 5
+timing15_two_channels_500   both channels in slot 1, two more channel 1 sets back to
+and 6000                    back, stall from slot 2 until 500 or 6,000 cycles into
+                            slot 3, the set of slot 2 dropped and the last complete
+                            with the REs of slot 3
 accumulator_hazard          6,000 random requests on six entries within the rate
                             rule, 927 reuses inside the forwarding window, drain reads
                             during the traffic
 ==========================  ==========================================================
 
-All 13 cases pass with 101 checks (``make unit`` at commit 497a6fe). With the
+All 17 cases pass with 154 checks (``make unit`` at commit 9e71dd8). With the
 stand-in's job lengths (shorter than the combiner's), the two timing cases
 place the bound between 13,000 and 14,500 cycles, in line with L above. The
 bench fails when the reference takes a wrong ADD distance, when the history
