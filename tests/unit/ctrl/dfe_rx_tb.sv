@@ -57,28 +57,32 @@ module dfe_rx_tb;
 
     beat_t pipe[$];
     int    model_count;
-    int    reset_cycles;
+    bit    model_timed;
     int    beats;
     int    wraps;
 
+    // the count holds its reset value until the first beat with the strobe
     always @(posedge clk) begin
         beat_t beat;
         beat = '{default: '0};
-        if (rst_n === 1'b1 && reset_cycles == 0) begin
+        if (rst_n === 1'b1) begin
             beat.valid = dfe_tvalid;
             beat.data  = dfe_tdata;
             if (dfe_tvalid) begin
-                model_count = (sf_strobe || model_count == SUBFRAME - 1) ? 0 : model_count + 1;
-                if (!sf_strobe && model_count == 0) wraps++;
+                if (sf_strobe) model_timed = 1'b1;
+                if (model_timed) begin
+                    model_count = (sf_strobe || model_count == SUBFRAME - 1) ? 0 : model_count + 1;
+                    if (!sf_strobe && model_count == 0) wraps++;
+                end
                 beat.strobe = sf_strobe;
                 beat.count  = model_count;
             end
         end
+        // a reset clears the beats still in the two stages
         if (rst_n !== 1'b1) begin
             model_count = SUBFRAME - 1;
-            reset_cycles = 1;
-        end else if (reset_cycles > 0) begin
-            reset_cycles--;
+            model_timed = 1'b0;
+            foreach (pipe[i]) pipe[i] = '{default: '0};
         end
         pipe.push_back(beat);
         if (pipe.size() > 2) begin
@@ -122,9 +126,94 @@ module dfe_rx_tb;
         end
     endtask
 
+    // outputs after a reset: 30,719 on every beat up to the first strobe, then 0, 1, 2 and on
+    bit  armed = 1'b0;
+    bit  watch_timed;
+    int  watch_held;
+    int  watch_next;
+    int  held_runs[$];
+
+    always @(negedge raw_rst_n) armed = 1'b1;
+
+    always @(posedge clk) begin
+        if (rst_n !== 1'b1) begin
+            watch_timed = 1'b0;
+            watch_held  = 0;
+        end else if (armed && beat_valid === 1'b1) begin
+            if (beat_sf) begin
+                if (!watch_timed) held_runs.push_back(watch_held);
+                if (beat_count != 15'd0) fail($sformatf("count %0d on a strobe beat", beat_count));
+                watch_timed = 1'b1;
+                watch_next  = 1;
+            end else if (!watch_timed) begin
+                if (beat_count != 15'(SUBFRAME - 1)) fail($sformatf("count %0d on beat %0d after the reset, before the first strobe",
+                                                                    beat_count, watch_held + 1));
+                watch_held++;
+            end else begin
+                if (int'(beat_count) != watch_next) fail($sformatf("count %0d after the first strobe, expected %0d",
+                                                                   beat_count, watch_next));
+                watch_next = (watch_next + 1) % SUBFRAME;
+            end
+        end
+    end
+
+    task automatic reset_after(input int cycles);
+        repeat (cycles) @(negedge clk);
+        #1.7;
+        raw_rst_n = 1'b0;
+        #300.0;
+        raw_rst_n = 1'b1;
+    endtask
+
+    // two subframes with strobes, a wrap without a strobe, a strobe in mid-subframe, a reset in mid-stream
+    task automatic test_stream();
+        // start after the release cycles, so that the first strobe is seen
+        repeat (8) @(negedge clk);
+        stream(2 * SUBFRAME + 100, SUBFRAME, 0, 1'b1);
+        stream(SUBFRAME + 50, 0, 0, 1'b0);
+        stream(500, 137, 1, 1'b0);
+        fork
+            stream(400, SUBFRAME, 5, 1'b0);
+            reset_after(300);
+        join
+        stream(200, 50, 0, 1'b0);
+        repeat (4) @(negedge clk);
+        if (wraps < 1) fail("the count never wrapped without a strobe");
+    endtask
+
+    // Beats stream through a reset from beat 5,000 of a subframe, as at power-up, and later
+    // a second reset comes 5,000 beats into a timed subframe. Each time the count must hold
+    // past a would-be slot boundary until the next strobe.
+    task automatic test_first_strobe();
+        int runs;
+        runs = held_runs.size();
+        fork
+            stream(SUBFRAME - 5000 + 20000, SUBFRAME, 5000, 1'b1);
+            reset_after(40);
+        join
+        fork
+            stream(2 * SUBFRAME + 20000, SUBFRAME, 0, 1'b1);
+            reset_after((SUBFRAME + 5000) * 19 / 5);
+        join
+        repeat (4) @(negedge clk);
+        if (held_runs.size() - runs != 2) begin
+            fail($sformatf("%0d first strobes seen after two resets", held_runs.size() - runs));
+        end else begin
+            for (int r = runs; r < held_runs.size(); r++) begin
+                if (held_runs[r] <= SUBFRAME / 2) fail($sformatf("only %0d beats before the first strobe", held_runs[r]));
+                else passed++;
+            end
+            $display("dfe_rx: count held over %0d and %0d beats before the first strobe", held_runs[runs], held_runs[runs + 1]);
+        end
+    endtask
+
     initial begin
+        string test_name;
+        int    tests;
+
+        if (!$value$plusargs("test=%s", test_name)) test_name = "all";
         model_count = SUBFRAME - 1;
-        reset_cycles = 0;
+        model_timed = 1'b0;
         beats = 0;
         wraps = 0;
         #(3.0 * PERIOD);
@@ -132,28 +221,11 @@ module dfe_rx_tb;
         #300.0;
         raw_rst_n = 1'b1;
 
-        // two subframes with strobes, then one without, so the count wraps on its own
-        stream(2 * SUBFRAME + 100, SUBFRAME, 0, 1'b1);
-        stream(SUBFRAME + 50, 0, 0, 1'b0);
+        tests = 0;
+        if (test_name == "all" || test_name == "stream")       begin test_stream();       tests++; end
+        if (test_name == "all" || test_name == "first_strobe") begin test_first_strobe(); tests++; end
+        if (tests == 0) fail($sformatf("no test named %s", test_name));
 
-        // a strobe in mid-subframe restarts the count
-        stream(500, 137, 1, 1'b0);
-
-        // beats during a reset are ignored
-        fork
-            stream(400, SUBFRAME, 5, 1'b0);
-            begin
-                repeat (300) @(negedge clk);
-                #1.7;
-                raw_rst_n = 1'b0;
-                #300.0;
-                raw_rst_n = 1'b1;
-            end
-        join
-        stream(200, 50, 0, 1'b0);
-        repeat (4) @(negedge clk);
-
-        if (wraps < 1) fail("the count never wrapped without a strobe");
         $display("dfe_rx: %0d beats, %0d wraps", beats, wraps);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
