@@ -474,9 +474,24 @@ readiness. The same bench checks ``nbfe_dfe_rx`` beat by beat over three
 subframes, a wrap without a strobe, strobes without beats and a reset in
 mid-stream, and checks that pt_out equals pt_in two cycles earlier.
 
+A set behind two refused grants must be taken six cycles after its word 1
+while refused_ready is low, and the two refused headers must then leave in
+grant order. With refused_ready and set_header_taken low, every grant is taken
+at once up to the eighth held and grant_ready then stays low, a burst of
+eleven grants leaves exactly eight taken, and each refused or set header taken
+lets exactly one more grant in. The random grants include stalls of the
+demodulator stream of up to 2,000 cycles, which reach the limit of eight. For
+``nbfe_dfe_rx``, beats that run through a reset, as at power-up and in
+mid-subframe, must show beat_count 30,719 until the first beat with the
+strobe, which counts as 0. The bench counts one header taken a cycle, as
+``nbfe_demod_tx`` takes them (hdr_ready is low whenever refused_valid is high),
+and nothing in the RTL asserts it.
+
 The ring and ctrl benches print their totals as ``N passed, M failed``. Each
 bench fails with a wrong reference value (the ID, a refusal limit, the beat
-count wrap, the pass-through delay). The ring bench also fails on RTL in which
+count wrap, the pass-through delay). The ctrl bench also fails on RTL in which
+a refusal waits for refused_ready, the grant limit is seven or nine, or
+beat_count counts from the first beat after a reset. The ring bench also fails on RTL in which
 the core clears its half at its own reset, the ring clears its half at its own
 reset, the core ignores the ring reset, the request synchronizer is reset
 with the core, an open access is answered busy instead of 0x02, the busy check
