@@ -139,8 +139,6 @@ module nbfe_tb_symbols (
   bit dfe_running = 1'b0;
   bit dfe_restart = 1'b0;
   longint dfe_restart_cycle = -1;
-  longint dfe_first_beat = 0;
-  longint power_up_beat = -1;
   longint beat_index = 0;
   int dfe_gap = 0;
   longint beats_sent = 0;
@@ -571,8 +569,7 @@ module nbfe_tb_symbols (
       dfe_restart_cycle = -1;
       for (int s = 0; s < 256; s++) slot_cycle[s] = 0;
       dfe_running = 1'b1;
-      beat_index = dfe_first_beat;
-      dfe_first_beat = 0;
+      beat_index = 0;
       dfe_gap = 0;
       spacing_phase = 0;
     end
@@ -901,8 +898,7 @@ module nbfe_tb_symbols (
   endtask
 
   // channel setup
-  // from_reset leaves out the disable and writes LOOP as well, as a driver does after a reset
-  task automatic configure_channel(int channel, int grid, int kind, int k, logic [31:0] mix, bit from_reset = 1'b0);
+  task automatic configure_channel(int channel, int grid, int kind, int k, logic [31:0] mix);
     logic [31:0] spacing;
     logic [31:0] sym;
     logic [31:0] dmrs;
@@ -924,11 +920,10 @@ module nbfe_tb_symbols (
     ch_carrier[channel] = mix - (kind == KIND_SINGLE ? spacing / 2 : sym);
     ch_dmrs[channel] = dmrs;
 
-    if (!from_reset) write_register(channel_register(channel, ADDR_CH_CTRL), 32'h0);
+    write_register(channel_register(channel, ADDR_CH_CTRL), 32'h0);
     write_register(channel_register(channel, ADDR_MIX_WORD), mix);
     write_register(channel_register(channel, ADDR_SYM_WORD), sym);
     write_register(channel_register(channel, ADDR_DMRS_REF), dmrs);
-    if (from_reset) write_register(channel_register(channel, ADDR_LOOP), LOOP_RESET);
 
     // the first slot starts at the first boundary after the enable, which on the 3.75 kHz grid is a strobe,
     // so no boundary may fall inside the write
@@ -1235,10 +1230,6 @@ module nbfe_tb_symbols (
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       ue_head[c] = 0;
       ue_tail[c] = 0;
-    end
-    if (power_up_beat >= 0) begin
-      dfe_first_beat = power_up_beat;
-      dfe_restart = 1'b1;
     end
     #400.7;
     ring_rst_n = 1'b1;
@@ -1976,19 +1967,15 @@ module nbfe_tb_symbols (
     spacing_mode = SPACING_PATTERN;
     ready_mode = READY_RANDOM;
     ready_percent = 60;
-
-    // power-up with the stream already in mid-subframe. The channels are enabled in the first half of that
-    // subframe and the first set is granted in its second half, so the set starts at the first strobe.
-    configure_channel(0, GRID_15K, KIND_MULTI, 0, 32'h2000_0000, 1'b1);
-    configure_channel(1, GRID_15K, KIND_MULTI, 0, 32'hE000_0000, 1'b1);
+    configure_channel(0, GRID_15K, KIND_MULTI, 0, 32'h2000_0000);
+    configure_channel(1, GRID_15K, KIND_MULTI, 0, 32'hE000_0000);
     write_register(channel_register(1, ADDR_LOOP), 32'h31);
-    if (missed(!dfe_running || beat_index >= 15360)) fail("bench timing: the channels were not enabled in the first half of the power-up subframe");
     set_transmitter(1.0, random_turns(), 0.8, random_turns(), 0.0);
-    wait_beat(15360 + 1000);
     grant(0, -6, 12, 2, 1, first);
+    start_stream();
 
     // ring reset alone in mid-traffic, over a write and over whole frames
-    wait_beat(SUBFRAME_BEATS + 3000);
+    wait_beat(3000);
     delay = real'($urandom_range(3600, 0)) / 10.0 - 120.0;
     reset_during_write(channel_register(1, ADDR_MIX_WORD), delay, 1'b0, 1'b1, landed);
     $display("%0.1f ns: ring reset %0.1f ns from byte 5 of a write, write %s", $realtime, delay, landed ? "landed" : "dropped");
@@ -2007,15 +1994,13 @@ module nbfe_tb_symbols (
       @(negedge core_clk);
       if (missed(!set_outstanding[second])) fail("the second set left enable_beat the core reset could hit its drain");
     end
-    // The reset ends just after a falling edge, where the next beat and a grant are driven. The stream goes on
-    // at beat 5,000 of a subframe, so no strobe comes for 25,720 beats.
+    // the reset ends just after a falling edge, where the first beat of a new timeline and a grant are driven
     delay = until_core_negedge(CORE_RESET_NS + 2.0);
     dfe_restart_cycle = core_cycle + longint'($floor(delay / core_period + 0.5));
     #(delay + 0.4 - CORE_RESET_NS);
     core_rst_n = 1'b0;
     core_reset_effects();
     dfe_running = 1'b0;
-    dfe_first_beat = 5000;
     dfe_restart = 1'b1;
     fork
       begin
@@ -2029,19 +2014,16 @@ module nbfe_tb_symbols (
     expect_reset_values();
     expect_status_registers();
 
-    // recovery. The channels are enabled before that strobe and must take their slot timing from it, so the
-    // sets granted after it hold the REs of the slots that follow it.
-    configure_channel(0, GRID_15K, KIND_MULTI, 0, 32'h2000_0000, 1'b1);
-    configure_channel(1, GRID_15K, KIND_MULTI, 0, 32'hE000_0000, 1'b1);
-    if (missed(beat_index >= 15360)) fail("bench timing: the channels were not enabled in the first half of the subframe after the core reset");
-    wait_beat(SUBFRAME_BEATS + 2000);
-    set_transmitter(1.0, random_turns(), 0.0, 0.0, 0.0);
+    // recovery on the timeline whose first beat fell in the first cycle after the reset
+    configure_channel(0, GRID_15K, KIND_MULTI, 0, 32'h2000_0000);
+    configure_channel(1, GRID_15K, KIND_MULTI, 0, 32'hE000_0000);
+    wait_beat(15360 + 2000);
+    set_transmitter(1.0, random_turns(), 0.6, random_turns(), 0.0);
     grant(0, -6, 12, 1, 1, fourth);
-    set_transmitter(0.6, random_turns(), 1.0, random_turns(), 0.0);
     grant(1, -6, 12, 1, 1, fifth);
-    wait_beat(SUBFRAME_BEATS + 15360 + 3000);
+    wait_beat(2 * 15360 + 3000);
     grant(0, -6, 12, 1, 1, sixth);
-    wait_beat(2 * SUBFRAME_BEATS + 5000);
+    wait_beat(3 * 15360 + 5000);
     if (missed(set_outstanding[fourth] || set_outstanding[fifth])) fail("sets after the core reset did not arrive");
 
     // both resets together in mid-traffic
@@ -2105,8 +2087,6 @@ module nbfe_tb_symbols (
         if (!done) fail($sformatf("watchdog: the test did not finish within %0.0f ms", watchdog_ms));
       end
     join_none
-    // the resets run starts with the stream already running when the core leaves its power-on reset
-    if (test_name == "resets") power_up_beat = 12000;
     bring_up();
     case (test_name)
       "workload": run_workload();

@@ -178,8 +178,6 @@ symbols(279, 'resets', "if (missed(!set_outstanding[second]))", "if (missed(!set
 symbols(280, 'resets', "set_allowed[late] != ALLOW_REFUSED", "set_allowed[late] != (fault == 280 ? ALLOW_COMPLETE : ALLOW_REFUSED)")
 symbols(281, 'resets', "if (missed(set_outstanding[fourth] ||", "if (missed(set_outstanding[fault == 281 ? sixth : fourth] ||")
 symbols(282, 'workload', "      default: watchdog_ms = 7.0;", "      default: watchdog_ms = fault == 282 ? 1.0 : 7.0;")
-symbols(283, 'resets', "beat_index >= 15360)) fail(\"bench timing: the channels were not enabled in the first half of the power-up", "beat_index >= (fault == 283 ? 0 : 15360))) fail(\"bench timing: the channels were not enabled in the first half of the power-up")
-symbols(284, 'resets', "if (missed(beat_index >= 15360)) fail(\"bench timing: the channels were not enabled in the first half of the subframe after", "if (missed(beat_index >= (fault == 284 ? 0 : 15360))) fail(\"bench timing: the channels were not enabled in the first half of the subframe after")
 
 # the switch goes in ahead of every other declaration of each engine
 SWITCH = "  import nbfe_tb_pkg::*;\n"
