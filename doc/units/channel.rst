@@ -94,6 +94,24 @@ marks it, and the mark travels with the decimator's output for that block. A
 start clears the mark, so a block marked before a disable never tags an
 output after the next start.
 
+beat_count holds at 30,719 from a core reset until the first strobe (Control
+units, DFE input), so a channel enabled before that strobe sees no slot start,
+no step and no block end until it. Its first slot then starts at the strobe,
+exactly as for a channel enabled after a strobe.
+
+The timing bench (tests/unit/timing) runs three pairs of DFE receiver and
+channel on one DFE stream that goes on through every reset. One pair takes a
+300 ns core reset in mid-traffic and one is released from power-up, both at
+beat 5,000 of a subframe, and each is enabled at 15 kHz 4 us later, before
+the next strobe. Each must start its slots at that strobe and 15,360 beats
+later, with the latency measured on a reference pair enabled after a strobe,
+and every capture write and sym_done of both slots must equal the
+reference's cycle for cycle. The samples are zero between the early enables
+and the reference's enable, because the CIC integrators' rounding makes an
+output depend by one LSB on when the channel started, and MIX_WORD and
+SYM_WORD are multiples of 2^18 so that oscillators started 16,384 beats apart
+stay in step.
+
 Oscillator
 ^^^^^^^^^^
 
