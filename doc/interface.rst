@@ -392,7 +392,7 @@ capture buffer port B, capture write and FFT write    capture write first, the F
 capture buffer port A, FFT read and combiner read     FFT read first, the combiner read waits
 repetition buffer, accumulator and demod_tx drain     accumulator first, the drain waits
 grant for a busy channel                              waits at the queue head, later grants wait behind it
-grant queue full, or the block holds its count       grant_ready low
+grant queue full, or the block holds its count        grant_ready low
 ring access during a core reset                       status 0x02, never executed
-sets of several channels ready together              lower channels first, a refused header before them
+sets of several channels ready together               lower channels first, a refused header before them
 ====================================================  =====================================================

@@ -1,0 +1,133 @@
+Release 1.2.1: slot timing after a reset, dispatch behind a stopped stream
+==========================================================================
+
+Release 1.2.1 is release 1.2 with three faults of the RTL repaired against
+the interface specification (Eleuthera-NBFE interface: Subframe strobe,
+Grants, Demodulator stream). Each gave wrong data with status complete on
+legal input. The layout of both revisions is made again from the repaired
+RTL by the committed flow.
+
+Faults and repairs
+------------------
+
+Slot timing before the first strobe. ``nbfe_dfe_rx`` reset beat_count to
+30,719, so the first beat after a core reset counted as beat 0 of a subframe
+although the DFE stream goes on through the reset and that beat can fall
+anywhere in a subframe. A 15 kHz channel enabled before the first strobe
+started its slots and decimation blocks from that count, and its capture
+writer kept the symbol windows that it took at the first slot even after the
+strobe moved the count. Every set of the channel then had wrong REs with
+status complete. The count now holds at 30,719 from reset until the first beat
+that carries the strobe (commit 5678f52), so no slot, symbol step or
+decimation block starts before it.
+
+Dispatch after a long stall. A sequencer's record stayed done until
+``nbfe_demod_tx`` took its header, and set_ready needed a free record. While
+the stream was stopped, a complete set and a dropped set, or two dropped
+sets, held both records, the next grant waited at the queue head, and it was
+dispatched after its slot's boundary once the stream moved. Its set was then
+reported complete with the REs of a later slot. A done record now passes its
+header at once to a header queue of eight entries per channel
+(``nbfe_header_queue``), so set_ready no longer depends on the stream.
+
+Refusals behind a stopped stream. ``nbfe_ctrl`` held a refused grant at the
+queue head until its single refused header register was free, and
+``nbfe_demod_tx`` frees it only between packets. A second refusal during a
+stall therefore held every grant behind it. Refused headers now go to a
+refused header queue of eight entries and the grant leaves at once.
+
+The header queues are bounded by a limit on the grants that the block holds.
+grant_ready also falls while 4 + 2 x NUM_CHANNELS grants (eight) are held
+from word 0 until their header has been taken by the stream. A grant taken
+is then never delayed by the stream, however long it stops, and the limit is
+reached only while headers wait.
+
+Tests
+-----
+
+Each new test was run on the RTL of release 1.2 (commit 5cd41eb) and on the
+repaired RTL (5678f52). The top-level bench runs with core_clk at 8.138 ns.
+
+=======================================  ================================================  ==========================
+Test                                     RTL of release 1.2                                Repaired RTL
+=======================================  ================================================  ==========================
+timing bench, pairs of dfe_rx and        12 passed, 3,922 failed: slot_start 1 after the   3,636 passed: 1,792 writes
+channel enabled before the first         enable 10,360 beats before the strobe, 603        and 14 symbols equal the
+strobe after a core reset and at         writes or symbols before the strobe, 0 of 1,792   reference pair's
+power-up                                 writes equal to the reference pair's
+sets ``timing15_drops_2000`` and         X4 complete from slot 5, X5 from slot 6           X4 from slot 4, X5 from
+``timing15_drops_9000``                                                                    slot 5
+sets ``timing15_two_channels_500`` and   C (tag d4) complete from slot 4                   C from slot 3
+``timing15_two_channels_6000``
+ctrl ``refusal_stall``                   set behind two refused grants not taken within    9 passed
+                                         200 cycles while refused_ready is low
+ctrl ``header_limit``                    43 passed, 19 failed (no limit: 11 sets           52 passed
+                                         dispatched, expected 8)
+dfe_rx ``first_strobe``                  75,721 passed, 102,836 failed (count 0 on beat 1  127,139 passed
+                                         after the reset, before the first strobe)
+=======================================  ================================================  ==========================
+
+The ctrl bench's new tests use the repaired port list (set_header_taken), so
+its runs on the old RTL used a copy of the bench with that port removed.
+
+The first test of the slot timing fault extended the top-level bench's resets
+run: channels enabled before the first strobe at power-up (stream at beat
+12,000) and after a core reset alone (stream going on at beat 5,000). On the
+RTL of release 1.2 both resets runs failed (set 0 on channel 0 with 103 of 144
+REs in the wrong quadrant and an rms error of 134.50%, 99 of 144 with seed 2),
+and on the repaired RTL both passed with an rms error of 0.26%. The top-level
+bench is a locked copy, and sign-off's lock check failed on the changed file
+(run fn-19), so the extension was withdrawn (commit 7e6bcf5) and the fault is
+tested in the unit benches.
+
+With the repaired RTL, ``make unit`` (run unit-19 at commit 987c239) closes
+with 1,931,804 checks in the channel bench, 766 in the FFT bench, 59,522 in
+the combiner bench, 154 in the sets bench (17 cases), 531,564 in the ring
+bench and 358,907 in the ctrl bench, none failed. The top-level bench's twelve
+runs pass on the repaired RTL (run bench-r1, commit 5678f52, 88 s on a loaded
+machine).
+
+Sign-off's function checks on the repaired RTL (run fn-19, ``--only
+lock,design,bench,coverage,mutants -j 8`` at commit 8cdd819, with the resets
+run extended as described above) give 99.21% of
+lines and 98.97% of branches, and mutants 28 of 30 over all modules and 15 of
+20 in control logic, against 28 and 16 at release 1.2. The draw follows the
+RTL, so its numbers moved. The survivors over all modules are 18 and 21, as
+before. In control logic mutants 92 and 97 stay, 100 and 102 are release 1.2's
+99 and 101 (channel 0's useful_start and channel 1's guard flag, unchanged
+RTL), and 99 is new: ``older`` of channel 1's sequencer kept after a record
+retires. The record that is not the older one then never passes its header,
+so every later set of channel 1 is dropped behind its undrained REs. The
+top-level bench grants channel 1 no two sets that use both records, and it is
+locked. The sets bench catches the mutant, applied by hand to channel 1's
+sequencer in a scratch copy: drop_disable, grid375_transmissions and other
+cases fail with 14 failing checks (for example ``channel 1 sets on the stream
+(2) (set 1: expected 0000000093050018, observed none)``).
+
+What the tests leave out
+------------------------
+
+* The timing bench covers the 15 kHz grid, one release point (beat 5,000),
+  a beat every 4 cycles and one stream seed, not the 3.75 kHz guard flag and
+  block position. Its stream is zero between the early enables and the
+  reference's enable, and its MIX_WORD and SYM_WORD are multiples of 2^18,
+  so that the reference pair can match cycle for cycle. It does not reach the
+  grant and RE path, so the fault's symptom, wrong REs reported complete, is
+  shown only by the withdrawn extension of the top-level bench.
+
+* The sets bench's slot is 58,688 cycles (seven symbols of 8,384), as in its
+  earlier timing cases, not 61,440. With its transform delays the drain of X1
+  and A ends before the first job of X4 and C, so the branch in which such a
+  set is dropped because its first job waits for the drain is not reached in
+  these cases. The hold does decide the drops of X2, X3 and B.
+* The sets bench's ctrl stand-in keeps an offer queue per channel, so a grant
+  for a busy channel holding grants for other channels is not modelled there.
+  The full header queue and the limit of eight are checked in the ctrl bench
+  only.
+* ``nbfe_ctrl`` counts one header taken a cycle. That holds because
+  ``nbfe_demod_tx`` never takes a refused header and a set header in the same
+  cycle (hdr_ready is low whenever refused_valid is high). No assertion in the
+  RTL states it.
+* Sign-off's mutant 99 survives the top-level bench, which cannot be
+  extended. Only the sets bench, which sign-off's mutants check does not run,
+  catches it.
