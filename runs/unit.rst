@@ -37,3 +37,11 @@ invariants on the tracked entry and on the buffer's fill, passed in 3 min
 15 minutes. With the history forwarding removed, or with bit 0 of an address
 buffered behind a blocked port stuck at 1, the induction fails, and a search
 of 10 cycles finds a counterexample at step 6.
+
+Release 1.2.1 adds the timing bench (tests/unit/timing, a DFE receiver and a
+channel enabled before the first strobe after a reset, against a reference
+pair) and new tests in the sets and ctrl benches. ``make unit`` at commit
+8c64512 (run unit-19b) closes with these lines, none failed: channel
+1,931,804, FFT 766, combiner 59,522, sets 154, ring 531,564, ctrl 358,907 and
+timing 3,636 passed. runs/repair_1_2_1.rst gives what each new test did on
+release 1.2's RTL.
