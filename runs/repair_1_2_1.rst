@@ -131,3 +131,53 @@ What the tests leave out
 * Sign-off's mutant 99 survives the top-level bench, which cannot be
   extended. Only the sets bench, which sign-off's mutants check does not run,
   catches it.
+
+Layout and sign-off
+-------------------
+
+Both revisions were laid out again from the repaired RTL by the committed
+flow (run flow-19, ``make timing-eco`` from an empty build folder at commit
+5678f52, with the same stage thread counts as release 1.2).
+
+=====================================  ==================================================
+Stage                                  flow-19
+=====================================  ==================================================
+synthesis                              76,446 cells (sign-off's size check: 72,575
+                                       without buffers and ties, at most 96,000)
+global route                           overflow 0, setup +0.034 ns (slow, func, project's
+                                       report on global-route wires; release 1.2: +0.023)
+detailed route                         25,702 violations in the first pass, 0 after five,
+                                       then two antenna rounds (15 and 2 nets), 0 left
+timing ECO                             from -0.169 ns setup and -0.043 ns hold (its own
+                                       extraction); 16 register clock pins over 0.15 ns
+                                       buffered, 54 cells added, 2 moved, 4 resized
+revision B's ECO (eco-b-19)            67 cells added at the pin move, 99 in all after its
+                                       routing and antenna repair, 0 moved, 1 resized
+=====================================  ==================================================
+
+The flow took longer than release 1.2's on this machine: detailed routing
+of A alone 80 minutes, the timing ECO 57 minutes, B's ECO 65 minutes.
+
+record-19a (``--record`` on A with the checks whose figures are recorded,
+then a second ``--only routing`` for the wire length) wrote revision A's
+figures to runs/signoff.csv: setup +0.069 ns (accumulator 0, match_old to
+buffer_data[27]), hold +0.039 ns (fast), power 70.279 mW, cell area
+1,495,300 um2, wire 4.87 m.
+
+release-19a (``signoff run signoff/nbfe.toml --release -j 7`` on flow-19's
+database, 85 minutes) fails on one item. Every other check passes, DRC, LVS,
+mutants (28 of 30, 15 of 20), coverage and the record among them
+(runs/release_1_2_1/release-19a.txt)::
+
+    FAIL  electrical   17 of 19 items passed, 1717 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout29704/X 303.9 fF (at most 300)
+            fail capacitance/scan/slow_1p08V_125C: 1 pins over; worst fanout29704/X 303.9 fF (at most 300)
+    SIGNOFF FAIL nbfe (not signed off): 29 passed; failed: electrical
+
+One buffer output inserted by the flow's fanout repair drives 3.9 fF over
+the Liberty limit at the slow corner with sign-off's extraction. The timing
+ECO, which repairs capacitance on its own extraction, did not see it over.
+Release 1.2.1 is therefore not signed off. Revision B's sign-off, make
+checks, make checks-b and the views were not run on these databases. The
+repair that remains is an electrical ECO step on revision A's final database
+for this net, then revision B's ECO and the whole sign-off of both.

@@ -57,6 +57,26 @@ runs/speed_grade.rst.
 
 ## Status
 
+Release 1.2.1 is open. It repairs three faults of release 1.2's RTL against
+the interface specification: the symbol timing of a channel enabled before
+the first strobe after a core reset (beat_count now holds until that
+strobe), set records that waited for the demodulator stream to take their
+headers (headers now wait in a queue of eight per channel), and refusals
+that held the grant queue while the stream was stopped (refused headers now
+wait in a queue of eight). grant_ready also falls while eight grants are held
+from word 0 until their header is sent. Each fault has a unit test that
+failed on release 1.2's RTL and passes now (runs/repair_1_2_1.rst), every
+unit bench and the top-level bench pass, and `.ci/run` passed in a clean
+clone of 4ec614c (ci-12). Revision A was laid out again from the repaired RTL
+(flow-19). Its release run (release-19a, commit bf166bc) passes every check
+but one: one buffer output drives 303.9 fF against the 300 fF limit at the
+slow corner, so 1.2.1 is not signed off. Setup is +0.069 ns and hold
++0.039 ns at 8.138 ns, power 70.28 mW. Revision B's ECO on that database
+(eco-b-19, 99 cells added, 0 moved) was built but not signed off, and the
+checks and views were not run on these databases. The picture of flow-19's
+layout is runs/route_1_2_1.png. The table below is release 1.2's, which
+stays the signed-off release.
+
 Release 1.2, the 122.88 MHz grade (core_clk 8.138 ns), is commit 6d2601a
 and is signed off at the release bar on both revisions. Its design is
 1.1.1's with the locked limits at 8.138 ns and the port budgets in ns, the
@@ -77,6 +97,8 @@ clean clone of 8ab61d0 in 11 minutes (ci-11). runs/release.rst gives the
 release's runs and worst paths, and runs/speed_grade.rst how it was built.
 
 Open:
+- release 1.2.1: one capacitance over its limit on revision A (release-19a),
+  then revision B's sign-off, make checks, checks-b and the views;
 - the kit's density minimums (14 rules, no maximum), left to the chip's
   fill (doc/integration.rst);
 - a stricter antenna reading than sign-off's finds the input grant_data[15]
