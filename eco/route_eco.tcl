@@ -252,6 +252,163 @@ proc eco::reroute {} {
     return $stripped
 }
 
+# capacitance of a net at one corner, {pin wire} in pF, from the parasitics in force: the larger of the rise and fall
+# figures that report_net gives
+proc eco::net_capacitance {net_name corner} {
+    variable stem
+    set file [file join $::env(RESULTS_DIR) ${stem}_net.txt]
+    report_net -scene $corner -digits 5 $net_name > $file
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set caps {}
+    foreach kind {Pin Wire} {
+        if {![regexp "$kind capacitance: (\[0-9.\]+(?:e\[+-\]?\[0-9\]+)?)(?:-(\[0-9.\]+(?:e\[+-\]?\[0-9\]+)?))?" $text -> low high]} {
+            utl::error FLW 941 "no $kind capacitance in the report of net $net_name: $text"
+        }
+        lappend caps [expr {$high eq "" ? $low : max($low, $high)}]
+    }
+    return $caps
+}
+
+# the slow corner's max_capacitance of each output pin of the standard cells, in pF, from the Liberty files
+proc eco::capacitance_limit {master pin} {
+    variable limits
+    if {![info exists limits]} {
+        set limits {}
+        foreach file $::env(SLOW_LIB_FILES) {
+            set handle [open $file]
+            set text [read $handle]
+            close $handle
+            set starts [regexp -all -inline -indices {\n\s*cell\s*\(\s*"?[A-Za-z0-9_]+"?\s*\)} $text]
+            lappend starts [list [string length $text] [string length $text]]
+            for {set index 0} {$index < [llength $starts] - 1} {incr index} {
+                set begin [lindex $starts $index 0]
+                set end [lindex $starts [expr {$index + 1}] 0]
+                set cell_text [string range $text $begin $end]
+                regexp {cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $cell_text -> cell
+                foreach part [lrange [regexp -all -inline -indices {\n\s*pin\s*\(} $cell_text] 0 end] {
+                    set pin_text [string range $cell_text [lindex $part 0] end]
+                    if {![regexp {pin\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $pin_text -> pin_name]} continue
+                    set next [regexp -inline -indices -start 1 {\n\s*pin\s*\(} $pin_text]
+                    if {$next ne ""} {
+                        set pin_text [string range $pin_text 0 [lindex $next 0 0]]
+                    }
+                    if {[regexp {max_capacitance\s*:\s*([0-9.eE+-]+)} $pin_text -> limit]} {
+                        dict set limits $cell/$pin_name $limit
+                    }
+                }
+            }
+        }
+        if {![dict exists $limits sg13g2_buf_1/X]} {
+            utl::error FLW 942 "no max_capacitance of sg13g2_buf_1/X read from $::env(SLOW_LIB_FILES)"
+        }
+    }
+    if {![dict exists $limits $master/$pin]} {
+        return ""
+    }
+    return [dict get $limits $master/$pin]
+}
+
+# Wires are estimated from placement where the ECO changes them. Routed wires can run well beyond the estimate where
+# the routes are crowded: on one layout a fanout buffer of the ECO, a sg13g2_buf_1 estimated by wire load, drove a
+# net over 1.2 mm whose extracted load at the slow corner was 303.9 fF against its limit of 300 fF. The ratio of
+# extracted to estimated wire capacitance is therefore measured on the start's own long nets, before its extracted
+# parasitics are read, and its largest value is the factor by which every changed net's estimated wire is taken.
+proc eco::estimated_long_wires {min_length min_wire} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set wires {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set box [$net getTermBBox]
+        if {$box eq "NULL"} continue
+        set length [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / double($dbu)}]
+        if {$length < $min_length} continue
+        set wire [lindex [net_capacitance [$net getName] slow] 1]
+        if {$wire >= $min_wire} {
+            dict set wires [$net getName] $wire
+        }
+    }
+    return $wires
+}
+
+proc eco::wire_factor {estimated} {
+    set ratios {}
+    dict for {name wire} $estimated {
+        lappend ratios [expr {[lindex [net_capacitance $name slow] 1] / $wire}]
+    }
+    set count [llength $ratios]
+    if {$count < 100} {
+        utl::error FLW 943 "only $count long nets to compare extracted and estimated wires, at least 100 needed"
+    }
+    set ratios [lsort -real $ratios]
+    set median [lindex $ratios [expr {$count / 2}]]
+    set high [lindex $ratios [expr {int(0.99 * $count)}]]
+    set factor [lindex $ratios end]
+    utl::info FLW 944 [format "extracted over estimated wire capacitance on %d long nets: median %.2f, 99%% %.2f,\
+        largest %.2f" $count $median $high $factor]
+    return $factor
+}
+
+# Each driver of a net that the ECO adds, or whose pins it changes, is sized up in its family until its pins' load and
+# the estimated wire times the factor fit its limit, or no larger cell of the family may be used.
+proc eco::size_for_routes {factor} {
+    variable pins
+    set db [ord::get_db]
+    set sized 0
+    foreach net [changed_nets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        # a net with the pins that it had at the start keeps its extracted load, which the repair above has judged
+        set name [$net getName]
+        if {[dict exists $pins $name] && [dict get $pins $name] eq [net_pins $net]} continue
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+        set inst [$driver getInst]
+        set pin [[$driver getMTerm] getName]
+        set start [[$inst getMaster] getName]
+        while 1 {
+            set master [[$inst getMaster] getName]
+            set limit [capacitance_limit $master $pin]
+            if {$limit eq ""} break
+            lassign [net_capacitance [$net getName] slow] pin_cap wire_cap
+            set load [expr {$pin_cap + $factor * $wire_cap}]
+            if {$load <= $limit} break
+            set bigger NULL
+            if {[regexp {^(.*_)([0-9]+)$} $master -> family drive]} {
+                set name $family[expr {2 * $drive}]
+                set barred 0
+                foreach pattern $::env(DONT_USE_CELLS) {
+                    if {[string match $pattern $name]} {
+                        set barred 1
+                    }
+                }
+                if {!$barred} {
+                    set bigger [$db findMaster $name]
+                }
+            }
+            if {$bigger eq "NULL"} {
+                utl::warn FLW 945 [format "%s (%s) drives %s with %.3f pF at the wire factor, over its limit of %.3f\
+                    pF, and has no larger cell" [$inst getName] $master [$net getName] $load $limit]
+                break
+            }
+            $inst swapMaster $bigger
+        }
+        if {[[$inst getMaster] getName] ne $start} {
+            utl::info FLW 946 "[$inst getName] sized up from $start to [[$inst getMaster] getName] for the load of\
+                [$net getName]"
+            incr sized
+        }
+    }
+    utl::info FLW 947 "$sized drivers of changed nets sized up for their routed load"
+    return $sized
+}
+
 proc eco::finish {odb_file} {
     filler_placement $::env(FILL_CELLS)
     check_placement -verbose

@@ -119,6 +119,13 @@ timing-eco: final
 		openroad -python scripts/compare_wires.py $(FINAL_ODB) $(ECO_RESULTS)/6_1_fill.odb --list $(ECO_RESULTS)/wires.txt \
 		> $(ECO_RESULTS)/wires.log 2>&1 || echo "timing-eco: unchanged nets were rerouted, listed in $(ECO_RESULTS)/wires.txt"
 
+# the timing ECO's repair and legalization alone, without routing, into a folder of its own
+.PHONY: timing-eco-trial
+timing-eco-trial:
+	mkdir -p $(ECO_RESULTS)/trial
+	$(ECO_ORFS) NUM_CORES=$(ECO_CORES) RESULTS_DIR=$(abspath $(ECO_RESULTS))/trial NBFE_ECO_TRIAL=1 \
+		run RUN_SCRIPT=$(abspath flow/timing_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco_trial
+
 # the database that is signed off, and that revision B starts from: the routed one after the timing ECO
 SIGNOFF_ODB := $(ECO_RESULTS)/6_final.odb
 SIGNOFF_GDS := $(ECO_RESULTS)/6_final.gds

@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
 # Parasitics come from flow/extract_corners.tcl on the same database, run in a session of its own, because extraction
-# reorders the wires that the router reads back. Nets that the repair changes are estimated by wire load.
+# reorders the wires that the router reads back.
 read_spef -corner slow $::env(NBFE_ECO_SPEF)_slow.spef
 read_spef -corner fast $::env(NBFE_ECO_SPEF)_fast.spef
 report_worst_slack -max -digits 3
@@ -57,6 +57,16 @@ foreach entry $slow_pins {
 }
 utl::info FLW 980 "$clock_buffers register clock pins over [format %.2f $clock_slew_limit] ns given a buffer"
 
+# Every net is now estimated from placement, and the extracted parasitics are read again to replace the estimate on
+# the nets that they annotate, so that the nets that the clock buffers and the repair change or add are estimated from
+# placement. Without that estimate they were taken by wire load (EST-0027), a few fF a net. insert_buffer above stops
+# on parasitics so mixed (EST-0104), which is why they are mixed only here.
+estimate_parasitics -placement
+set estimated_wires [eco::estimated_long_wires 400 0.02]
+read_spef -corner slow $::env(NBFE_ECO_SPEF)_slow.spef
+read_spef -corner fast $::env(NBFE_ECO_SPEF)_fast.spef
+set wire_factor [eco::wire_factor $estimated_wires]
+
 set design_arguments {}
 set timing_arguments [list -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin 0.02]
 if {[info exists ::env(TNS_END_PERCENT)]} {
@@ -104,8 +114,17 @@ foreach line $lines {
     utl::info FLW 976 "[$driver getName] sized up from $master to [$bigger getName]"
 }
 
+# the load that each changed net will have once routed, from the wire factor measured above
+eco::size_for_routes $wire_factor
+
 eco::legalize
 eco::report_changes
-eco::reroute
-eco::finish $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# NBFE_ECO_TRIAL=1 stops before routing, for a trial of the repair
+if {[info exists ::env(NBFE_ECO_TRIAL)] && $::env(NBFE_ECO_TRIAL) == 1} {
+    write_db $::env(RESULTS_DIR)/eco_placed.odb
+} else {
+    eco::reroute
+    eco::finish $::env(RESULTS_DIR)/6_1_fill.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+}
