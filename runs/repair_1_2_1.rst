@@ -165,7 +165,7 @@ buffer_data[27]), hold +0.039 ns (fast), power 70.279 mW, cell area
 1,495,300 um2, wire 4.87 m.
 
 release-19a (``signoff run signoff/nbfe.toml --release -j 7`` on flow-19's
-database, 85 minutes) fails on one item. Every other check passes, DRC, LVS,
+database, 85 minutes) failed on one item. Every other check passes, DRC, LVS,
 mutants (28 of 30, 15 of 20), coverage and the record among them
 (runs/release_1_2_1/release-19a.txt)::
 
@@ -174,10 +174,67 @@ mutants (28 of 30, 15 of 20), coverage and the record among them
             fail capacitance/scan/slow_1p08V_125C: 1 pins over; worst fanout29704/X 303.9 fF (at most 300)
     SIGNOFF FAIL nbfe (not signed off): 29 passed; failed: electrical
 
-One buffer output inserted by the flow's fanout repair drives 3.9 fF over
-the Liberty limit at the slow corner with sign-off's extraction. The timing
-ECO, which repairs capacitance on its own extraction, did not see it over.
-Release 1.2.1 is therefore not signed off. Revision B's sign-off, make
-checks, make checks-b and the views were not run on these databases. The
-repair that remains is an electrical ECO step on revision A's final database
-for this net, then revision B's ECO and the whole sign-off of both.
+The pin is the output of a sg13g2_buf_1 that the timing ECO's own
+repair_design put in for a fanout violation (its number follows those of the
+ECO's clock-pin buffers). Its net joins four capture ports' gates and three
+antenna diodes over about 1.2 mm (y from 295 to 1,452 um). The ECO read
+extracted parasitics for the nets of the start, but a net that it added had
+no parasitics at all, and the resizer took it by wire load (EST-0027 in the
+ECO's log): a few fF, so the buf_1 looked lightly loaded. Revision B's
+sign-off, make checks, make checks-b and the views were not run on these
+databases.
+
+Electrical repair of the timing ECO (eco-20)
+--------------------------------------------
+
+Commit ad5726b changes the timing ECO (flow/timing_eco.tcl, eco/route_eco.tcl)
+in two ways.
+
+- After the clock-pin buffers, every net is estimated from placement and the
+  extracted parasitics are read again, so that they replace the estimate on
+  the nets that they annotate and every net that the repair adds or rewires
+  is estimated from placement, not by wire load. (insert_buffer stops with
+  EST-0104 on parasitics so mixed, so the clock-pin buffers go in first.)
+- Placement estimates read short where routes are crowded. Before the
+  extracted parasitics are read, the ECO takes each signal net of the start
+  longer than 400 um (half perimeter) with at least 20 fF of estimated wire,
+  and compares its extracted wire capacitance at the slow corner with its
+  estimate. On flow-19's database, 1,776 nets: median 1.07, 99th
+  percentile 2.34, largest 3.98. After repair, each driver of a net that the
+  ECO added or whose pins it changed is sized up within its family until its
+  pins' load plus 3.98 times the estimated wire fits the slow corner's
+  Liberty limit (FLW-0946). A net whose pins are unchanged keeps its
+  extracted load, which the repair has already judged.
+
+The measurement and the limit lookup stop the ECO when they cannot run: an
+empty Liberty file (FLW-0942) and a comparison on no nets (FLW-0943) were
+each seen to stop it, and a net whose report lacks a capacitance line stops
+it with FLW-0941. ``make timing-eco-trial`` runs the repair and
+legalization alone into build/flow/results/nbfe/eco/trial; a trial on
+flow-19's routed database took 2 minutes and gave the same sizing as the run.
+
+eco-20 is ``make timing-eco`` at ad5726b on flow-19's routed database
+(extraction and ECO stages redone because their scripts changed, 66 minutes
+with 6 threads):
+
+=====================================  ==================================================
+Step                                   eco-20
+=====================================  ==================================================
+start (ECO's own extraction)           setup -0.169 ns, hold -0.043 ns, as in flow-19
+clock-pin buffers                      16, as in flow-19
+repair_design                          8 fanout and 3 capacitance violations, 14 buffers
+                                       in 11 nets (flow-19: 13 in 11)
+repair_timing                          setup 1 cell resized; hold 9 buffers
+drivers still over on extraction       2 sized up, as in flow-19 (test_port_24, the
+                                       register of read_data[31] of accumulator 0)
+sizing for routed load                 5 drivers: fanout29704 (the 303.9 fF pin) and two
+                                       other fanout buffers from buf_1 to buf_2, one to
+                                       buf_4, the register driving acc_addr[0] from
+                                       sdfrbpq_1 to sdfrbpq_2
+cells                                  55 added with the antenna diodes, 2 moved, 4 resized
+routing                                0 violations, 0 antenna violations
+=====================================  ==================================================
+
+scripts/compare_wires.py lists 54 unchanged nets whose wires the router
+touched (a few vias or tenths of a um2 each, clock nets among them), as
+its incremental routes have done before.

@@ -1,18 +1,18 @@
 name,figure,value
 nbfe,bench_sample_pairs_per_kcycle,263
-nbfe,cell_area_um2,1.4953e+06
+nbfe,cell_area_um2,1.49537e+06
 nbfe,core_area_um2,4.23259e+06
 nbfe,die_area_um2,4.45571e+06
 nbfe,excepted_endpoints,13500
 nbfe,exceptions,14
-nbfe,hold_slack_ns,0.038826
+nbfe,hold_slack_ns,0.039628
 nbfe,max_delays_ns,8.138
 nbfe,period_ns,8.138
-nbfe,power_mw,70.2794
-nbfe,setup_slack_ns,0.069211
+nbfe,power_mw,70.2799
+nbfe,setup_slack_ns,0.079979
 nbfe,synth_cells,76446
 nbfe,timed_endpoints,55866
-nbfe,wire_length_um,4.87453e+06
+nbfe,wire_length_um,4.87455e+06
 nbfe_b,bench_sample_pairs_per_kcycle,263
 nbfe_b,cell_area_um2,1.43364e+06
 nbfe_b,core_area_um2,4.23259e+06
