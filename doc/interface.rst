@@ -99,7 +99,8 @@ one channel. It is two 32-bit words, word 0 first, each transferred in a cycle
 in which grant_valid and grant_ready are both high. The grant queue holds four
 grants. The block holds at most 4 + 2 x NUM_CHANNELS grants (eight with two
 channels), each from the cycle in which its word 0 is taken until its header
-has been taken by the demodulator stream. grant_ready is low while the queue
+enters the demodulator stream's output stage, which holds two beats (the one
+on demod_tdata and one behind it). grant_ready is low while the queue
 is full, while one more grant would exceed that count, and while the core is
 in reset, including the release cycles of the reset synchronizer. The count is
 reached only while headers wait for the stream. Grants then wait at the port,
