@@ -166,6 +166,15 @@ flow-19      5678f52  timing ECO            +0.069  0.000   +0.039  0         n/
 record-19a   4ec614c  A figures recorded    +0.069  0.000   +0.039  n/a       n/a  1,495,300
 release-19a  bf166bc  A release, FAIL       +0.069  0.000   +0.039  0         0    1,495,300 (one cap 303.9 fF)
 eco-b-19     5678f52  revision B ECO        n/a     n/a     n/a     n/a       n/a  n/a (99 added, 0 moved)
+eco-20       ad5726b  timing ECO, routed    +0.080  0.000   +0.040  0         n/a  n/a (55 added, 5 sized for load)
+record-20a   305320b  A figures recorded    +0.080  0.000   +0.040  n/a       n/a  1,495,370
+release-20a  305320b  A release, PASS       +0.080  0.000   +0.040  0         0    1,495,370 (30 passed)
+checks-20a   305320b  make checks           n/a     n/a     n/a     n/a       n/a  n/a (passed, 12 chains)
+eco-b-20     305320b  revision B ECO        n/a     n/a     n/a     n/a       n/a  n/a (100 added, 0 moved)
+record-20b   305320b  B figures recorded    +0.080  0.000   +0.040  n/a       n/a  1,496,520
+checks-b-20  305320b  make checks-b         n/a     n/a     n/a     n/a       n/a  n/a (passed)
+release-20b  27b6717  B release, lost       n/a     n/a     n/a     n/a       n/a  n/a (machine replaced mid-run)
+views-10     27b6717  views of A and B      n/a     n/a     n/a     n/a       n/a  n/a (failed at check-views-b)
 ===========  =======  ====================  ======  ======  ======  ========  ===  =========================
 
 Runs marked (tree) were made on the working tree before the flow was

@@ -238,3 +238,45 @@ routing                                0 violations, 0 antenna violations
 scripts/compare_wires.py lists 54 unchanged nets whose wires the router
 touched (a few vias or tenths of a um2 each, clock nets among them), as
 its incremental routes have done before.
+
+Sign-off after eco-20
+---------------------
+
+record-20a (``signoff run signoff/nbfe.toml --record`` with the checks that
+give a figure, at 305320b, and a second ``--only routing`` run into a folder
+of its own for the wire length) wrote revision A's figures to
+runs/signoff.csv: setup +0.080 ns (accumulator 0, match_old to
+buffer_data[27]), hold +0.040 ns (fast), power 70.28 mW, cell area
+1,495,370 um2, wire 4.87 m. electrical passes; the worst capacitance is
+296.7 fF against 300 fF, on another net (place20633/X).
+
+release-20a (``signoff run signoff/nbfe.toml --release -j 7`` at 305320b on
+eco-20's database) gave SIGNOFF PASS nbfe, 30 passed, the record compared
+among them (runs/release_1_2_1/release-20a.txt): DRC (590 rules) 0, LVS
+passed, static IR drop 0.050% on VDD and 0.047% on VSS, clock-pin slew
+95.7 ps at typical, port skew 0.364 ns (core_clk, slow), 28 of 30 mutants
+and 15 of 20 in control logic, coverage 99.21% of lines and 98.97% of
+branches. The twelve bench runs took 165 s together, against sign-off's
+advice of 40 s. The port slacks at the slow corner in the functional mode
+are pt_out +2.009 ns (pt_out[41]), pt_in +1.676 ns, grant inputs +2.538 ns,
+demodulator outputs +3.001 ns and demod_tready +1.019 ns.
+
+checks-20a (``make checks``) passed: the floorplan check, no shape on
+TopMetal2, the scan shift through all 12 chains (11 core chains of 951 to
+960 flip-flops and the ring chain of 195, 10,708 scan flip-flops) and the
+four-state reset check (4 passed).
+
+eco-b-20 (``make eco-b`` on eco-20's database) added 67 cells at the pin
+move and 100 in all after its routing and antenna repair, moved none and
+resized one. record-20b wrote revision B's figures: setup +0.080 ns, hold
++0.040 ns, power 70.28 mW, cell area 1,496,520 um2, wire 4.90 m, electrical
+passing. checks-b-20 (``make checks-b``) passed.
+
+release-20b (``signoff run signoff/nbfe_b.toml --release -j 7``) had passed
+slack, corners, placement and rtl after 29 minutes when the machine was
+replaced, which ended the run and emptied the build folder; it gave no
+verdict. views-10 (``make views``) ran beside it and failed at
+check-views-b. Its log went with the machine. The view check reads
+revision B's sign-off report (build/signoff/nbfe_b/report.json), which
+release-20b had emptied at its start, the likely cause; it was not
+confirmed.
