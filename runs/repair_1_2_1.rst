@@ -280,3 +280,50 @@ check-views-b. Its log went with the machine. The view check reads
 revision B's sign-off report (build/signoff/nbfe_b/report.json), which
 release-20b had emptied at its start, the likely cause; it was not
 confirmed.
+
+Rebuild and sign-off on a new machine (flow-21)
+-----------------------------------------------
+
+The machine was replaced with an empty build folder, so ``make timing-eco``
+at 06f03b6 (which adds only a document change to d12fa09's design and flow
+inputs) rebuilt revision A from the RTL (flow-21, 17:40 to 21:02, the
+stages at their pinned thread counts). Synthesis, floorplan and global
+placement came out byte for byte those of ci-13's clean clone. Detailed
+routing took 41 minutes before two antenna rounds (15 and 2 nets, as in
+flow-19). The timing ECO logged what eco-20 logged: the same wire ratio
+(1,776 nets, median 1.07, 99th percentile 2.34, largest 3.98), the same two
+drivers sized up on extraction and five for routed load, 55 cells added,
+2 moved, 4 resized, 0 routing and antenna violations, and the same 54
+unchanged nets touched by the incremental route.
+
+release-21a (``signoff run signoff/nbfe.toml --release -j 7`` on flow-21's
+database, at d12fa09, 1 hour 33 minutes beside eco-b-21) gave SIGNOFF PASS
+nbfe, 30 passed, with the record compared (16 of 16): every recorded figure
+equals record-20a's (setup +0.079979 ns, hold +0.039628 ns, cell area
+1,495,367 um2, wire 4.8746 m, power 70.28 mW, 76,446 synthesized cells).
+Its rtl check proved all compare points this time (6 of 6 items), where
+release-20a's rested 16 points on random cycles. Other figures: 72,575
+logic cells, 94,450 placed, utilization 56.7% of the core (macros
+included), clock-pin slew 95.7 ps (typical), port skew 0.364 ns (core_clk,
+slow, mean port-register arrival 2.389 ns), scan-mode setup +2.164 ns and
+scan recovery +0.841 ns, static IR drop 0.050% (VDD) and 0.047% (VSS),
+worst capacitance 296.7 of 300 fF, worst slew 0.511 of 0.595 ns, coverage
+99.21% and 98.97%, mutants 28 of 30 and 15 of 20. The twelve bench runs
+took 179 s together. Excerpt: runs/release_1_2_1/release-21a.txt.
+
+checks-21a (``make checks`` on flow-21's database) passed: floorplan check,
+TopMetal2 0 shapes, scan shift through all 12 chains (10,708 scan
+flip-flops, 11 core chains of 951 to 960 and the ring chain of 195), reset
+check 4 passed.
+
+eco-b-21 (``make eco-b`` on flow-21's database) added 67 cells at the pin
+move and 100 in all, moved none and resized one, as eco-b-20 did.
+
+ci-13: ``.ci/run`` in a clean clone of 06f03b6 with an empty HOME passed in
+24 minutes 28 seconds (164 fault runs of the bench, 0 not as expected;
+sign-off's lock, design, bench, coverage and mutants; the flow through
+global placement with its checks and ``signoff run --early``).
+
+views-11: ``make views-a`` and ``make views-b`` wrote the views of
+flow-21's and eco-b-21's databases; ``make check-views-a`` passed against
+release-21a's report.

@@ -16,66 +16,75 @@ The specification is doc/plan.rst, the port and register reference
 doc/interface.rst, the review table doc/design_review.rst and what chip
 integration needs doc/integration.rst.
 
-![routed layout of release 1.2's revision A (flow-18 after its timing ECO, rebuilt byte for byte by clean-9)](runs/route_1_2.png)
+![routed layout of release 1.2.1's revision A (eco-20's database, which flow-21 rebuilt with every recorded figure equal)](runs/route_1_2_1.png)
 
 ## Targets and results
 
 Each column header names the run and commit of its figures, and a figure
 from another run names that run. The specification column is release 1.2's
-(Eleuthera-NBFE specification, Speed grade 122.88 MHz). Release 1.1.1's
-figures are at 8.51 ns against the limits of its time, whose port budgets
-were the same times as shares of 8.51 ns; release 1.0's are in
-runs/release.rst. Release 1.2's columns come from its release runs on the
-databases of a clean `make signoff` at commit 6d2601a (clean-9). The runs
-and what the checks leave out are described in runs/release.rst and
-runs/speed_grade.rst.
+(Eleuthera-NBFE specification, Speed grade 122.88 MHz), and release 1.2.1
+keeps it. Release 1.2's columns come from its release runs on the databases
+of a clean `make signoff` at commit 6d2601a (clean-9), release 1.2.1's from
+its release runs on flow-21 and eco-b-21. Releases 1.0 to 1.1.1 are in
+runs/release.rst. The runs and what the checks leave out are described in
+runs/release.rst, runs/speed_grade.rst and runs/repair_1_2_1.rst.
 
-| Target | Specification | 1.1.1 A (release-15a, 17d85bc) | 1.1.1 B (release-15b, 17d85bc) | 1.2 A (release-16a, 6d2601a) | 1.2 B (release-16b, 6d2601a) |
+| Target | Specification | 1.2 A (release-16a, 6d2601a) | 1.2 B (release-16b, 6d2601a) | 1.2.1 A (release-21a, d12fa09) | 1.2.1 B (eco-b-21, d12fa09) |
 |---|---|---|---|---|---|
-| core clock | 122.88 MHz (8.138 ns) from 1.2, 117.5 MHz (8.51 ns) before; ring 25 MHz | setup +0.424 ns at 8.51 ns (func, slow, extracted); scan mode +1.862 ns | +0.424 ns; scan mode +1.862 ns | setup **+0.395 ns at 8.138 ns**; scan mode +1.079 ns; +0.767 ns at 8.51 ns (grade-117) | +0.395 ns; scan mode +1.079 ns |
-| hold | no negative slack, fast corner too | +0.053 ns (fast), both modes | +0.053 ns | +0.052 ns (fast), both modes | +0.052 ns |
-| pass-through budget | 4.26 ns each side | worst pt_out +1.548 ns | met, every output at least +1.332 ns | worst pt_out +1.551 ns, pt_in +2.223 ns | met, every output at least +1.551 ns |
-| demodulator budget | A 3.404 ns, B 4.43 ns | met, every output at least +1.548 ns | +1.332 ns (demod_tdata[56]) | met, every output at least +2.819 ns | +1.090 ns (demod_tvalid) |
-| grant input budget | A 3.83 ns, B 4.681 ns | met, every register input at least +0.424 ns | met, at least +0.424 ns | met, every grant input at least +2.502 ns | met, every grant input at least +1.651 ns |
-| slew, capacitance, fanout | Liberty and SDC limits | none over (worst capacitance 292.6 of 300 fF) | none over | none over (worst 0.530 of 0.595 ns, 276.8 of 300 fF, fanout 8 of 8) | none over (worst 0.530 ns, 276.8 fF) |
-| clock-pin slew | sign-off's 150 ps at typical | 130 ps or less | the same | 88.0 ps | 88.0 ps |
-| insertion delay | not longer than 1.0's 2.742 ns | 2.432 ns (core_clk, slow, mean) | 2.432 ns | 2.309 ns | 2.309 ns |
-| port skew | sign-off's limit 0.5 ns | 0.220 ns (core_clk, slow) | 0.220 ns | 0.320 ns | 0.320 ns |
-| sustained input | one sample pair per 3.8 cycles (263 a kcycle) | 263 | 263 | 263 | 263 |
-| cells | about 32,000 planned, re-planned to 64,000 (doc/plan.rst, Size) | 71,092 logic synthesized, 91,631 placed, 1,434,160 um2 | 91,750 placed, 1,435,488 um2 | 70,919 logic synthesized, 91,300 placed, 1,432,378 um2 | 91,421 placed, 1,433,645 um2 |
-| ECO size | at most 1,000 cells added or moved | | 71 added, 0 moved | | 67 added, 0 moved, and 54 antenna diodes |
-| outline | about 3:2, die 4,410,000 to 4,499,000 um2 | 2,571.84 x 1,732.50 um (4,455,713 um2, 1.48:1) | the same | the same | the same |
-| utilization | 48% at the start | 46.2% at the start (place-8), 55.2% after routing | 55.2% after routing | 52.3% after placement (flow-18), 55.2% after routing | 55.2% after routing |
-| static IR drop | 3% per rail | 0.043% | 0.043% | 0.045% | 0.045% |
-| power | workload at the typical corner, at most 73.0 mW at 8.138 ns | 66.51 mW at 8.51 ns | 66.51 mW | **69.70 mW** (1.1.1 scaled to 8.138 ns: 69.55 mW) | 69.71 mW |
-| layers | signals Metal1 to Metal5, TopMetal2 free | no net above Metal5, no shape on TopMetal2 (clean-7) | the same (clean-7) | the same (clean-9, make checks) | the same (clean-9, make checks-b) |
-| DRC | clean, no waiver | 0; extra rules 0 on the same database (drcx-13a) | 0; extra rules 0 (drcx-13b) | 0 (main deck, 590 rules); extra rules 0 on the same database (drcx-16a) | 0; extra rules 0 (drcx-16b) |
-| LVS | clean | passed | passed | passed | passed |
-| RTL coverage | 90% lines and branches | 99.20%, 98.87% | 99.20%, 98.87% | 99.21%, 98.87% | the same |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20; review draw 26 of 30, 19 of 20 (mut-8s2) | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 |
-| scan chains | about 1,000 flip-flops at most, ring on its own | 11 core chains of 905 to 909 and a ring chain of 195, all shift (clean-7) | all 12 shift (clean-7) | 11 core chains of 902 to 910 and a ring chain of 195, all shift (clean-9) | all 12 shift (clean-9) |
+| core clock | 122.88 MHz (8.138 ns) from 1.2, 117.5 MHz (8.51 ns) before; ring 25 MHz | setup **+0.395 ns at 8.138 ns**; scan mode +1.079 ns; +0.767 ns at 8.51 ns (grade-117) | +0.395 ns; scan mode +1.079 ns | setup **+0.080 ns at 8.138 ns**; scan mode +0.841 ns (recovery from core_rst_n; scan setup +2.164 ns) | not yet signed off |
+| hold | no negative slack, fast corner too | +0.052 ns (fast), both modes | +0.052 ns | +0.040 ns (fast), both modes | not yet signed off |
+| pass-through budget | 4.26 ns each side | worst pt_out +1.551 ns, pt_in +2.223 ns | met, every output at least +1.551 ns | worst pt_in +1.676 ns, pt_out +2.009 ns | not yet signed off |
+| demodulator budget | A 3.404 ns, B 4.43 ns | met, every output at least +2.819 ns | +1.090 ns (demod_tvalid) | met, every output at least +3.001 ns; demod_tready +1.019 ns | not yet signed off |
+| grant input budget | A 3.83 ns, B 4.681 ns | met, every grant input at least +2.502 ns | met, every grant input at least +1.651 ns | met, every grant input at least +2.538 ns | not yet signed off |
+| slew, capacitance, fanout | Liberty and SDC limits | none over (worst 0.530 of 0.595 ns, 276.8 of 300 fF, fanout 8 of 8) | none over (worst 0.530 ns, 276.8 fF) | none over (worst 0.511 of 0.595 ns, 296.7 of 300 fF, fanout 8 of 8) | not yet signed off |
+| clock-pin slew | sign-off's 150 ps at typical | 88.0 ps | 88.0 ps | 95.7 ps | not yet signed off |
+| insertion delay | not longer than 1.0's 2.742 ns | 2.309 ns | 2.309 ns | 2.389 ns | not yet signed off |
+| port skew | sign-off's limit 0.5 ns | 0.320 ns | 0.320 ns | 0.364 ns | not yet signed off |
+| sustained input | one sample pair per 3.8 cycles (263 a kcycle) | 263 | 263 | 263 | not yet signed off |
+| cells | about 32,000 planned, re-planned to 64,000 (doc/plan.rst, Size) | 70,919 logic synthesized, 91,300 placed, 1,432,378 um2 | 91,421 placed, 1,433,645 um2 | 72,575 logic synthesized, 94,450 placed, 1,495,367 um2 | not yet signed off |
+| ECO size | at most 1,000 cells added or moved |  | 67 added, 0 moved, and 54 antenna diodes |  | 67 added at the pin move, 100 with antenna diodes, 0 moved |
+| outline | about 3:2, die 4,410,000 to 4,499,000 um2 | the same | the same | the same | not yet signed off |
+| utilization | 48% at the start | 52.3% after placement (flow-18), 55.2% after routing | 55.2% after routing | 56.7% after routing (sign-off's figure, macros included) | not yet signed off |
+| static IR drop | 3% per rail | 0.045% | 0.045% | 0.050% | not yet signed off |
+| power | workload at the typical corner, at most 73.0 mW at 8.138 ns | **69.70 mW** (1.1.1 scaled to 8.138 ns: 69.55 mW) | 69.71 mW | **70.28 mW** | not yet signed off |
+| layers | signals Metal1 to Metal5, TopMetal2 free | the same (clean-9, make checks) | the same (clean-9, make checks-b) | no net above Metal5, no shape on TopMetal2 (checks-21a) | not yet signed off |
+| DRC | clean, no waiver | 0 (main deck, 590 rules); extra rules 0 on the same database (drcx-16a) | 0; extra rules 0 (drcx-16b) | 0 (main deck, 590 rules); extra rules not run on 1.2.1 | not yet signed off |
+| LVS | clean | passed | passed | passed | not yet signed off |
+| RTL coverage | 90% lines and branches | 99.21%, 98.87% | the same | 99.21%, 98.97% | not yet signed off |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 | 28 of 30, 15 of 20 | not yet signed off |
+| scan chains | about 1,000 flip-flops at most, ring on its own | 11 core chains of 902 to 910 and a ring chain of 195, all shift (clean-9) | all 12 shift (clean-9) | 11 core chains of 951 to 960 and a ring chain of 195, all shift (checks-21a) | not yet signed off |
 
 ## Status
 
-Release 1.2.1 is open. It repairs three faults of release 1.2's RTL against
-the interface specification: the symbol timing of a channel enabled before
-the first strobe after a core reset (beat_count now holds until that
-strobe), set records that waited for the demodulator stream to take their
-headers (headers now wait in a queue of eight per channel), and refusals
-that held the grant queue while the stream was stopped (refused headers now
-wait in a queue of eight). grant_ready also falls while eight grants are held
-from word 0 until their header is sent. Each fault has a unit test that
-failed on release 1.2's RTL and passes now (runs/repair_1_2_1.rst), every
-unit bench and the top-level bench pass, and `.ci/run` passed in a clean
-clone of 4ec614c (ci-12). Revision A was laid out again from the repaired RTL
-(flow-19). Its release run (release-19a, commit bf166bc) passes every check
-but one: one buffer output drives 303.9 fF against the 300 fF limit at the
-slow corner, so 1.2.1 is not signed off. Setup is +0.069 ns and hold
-+0.039 ns at 8.138 ns, power 70.28 mW. Revision B's ECO on that database
-(eco-b-19, 99 cells added, 0 moved) was built but not signed off, and the
-checks and views were not run on these databases. The picture of flow-19's
-layout is runs/route_1_2_1.png. The table below is release 1.2's, which
+Release 1.2.1 repairs three faults of release 1.2's RTL against the
+interface specification: the symbol timing of a channel enabled before the
+first strobe after a core reset (beat_count now holds until that strobe),
+set records that waited for the demodulator stream to take their headers
+(headers now wait in a queue of eight per channel), and refusals that held
+the grant queue while the stream was stopped (refused headers now wait in a
+queue of eight). grant_ready also falls while eight grants are held from
+word 0 until their header enters the stream's output stage. Each fault has
+a unit test that failed on release 1.2's RTL and passes now
+(runs/repair_1_2_1.rst), every unit bench and the top-level bench pass, and
+`.ci/run` passed in a clean clone of 06f03b6 in 24 minutes (ci-13).
+
+Revision A was laid out again from the repaired RTL. Its first layout
+(flow-19) missed one capacitance limit by 3.9 fF on a buffer that the
+timing ECO had added and judged by wire load; the timing ECO now estimates
+the nets it adds from placement and sizes their drivers for the routed
+load (eco-20). `make timing-eco` rebuilt that layout from the RTL on a new
+machine (flow-21, every recorded figure equal to eco-20's), and `signoff run
+--release` on it gave SIGNOFF PASS nbfe, 30 passed, record compared
+(release-21a, commit d12fa09): setup +0.080 ns and hold +0.040 ns at
+8.138 ns, power 70.28 mW on the workload against the specification's
+73.0 mW. `make checks` passed on it (checks-21a). Revision B is its ECO on
+that database (eco-b-21: 100 cells added, 0 moved, 1 resized).
+Revision B's release run (release-21b), make checks-b and its view check
+were running at this commit, so 1.2.1 is not yet signed off; release 1.2
 stays the signed-off release.
+
+The new layout reuses release 1.2's ECO scripts (the timing ECO and
+revision B's), so no ECO script or patch is left unused by it.
 
 Release 1.2, the 122.88 MHz grade (core_clk 8.138 ns), is commit 6d2601a
 and is signed off at the release bar on both revisions. Its design is
@@ -97,23 +106,28 @@ clean clone of 8ab61d0 in 11 minutes (ci-11). runs/release.rst gives the
 release's runs and worst paths, and runs/speed_grade.rst how it was built.
 
 Open:
-- release 1.2.1: one capacitance over its limit on revision A (release-19a),
-  then revision B's sign-off, make checks, checks-b and the views;
-- the kit's density minimums (14 rules, no maximum), left to the chip's
-  fill (doc/integration.rst);
+- release 1.2.1's revision B: release-21b, make checks-b and the view
+  check of B;
+- the kit's extra DRC rules (about 3 hours a revision) were not run on
+  1.2.1's layouts; release 1.2's passed them (drcx-16a, drcx-16b);
+- the kit's density minimums (14 rules, no maximum, on release 1.2's
+  layouts: density-16a, density-16b; not run on 1.2.1's), left to the
+  chip's fill (doc/integration.rst);
 - a stricter antenna reading than sign-off's finds the input grant_data[15]
   at a ratio of 201.49 against 200 in both revisions, within the 220 that
   the sign-off command's guide allows for that reading; it is an
-  integration note (doc/integration.rst) and is not repaired in 1.2;
+  integration note (doc/integration.rst); that reading was made on release
+  1.2's layouts (antenna-16a, antenna-16b) and not repeated on 1.2.1's;
 - sign-off's advice that the bench runs take under 40 s together, where
-  they take 68 to 70 s (runs/function.rst).
+  they take 179 s in release-21a and 165 s in release-20a (68 to 70 s in
+  release 1.2; runs/function.rst).
 
 Release 1.1.1 (17d85bc) is signed off at the release bar at 117.5 MHz
 (clean-7, release-15a, release-15b), as is release 1.0 (209489f); release
 1.1 (f18445a) passed `make signoff` but missed the release bar on mutants.
 Each was signed off against the limits of its time and stays buildable from
 its commit; runs/release.rst gives their runs. The figures of this README
-come from the runs that its table names, at commits 17d85bc and 6d2601a.
+come from the runs that its table names, at commits 6d2601a and d12fa09.
 
 ## Tools
 
@@ -125,7 +139,7 @@ Python 3, KLayout and the IHP SG13G2 kit in $PDK_ROOT/ihp-sg13g2.
 ## Use
 
 | Command | What it does |
-|---|---|
+|---|---|---|---|---|---|
 | `make ci` | the test command: model, unit benches, the bench's planted faults, sign-off's lock, design, bench, coverage and mutants, and beside them the flow through global placement with its checks and `signoff run --early` (log printed at the end) |
 | `make unit` | unit benches against the C model |
 | `make bench` | the top-level bench (tb/) through sign-off |
