@@ -233,8 +233,9 @@ Views
 
 Each revision has its own set of views, built from the databases that its
 sign-off configuration names: revision A from the final database after the
-timing ECO (in release 1.2.1, flow-19's routed database after eco-20's
-ECO) and revision B from its own ECO on that database. The views are
+timing ECO (in release 1.2.1, flow-21's, whose recorded figures equal
+those of flow-19's database after eco-20's ECO) and revision B from its own
+ECO on that database (eco-b-21). The views are
 built, never committed. Each GDS passes the TopMetal2 check
 (scripts/check_topmetal2.py) before it is copied.
 

@@ -180,6 +180,9 @@ flow-21      06f03b6  A rebuilt, timing ECO +0.080  0.000   +0.040  0         n/
 release-21a  d12fa09  A release, PASS       +0.080  0.000   +0.040  0         0    1,495,367 (30 passed)
 checks-21a   d12fa09  make checks           n/a     n/a     n/a     n/a       n/a  n/a (passed, 12 chains)
 eco-b-21     d12fa09  revision B ECO        n/a     n/a     n/a     n/a       n/a  n/a (100 added, 0 moved)
+release-21b  d12fa09  B release, PASS       +0.080  0.000   +0.040  0         0    1,496,521 (31 passed)
+checks-b-21  d12fa09  make checks-b         n/a     n/a     n/a     n/a       n/a  n/a (passed, 12 chains)
+views-11     d12fa09  views of A and B      n/a     n/a     n/a     n/a       n/a  n/a (view check passed)
 ===========  =======  ====================  ======  ======  ======  ========  ===  =========================
 
 Runs marked (tree) were made on the working tree before the flow was
@@ -196,7 +199,7 @@ attempts, the global router over the SRAMs, DRC), function.rst (bench,
 coverage, mutants), floorplan_check.rst (the floorplan check on route-2 and
 place-4, planted faults), corner.rst (place-4 to route-5e and signoff-a on the
 corner floorplan), cap_ratio.rst (extracted against estimated capacitance),
-power.rst (power-1 to power-3), signoff_1_1.rst (route-7, signoff-11a, eco-b3, signoff-11b, record-11a and b, antenna-11a and b, ci-4; route-8, signoff-12a, eco-b4, signoff-12b, record-12a and b, release-12a and b, antenna-12a and b, drcx-12a, ci-5; clean-5, release-13a and b, drcx-13a and b, views-6, ci-6; clean-6, release-14a and b, ci-7, ci-8), release.rst (clean-7, release-15a and b, views-7, ci-9, and the worst paths in worst_paths.rst), speed_grade.rst (release 1.2 at 8.138 ns: before-1 and its path list, formal-12, unit-12, bench-12, flow-18, check-18a and b, fn-2, signoff-18a, grade-117, power-4, eco-b-18, record-18a and b, clean-8, ci-10; views-8 in views.rst), layout_probes.rst (density-16a and b, antenna-16a and b), release.rst (release 1.2: clean-9, release-16a and b, drcx-16a and b, ci-11; views-9 in views.rst; worst paths in release_1_2/worst_paths.rst), repair_1_2_1.rst (release 1.2.1: unit-19, unit-19b, bench-r1, fn-19, ci-12, flow-19, record-19a, release-19a, eco-b-19, eco-20, record-20a, release-20a, checks-20a, eco-b-20, record-20b, checks-b-20, release-20b, views-10, ci-13, flow-21, release-21a, checks-21a, eco-b-21 and the runs after them; picture route_1_2_1.png of eco-20), clock_tree.rst (tree-1 to tree-7, route-8), function.rst (mut-2 to mut-7s2, fn-1, seeds-1, faults-1, mut-8s2), eco_route.rst (incremental routing on the routed database, eco-2 to eco-4),
+power.rst (power-1 to power-3), signoff_1_1.rst (route-7, signoff-11a, eco-b3, signoff-11b, record-11a and b, antenna-11a and b, ci-4; route-8, signoff-12a, eco-b4, signoff-12b, record-12a and b, release-12a and b, antenna-12a and b, drcx-12a, ci-5; clean-5, release-13a and b, drcx-13a and b, views-6, ci-6; clean-6, release-14a and b, ci-7, ci-8), release.rst (clean-7, release-15a and b, views-7, ci-9, and the worst paths in worst_paths.rst), speed_grade.rst (release 1.2 at 8.138 ns: before-1 and its path list, formal-12, unit-12, bench-12, flow-18, check-18a and b, fn-2, signoff-18a, grade-117, power-4, eco-b-18, record-18a and b, clean-8, ci-10; views-8 in views.rst), layout_probes.rst (density-16a and b, antenna-16a and b), release.rst (release 1.2: clean-9, release-16a and b, drcx-16a and b, ci-11; views-9 in views.rst; worst paths in release_1_2/worst_paths.rst), repair_1_2_1.rst (release 1.2.1: unit-19, unit-19b, bench-r1, fn-19, ci-12, flow-19, record-19a, release-19a, eco-b-19, eco-20, record-20a, release-20a, checks-20a, eco-b-20, record-20b, checks-b-20, release-20b, views-10, ci-13, flow-21, release-21a, checks-21a, eco-b-21, release-21b, checks-b-21, views-11, worst paths in release_1_2_1/worst_paths.rst; picture route_1_2_1.png of eco-20), clock_tree.rst (tree-1 to tree-7, route-8), function.rst (mut-2 to mut-7s2, fn-1, seeds-1, faults-1, mut-8s2), eco_route.rst (incremental routing on the routed database, eco-2 to eco-4),
 revision_b.rst (the trials, eco-b, eco-b2 and signoff-b), views.rst and
 release.rst (releases 1.0 and 1.1: their verdicts, what each changes and
 leaves open, what the checks leave out, and 1.0's runs of make signoff from

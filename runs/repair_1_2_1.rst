@@ -324,6 +324,32 @@ ci-13: ``.ci/run`` in a clean clone of 06f03b6 with an empty HOME passed in
 sign-off's lock, design, bench, coverage and mutants; the flow through
 global placement with its checks and ``signoff run --early``).
 
+release-21b (``signoff run signoff/nbfe_b.toml --release -j 12`` on
+eco-b-21's database, at d12fa09, 61 minutes) gave SIGNOFF PASS nbfe_b, 31
+passed, with the record compared (17 of 17: every recorded figure equal to
+record-20b's: setup +0.079979 ns, hold +0.039628 ns, cell area 1,496,521
+um2, wire 4.8957 m, power 70.281 mW) and frozen passing (67 changes of
+pins, as its exceptions allow). Revision B's own budgets: demodulator
+outputs +1.121 ns (demod_tdata[51]) against 4.43 ns, demod_tready
++0.752 ns, grant inputs +1.686 ns against 4.681 ns; the pass-through and
+the other figures are A's within 1 ps. Excerpt:
+runs/release_1_2_1/release-21b.txt.
+
+checks-b-21 (``make checks-b``) passed: floorplan check of revision B, scan
+shift through all 12 chains, reset check 4 passed, TopMetal2 0 shapes.
+
 views-11: ``make views-a`` and ``make views-b`` wrote the views of
-flow-21's and eco-b-21's databases; ``make check-views-a`` passed against
-release-21a's report.
+flow-21's and eco-b-21's databases (each corner's timing model in a process
+of its own), and ``make check-views-a`` and ``make check-views-b`` passed
+against release-21a's and release-21b's reports. The view check reads
+each revision's sign-off report, so it ran after each release run, not
+beside it as in views-10.
+
+runs/release_1_2_1/worst_paths.rst (scripts/worst_paths.py on release-21a
+and release-21b) lists the worst paths: functional setup +0.080 ns,
+accumulator 0 from match_old to buffer_data[27], the next at +0.228 ns;
+hold +0.040 ns inside accumulator 1; scan recovery +0.841 ns from
+core_rst_n.
+
+With release-21a and release-21b, release 1.2.1 is signed off at the
+release bar on both revisions.

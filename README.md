@@ -29,30 +29,30 @@ its release runs on flow-21 and eco-b-21. Releases 1.0 to 1.1.1 are in
 runs/release.rst. The runs and what the checks leave out are described in
 runs/release.rst, runs/speed_grade.rst and runs/repair_1_2_1.rst.
 
-| Target | Specification | 1.2 A (release-16a, 6d2601a) | 1.2 B (release-16b, 6d2601a) | 1.2.1 A (release-21a, d12fa09) | 1.2.1 B (eco-b-21, d12fa09) |
+| Target | Specification | 1.2 A (release-16a, 6d2601a) | 1.2 B (release-16b, 6d2601a) | 1.2.1 A (release-21a, d12fa09) | 1.2.1 B (release-21b, d12fa09) |
 |---|---|---|---|---|---|
-| core clock | 122.88 MHz (8.138 ns) from 1.2, 117.5 MHz (8.51 ns) before; ring 25 MHz | setup **+0.395 ns at 8.138 ns**; scan mode +1.079 ns; +0.767 ns at 8.51 ns (grade-117) | +0.395 ns; scan mode +1.079 ns | setup **+0.080 ns at 8.138 ns**; scan mode +0.841 ns (recovery from core_rst_n; scan setup +2.164 ns) | not yet signed off |
-| hold | no negative slack, fast corner too | +0.052 ns (fast), both modes | +0.052 ns | +0.040 ns (fast), both modes | not yet signed off |
-| pass-through budget | 4.26 ns each side | worst pt_out +1.551 ns, pt_in +2.223 ns | met, every output at least +1.551 ns | worst pt_in +1.676 ns, pt_out +2.009 ns | not yet signed off |
-| demodulator budget | A 3.404 ns, B 4.43 ns | met, every output at least +2.819 ns | +1.090 ns (demod_tvalid) | met, every output at least +3.001 ns; demod_tready +1.019 ns | not yet signed off |
-| grant input budget | A 3.83 ns, B 4.681 ns | met, every grant input at least +2.502 ns | met, every grant input at least +1.651 ns | met, every grant input at least +2.538 ns | not yet signed off |
-| slew, capacitance, fanout | Liberty and SDC limits | none over (worst 0.530 of 0.595 ns, 276.8 of 300 fF, fanout 8 of 8) | none over (worst 0.530 ns, 276.8 fF) | none over (worst 0.511 of 0.595 ns, 296.7 of 300 fF, fanout 8 of 8) | not yet signed off |
-| clock-pin slew | sign-off's 150 ps at typical | 88.0 ps | 88.0 ps | 95.7 ps | not yet signed off |
-| insertion delay | not longer than 1.0's 2.742 ns | 2.309 ns | 2.309 ns | 2.389 ns | not yet signed off |
-| port skew | sign-off's limit 0.5 ns | 0.320 ns | 0.320 ns | 0.364 ns | not yet signed off |
-| sustained input | one sample pair per 3.8 cycles (263 a kcycle) | 263 | 263 | 263 | not yet signed off |
-| cells | about 32,000 planned, re-planned to 64,000 (doc/plan.rst, Size) | 70,919 logic synthesized, 91,300 placed, 1,432,378 um2 | 91,421 placed, 1,433,645 um2 | 72,575 logic synthesized, 94,450 placed, 1,495,367 um2 | not yet signed off |
-| ECO size | at most 1,000 cells added or moved |  | 67 added, 0 moved, and 54 antenna diodes |  | 67 added at the pin move, 100 with antenna diodes, 0 moved |
-| outline | about 3:2, die 4,410,000 to 4,499,000 um2 | the same | the same | the same | not yet signed off |
-| utilization | 48% at the start | 52.3% after placement (flow-18), 55.2% after routing | 55.2% after routing | 56.7% after routing (sign-off's figure, macros included) | not yet signed off |
-| static IR drop | 3% per rail | 0.045% | 0.045% | 0.050% | not yet signed off |
-| power | workload at the typical corner, at most 73.0 mW at 8.138 ns | **69.70 mW** (1.1.1 scaled to 8.138 ns: 69.55 mW) | 69.71 mW | **70.28 mW** | not yet signed off |
-| layers | signals Metal1 to Metal5, TopMetal2 free | the same (clean-9, make checks) | the same (clean-9, make checks-b) | no net above Metal5, no shape on TopMetal2 (checks-21a) | not yet signed off |
-| DRC | clean, no waiver | 0 (main deck, 590 rules); extra rules 0 on the same database (drcx-16a) | 0; extra rules 0 (drcx-16b) | 0 (main deck, 590 rules); extra rules not run on 1.2.1 | not yet signed off |
-| LVS | clean | passed | passed | passed | not yet signed off |
-| RTL coverage | 90% lines and branches | 99.21%, 98.87% | the same | 99.21%, 98.97% | not yet signed off |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 | 28 of 30, 15 of 20 | not yet signed off |
-| scan chains | about 1,000 flip-flops at most, ring on its own | 11 core chains of 902 to 910 and a ring chain of 195, all shift (clean-9) | all 12 shift (clean-9) | 11 core chains of 951 to 960 and a ring chain of 195, all shift (checks-21a) | not yet signed off |
+| core clock | 122.88 MHz (8.138 ns) from 1.2, 117.5 MHz (8.51 ns) before; ring 25 MHz | setup **+0.395 ns at 8.138 ns**; scan mode +1.079 ns; +0.767 ns at 8.51 ns (grade-117) | +0.395 ns; scan mode +1.079 ns | setup **+0.080 ns at 8.138 ns**; scan mode +0.841 ns (recovery from core_rst_n; scan setup +2.164 ns) | +0.080 ns; scan mode +0.841 ns |
+| hold | no negative slack, fast corner too | +0.052 ns (fast), both modes | +0.052 ns | +0.040 ns (fast), both modes | +0.040 ns |
+| pass-through budget | 4.26 ns each side | worst pt_out +1.551 ns, pt_in +2.223 ns | met, every output at least +1.551 ns | worst pt_in +1.676 ns, pt_out +2.009 ns | worst pt_in +1.676 ns, pt_out +2.009 ns |
+| demodulator budget | A 3.404 ns, B 4.43 ns | met, every output at least +2.819 ns | +1.090 ns (demod_tvalid) | met, every output at least +3.001 ns; demod_tready +1.019 ns | +1.121 ns (demod_tdata[51]); demod_tready +0.752 ns |
+| grant input budget | A 3.83 ns, B 4.681 ns | met, every grant input at least +2.502 ns | met, every grant input at least +1.651 ns | met, every grant input at least +2.538 ns | met, every grant input at least +1.686 ns |
+| slew, capacitance, fanout | Liberty and SDC limits | none over (worst 0.530 of 0.595 ns, 276.8 of 300 fF, fanout 8 of 8) | none over (worst 0.530 ns, 276.8 fF) | none over (worst 0.511 of 0.595 ns, 296.7 of 300 fF, fanout 8 of 8) | none over (worst 0.511 ns, 296.7 fF) |
+| clock-pin slew | sign-off's 150 ps at typical | 88.0 ps | 88.0 ps | 95.7 ps | 95.7 ps |
+| insertion delay | not longer than 1.0's 2.742 ns | 2.309 ns | 2.309 ns | 2.389 ns | 2.389 ns |
+| port skew | sign-off's limit 0.5 ns | 0.320 ns | 0.320 ns | 0.364 ns | 0.364 ns |
+| sustained input | one sample pair per 3.8 cycles (263 a kcycle) | 263 | 263 | 263 | 263 |
+| cells | about 32,000 planned, re-planned to 64,000 (doc/plan.rst, Size) | 70,919 logic synthesized, 91,300 placed, 1,432,378 um2 | 91,421 placed, 1,433,645 um2 | 72,575 logic synthesized, 94,450 placed, 1,495,367 um2 | 94,550 placed, 1,496,521 um2 |
+| ECO size | at most 1,000 cells added or moved |  | 67 added, 0 moved, and 54 antenna diodes | | 67 added at the pin move, 100 with antenna diodes, 0 moved, 1 resized (eco-b-21) |
+| outline | about 3:2, die 4,410,000 to 4,499,000 um2 | the same | the same | the same | the same |
+| utilization | 48% at the start | 52.3% after placement (flow-18), 55.2% after routing | 55.2% after routing | 56.7% after routing (sign-off's figure, macros included) | 56.7% after routing |
+| static IR drop | 3% per rail | 0.045% | 0.045% | 0.050% | 0.050% |
+| power | workload at the typical corner, at most 73.0 mW at 8.138 ns | **69.70 mW** (1.1.1 scaled to 8.138 ns: 69.55 mW) | 69.71 mW | **70.28 mW** | 70.28 mW |
+| layers | signals Metal1 to Metal5, TopMetal2 free | the same (clean-9, make checks) | the same (clean-9, make checks-b) | no net above Metal5, no shape on TopMetal2 (checks-21a) | the same (checks-b-21) |
+| DRC | clean, no waiver | 0 (main deck, 590 rules); extra rules 0 on the same database (drcx-16a) | 0; extra rules 0 (drcx-16b) | 0 (main deck, 590 rules); extra rules not run on 1.2.1 | 0 (main deck, 590 rules) |
+| LVS | clean | passed | passed | passed | passed |
+| RTL coverage | 90% lines and branches | 99.21%, 98.87% | the same | 99.21%, 98.97% | the same |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 | 28 of 30, 15 of 20 | 28 of 30, 15 of 20 |
+| scan chains | about 1,000 flip-flops at most, ring on its own | 11 core chains of 902 to 910 and a ring chain of 195, all shift (clean-9) | all 12 shift (clean-9) | 11 core chains of 951 to 960 and a ring chain of 195, all shift (checks-21a) | all 12 shift (checks-b-21) |
 
 ## Status
 
@@ -79,15 +79,20 @@ machine (flow-21, every recorded figure equal to eco-20's), and `signoff run
 8.138 ns, power 70.28 mW on the workload against the specification's
 73.0 mW. `make checks` passed on it (checks-21a). Revision B is its ECO on
 that database (eco-b-21: 100 cells added, 0 moved, 1 resized).
-Revision B's release run (release-21b), make checks-b and its view check
-were running at this commit, so 1.2.1 is not yet signed off; release 1.2
-stays the signed-off release.
+Revision B's release run on eco-b-21's database gave SIGNOFF PASS nbfe_b,
+31 passed, record compared (release-21b, commit d12fa09), and `make
+checks-b` passed (checks-b-21). The views of both revisions were written
+from these databases and passed their check against the two release runs
+(views-11). Release 1.2.1 is therefore signed off at the release bar on
+both revisions, at commit d12fa09's design and flow; later commits change
+only documents and run records. runs/release_1_2_1/ holds the verdicts and
+the worst paths.
 
 The new layout reuses release 1.2's ECO scripts (the timing ECO and
 revision B's), so no ECO script or patch is left unused by it.
 
 Release 1.2, the 122.88 MHz grade (core_clk 8.138 ns), is commit 6d2601a
-and is signed off at the release bar on both revisions. Its design is
+and was signed off at the release bar on both revisions. Its design is
 1.1.1's with the locked limits at 8.138 ns and the port budgets in ns, the
 accumulator's address compares made a cycle earlier (the one path family
 under +0.15 ns when 1.1.1's layout was timed at 8.138 ns, run before-1), and
@@ -106,8 +111,6 @@ clean clone of 8ab61d0 in 11 minutes (ci-11). runs/release.rst gives the
 release's runs and worst paths, and runs/speed_grade.rst how it was built.
 
 Open:
-- release 1.2.1's revision B: release-21b, make checks-b and the view
-  check of B;
 - the kit's extra DRC rules (about 3 hours a revision) were not run on
   1.2.1's layouts; release 1.2's passed them (drcx-16a, drcx-16b);
 - the kit's density minimums (14 rules, no maximum, on release 1.2's
